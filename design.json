@@ -64,7 +64,8 @@
       "+test=collide +seed=8",
       "+test=long_echo +seed=9",
       "+test=steady_echo +seed=10",
-      "+test=sfi +seed=11"
+      "+test=sfi +seed=11",
+      "+test=reset_sweep +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

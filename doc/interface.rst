@@ -62,7 +62,7 @@ Ports
      - out
      - 2
      - ``clk``
-     - 0 body sample, 1 tap, 2 body sample that arrived too late, 3 unused
+     - 0 body sample, 1 tap, 2 body sample that arrived too late, 3 restart after a core reset
    * - ``tfm_req_last``
      - out
      - 1
@@ -205,6 +205,28 @@ The engine may hold ``tfm_req_ready`` low for up to 9,000 cycles before a
 body without loss. A longer hold-off makes the head of the body
 stale: each such sample is sent with kind 2 and sets ``STATUS.STREAM_LATE``.
 
+The engine is shared with two other clients and is not reset with this
+block, so both transform links start afresh after every core reset,
+power-on included. The first word that the block then offers on
+``tfm_req_`` is a single restart word with ``tfm_req_kind`` 3,
+``tfm_req_i`` and ``tfm_req_q`` 0 and ``tfm_req_last`` 1. ``tfm_req_valid``
+rises with it after the third rising edge of ``clk`` after ``rst_n`` rises,
+which is the first edge at which the core runs, so the engine can take it at
+the fourth edge at the earliest. It stays offered until the engine takes it,
+and it comes before any body sample. On this word the engine drops whatever
+it holds of this client's input and every pair that it still owes the
+client. No other word has kind 3, and the restart does not count in
+``FRAMES``.
+
+On the response side the equalizer drops pairs after every core reset until
+the first pair with ``tfm_rsp_index`` 0. It takes the dropped pairs under the
+usual ``tfm_rsp_ready`` rule, and no symbol of a dropped pair reaches
+``dmp_``. The pair with index 0 and every pair after it are equalized as
+normal. For example, if ``rst_n`` is asserted while the engine returns pair
+2,000 of a body and the engine still sends pairs 2,001 to 3,779 after the
+reset, all of them are dropped, and the first symbol after the reset is that
+of pair 0 of the next body.
+
 Registers
 ---------
 
@@ -269,8 +291,9 @@ not listed read zero and ignore writes.
      - [5:0] list entries of the last iteration 2 (0), [21:16] kept-store entries of the last iteration 1 (0)
 
 APB-side registers complete without wait states. An access to a core
-register crosses to ``clk`` and back, so ``apb_pready`` stays low for six
-``apb_pclk`` cycles at 115 and 50 MHz. A write completes only
+register crosses to ``clk`` and back, so ``apb_pready`` stays low for six or
+seven ``apb_pclk`` cycles at 115 and 50 MHz, depending on the phase of the
+two clocks. A write completes only
 after the core has taken it, so a later read returns the new value. A read
 returns a snapshot of the whole register taken in one ``clk`` cycle.
 
@@ -303,28 +326,47 @@ Requests that meet
 Resets
 ------
 
-A reset of one domain alone leaves the other running.
+A reset of one domain alone leaves the other running. Both resets must be
+asserted together at power-on.
 
 While ``rst_n`` is low the core is in reset: samples are dropped, and
 ``tfm_req_valid``, ``tfm_rsp_ready`` and ``dmp_valid`` are low. Core
 registers return to their reset values, the frame count and schedule start
-again from the next marker, and ``BUS_STATUS.CORE_RESET`` reads 1. An APB
-access to a core register while ``CORE_RESET`` is 1 completes at once with
-``apb_pslverr`` high and has no effect. A core-register access in progress
-when ``rst_n`` falls completes with ``apb_pslverr`` high. The core leaves reset
-at the second rising edge of ``clk`` after ``rst_n`` rises, so samples at the
-first two edges are dropped and the third edge accepts one. ``CORE_RESET``
-returns to 0 within three ``apb_pclk`` cycles after that. An access to a core
-register that starts while ``CORE_RESET`` is still 1 ends with
-``apb_pslverr`` and no effect, and one that starts later completes normally.
+again from the next marker, and ``BUS_STATUS.CORE_RESET`` reads 1. The core
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, so
+samples at the first two edges are dropped and the third edge accepts one.
+The transform links then restart as given under Streaming links.
+
+An APB access to a core register while ``CORE_RESET`` is 1 completes at once
+with ``apb_pslverr`` high and has no effect. A core-register access whose
+``apb_pready`` has not yet risen when ``rst_n`` falls also completes with
+``apb_pslverr`` high and has no effect, because a write that the core had
+already made is undone by the reset and one that had not yet reached the
+core is dropped there. The outcome is fixed at the ``apb_pclk`` edge at which
+``apb_pready`` rises, one cycle before the access completes. An access whose
+``apb_pready`` is already high when ``rst_n`` falls therefore completes
+normally, and the reset then returns the register to its reset value.
+``CORE_RESET`` returns to 0 within three ``apb_pclk`` cycles after the core
+leaves reset. An access to a core register that starts while ``CORE_RESET``
+is still 1 ends with ``apb_pslverr`` and no effect, and one that starts later
+completes normally with the usual wait states. No write is made or repeated
+after a core reset, whether the number of writes so far is odd or even.
 
 While ``apb_presetn`` is low the APB slave is in reset and the core register
-values are kept. Both ends of every crossing are cleared, so no write is
-made or repeated, whether the number of writes so far is odd or even. An
-access in progress is abandoned. ``apb_pready`` stays low until the slave has
-left reset, which is at the second rising edge of ``apb_pclk`` after
-``apb_presetn`` rises, so an access that starts in the first cycle after the
-reset ends completes normally.
+values are kept. An access in progress is abandoned. A write that the slave
+had already passed to the core takes effect whole or not at all, and no
+write is made or repeated after the reset, whether the number of writes so
+far is odd or even. ``apb_pready`` stays low until the slave has left reset,
+which is at the second rising edge of ``apb_pclk`` after ``apb_presetn``
+rises, and from the next cycle ``ID`` and ``BUS_STATUS`` answer without wait
+states. The slave passes no core-register access to the core before the
+eighth rising edge of ``apb_pclk`` after ``apb_presetn`` rises, so that the
+acknowledgement of an access from before the reset cannot complete a new
+one. An access to a core register that starts earlier completes normally
+but waits until then. One that starts in the first cycle after the slave
+leaves reset therefore has five more wait states than usual, one that starts
+in the second cycle has four more, and one that starts in the sixth cycle or
+later has none.
 
 In mode ``shift`` (``scan_mode`` and ``scan_en`` high) the outputs carry no
 meaning and the eight chains run from ``scan_in[n]`` to ``scan_out[n]``.

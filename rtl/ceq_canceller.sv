@@ -92,6 +92,7 @@ module ceq_canceller #(
   localparam logic [1:0] KIND_BODY = 2'd0;
   localparam logic [1:0] KIND_TAP = 2'd1;
   localparam logic [1:0] KIND_LATE = 2'd2;
+  localparam logic [1:0] KIND_RESTART = 2'd3;
   localparam int QUEUE_DEPTH = 4;
   localparam int VALUE_DEPTH = 4;
 
@@ -693,8 +694,10 @@ module ceq_canceller #(
   logic [30:0]      skid_head;
   logic [30:0]      port_word;
   logic [30:0]      port_hold;
+  logic [30:0]      port_ready_word;
   logic             port_valid;
   logic             port_next_valid;
+  logic             restart_pending;
 
   assign skid_push = emit_body || emit_tap;
   assign skid_in = emit_tap
@@ -741,17 +744,28 @@ module ceq_canceller #(
     end
   end
 
-  // tfm_req_ready only selects between the two inputs of each port register's mux.
-  assign port_hold = port_valid ? port_word : skid_head;
-  assign port_next_valid = port_valid || (skid_count != '0);
+  // The first word after a reset is the restart, which tells the engine to drop
+  // this client's partial body. It enters both mux inputs, so tfm_req_ready still
+  // only selects between the two inputs of each port register's mux.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      restart_pending <= 1'b1;
+    end else begin
+      restart_pending <= 1'b0;
+    end
+  end
+
+  assign port_ready_word = restart_pending ? {1'b1, KIND_RESTART, 28'd0} : skid_head;
+  assign port_hold = port_valid ? port_word : port_ready_word;
+  assign port_next_valid = port_valid || (skid_count != '0) || restart_pending;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       port_valid <= 1'b0;
       port_word <= '0;
     end else begin
-      port_valid <= tfm_req_ready ? (skid_count != '0) : port_next_valid;
-      port_word <= tfm_req_ready ? skid_head : port_hold;
+      port_valid <= tfm_req_ready ? ((skid_count != '0) || restart_pending) : port_next_valid;
+      port_word <= tfm_req_ready ? port_ready_word : port_hold;
     end
   end
 
@@ -765,7 +779,8 @@ module ceq_canceller #(
     if (!core_rst_n) begin
       body_done <= 1'b0;
     end else begin
-      body_done <= port_valid && tfm_req_ready && port_word[30] && (port_word[29:28] != KIND_TAP);
+      // last word of kind 0 or 2
+      body_done <= port_valid && tfm_req_ready && port_word[30] && !port_word[28];
     end
   end
 

@@ -70,6 +70,8 @@ module ceq_equalizer (
   // handshake state
   logic                    go;
   logic                    port_valid;
+  logic                    port_kept;
+  logic                    aligned;
   pair_t                   port_word;
   logic [1:0]              in_count;
   logic [1:0]              in_count_next;
@@ -193,11 +195,14 @@ module ceq_equalizer (
     end
   end
 
+  // After a reset, pairs are taken and dropped up to the first one of index 0,
+  // because the engine may still be returning a body from before the reset.
+  assign port_kept = port_valid & (aligned | (port_word.index == 12'd0));
   assign in_pop = go & (in_count != 2'd0);
-  assign in_push = port_valid & ~(go & (in_count == 2'd0));
+  assign in_push = port_kept & ~(go & (in_count == 2'd0));
   assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
   assign feed = (in_count == 2'd0) ? port_word : in_read_pointer ? g_in_entry[1].word : g_in_entry[0].word;
-  assign feed_valid = (in_count != 2'd0) | port_valid;
+  assign feed_valid = (in_count != 2'd0) | port_kept;
 
   // The ready for the next cycle assumes that a pair arrives whenever ready is high, so it
   // never depends on rsp_valid and two skid entries cover the cycle it takes to drop.
@@ -205,12 +210,14 @@ module ceq_equalizer (
     if (!core_rst_n) begin
       rsp_ready <= 1'b0;
       port_valid <= 1'b0;
+      aligned <= 1'b0;
       in_count <= 2'd0;
       in_read_pointer <= 1'b0;
       in_write_pointer <= 1'b0;
     end else begin
       rsp_ready <= (in_count_next == 2'd0) | ((in_count_next == 2'd1) & ~rsp_ready);
       port_valid <= rsp_ready & rsp_valid;
+      aligned <= aligned | port_kept;
       in_count <= in_count_next;
       in_read_pointer <= in_read_pointer ^ in_pop;
       in_write_pointer <= in_write_pointer ^ in_push;

@@ -1,8 +1,9 @@
 // APB register block. ID and BUS_STATUS live on apb_pclk, every other register
-// on clk. A core access loads a held word (write flag, address, data) and one
-// cycle later flips a request toggle, and the core answers by applying the word
-// or taking a snapshot and flipping an acknowledge toggle. Either reset clears
-// both ends of this crossing at once, so no toggle edge is ever left in flight.
+// on clk. A core access loads a held word and flips a request toggle on the
+// same edge, and the core applies the word or takes a snapshot and flips an
+// acknowledge toggle back. Each toggle is cleared by its own domain's reset,
+// and the far end's synchronizer and edge history by a copy of that reset,
+// synchronized on both edges, which arrives two stages ahead of the toggle.
 
 module ceq_regs (
   input  logic        apb_pclk,
@@ -47,52 +48,94 @@ module ceq_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5CE0_0100;
   localparam logic [7:0] SFI_WRAP = 8'(ceq_pkg::SUPERFRAME_LEN);
+  localparam int TOGGLE_STAGES = 4;
+  localparam int CORE_DRAIN_STAGES = 6;
+  localparam int APB_DRAIN_STAGES = 5;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     BUS_IDLE,
-    BUS_LAUNCH,
     BUS_WAIT
   } bus_state_t;
 
   // Resets
   logic apb_rst_n;
+  logic apb_release_n;
+  logic apb_drain_rst_n;
+  logic core_drain_rst_n;
+  logic core_drain_release_n;
   logic core_reset_on_apb_n;
+  logic core_drain_sync;
+  logic core_drain_on_apb_n;
+  logic apb_reset_sync;
   logic apb_reset_on_core_n;
-  logic apb_end_rst_n;
-  logic core_end_rst_n;
 
   ceq_reset_sync u_apb_reset_sync (
     .clk         (apb_pclk),
     .async_rst_n (apb_presetn),
     .scan_mode   (scan_mode),
-    .rst_n       (apb_rst_n)
+    .rst_n       (apb_rst_n),
+    .release_n   (apb_release_n)
+  );
+
+  // A core access waits five more edges after a slave reset, so that an
+  // acknowledge still in flight from before the reset lands before the access
+  // waits for one.
+  ceq_reset_sync #(
+    .STAGES (APB_DRAIN_STAGES)
+  ) u_apb_drain_sync (
+    .clk         (apb_pclk),
+    .async_rst_n (apb_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (apb_drain_rst_n),
+    .release_n   ()
+  );
+
+  // The write strobe stays blocked six more edges after a core reset, so that a
+  // request launched before the bus saw the reset arrives while blocked.
+  ceq_reset_sync #(
+    .STAGES (CORE_DRAIN_STAGES)
+  ) u_core_drain_sync (
+    .clk         (clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_drain_rst_n),
+    .release_n   (core_drain_release_n)
   );
 
   ceq_reset_sync u_core_reset_on_apb_sync (
     .clk         (apb_pclk),
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_reset_on_apb_n)
+    .rst_n       (core_reset_on_apb_n),
+    .release_n   ()
   );
 
-  ceq_reset_sync u_apb_reset_on_core_sync (
-    .clk         (clk),
-    .async_rst_n (apb_presetn),
-    .scan_mode   (scan_mode),
-    .rst_n       (apb_reset_on_core_n)
+  // Each reset is copied into the other domain through a plain synchronizer,
+  // so the copy asserts and releases only on that domain's edges.
+  ceq_sync u_core_drain_on_apb_sync (
+    .clk      (apb_pclk),
+    .rst_n    (1'b1),
+    .async_in (core_drain_release_n),
+    .sync_out (core_drain_sync)
   );
 
-  // Either reset clears both ends of the crossing.
-  assign apb_end_rst_n = apb_rst_n & core_reset_on_apb_n;
-  assign core_end_rst_n = core_rst_n & apb_reset_on_core_n;
+  ceq_sync u_apb_reset_on_core_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (apb_release_n),
+    .sync_out (apb_reset_sync)
+  );
+
+  assign core_drain_on_apb_n = scan_mode ? core_drain_rst_n : core_drain_sync;
+  assign apb_reset_on_core_n = scan_mode ? apb_rst_n : apb_reset_sync;
 
   // Address decode
-  logic       core_in_reset;
-  logic       address_aligned;
-  logic [3:0] address_word;
-  logic       id_hit;
-  logic       bus_status_hit;
-  logic       core_hit;
+  logic        core_in_reset;
+  logic        address_aligned;
+  logic [3:0]  address_word;
+  logic        id_hit;
+  logic        bus_status_hit;
+  logic        core_hit;
   logic [31:0] bus_read_value;
 
   assign core_in_reset = ~core_reset_on_apb_n;
@@ -112,14 +155,13 @@ module ceq_regs (
     end
   end
 
-  // Bus side and crossing
+  // Bus side
   bus_state_t  bus_state;
   logic        ready;
   logic        error;
   logic [31:0] read_data;
-  logic        acknowledge_done;
-  logic        acknowledge_sync;
-  logic        acknowledge_seen;
+  logic        core_accepted;
+  logic        launch;
   logic        request_toggle;
   logic        held_write;
   logic [3:0]  held_address;
@@ -129,19 +171,23 @@ module ceq_regs (
   logic [31:0] held_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0] snapshot;
-  logic        access_start;
+  logic        acknowledge_sync;
+  logic        acknowledge_seen;
+  logic        acknowledge_done;
   logic        request_sync;
   logic        request_seen;
   logic        request_fire;
   logic        acknowledge_toggle;
 
-  assign access_start = (bus_state == BUS_IDLE) && !ready && apb_psel;
+  assign core_accepted = core_hit && !core_in_reset;
+  assign launch = (bus_state == BUS_IDLE) && !ready && apb_psel && core_accepted && apb_drain_rst_n;
 
   // Bus state machine
-  // The core reset seen here asserts asynchronously. However ready and the state
-  // resolve at that edge, the access still ends with pslverr, because error only
-  // falls once the acknowledge is back. An access phase found in idle (after a
-  // slave reset, or after such an edge) is taken as a new access.
+  // The core reset seen here asserts asynchronously, so that an access in
+  // progress ends with pslverr at once. A launch on the edge where it asserts
+  // may resolve either way, and the core drops a request launched then. An
+  // access phase found in idle (after a slave reset, or while the slave drains)
+  // is taken as a new access.
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       bus_state <= BUS_IDLE;
@@ -150,36 +196,25 @@ module ceq_regs (
       read_data <= '0;
     end else if (ready) begin
       if (apb_penable) begin
-        bus_state <= BUS_IDLE;
         ready <= 1'b0;
       end
-    end else begin
-      case (bus_state)
-        BUS_IDLE: begin
-          if (apb_psel) begin
-            if (core_hit && !core_in_reset) begin
-              bus_state <= BUS_LAUNCH;
-            end else begin
-              ready <= 1'b1;
-            end
-            error <= !(id_hit || bus_status_hit);
-            read_data <= bus_read_value;
-          end
-        end
-        BUS_LAUNCH: begin
+    end else if (bus_state == BUS_IDLE) begin
+      if (apb_psel) begin
+        if (launch) begin
           bus_state <= BUS_WAIT;
+        end else if (!core_accepted) begin
+          ready <= 1'b1;
         end
-        default: begin
-          if (core_in_reset || acknowledge_done) begin
-            bus_state <= BUS_IDLE;
-            ready <= 1'b1;
-            error <= core_in_reset || !acknowledge_done;
-            if (acknowledge_done && !held_write) begin
-              read_data <= snapshot;
-            end
-          end
-        end
-      endcase
+        error <= !(id_hit || bus_status_hit);
+        read_data <= bus_read_value;
+      end
+    end else if (core_in_reset || acknowledge_done) begin
+      bus_state <= BUS_IDLE;
+      ready <= 1'b1;
+      error <= core_in_reset;
+      if (acknowledge_done && !held_write) begin
+        read_data <= snapshot;
+      end
     end
   end
 
@@ -187,72 +222,68 @@ module ceq_regs (
   assign apb_pslverr = ready & error;
   assign apb_prdata = read_data;
 
-  // Held word
+  // Held word, never reset
   always_ff @(posedge apb_pclk) begin
-    if (access_start && core_hit) begin
+    if (launch) begin
       held_write <= apb_pwrite;
       held_address <= address_word;
       held_data <= apb_pwdata;
     end
   end
 
-  // Request and acknowledge, bus end
-  always_ff @(posedge apb_pclk or negedge apb_end_rst_n) begin
-    if (!apb_end_rst_n) begin
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       request_toggle <= 1'b0;
-      acknowledge_seen <= 1'b0;
-    end else begin
-      if (bus_state == BUS_LAUNCH) begin
-        request_toggle <= ~request_toggle;
-      end
-      acknowledge_seen <= acknowledge_sync;
+    end else if (launch) begin
+      request_toggle <= ~request_toggle;
     end
   end
 
-  ceq_sync u_acknowledge_sync (
+  // Acknowledge, bus end
+  ceq_sync #(
+    .STAGES (TOGGLE_STAGES)
+  ) u_acknowledge_sync (
     .clk      (apb_pclk),
-    .rst_n    (apb_end_rst_n),
+    .rst_n    (core_drain_on_apb_n),
     .async_in (acknowledge_toggle),
     .sync_out (acknowledge_sync)
   );
 
-  // This flop is kept out of the crossing reset so that a clear landing on
-  // its edge settles here, in one bit, before it reaches the state machine.
-  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      acknowledge_done <= 1'b0;
+  always_ff @(posedge apb_pclk or negedge core_drain_on_apb_n) begin
+    if (!core_drain_on_apb_n) begin
+      acknowledge_seen <= 1'b0;
     end else begin
-      acknowledge_done <= acknowledge_sync ^ acknowledge_seen;
+      acknowledge_seen <= acknowledge_sync;
     end
   end
 
-  // Request and acknowledge, core end
-  ceq_sync u_request_sync (
+  assign acknowledge_done = acknowledge_sync ^ acknowledge_seen;
+
+  // Request, core end
+  ceq_sync #(
+    .STAGES (TOGGLE_STAGES)
+  ) u_request_sync (
     .clk      (clk),
-    .rst_n    (core_end_rst_n),
+    .rst_n    (apb_reset_on_core_n),
     .async_in (request_toggle),
     .sync_out (request_sync)
   );
 
-  always_ff @(posedge clk or negedge core_end_rst_n) begin
-    if (!core_end_rst_n) begin
+  always_ff @(posedge clk or negedge apb_reset_on_core_n) begin
+    if (!apb_reset_on_core_n) begin
       request_seen <= 1'b0;
-      acknowledge_toggle <= 1'b0;
     end else begin
       request_seen <= request_sync;
-      if (request_fire) begin
-        acknowledge_toggle <= ~acknowledge_toggle;
-      end
     end
   end
 
-  // Like acknowledge_done, this flop settles a bus reset landing on its edge,
-  // so a held word is written whole or not at all.
+  assign request_fire = (request_sync ^ request_seen) & core_drain_rst_n;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      request_fire <= 1'b0;
-    end else begin
-      request_fire <= request_sync ^ request_seen;
+      acknowledge_toggle <= 1'b0;
+    end else if (request_fire) begin
+      acknowledge_toggle <= ~acknowledge_toggle;
     end
   end
 
@@ -362,6 +393,88 @@ module ceq_regs (
     if (request_fire && !held_write) begin
       snapshot <= core_read_value;
     end
+  end
+
+  // Crossing checks
+  // These flops feed only the assertions, so synthesis removes them. The launch
+  // count is cleared by the copy of the slave reset in the core, the point from
+  // which the core drops every earlier request.
+  logic [36:0] held_word;
+  logic [36:0] held_before;
+  logic [2:0]  held_age;
+  logic [7:0]  launch_count;
+  logic [7:0]  launch_count_loaded;
+  logic [31:0] snapshot_before;
+  logic [2:0]  snapshot_age;
+  logic [7:0]  fire_count;
+  logic [7:0]  fire_count_launched;
+  logic        bus_done;
+
+  assign held_word = {held_write, held_address, held_data};
+  assign bus_done = (bus_state == BUS_WAIT) && !ready && acknowledge_done && !core_in_reset;
+
+  always_ff @(posedge clk) begin
+    held_before <= held_word;
+    if (held_word == held_before) begin
+      if (held_age != 3'd7) begin
+        held_age <= held_age + 3'd1;
+      end
+    end else begin
+      held_age <= '0;
+    end
+  end
+
+  always_ff @(posedge apb_pclk or negedge apb_reset_on_core_n) begin
+    if (!apb_reset_on_core_n) begin
+      launch_count <= '0;
+    end else if (launch) begin
+      launch_count <= launch_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge apb_reset_on_core_n) begin
+    if (!apb_reset_on_core_n) begin
+      launch_count_loaded <= '0;
+    end else if (request_fire) begin
+      launch_count_loaded <= launch_count;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    snapshot_before <= snapshot;
+    if (snapshot == snapshot_before) begin
+      if (snapshot_age != 3'd7) begin
+        snapshot_age <= snapshot_age + 3'd1;
+      end
+    end else begin
+      snapshot_age <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fire_count <= '0;
+    end else if (request_fire) begin
+      fire_count <= fire_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (launch) begin
+      fire_count_launched <= fire_count;
+    end
+  end
+
+  // A load must use a word that has been still for the whole synchronizer,
+  // and must answer a request that nothing has answered yet.
+  always @(posedge clk) begin
+    assert (!request_fire || held_age >= 3'(TOGGLE_STAGES - 1));
+    assert (!request_fire || launch_count != launch_count_loaded);
+  end
+
+  always @(posedge apb_pclk) begin
+    assert (!(bus_done && !held_write) || snapshot_age >= 3'(TOGGLE_STAGES - 1));
+    assert (!bus_done || fire_count != fire_count_launched);
   end
 
 endmodule

@@ -67,7 +67,8 @@ module ceq_top #(
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .release_n   ()
   );
 
   // Chains are stitched in the flow.

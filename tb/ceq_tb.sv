@@ -18,6 +18,9 @@ module ceq_tb;
   localparam int MAX_RANGES = 64;
   localparam int RESPONSE_DELAY = 256;
   localparam int NOMINAL_CYCLES = 71875;
+  localparam int RESTART_EDGE = 3;
+  localparam int SWEEP_STEPS = 61;
+  localparam real SWEEP_STEP_NS = 4.0;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -37,6 +40,8 @@ module ceq_tb;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_0218;
   localparam logic [31:0] THR_MIN_RESET = 32'h0000_0040;
   localparam logic [31:0] NOISE_RESET = 32'h0040_0000;
+  localparam logic [1:0] KIND_RESTART = 2'd3;
+  localparam logic [31:0] THR_MIN_SWEEP = 32'h0000_3FFF;
 
   // ports
   logic clk = 1'b0;
@@ -162,6 +167,7 @@ module ceq_tb;
   bit late_allowed = 1'b0;
   int prerelease_req = 0;
   int prerelease_body = 0;
+  int restart_holdoff = 0;
   int script_errors = 0;
 
   // sample feeder state
@@ -211,9 +217,18 @@ module ceq_tb;
   int body_sample_errors = 0;
   int body_tap_errors = 0;
 
+  // restart and dropped pairs, both due from time zero
+  bit restart_due = 1'b1;
+  bit restart_offered = 1'b0;
+  int restart_wait = 0;
+  int restarts_seen = 0;
+  bit rsp_dropping = 1'b1;
+  int pairs_dropped = 0;
+
   // engine and demapper drive state
   int rsp_driven_serial = -1;
   int rsp_driven_pair = 0;
+  int rsp_driven_range = 0;
   int holdoff_left = 0;
   bit holdoff_started = 1'b0;
   int ready_burst = 0;
@@ -272,8 +287,10 @@ module ceq_tb;
       end
     end
 
-    // request ready
-    if (ready_mode == READY_ALWAYS) begin
+    // request ready, with the restart taken at once unless held off
+    if (restart_due && restart_wait > 0) begin
+      tfm_req_ready <= 1'b0;
+    end else if (ready_mode == READY_ALWAYS || (ready_mode == READY_HOLDOFF && tfm_req_valid && tfm_req_kind == KIND_RESTART)) begin
       tfm_req_ready <= 1'b1;
     end else if (ready_mode == READY_RANDOM) begin
       if (ready_burst > 0) begin
@@ -324,6 +341,7 @@ module ceq_tb;
     end else if (range_current < ranges_total && cycle >= range_cycle[range_current] && !(rsp_gaps && $urandom % 4 == 0)) begin
       tfm_rsp_valid <= 1'b1;
       rsp_driven_serial <= pairs_accepted;
+      rsp_driven_range <= range_current;
       rsp_driven_pair <= range_start[range_current] + range_offset;
       tfm_rsp_last <= response_mem[range_start[range_current] + range_offset][76];
       tfm_rsp_index <= response_mem[range_start[range_current] + range_offset][75:64];
@@ -347,9 +365,11 @@ module ceq_tb;
     int ranges_next;
     int head_next;
     int tail_next;
+    bit discard_output;
 
     cycle <= cycle + 1;
     ranges_next = ranges_total;
+    discard_output = 1'b0;
 
     // watchdog and error limit
     if (cycle > watchdog_cycles) begin
@@ -370,7 +390,8 @@ module ceq_tb;
     if (!rst_n || reset_falls != reset_falls_seen) begin
       reset_falls_seen <= reset_falls;
       reset_edges <= reset_edges + 1;
-      run_edges <= 0;
+      // a pulse between two edges already counts this edge as the first after it
+      run_edges <= rst_n ? 1 : 0;
       if ((released_once || reset_edges >= 2) && (tfm_req_valid !== 1'b0 || tfm_rsp_ready !== 1'b0 || dmp_valid !== 1'b0)) begin
         monitor_error($sformatf("link active in core reset: tfm_req_valid %b tfm_rsp_ready %b dmp_valid %b", tfm_req_valid, tfm_rsp_ready, dmp_valid));
       end
@@ -386,6 +407,10 @@ module ceq_tb;
       captured_upto <= -1;
       req_held <= 1'b0;
       dmp_held <= 1'b0;
+      restart_due <= 1'b1;
+      restart_offered <= 1'b0;
+      restart_wait <= restart_holdoff;
+      rsp_dropping <= 1'b1;
     end else begin
       reset_edges <= 0;
       released_once <= 1'b1;
@@ -412,6 +437,26 @@ module ceq_tb;
       position = req_count % WORDS_PER_BODY;
       body = req_count / WORDS_PER_BODY;
 
+      // The first word offered after every core reset must be one restart,
+      // offered from the fourth edge after rst_n rises, and no other word may
+      // use kind 3. A missing restart is reported once.
+      if (run_edges < RESTART_EDGE && tfm_req_valid) begin
+        monitor_error($sformatf("tfm_req_valid high at edge %0d after the core reset ends", run_edges + 1));
+      end
+      if (run_edges == RESTART_EDGE && restart_due && !(tfm_req_valid && tfm_req_kind == KIND_RESTART)) begin
+        monitor_error($sformatf("no restart offered at edge %0d after the core reset ends", RESTART_EDGE + 1));
+      end
+      if (tfm_req_valid && !req_held) begin
+        if (tfm_req_kind == KIND_RESTART) begin
+          if (!restart_due) monitor_error("restart offered with no core reset since the last one");
+          restart_offered <= 1'b1;
+        end else if (restart_due) begin
+          monitor_error($sformatf("kind %0d word offered before the restart that follows a core reset", tfm_req_kind));
+          restart_due <= 1'b0;
+        end
+      end
+      if (restart_due && restart_wait > 0) restart_wait <= restart_wait - 1;
+
       // A sample offered before the newer sample of its ring slot has even
       // arrived was read in time, so it must not be marked late.
       if (tfm_req_valid && !req_held && position < BODY_LEN && tfm_req_kind == 2'd2
@@ -428,47 +473,70 @@ module ceq_tb;
         end
         if (tfm_req_ready) begin
           req_held <= 1'b0;
-          expected = request_mem[req_count];
-          if (body >= bodies_expected) begin
-            monitor_error($sformatf("tfm_req word %0d after the last expected body: %08h", req_count, req_word));
-          end else if (position < BODY_LEN && tfm_req_kind == 2'd2) begin
-            if (!late_allowed) monitor_error($sformatf("tfm_req body %0d sample %0d sent with kind 2", body, position));
-            if (late_run_over) monitor_error($sformatf("tfm_req body %0d sample %0d starts a second run of kind 2", body, position));
-            if (tfm_req_last != expected[28]) monitor_error($sformatf("tfm_req body %0d sample %0d last %b, expected %b", body, position, tfm_req_last, expected[28]));
-            late_total <= late_total + 1;
-          end else if (req_word != expected[30:0]) begin
-            if (position < BODY_LEN) body_sample_errors <= body_sample_errors + 1;
-            else body_tap_errors <= body_tap_errors + 1;
-            show_mismatch($sformatf("tfm_req body %0d word %0d: expected kind %0d last %0d i %04h q %04h, got kind %0d last %0d i %04h q %04h",
-                                    body, position, expected[30:29], expected[28], expected[27:14], expected[13:0],
-                                    tfm_req_kind, tfm_req_last, tfm_req_i, tfm_req_q));
+          if (tfm_req_kind == KIND_RESTART) begin
+            if (tfm_req_i != 14'h0 || tfm_req_q != 14'h0 || tfm_req_last != 1'b1) begin
+              monitor_error($sformatf("restart word with i %04h q %04h last %b", tfm_req_i, tfm_req_q, tfm_req_last));
+            end
+
+            // The engine drops this client's partial body and its pending pairs.
+            if (restart_due) begin
+              restart_due <= 1'b0;
+              restarts_seen <= restarts_seen + 1;
+              discard_output = 1'b1;
+              req_count <= 0;
+              body_sample_errors <= 0;
+              body_tap_errors <= 0;
+              late_run_seen <= 1'b0;
+              late_run_over <= 1'b0;
+            end
+          end else begin
+            // counting engine: kind and last follow from the count alone
+            if ((position < BODY_LEN) == (tfm_req_kind == 2'd1)
+                || tfm_req_last != (position == BODY_LEN - 1 || position == WORDS_PER_BODY - 1)) begin
+              monitor_error($sformatf("tfm_req word %0d of body %0d has kind %0d and last %b", position, body, tfm_req_kind, tfm_req_last));
+            end
+            expected = request_mem[req_count];
+            if (body >= bodies_expected) begin
+              monitor_error($sformatf("tfm_req word %0d after the last expected body: %08h", req_count, req_word));
+            end else if (position < BODY_LEN && tfm_req_kind == 2'd2) begin
+              if (!late_allowed) monitor_error($sformatf("tfm_req body %0d sample %0d sent with kind 2", body, position));
+              if (late_run_over) monitor_error($sformatf("tfm_req body %0d sample %0d starts a second run of kind 2", body, position));
+              if (tfm_req_last != expected[28]) monitor_error($sformatf("tfm_req body %0d sample %0d last %b, expected %b", body, position, tfm_req_last, expected[28]));
+              late_total <= late_total + 1;
+            end else if (req_word != expected[30:0]) begin
+              if (position < BODY_LEN) body_sample_errors <= body_sample_errors + 1;
+              else body_tap_errors <= body_tap_errors + 1;
+              show_mismatch($sformatf("tfm_req body %0d word %0d: expected kind %0d last %0d i %04h q %04h, got kind %0d last %0d i %04h q %04h",
+                                      body, position, expected[30:29], expected[28], expected[27:14], expected[13:0],
+                                      tfm_req_kind, tfm_req_last, tfm_req_i, tfm_req_q));
+            end
+            // Words read before the overwrite may precede the stale ones, but
+            // once the stream runs it stays ahead of capture.
+            if (position < BODY_LEN && tfm_req_kind == 2'd2) late_run_seen <= 1'b1;
+            if (position < BODY_LEN && tfm_req_kind == 2'd0 && late_run_seen) late_run_over <= 1'b1;
+            if (position == WORDS_PER_BODY - 1) begin
+              if (body_sample_errors + body_tap_errors > 0 || req_word != expected[30:0]) begin
+                $display("ERROR: [%0d] body %0d: %0d body samples and %0d taps differ", cycle, body,
+                         body_sample_errors, body_tap_errors + (req_word != expected[30:0] ? 1 : 0));
+              end
+              body_sample_errors <= 0;
+              body_tap_errors <= 0;
+              late_run_seen <= 1'b0;
+              late_run_over <= 1'b0;
+              bodies_done <= body + 1;
+              if (body + 1 < MAX_FRAMES && markers_seen > body + 1) begin
+                fc = int'(cycle - marker_cycle[body + 1]);
+                if (fc > frame_cycles_max) frame_cycles_max <= fc;
+                $display("[%0d] body %0d: last tap accepted %0d cycles after the marker of guard %0d", cycle, body, fc, body + 1);
+              end
+              if (ranges_next < MAX_RANGES) begin
+                range_start[ranges_next] <= body * BODY_LEN;
+                range_cycle[ranges_next] <= cycle + longint'(RESPONSE_DELAY);
+                ranges_next = ranges_next + 1;
+              end
+            end
+            req_count <= req_count + 1;
           end
-          // Words read before the overwrite may precede the stale ones, but
-          // once the stream runs it stays ahead of capture.
-          if (position < BODY_LEN && tfm_req_kind == 2'd2) late_run_seen <= 1'b1;
-          if (position < BODY_LEN && tfm_req_kind == 2'd0 && late_run_seen) late_run_over <= 1'b1;
-          if (position == WORDS_PER_BODY - 1) begin
-            if (body_sample_errors + body_tap_errors > 0 || req_word != expected[30:0]) begin
-              $display("ERROR: [%0d] body %0d: %0d body samples and %0d taps differ", cycle, body,
-                       body_sample_errors, body_tap_errors + (req_word != expected[30:0] ? 1 : 0));
-            end
-            body_sample_errors <= 0;
-            body_tap_errors <= 0;
-            late_run_seen <= 1'b0;
-            late_run_over <= 1'b0;
-            bodies_done <= body + 1;
-            if (body + 1 < MAX_FRAMES && markers_seen > body + 1) begin
-              fc = int'(cycle - marker_cycle[body + 1]);
-              if (fc > frame_cycles_max) frame_cycles_max <= fc;
-              $display("[%0d] body %0d: last tap accepted %0d cycles after the marker of guard %0d", cycle, body, fc, body + 1);
-            end
-            if (ranges_next < MAX_RANGES) begin
-              range_start[ranges_next] <= body * BODY_LEN;
-              range_cycle[ranges_next] <= cycle + longint'(RESPONSE_DELAY);
-              ranges_next = ranges_next + 1;
-            end
-          end
-          req_count <= req_count + 1;
         end else begin
           req_held <= 1'b1;
           req_held_word <= req_word;
@@ -478,22 +546,33 @@ module ceq_tb;
         req_held <= 1'b0;
       end
 
-      // transform response
+      // transform response, where pairs after a core reset are dropped up to index 0
       if (tfm_rsp_valid && tfm_rsp_ready) begin
-        if (tail_next - head_next >= QUEUE_DEPTH) begin
+        if (rsp_dropping && tfm_rsp_index != 12'd0) begin
+          pairs_dropped <= pairs_dropped + 1;
+        end else if (tail_next - head_next >= QUEUE_DEPTH) begin
           monitor_error("more than 256 pairs in the equalizer");
         end else begin
+          rsp_dropping <= 1'b0;
           queue_pair[tail_next % QUEUE_DEPTH] <= rsp_driven_pair;
           queue_cycle[tail_next % QUEUE_DEPTH] <= cycle;
           tail_next = tail_next + 1;
         end
         pairs_accepted <= pairs_accepted + 1;
-        if (range_offset == BODY_LEN - 1) begin
-          range_offset <= 0;
-          range_current <= range_current + 1;
-        end else begin
-          range_offset <= range_offset + 1;
+
+        // A pair that was held when its range was discarded moves no range.
+        if (rsp_driven_range == range_current) begin
+          if (range_offset == BODY_LEN - 1) begin
+            range_offset <= 0;
+            range_current <= range_current + 1;
+          end else begin
+            range_offset <= range_offset + 1;
+          end
         end
+      end
+      if (discard_output) begin
+        range_current <= ranges_next;
+        range_offset <= 0;
       end
 
       // demapper
@@ -805,6 +884,7 @@ module ceq_tb;
     errors = monitor_errors + script_errors + apb_monitor_errors;
     $display("run %s: %0d cycles, %0d request words checked in the last epoch, %0d late, %0d symbols checked, %0d lost in resets",
              test_name, cycle, req_count, late_total, symbols_checked, symbols_lost);
+    $display("run %s: %0d restarts taken, %0d pairs dropped after core resets", test_name, restarts_seen, pairs_dropped);
     if (frame_cycles_max > 0) $display("FIGURE frame_cycles %0d", frame_cycles_max);
     if (eq_latency_max > 0) $display("FIGURE eq_latency_cycles %0d", eq_latency_max);
     if (errors > 0) begin
@@ -934,6 +1014,190 @@ module ceq_tb;
     $display("[%0d] APB reset done in frame %0d", cycle, frame);
   endtask
 
+  // Writes that bring the count since the last reset to the wanted parity and
+  // leave THR_MIN at old_value. With the canary, the last write clears
+  // STATUS.MARK_ERR and a misplaced marker sets it again, so a replay of that
+  // write would show as a cleared bit.
+  task automatic sweep_prepare(inout int writes, input int parity, input int index, input bit canary,
+                               output logic [31:0] old_value, output logic [31:0] config_value);
+    old_value = 32'h0000_0100 + 32'(index);
+    config_value = 32'(index % 1024);
+    if ((writes + (canary ? 2 : 1)) % 2 != parity) begin
+      apb_write(ADDR_CONFIG, config_value);
+      writes += 1;
+    end else begin
+      apb_read(ADDR_CONFIG, config_value);
+    end
+    apb_write(ADDR_THR_MIN, old_value);
+    writes += 1;
+    if (canary) begin
+      apb_write(ADDR_STATUS, 32'h4);
+      writes += 1;
+      inject_sample(1'b1);
+    end
+  endtask
+
+  // APB reset asserted offset_ns after the setup phase of a THR_MIN write.
+  // Returns 1 if THR_MIN ends up with the new value.
+  task automatic sweep_apb_try(input real offset_ns, input int parity, input int index, inout int writes, output bit took);
+    logic [31:0] old_value;
+    logic [31:0] config_value;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic error;
+    int waits;
+    bit abandoned;
+    bit completed;
+    int earlier;
+    took = 1'b0;
+    sweep_prepare(writes, parity, index, 1'b1, old_value, config_value);
+    earlier = writes;
+    fork
+      apb_access(1'b1, ADDR_THR_MIN, THR_MIN_SWEEP, data, error, waits, abandoned);
+      begin
+        @(negedge apb_pclk);
+        #(offset_ns);
+        apb_presetn = 1'b0;
+      end
+    join
+    if (!abandoned && error) script_error($sformatf("THR_MIN write %.1f ns before an APB reset ended with pslverr", offset_ns));
+    completed = !abandoned && !error;
+    writes = 0;
+    repeat (2) @(posedge apb_pclk);
+    #(real'($urandom % 19000) / 1000.0);
+    apb_presetn = 1'b1;
+
+    // first access after the slave leaves reset
+    @(posedge apb_pclk);
+    @(posedge apb_pclk);
+    apb_access(1'b0, ADDR_THR_MIN, 32'h0, first, error, waits, abandoned);
+    if (error || abandoned) script_error($sformatf("first access after an APB reset: pslverr %b abandoned %b", error, abandoned));
+    check_waits(ADDR_THR_MIN, waits);
+    if (first !== old_value && first !== THR_MIN_SWEEP) begin
+      script_error($sformatf("APB reset %.1f ns into a THR_MIN write after %0d writes: read %08h, old %08h, new %08h",
+                             offset_ns, earlier, first, old_value, THR_MIN_SWEEP));
+    end
+    if (completed && first !== THR_MIN_SWEEP) script_error($sformatf("THR_MIN write completed %.1f ns before an APB reset was lost", offset_ns));
+    if (offset_ns < 9.0 && first !== old_value) script_error("a write that the slave never saw took effect");
+    took = first === THR_MIN_SWEEP;
+
+    // nothing lands late, and no other register moves
+    wait_cycles(24);
+    check_read(ADDR_THR_MIN, first, "THR_MIN settled after an APB reset");
+    check_read(ADDR_CONFIG, config_value, "CONFIG kept through an APB reset");
+    check_read(ADDR_SFI, 32'h0, "SFI after an APB reset");
+    check_read(ADDR_STATUS, 32'h4, "STATUS.MARK_ERR after an APB reset");
+  endtask
+
+  // Core reset asserted offset_ns after the setup phase of a THR_MIN write,
+  // then an access in the first apb_pclk cycle after rst_n rises.
+  task automatic sweep_core_try(input real offset_ns, input int parity, input int index, inout int writes,
+                                output bit completed);
+    logic [31:0] old_value;
+    logic [31:0] config_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic error;
+    int waits;
+    bit abandoned;
+    realtime fall;
+    realtime done;
+    int restarts_before;
+    sweep_prepare(writes, parity, index, 1'b0, old_value, config_value);
+    restarts_before = restarts_seen;
+    fork
+      begin
+        apb_access(1'b1, ADDR_THR_MIN, THR_MIN_SWEEP, data, error, waits, abandoned);
+        done = $realtime;
+      end
+      begin
+        @(negedge apb_pclk);
+        #(offset_ns);
+        rst_n = 1'b0;
+        fall = $realtime;
+      end
+    join
+    completed = !error;
+    if (abandoned) script_error("THR_MIN write across a core reset was abandoned");
+
+    // The access ends at the apb_pclk edge half a cycle before done, and its
+    // outcome is fixed one cycle earlier, at the edge where apb_pready rises.
+    if (!error && fall < done - 30.5) begin
+      script_error($sformatf("THR_MIN write completed without pslverr although rst_n fell %.1f ns before apb_pready rose",
+                             done - 30.0 - fall));
+    end
+    writes = 0;
+    repeat (3) @(posedge clk);
+    #(real'($urandom % 4000) / 1000.0);
+    rst_n = 1'b1;
+
+    // A write or a read in the first cycle. One that starts while CORE_RESET
+    // is 1 ends with pslverr and no effect.
+    expected = THR_MIN_RESET;
+    if (index % 2 == 1) begin
+      apb_access(1'b1, ADDR_THR_MIN, 32'h0000_2AAA, data, error, waits, abandoned);
+      if (!error) begin
+        expected = 32'h0000_2AAA;
+        writes += 1;
+      end
+    end else begin
+      apb_access(1'b0, ADDR_THR_MIN, 32'h0, data, error, waits, abandoned);
+      if (!error && data !== THR_MIN_RESET) script_error($sformatf("THR_MIN read %08h in the first cycle after a core reset", data));
+    end
+    if (abandoned) script_error("first access after a core reset was abandoned");
+    wait_core_ready();
+
+    // reset values, with no write replayed
+    check_read(ADDR_THR_MIN, expected, $sformatf("THR_MIN after a core reset %.1f ns into a write", offset_ns));
+    check_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after a core reset");
+    check_read(ADDR_SFI, 32'h0, "SFI after a core reset");
+    wait_cycles(24);
+    check_read(ADDR_THR_MIN, expected, "THR_MIN settled after a core reset");
+    expect_restart(restarts_before, pairs_dropped, 1'b0);
+  endtask
+
+  task automatic test_reset_sweep();
+    int writes;
+    int index;
+    int took_count [2];
+    int completed_count [2];
+    bit result;
+    writes = 0;
+    index = 0;
+    took_count = '{0, 0};
+    completed_count = '{0, 0};
+
+    // APB reset alone, parity 1 for an odd count and 0 for an even one,
+    // after the frame start that makes later markers misplaced
+    inject_sample(1'b1);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      for (int parity = 1; parity >= 0; parity--) begin
+        sweep_apb_try(SWEEP_STEP_NS * real'(step), parity, index, writes, result);
+        if (result) took_count[parity]++;
+        index++;
+      end
+    end
+    $display("APB reset sweep: new value taken %0d of %0d times after an odd count and %0d of %0d after an even one",
+             took_count[1], SWEEP_STEPS, took_count[0], SWEEP_STEPS);
+    foreach (took_count[p]) begin
+      if (took_count[p] == 0 || took_count[p] == SWEEP_STEPS) script_error("the APB reset sweep did not see both the old and the new value");
+    end
+
+    // core reset alone
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      for (int parity = 1; parity >= 0; parity--) begin
+        sweep_core_try(SWEEP_STEP_NS * real'(step), parity, index, writes, result);
+        if (result) completed_count[parity]++;
+        index++;
+      end
+    end
+    $display("core reset sweep: write completed %0d of %0d times after an odd count and %0d of %0d after an even one",
+             completed_count[1], SWEEP_STEPS, completed_count[0], SWEEP_STEPS);
+    foreach (completed_count[p]) begin
+      if (completed_count[p] == 0 || completed_count[p] == SWEEP_STEPS) script_error("the core reset sweep did not see both write outcomes");
+    end
+  endtask
+
   // tests
   task automatic test_stream(input string name, input int max_bodies, input int gap, input int span,
                              input int nominal_from, input bit expect_late);
@@ -962,6 +1226,8 @@ module ceq_tb;
   task automatic test_reset_core(input string name);
     int writes;
     int pairs_before;
+    int restarts_before;
+    int dropped_before;
     writes = 0;
     load_case(name);
     if (config_mem[2] != 32'hFFFF_FFFF) script_error("the case has an SFI preload, which cannot be written before a marker on the third edge");
@@ -983,16 +1249,19 @@ module ceq_tb;
     end
     `WAIT_UNTIL(pairs_accepted >= pairs_before + 1000)
     $display("[%0d] core reset after %0d register writes", cycle, writes);
+    restarts_before = restarts_seen;
+    dropped_before = pairs_dropped;
     core_reset_in_traffic(writes);
+    expect_restart(restarts_before, dropped_before, 1'b1);
 
-    // Odd count, reset in the stream of body 1. The marker of guard 2 is in
-    // by then, so any frame-start state that outlives the reset would move
-    // the schedule of the fresh start that follows.
+    // Odd count, reset in the stream of body 1 once the engine holds about
+    // 2,000 of its samples. The marker of guard 2 is in by then, so any
+    // frame-start state that outlives the reset would move the schedule of
+    // the fresh start that follows.
     `WAIT_UNTIL(bodies_done > 0)
     if (markers_seen <= 2) body_checks(0);
-    `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 1500)
+    `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 1000)
     if (markers_seen < 3) script_error("body 1 streams before the marker of guard 2");
-    pairs_before = pairs_accepted;
     prerelease_body = 0;
     prerelease_req = prerelease_req + 1;
     apb_write(ADDR_CONFIG, 32'h0000_01F9);
@@ -1002,13 +1271,36 @@ module ceq_tb;
       apb_write(ADDR_CONFIG, 32'h0000_0135);
       writes += 1;
     end
-    `WAIT_UNTIL(pairs_accepted >= pairs_before + 1000)
-    $display("[%0d] core reset after %0d register writes", cycle, writes);
+    `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 2000)
+    if (range_current >= ranges_total) script_error("no pair is in flight at the core reset in body 1");
+    $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
+    restarts_before = restarts_seen;
+    dropped_before = pairs_dropped;
     core_reset_in_traffic(writes);
+    expect_restart(restarts_before, dropped_before, 1'b1);
 
     // fresh start
     bodies_expected = 1;
     run_bodies(1, 1'b0);
+  endtask
+
+  // Waits for the restart that follows a core reset. With drops expected,
+  // the engine must have offered pairs of the interrupted frame after the
+  // reset, which the scoreboard expects no symbol for.
+  task automatic expect_restart(input int restarts_before, input int dropped_before, input bit expect_drops);
+    // The monitor reports a restart that is never offered.
+    for (int n = 0; n < 500 && restarts_seen == restarts_before; n++) begin
+      if (!restart_offered && run_edges > RESTART_EDGE) return;
+      wait_cycles(8);
+    end
+    if (restarts_seen == restarts_before) begin
+      script_error("restart offered but not taken after the core reset");
+      return;
+    end
+    if (expect_drops) begin
+      $display("[%0d] restart taken, %0d pairs dropped after the core reset", cycle, pairs_dropped - dropped_before);
+      if (pairs_dropped == dropped_before) script_error("no pair of the interrupted frame arrived after the core reset");
+    end
   endtask
 
   // The last write before each APB reset loads SFI with the index that the
@@ -1284,7 +1576,10 @@ module ceq_tb;
       // each idle apb_pclk cycle moves the clk edges by 2.6 ns against it
       repeat (attempt % 7) @(posedge apb_pclk);
       abandon_read_at_take(ADDR_THR_MIN, found);
-      if (found) value++;
+      if (found) begin
+        value++;
+        $display("[%0d] APB reset met the core's take of a read at try %0d", cycle, attempt);
+      end
       check_read(ADDR_THR_MIN, 32'h0000_0123, "THR_MIN after a read abandoned by an APB reset");
     end
     if (value < 3) script_error($sformatf("an APB reset met the core's take of a read only %0d times", value));
@@ -1301,10 +1596,11 @@ module ceq_tb;
     @(posedge apb_pclk);
   endtask
 
-  // The request toggle flips at the second apb_pclk edge of the access and
-  // the core takes it at the third clk edge after that. The APB reset is
-  // applied only when an apb_pclk edge follows before the next clk edge, so
-  // that edge samples the raised pwrite while the take is still under way.
+  // The request is launched at the apb_pclk edge that starts the access, and
+  // in simulation the core takes it at the fifth clk edge after that. The
+  // APB reset is applied only when an apb_pclk edge follows before the next
+  // clk edge, so that edge samples the raised pwrite while the take is still
+  // under way.
   task automatic abandon_read_at_take(input logic [7:0] addr, output bit hit);
     realtime launch;
     realtime now;
@@ -1316,14 +1612,18 @@ module ceq_tb;
     apb_pwrite <= 1'b0;
     apb_paddr <= addr;
     apb_pwdata <= 32'h0000_2A5A;
-    @(negedge apb_pclk);
-    apb_penable <= 1'b1;
     @(posedge apb_pclk);
     launch = $realtime;
+    fork
+      begin
+        @(negedge apb_pclk);
+        apb_penable <= 1'b1;
+      end
+    join_none
     @(posedge clk);
     now = $realtime;
     if (now - launch > 0.2) begin
-      repeat (2) @(posedge clk);
+      repeat (4) @(posedge clk);
       now = $realtime;
       next_rise = pclk_phase_ns + 10.0 + 20.0 * ($floor((now - pclk_phase_ns - 10.0) / 20.0) + 1.0);
       hit = next_rise - now > 0.2 && now + period_ns - next_rise > 0.2;
@@ -1432,6 +1732,7 @@ module ceq_tb;
       "reset_core": begin
         watchdog_cycles = 360_000;
         stream_case = "long_echo";
+        restart_holdoff = 300;
       end
       "reset_apb": begin
         watchdog_cycles = 140_000;
@@ -1439,6 +1740,9 @@ module ceq_tb;
       end
       "collide": begin
         watchdog_cycles = 60_000;
+      end
+      "reset_sweep": begin
+        watchdog_cycles = 200_000;
       end
       "kept_cap", "long_echo", "steady_echo", "sfi": begin
         watchdog_cycles = 220_000;
@@ -1456,6 +1760,7 @@ module ceq_tb;
     if (test_name == "reset_core") test_reset_core(stream_case);
     else if (test_name == "reset_apb") test_reset_apb(stream_case);
     else if (test_name == "collide") test_collide();
+    else if (test_name == "reset_sweep") test_reset_sweep();
     else test_stream(stream_case, stream_bodies, stream_gap, stream_span, stream_nominal, stream_late);
 
     // what the case must exercise
