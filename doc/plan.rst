@@ -417,16 +417,126 @@ Clocks, resets and modes
      - both clock ports in mode ``shift``
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each is
-asserted asynchronously and released through ``ceq_reset_sync``. Register
-writes cross to the core as a held word with a synchronized toggle, and
-reads of core registers come back as a snapshot with a toggle handshake.
-Each reset is also synchronized into the other domain and clears both ends
-of every crossing, so a reset of one domain alone can neither create nor
-replay a write. The outcome at the ports is given in the interface document.
+asserted asynchronously and released through ``ceq_reset_sync`` at the
+second rising edge of its own clock. Both must be asserted together at
+power-on, because each reset also clears the far end of the register
+crossing. After a core reset the canceller's first word is the restart word,
+and the equalizer drops response pairs up to the next index 0, because the
+shared engine is not reset with the block. The outcome at the ports is given
+in the interface document.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+A core access crosses as a held word and a request toggle, and comes back as
+a snapshot and an acknowledge toggle. Both words carry the whole 32 bits, so
+a new register bit needs no new crossing. The slave loads the held word
+(write flag, address and data) and flips the request toggle at the edge that
+starts the access. The toggle passes a four-flop ``ceq_sync`` into the core,
+where a change against its edge history is the strobe that applies the word,
+or takes the snapshot, and flips the acknowledge toggle. In simulation the
+core takes a request at the fifth rising edge of ``clk`` after the
+``apb_pclk`` edge that launched it. The acknowledge passes four flops back,
+and the slave completes the access at the edge after it leaves them, which
+gives six or seven wait states at 115 and 50 MHz. Held words and the
+snapshot have no reset and load only for an accepted access, so a word that
+a strobe uses has been still for at least three edges of the far clock.
+
+A reset of one domain alone must neither create nor repeat a write, and a
+write must take effect whole or not at all. Zero-delay simulation and static
+timing show neither hazard, so the crossing follows four rules, the same in
+both directions:
+
+- A toggle is cleared by its own domain's released reset (``apb_rst_n`` or
+  ``core_rst_n``), never by the far one.
+- The far end's synchronizer and edge history are cleared by a copy of that
+  reset, taken through a two-flop ``ceq_sync`` in the far domain, so the copy
+  asserts and releases only on the far domain's edges. It is asserted within
+  three far edges, while the cleared toggle needs four to reach the edge
+  detector, so the far end is always cleared first and sees no edge.
+- A domain's own reset blocks its strobe but does not clear its own
+  synchronizer or history, which keep following the far toggle. Nothing is
+  therefore created or repeated when the reset ends, whatever the toggle's
+  parity.
+- After its reset the core keeps the strobe blocked for six more edges
+  (``u_core_drain_sync``), and the slave launches no core access for five
+  more edges (``u_apb_drain_sync``). The drains cover requests and
+  acknowledgements that were already in flight when the reset began.
+
+The bus state machine sees the core reset through its own reset synchronizer,
+which asserts asynchronously, so ``BUS_STATUS.CORE_RESET`` reads 1 at once
+and an access in progress ends with ``apb_pslverr``. While the core is in
+reset, an APB access to a core register completes with ``apb_pslverr`` and
+has no effect, and the APB-side registers stay accessible.
+
+The copies and drains follow from the two periods, T = 8.695 ns and
+P = 20 ns. Each case below is worked from the asynchronous assertion of a
+reset, with one extra edge wherever a first synchronizer stage may resolve
+late.
+
+.. list-table:: Crossing margins
+   :header-rows: 1
+
+   * - Case
+     - Worst case
+     - Guard
+     - Margin
+   * - slave reset seen by the core
+     - ``apb_rst_n`` low for more than P = 20 ns
+     - two core edges, 2T = 17.4 ns
+     - 2.6 ns
+   * - core reset seen by the slave
+     - drained core reset low for more than 7T = 60.9 ns
+     - two APB edges, 2P = 40 ns
+     - 20.9 ns
+   * - request launched as the core reset asserts
+     - strobe at most 6T = 52.2 ns after ``rst_n`` falls
+     - strobe blocked for more than 7T = 60.9 ns
+     - 8.7 ns
+   * - first request after a core reset
+     - strobe at least 2P + 4T = 74.8 ns after the core leaves reset
+     - strobe free from 7T = 60.9 ns after
+     - 13.9 ns
+   * - acknowledgement in flight at a slave reset
+     - taken at most 3T + 6P = 146.1 ns after ``apb_presetn`` falls
+     - new access takes one more than 8P = 160 ns after
+     - 13.9 ns
+
+The slave's internal reset releases at the second ``apb_pclk`` edge after
+the pin rises, so even a short pulse keeps it low for more than one APB
+period, which is more than two core periods. The core's internal reset can
+be low for just over one core period, which may fall between two APB edges,
+so the slave's copy is taken from the drained core reset instead.
+
+The last request that the slave can launch after ``rst_n`` falls flips on
+the edge where its view of the core reset asserts. It reaches the strobe at
+most six core periods later: one to the first edge, one if the first stage
+resolves late, three more stages and the edge that acts. The core leaves
+reset more than one period after ``rst_n`` falls and keeps the strobe blocked
+up to the sixth edge after that, so the request is dropped. Its access has
+already ended with ``apb_pslverr``. The first request after the reset can be
+launched at the third APB edge after the core leaves reset, since
+``CORE_RESET`` clears at the second, and it needs at least four core periods.
+A drain of five edges would leave no margin for the first case, and one of
+eight would drop the new request, so that its access never ends.
+
+After a slave reset the core can still take a request until its copy
+asserts, up to 3T later, and the acknowledgement then needs up to six APB
+periods. The slave leaves reset more than one period after ``apb_presetn``
+falls and launches a core access six edges later at the earliest, then
+accepts an acknowledgement from the following edge. A drain of four edges
+would miss by 6.1 ns.
+
+Four assertions in ``ceq_regs`` check the crossing in every simulation. A
+strobe must use a held word that was still for the three ``clk`` edges
+before it, and must answer a request that was launched since the previous
+strobe or the last slave reset. On the bus side, a completion must read a
+snapshot that was still for the three ``apb_pclk`` edges before it, and must
+follow a strobe made since the access was launched.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
 ``scan_en`` are 1, clock gates are forced on through their test enable, and
-the reset synchronizers are bypassed. Eight chains are stitched, seven on
+the reset synchronizers, drains and reset copies are bypassed. Eight chains are stitched, seven on
 ``clk`` and one on ``apb_pclk``. Chains never mix clock domains and never end
 on a synchronizer's first stage.
 
@@ -437,30 +547,40 @@ The outline follows the synthesized netlist. Utilization is taken as
 OpenROAD reports it, the standard cells (logic, spares, clock and repair
 buffers, no fill) plus the macros over the core area, and is 53% on the final
 database. The floorplan hook measures the cell area after scan replacement,
-adds 2% for spares and 15% for the repair and clock buffers still to come,
-and sizes a 3:2 core on whole rows and sites:
+adds 2% for spares and 28% for the repair and clock buffers still to come,
+and sizes a 3:2 core on whole rows and sites. The buffer share was 15% at
+first, but the tree and its hold repair took the cells from 1.03 to
+1.30 mm2 (``runs/cts_2.rst``), which left the core at 55%.
 
-.. list-table:: Outline at 24 lanes (flow run of ``runs/place.rst``)
+.. list-table:: Outline at 24 lanes (flow run ``place_4``)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - cells after scan replacement
-     - 1.027 mm2
+     - 1.029 mm2
    * - cells planned, with spares and buffers
-     - 1.201 mm2
+     - 1.337 mm2
    * - nine macros (784.48 by 191.34 um each)
      - 1.351 mm2
-   * - core, (1.201 + 1.351) / 0.53
-     - 4.815 mm2, 2,687.5 by 1,791.7 um
+   * - core, (1.337 + 1.351) / 0.53
+     - 5.062 mm2, 2,755.7 by 1,837.1 um
    * - die, with about 10 um for the pins
-     - 2,707.7 by 1,814.4 um
+     - 2,775.8 by 1,859.8 um
 
 The macros stand in two stacks flush with the west and east core edges. Each
 facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
-edge of the master, face up into a 60 um channel that the upper macro (R0)
+edge of the master, face up into a 120 um channel that the upper macro (R0)
 faces down into. The channels hold the registers on every ``A_DOUT`` bit and
-the first level of the read mux.
+the address select of each macro, in bands of five rows along the pin edges.
+The middle of each channel is kept free of cells, because every wire between
+a channel and the rest of the block must leave through the channel's mouth
+on the centre-column side. An 80 um channel ran out of horizontal tracks
+there (``runs/route_2.rst``).
+
+Each pin edge sits 1 um inside a 7.2 um global-routing cell (grid origin at
+the die corner), so that the routing cell holding a row of pins lies almost
+wholly in the channel, where it keeps its capacity.
 
 .. list-table:: Macro stacks, from the south edge
    :header-rows: 1
@@ -474,16 +594,29 @@ the first level of the read mux.
      - ``u_fb[4]`` MX, channel, ``u_fb[5]`` R0, ``u_hist[0]`` MX, channel,
        ``u_hist[1]`` R0
 
-A stack is 5 x 191.34 + 2 x 60 = 1,076.7 um tall, which leaves north-west and
-north-east corners of about 715 um over the stacks. The centre column between
-the stacks is 2,687.5 - 2 x 784.5 = 1,118.6 um wide. The correlator takes the
-centre column, the merge unit sits at the mouth of the history channel with
-the equalizer in the north-east corner beside the demapper pins, and the
-canceller and the transform port registers take the north band. Capture, the
-registers and the reset synchronizers sit in the north-west corner beside the
-west pins. Macros block Metal1 to Metal4, so only Metal5 crosses them. No
+The west stack is 5 x 191.34 + 2 x 120 = 1,196.7 um tall before the
+alignment steps. The centre column between the stacks is 2,755.7 -
+2 x 784.5 = 1,186.7 um wide. The correlator takes the centre column, the
+merge unit sits at the mouth of the history channel with the equalizer in the
+north-east corner beside the demapper pins, and the canceller and the
+transform port registers take the north band. Capture, the registers and the
+reset synchronizers sit in the north-west corner beside the west pins. No
 north pin sits above a macro: the transform link's 112 pins share the centre
-column's 1,118 um, about 10 um a pin.
+column, about 10 um a pin.
+
+Macros block Metal1 to Metal4, so only Metal5, which runs east and west,
+crosses them, and no wire can go north or south over a stack. A net with pins
+in two channels of one stack, or in a channel and the corner above the
+stack, would need a detour through the mouths that the placer cannot see.
+After global placement each such net is split: the pins in every zone but
+the driver's hang behind a buffer at that zone's mouth, with at most eight
+loads to a buffer. Every remaining wire then has a route of its plain
+Manhattan length. The scan chains visit each channel in one stretch that
+enters and leaves at the mouth.
+
+Every flop that a signal port of the sample, transform or demapper link
+reaches directly is held 12 um inside its pin during global placement, so
+that the placer pulls the logic behind it toward the edge.
 
 Power grid
 ----------

@@ -13,7 +13,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export FLOW_SCAN_EN_FREE = 1
 
 # Run control
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 export FLOW_HOOKS = $(HOOKS)
 
@@ -54,6 +54,7 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/anchors.tcl
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/port_anchors.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export GPL_TIMING_DRIVEN = 0

@@ -21,10 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # Cells still to come: spares at 2% of the cell area, then port, repair and clock buffers. The
-# Liberty fanout limit of 8 alone brings about 8,000 repair buffers at placement, and the tree and
-# timing repair follow, so the buffers are planned at 15% of the cell area.
+# Liberty fanout limit of 8 alone brings about 8,000 repair buffers at placement, and the tree
+# with its hold repair took the cells from 1.03 to 1.30 mm2 by the end of clock tree synthesis,
+# so the buffers are planned at 28% of the cell area.
 set spare_share 0.02
-set buffer_share 0.15
+set buffer_share 0.28
 set final_cell_area [expr {$cell_area * (1.0 + $spare_share + $buffer_share)}]
 
 # 3:2 core at 53% utilization, macros included

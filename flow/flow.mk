@@ -15,7 +15,7 @@ STAGE_SOURCES = \
 	2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/anchors.tcl \
 	3_2_place_iop:flow/pins.tcl \
-	3_3_place_gp:flow/place.tcl,flow/spares.tcl,flow/scan.tcl \
+	3_3_place_gp:flow/port_anchors.tcl,flow/place.tcl,flow/channels.tcl,flow/spares.tcl,flow/scan.tcl \
 	3_5_place_dp:flow/detail_place.tcl \
 	4_1_cts:flow/cts.tcl
 space := $(subst ,, )

@@ -32,8 +32,14 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # Stacks from the south edge
 # The lower macro of a pair is mirrored (MX) so that its pins, on the bottom edge of the master,
-# face up into the 60 um channel, where the upper macro (R0) faces down.
-set channel 60.0
+# face up into the 120 um channel, where the upper macro (R0) faces down. A channel must carry
+# out the write bus, the address and both macros' read data to the centre column, which took
+# all the horizontal tracks of an 80 um channel at its mouth.
+# Each pin edge is moved up to 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so
+# that the cell holding a row of pins lies almost wholly in the channel and keeps its capacity.
+set channel 120.0
+set gcell 7.2
+set pin_inset 1.0
 set stacks {
     west {u_fb0 MX 0 u_fb1 R0 1 u_fb2 MX 0 u_fb3 R0 1 u_fb6 MX 0}
     east {u_fb4 MX 0 u_fb5 R0 1 u_hist0 MX 0 u_hist1 R0 1}
@@ -45,6 +51,13 @@ dict for {side stack} $stacks {
         if {$after_channel} {
             set y [expr {$y + $channel}]
         }
+        if {$orientation eq "MX"} {
+            set top [expr {ceil(($y + $macro_height - $pin_inset) / $gcell) * $gcell + $pin_inset}]
+            set y [expr {$top - $macro_height}]
+        } else {
+            set y [expr {ceil(($y + $pin_inset) / $gcell) * $gcell - $pin_inset}]
+        }
+        set y [expr {round($y * 200) / 200.0}]
         set inst [dict get $macros $name]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
@@ -78,6 +91,23 @@ foreach name [dict keys $macros] {
     set bottom [expr {max($bottom, $core_bottom)}]
     set top [expr {min($top, $core_top)}]
     create_blockage -region [list $left $bottom $right $top]
+}
+
+# Routing space in the channels
+# Only the pin-edge bands hold cells: the output registers, the address select and the buffers.
+# The middle of each channel stays clear for the wires that run out to the mouth.
+set band [expr {$pin_halo + 5 * 3.78}]
+dict for {side stack} $stacks {
+    set lower ""
+    foreach {name orientation after_channel} $stack {
+        set box [[dict get $macros $name] getBBox]
+        if {$after_channel && $lower ne ""} {
+            set bottom [expr {[$lower yMax] / double($dbu) + $band}]
+            set top [expr {[$box yMin] / double($dbu) - $band}]
+            create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $bottom [expr {[$box xMax] / double($dbu)}] $top]
+        }
+        set lower $box
+    }
 }
 
 # Report

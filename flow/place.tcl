@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_HOOKS)/spares.tcl
 source $::env(FLOW_HOOKS)/scan.tcl
+source $::env(FLOW_HOOKS)/channels.tcl
 
 # Port, scan and spare cells on the supply nets
 global_connect

@@ -136,14 +136,40 @@ dict for {clock members} $flops {
 }
 puts "Scan: [dict size $next_stage] synchronizer first stages kept off the chain ends"
 
+# Pin channels between facing macros, with their mouths on the centre-column side
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_boxes {}
+foreach lower [$block getInsts] {
+    if {![[$lower getMaster] isBlock] || [$lower getOrient] ne "MX"} {
+        continue
+    }
+    set low [$lower getBBox]
+    foreach upper [$block getInsts] {
+        if {![[$upper getMaster] isBlock] || [$upper getOrient] ne "R0"} {
+            continue
+        }
+        set high [$upper getBBox]
+        set gap [expr {[$high yMin] - [$low yMax]}]
+        if {[$high xMin] == [$low xMin] && $gap > 0 && $gap < 200 * $dbu} {
+            set mouth_x [expr {[$low xMin] < $middle ? [$low xMax] : [$low xMin]}]
+            lappend channel_boxes [list [$low xMin] [$low yMax] [$low xMax] [$high yMin] $mouth_x]
+        }
+    }
+}
+
 # Chain order
-# Each clock's flops are cut into bands of equal count from south to north, one per chain. A
-# chain runs east along the lower half of its band and back west along the upper half, so that
-# both ends lie toward the west pins.
+# No vertical layer crosses a macro, so a chain must never step from one channel to another
+# over it. The open core is walked in bands from north to south, east and west in turn. The
+# flops of each channel form one stretch, out from the mouth along its lower half and back
+# along its upper half, spliced in after the open flop nearest the mouth. The walk is then cut
+# into chains of equal length.
 set chains {}
 foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
     set seconds [dict values $next_stage]
-    set units {}
+    set open_units {}
+    set channel_units [dict create]
     foreach inst [dict get $flops $clock] {
         if {$inst in $seconds} {
             continue
@@ -153,17 +179,75 @@ foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
         if {[dict exists $next_stage [$inst getName]]} {
             lappend unit [dict get $next_stage [$inst getName]]
         }
-        lappend units [list $x $y $unit]
+        set home -1
+        foreach box $channel_boxes {
+            lassign $box left bottom right top
+            if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                set home [lsearch -exact $channel_boxes $box]
+            }
+        }
+        if {$home < 0} {
+            lappend open_units [list $x $y $unit]
+        } else {
+            dict lappend channel_units $home [list $x $y $unit]
+        }
     }
-    set units [lsort -integer -index 1 $units]
-    set per_chain [expr {int(ceil([llength $units] / double($count)))}]
+
+    set bands [expr {4 * $count}]
+    set open_units [lsort -integer -decreasing -index 1 $open_units]
+    set per_band [expr {int(ceil([llength $open_units] / double($bands)))}]
+    set walk {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lrange $open_units [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
+        if {$band % 2} {
+            lappend walk {*}[lsort -integer -decreasing -index 0 $members]
+        } else {
+            lappend walk {*}[lsort -integer -index 0 $members]
+        }
+    }
+
+    dict for {home units} $channel_units {
+        lassign [lindex $channel_boxes $home] left bottom right top mouth_x
+        set middle_y [expr {($bottom + $top) / 2}]
+        set outward {}
+        set inward {}
+        foreach unit $units {
+            lassign $unit x y
+            set reach [expr {abs($x - $mouth_x)}]
+            if {$y < $middle_y} {
+                lappend outward [list $reach $unit]
+            } else {
+                lappend inward [list $reach $unit]
+            }
+        }
+        set stretch {}
+        foreach entry [lsort -integer -index 0 $outward] {
+            lappend stretch [lindex $entry 1]
+        }
+        foreach entry [lsort -integer -decreasing -index 0 $inward] {
+            lappend stretch [lindex $entry 1]
+        }
+        set nearest 0
+        set best -1
+        set position 0
+        foreach unit $walk {
+            lassign $unit x y
+            set distance [expr {abs($x - $mouth_x) + abs($y - $middle_y)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $position
+            }
+            incr position
+        }
+        set walk [linsert $walk [expr {$nearest + 1}] {*}$stretch]
+        puts [format "Scan: channel at (%.0f, %.0f) um with %d flops joins the %s walk" \
+            [expr {$mouth_x / double($dbu)}] [expr {$middle_y / double($dbu)}] [llength $stretch] $clock]
+    }
+
+    set per_chain [expr {int(ceil([llength $walk] / double($count)))}]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set band [lrange $units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set order [concat [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] \
-                          [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
         set members {}
-        foreach unit $order {
+        foreach unit [lrange $walk [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
             lappend members {*}[lindex $unit 2]
         }
         dict set chains [expr {$first_chain + $chain}] $members

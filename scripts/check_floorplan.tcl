@@ -98,7 +98,9 @@ if {abs($aspect - 1.5) > 0.01} {
 }
 
 # Macro stacks
-# From the south edge: name, orientation, and whether a 60 um channel lies below it.
+# From the south edge: name, orientation, and whether a 120 um channel lies below it. Each pin
+# edge lies 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so a macro may sit up
+# to one cell above its plain stacking height.
 set stacks {
     west {u_fb0 MX 0 u_fb1 R0 1 u_fb2 MX 0 u_fb3 R0 1 u_fb6 MX 0}
     east {u_fb4 MX 0 u_fb5 R0 1 u_hist0 MX 0 u_hist1 R0 1}
@@ -126,19 +128,25 @@ dict for {side stack} $stacks {
         set inst [dict get $macros $name]
         set box [$inst getBBox]
         if {$after_channel} {
-            set y [expr {$y + 60.0}]
+            set y [expr {$y + 120.0}]
         }
         set x [expr {$side eq "west" ? [um [$core xMin]] : [um [$core xMax]] - [um [$box getDX]]}]
-        if {abs([um [$box xMin]] - $x) > 0.01 || abs([um [$box yMin]] - $y) > 0.01} {
-            fail [format "%s at (%.2f, %.2f), planned at (%.2f, %.2f)" $name [um [$box xMin]] [um [$box yMin]] $x $y]
+        set bottom [um [$box yMin]]
+        set pin_edge [expr {$orientation eq "MX" ? [um [$box yMax]] : $bottom}]
+        set inset [expr {$orientation eq "MX" ? 1.0 : 6.2}]
+        set residue [expr {fmod($pin_edge, 7.2)}]
+        if {abs([um [$box xMin]] - $x) > 0.01 || $bottom < $y - 0.01 || $bottom > $y + 7.21} {
+            fail [format "%s at (%.2f, %.2f), planned at (%.2f, %.2f to %.2f)" $name [um [$box xMin]] $bottom $x $y [expr {$y + 7.2}]]
+        } elseif {abs($residue - $inset) > 0.01} {
+            fail [format "%s has its pin edge at %.2f um, %.2f um into a routing cell, planned %.1f" $name $pin_edge $residue $inset]
         } elseif {[$inst getOrient] ne $orientation} {
             fail "$name is [$inst getOrient], planned $orientation"
         } elseif {![$inst isFixed]} {
             fail "$name is not fixed"
         } else {
-            pass "$name $orientation flush with the $side core edge at y [format %.2f $y]"
+            pass "$name $orientation flush with the $side core edge at y [format %.2f $bottom]"
         }
-        set y [expr {$y + [um [$box getDY]]}]
+        set y [expr {$bottom + [um [$box getDY]]}]
     }
 }
 
