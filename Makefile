@@ -15,6 +15,11 @@ include flow/flow.mk
 model:
 	$(PYTHON) model/test_model.py
 
+# Estimator against the true channel, for the cases of the second plan review
+.PHONY: review-cases
+review-cases:
+	$(PYTHON) model/test_review.py
+
 cases:
 	$(PYTHON) model/gen_cases.py
 
@@ -48,11 +53,29 @@ ci-floorplan:
 scan-check:
 	bash tests/scan/run.sh
 
-# Full sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command
+# Spare-cell map, clock report at each corner and port register distances, on the final database
+.PHONY: spare-map clock-report port-flops
+spare-map:
+	openroad -exit -no_init scripts/spare_map.tcl
+
+clock-report:
+	status=0; for corner in slow typ fast; do \
+		CORNER=$$corner SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+port-flops:
+	openroad -exit -no_init scripts/port_flops.tcl
+
+# Full sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
+# The own checks all run before the command, and any that failed stops make after it.
 signoff: final
-	$(MAKE) xcheck
-	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(CONFIG)
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb || status=1; \
+	FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k spare-map clock-report port-flops || status=1; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

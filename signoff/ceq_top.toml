@@ -3,10 +3,15 @@ include = "signoff/ceq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The logic checks can run before routing on an earlier database, as in -D database=4_cts.
+[vars]
+results = "build/flow/results/ihp-sg13g2/ceq_top/base"
+database = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ceq_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ceq_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ceq_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$database.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,19 +21,66 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The SRAM's fast view is characterised at -55 C, the kit's fast corner at -40 C.
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"]
-
+# The kit's SRAM views are found by name at every corner, the fast one at -55 C. The read data's
+# capacitance limit, given in the wrong unit, is read as the 0.064 pF that the flow uses too.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The drop is fed from the block's supply pins, the TopMetal1 straps over the whole block, which
+# the chip's grid joins.
+[power]
+workload = "test=workload,seed=1"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at the floorplan and the eight chains are stitched after global placement"
+
+# Crossings between clk and apb_pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+stages = 4
+reason = "a register access is a toggle request and a toggle acknowledge, each through a synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*", "u_regs.snapshot"]
+reason = "the held word and the read snapshot stay still until the toggle that follows them has passed its synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset port asserts at once and releases through a reset synchronizer of the domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["*_sync.release_out"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a synchronizer there"
+
+# In shift the reset synchronizers are bypassed, so the reset ports clear both domains directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets still while it shifts"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "no register has a field in bit 31 and the ID value has it clear, so the bit always reads zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 13, so synthesis drops those bits of the held word"
 
 # The project's own checks, each shown to fail on a bad input
 [[fault]]
@@ -41,7 +93,7 @@ name = "floorplan_routing_layer"
 build = "sed -i 's/^export MAX_ROUTING_LAYER = Metal5/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk"
 command = "openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "FAIL: MAX_ROUTING_LAYER is TopMetal1"
-needs = ["build/flow/results/ihp-sg13g2/ceq_top/base/3_place.odb"]
+needs = ["$results/3_place.odb"]
 
 [[fault]]
 patch = "tests/faults/xcheck_skid_count_reset.patch"
@@ -53,4 +105,18 @@ name = "scan_chains_crossed"
 build = "openroad -exit -no_init tests/scan/swap_chains.tcl"
 command = "bash tests/scan/run.sh"
 says = "bits wrong at scan_out[2]"
-needs = ["build/flow/results/ihp-sg13g2/ceq_top/base/3_place.odb"]
+needs = ["$results/3_place.odb"]
+
+[[fault]]
+name = "spare_group_short"
+build = "openroad -exit -no_init tests/faults/spare_group_short.tcl"
+command = "env SPARE_DB=$results/3_place.odb openroad -exit -no_init scripts/spare_map.tcl"
+says = "FAIL: the merge comparator group is incomplete"
+needs = ["$results/3_place.odb"]
+
+[[fault]]
+name = "clock_tree_missing"
+build = "cp $results/3_place.odb $results/4_cts.odb"
+command = "env CORNER=slow CLOCK_DB=$results/4_cts.odb openroad -exit -no_init scripts/clock_report.tcl"
+says = "FAIL: clk has no clock tree"
+needs = ["$results/3_place.odb", "$results/4_cts.odb"]
