@@ -60,9 +60,10 @@ plan and the test or run that covers it. A bench run is named as
        the held word's reset value in mid-frame, and a core reset alone
        replayed the last write when the write count was odd.
      - high
-     - Each reset clears both ends of every crossing. Core-register accesses
-       during a core reset end with ``apb_pslverr`` and no effect. An
-       ``SFI`` load takes effect at the next frame start.
+     - Each reset clears both ends of every crossing (replaced by the scheme
+       of R15). Core-register accesses during a core reset end with
+       ``apb_pslverr`` and no effect. An ``SFI`` load takes effect at the
+       next frame start.
      - Runs that reset each domain alone in mid-traffic after an odd and an
        even number of writes, with an access in the first cycle after each
        reset ends.
@@ -110,3 +111,102 @@ plan and the test or run that covers it. A bench run is named as
        alone move by half. The planned size is met by choosing
        ``NUM_LANES``, and the count is reported from the trial synthesis on.
      - The cell count in the README and ``runs/``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six more
+cases. Each was run on the design as it stood, the four estimator cases in
+the reference model against the true channel (``make review-cases``) and the
+two reset cases in the testbench. The model study also found R17. Cases that
+are still open keep their failing check, and the misses are listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R11
+     - The guard's cyclic extensions make a path at delay 0 show a tap of
+       217/511 at delay 511. Cancel 1 removes a sequence for that tap that
+       was never received, and iteration 2 then reads tap 0 at 0.82 of the
+       path in every frame, so averaging cannot remove it.
+     - high
+     - Open. Iteration 2 must remove the coupling of taps 511 apart before
+       the merge, with its passes run in pairs 511 apart (about 2,200 cells
+       and 300 cycles, from the model study). It only works together with
+       R12.
+     - ``make review-cases``, case 1: tap 0 at 0.824, tap 511 sent at 0.239,
+       body interference +0.2 dB against a bound of -25 dB.
+   * - R12
+     - Cancel 1 leaves the head of body k+1 raw, so iteration 2 measures an
+       echo at delay 800 again and adds its stored value: the tap is sent at
+       twice its size. The guard residual keeps iteration 1's errors, which
+       cancel 2 adds to the body as spill.
+     - high
+     - Open. Cancel 1 must write the residual over the whole window, and
+       after iteration 2 the guard gets the final taps' sequence and the
+       body head its raw samples back (about 200 cells, 1,850 cycles before
+       iteration 2, and a hold-off margin near 6,900 cycles).
+     - ``make review-cases``, case 2: tap 800 sent at 1.942 of the echo,
+       spill error -4.2 dB.
+   * - R13
+     - With two equal band-limited paths at delays 10.5 and 900.5 and a
+       threshold at 3% of a path, the first path's side taps fill the 32
+       entries, so the main taps 900 and 901 are not cancelled. The taps
+       are still sent to the engine from ``u_hist[1]`` (0.98 of the path),
+       so the equalizer does see the echo.
+     - high
+     - Open. The store and the index list must keep the 32 taps of largest
+       magnitude. Alone this makes the echo's doubling of R12 worse, so it
+       goes in with R12 (about 1,900 cells).
+     - ``make review-cases``, case 3: 2 of the 4 main taps kept.
+   * - R14
+     - With paths at delays 0 and 1,000 the last 55 samples of body k-1
+       reach body k through the echo, and nothing removes them. The spill
+       added to body k also holds the head of body k+1. This leaves
+       -18 dB of interference even with exact taps.
+     - high
+     - Open. The block never holds body k-1 as time samples, because the
+       engine returns subcarriers, so removing it needs a decision-feedback
+       path through the shared engine. The limit must be stated in the plan.
+     - ``make review-cases``, case 4: -18.3 dB with the true taps.
+   * - R15
+     - An APB reset alone cleared the held word inside the setup window of
+       the core register, and a reset copy asserted without synchronization,
+       or a toggle racing a synchronized one, could make a core register
+       store a mixture or a write of 0.
+     - high
+     - Held words have no reset. The far end of each crossing is cleared by a
+       copy of the sender's reset that is synchronized in the receiving
+       domain, and the toggle synchronizer has two stages more, so the copy
+       always blocks the strobe first. Drains after each reset keep a
+       request from being lost or replayed.
+     - Bench run ``reset_sweep`` (each reset alone swept across a write,
+       after odd and even write counts), four assertions in ``ceq_regs``, and
+       the sign-off crossings check.
+   * - R16
+     - A core reset in mid-body left the shared transform engine with a
+       partial body and no start mark, and let the rest of an old frame's
+       pairs reach the demapper.
+     - high
+     - After every core reset the first request word is a restart (kind 3),
+       on which the engine drops this client's partial input and output.
+       The equalizer drops response pairs up to index 0.
+     - Bench run ``reset_core`` (reset after 2,005 body samples) and the
+       engine model of every run, which requires the restart first.
+   * - R17
+     - A full-scale path's correlation side lobes over delays 218 to 510
+       reach 5% of its size, above ``THR_MIN`` at its reset value, so 181
+       taps pass the threshold and fill the kept-tap store.
+     - high
+     - Open. The threshold must follow the largest tap as well as the noise.
+     - No committed check yet. The model study that found it ran one
+       full-scale path at delay 0 with ``THR_MIN`` at 64 and read -7 dB of
+       body interference even with the fixes of R11 to R13.
+

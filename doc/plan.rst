@@ -300,6 +300,43 @@ value is then not specified. A bench assertion fails on any read of a ring
 word that was overwritten since the sample it should hold arrived, unless
 the word is sent with kind 2.
 
+Estimator limits
+----------------
+
+The estimator as specified above has known faults, found by a second review
+of this plan and measured in the reference model against the true channel
+(``model/test_review.py``, run by ``make review-cases``). Each is an open
+item of the design review (R11 to R14 and R17), and the bounds of that check
+are the ones the estimator must meet. On a noise-free signal the check
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Bound
+   * - one path at delay 0
+     - tap 0 at 0.824 of the path, tap 511 sent at 0.239
+     - 1 +- 0.03, at most 0.03
+   * - an echo at delay 800
+     - tap 800 sent at 1.942 of the echo
+     - 1 +- 0.05
+   * - paths at 10.5 and 900.5
+     - 2 of the 4 main taps kept for cancelling
+     - all 4
+   * - paths at 0 and 1,000, exact taps
+     - body interference -18.3 dB
+     - -25 dB
+
+The causes are the coupling of taps 511 apart through the cyclic extensions,
+the raw body head that iteration 2 reads, the index-order cap of the kept
+taps, and the tail of the previous body, which the block never holds as time
+samples. The first three have fixes that the model study prototyped (about
+4,100 cells, no memory, ``frame_cycles`` near 43,500 and a hold-off margin
+near 6,900 cycles). The last needs decision feedback through the shared
+engine and is a limit of this architecture for echoes beyond the guard.
+
 Equalizer
 ---------
 
