@@ -26,8 +26,19 @@ for entry in "$@"; do
   echo "$sum" > "$stamp"
 done
 
-# date the remaining results in stage order
+# date the remaining results in stage order, after the newest source
 now=$(date +%s)
+base=$((now - 1000))
+for entry in "$@"; do
+  sources="${entry#*:}"
+  for source in ${sources//,/ }; do
+    stamp=$(stat -c %Y "$source")
+    if [ "$stamp" -ge "$base" ]; then
+      base=$((stamp + 1))
+    fi
+  done
+done
+now=$((base + 1000))
 step=0
 for result in $(ls "$results" | grep -v '^[0-9]'; ls "$results" | grep '^[0-9]' | grep -v '\.sources$' | sort); do
   touch -d "@$((now - 1000 + step))" "$results/$result"

@@ -100,7 +100,8 @@ foreach inst [$block getInsts] {
 
 # Synchronizer first stages, each glued to the stage that it feeds
 # A first stage takes its D from a flop of the other clock or from a constant (a reset
-# synchronizer). No chain may end on one, so each is followed by its own second stage.
+# synchronizer). No chain may end on one, so each is followed by its own second stage. A flop
+# with a constant D that feeds no flop is a set-and-clear register, not a synchronizer.
 set next_stage [dict create]
 dict for {clock members} $flops {
     foreach inst $members {
@@ -120,6 +121,9 @@ dict for {clock members} $flops {
             if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
                 set second [$load getInst]
             }
+        }
+        if {$second eq "" && $constant} {
+            continue
         }
         if {$second eq ""} {
             error "Synchronizer stage [$inst getName] feeds no second stage."
