@@ -36,11 +36,13 @@ foreach inst [$block getInsts] {
 }
 
 # Zones: name, box, mouth
+# A corner's mouth lies 40 um above the stack, clear of the output registers of the top macro,
+# which legalization would otherwise push aside to make room for the buffers.
 set zones {}
 dict for {side edges} $stack_edges {
     lassign $edges left right top
     set mouth_x [expr {$side eq "west" ? $right + 4 * $dbu : $left - 8 * $dbu}]
-    lappend zones [list $side-corner [list $left $top $right [$core yMax]] [list $mouth_x [expr {$top + 4 * $dbu}]]]
+    lappend zones [list $side-corner [list $left $top $right [$core yMax]] [list $mouth_x [expr {$top + 40 * $dbu}]]]
 }
 set channel_count 0
 foreach lower $macro_boxes {

@@ -50,7 +50,7 @@ foreach lower $macros {
         lassign $lower lower_orientation left bottom right top
         lassign $upper upper_orientation upper_left upper_bottom
         if {$lower_orientation eq "MX" && $upper_orientation eq "R0" && $upper_left == $left &&
-            $upper_bottom > $top && $upper_bottom - $top < 100 * $dbu} {
+            $upper_bottom > $top && $upper_bottom - $top < 200 * $dbu} {
             lappend regions channel-$channel [list $left $top $right $upper_bottom]
             incr channel
         }

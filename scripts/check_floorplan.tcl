@@ -84,11 +84,22 @@ foreach inst [$block getInsts] {
     }
     set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The 53% holds on the routed database. Before routing, the clock tree and its repair are still
+# to come, so the placed design must lie under it.
 set utilization [expr {100.0 * $instance_area / $core_area}]
-if {abs($utilization - 53.0) > 1.0} {
-    fail [format "utilization %.2f%% lies outside 53 +- 1%%" $utilization]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed && abs($utilization - 53.0) > 1.0} {
+    fail [format "utilization %.2f%% of the routed design lies outside 53 +- 1%%" $utilization]
+} elseif {!$routed && $utilization > 54.0} {
+    fail [format "utilization %.2f%% before routing is already over 53 +- 1%%" $utilization]
 } else {
-    pass [format "utilization %.2f%%" $utilization]
+    pass [format "utilization %.2f%% %s" $utilization [expr {$routed ? "of the routed design" : "before the clock tree and routing"}]]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.5) > 0.01} {
