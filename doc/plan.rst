@@ -589,7 +589,7 @@ and sizes a 3:2 core on whole rows and sites. The buffer share was 15% at
 first, but the tree and its hold repair took the cells from 1.03 to
 1.30 mm2 (``runs/cts_2.rst``), which left the core at 55%.
 
-.. list-table:: Outline at 24 lanes (flow run ``place_4``)
+.. list-table:: Outline at 24 lanes (flow run ``place_5``)
    :header-rows: 1
 
    * - Quantity
@@ -597,18 +597,20 @@ first, but the tree and its hold repair took the cells from 1.03 to
    * - cells after scan replacement
      - 1.029 mm2
    * - cells planned, with spares and buffers
-     - 1.337 mm2
+     - 1.338 mm2
    * - nine macros (784.48 by 191.34 um each)
      - 1.351 mm2
-   * - core, (1.337 + 1.351) / 0.53
-     - 5.062 mm2, 2,755.7 by 1,837.1 um
+   * - core, (1.338 + 1.351) / 0.53
+     - 5.083 mm2, 2,761.4 by 1,840.9 um
    * - die, with about 10 um for the pins
-     - 2,775.8 by 1,859.8 um
+     - 2,781.6 by 1,863.5 um
 
 The macros stand in two stacks flush with the west and east core edges. Each
 facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
-edge of the master, face up into a 120 um channel that the upper macro (R0)
-faces down into. The channels hold the registers on every ``A_DOUT`` bit and
+edge of the master, face up into a channel that the upper macro (R0) faces
+down into. The frame-buffer channels are 120 um wide and the history
+channel 180 um, because it carries about 280 nets (two read words, two write
+words and the addresses) past the merge unit at its mouth. The channels hold the registers on every ``A_DOUT`` bit and
 the address select of each macro, in bands of five rows along the pin edges.
 The middle of each channel is kept free of cells, because every wire between
 a channel and the rest of the block must leave through the channel's mouth
@@ -632,8 +634,8 @@ wholly in the channel, where it keeps its capacity.
        ``u_hist[1]`` R0
 
 The west stack is 5 x 191.34 + 2 x 120 = 1,196.7 um tall before the
-alignment steps. The centre column between the stacks is 2,755.7 -
-2 x 784.5 = 1,186.7 um wide. The correlator takes the centre column, the
+alignment steps, the east stack 4 x 191.34 + 120 + 180 = 1,065.4 um. The centre column between the stacks is 2,761.4 -
+2 x 784.5 = 1,192.5 um wide. The correlator takes the centre column, the
 merge unit sits at the mouth of the history channel with the equalizer in the
 north-east corner beside the demapper pins, and the canceller and the
 transform port registers take the north band. Capture, the registers and the

@@ -32,25 +32,23 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # Stacks from the south edge
 # The lower macro of a pair is mirrored (MX) so that its pins, on the bottom edge of the master,
-# face up into the 120 um channel, where the upper macro (R0) faces down. A channel must carry
-# out the write bus, the address and both macros' read data to the centre column, which took
-# all the horizontal tracks of an 80 um channel at its mouth.
+# face up into the channel, where the upper macro (R0) faces down. A channel must carry the write
+# bus, the address and both macros' read data out to the centre column. An 80 um channel ran out
+# of horizontal tracks at its mouth with about 250 such nets, so the frame-buffer channels are
+# 120 um and the history channel, with about 280 nets and the merge unit at its mouth, 180 um.
 # Each pin edge is moved up to 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so
 # that the cell holding a row of pins lies almost wholly in the channel and keeps its capacity.
-set channel 120.0
 set gcell 7.2
 set pin_inset 1.0
 set stacks {
-    west {u_fb0 MX 0 u_fb1 R0 1 u_fb2 MX 0 u_fb3 R0 1 u_fb6 MX 0}
-    east {u_fb4 MX 0 u_fb5 R0 1 u_hist0 MX 0 u_hist1 R0 1}
+    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 0 u_fb3 R0 120 u_fb6 MX 0}
+    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 0 u_hist1 R0 180}
 }
 dict for {side stack} $stacks {
     set x [expr {$side eq "west" ? $core_left : $core_right - $macro_width}]
     set y $core_bottom
-    foreach {name orientation after_channel} $stack {
-        if {$after_channel} {
-            set y [expr {$y + $channel}]
-        }
+    foreach {name orientation channel} $stack {
+        set y [expr {$y + $channel}]
         if {$orientation eq "MX"} {
             set top [expr {ceil(($y + $macro_height - $pin_inset) / $gcell) * $gcell + $pin_inset}]
             set y [expr {$top - $macro_height}]
@@ -99,9 +97,9 @@ foreach name [dict keys $macros] {
 set band [expr {$pin_halo + 5 * 3.78}]
 dict for {side stack} $stacks {
     set lower ""
-    foreach {name orientation after_channel} $stack {
+    foreach {name orientation channel} $stack {
         set box [[dict get $macros $name] getBBox]
-        if {$after_channel && $lower ne ""} {
+        if {$channel > 0 && $lower ne ""} {
             set bottom [expr {[$lower yMax] / double($dbu) + $band}]
             set top [expr {[$box yMin] / double($dbu) - $band}]
             create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $bottom [expr {[$box xMax] / double($dbu)}] $top]

@@ -74,3 +74,20 @@ OpenROAD reports it, macros included.
      - not finished
      - not routed
      - 1.30, 55%
+   * - ``place_4``, ``cts_3``, ``route_2`` (``route_2.rst``)
+     - clock tree; global route of the placed database alone
+     - +0.01
+     - 0.00
+     - +0.05
+     - 6,287 (over the west stack)
+     - not routed
+     - about 1.31, 52% before 832 hold buffers
+   * - ``place_5``, ``cts_4`` (``place_5.rst``)
+     - clock tree; global route of the placed database alone
+     - +0.01
+     - 0.00
+     - +0.05
+     - 27 (history channel mouth)
+     - not routed
+     - about 1.31, 52% before 647 hold buffers
+

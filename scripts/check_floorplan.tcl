@@ -109,12 +109,12 @@ if {abs($aspect - 1.5) > 0.01} {
 }
 
 # Macro stacks
-# From the south edge: name, orientation, and whether a 120 um channel lies below it. Each pin
-# edge lies 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so a macro may sit up
-# to one cell above its plain stacking height.
+# From the south edge: name, orientation, and the width of the channel below it. Each pin edge
+# lies 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so a macro may sit up to one
+# cell above its plain stacking height.
 set stacks {
-    west {u_fb0 MX 0 u_fb1 R0 1 u_fb2 MX 0 u_fb3 R0 1 u_fb6 MX 0}
-    east {u_fb4 MX 0 u_fb5 R0 1 u_hist0 MX 0 u_hist1 R0 1}
+    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 0 u_fb3 R0 120 u_fb6 MX 0}
+    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 0 u_hist1 R0 180}
 }
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -131,16 +131,14 @@ foreach inst [$block getInsts] {
 }
 dict for {side stack} $stacks {
     set y [um [$core yMin]]
-    foreach {name orientation after_channel} $stack {
+    foreach {name orientation channel} $stack {
         if {![dict exists $macros $name]} {
             fail "macro $name is missing"
             continue
         }
         set inst [dict get $macros $name]
         set box [$inst getBBox]
-        if {$after_channel} {
-            set y [expr {$y + 120.0}]
-        }
+        set y [expr {$y + $channel}]
         set x [expr {$side eq "west" ? [um [$core xMin]] : [um [$core xMax]] - [um [$box getDX]]}]
         set bottom [um [$box yMin]]
         set pin_edge [expr {$orientation eq "MX" ? [um [$box yMax]] : $bottom}]
