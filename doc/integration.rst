@@ -24,8 +24,10 @@ Clocks and resets
        synchronizers, so no relation between the clocks is needed.
    * - ``rst_n``, ``apb_presetn``
      - Asserted asynchronously and released inside the block through its
-       own synchronizers. Each may be asserted alone, with the outcome given
-       in the interface document.
+       own synchronizers. Both must be asserted together at power-on, because
+       the far end of each register crossing is cleared by the other
+       domain's reset. Afterwards each may be asserted alone, with the
+       outcome given in the interface document.
 
 The port budgets (samples 3.5 ns, transform link 5.65 ns, demapper 3.9 ns, APB
 10 ns, each way) count from the mean clock arrival at the block's port
@@ -41,6 +43,12 @@ stale head of the body with ``tfm_req_kind = 2`` and sets
 ``STATUS.STREAM_LATE``, so the engine can drop that body. The engine answers
 each body with 3,780 pairs in any rhythm, because the equalizer has no notion
 of frames.
+
+After every reset of the core, power-on included, the block's first request
+word is a restart (``tfm_req_kind = 3``). The engine must drop this client's
+partial body and any results it still owes on it, because the core may have
+been reset in the middle of a body. The block drops response pairs until one
+with index 0 arrives.
 
 Physical view
 -------------
