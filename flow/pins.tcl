@@ -28,10 +28,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Pins keep 10 um from a macro's side and from the core corners.
+# Pins keep 10 um from a macro's side and from the core corners, and 40 um from the top of a
+# stack. The port registers are held level with their pins during global placement, and the
+# top macro's output registers fill the rows just over the stack.
 set clearance 10.0
-set west_low [expr {$west_top + $clearance}]
-set east_low [expr {$east_top + $clearance}]
+set stack_clearance 40.0
+set west_low [expr {$west_top + $stack_clearance}]
+set east_low [expr {$east_top + $stack_clearance}]
 set edge_high [expr {$core_top - $clearance}]
 set north_low [expr {$west_right + $clearance}]
 set north_high [expr {$east_left - $clearance}]
