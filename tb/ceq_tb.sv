@@ -224,6 +224,9 @@ module ceq_tb;
   int restarts_seen = 0;
   bit rsp_dropping = 1'b1;
   int pairs_dropped = 0;
+  bit rsp_gap_seen = 1'b1;
+  bit queue_joined [QUEUE_DEPTH];
+  bit dmp_took = 1'b0;
 
   // engine and demapper drive state
   int rsp_driven_serial = -1;
@@ -411,6 +414,8 @@ module ceq_tb;
       restart_offered <= 1'b0;
       restart_wait <= restart_holdoff;
       rsp_dropping <= 1'b1;
+      rsp_gap_seen <= 1'b1;
+      dmp_took <= 1'b0;
     end else begin
       reset_edges <= 0;
       released_once <= 1'b1;
@@ -556,6 +561,7 @@ module ceq_tb;
           rsp_dropping <= 1'b0;
           queue_pair[tail_next % QUEUE_DEPTH] <= rsp_driven_pair;
           queue_cycle[tail_next % QUEUE_DEPTH] <= cycle;
+          queue_joined[tail_next % QUEUE_DEPTH] <= !rsp_gap_seen && !rsp_dropping;
           tail_next = tail_next + 1;
         end
         pairs_accepted <= pairs_accepted + 1;
@@ -575,8 +581,22 @@ module ceq_tb;
         range_offset <= 0;
       end
 
+      // A pair counts as joined to the one before when the engine offered
+      // something at every edge between the two moves.
+      if (tfm_rsp_valid && tfm_rsp_ready) rsp_gap_seen <= 1'b0;
+      else if (!tfm_rsp_valid) rsp_gap_seen <= 1'b1;
+
       // demapper
       dmp_word = {dmp_last, dmp_index, dmp_csi, dmp_sym_i, dmp_sym_q};
+
+      // Symbols of pairs that the engine offered back to back reach a ready
+      // demapper back to back, so a stall costs no more cycles than the
+      // demapper refused.
+      if (dmp_took && dmp_ready && !dmp_valid && queue_head != queue_tail && queue_joined[queue_head % QUEUE_DEPTH]) begin
+        monitor_error($sformatf("no symbol for pair %0d in the cycle after the one before it, with both offered back to back",
+                                queue_pair[queue_head % QUEUE_DEPTH]));
+      end
+      dmp_took <= dmp_valid && dmp_ready;
       if (dmp_valid) begin
         if (dmp_held && dmp_word != dmp_held_word) begin
           monitor_error($sformatf("dmp word changed while held: %012h to %012h", dmp_held_word, dmp_word));
@@ -760,6 +780,9 @@ module ceq_tb;
     config_mem[3] = 32'h0;
     $readmemh({folder, "config.hex"}, config_mem);
     $readmemh({folder, "status.hex"}, status_mem);
+    // The feed runs past the case's last sample line, so the rest must read
+    // as samples without a marker whatever the memory started with.
+    foreach (sample_mem[n]) sample_mem[n] = '0;
     $readmemh({folder, "samples.hex"}, sample_mem);
     $readmemh({folder, "request.hex"}, request_mem);
     $readmemh({folder, "response.hex"}, response_mem);
@@ -951,6 +974,7 @@ module ceq_tb;
         apb_access(1'b1, ADDR_CONFIG, 32'h0000_02A5, data, first_error, waits, abandoned);
         first_value = first_error ? CONFIG_RESET : 32'h0000_02A5;
         if (!first_error) writes += 1;
+        if (!first_error && (waits < 6 || waits > 7)) script_error($sformatf("first write after the core reset took %0d wait states", waits));
         $display("[%0d] core reset released, first APB write %s", cycle, first_error ? "ended with pslverr" : "completed");
       end
     join
@@ -1145,6 +1169,7 @@ module ceq_tb;
       if (!error && data !== THR_MIN_RESET) script_error($sformatf("THR_MIN read %08h in the first cycle after a core reset", data));
     end
     if (abandoned) script_error("first access after a core reset was abandoned");
+    if (!error && (waits < 6 || waits > 7)) script_error($sformatf("first access after a core reset took %0d wait states", waits));
     wait_core_ready();
 
     // reset values, with no write replayed
@@ -1371,6 +1396,9 @@ module ceq_tb;
     int outcome [30];
     int value;
     bit found;
+    int delay;
+    int error_count;
+    int waits_count [2];
 
     load_case("workload");
 
@@ -1428,13 +1456,20 @@ module ceq_tb;
 
     // Accesses that start around the end of a core reset. One that starts
     // while CORE_RESET is 1 ends with pslverr and no effect, a later one
-    // completes normally. The read before each pulse leaves a distinct value
-    // behind, so a stale completion shows.
-    for (int delay = 0; delay < 10; delay++) begin
+    // completes normally with the usual six or seven wait states. The read
+    // before each pulse leaves a distinct value behind, so a stale completion
+    // shows. The release of rst_n moves across the apb_pclk period in 2 ns
+    // steps, so the first access that is accepted meets every phase of the
+    // core's reset drain.
+    error_count = 0;
+    waits_count = '{0, 0};
+    for (int step = 0; step < 100; step++) begin
+      delay = step % 10;
       apb_read(ADDR_NOISE, data);
       rst_n = 1'b0;
       repeat (3) @(posedge clk);
-      #(real'($urandom % 4000) / 1000.0);
+      @(posedge apb_pclk);
+      #(2.0 * real'(step / 10) + 0.5);
       rst_n = 1'b1;
       repeat (delay) @(posedge apb_pclk);
       value = (delay % 2 == 1) ? 32'h155 + delay : 32'h0;
@@ -1443,9 +1478,18 @@ module ceq_tb;
       if (delay % 2 == 0 && !error && data !== THR_MIN_RESET) begin
         script_error($sformatf("THR_MIN read %08h %0d cycles after a core reset", data, delay));
       end
+      if (error) begin
+        error_count++;
+      end else if (waits == 6 || waits == 7) begin
+        waits_count[waits - 6]++;
+      end else begin
+        script_error($sformatf("THR_MIN access %0d cycles after a core reset took %0d wait states", delay, waits));
+      end
       wait_core_ready();
       check_read(ADDR_THR_MIN, (delay % 2 == 1 && !error) ? 32'(value) : THR_MIN_RESET, "write across the end of a core reset");
     end
+    $display("accesses across the end of a core reset: %0d with pslverr, %0d with 6 and %0d with 7 wait states",
+             error_count, waits_count[0], waits_count[1]);
 
     // Core reset pulses that hold no clk edge, one edge and three edges,
     // each after a single write. None may replay the write.
