@@ -16,6 +16,11 @@ This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. Every arithmetic rule below is bit-exact. Where
 a rule leaves the order or timing free, it says so.
 
+The RTL is frozen at commit ``1f1dfc3`` (the reset changes of design review
+R15 and R16). A later RTL change needs a reason from a report, a review or a
+failing test. The open estimator items of the design review (R11 to R14 and
+R17, see Estimator limits) are such reasons.
+
 Rates and frame
 ---------------
 

@@ -10,27 +10,29 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![Placed ceq_top, one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top_place.png)
+![ceq_top after the clock tree, one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top_place.png)
 
-The block is **not signed off**. It has been taken through placement with the
-real RTL; the clock tree, routing and the full sign-off run are the next
-steps.
+The block is **not signed off**. Its RTL is frozen at commit `1f1dfc3`
+(`doc/plan.rst`), and the estimator has open faults from the second design
+review (R11 to R14 and R17 in `doc/design_review.rst`, listed in
+`signoff/pending`), which a later RTL change must address. The figures below
+name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 260 ps setup uncertainty | 8.695 ns | WNS -0.29 ns, TNS -1.30 ns after placement (ideal clocks); the tree and routing are still to come | `place_3`, `runs/place.rst` |
+| Core clock, slow corner, 5% OCV, 260 ps setup uncertainty | 8.695 ns | setup +0.01 ns and hold +0.05 ns after the tree on placement parasitics | `cts_5`, `runs/place_6.rst` |
 | Planned size | about 31,000 cells | 60,300 logic cells at 24 lanes | `runs/trial_synthesis.rst` |
-| Synthesized cells | at most 62,000 (1.5 times allowed) | 63,643 with 3,318 buffers | `runs/trial_synthesis.rst` |
-| Outline | 3:2 at 53% utilization | 2,687.5 by 1,791.7 um core (1.500), 52.23% after placement | `place_3`, `runs/place.rst` |
+| Synthesized cells | at most 62,000 (1.5 times allowed) | 63,824 | `signoff_1` (size) |
+| Outline | 3:2 at 53% utilization | 2,761.4 by 1,840.9 um core (1.500), die 2,781.6 by 1,863.5 um; 49.6% placed, 52% before hold repair | `place_6` |
 | Frame cycles, worst bench run | at most 71,875 | 65,456 (bound from the frame marker) | bench, `holdoff_past` |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench, every run |
-| Spares | about 2% of cell area, every region | 2.07%, 60 clusters in eight units and a 45-cell merge group | `place_3` |
-| Pin edges, macro stacks, scan chains | as planned | pass (`scripts/check_floorplan.tcl`) | `place_3` |
-| Hold at slow and fast, setup in `shift` | no violation | not measured yet | |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| Coverage | 90% of lines and branches | pass | CI |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI |
+| Spares | about 2% of cell area, every region | 1.9% after placement, every region, merge group complete | `scripts/spare_map.tcl` on `place_6` |
+| Global routing | no overflow | 0 after the clock tree | `place_6` |
+| Hold at slow and fast, setup in `shift`, IR drop, DRC, LVS | as specified | see `runs/signoff_1.rst` | `signoff_1` |
 
 ## Layout of the repository
 
@@ -43,7 +45,7 @@ steps.
 | `tb/` | self-checking testbench and its open items |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan, spare-map, clock and port-register checks, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table, run records, layout pictures |
 
@@ -62,7 +64,9 @@ which is the project's sign-off and which the project needs installed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage in `build/flow` |
 | `make xcheck` | four-state reset check in Icarus: no control output unknown after reset |
 | `make scan-check` | shift through all eight scan chains of the placed netlist |
-| `make signoff` | every stage to GDS, the two checks above on the final netlist, then `signoff run` |
+| `make review-cases` | the estimator against the true channel, for the open design-review items (fails today) |
+| `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the final database |
+| `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
