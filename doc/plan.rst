@@ -679,7 +679,10 @@ Spares
 
 Spare clusters of about 2% of the cell area are placed after global
 placement among the cells of every unit, the merge unit, the equalizer and
-the register block included. A cluster holds four NAND2 and four NOR2, two
+the register block included. A region of the floorplan (the corners over the
+stacks, the north band and the centre column) that no unit's clusters
+reached gets a cluster amid its own cells. The pin channels get none,
+because they hold only the macros' output registers and address selects. A cluster holds four NAND2 and four NOR2, two
 each of NAND4, NOR4, AOI22, OAI21, MUX2, XOR2, inverters and buffers, and two
 scan flops, with every input tied. A group beside the merge unit's ``keep``
 register holds 16 MUX2, six NAND4, six NOR4, two NOR2 and two buffers for the

@@ -144,6 +144,56 @@ dict for {unit clock} $units {
     puts [format "Spares: %-13s %3d clusters, %4d cells" $unit $count $cells]
 }
 
+# Regions of the floorplan that no unit's clusters reached get one of their own, amid their cells.
+# The transform port registers in the north band, for example, belong to units whose clusters
+# fall in the centre column.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_right [$core xMin]
+set east_left [$core xMax]
+set west_top [$core yMin]
+set east_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < $middle} {
+            set west_right [expr {max($west_right, [$box xMax])}]
+            set west_top [expr {max($west_top, [$box yMax])}]
+        } else {
+            set east_left [expr {min($east_left, [$box xMin])}]
+            set east_top [expr {max($east_top, [$box yMax])}]
+        }
+    }
+}
+set band_bottom [expr {[$core yMax] - 100 * $dbu}]
+set regions [list \
+    north-west [list [$core xMin] $west_top $west_right [$core yMax]] \
+    north-east [list $east_left $east_top [$core xMax] [$core yMax]] \
+    north-band [list $west_right $band_bottom $east_left [$core yMax]] \
+    centre [list $west_right [$core yMin] $east_left $band_bottom]]
+foreach {region box} $regions {
+    lassign $box left bottom right top
+    set cells {}
+    set spares 0
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[[$inst getMaster] isBlock] || $x < $left || $x >= $right || $y < $bottom || $y >= $top} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } else {
+            lappend cells $inst
+        }
+    }
+    if {$spares == 0 && [llength $cells] > 0} {
+        set site [lindex [cluster_sites $cells 1] 0]
+        set added [add_group region_$region $cluster $site clk]
+        set spare_area [expr {$spare_area + $cluster_area}]
+        puts [format "Spares: region %-10s 1 cluster,  %4d cells" $region [llength $added]]
+    }
+}
+
 # The comparator's group sits at its result register (keep), else amid the merge unit.
 set comparator_site [lindex [cluster_sites [dict get $unit_cells u_merge] 1] 0]
 foreach inst [dict get $unit_cells u_merge] {

@@ -60,7 +60,7 @@ foreach lower $macros {
         lassign $lower lower_orientation left bottom right top
         lassign $upper upper_orientation upper_left upper_bottom
         if {$lower_orientation eq "MX" && $upper_orientation eq "R0" && $upper_left == $left &&
-            $upper_bottom > $top && $upper_bottom - $top < 100 * $dbu} {
+            $upper_bottom > $top && $upper_bottom - $top < 200 * $dbu} {
             lappend regions channel-$channel [list $left $top $right $upper_bottom]
             incr channel
         }
@@ -318,7 +318,9 @@ foreach {region box} [concat $regions elsewhere {{}}] {
         dict incr totals "$master_name placed" $placed
         dict incr totals "$master_name used" $used
     }
-    if {![dict size $counts] && $region ne "elsewhere"} {
+    # A pin channel holds only the macros' output registers and address selects, and its middle
+    # is kept for wiring, so the clusters beside its mouth serve it.
+    if {![dict size $counts] && $region ne "elsewhere" && ![string match channel-* $region]} {
         fail [format "region %s holds %.0f um2 of cells and no spare" $region $area]
     }
 }
