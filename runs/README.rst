@@ -90,4 +90,20 @@ OpenROAD reports it, macros included.
      - 27 (history channel mouth)
      - not routed
      - about 1.31, 52% before 647 hold buffers
+   * - ``place_6``, ``cts_5``, ``route_3`` (``place_6.rst``)
+     - clock tree; global route with repair
+     - +0.003 after global-route repair
+     - 0.00
+     - -0.020 against the 0.05 ns margin, repair stuck
+     - 0
+     - not routed
+     - about 1.32, 52% before 598 hold buffers
+   * - ``place_7`` (CI on commit ``a9577e9``)
+     - detailed placement with setup repair
+     - not recorded
+     -
+     - not timed
+     - not routed
+     - not routed
+     - 1.17, 49.58%
 

@@ -58,9 +58,9 @@ reason = "each reset port asserts at once and releases through a reset synchroni
 
 [[crossing]]
 scheme = "reset"
-from = ["*_sync.release_out"]
+from = ["u_core_reset_sync.release_n", "u_regs.u_apb_reset_sync.release_n", "u_regs.u_core_drain_sync.release_n"]
 modes = ["func"]
-reason = "each domain's synchronized reset reaches the other domain only through a synchronizer there"
+reason = "a copy of each domain's internal reset enters the other domain through a two-stage synchronizer there, asserted and released on that clock"
 
 # In shift the reset synchronizers are bypassed, so the reset ports clear both domains directly.
 [[crossing]]
