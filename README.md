@@ -22,17 +22,18 @@ name the run that made them; `runs/` has the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 260 ps setup uncertainty | 8.695 ns | setup +0.01 ns and hold +0.05 ns after the tree on placement parasitics | `cts_5`, `runs/place_6.rst` |
+| Core clock, slow corner, 5% OCV, 260 ps setup uncertainty | 8.695 ns | setup +0.01 ns and hold +0.05 ns after the tree on placement parasitics, setup +0.003 ns after repair on global-route parasitics | `cts_5`, `route_3`, `runs/place_6.rst` |
 | Planned size | about 31,000 cells | 60,300 logic cells at 24 lanes | `runs/trial_synthesis.rst` |
-| Synthesized cells | at most 62,000 (1.5 times allowed) | 63,824 | `signoff_1` (size) |
+| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `logic_1` |
 | Outline | 3:2 at 53% utilization | 2,761.4 by 1,840.9 um core (1.500), die 2,781.6 by 1,863.5 um; 49.6% placed, 52% before hold repair | `place_6` |
 | Frame cycles, worst bench run | at most 71,875 | 65,456 (bound from the frame marker) | bench, `holdoff_past` |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench, every run |
 | Coverage | 90% of lines and branches | pass | CI |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI |
-| Spares | about 2% of cell area, every region | 1.9% after placement, every region, merge group complete | `scripts/spare_map.tcl` on `place_6` |
+| Spares | about 2% of cell area, every region | 1.90% after placement, every region, merge group complete | `scripts/spare_map.tcl` on `place_7` (CI) |
 | Global routing | no overflow | 0 after the clock tree | `place_6` |
-| Hold at slow and fast, setup in `shift`, IR drop, DRC, LVS | as specified | see `runs/signoff_1.rst` | `signoff_1` |
+| Gate simulation, equivalence, crossings, structure | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `logic_1` |
+| Timing with routed parasitics in both modes, IR drop, antennas, DRC, LVS | as specified | not run: detailed routing had not finished | `route_4` |
 
 ## Layout of the repository
 
