@@ -106,4 +106,20 @@ OpenROAD reports it, macros included.
      - not routed
      - not routed
      - 1.17, 49.58%
+   * - ``logic_1`` (``logic_1.rst``)
+     - function and logic checks of the sign-off command on ``cts_5``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``route_4`` (``route_4.rst``)
+     - detailed routing with antenna repair, hold margin 0 in routing
+     - +0.003 after global-route repair
+     - 0.00
+     - +0.001 after global-route repair
+     - 0
+     - 0 after the first detailed route
+     - about 1.32
 
