@@ -33,7 +33,8 @@ name the run that made them; `runs/` has the records.
 | Spares | about 2% of cell area, every region | 1.90% after placement, every region, merge group complete | `scripts/spare_map.tcl` on `place_7` (CI) |
 | Global routing | no overflow | 0 after the clock tree | `place_6` |
 | Gate simulation, equivalence, crossings, structure | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `logic_1` |
-| Timing with routed parasitics in both modes, IR drop, antennas, DRC, LVS | as specified | not run: detailed routing had not finished | `route_4` |
+| Detailed routing | no violation | 0 after seven rounds (22 minutes on 14 threads); antenna rounds still running | `route_4` |
+| Timing with routed parasitics in both modes, IR drop, antennas, DRC, LVS | as specified | not run: no streamed database yet | |
 
 ## Layout of the repository
 
