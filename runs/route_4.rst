@@ -27,9 +27,10 @@ detailed routing on 14 threads in place of 8. The repair ended at setup
 Detailed routing reached no violation in seven rounds (19,438, 3,971, 3,175,
 143, 12, 12, 0) in 22 minutes, 4.44 m of wire (Metal2 1.02 m, Metal3 1.64 m,
 Metal4 0.81 m, Metal5 0.97 m). Antenna repair then found 23 violations and
-added 38 diodes, and after each of the next routes 4 more (4 and then 8
+added 38 diodes, and after the next routes 4, 4 and 6 more (4, 8 and 7
 diodes), each round followed by another detailed route of about five
-minutes. The rounds were still running when the session had to land, so
+minutes. A few nets near the same pins keep breaking the ratio after each
+reroute. The rounds were still running when the session had to land, so
 the run reached no fill, no GDS and no sign-off.
 
 Neither setting is in the committed flow: the committed run keeps the
