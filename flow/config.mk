@@ -71,7 +71,15 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 0.05
+export CTS_HOLD_MARGIN = 0.05
+export CTS_SETUP_MARGIN = 0.1
+# Global route: hold repaired to 0 (flow/cts.tcl says why)
+export HOLD_SLACK_MARGIN = 0
 
 # Routing and finishing
+# Antenna repair at global route is the flow's (five rounds). Each later round after detailed
+# routing reruns the router (about five minutes in route_4, where a few nets broke the ratio
+# again after each reroute), so those rounds are capped at three; what is left stands in the
+# antenna check.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

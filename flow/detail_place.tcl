@@ -3,6 +3,15 @@
 # Supplies of the cells that placement repair added
 global_connect
 
+# Fanout of scan_mode
+# The functional constraints hold scan_mode at 0 by case analysis, so the flow's fanout repair
+# passes over its net (148 pins, against the library's fanout limit of 8). The case is lifted for
+# one repair_design, which then buffers that net, and set again.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 # Setup repair on the placed design
 # The clock is still ideal here. The long paths cross the die between the units, so we repair
 # them on placement parasitics now and again on the real tree after clock tree synthesis.

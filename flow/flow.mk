@@ -53,9 +53,12 @@ cts: place
 	$(REFRESH)
 	$(ORFS) cts
 
+# Routing runs on more threads than the stages before it; the count stays fixed, so a run repeats.
+ROUTE_CORES = 14
+
 route: cts
 	$(REFRESH)
-	$(ORFS) route
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
 final: route
 	$(REFRESH)
