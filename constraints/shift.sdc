@@ -15,6 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds both resets inactive (integration notes, Scan). With the reset
+# synchronizers bypassed, a reset edge would reach every register at once, so it is no shift
+# path.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports apb_presetn]
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

@@ -77,5 +77,8 @@ Scan
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 on
 ``clk`` and chain 7 on ``apb_pclk``. In shift mode both ``scan_mode`` and
 ``scan_en`` are high, every clock gate is forced on and the reset
-synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` act directly. In
-functional operation both inputs must be tied low.
+synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` act directly.
+The tester holds both resets high (inactive) while it shifts: a reset edge
+then reaches the registers without a synchronizer, and the shift timing
+(``constraints/shift.sdc``) holds both ports at 1. In functional operation
+``scan_mode`` and ``scan_en`` must be tied low.

@@ -369,4 +369,5 @@ in the second cycle has four more, and one that starts in the sixth cycle or
 later has none.
 
 In mode ``shift`` (``scan_mode`` and ``scan_en`` high) the outputs carry no
-meaning and the eight chains run from ``scan_in[n]`` to ``scan_out[n]``.
+meaning and the eight chains run from ``scan_in[n]`` to ``scan_out[n]``;
+``rst_n`` and ``apb_presetn`` are held high.

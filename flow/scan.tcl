@@ -60,8 +60,11 @@ proc port_buffer {port_name} {
         return $buffer
     }
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_port_buffer_$port_name"]
-    set inner [odb::dbNet_create $block "scan_port_net_$port_name"]
+    # No brackets in the new names: SPEF escapes them, and the name is then not found again
+    # when the parasitics are read back (scan_port_buffer_scan_in_4, not ..._scan_in[4]).
+    set suffix [string map {[ _ ] ""} $port_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_port_buffer_$suffix"]
+    set inner [odb::dbNet_create $block "scan_port_net_$suffix"]
     if {$input} {
         foreach iterm $iterms {
             $iterm disconnect

@@ -346,7 +346,7 @@ proc scan_successor {net} {
             if {[[$load getMTerm] getName] eq "SCD"} {
                 return $load
             }
-            if {[regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf_|dlygate)} [[[$load getInst] getMaster] getName]]} {
                 lappend pending [[[$load getInst] findITerm X] getNet]
             }
         }
@@ -385,7 +385,7 @@ proc reaches_through_buffers {net target} {
             return 1
         }
         foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+            if {[$load isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} [[[$load getInst] getMaster] getName]]} {
                 lappend pending [[[$load getInst] findITerm X] getNet]
             }
         }

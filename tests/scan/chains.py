@@ -7,7 +7,8 @@ import sys
 CHAINS = 8
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
-BUFFER = re.compile(r"sg13g2_buf_")
+# buffers and the delay cells that hold repair puts on scan links
+BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")

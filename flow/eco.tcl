@@ -1,0 +1,154 @@
+# Timing ECO on the routed database
+# Run through the flow's own environment (make eco): the database is the base variant's
+# 6_final.odb, copied to this variant as 6_eco_in.odb with its constraints. The result is written
+# as 6_1_fill.odb, from which the flow's final report and GDS steps make 6_final.odb and .gds.
+#
+# On extracted parasitics: slew, capacitance and fanout first (the global-route estimate left
+# long nets on small drivers), then setup to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN at
+# both corners. Only new, resized and moved cells are placed again, and only the nets on their
+# pins lose their wires and are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Names with brackets that are not bus bits
+# The scan port buffers were named after their ports (scan_port_buffer_scan_in[4]). Written to
+# SPEF, such a name is escaped and is not found again when the file is read, so the net loses
+# its parasitics. The brackets become underscores.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string match scan_port_* $name] && [regexp {[][]} $name]} {
+        $object rename [string map {[ _ ] ""} $name]
+    }
+}
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+extract 6_eco_in
+puts "ECO: before"
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cell positions and masters before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Only the cells that the repair added or changed may move.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]] &&
+        [lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+    }
+}
+puts "ECO: [llength $changed] cells added, resized or moved"
+if {[llength $changed] == 0} {
+    puts "ECO: nothing to repair"
+}
+
+# The wires of every net on a changed cell are removed, so that global and detailed routing
+# connect them again.
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+puts "ECO: [dict size $nets] nets on changed cells"
+
+# Wires that the detailed router cannot read back
+# Where a path of a net's wire ends on an extended point (at macro and port pins), the router,
+# reading the wire again, joins that point to the next path's second point and stops on a
+# non-orthogonal segment (DRT-1010). Those nets lose their wires too and are routed again.
+proc has_extended_point {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            return 0
+        }
+        if {$opcode == 5} {
+            return 1
+        }
+    }
+}
+set extended 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [has_extended_point $wire]} {
+        dict set nets [$net getName] $net
+        incr extended
+    }
+}
+puts "ECO: $extended more nets with extended points"
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# One round of antenna repair, as in the flow
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract 6_eco_out
+puts "ECO: after"
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
