@@ -123,3 +123,35 @@ OpenROAD reports it, macros included.
      - 0 after the first detailed route
      - about 1.32
 
+   * - ``route_5`` (``route_5.rst``)
+     - GDS from a clean build folder, commit ``278d982``
+     - +0.004 after global-route repair; -0.80 in the flow's final report
+     - 0.00 after global-route repair
+     - +0.001 after global-route repair; 21 misses in the flow's final report
+     - 0
+     - 0 after seven rounds and three antenna rounds, 2 antenna nets left
+     - 1.331, 52.76% of the routed core
+   * - ``signoff_1``, ``power_1`` (``signoff_1.rst``)
+     - whole sign-off run on ``route_5``, both modes, three corners
+     - -1.584 (func, slow)
+     - 8.9 in 24 endpoints (func, slow)
+     - -0.178 (func, slow), -0.123 (fast)
+     - 0
+     - LVS passes; DRC in ``signoff_1.rst``
+     - 1.331
+   * - ``eco_1`` (``eco_1.rst``)
+     - timing ECO on ``route_5``, stopped in its detailed route
+     -
+     -
+     -
+     -
+     - 601,903 after the first pass, stopped
+     -
+   * - ``timing_1`` (``signoff_1.rst``)
+     - timing groups on ``route_5`` with both resets held in shift
+     - -1.584 (func, slow)
+     - 8.9 in 24 endpoints (func, slow)
+     - -0.123 (fast, both modes)
+     -
+     -
+     -

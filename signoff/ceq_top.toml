@@ -62,12 +62,8 @@ from = ["u_core_reset_sync.release_n", "u_regs.u_apb_reset_sync.release_n", "u_r
 modes = ["func"]
 reason = "a copy of each domain's internal reset enters the other domain through a two-stage synchronizer there, asserted and released on that clock"
 
-# In shift the reset synchronizers are bypassed, so the reset ports clear both domains directly.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets still while it shifts"
+# In shift the reset synchronizers are bypassed. The tester holds both resets inactive while it
+# shifts, and the shift constraints hold both ports at 1, so no reset crossing is live there.
 
 # Structure
 [[allow]]

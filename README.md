@@ -10,31 +10,39 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![ceq_top after the clock tree, one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top_place.png)
+![ceq_top routed (route_5), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
 The block is **not signed off**. Its RTL is frozen at commit `1f1dfc3`
-(`doc/plan.rst`), and the estimator has open faults from the second design
-review (R11 to R14 and R17 in `doc/design_review.rst`, listed in
-`signoff/pending`), which a later RTL change must address. The figures below
-name the run that made them; `runs/` has the records.
+(`doc/plan.rst`). The first whole sign-off run on the routed and streamed
+block (`signoff_1`, on `route_5`) ended FAIL: the misses are listed in
+`signoff/pending` and `runs/signoff_1.rst`, the largest being slew on long
+nets of the frame buffer and the setup miss behind it, a few hold misses, and
+the parasitics of the scan port buffers, whose names stopped power and IR. The
+estimator has open faults from the second design review (R11 to R14 and R17
+in `doc/design_review.rst`), which a later RTL change must address. The
+figures below name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 260 ps setup uncertainty | 8.695 ns | setup +0.01 ns and hold +0.05 ns after the tree on placement parasitics, setup +0.003 ns after repair on global-route parasitics | `cts_5`, `route_3`, `runs/place_6.rst` |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints); in shift the same hold misses, once the shift constraints hold both resets high | `signoff_1`, `timing_1` |
+| Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_1` |
 | Planned size | about 31,000 cells | 60,300 logic cells at 24 lanes | `runs/trial_synthesis.rst` |
-| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `logic_1` |
-| Outline | 3:2 at 53% utilization | 2,761.4 by 1,840.9 um core (1.500), die 2,781.6 by 1,863.5 um; 49.6% placed, 52% before hold repair | `place_6` |
+| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `signoff_1` |
+| Outline | 3:2 at 53% utilization | 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um; 52.76% of the routed core (cells 1.331 mm2, macros 1.351 mm2) | `route_5` (`make` floorplan check) |
 | Frame cycles, worst bench run | at most 71,875 | 65,456 (bound from the frame marker) | bench, `holdoff_past` |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench, every run |
-| Coverage | 90% of lines and branches | pass | CI |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI |
-| Spares | about 2% of cell area, every region | 1.90% after placement, every region, merge group complete | `scripts/spare_map.tcl` on `place_7` (CI) |
-| Global routing | no overflow | 0 after the clock tree | `place_6` |
-| Gate simulation, equivalence, crossings, structure | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `logic_1` |
-| Detailed routing | no violation | 0 after seven rounds (22 minutes on 14 threads); antenna rounds still running | `route_4` |
-| Timing with routed parasitics in both modes, IR drop, antennas, DRC, LVS | as specified | not run: no streamed database yet | |
+| Coverage | 90% of lines and branches | pass | `signoff_1`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | pass | `signoff_1`, CI |
+| Spares | about 2% of cell area, every region | 1.67% of cell area; one frame-buffer channel has none (listed) | `make spare-map` on `route_5` |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
+| Clock tree | kit fanout limit, SRAM and port registers balanced | skew 0.676 ns at slow, mean insertion 3.17 ns; two roots over the fanout limit | `make clock-report` on `route_5` |
+| Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
+| Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_1` |
+| Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `signoff_1` |
+| DRC | no violation | see `runs/signoff_1.rst` | `signoff_1` |
+| Power, static IR drop | drop at most 3% | 47.35 mW, drop 0.35% (4.2 mV), on a copy with the scan port buffers renamed | `power_1` |
 
 ## Layout of the repository
 
@@ -69,6 +77,7 @@ which is the project's sign-off and which the project needs installed.
 | `make review-cases` | the estimator against the true channel, for the open design-review items (fails today) |
 | `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the final database |
 | `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`); it does not work yet: the detailed route of the ECO diverges (`runs/eco_1.rst`) |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
