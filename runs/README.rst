@@ -132,12 +132,12 @@ OpenROAD reports it, macros included.
      - 0 after seven rounds and three antenna rounds, 2 antenna nets left
      - 1.331, 52.76% of the routed core
    * - ``signoff_1``, ``power_1`` (``signoff_1.rst``)
-     - whole sign-off run on ``route_5``, both modes, three corners
+     - whole sign-off run on ``route_5``, both modes, three corners; not ended (DRC decks running at the landing)
      - -1.584 (func, slow)
      - 8.9 in 24 endpoints (func, slow)
      - -0.178 (func, slow), -0.123 (fast)
      - 0
-     - LVS passes; DRC in ``signoff_1.rst``
+     - LVS passes; DRC not ended (2,844 NW.b1 in the well deck)
      - 1.331
    * - ``eco_1`` (``eco_1.rst``)
      - timing ECO on ``route_5``, stopped in its detailed route

@@ -12,9 +12,14 @@ project's own checks ran on the same database (``make scan-check``,
 Verdict
 -------
 
-::
+None.
 
-VERDICT_LINE
+The run had not ended when the work had to land: three DRC decks of the kit's
+rule set (``extra0`` and ``extra4``, started at 12:06, still running after
+two hours on one thread each, and ``extra3``) were running, and ``faults``,
+``goals``, ``levels`` and ``record`` had not run. A landing stops every run,
+so ``signoff_1`` has no verdict line and ``runs/signoff.csv`` was not
+written. Every item printed until then is below.
 
 Passed
 ------
@@ -41,7 +46,6 @@ Passed
    PASS  routing      6 of 6 items passed, 1594 s
    PASS  mutants      2 of 2 items passed, 1863 s
    PASS  lvs          10 of 10 items passed, 2900 s
-LATER_PASSES
 
 ``frozen`` and ``rebuilt`` had nothing to judge (no ``[frozen]`` table, no
 ``[[rebuilt]]`` view). The equivalence is a proof except for 46 of 29,091
@@ -137,13 +141,16 @@ none are needed for IR.
 DRC
 ---
 
-DRC_VERDICT
+The ``drc`` check had not reported. Read from the decks' own reports in the
+run folder: ``front``, ``back``, ``extra1``, ``extra2`` and ``extra5`` found
+no violation; ``wells`` found 2,844; ``extra0``, ``extra3`` and ``extra4``
+had not ended. The result of the tiled deck was not read.
 
 The well deck reports 2,844 violations of one rule, all at SRAM edges::
 
    NW.b1  Min. PWell width between NWell regions (different net) is 1.8 um
 
-Grouped by the y extent of the marker polygons: 260 in each of the two
+Grouped by the y extent of the marker polygons: 260 in each of the three
 0.92 um gaps where two SRAMs of a stack abut (``u_fb[1]`` on ``u_fb[2]``
 and ``u_fb[5]`` on ``u_hist[0]`` at y 521.54 to 522.46 um, ``u_fb[3]`` on
 ``u_fb[6]`` at y 1025.54 to 1026.46 um), 258 in the 146 um of each SRAM

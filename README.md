@@ -14,10 +14,12 @@ that come back for the demapper.
 
 The block is **not signed off**. Its RTL is frozen at commit `1f1dfc3`
 (`doc/plan.rst`). The first whole sign-off run on the routed and streamed
-block (`signoff_1`, on `route_5`) ended FAIL: the misses are listed in
-`signoff/pending` and `runs/signoff_1.rst`, the largest being slew on long
-nets of the frame buffer and the setup miss behind it, a few hold misses, and
-the parasitics of the scan port buffers, whose names stopped power and IR. The
+block (`signoff_1`, on `route_5`) had not ended when this state was
+committed: three DRC decks were still running, so it has no verdict. Its
+misses so far are listed in `signoff/pending` and `runs/signoff_1.rst`: slew
+on long nets of the frame buffer and the setup miss behind it, a few hold
+misses, two antenna nets, the well spacing between abutted SRAMs, and the
+parasitics of the scan port buffers, whose names stopped power and IR. The
 estimator has open faults from the second design review (R11 to R14 and R17
 in `doc/design_review.rst`), which a later RTL change must address. The
 figures below name the run that made them; `runs/` has the records.
@@ -41,7 +43,7 @@ figures below name the run that made them; `runs/` has the records.
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
 | Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_1` |
 | Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `signoff_1` |
-| DRC | no violation | see `runs/signoff_1.rst` | `signoff_1` |
+| DRC | no violation | 2,844 NW.b1 at abutted SRAM edges in the well deck; five other decks clean; three decks had not ended | `signoff_1` |
 | Power, static IR drop | drop at most 3% | 47.35 mW, drop 0.35% (4.2 mV), on a copy with the scan port buffers renamed | `power_1` |
 
 ## Layout of the repository
