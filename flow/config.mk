@@ -71,10 +71,21 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-export CTS_HOLD_MARGIN = 0.05
+export CTS_HOLD_MARGIN = 0.1
 export CTS_SETUP_MARGIN = 0.1
-# Global route: hold repaired to 0 (flow/cts.tcl says why)
-export HOLD_SLACK_MARGIN = 0
+# Global route: a small hold margin. Part of what routing takes from hold is covered where it was
+# seen (flow/cts.tcl); a margin of 0.05 here made the incremental repair chase one scan link for
+# over 45 minutes in route_3.
+export HOLD_SLACK_MARGIN = 0.03
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/grt.tcl
+
+# Repairs
+# Setup repair removes no buffers: in route_5 it removed 24 (RSZ-0059), which left long two-pin nets
+# on small cells, the worst slew misses after routing, and buffers with 9 to 13 loads.
+export SKIP_BUFFER_REMOVAL = 1
+# Slew and capacitance are repaired with 20% margin at every stage (flow/grt.tcl says why).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and finishing
 # Antenna repair at global route is the flow's (five rounds). Each later round after detailed

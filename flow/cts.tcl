@@ -2,11 +2,114 @@
 # Port budgets count from the mean clock arrival, so the constraints are read again on the tree.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Hold margins that only the flow asks for
+# In route_5, hold at three kinds of endpoint lost up to 0.18 ns between global route and sign-off:
+# the first flop of a scan chain behind its scan input, and the inputs of the SRAMs. The data path
+# is short at each, so its hold follows the clock skew that the routed tree has there. The flow's
+# constraints (not the project's, which sign-off reads) therefore ask 0.2 ns more hold of the
+# scan inputs and 0.15 ns more of every SRAM input.
+set_input_delay {*}[at_mean_arrival clk] -min -0.2 \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival apb_pclk] -min -0.2 [get_ports {scan_in[7]}]
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend sram_clocks [get_pins "[$inst getName]/A_CLK"]
+    }
+}
+if {[llength $sram_clocks] != 9} {
+    error "Found [llength $sram_clocks] SRAM clock pins, not nine."
+}
+set_clock_uncertainty -hold 0.2 $sram_clocks
+
+# Clock buffers over the library's fanout limit
+# The tree builder has no fanout bound of its own. In route_5 the root buffer of two gated clocks'
+# subtrees drove 16 leaf buffers against the library's limit of 8. Each such buffer is cloned at
+# its own level: the copy takes the same input, and the sinks are split by position between the
+# copies, so the subtree keeps its depth. Detailed placement below legalizes the copies.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set in_net ""
+        set out_net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set out_net [$iterm getNet]
+            } elseif {[$iterm isInputSignal]} {
+                set in_net [$iterm getNet]
+            }
+        }
+        if {$out_net eq "" || $out_net eq "NULL" || $in_net eq "" || $in_net eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set count [llength $sinks]
+        if {$count <= $limit} {
+            continue
+        }
+        # Split along the wider spread of the sinks.
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sinks [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set group 1} {$group < $groups} {incr group} {
+            set part [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name "[$inst getName]_split$group"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            set net [odb::dbNet_create $block "[$out_net getName]_split$group"]
+            $net setSigType CLOCK
+            set sx 0
+            set sy 0
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            foreach iterm [$copy getITerms] {
+                if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $net
+                } else {
+                    $iterm connect $in_net
+                }
+            }
+            $copy setLocation [expr {round($sx / [llength $part])}] [expr {round($sy / [llength $part])}]
+            $copy setPlacementStatus PLACED
+        }
+        puts [format "Clock fanout: %s drove %d sinks; split into %d copies" [$inst getName] $count $groups]
+        incr split
+    }
+    puts "Clock fanout: $split buffers split"
+}
+split_clock_fanout 8
+global_connect
 estimate_parasitics -placement
 
 # The hold margin here is CTS_HOLD_MARGIN. The flow's global-route stage reads HOLD_SLACK_MARGIN,
-# which is 0: a margin there made its incremental repair chase one scan link for over 45 minutes
-# (route_3), each buffer moving the endpoint's clock as much as its data. The setup margin here
+# which is kept small: a margin of 0.05 there made its incremental repair chase one scan link for
+# over 45 minutes (route_3), each buffer moving the endpoint's clock as much as its data, and its
+# hold repair took most of an hour in route_5. Hold is cheaper to repair here. The setup margin here
 # covers part of the loss that global-route parasitics show after the tree (about 0.9 ns in
 # route_3), so that the slower repair at global route has less to do.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
