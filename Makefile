@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG = signoff/ceq_top.toml
+# Options for the whole run of make signoff, such as --record -j 8
+SIGNOFF_ARGS ?=
 
 .PHONY: all model cases bench signoff-early signoff ci ci-signoff ci-place ci-early ci-floorplan handoff clean
 
@@ -66,6 +68,25 @@ clock-report:
 port-flops:
 	openroad -exit -no_init scripts/port_flops.tcl
 
+# Well rules of the kit's deck on the flow's own GDS, in place of the sign-off run's well deck
+# (README, "Sign-off gaps"), and the check's own test on two small layouts
+.PHONY: wells wells-test
+wells:
+	bash scripts/check_wells.sh $(FLOW_RESULTS)/6_final.gds ceq_top build/wells 4
+
+wells-test:
+	bash tests/wells/run.sh
+
+# Proof that the netlist's logic in front of u_merge's stage-2 estimate is the RTL's saturated sum,
+# in place of the sign-off run's random comparison of those bits (README, "Sign-off gaps"), and
+# its test on a copy of the netlist with one gate of that logic swapped
+.PHONY: cone cone-mutant
+cone:
+	bash tests/cone/run.sh $(FLOW_RESULTS)/6_final.v
+
+cone-mutant:
+	bash tests/cone/mutant.sh $(FLOW_RESULTS)/6_final.v
+
 # Full sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
 # The own checks all run before the command, and any that failed stops make after it.
 signoff: final
@@ -73,8 +94,8 @@ signoff: final
 	$(MAKE) xcheck || status=1; \
 	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k spare-map clock-report port-flops || status=1; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) -k spare-map clock-report port-flops wells cone || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's tests: lock, design, bench, mutants and coverage, reference model, flow through placement
-# with its early sign-off and the floorplan check
+# with its early sign-off and the floorplan check, the merge cone proof on the synthesized netlist, and
+# the well check on its two test layouts
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -36,8 +37,14 @@ record "flow through placement" $status
 make ci-early
 record "early sign-off on the placed database" $?
 
+bash tests/cone/run.sh build/flow/results/ihp-sg13g2/ceq_top/base/1_2_yosys.v
+record "merge estimate cone proof on the synthesized netlist" $?
+
 make ci-floorplan
 record "floorplan and scan targets" $?
+
+make wells-test
+record "well check on its two test layouts" $?
 
 wait $signoff_job
 status=$?

@@ -26,6 +26,11 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra rule decks are left out, as a release run leaves them out above 10,000 cells.
+# On route_5 they took over two hours each on one thread (signoff_2 records what they found).
+[decks]
+extra_rules = false
+
 # The drop is fed from the block's supply pins, the TopMetal1 straps over the whole block, which
 # the chip's grid joins.
 [power]

@@ -78,9 +78,28 @@ which is the project's sign-off and which the project needs installed.
 | `make scan-check` | shift through all eight scan chains of the placed netlist |
 | `make review-cases` | the estimator against the true channel, for the open design-review items (fails today) |
 | `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the final database |
-| `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` |
+| `make wells` | the kit's NWell and nBuLay rules on the flow's own GDS, in place of the sign-off run's well deck (see below) |
+| `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
+| `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum (see below), and its test on a copy with one gate of that logic swapped |
+| `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` (options in `SIGNOFF_ARGS`, such as `--record -j 8`) |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`); it does not work yet: the detailed route of the ECO diverges (`runs/eco_1.rst`) |
-| `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check |
+| `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well check test |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
 the content of its sources changes (`flow/refresh.sh`).
+
+## Sign-off gaps
+
+Where the `signoff` command cannot judge the design as it stands, the item
+stays open in `signoff/pending` with a reason that starts with `tool:`, and
+the smallest check of the project's own stands in for it. Only `SIGNOFF PASS`
+is a sign-off; these items keep the verdict from it.
+
+| Item | What the command does | What stands in |
+|---|---|---|
+| `ceq_top:rtl:random` | Its random comparison of the final netlist with the RTL reports two sign bits of the merge unit's stage-2 estimate, whose next states the same check proves equal (`runs/logic_1.rst`). | `make cone`: a SAT proof (Yosys) that the netlist's logic from the `estimate[1]` and `kept_add` registers to the D pins of `estimate[2]` is the RTL's function, and a second saturated sum written apart from the RTL. It says nothing of the registers' clocking, scan or reset, so it does not explain the random differences. |
+| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply, strips 1.66 um apart count as different nets, and they break NW.b1 (2,844 markers on `route_5`, in eight of the nine SRAMs). The kit's deck on the flow's GDS of the same areas, with the SRAMs' own layout, finds no marker (`runs/signoff_2.rst`). | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds`. |
+
+The kit's extra DRC rule decks are left out of the configured run
+(`[decks] extra_rules = false`), as a release run leaves them out above
+10,000 cells; they ran on `route_5` in `signoff_2`.
