@@ -71,7 +71,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-export CTS_HOLD_MARGIN = 0.1
+export CTS_HOLD_MARGIN = 0.05
 export CTS_SETUP_MARGIN = 0.1
 # Global route: a small hold margin. Part of what routing takes from hold is covered where it was
 # seen (flow/cts.tcl); a margin of 0.05 here made the incremental repair chase one scan link for
