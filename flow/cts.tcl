@@ -9,8 +9,9 @@ read_sdc $::env(FUNC_SDC)
 # is short at each, so its hold follows the clock skew that the routed tree has there. The flow's
 # constraints (not the project's, which sign-off reads) therefore ask 0.2 ns more hold of the
 # scan inputs and 0.1 ns more of every SRAM input. In route_6, with 0.15 ns more at the SRAMs
-# and a margin of 0.1 ns everywhere, the global-route repair stalled at an input of u_hist[1],
-# adding buffers at the mouth of the history channel, which then overflowed.
+# and a margin of 0.1 ns everywhere, the repair here added 1,847 delay cells (1,035 in route_5),
+# the global-route repair left an input of u_hist[1] short of its margin, and global route ended
+# with overflow after its repairs.
 set_input_delay {*}[at_mean_arrival clk] -min -0.2 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival apb_pclk] -min -0.2 [get_ports {scan_in[7]}]
