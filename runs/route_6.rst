@@ -1,0 +1,100 @@
+Full flow with the slew and hold changes (route_6)
+==================================================
+
+``route_6`` is ``make final`` from a clean build folder on commit
+``27c87db`` (RTL as frozen at ``1f1dfc3``), on 8 threads. It stopped at the
+end of global routing, so it has no routed database and no sign-off run.
+
+Changes against ``route_5``
+---------------------------
+
+Each answers a miss of ``signoff_1`` (``runs/signoff_1.rst``).
+
+* Setup repair removes no buffer (``SKIP_BUFFER_REMOVAL``). In ``route_5``
+  it had removed 24, which left the long two-pin nets on small cells that
+  broke the slew limit after routing, and buffers with 9 to 13 loads.
+* Slew and capacitance are repaired with 20% margin at every stage, and the
+  global-route stage gives Metal2 to Metal5 1.2 times the platform's
+  capacitance (``flow/grt.tcl``). On ``route_5`` the sign-off extraction at
+  the slow corner gave nets over 100 fF a median of 1.19 to 1.27 times the
+  capacitance that the global-route estimate gives them, and up to 1.9 times
+  in the tail. The placement estimate was close (median 1.03 to 1.11).
+* Hold margin 0.1 ns at the tree and 0.03 ns at global route. The flow's
+  copy of the constraints asks 0.2 ns more hold of the scan inputs and
+  0.15 ns more of the SRAM inputs, where ``signoff_1`` found the hold misses.
+* Clock buffers over the fanout limit of 8 are cloned at their level
+  (``flow/cts.tcl``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``route_5``
+     - ``route_6``
+   * - Buffers from the placement repair
+     - 7,531 in 1,235 nets (+2.5%)
+     - 7,733 in 1,322 nets (+2.6%)
+   * - Setup after placement (ideal clocks)
+     - -0.39 ns
+     - -0.11 ns
+   * - After the tree: setup, hold
+     - +0.11, +0.05 ns
+     - -0.14, +0.10 ns
+   * - Delay cells after the tree
+     - 1,035
+     - 1,847
+   * - Clock buffers over the fanout limit
+     - 2 (16 loads each)
+     - 0 (the two were split)
+   * - First global route
+     - 0 overflow
+     - 0 overflow
+   * - Global-route repair: slew, capacitance misses
+     - 3 slew
+     - 13 slew, 10 capacitance
+   * - Global-route setup repair
+     - -0.863 to +0.004 ns
+     - -1.474 to +0.002 ns
+   * - Global-route hold repair
+     - -0.360 to +0.001 ns
+     - -0.158 to -0.067 ns, margin 0.03 not reached
+   * - Global route after the repairs
+     - 0 overflow
+     - overflow (GRT-0116), stopped
+
+The setup figure at global route is worse than in ``route_5`` because the
+layer capacitance is scaled. The setup repair met it in about 13 minutes. The hold
+repair then ran 50 rounds for about 53 minutes and ended at -0.067 ns at
+``u_merge/u_hist[1].u_sram/u_macro/A_DIN[45]``, which includes the 0.15 ns
+that the flow adds at the SRAMs (``RSZ-0064``)::
+
+   final |       4 |       0 |            0 |    +0.0% |  -0.044 |  -0.044 | u_capture/write_data[47]$_DFF_PN0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Took 3985 seconds: repair_timing -setup_margin 0 -hold_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route after the repairs ended with overflow. The stage wrote
+no congestion report and no database for it, so where it overflowed is not
+known. During the first route, the report at the fifth extra round
+(``congestion-5.rpt``) showed its last overflow of 1 at the west mouth of the
+history channel, below ``u_hist[1]``, and that round went on to 0.
+
+Next
+----
+
+The tree's hold repair added 812 more delay cells than in ``route_5``. Of
+those that lead to an SRAM input, there were 129 against 87, so most of the
+increase comes from the wider margin everywhere (0.1 against 0.05 ns), on
+short paths such as scan links. Two runs were started from here:
+
+* ``route_7`` (commit ``d47dfe6``, on the placement of ``route_6``): 0.1 ns
+  more at the SRAM inputs instead of 0.15, the rest as ``route_6``.
+* ``route_8`` (commit ``165e375``, from a clean folder): also the tree's hold
+  margin back to 0.05 ns.
+
+Not checked: the flow variable that keeps a failed stage's database
+(``GENERATE_ARTIFACTS_ON_FAILURE``) was not set, so the overflow could not
+be looked at.
