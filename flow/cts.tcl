@@ -3,28 +3,16 @@
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-# Hold margins that only the flow asks for
-# In route_5, hold at three kinds of endpoint lost up to 0.18 ns between global route and sign-off:
-# the first flop of a scan chain behind its scan input, and the inputs of the SRAMs. The data path
-# is short at each, so its hold follows the clock skew that the routed tree has there. The flow's
-# constraints (not the project's, which sign-off reads) therefore ask 0.2 ns more hold of the
-# scan inputs and 0.1 ns more of every SRAM input. In route_6, with 0.15 ns more at the SRAMs
-# and a margin of 0.1 ns everywhere, the repair here added 1,847 delay cells (1,035 in route_5),
-# the global-route repair left an input of u_hist[1] short of its margin, and global route ended
-# with overflow after its repairs.
+# Hold margin at the scan inputs
+# In route_5, hold at the first flop of a scan chain, behind its scan input, lost up to 0.18 ns
+# between global route and sign-off, since its short data path follows the clock skew that the
+# routed tree has there. The flow's constraints (not the project's, which sign-off reads) ask
+# 0.2 ns more hold of the scan inputs. The SRAM inputs, which lost up to 0.11 ns, get no such
+# margin: with 0.1 or 0.15 ns more there (route_6, route_7), the global-route repair stalled
+# at the data inputs of u_hist[1] for an hour, and global route then ended with overflow.
 set_input_delay {*}[at_mean_arrival clk] -min -0.2 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival apb_pclk] -min -0.2 [get_ports {scan_in[7]}]
-set sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
-        lappend sram_clocks [get_pins "[$inst getName]/A_CLK"]
-    }
-}
-if {[llength $sram_clocks] != 9} {
-    error "Found [llength $sram_clocks] SRAM clock pins, not nine."
-}
-set_clock_uncertainty -hold 0.15 $sram_clocks
 
 # Clock buffers over the library's fanout limit
 # The tree builder has no fanout bound of its own. In route_5 the root buffer of two gated clocks'

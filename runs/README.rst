@@ -155,3 +155,27 @@ OpenROAD reports it, macros included.
      -
      -
      -
+   * - ``route_6`` (``route_6.rst``)
+     - global route from a clean build folder, commit ``27c87db``; stopped with overflow after the global-route repairs
+     - -0.14 after the tree; +0.002 after global-route repair
+     - -0.27 after the tree
+     - -0.067 after global-route repair, against its 0.03 ns margin and 0.15 ns more at the SRAMs
+     - 0 in the first route, overflow after the repairs (GRT-0116)
+     - not routed
+     - 1.315, 52% after the tree (1,847 delay cells)
+   * - ``signoff_2`` (``signoff_3.rst``)
+     - whole sign-off run on ``route_5`` with the extra DRC decks; not ended (two extra decks running)
+     - as ``signoff_3``
+     -
+     -
+     -
+     - extra decks 1, 2, 3 and 5 clean
+     -
+   * - ``signoff_3`` (``signoff_3.rst``)
+     - whole sign-off run on ``route_5``, both modes, three corners; ``SIGNOFF FAIL``, every failing item listed except a pending row that the run itself made stale
+     - -1.584 (func, slow)
+     - 8.9 in 24 endpoints (func, slow)
+     - -0.178 (slow), -0.123 (fast), both modes
+     - 0
+     - LVS passes; front and back decks clean; 780 NW.b1 at the SRAM stand-ins (a fault of the command); ``make wells`` on the flow's GDS: no marker
+     - 1.331

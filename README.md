@@ -13,37 +13,40 @@ that come back for the demapper.
 ![ceq_top routed (route_5), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
 The block is **not signed off**. Its RTL is frozen at commit `1f1dfc3`
-(`doc/plan.rst`). The first whole sign-off run on the routed and streamed
-block (`signoff_1`, on `route_5`) had not ended when this state was
-committed: three DRC decks were still running, so it has no verdict. Its
-misses so far are listed in `signoff/pending` and `runs/signoff_1.rst`: slew
-on long nets of the frame buffer and the setup miss behind it, a few hold
-misses, two antenna nets, the well spacing between abutted SRAMs, and the
-parasitics of the scan port buffers, whose names stopped power and IR. The
-estimator has open faults from the second design review (R11 to R14 and R17
-in `doc/design_review.rst`), which a later RTL change must address. The
-figures below name the run that made them; `runs/` has the records.
+(`doc/plan.rst`). The best routed database is `route_5`. Its whole sign-off
+run, `signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss
+stands in `signoff/pending` with its figure: slew on long nets of the frame
+buffer and the setup miss behind it, a few hold misses at the scan and SRAM
+inputs, two clock roots over the fanout limit, two antenna nets, and the
+parasitics of the scan port buffers, whose names stopped power and IR. Two
+items are faults of the command, each with a check of the project's own in
+its place (see "Sign-off gaps" below). The flow changes that answer the
+timing and electrical misses stopped at global route in `route_6`, with
+overflow after the repairs (`runs/route_6.rst`). The estimator has open
+faults from the second design review (R11 to R14 and R17 in
+`doc/design_review.rst`), which a later RTL change must address. The figures
+below name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints); in shift the same hold misses, once the shift constraints hold both resets high | `signoff_1`, `timing_1` |
-| Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_1` |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints), the same in shift | `signoff_3` |
+| Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
 | Planned size | about 31,000 cells | 60,300 logic cells at 24 lanes | `runs/trial_synthesis.rst` |
-| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `signoff_1` |
+| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `signoff_3` |
 | Outline | 3:2 at 53% utilization | 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um; 52.76% of the routed core (cells 1.331 mm2, macros 1.351 mm2) | `route_5` (`make` floorplan check) |
 | Frame cycles, worst bench run | at most 71,875 | 65,456 (bound from the frame marker) | bench, `holdoff_past` |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench, every run |
-| Coverage | 90% of lines and branches | pass | `signoff_1`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | pass | `signoff_1`, CI |
+| Coverage | 90% of lines and branches | pass | `signoff_3`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | pass | `signoff_3`, CI |
 | Spares | about 2% of cell area, every region | 1.67% of cell area; one frame-buffer channel has none (listed) | `make spare-map` on `route_5` |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
 | Clock tree | kit fanout limit, SRAM and port registers balanced | skew 0.676 ns at slow, mean insertion 3.17 ns; two roots over the fanout limit | `make clock-report` on `route_5` |
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
-| Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_1` |
-| Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS | pass | pass; the `rtl` check's random comparison is open as a fault of the command | `signoff_1` |
-| DRC | no violation | 2,844 NW.b1 at abutted SRAM edges in the well deck; five other decks clean; three decks had not ended | `signoff_1` |
+| Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_3` |
+| Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS, faults, goals | pass | pass; the `rtl` check's random comparison is open as a fault of the command, with `make cone` in its place | `signoff_3` |
+| DRC | no violation | front-end and back-end decks clean; 780 NW.b1 counted in the well deck between the command's stand-ins of abutted SRAMs (a fault of the command); the kit's well rules on the flow's own GDS: no marker; extra decks 1, 2, 3 and 5 clean, 0 and 4 not ended | `signoff_3`, `make wells` on `route_5`, `signoff_2` |
 | Power, static IR drop | drop at most 3% | 47.35 mW, drop 0.35% (4.2 mV), on a copy with the scan port buffers renamed | `power_1` |
 
 ## Layout of the repository
@@ -57,7 +60,7 @@ figures below name the run that made them; `runs/` has the records.
 | `tb/` | self-checking testbench and its open items |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | floorplan, spare-map, clock and port-register checks, layout picture |
+| `scripts/` | floorplan, spare-map, clock, port-register and well checks, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table, run records, layout pictures |
 
@@ -98,8 +101,12 @@ is a sign-off; these items keep the verdict from it.
 | Item | What the command does | What stands in |
 |---|---|---|
 | `ceq_top:rtl:random` | Its random comparison of the final netlist with the RTL reports two sign bits of the merge unit's stage-2 estimate, whose next states the same check proves equal (`runs/logic_1.rst`). | `make cone`: a SAT proof (Yosys) that the netlist's logic from the `estimate[1]` and `kept_add` registers to the D pins of `estimate[2]` is the RTL's function, and a second saturated sum written apart from the RTL. It says nothing of the registers' clocking, scan or reset, so it does not explain the random differences. |
-| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply, strips 1.66 um apart count as different nets, and they break NW.b1 (2,844 markers on `route_5`, in eight of the nine SRAMs). The kit's deck on the flow's GDS of the same areas, with the SRAMs' own layout, finds no marker (`runs/signoff_2.rst`). | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds`. |
+| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply. Strips of two abutted SRAMs, 0.92 um apart, then count as different nets and break NW.b1 (780 markers on `route_5`, in the three gaps of the stacks). The kit's deck on the flow's GDS, with the SRAMs' own layout, finds no marker (`runs/signoff_3.rst`). | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds` (no marker on `route_5`). |
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
-10,000 cells; they ran on `route_5` in `signoff_2`.
+10,000 cells. On `route_5` four of the six ended clean in `signoff_2`, and
+two had not ended after three and a half hours.
+
+`runs/signoff.csv` holds the main figures of the last whole run, written by
+`signoff run --record` (`signoff_3` on `route_5`).
