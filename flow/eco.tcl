@@ -24,10 +24,28 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     }
 }
 
+# Wires kept through extraction
+# Each net's wire is copied before extraction and put back after it, because extraction rewrites
+# the wires in place. It joins a net's paths into branches with turns and drops the router's patch
+# rectangles, and the detailed router reads such wires wrongly (DRT-1010 where a turn ends on an
+# extended point, and min-area and short markers over the whole die in eco_1).
+define_process_corner -ext_model_index 0 X
 proc extract {name} {
-    define_process_corner -ext_model_index 0 X
+    set block [ord::get_db_block]
+    set saved {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && ![$net isSpecial]} {
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            lappend saved $net $copy
+        }
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach {net copy} $saved {
+        $copy attach $net
+    }
     read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
@@ -45,6 +63,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The layer adjustments are not kept in the database.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -93,42 +114,12 @@ foreach inst $changed {
 }
 puts "ECO: [dict size $nets] nets on changed cells"
 
-# Wires that the detailed router cannot read back
-# Where a path of a net's wire ends on an extended point (at macro and port pins), the router,
-# reading the wire again, joins that point to the next path's second point and stops on a
-# non-orthogonal segment (DRT-1010). Those nets lose their wires too and are routed again.
-proc has_extended_point {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == 12} {
-            return 0
-        }
-        if {$opcode == 5} {
-            return 1
-        }
-    }
-}
-set extended 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [has_extended_point $wire]} {
-        dict set nets [$net getName] $net
-        incr extended
-    }
-}
-puts "ECO: $extended more nets with extended points"
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args

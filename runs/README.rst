@@ -179,3 +179,11 @@ OpenROAD reports it, macros included.
      - 0
      - LVS passes; front and back decks clean; 780 NW.b1 at the SRAM stand-ins (a fault of the command); ``make wells`` on the flow's GDS: no marker
      - 1.331
+   * - ``eco_2`` (``eco_2.rst``)
+     - timing ECO on ``route_5`` with the wires kept through extraction; report and GDS steps not run
+     - -0.51 (scan-enable pins, timed only by the flow's constraints)
+     - -31.79
+     - -0.01
+     -
+     - 0 after the ECO's route and one antenna round; 1 net over the antenna ratio
+     -

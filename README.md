@@ -85,7 +85,7 @@ which is the project's sign-off and which the project needs installed.
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
 | `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum (see below), and its test on a copy with one gate of that logic swapped |
 | `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` (options in `SIGNOFF_ARGS`, such as `--record -j 8`) |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`); it does not work yet: the detailed route of the ECO diverges (`runs/eco_1.rst`) |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`): repairs on extracted parasitics, then an incremental route of the changed nets; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`); not part of `make signoff` |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well check test |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
