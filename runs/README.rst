@@ -187,3 +187,11 @@ OpenROAD reports it, macros included.
      -
      - 0 after the ECO's route and one antenna round; 1 net over the antenna ratio
      -
+   * - ``route_7``, ``route_8`` (``route_6.rst``)
+     - global route with 0.1 ns more hold at the SRAM inputs, and also the tree's margin at 0.05 ns in ``route_8``; both stopped with overflow after the global-route repairs
+     - +0.002 after global-route setup repair
+     -
+     - stalled near -0.03 at ``u_hist[1]`` data inputs in the flow's constraints
+     - overflow after the repairs (GRT-0116)
+     - not routed
+     -

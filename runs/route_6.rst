@@ -82,19 +82,44 @@ known. During the first route, the report at the fifth extra round
 (``congestion-5.rpt``) showed its last overflow of 1 at the west mouth of the
 history channel, below ``u_hist[1]``, and that round went on to 0.
 
-Next
-----
+Next runs
+---------
 
 The tree's hold repair added 812 more delay cells than in ``route_5``. Of
 those that lead to an SRAM input, there were 129 against 87, so most of the
-increase comes from the wider margin everywhere (0.1 against 0.05 ns), on
-short paths such as scan links. Two runs were started from here:
+increase came from the wider margin everywhere (0.1 against 0.05 ns), on
+short paths such as scan links. Two runs followed, each stopped the same way:
 
-* ``route_7`` (commit ``d47dfe6``, on the placement of ``route_6``): 0.1 ns
-  more at the SRAM inputs instead of 0.15, the rest as ``route_6``.
-* ``route_8`` (commit ``165e375``, from a clean folder): also the tree's hold
-  margin back to 0.05 ns.
+.. list-table::
+   :header-rows: 1
 
-Not checked: the flow variable that keeps a failed stage's database
-(``GENERATE_ARTIFACTS_ON_FAILURE``) was not set, so the overflow could not
-be looked at.
+   * - Run
+     - Change against ``route_6``
+     - Delay cells from the tree's repair
+     - Global-route hold repair
+     - End
+   * - ``route_7`` (``d47dfe6``, on the placement of ``route_6``)
+     - 0.1 ns more at the SRAM inputs instead of 0.15
+     - 1,261 inserted
+     - 106 minutes, stalled at ``u_hist[1]`` ``A_DIN[43]`` near -0.04 ns
+     - overflow after the repairs (GRT-0116)
+   * - ``route_8`` (``165e375``, clean folder)
+     - also the tree's margin back to 0.05 ns
+     - 624 inserted
+     - 94 minutes, stalled at ``u_hist[1]`` ``A_DIN[49]`` at -0.028 ns
+     - overflow after the repairs (GRT-0116)
+
+In all three the first global route had no overflow, the setup repair met
+its target, and the hold repair then spent over an hour at the data inputs
+of ``u_hist[1]`` without reaching the margin that the flow adds there. In
+``route_5``, with no margin at the SRAMs, the same repair ended at
++0.001 ns and the route after it had no overflow. The repair's stall and
+the overflow go together in these runs, but the overflow's place was not
+recorded, so the link is not shown. ``route_9`` (commit ``f4b403d``, clean
+folder) drops the extra SRAM margin and keeps the rest; it had not reached
+global route when this state was committed.
+
+Not checked: the stage that overflows writes neither its congestion report
+nor its database, and the flow variable that keeps a failed stage's database
+(``GENERATE_ARTIFACTS_ON_FAILURE``) covers only the first route, so the
+overflow could not be looked at.
