@@ -119,6 +119,20 @@ recorded, so the link is not shown. ``route_9`` (commit ``f4b403d``, clean
 folder) drops the extra SRAM margin and keeps the rest; it had not reached
 global route when this state was committed.
 
+One of the stalled paths was timed on the tree of ``route_8`` with a fresh
+global route and its parasitics, in the flow's constraints::
+
+   u_merge/hist_write_data[113]$_DFF_P_/Q   fanout 2, 0.15 pF
+   zone_buffer_383/X (sg13g2_buf_4)        0.10 pF to the pin
+   u_merge/u_hist[1].u_sram/u_macro/A_DIN[49]
+   hold  -0.05 ns at fast (0.15 ns clock uncertainty, 0.28 ns library hold time)
+   setup +7.90 ns at slow
+
+Setup does not bound the repair there. The SRAM's data inputs have a slew
+limit of their own (0.6 ns at slow), which a delay cell driving 0.1 pF of
+wire would break, and that may be what stops the repair. This was not
+checked.
+
 Not checked: the stage that overflows writes neither its congestion report
 nor its database, and the flow variable that keeps a failed stage's database
 (``GENERATE_ARTIFACTS_ON_FAILURE``) covers only the first route, so the
