@@ -22,10 +22,10 @@ parasitics of the scan port buffers, whose names stopped power and IR. Two
 items are faults of the command, each with a check of the project's own in
 its place (see "Sign-off gaps" below). The flow changes that answer the
 timing and electrical misses stopped at global route in `route_6`, `route_7`
-and `route_8`, with overflow after the repairs (`runs/route_6.rst`); the
-timing ECO on the routed database now routes clean (`runs/eco_2.rst`). The estimator has open
-faults from the second design review (R11 to R14 and R17 in
-`doc/design_review.rst`), which a later RTL change must address. The figures
+and `route_8`, with overflow after the repairs (`runs/route_6.rst`). The
+timing ECO on the routed database now routes clean (`runs/eco_2.rst`). The
+estimator has open faults from the second design review (R11 to R14 and R17
+in `doc/design_review.rst`), which a later RTL change must address. The figures
 below name the run that made them; `runs/` has the records.
 
 ## Targets and results
