@@ -116,8 +116,12 @@ of ``u_hist[1]`` without reaching the margin that the flow adds there. In
 +0.001 ns and the route after it had no overflow. The repair's stall and
 the overflow go together in these runs, but the overflow's place was not
 recorded, so the link is not shown. ``route_9`` (commit ``f4b403d``, clean
-folder) drops the extra SRAM margin and keeps the rest; it had not reached
-global route when this state was committed.
+folder) drops the extra SRAM margin and keeps the rest. Its tree repair added
+630 delay cells (setup -0.14 ns, hold +0.05 ns after it), its first global
+route had no overflow, and the setup repair took -1.480 ns to +0.004 ns. Its
+hold repair started at -0.278 ns (``u_hist[0]`` ``A_DIN[61]``, as in
+``route_5``) and stood at -0.060 ns after 10 rounds when this state was
+committed, so its end is not known.
 
 One of the stalled paths was timed on the tree of ``route_8`` with a fresh
 global route and its parasitics, in the flow's constraints::
