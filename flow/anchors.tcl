@@ -44,3 +44,51 @@ foreach macro [$block getInsts] {
     }
 }
 puts "Anchors: $anchored macro output registers fixed at their pins for global placement"
+
+# Macro input registers in the pin channels
+# A flop that drives macro inputs and nothing else (the history write data) is held in the two
+# rows past the output registers, beside its pins. Placed out in the logic, such a flop drove
+# 0.15 pF of wire into u_hist[1], and the hold repair at global route stalled behind that wire,
+# at the SRAM input slew limit, for over an hour (route_6 to route_9).
+set anchored 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set pins_up [expr {[$macro getOrient] eq "MX"}]
+    set index 0
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set flop ""
+        set other_loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                if {[regexp {^sg13g2_s?dfr} [[[$pin getInst] getMaster] getName]]} {
+                    set flop [$pin getInst]
+                }
+            } elseif {![[[$pin getInst] getMaster] isBlock]} {
+                incr other_loads
+            }
+        }
+        if {$flop eq "" || $other_loads > 0 || [$flop getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {[$pin_box xMin] - [[$flop getMaster] getWidth] / 2}]
+        set rows_off [expr {4 + $index % 2}]
+        if {$pins_up} {
+            set y [expr {[$box yMax] + $rows_off * $row_height}]
+        } else {
+            set y [expr {[$box yMin] - ($rows_off + 1) * $row_height}]
+        }
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        incr index
+        incr anchored
+    }
+}
+puts "Anchors: $anchored macro input registers fixed at their pins for global placement"

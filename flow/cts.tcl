@@ -97,6 +97,80 @@ split_clock_fanout 8
 global_connect
 estimate_parasitics -placement
 
+# SRAM clocks ahead of their registers
+# The tree builder brings each SRAM clock to the registers' mean arrival through a chain of delay
+# buffers. Buffers are taken out of that chain until the SRAM clock arrives 0.3 ns (the skew
+# target) before the mean of the flops in its pin band, which launch its inputs and catch its
+# read data. That eases the SRAM input hold and gives the 6.5 ns read more of the cycle, and the
+# inputs' setup has about 5 ns to spare.
+proc clock_latency {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc early_sram_clocks {lead band} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set registers {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock]} {
+            lassign [$inst getLocation] x y
+            lappend registers [list $x $y $pin]
+        }
+    }
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        set edge [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+        set sum 0.0
+        set count 0
+        foreach entry $registers {
+            lassign $entry x y pin
+            if {$x >= [$box xMin] && $x <= [$box xMax] && abs($y - $edge) <= $band * $dbu} {
+                set sum [expr {$sum + [clock_latency $pin]}]
+                incr count
+            }
+        }
+        if {!$count} {
+            puts "SRAM clock: no register in the pin band of [$macro getName]"
+            continue
+        }
+        set target [expr {$sum / $count - $lead}]
+        set clock_pin [$macro findITerm A_CLK]
+        set sta_pin [sta::find_pin "[string map {\\ {}} [$macro getName]]/A_CLK"]
+        set before [clock_latency $sta_pin]
+        set removed 0
+        while {[clock_latency $sta_pin] > $target} {
+            set net [$clock_pin getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} {
+                break
+            }
+            set input [[$driver findITerm A] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            incr removed
+        }
+        puts [format "SRAM clock: %s %.3f -> %.3f ns, pin-band registers %.3f ns (%d), %d delay buffers out" \
+            [$macro getName] $before [clock_latency $sta_pin] [expr {$sum / $count}] $count $removed]
+    }
+}
+early_sram_clocks 0.3 40
+
 # The hold margin here is CTS_HOLD_MARGIN. The flow's global-route stage reads HOLD_SLACK_MARGIN,
 # which is kept small: a margin of 0.05 there made its incremental repair chase one scan link for
 # over 45 minutes (route_3), each buffer moving the endpoint's clock as much as its data, and its

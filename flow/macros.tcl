@@ -38,11 +38,14 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 # 120 um and the history channel, with about 280 nets and the merge unit at its mouth, 180 um.
 # Each pin edge is moved up to 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so
 # that the cell holding a row of pins lies almost wholly in the channel and keeps its capacity.
+# Macros that stand back to back keep at least 2 um apart, ordinary macro spacing. Abutted, their
+# NWell strips were 0.92 um apart, which the sign-off well deck flags once it has replaced each
+# macro by a stand-in without its well taps (NW.b1).
 set gcell 7.2
 set pin_inset 1.0
 set stacks {
-    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 0 u_fb3 R0 120 u_fb6 MX 0}
-    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 0 u_hist1 R0 180}
+    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 2 u_fb3 R0 120 u_fb6 MX 2}
+    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 2 u_hist1 R0 180}
 }
 dict for {side stack} $stacks {
     set x [expr {$side eq "west" ? $core_left : $core_right - $macro_width}]
@@ -99,7 +102,7 @@ dict for {side stack} $stacks {
     set lower ""
     foreach {name orientation channel} $stack {
         set box [[dict get $macros $name] getBBox]
-        if {$channel > 0 && $lower ne ""} {
+        if {$channel > 2 * $band && $lower ne ""} {
             set bottom [expr {[$lower yMax] / double($dbu) + $band}]
             set top [expr {[$box yMin] / double($dbu) - $band}]
             create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $bottom [expr {[$box xMax] / double($dbu)}] $top]

@@ -2,7 +2,8 @@
 # The transform link leaves under 3 ns inside the block for the pin, its wire and the port flop,
 # so every flop that a signal port reaches directly is fixed just inside its pin for global
 # placement. The placer then pulls the logic behind it toward the edge. The flops are freed
-# again after global placement.
+# again after global placement. The APB held word is held beside the west APB pins the same way,
+# since it lay up to 767 um from them in route_5.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +29,7 @@ proc port_flops {net direction} {
 set anchored 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^(smp|tfm|dmp)_} [$bterm getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^(smp|tfm|dmp|apb)_} [$bterm getName]]} {
         continue
     }
     set flops [port_flops $net [$bterm getIoType]]

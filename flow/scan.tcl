@@ -200,6 +200,39 @@ foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
         }
     }
 
+    # Chain ends beside the scan ports
+    # Each chain starts on the flop nearest its scan input and ends on the one nearest its scan
+    # output, so that the port paths stay short and see the clock that the port budgets assume.
+    # In route_5 a chain began in the merge unit, 1.5 mm from its pin, and held the worst hold
+    # miss of the sign-off run. Single flops only, so no synchronizer stage ends a chain.
+    set ends [dict create]
+    for {set chain $first_chain} {$chain < $first_chain + $count} {incr chain} {
+        set picked {}
+        foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+            set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best -1
+            set nearest -1
+            set position 0
+            foreach entry $open_units {
+                lassign $entry x y unit
+                set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                if {[llength $unit] == 1 && ($best < 0 || $distance < $best)} {
+                    set best $distance
+                    set nearest $position
+                }
+                incr position
+            }
+            if {$nearest < 0} {
+                error "Scan: no flop left to end chain $chain at $port."
+            }
+            lappend picked [lindex $open_units $nearest 2]
+            set open_units [lreplace $open_units $nearest $nearest]
+        }
+        dict set ends $chain $picked
+    }
+
     set bands [expr {4 * $count}]
     set open_units [lsort -integer -decreasing -index 1 $open_units]
     set per_band [expr {int(ceil([llength $open_units] / double($bands)))}]
@@ -251,12 +284,22 @@ foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
             [expr {$mouth_x / double($dbu)}] [expr {$middle_y / double($dbu)}] [llength $stretch] $clock]
     }
 
+    # Each stretch of the walk runs from the end nearer its chain's first flop.
     set per_chain [expr {int(ceil([llength $walk] / double($count)))}]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set members {}
-        foreach unit [lrange $walk [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+        lassign [dict get $ends [expr {$first_chain + $chain}]] head tail
+        set stretch [lrange $walk [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+        lassign [[lindex $head 0] getLocation] head_x head_y
+        lassign [lindex $stretch 0] first_x first_y
+        lassign [lindex $stretch end] last_x last_y
+        if {abs($last_x - $head_x) + abs($last_y - $head_y) < abs($first_x - $head_x) + abs($first_y - $head_y)} {
+            set stretch [lreverse $stretch]
+        }
+        set members $head
+        foreach unit $stretch {
             lappend members {*}[lindex $unit 2]
         }
+        lappend members {*}$tail
         dict set chains [expr {$first_chain + $chain}] $members
     }
 }

@@ -52,9 +52,11 @@ dict for {unit clock} $units {
     }
 }
 
-# Cluster count per unit: 2% of its cell area, at least one cluster
+# Cluster count per unit: 2.4% of its cell area here, at least one cluster
+# The tree and the repairs after this point add 15 to 20% to the cell area, so 2.4% now ends near
+# the planned 2% of the final area (route_5 ended at 1.67% from 2%).
 set cluster_area [master_area $cluster]
-set spare_share 0.02
+set spare_share 0.024
 
 # Cluster sites: cells of the unit spread evenly in placement order
 proc cluster_sites {cells count} {
@@ -171,6 +173,26 @@ set regions [list \
     north-east [list $east_left $east_top [$core xMax] [$core yMax]] \
     north-band [list $west_right $band_bottom $east_left [$core yMax]] \
     centre [list $west_right [$core yMin] $east_left $band_bottom]]
+
+# The pin channels between facing macros count as regions of their own.
+set channel 0
+foreach lower [$block getInsts] {
+    if {![[$lower getMaster] isBlock] || [$lower getOrient] ne "MX"} {
+        continue
+    }
+    set low [$lower getBBox]
+    foreach upper [$block getInsts] {
+        if {![[$upper getMaster] isBlock] || [$upper getOrient] ne "R0"} {
+            continue
+        }
+        set high [$upper getBBox]
+        set gap [expr {[$high yMin] - [$low yMax]}]
+        if {[$high xMin] == [$low xMin] && $gap > 0 && $gap < 200 * $dbu} {
+            lappend regions channel-$channel [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+            incr channel
+        }
+    }
+}
 foreach {region box} $regions {
     lassign $box left bottom right top
     set cells {}
