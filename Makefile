@@ -4,8 +4,6 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG = signoff/ceq_top.toml
-# Options for the whole run of make signoff, such as --record -j 8
-SIGNOFF_ARGS ?=
 
 .PHONY: all model cases bench signoff-early signoff ci ci-signoff ci-place ci-early ci-floorplan handoff clean
 
@@ -55,24 +53,27 @@ ci-floorplan:
 scan-check:
 	bash tests/scan/run.sh
 
-# Spare-cell map, clock report at each corner and port register distances, on the final database
+# Spare-cell map, clock report at each corner and port register distances, on a final database
+# (the base's unless CHECK_RESULTS names another folder of results)
+CHECK_RESULTS = $(FLOW_RESULTS)
 .PHONY: spare-map clock-report port-flops
 spare-map:
-	openroad -exit -no_init scripts/spare_map.tcl
+	SPARE_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/spare_map.tcl
 
 clock-report:
 	status=0; for corner in slow typ fast; do \
-		CORNER=$$corner SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+		CORNER=$$corner CLOCK_DB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef \
+			openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 port-flops:
-	openroad -exit -no_init scripts/port_flops.tcl
+	PORT_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/port_flops.tcl
 
 # Well rules of the kit's deck on the flow's own GDS, in place of the sign-off run's well deck
 # (README, "Sign-off gaps"), and the check's own test on two small layouts
 .PHONY: wells wells-test
 wells:
-	bash scripts/check_wells.sh $(FLOW_RESULTS)/6_final.gds ceq_top build/wells 4
+	bash scripts/check_wells.sh $(CHECK_RESULTS)/6_final.gds ceq_top build/wells 4
 
 wells-test:
 	bash tests/wells/run.sh
@@ -82,20 +83,26 @@ wells-test:
 # its test on a copy of the netlist with one gate of that logic swapped
 .PHONY: cone cone-mutant
 cone:
-	bash tests/cone/run.sh $(FLOW_RESULTS)/6_final.v
+	bash tests/cone/run.sh $(CHECK_RESULTS)/6_final.v
 
 cone-mutant:
-	bash tests/cone/mutant.sh $(FLOW_RESULTS)/6_final.v
+	bash tests/cone/mutant.sh $(CHECK_RESULTS)/6_final.v
 
-# Full sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
-# The own checks all run before the command, and any that failed stops make after it.
-signoff: final
+# Full sign-off from a clean checkout: every stage to GDS, the timing ECO on the routed database,
+# the project's own checks on the ECO's final database, then the command on it. The own checks
+# all run before the command, and any that failed stops make after it.
+SIGNOFF_JOBS = 8
+.PHONY: signoff-checks
+signoff: eco
+	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS)
+
+signoff-checks:
 	status=0; \
 	$(MAKE) xcheck || status=1; \
-	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb || status=1; \
-	FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k spare-map clock-report port-flops wells cone || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	bash tests/scan/run.sh $(CHECK_RESULTS)/6_final.odb || status=1; \
+	FLOORPLAN_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k spare-map clock-report port-flops wells cone CHECK_RESULTS=$(CHECK_RESULTS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) -D results=$(CHECK_RESULTS) || status=1; \
 	exit $$status
 
 clean:

@@ -69,8 +69,8 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # Timing ECO on the routed database (flow/eco.tcl): slew, setup and hold repaired on extracted
-# parasitics, then
-# the flow's final report and GDS steps for the variant "eco".
+# parasitics, then the flow's final report and GDS steps for the variant "eco". It is redone when
+# the script or the base database changes in content.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/eco
 ECO_HOLD_MARGIN = 0.02
 ECO_SETUP_MARGIN = 0.05
@@ -78,11 +78,17 @@ ECO_SETUP_MARGIN = 0.05
 ECO_CORES = 7
 .PHONY: eco
 eco: final
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	sum=$$(cat flow/eco.tcl $(FLOW_RESULTS)/6_final.odb | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.sources 2>/dev/null)" = "$$sum" ]; then \
+		echo "eco: up to date"; \
+	else \
+		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb && \
+		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
+		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+		cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=eco \
+			NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+		echo $$sum > $(ECO_RESULTS)/eco.sources; \
+	fi

@@ -81,12 +81,12 @@ which is the project's sign-off and which the project needs installed.
 | `make xcheck` | four-state reset check in Icarus: no control output unknown after reset |
 | `make scan-check` | shift through all eight scan chains of the placed netlist |
 | `make review-cases` | the estimator against the true channel, for the open design-review items (fails today) |
-| `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the final database |
+| `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the base's final database (or the results in `CHECK_RESULTS`) |
 | `make wells` | the kit's NWell and nBuLay rules on the flow's own GDS, in place of the sign-off run's well deck (see below) |
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
 | `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum (see below), and its test on a copy with one gate of that logic swapped |
-| `make signoff` | every stage to GDS, the project's own checks on the final database, then `signoff run` (options in `SIGNOFF_ARGS`, such as `--record -j 8`) |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`): repairs on extracted parasitics, then an incremental route of the changed nets; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`); not part of `make signoff` |
+| `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database, then `signoff run --record -j 8` on it (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: repairs on extracted parasitics, then an incremental route of the changed nets, into the variant `eco`; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`) |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well check test |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
