@@ -19,7 +19,12 @@ a rule leaves the order or timing free, it says so.
 The RTL is frozen at commit ``1f1dfc3`` (the reset changes of design review
 R15 and R16). A later RTL change needs a reason from a report, a review or a
 failing test. The open estimator items of the design review (R11 to R14 and
-R17, see Estimator limits) are such reasons.
+R17, see Estimator limits) are such reasons. The frame-buffer read path and
+two port registers have changed since the freeze, because the worst setup
+path and the worst slew of ``signoff_3`` came from the read select and enable
+(runs record "Whole sign-off run on route_5") and ``make port-flops`` found a
+gate in front of the ``tfm_rsp_valid`` register (see Frame-buffer reads and
+Port registers).
 
 Rates and frame
 ---------------
@@ -156,7 +161,7 @@ taps are sent.
      - 29,200
      - 12,900
    * - Cancel 2 and body stream
-     - 42,445
+     - 42,490
      - about 4,800
    * - Taps
      - 47,300
@@ -167,11 +172,11 @@ against the planned 31,000, so the lane count was set to the low end of its
 range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
 71,875 in every run. It is about 38,400 at 24 lanes and ``K = 32``. The body
-stream starts 42,445 cycles after ``G(k+1)`` in the ``kept_cap`` case, which
+stream starts 42,490 cycles after ``G(k+1)`` in the ``kept_cap`` case, which
 keeps 32 taps and so gives the latest start (bench run ``holdoff_margin``).
 The first overwrite of body k comes at ``G(k+1) + 51,537``, so the schedule
-tolerates a hold-off of ``tfm_req_ready`` of 9,092 cycles before a body. The
-bench found 9,265 cycles to pass and 9,281 to fail, and the interface states
+tolerates a hold-off of ``tfm_req_ready`` of 9,047 cycles before a body. The
+bench found 9,226 cycles to pass and 9,227 to fail, and the interface states
 9,000. A frame whose processing is still running when the next frame's first
 pass is due delays that frame, and a hold-off of over 30,000 cycles is
 outside the operating range.
@@ -439,6 +444,55 @@ The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
 1,088 flops) and the index list (32 entries of 10 bits, 320 flops) are
 flip-flops.
 
+Frame-buffer reads
+~~~~~~~~~~~~~~~~~~
+
+A frame-buffer read delivers its word to the correlator or the canceller
+four cycles after the grant. The seven macros stand in two stacks 2.7 mm
+apart (see Floorplan), so the word crosses the die in a cycle of its own,
+and every select and clock-gate enable on the path comes from a flop beside
+the logic that it drives. Each channel decodes its own clock-gate enable
+from the grant and keeps a copy of it a cycle later as its select. Each
+stack has a register that picks among its own channels, and only then does
+the word cross to ``read_data`` in the centre.
+
+.. list-table:: Read pipeline of ``ceq_framebuf``
+   :header-rows: 1
+
+   * - Edge after the grant
+     - Registers loaded
+     - Logic ahead of them
+   * - 1
+     - the macro's address, ``g_channel[i].gate_enable`` (``read_grant`` and
+       ``read_word[11:9] == i``), ``read1_*``
+     - arbitration and decode in the centre
+   * - 2
+     - ``g_channel[i].held_data`` through ``u_channel_gate``, whose enable is
+       ``gate_enable`` alone, ``g_channel[i].selected``,
+       ``g_stack[s].enable``, ``read2_*``
+     - none on the data, which is the macro's read
+   * - 3
+     - ``g_stack[s].data`` through ``u_stack_gate``, ``read3_*``
+     - AND-OR of the stack's channel words with their selects
+   * - 4
+     - ``read_data``, ``corr_data_valid``, ``cancel_data_valid``,
+       ``read_late``
+     - choice of stack by ``read3_east`` and the hop to the centre
+   * - 5
+     - the correlator's broadcast and lane chips, the canceller's body hold
+       and sum queue
+     - the users' own logic
+
+Stack 0 (west) holds ``u_fb[0]``, ``u_fb[1]``, ``u_fb[2]``, ``u_fb[3]`` and
+``u_fb[6]``, stack 1 (east) ``u_fb[4]`` and ``u_fb[5]``. In correlate mode
+the correlator enters a granted read into its chip pipeline one cycle after
+the grant (``grant_valid``), so that the chips still meet the word at stage
+4, and its assertion checks that ``corr_data_valid`` and stage 3 agree in
+every cycle. Convolve steps are not ring reads and enter at once, with their
+value three cycles behind. The canceller tags each read as a body word or a
+residual word and takes the tag back four cycles later. The ring-overwrite
+assertion is evaluated at the grant and is not moved by the latency.
+
 Clocks, resets and modes
 ------------------------
 
@@ -582,6 +636,68 @@ the reset synchronizers, drains and reset copies are bypassed. Eight chains are 
 ``clk`` and one on ``apb_pclk``. Chains never mix clock domains and never end
 on a synchronizer's first stage.
 
+Port registers
+--------------
+
+Every data and valid input of the sample, transform and demapper links goes
+straight into its port register, with only buffers between the pin and the D
+input, so the whole input budget is left for the wire. An input register
+that holds its word while ``ready`` is low does so on a gated clock, never
+through a load mux, and a condition on an input is applied behind its
+register. For example, ``tfm_rsp_valid`` is registered as it comes
+(``port_offered``), and a pair counts only if ``tfm_rsp_ready`` was high in
+the same cycle (``port_was_ready``), which takes the pair in the same cycle
+as an AND in front of the register would.
+
+Two kinds of input keep logic in front of their first register. The ready of
+each outgoing stream drives the load of that port's output registers through
+one mux a flop, because a registered ready loses or repeats a word (design
+review R4). The APB control inputs pass the address decode into the bus state
+machine, because ``ID`` and ``BUS_STATUS`` answer without wait states. The
+APB budget leaves 9.7 ns for that decode. Only the held word of the register
+crossing takes APB pins directly.
+
+.. list-table:: First register of every input
+   :header-rows: 1
+
+   * - Input
+     - First register
+     - In front of it
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_frame_start``
+     - ``u_capture`` ``port_valid``, ``port_i``, ``port_q``,
+       ``port_frame_start``
+     - nothing
+   * - ``tfm_rsp_valid``
+     - ``u_equalizer.port_offered``
+     - nothing
+   * - ``tfm_rsp_x_i``, ``tfm_rsp_x_q``, ``tfm_rsp_h_i``, ``tfm_rsp_h_q``,
+       ``tfm_rsp_index``, ``tfm_rsp_last``
+     - ``u_equalizer.port_word``, clock gated by ``tfm_rsp_ready``
+     - nothing
+   * - ``tfm_req_ready``
+     - ``u_canceller`` ``port_valid`` and ``port_word``, the skid pointer and
+       count, ``body_done``
+     - load mux and skid logic
+   * - ``dmp_ready``
+     - ``u_equalizer`` ``dmp_*`` output registers, ``go``, the output skid
+       count and pointers
+     - load mux and skid logic
+   * - ``apb_pwrite``, ``apb_paddr[5:2]``, ``apb_pwdata[13:0]``
+     - ``u_regs`` ``held_write``, ``held_address``, ``held_data``, clock
+       gated by ``launch``
+     - nothing
+   * - ``apb_psel``, ``apb_penable``, ``apb_paddr``
+     - ``u_regs`` ``bus_state``, ``ready``, ``error``, ``read_data``
+     - address decode and bus state machine
+   * - ``clk``, ``apb_pclk``, ``rst_n``, ``apb_presetn``, ``scan_mode``,
+       ``scan_en``, ``scan_in``
+     - none: clock trees, reset synchronizers, clock-gate test enables,
+       scan flops after stitching
+     -
+
+``apb_pwdata[31:14]`` are loaded into the held word as well, but no register
+reads them and synthesis drops them.
+
 Floorplan
 ---------
 
@@ -615,8 +731,12 @@ facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
 edge of the master, face up into a channel that the upper macro (R0) faces
 down into. The frame-buffer channels are 120 um wide and the history
 channel 180 um, because it carries about 280 nets (two read words, two write
-words and the addresses) past the merge unit at its mouth. The channels hold the registers on every ``A_DOUT`` bit and
-the address select of each macro, in bands of five rows along the pin edges.
+words and the addresses) past the merge unit at its mouth. The channels hold the registers on every ``A_DOUT`` bit,
+the address select and the read enable and select of each macro, in bands
+of five rows along the pin edges. Each stack's read register
+(``g_stack[s].data``) belongs on the centre-column side of its stack between
+the mouths of its channels. No region holds it there. The placer is left to
+put it by its connections, which no placed run has checked yet.
 The middle of each channel is kept free of cells, because every wire between
 a channel and the rest of the block must leave through the channel's mouth
 on the centre-column side. An 80 um channel ran out of horizontal tracks
@@ -682,7 +802,8 @@ placement among the cells of every unit, the merge unit, the equalizer and
 the register block included. A region of the floorplan (the corners over the
 stacks, the north band and the centre column) that no unit's clusters
 reached gets a cluster amid its own cells. The pin channels get none,
-because they hold only the macros' output registers and address selects. A cluster holds four NAND2 and four NOR2, two
+because they hold only the macros' output registers, read enables and
+address selects. A cluster holds four NAND2 and four NOR2, two
 each of NAND4, NOR4, AOI22, OAI21, MUX2, XOR2, inverters and buffers, and two
 scan flops, with every input tied. A group beside the merge unit's ``keep``
 register holds 16 MUX2, six NAND4, six NOR4, two NOR2 and two buffers for the

@@ -351,8 +351,8 @@ module ceq_canceller #(
     end
   end
 
-  // Returning reads, in grant order three cycles later
-  logic [2:0][2:0] return_tag;
+  // Returning reads, in grant order four cycles later
+  logic [3:0][2:0] return_tag;
   logic            return_residual;
   logic            return_has_residual;
   logic            return_odd_residual;
@@ -361,13 +361,13 @@ module ceq_canceller #(
     if (!core_rst_n) begin
       return_tag <= '0;
     end else begin
-      return_tag <= {return_tag[1:0], {read_odd_residual, read_has_residual, read_is_residual}};
+      return_tag <= {return_tag[2:0], {read_odd_residual, read_has_residual, read_is_residual}};
     end
   end
 
-  assign return_residual = return_tag[2][0];
-  assign return_has_residual = return_tag[2][1];
-  assign return_odd_residual = return_tag[2][2];
+  assign return_residual = return_tag[3][0];
+  assign return_has_residual = return_tag[3][1];
+  assign return_odd_residual = return_tag[3][2];
 
   // Body word held until its residual word arrives
   logic [55:0] body_hold;

@@ -97,11 +97,29 @@ module ceq_correlator #(
   assign read_valid = issue_active;
 
   // Step into the chip pipeline
+  //
+  // A granted read enters a cycle late, because ring data comes back four
+  // cycles after the grant and the chips must meet it at stage 4. Convolve
+  // steps enter at once, with their value three cycles behind.
+  logic               grant_valid;
+  logic signed [12:0] grant_base;
   logic               issue;
   logic signed [12:0] issue_base;
 
-  assign issue = convolve_mode ? step_valid : (read_valid & read_grant);
-  assign issue_base = convolve_mode ? step_base : (even_position - LANE_SPAN);
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      grant_valid <= 1'b0;
+      grant_base <= '0;
+    end else begin
+      grant_valid <= read_valid && read_grant;
+      if (read_valid && read_grant) begin
+        grant_base <= even_position - LANE_SPAN;
+      end
+    end
+  end
+
+  assign issue = convolve_mode ? step_valid : grant_valid;
+  assign issue_base = convolve_mode ? step_base : grant_base;
 
   // Stage 1: sequence index and validity bounds
   logic               stage1_valid;

@@ -69,6 +69,8 @@ module ceq_equalizer (
 
   // handshake state
   logic                    go;
+  logic                    port_offered;
+  logic                    port_was_ready;
   logic                    port_valid;
   logic                    port_kept;
   logic                    aligned;
@@ -195,6 +197,8 @@ module ceq_equalizer (
     end
   end
 
+  assign port_valid = port_offered & port_was_ready;
+
   // After a reset, pairs are taken and dropped up to the first one of index 0,
   // because the engine may still be returning a body from before the reset.
   assign port_kept = port_valid & (aligned | (port_word.index == 12'd0));
@@ -206,17 +210,21 @@ module ceq_equalizer (
 
   // The ready for the next cycle assumes that a pair arrives whenever ready is high, so it
   // never depends on rsp_valid and two skid entries cover the cycle it takes to drop.
+  // rsp_valid goes straight into its port register and meets the ready of the same cycle
+  // behind it, so no gate sits between the pin and the register.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rsp_ready <= 1'b0;
-      port_valid <= 1'b0;
+      port_offered <= 1'b0;
+      port_was_ready <= 1'b0;
       aligned <= 1'b0;
       in_count <= 2'd0;
       in_read_pointer <= 1'b0;
       in_write_pointer <= 1'b0;
     end else begin
       rsp_ready <= (in_count_next == 2'd0) | ((in_count_next == 2'd1) & ~rsp_ready);
-      port_valid <= rsp_ready & rsp_valid;
+      port_offered <= rsp_valid;
+      port_was_ready <= rsp_ready;
       aligned <= aligned | port_kept;
       in_count <= in_count_next;
       in_read_pointer <= in_read_pointer ^ in_pop;

@@ -3,8 +3,9 @@
 // Ring word w (0 to 3583) is word w mod 512 of macro w / 512. Each cycle takes
 // one write and one read on different macros, in the order capture write,
 // canceller write, correlator read, canceller read; a request that loses stays
-// pending. Read data returns three cycles after the grant, through the channel
-// output registers and the read mux register.
+// pending. The macros sit in two stacks at the die edges, so a read goes from
+// the channel output register to a register of its own stack and only then
+// across to the read data register, four cycles after the grant.
 
 module ceq_framebuf (
   input  logic        clk,
@@ -37,7 +38,7 @@ module ceq_framebuf (
   input  logic        cancel_read_late_allowed,
   output logic        cancel_read_grant,
 
-  // read data, three cycles after the grant
+  // read data, four cycles after the grant
   output logic        corr_data_valid,
   output logic        cancel_data_valid,
   output logic        read_late,
@@ -46,6 +47,12 @@ module ceq_framebuf (
 
   localparam int MACROS = ceq_pkg::FB_MACROS;
   localparam logic [15:0] RING_WORDS = 16'(ceq_pkg::RING_WORDS);
+
+  // u_fb[4] and u_fb[5] stand in the east stack, the rest in the west. The
+  // eighth bit covers the unused macro number, so the lookup never leaves the vector.
+  localparam logic [7:0] EAST_MACROS = 8'b0011_0000;
+  localparam int WEST = 0;
+  localparam int EAST = 1;
 
   // Write select: capture over canceller
   logic        write_valid;
@@ -111,39 +118,52 @@ module ceq_framebuf (
   end
 
   // Read tracking, cycle 1: the macro reads
-  logic       read1_valid;
-  logic       read1_corr;
-  logic       read1_late;
-  logic [2:0] read1_macro;
+  logic read1_valid;
+  logic read1_corr;
+  logic read1_late;
+  logic read1_east;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read1_valid <= 1'b0;
       read1_corr <= 1'b0;
       read1_late <= 1'b0;
-      read1_macro <= '0;
+      read1_east <= 1'b0;
     end else begin
       read1_valid <= read_grant;
       read1_corr <= corr_read_valid;
       read1_late <= read_stale;
-      read1_macro <= read_word[11:9];
+      read1_east <= EAST_MACROS[read_word[11:9]];
     end
   end
 
   // Cycle 2: output registers in the pin channel, nothing ahead of them
+  //
+  // Each channel decodes its own enable in the grant cycle and keeps a copy
+  // of it one cycle later as its select into the stack, so the gate enable
+  // and the select come from flops beside the channel, not from a central decode.
   logic [MACROS-1:0][55:0] channel_data;
-  logic                    read2_valid;
-  logic                    read2_corr;
-  logic                    read2_late;
-  logic [2:0]              read2_macro;
+  logic [MACROS-1:0]       channel_selected;
 
   for (genvar index = 0; index < MACROS; index++) begin : g_channel
+    logic        gate_enable;
+    logic        selected;
     logic        channel_clk;
     logic [55:0] held_data;
 
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        gate_enable <= 1'b0;
+        selected <= 1'b0;
+      end else begin
+        gate_enable <= read_grant && (read_word[11:9] == 3'(index));
+        selected <= gate_enable;
+      end
+    end
+
     ceq_clock_gate u_channel_gate (
       .clk         (clk),
-      .enable      (read1_valid && (read1_macro == 3'(index))),
+      .enable      (gate_enable),
       .test_enable (scan_mode),
       .gated_clk   (channel_clk)
     );
@@ -153,28 +173,93 @@ module ceq_framebuf (
     end
 
     assign channel_data[index] = held_data;
+    assign channel_selected[index] = selected;
   end
+
+  logic read2_valid;
+  logic read2_corr;
+  logic read2_late;
+  logic read2_east;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read2_valid <= 1'b0;
       read2_corr <= 1'b0;
       read2_late <= 1'b0;
-      read2_macro <= '0;
+      read2_east <= 1'b0;
     end else begin
       read2_valid <= read1_valid;
       read2_corr <= read1_corr;
       read2_late <= read1_late;
-      read2_macro <= read1_macro;
+      read2_east <= read1_east;
     end
   end
 
-  // Cycle 3: read mux
+  // Cycle 3: one register per stack, beside its channels
+  logic [1:0][55:0] stack_data;
+
+  for (genvar side = 0; side < 2; side++) begin : g_stack
+    logic        enable;
+    logic        stack_clk;
+    logic [55:0] picked;
+    logic [55:0] data;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+      end else begin
+        enable <= read1_valid && (read1_east == 1'(side));
+      end
+    end
+
+    always_comb begin
+      picked = '0;
+      for (int index = 0; index < MACROS; index++) begin
+        if (EAST_MACROS[index] == 1'(side)) begin
+          picked = picked | (channel_data[index] & {56{channel_selected[index]}});
+        end
+      end
+    end
+
+    ceq_clock_gate u_stack_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_mode),
+      .gated_clk   (stack_clk)
+    );
+
+    always_ff @(posedge stack_clk) begin
+      data <= picked;
+    end
+
+    assign stack_data[side] = data;
+  end
+
+  logic read3_valid;
+  logic read3_corr;
+  logic read3_late;
+  logic read3_east;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read3_valid <= 1'b0;
+      read3_corr <= 1'b0;
+      read3_late <= 1'b0;
+      read3_east <= 1'b0;
+    end else begin
+      read3_valid <= read2_valid;
+      read3_corr <= read2_corr;
+      read3_late <= read2_late;
+      read3_east <= read2_east;
+    end
+  end
+
+  // Cycle 4: choice between the stacks, the hop across the die
   logic mux_clk;
 
   ceq_clock_gate u_mux_gate (
     .clk         (clk),
-    .enable      (read2_valid),
+    .enable      (read3_valid),
     .test_enable (scan_mode),
     .gated_clk   (mux_clk)
   );
@@ -183,7 +268,7 @@ module ceq_framebuf (
     if (!core_rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= channel_data[read2_macro];
+      read_data <= read3_east ? stack_data[EAST] : stack_data[WEST];
     end
   end
 
@@ -193,9 +278,9 @@ module ceq_framebuf (
       cancel_data_valid <= 1'b0;
       read_late <= 1'b0;
     end else begin
-      corr_data_valid <= read2_valid && read2_corr;
-      cancel_data_valid <= read2_valid && !read2_corr;
-      read_late <= read2_late;
+      corr_data_valid <= read3_valid && read3_corr;
+      cancel_data_valid <= read3_valid && !read3_corr;
+      read_late <= read3_late;
     end
   end
 

@@ -223,12 +223,21 @@ module ceq_regs (
   assign apb_prdata = read_data;
 
   // Held word, never reset
-  always_ff @(posedge apb_pclk) begin
-    if (launch) begin
-      held_write <= apb_pwrite;
-      held_address <= address_word;
-      held_data <= apb_pwdata;
-    end
+  // It loads on a gated clock rather than through a load mux, so the bus pins
+  // reach its D inputs directly.
+  logic load_clk;
+
+  ceq_clock_gate u_held_gate (
+    .clk         (apb_pclk),
+    .enable      (launch),
+    .test_enable (scan_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    held_write <= apb_pwrite;
+    held_address <= address_word;
+    held_data <= apb_pwdata;
   end
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
