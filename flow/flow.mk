@@ -54,8 +54,9 @@ cts: place
 	$(REFRESH)
 	$(ORFS) cts
 
-# Routing runs on more threads than the stages before it; the count stays fixed, so a run repeats.
-ROUTE_CORES = 14
+# Routing runs on eight threads, so that two runs fit the machine side by side; the count stays
+# fixed, so a run repeats.
+ROUTE_CORES = 8
 
 route: cts
 	$(REFRESH)
