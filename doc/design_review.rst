@@ -122,6 +122,11 @@ two reset cases in the testbench. The model study also found R17. Cases that
 are still open keep their failing check, and the misses are listed in
 ``signoff/pending``.
 
+Estimator revision 2 of the reference model fixes R11 to R13 and R17, and
+``make review-cases`` runs it. The RTL still implements the first estimator,
+so these four items stay open for the design until the RTL follows the
+revision and the bench cases are regenerated from it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -137,24 +142,26 @@ are still open keep their failing check, and the misses are listed in
        was never received, and iteration 2 then reads tap 0 at 0.82 of the
        path in every frame, so averaging cannot remove it.
      - high
-     - Open. Iteration 2 must remove the coupling of taps 511 apart before
-       the merge, with its passes run in pairs 511 apart (about 2,200 cells
-       and 300 cycles, from the model study). It only works together with
-       R12.
-     - ``make review-cases``, case 1: tap 0 at 0.824, tap 511 sent at 0.239,
-       body interference +0.2 dB against a bound of -25 dB.
+     - Fixed in estimator revision 2 of the reference model. Iteration 2
+       runs its passes in pairs 511 apart and removes the coupling before the
+       merge (about 2,200 cells and 260 cycles, estimated).
+     - ``make review-cases``, case 1. Tap 0 goes from 0.824 to 1.004 of the
+       path, tap 511 from 0.239 to 0.000 and the body from +0.2 dB to
+       -34.4 dB (bound -25 dB).
    * - R12
      - Cancel 1 leaves the head of body k+1 raw, so iteration 2 measures an
        echo at delay 800 again and adds its stored value: the tap is sent at
        twice its size. The guard residual keeps iteration 1's errors, which
        cancel 2 adds to the body as spill.
      - high
-     - Open. Cancel 1 must write the residual over the whole window, and
-       after iteration 2 the guard gets the final taps' sequence and the
-       body head its raw samples back (about 200 cells, 1,850 cycles before
-       iteration 2, and a hold-off margin near 6,900 cycles).
-     - ``make review-cases``, case 2: tap 800 sent at 1.942 of the echo,
-       spill error -4.2 dB.
+     - Fixed in estimator revision 2 of the reference model. Cancel 1 writes
+       the residual over the whole window, cancel 2 adds the residual of the
+       final taps, and the head of body k+1 gets its raw samples back after
+       the stream (about 250 cells and 1,850 cycles before iteration 2). The
+       hold-off margin shrinks to about 6,820 cycles (R19).
+     - ``make review-cases``, case 2. Tap 800 goes from 1.942 to 0.960 of
+       the echo, the spill error from -4.2 dB to -28.7 dB and the body from
+       +0.5 dB to -25.9 dB.
    * - R13
      - With two equal band-limited paths at delays 10.5 and 900.5 and a
        threshold at 3% of a path, the first path's side taps fill the 32
@@ -162,10 +169,15 @@ are still open keep their failing check, and the misses are listed in
        are still sent to the engine from ``u_hist[1]`` (0.98 of the path),
        so the equalizer does see the echo.
      - high
-     - Open. The store and the index list must keep the 32 taps of largest
-       magnitude. Alone this makes the echo's doubling of R12 worse, so it
-       goes in with R12 (about 1,900 cells).
-     - ``make review-cases``, case 3: 2 of the 4 main taps kept.
+     - Fixed in estimator revision 2 of the reference model. The store and
+       the index list keep the 32 taps of largest magnitude, the lower index
+       first on a tie (about 2,900 cells, estimated). The body still reads
+       -11.5 dB against -25 dB, which is a stated limit of 32 kept taps. Even
+       the 32 largest true taps leave -16.5 dB, and about 76 taps would be
+       needed, more than the die limit allows.
+     - ``make review-cases``, case 3. The main taps kept go from 2 to all 4
+       in the store and the list. The body figure is a listed miss (from
+       -1.0 dB to -11.5 dB).
    * - R14
      - With paths at delays 0 and 1,000 the last 55 samples of body k-1
        reach body k through the echo, and nothing removes them. The spill
@@ -174,8 +186,10 @@ are still open keep their failing check, and the misses are listed in
      - high
      - Open. The block never holds body k-1 as time samples, because the
        engine returns subcarriers, so removing it needs a decision-feedback
-       path through the shared engine. The limit must be stated in the plan.
-     - ``make review-cases``, case 4: -18.3 dB with the true taps.
+       path through the shared engine. The limit is stated in the plan.
+     - ``make review-cases``, case 4. The body reads -18.3 dB with the true
+       taps and -17.4 dB with the model's, each held within 1 dB of
+       -18.3 dB. Against -25 dB it is a listed miss.
    * - R15
      - An APB reset alone cleared the held word inside the setup window of
        the core register, and a reset copy asserted without synchronization,
@@ -205,8 +219,101 @@ are still open keep their failing check, and the misses are listed in
        reach 5% of its size, above ``THR_MIN`` at its reset value, so 181
        taps pass the threshold and fill the kept-tap store.
      - high
-     - Open. The threshold must follow the largest tap as well as the noise.
-     - No committed check yet. The model study that found it ran one
-       full-scale path at delay 0 with ``THR_MIN`` at 64 and read -7 dB of
-       body interference even with the fixes of R11 to R13.
+     - Fixed in estimator revision 2 of the reference model. The store takes
+       the frame threshold ``T_f = max(T, P >>> 4)`` from the largest
+       magnitude ``P`` of iteration 1 (about 200 cells). Iteration 2 keeps
+       from ``max(T, P >>> 5)`` since R18.
+     - ``make review-cases``, case 5 (one full-scale path at delay 0,
+       ``THR_MIN`` 64). Taps over the threshold in iteration 1 go from 193 to
+       2 and the body from -6.1 dB to -41.5 dB.
 
+Third review
+------------
+
+Estimator revision 2 (R11 to R13 and R17) was reviewed in the reference
+model before any RTL, together with its schedule and cell estimates. Two
+estimator cases were added to ``make review-cases`` (6 and 7), and the
+schedule case was worked from the schedule table of the plan. The fix of R18
+is in the model. The other three items are stated limits or rules of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R18
+     - One path at delay 0 and an echo of 0.06 at delay 800, just under the
+       peak term of ``T_f`` (1/16 of the main tap). The echo was dropped in
+       both iterations and every body read -15.4 dB of interference (seven
+       bodies), or -11.7 dB with four such echoes. The plan said that a
+       dropped echo costs about its own power (-24.4 dB), but its tail
+       carries the guard's power, which is 15.8 dB over the body's in these
+       signals. The cost is about the echo's power times the guard-to-body
+       power ratio times ``min(d, 945) / 3780``, so at delay 800 an echo must
+       be under about 0.02 of the path.
+     - high
+     - Iteration 2 now keeps taps from ``T_k = max(T, P >>> 5)``, while the
+       store still admits them from ``T_f = max(T, P >>> 4)``. This costs a
+       second 14-bit maximum and leaves cases 1 to 5 unchanged. The echo
+       stays out of the store and is read at 0.70 of its size in the first
+       frame, so the first body reads -19.8 dB and the second -26.1 dB. The
+       case stays a listed miss. Echoes near the body's leak into the
+       correlation (about 3% of a full-scale tap) stay out of reach, for
+       example 0.03 at delay 400 read -17.7 dB. The plan states the weakest
+       echo that is cancelled and the guard-to-body ratio it assumes.
+     - ``make review-cases``, case 6 (listed miss).
+   * - R19
+     - The engine serves three clients, so a body can wait behind two other
+       3,780-sample transforms, 7,560 cycles at one sample a cycle. The
+       revised stream starts at 42,445 + 2,228 = 44,673 cycles after
+       ``G(k+1)``, which leaves 51,537 - 44,673 = 6,864 cycles of hold-off,
+       696 short. The first estimator's 9,092 cycles covered it. The
+       integration notes also called 9,000 cycles a little under two
+       transforms, which is 2.4 at 3,780 cycles each.
+     - high
+     - Open. The cycles come from cancel 1 over 73 groups and the pairs of
+       iteration 2, which share the lanes, so overlapping them does not help.
+       28 lanes would bring the margin near 8,900 cycles, but the die limit
+       of 5.6 mm2 leaves no room for them. The plan, the interface and the
+       integration notes state the margin as about one transform plus 3,000
+       cycles, and the chip's engine arbitration must start this block's
+       transform within it.
+     - Bench run ``holdoff_margin`` once the RTL follows the revision.
+   * - R20
+     - One path at delay 0 and an echo of 0.5 half a sample off the grid at
+       300.5. The revision cancelled 7 taps, because the echo's side taps
+       fall under ``T_f``, and the body read -15.0 dB. The 32 largest true
+       taps give -25.3 dB, so the miss is not the size of the store. The plan
+       gave the off-grid limit only for two 0 dB paths (case 3). A single
+       half-sample path at 300.5 reads -14.0 dB, and -20.3 dB even with its
+       32 largest true taps (48 are needed).
+     - high
+     - A stated limit. The peak term cannot go under the body's leak, so no
+       threshold alone fixes it. With the change of R18 the case reads
+       -12.5 dB in the first body and -14.8 dB in the second. The plan states
+       that the -25 dB bound holds for paths on the sample grid and gives the
+       off-grid figures. Raising ``K_MAX`` to the 76 taps that case 3 needs
+       would add about 2,700 flops, which takes the die to about 6.0 mm2, and
+       about 3,300 cycles before the stream, which leaves about 3,500 cycles
+       of hold-off.
+     - ``make review-cases``, case 7 (listed miss) and case 3.
+   * - R21
+     - The respin's half threshold for a tap with nonzero history was said
+       to select half of ``T_f`` with the same 27 gates. In iteration 1,
+       however, ``T_f`` is known only after the last tap, and the prune sweep
+       compares the stored magnitudes without the history bit. A tap with
+       nonzero history and a magnitude between ``T_f / 2`` and ``T_f`` is
+       then dropped from the store but kept in iteration 2. Carrying the bit
+       into the sweep needs 32 more flops, which spares cannot give.
+     - low
+     - The half threshold acts on the drain comparator only, ``T / 2`` for
+       the store's admission and ``T_k / 2`` for the keep of iteration 2, and
+       the prune ignores it. The plan states this rule and the respin's model
+       must follow it. The outcome is benign, because the decoupled
+       iteration 2 measures a tap left out of the store in full.
+     - The respin's equivalence check against the patched model.

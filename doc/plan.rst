@@ -19,7 +19,7 @@ a rule leaves the order or timing free, it says so.
 The RTL is frozen at commit ``1f1dfc3`` (the reset changes of design review
 R15 and R16). A later RTL change needs a reason from a report, a review or a
 failing test. The open estimator items of the design review (R11 to R14 and
-R17, see Estimator limits) are such reasons. The frame-buffer read path and
+R17 to R21, see Estimator limits) are such reasons. The frame-buffer read path and
 two port registers have changed since the freeze, because the worst setup
 path and the worst slew of ``signoff_3`` came from the read select and enable
 (runs record "Whole sign-off run on route_5") and ``make port-flops`` found a
@@ -133,14 +133,16 @@ The first frame after a reset of the core that is processed is frame 0,
 because the ring then holds guard 0, body 0 and the window of guard 1, all
 written since the reset.
 
-Per frame the scheduler runs four steps. Iteration 1 correlates the window
-and merges each tap against the threshold of the previous frame. Cancel 1
-rebuilds the sequence from the kept taps and writes the residual back into
-the guard part of the window. Iteration 2 correlates the ring again, adds the
-kept taps back, merges again and writes both history macros and the index
-list. Cancel 2 removes the tail of sequence k from the body head and adds the
-residual spill, group by group while the body streams, after which the 1,024
-taps are sent.
+Per frame the scheduler runs five steps. Iteration 1 correlates the window,
+merges each tap against the threshold of the previous frame and then lifts the
+frame's thresholds with the peak tap. Cancel 1 rebuilds the sequence of the
+kept taps and writes the residual back over the whole window. Iteration 2
+correlates the residual in pairs of passes 511 taps apart, removes the
+coupling between them, adds the kept taps back, merges again and writes both
+history macros and the index list. Cancel 2 removes the tail of sequence k
+from the body head and adds the residual of the final taps over guard k+1,
+group by group while the body streams, after which the 1,024 taps are sent.
+Last, the head of body k+1 gets its raw samples back.
 
 .. list-table:: Schedule at 24 lanes and K = 32 (cycles after ``G(k+1)``)
    :header-rows: 1
@@ -151,35 +153,57 @@ taps are sent.
    * - Iteration 1, first pass (window positions 217 to 750 in)
      - 11,400
      - 43 passes of about 300, each as soon as its last sample is in
-   * - Iteration 1 end (one pass after the last sample)
+   * - Iteration 1 end, store pruned to the frame threshold
      - 26,920
-     -
-   * - Cancel 1 (40 groups of at most 56, positions 0 to 959)
-     - 26,920
-     - 2,240
-   * - Iteration 2 (43 passes)
-     - 29,200
-     - 12,900
+     - 32
+   * - Cancel 1 (73 groups of at most 56, positions 0 to 1,751)
+     - 26,952
+     - 4,088
+   * - Iteration 2 (22 pairs of passes)
+     - 31,080
+     - 13,160
    * - Cancel 2 and body stream
-     - 42,490
-     - about 4,800
+     - 44,715
+     - about 7,360
    * - Taps
-     - 47,300
+     - 52,030
      - 1,024
+   * - Restore of the body k+1 head (34 groups of at most 56)
+     - 52,030
+     - 1,904
 
 ``NUM_LANES`` is 24. The first synthesis at 32 lanes gave 53,800 cells
 against the planned 31,000, so the lane count was set to the low end of its
 range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
-71,875 in every run. It is about 38,400 at 24 lanes and ``K = 32``. The body
-stream starts 42,490 cycles after ``G(k+1)`` in the ``kept_cap`` case, which
-keeps 32 taps and so gives the latest start (bench run ``holdoff_margin``).
-The first overwrite of body k comes at ``G(k+1) + 51,537``, so the schedule
-tolerates a hold-off of ``tfm_req_ready`` of 9,047 cycles before a body. The
-bench found 9,226 cycles to pass and 9,227 to fail, and the interface states
-9,000. A frame whose processing is still running when the next frame's first
-pass is due delays that frame, and a hold-off of over 30,000 cycles is
+71,875 in every run. It was about 38,400 at 24 lanes and ``K = 32`` with the
+first estimator and grows by the 4,724 cycles derived below to about 43,100.
+The restore ends about 880 cycles after the last tap. The worst bench figure
+of the first estimator with the four-cycle frame-buffer read, 65,578 cycles in
+``holdoff_past``, grows by the same amount to about 70,300, still within 71,875 (a projection until the bench runs
+the new RTL). The equalizer is not touched and keeps its latency of 12 cycles.
+
+The body stream starts about 44,715 cycles after ``G(k+1)`` when 32 taps are
+kept (42,490 with the first estimator in the bench run ``holdoff_margin``). The first overwrite of body k comes at ``G(k+1) + 51,537``, so the
+schedule tolerates a hold-off of ``tfm_req_ready`` of about 6,820 cycles
+before a body. That is one other client's transform (3,780 cycles) and about
+3,000 cycles more, not the two transforms (7,560 cycles) that a body can wait
+behind in the worst case. The chip's engine arbitration must therefore start
+this block's transform within the margin, and the interface states
+6,800 cycles. More lanes would restore two transforms, but 28 lanes do not
+fit the die limit of 5.6 mm2. The margin is an open item (design review R19)
+until the bench run ``holdoff_margin`` measures it on the RTL of this
+estimator. A frame whose processing is still running when the next frame's
+first pass is due delays that frame, and a hold-off of over 29,000 cycles is
 outside the operating range.
+
+We derived the growth of each step from its group and pass counts. Cancel 1 covers
+1,751 positions instead of 945, which is 33 groups more (1,848 cycles). In
+iteration 2 the pairs need two 9-tap passes where the first estimator had one
+16-tap pass (260 cycles), the last pair merges 48 taps after its drain (24),
+and the prune takes 32. In cancel 2 the 40 groups on guard positions feed
+the index list twice and the store once, ``K1 + 2 K2 + 24`` cycles a group
+instead of ``K2 + 24`` (2,560).
 
 A pass computes ``NUM_LANES`` adjacent taps over the 511 chips in about 268
 cycles, reading one ring word (two samples) a cycle, and then drains the
@@ -197,30 +221,78 @@ rail
 where ``s(c)`` is +1 for chip ``m[(c + f) mod 511] = 0`` and -1 otherwise,
 ``f`` is the superframe index of frame k+1, and ``x`` is the ring content at
 the time of the iteration (raw samples in iteration 1, the cancel-1 residual
-in guard positions 0 to 944 and raw samples beyond in iteration 2). The sum
-fits 24 bits and cannot overflow. The tap is
+in iteration 2). The sum fits 24 bits and cannot overflow. The tap is
 
     ``c[d] = (acc[d] + 256) >>> 9``
 
 as a 16-bit signed value on each rail (``>>>`` is an arithmetic shift, which
-floors). A pure echo of amplitude ``h`` gives a tap of about ``h``. Note that
-the 217-chip extensions make a path at delay ``d`` also show a tap at
-``d + 511`` or ``d - 511`` of about 0.42 of its size. Such a tap is treated like
-any other.
+floors). A pure echo of amplitude ``h`` gives a tap of about ``h``.
+
+The 217-chip extensions couple taps 511 apart. A path at delay ``d`` also
+shows a tap of exactly 217/511 of its size (``a = 0.4247``) at ``d + 511``
+and ``d - 511``. For example a path at delay 0 shows 0.42 of itself at 511,
+and a path at 511 shows at 0 and at 1,022. Over delays 218 to 510 from a path
+its partial correlation reaches 4.9% of its size (worst of the 200 phases).
+Iteration 1 keeps such taps like any other. Iteration 2 removes the coupling
+before the merge.
+
+Decoupling in iteration 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each decoupled tap is ``sat16((sum of w * c + 2048) >>> 12)`` over the taps
+and integer weights below, on each rail. The weights are the inverse of the
+coupling in steps of 1/4,096. Taps 0, 1, 511, 512, 1,022 and 1,023 form two
+chains of three (for example 0, 511 and 1,022), and every other tap forms a
+pair with the tap 511 away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap ``d``
+     - Taps combined
+     - Weights
+   * - 2 to 510
+     - ``c[d]``, ``c[d + 511]``
+     - 4,997, -2,122
+   * - 513 to 1,021
+     - ``c[d]``, ``c[d - 511]``
+     - 4,997, -2,122
+   * - 0 and 1
+     - ``c[d]``, ``c[d + 511]``, ``c[d + 1022]``
+     - 5,251, -2,721, 1,155
+   * - 511 and 512
+     - ``c[d]``, ``c[d - 511]``, ``c[d + 511]``
+     - 6,407, -2,721, -2,721
+   * - 1,022 and 1,023
+     - ``c[d]``, ``c[d - 511]``, ``c[d - 1022]``
+     - 5,251, -2,721, 1,155
+
+For example ``c[100] = 1000`` and ``c[611] = 425`` give 1,000 and 0.
+
+Iteration 2 runs its passes in 22 pairs. Pair ``p`` has the taps
+``24p .. 24p + 23`` (A) and the same plus 511 (B), clipped to 0 to 512 and
+511 to 1,023. Pair 21 comes first, with 9 taps in each pass, and leaves
+``c[1022]`` and ``c[1023]`` in two registers for the chains of pair 0. Its
+A taps 511 and 512 are not merged there. The A pass drains into a 24-entry
+pair buffer, and as the B pass drains, lane ``j`` of each is decoupled and
+both results are merged. A B pass starts on an odd tap, so its first and last
+history words are shared with the neighbouring pair, and the merge writes such
+a word with the other half as it read it. The result does not depend on the
+order of the taps.
 
 Merge
 -----
 
-The merge unit takes the taps in increasing ``d``, one a cycle. It uses the
-threshold ``T`` of the previous frame, and reads the history macros
-``u_hist[0]`` (raw estimate ``h0[d]`` of guard k) and ``u_hist[1]``
-(average ``h1[d]`` after the threshold). A history macro reads as zero until
-its history-valid flop is set, which happens when a second merge has written
-the whole macro after a reset. Each rail is computed alone unless stated.
+The merge unit takes one tap a cycle. It uses the threshold ``T`` of the
+previous frame, and reads the history macros ``u_hist[0]`` (raw estimate
+``h0[d]`` of guard k) and ``u_hist[1]`` (average ``h1[d]`` after the
+threshold). A history macro reads as zero until its history-valid flop is
+set, which happens when a second merge has written the whole macro after a
+reset. Each rail is computed alone unless stated.
 
-1. Iteration 2 only: ``c[d] = c[d] + v1[d]``, where ``v1[d]`` is the kept
-   value of tap ``d`` from iteration 1 (sign-extended), or 0 if ``d`` was not
-   kept. This sum is saturated to 16 bits.
+1. Iteration 2 only: ``c[d] = c[d] + v1[d]`` on the decoupled tap, where
+   ``v1[d]`` is the value of a valid store entry with index ``d``
+   (sign-extended), or 0. This sum is saturated to 16 bits.
 2. Alignment of the two guards: ``e = (h0[d] + c[d]) >>> 1`` when
    ``u_hist[0]`` is valid, else ``e = c[d]``.
 3. Cross-frame average: if ``h1[d]`` is zero on both rails,
@@ -229,17 +301,40 @@ the whole macro after a reset. Each rail is computed alone unless stated.
    therefore restarts from the new estimate, so a steady echo between ``T``
    and ``T`` over the averaging weight is still kept.
 4. Magnitude ``mag = |a_i| + |a_q|``, a 17-bit unsigned value.
-5. The tap is kept when ``mag >= T``.
+5. The tap is kept when ``mag >= T_f`` in iteration 1 and
+   ``mag >= T_k`` in iteration 2, the frame thresholds below.
 
-Iteration 1 stores the first ``K_MAX`` kept taps in index order in the
-kept-tap store: the index and ``v1 = sat12(a)`` on each rail. Iteration 2
+Iteration 1 also keeps the largest ``mag`` of all 1,024 taps as ``P``. After
+its last tap the two frame thresholds become
+
+    ``T_f = max(T, P >>> 4)`` and ``T_k = max(T, P >>> 5)``
+
+which fit 14 bits. A full-scale path at delay 0 lifts ``T_f`` above its own
+side taps (4.9%) with its peak over 16 (6.25%), so they stay out of the
+store. Cancel 1 removes those side taps, and iteration 2 can then keep echoes
+down to 1/32 of the peak tap. An echo between the two thresholds stays out
+of the store and is cancelled in the body through the index list.
+
+The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
+``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
+``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, entries below it are
+invalidated in a 32-cycle sweep. The valid entries are ``K1``. Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
-zero, and stores the first ``K_MAX`` kept indices in the index list. In
-either iteration a kept tap beyond the first ``K_MAX`` sets the sticky status
-bit ``KEPT_OVERFLOW`` and is otherwise treated as kept: its history entry is
-still written and it is left out of the noise sum, but it is not cancelled
-and adds nothing back in iteration 2. ``KEPT.COUNT`` shows the number of list entries of the last
-iteration 2 (0 to 32).
+zero, and keeps the 32 kept taps of largest ``mag`` in the index list by the
+same rule (``K2`` entries). The store and the list share one bank of
+magnitudes, because they are never built at once. In either iteration more
+than 32 taps at or over the iteration's threshold (``T_f`` or ``T_k``) set the
+sticky status bit ``KEPT_OVERFLOW``. A kept tap outside the 32 is otherwise
+treated as kept: its history entry is still written and it is left out of the
+noise sum, but it is not cancelled and adds nothing back in iteration 2.
+``KEPT.COUNT`` shows ``K2`` of the last iteration 2 (0 to 32).
+
+The respin's half threshold for a tap with nonzero history acts on the
+comparator of the drain only. It halves ``T`` for the store's admission in
+iteration 1 and ``T_k`` for the keep of iteration 2. The prune to ``T_f``
+ignores it, because the store holds no history bit, so such a tap between
+``T_f / 2`` and ``T_f`` leaves the store and iteration 2 measures it in full.
+The respin's model must follow this rule.
 
 History words hold two taps: tap ``2w`` in bits 31:0 and tap ``2w + 1`` in bits
 63:32 of word ``w``, each with I in the low 16 bits and Q in the high 16
@@ -260,46 +355,51 @@ and the threshold for the next frame becomes
 
 with ``THR_MULT`` (8 bits) and ``THR_MIN`` (14 bits) from the registers. Until
 the first iteration 2 after a reset, ``T`` is ``THR_MIN`` as sampled for the
-frame. Both the average and the noise level saturate, which
-keeps the recursions stable ("Implementation of a Combined Interpolator and
-Decimator for an OFDM System Demonstrator", section 3).
+frame. ``THRESHOLD`` shows ``T``, without the peak term. Both the average and
+the noise level saturate, which keeps the recursions stable ("Implementation
+of a Combined Interpolator and Decimator for an OFDM System Demonstrator",
+section 3).
 
 Cancel 1
 --------
 
-Let the kept taps of iteration 1 be ``(d_j, v_j)``, ``j < K1``. The rebuilt
+Let the valid store entries be ``(d_j, v_j)``, ``j < K1``. The rebuilt
 sequence at window position ``q`` is, on each rail,
 
     ``y[q] = sum over j of v_j * s_f(q - d_j)``
 
 with ``s_f(q) = +1, -1`` or 0 from ``g_f(q)`` of frame k+1. The residual
-``x[q] = sat14(r[G(k+1) + q] - y[q])`` is written back into the ring for
-``q = 0 .. 944`` only, using the bit mask to write one slot of a word at the
-two ends. Positions 945 to 1,750 are the head of body k+1, which
-the next frame reads as raw samples, so their residual is not kept. For a tap
-above 217, part of its iteration-2 window therefore lies in raw samples, and
-adding its kept value back counts that part twice. The echo at 985 of the
-``long_echo`` case reads about 1,322 on Q in iteration 1 and 2,644 in
-iteration 2. We accept this, because such taps are kept either way and the
-tail and spill of cancel 2 use the value in ``u_hist[1]``. The
-lanes run in convolve mode: each kept tap is broadcast and each lane takes a
-window of consecutive chips. A group of ``NUM_LANES`` positions takes
+``x[q] = sat14(r[G(k+1) + q] - y[q])`` is written back into the ring for the
+whole window, ``q = 0 .. 1750``, using the bit mask to write one slot of a
+word at the two ends. Positions 945 to 1,750 are the head of body k+1, and
+they get their raw samples back after cancel 2 (see Restore). The lanes run
+in convolve mode: each kept tap is broadcast and each lane takes a window of
+consecutive chips. A group of ``NUM_LANES`` positions takes
 ``K1 + NUM_LANES`` cycles.
 
 Cancel 2 and the body stream
 ----------------------------
 
-Let the index list of iteration 2 be ``d_j``, ``j < K2``, with
-``u_j = sat12(h1[d_j])`` read from ``u_hist[1]``. For body sample ``j``
-(0 to 3,779), on each rail,
+Let the index list of iteration 2 be ``d_l``, ``l < K2``, with
+``u_l = sat12(h1[d_l])`` read from ``u_hist[1]``. For body sample ``j``
+(0 to 3,779), on each rail, the lanes form
 
-    ``b[j] = sat14(r[G(k) + 945 + j] - t[j] + x[G(k+1) + j])``
+    ``s[j] = t[j] + z[j] - y[j]``
 
-where ``t[j] = sum over list entries of u_l * s_f'(945 + j - d_l)`` is the tail
-of sequence k (``f'`` is the superframe index of frame k) and the last term is
-the cancel-1 residual of guard k+1 for ``j <= 944`` and 0 beyond. The tail is
-nonzero only for ``j < d_l``, so positions from 1,024 on pass unchanged
-except for the spill term.
+where ``t[j] = sum over l of u_l * s_f'(945 + j - d_l)`` is the tail of
+sequence k (``f'`` is the superframe index of frame k), and
+``z[j] = sum over l of u_l * s_f(j - d_l)`` and ``y[j]`` (as in cancel 1) are
+the list's and the store's sequences over guard k+1, both taken only for
+``j <= 944``. ``s`` fits 19 bits. The sample is
+
+    ``b[j] = sat14(r[G(k) + 945 + j] + x[G(k+1) + j] - s[j])``
+
+with the residual term for ``j <= 944`` only and a 20-bit sum before the
+saturation. The last two terms together are the residual of the final taps
+over guard k+1, which carries the spill of body k. The tail is nonzero only
+for ``j < d_l``, so positions from 1,024 on pass unchanged. A group on guard
+positions takes ``K1 + 2 K2 + NUM_LANES`` cycles and one beyond them
+``K2 + NUM_LANES``.
 
 The stream sends ``b[0]`` to ``b[3779]`` with ``tfm_req_kind = 0``, then the
 1,024 taps ``sat14(h1[d])`` with ``tfm_req_kind = 1``. ``tfm_req_last`` marks
@@ -310,15 +410,29 @@ value is then not specified. A bench assertion fails on any read of a ring
 word that was overwritten since the sample it should hold arrived, unless
 the word is sent with kind 2.
 
+Restore
+~~~~~~~
+
+Once the last body sample has been read, the lanes rebuild ``y[q]`` for
+``q = 945 .. 1750`` from the same store entries and write
+``x[q] = sat14(x[q] + y[q])`` back into the ring. Frame k+1 reads these
+samples as the head of its own body. The store is not written again before
+iteration 1 of frame k+1. Note that the sample comes back exactly only if
+cancel 1 did not saturate it, which needs ``|y[q]|`` of at most 6,143. With
+12-bit samples this takes a grossly wrong store. The saturated outcome is
+still defined by the rule above.
+
 Estimator limits
 ----------------
 
-The estimator as specified above has known faults, found by a second review
-of this plan and measured in the reference model against the true channel
-(``model/test_review.py``, run by ``make review-cases``). Each is an open
-item of the design review (R11 to R14 and R17), and the bounds of that check
-are the ones the estimator must meet. On a noise-free signal the check
-reads:
+The estimator is measured in the reference model against the true channel
+(``model/test_review.py``, run by ``make review-cases``) for the cases of the
+design review. The first estimator failed four of them (R11 to R13 and R17),
+which the decoupling, the whole-window cancel with its restore, the ranking
+by magnitude and the frame thresholds above fix. On a noise-free signal the
+check reads as below. A listed miss is a bound that this estimator cannot
+meet. It is still checked, and the target fails if it starts to pass, so
+that the list stays true.
 
 .. list-table::
    :header-rows: 1
@@ -326,26 +440,69 @@ reads:
    * - Case
      - Figure
      - Bound
-   * - one path at delay 0
-     - tap 0 at 0.824 of the path, tap 511 sent at 0.239
-     - 1 +- 0.03, at most 0.03
-   * - an echo at delay 800
-     - tap 800 sent at 1.942 of the echo
-     - 1 +- 0.05
-   * - paths at 10.5 and 900.5
-     - 2 of the 4 main taps kept for cancelling
-     - all 4
-   * - paths at 0 and 1,000, exact taps
-     - body interference -18.3 dB
-     - -25 dB
+   * - 1, one path at delay 0
+     - tap 0 at 1.004 of the path, tap 511 sent at 0.000, body -34.4 dB
+     - 1 +- 0.03, at most 0.03, -25 dB
+   * - 2, an echo at delay 800
+     - tap 800 sent at 0.960 of the echo, spill error -28.7 dB, body -25.9 dB
+     - 1 +- 0.05, -25 dB, -25 dB
+   * - 3, paths at 10.5 and 900.5
+     - all 4 main taps kept, taps 900 and 901 sent at 1.042 at worst, body
+       -11.5 dB (listed miss)
+     - all 4, 1 +- 0.05, -25 dB
+   * - 4, paths at 0 and 1,000
+     - body -17.4 dB, -18.3 dB with exact taps, -17.4 dB against -25 dB
+       (listed miss)
+     - -18.3 dB +- 1 dB (limit), -25 dB
+   * - 5, one full-scale path at delay 0, ``THR_MIN`` 64
+     - 2 taps over ``T_f``, tap 0 at 1.004, body -41.5 dB
+     - at most 32, 1 +- 0.03, -25 dB
+   * - 6, a path at 0 and an echo of 0.06 at delay 800
+     - body -19.8 dB, then -26.1 dB (listed miss)
+     - -25 dB in every body
+   * - 7, a path at 0 and an echo of 0.5 off the grid at 300.5
+     - body -12.5 dB, then -14.8 dB, -25.3 dB with the 32 largest true taps
+       (listed miss)
+     - -25 dB in every body
 
-The causes are the coupling of taps 511 apart through the cyclic extensions,
-the raw body head that iteration 2 reads, the index-order cap of the kept
-taps, and the tail of the previous body, which the block never holds as time
-samples. The first three have fixes that the model study prototyped (about
-4,100 cells, no memory, ``frame_cycles`` near 43,500 and a hold-off margin
-near 6,900 cycles). The last needs decision feedback through the shared
-engine and is a limit of this architecture for echoes beyond the guard.
+The -25 dB bound therefore holds for echoes on the sample grid, within the
+guard and within the 32 kept taps. We state four limits.
+
+Echoes beyond the guard (R14, case 4). With paths at 0 and 1,000 the last 55
+samples of body k-1 reach body k through the echo, and the spill added to
+body k also holds the head of body k+1. This leaves about -18 dB of
+interference even with exact taps. The block never holds body k-1 as time
+samples, because the engine returns subcarriers, so removing it would need
+decision feedback through the shared engine.
+
+Kept taps (case 3). A path half a sample off the grid spreads over about 60
+taps, so two such paths leave -11.5 dB in the body, and even the 32 largest
+true taps leave -16.5 dB. Reaching -25 dB would take about 76 kept taps,
+which the die limit of 5.6 mm2 does not allow.
+
+Weak echoes (R18, case 6). Iteration 2 keeps and cancels an echo of at least
+1/32 of the peak tap (-30 dB), or of ``T`` if that is higher. A weaker echo is
+dropped, and its tail carries the guard's power into the body. It then costs
+about ``h^2 * R * min(d, 945) / 3780`` of the body's power, for an echo of
+amplitude ``h`` (relative to the peak path) at delay ``d`` and a guard-to-body
+power ratio ``R``. We assume ``R`` = 15.8 dB, as in the model cases (guard
+peak 1,850 against a body rms of 300). An echo just under 1/32 at delay 800
+thus costs about -21 dB, and a dropped echo stays under -25 dB only below
+about 0.02 of the path. An echo between 1/32 and 1/16 of the peak stays out of
+the store and is read low until its average settles, so the first body misses
+the bound (case 6 reads the echo at 0.70 of its size).
+
+Off-grid echoes (R20, case 7). The side taps of a path half a sample off the
+grid fall under the thresholds, and the peak term cannot go under the body's
+leak into the correlation, so no threshold alone fixes this. A single
+half-sample path at 300.5 reads -14.0 dB, and -20.3 dB even with its 32
+largest true taps (48 are needed). Case 7 reads -12.5 dB in the first body,
+although its 32 largest true taps would give -25.3 dB.
+
+Until the RTL follows this estimator, the frozen RTL implements the first one
+(cancel 1 on the guard only, no decoupling, the first 32 taps in index order,
+no peak term). The reference model keeps it as its default
+(``ESTIMATOR_REVISION``), and the bench cases are generated from it.
 
 Equalizer
 ---------
@@ -405,9 +562,13 @@ In convolve mode the lanes add one broadcast 12-bit tap a cycle.
      - 16 signed
    * - kept value, cancel tap
      - 12 signed
-   * - ``mag``
+   * - decoupling weights, products
+     - 13 unsigned, 29 signed
+   * - cancel 2 lane sum ``s``, sample sum before saturation
+     - 19 signed, 20 signed
+   * - ``mag``, ``P``
      - 17 unsigned
-   * - ``T``
+   * - ``T``, ``T_f``, ``T_k``
      - 14 unsigned
    * - ``N``
      - 16 unsigned
@@ -441,8 +602,9 @@ any read. Every ``A_DOUT`` bit that is used is registered by a flop in the
 macro's pin channel with no logic ahead of it, because the clock-to-output
 of about 6.5 ns at the slow corner leaves about 1.2 ns. No macro is reset.
 The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
-1,088 flops) and the index list (32 entries of 10 bits, 320 flops) are
-flip-flops.
+1,088 flops), the index list (32 entries of 10 bits, 320 flops), their shared
+bank of magnitudes (32 of 17 bits, 544 flops) and the pair buffer of
+iteration 2 (24 taps of two 16-bit values, 768 flops) are flip-flops.
 
 Frame-buffer reads
 ~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,27 @@ WINDOW_LEN = EXT_LEN + SEQ_LEN - 1 + NUM_TAPS
 CONFIG_RESET = 0x218
 THR_MIN_RESET = 64
 
+# Estimator revision 1 is the one the RTL implements. Revision 2 removes the
+# coupling of taps 511 apart, cancels over the whole window, keeps the largest
+# taps and lifts the threshold with the peak tap.
+ESTIMATOR_PRESENT = 1
+ESTIMATOR_REVISED = 2
+ESTIMATOR_REVISION = ESTIMATOR_PRESENT
+
+# Iteration 2 keeps taps from 1/32 of the peak while the store admits them
+# from 1/16. A dropped echo's tail carries the guard's power into the body,
+# so it costs far more than its own power.
+PEAK_SHIFT = 4
+KEEP_SHIFT = 5
+PAIR_DISTANCE = SEQ_LEN
+COEF_SHIFT = 12
+PAIR_MAIN = 4997
+PAIR_CROSS = 2122
+CHAIN_CENTER = 6407
+CHAIN_CROSS = 2721
+CHAIN_END = 5251
+CHAIN_FAR = 1155
+
 STATUS_KEPT_OVERFLOW = 0x1
 STATUS_STREAM_LATE = 0x2
 STATUS_MARK_ERR = 0x4
@@ -157,6 +178,44 @@ def magnitude(value):
     return abs(value[0]) + abs(value[1])
 
 
+def largest(delays, mags):
+    """The K_MAX delays of largest magnitude, the lower index first on a tie, returned in index order."""
+    ranked = sorted(delays, key=lambda delay: (-mags[delay], delay))
+    return sorted(ranked[:K_MAX])
+
+
+# Coupling of taps 511 apart
+
+def combine(terms):
+    """sat16 of (sum of weight * value + 2^11) >>> 12, one rail."""
+    total = sum(weight * value for weight, value in terms)
+    return saturate((total + (1 << (COEF_SHIFT - 1))) >> COEF_SHIFT, 16)
+
+
+def decouple_rail(c):
+    values = [0] * NUM_TAPS
+    for d in range(2, SEQ_LEN):
+        partner = d + PAIR_DISTANCE
+        values[d] = combine([(PAIR_MAIN, c[d]), (-PAIR_CROSS, c[partner])])
+        values[partner] = combine([(PAIR_MAIN, c[partner]), (-PAIR_CROSS, c[d])])
+
+    # taps 0 and 1 reach 1022 and 1023 through 511 and 512
+    for near in (0, 1):
+        middle = near + PAIR_DISTANCE
+        far = middle + PAIR_DISTANCE
+        values[near] = combine([(CHAIN_END, c[near]), (-CHAIN_CROSS, c[middle]), (CHAIN_FAR, c[far])])
+        values[middle] = combine([(CHAIN_CENTER, c[middle]), (-CHAIN_CROSS, c[near]), (-CHAIN_CROSS, c[far])])
+        values[far] = combine([(CHAIN_END, c[far]), (-CHAIN_CROSS, c[middle]), (CHAIN_FAR, c[near])])
+    return values
+
+
+def decouple(taps):
+    """Inverse of the extension coupling on taps (d, d + 511), each rail alone."""
+    values_i = decouple_rail([tap[0] for tap in taps])
+    values_q = decouple_rail([tap[1] for tap in taps])
+    return list(zip(values_i, values_q))
+
+
 class MergeResult:
     def __init__(self):
         self.taps = []
@@ -165,6 +224,9 @@ class MergeResult:
         self.over_threshold = []
         self.kept = []
         self.noise_sum = 0
+        self.threshold = None
+        self.peak = None
+        self.selected = None
 
     @property
     def over(self):
@@ -176,7 +238,7 @@ class MergeResult:
 
     @property
     def stored(self):
-        return self.kept[:K_MAX]
+        return self.kept[:K_MAX] if self.selected is None else self.selected
 
     def store(self):
         """Kept-tap store of iteration 1: index and the 12-bit kept value."""
@@ -205,6 +267,39 @@ def merge(taps, history, threshold, avg_shift, kept_store=None):
             result.kept.append(delay)
         elif kept_store is not None:
             result.noise_sum += mag
+    assert result.noise_sum < (1 << 27)
+    return result
+
+
+def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
+    """Merge of estimator revision 2. Iteration 1 (kept_store None) lifts the frame threshold to the
+    peak magnitude over 2^PEAK_SHIFT, iteration 2 is given its own threshold and adds the store back."""
+    result = MergeResult()
+    added = dict(kept_store or [])
+    mags = []
+    for delay, tap in enumerate(taps):
+        back = added.get(delay, (0, 0))
+        tap = (saturate(tap[0] + back[0], 16), saturate(tap[1] + back[1], 16))
+        h0, h1 = history.read(delay)
+        estimate = align(tap, h0, history.valid)
+        value = average(estimate, h1, avg_shift)
+        result.taps.append(tap)
+        result.estimates.append(estimate)
+        result.averaged.append(value)
+        mags.append(magnitude(value))
+
+    result.peak = max(mags)
+    if kept_store is None:
+        threshold = max(threshold, result.peak >> PEAK_SHIFT)
+    result.threshold = threshold
+    for delay, mag in enumerate(mags):
+        kept = mag >= threshold
+        result.over_threshold.append(kept)
+        if kept:
+            result.kept.append(delay)
+        elif kept_store is not None:
+            result.noise_sum += mag
+    result.selected = largest(result.kept, mags)
     assert result.noise_sum < (1 << 27)
     return result
 
@@ -248,15 +343,46 @@ def cancel_guard(ring, guard_start, kept, phase):
         ring.write_residual(guard_start + q, saturate(raw_i[q] - seq_i[q], 14), saturate(raw_q[q] - seq_q[q], 14))
 
 
+def cancel_window(ring, guard_start, kept, phase):
+    """Cancel 1 of revision 2: the residual over window positions 0..1750."""
+    raw_i, raw_q = ring.read_span(guard_start, WINDOW_LEN)
+    seq_i, seq_q = rebuild(kept, phase, 0, WINDOW_LEN)
+    for q in range(WINDOW_LEN):
+        ring.write_residual(guard_start + q, saturate(raw_i[q] - seq_i[q], 14), saturate(raw_q[q] - seq_q[q], 14))
+
+
+def restore_head(ring, guard_start, kept, phase):
+    """Puts the cancel-1 sequence back on window positions 945..1750, the head of the next body."""
+    count = WINDOW_LEN - GUARD_LEN
+    seq_i, seq_q = rebuild(kept, phase, GUARD_LEN, count)
+    for offset in range(count):
+        number = guard_start + GUARD_LEN + offset
+        value_i, value_q = ring.read(number)
+        ring.write_residual(number, saturate(value_i + seq_i[offset], 14), saturate(value_q + seq_q[offset], 14))
+
+
+def guard_spill(ring, guard_start, kept, cancel_taps, phase):
+    """Residual of the final taps over the guard: cancel-1 residual plus the store's sequence less the list's."""
+    first_i, first_q = rebuild(kept, phase, 0, GUARD_LEN)
+    final_i, final_q = rebuild(cancel_taps, phase, 0, GUARD_LEN)
+    spill = []
+    for q in range(GUARD_LEN):
+        value_i, value_q = ring.read(guard_start + q)
+        spill.append((value_i + first_i[q] - final_i[q], value_q + first_q[q] - final_q[q]))
+    return spill
+
+
 # Cancel 2 and the body stream
 
-def body_stream(ring, body_start, guard_start, cancel_taps, phase):
+def body_stream(ring, body_start, guard_start, cancel_taps, phase, spill=None):
     """Body samples b[0..3779] with the tail of the frame's own sequence removed and the spill added."""
     tail_i, tail_q = rebuild(cancel_taps, phase, GUARD_LEN, BODY_LEN)
+    if spill is None:
+        spill = [ring.read(guard_start + j) for j in range(GUARD_LEN)]
     out = []
     for j in range(BODY_LEN):
         raw_i, raw_q = ring.read(body_start + j)
-        spill_i, spill_q = ring.read(guard_start + j) if j < GUARD_LEN else (0, 0)
+        spill_i, spill_q = spill[j] if j < GUARD_LEN else (0, 0)
         out.append((saturate(raw_i - tail_i[j] + spill_i, 14),
                     saturate(raw_q - tail_q[j] + spill_q, 14)))
     return out
@@ -323,6 +449,8 @@ class FrameRecord:
         self.threshold = None
         self.body = None
         self.taps = None
+        self.spill = None
+        self.cancel_taps = None
 
     @property
     def k1(self):
@@ -335,13 +463,18 @@ class FrameRecord:
     def describe(self):
         first = self.iteration1.over
         second = self.iteration2.over
-        return (f"body {self.index}: phase {self.phase} next {self.next_phase} T_used {self.threshold_used} "
+        lifted = ""
+        if self.iteration1.threshold is not None:
+            lifted = f" T_frame {self.iteration1.threshold} T_keep {self.iteration2.threshold}"
+        return (f"body {self.index}: phase {self.phase} next {self.next_phase} T_used {self.threshold_used}{lifted} "
                 f"over1 {first} K1 {self.k1} over2 {second} K2 {self.k2} "
                 f"noise_sum {self.iteration2.noise_sum} N {self.noise} T {self.threshold}")
 
 
 class CeqModel:
-    def __init__(self, config=CONFIG_RESET, thr_min=THR_MIN_RESET):
+    def __init__(self, config=CONFIG_RESET, thr_min=THR_MIN_RESET, estimator=None):
+        self.estimator = ESTIMATOR_REVISION if estimator is None else estimator
+        assert self.estimator in (ESTIMATOR_PRESENT, ESTIMATOR_REVISED)
         self.thr_mult = config & 0xFF
         self.avg_shift = (config >> 8) & 0x3
         self.thr_min = thr_min & 0x3FFF
@@ -392,7 +525,33 @@ class CeqModel:
         record.threshold_used = self.threshold
         guard_start = (frame + 1) * FRAME_LEN
         body_start = frame * FRAME_LEN + GUARD_LEN
+        if self.estimator == ESTIMATOR_REVISED:
+            self.estimate_revised(record, guard_start)
+        else:
+            self.estimate_present(record, guard_start)
 
+        # noise and threshold
+        self.noise = update_noise(self.noise, record.iteration2.noise_sum)
+        self.threshold = threshold_from_noise(self.noise, self.thr_mult, self.thr_min)
+        record.noise = self.noise
+        record.threshold = self.threshold
+
+        # cancel 2 and stream
+        record.body = body_stream(self.ring, body_start, guard_start, record.cancel_taps, record.phase, record.spill)
+        record.taps = tap_stream(self.history)
+        if self.estimator == ESTIMATOR_REVISED:
+            restore_head(self.ring, guard_start, record.iteration1.store(), record.next_phase)
+        for j, (value_i, value_q) in enumerate(record.body):
+            self.requests.append((KIND_BODY, int(j == BODY_LEN - 1), value_i, value_q))
+        for delay, (value_i, value_q) in enumerate(record.taps):
+            self.requests.append((KIND_TAP, int(delay == NUM_TAPS - 1), value_i, value_q))
+        self.frames.append(record)
+
+    def final_taps(self, second):
+        return [(delay, (saturate(self.history.h1[delay][0], 12), saturate(self.history.h1[delay][1], 12)))
+                for delay in second.stored]
+
+    def estimate_present(self, record, guard_start):
         # iteration 1
         window = self.ring.read_span(guard_start, WINDOW_LEN)
         taps = correlate(*window, record.next_phase)
@@ -411,23 +570,33 @@ class CeqModel:
         write_history(self.history, second)
         if first.overflow or second.overflow:
             self.status |= STATUS_KEPT_OVERFLOW
+        record.cancel_taps = self.final_taps(second)
+        record.spill = [self.ring.read(guard_start + q) for q in range(GUARD_LEN)]
 
-        # noise and threshold
-        self.noise = update_noise(self.noise, second.noise_sum)
-        self.threshold = threshold_from_noise(self.noise, self.thr_mult, self.thr_min)
-        record.noise = self.noise
-        record.threshold = self.threshold
+    def estimate_revised(self, record, guard_start):
+        # iteration 1, threshold lifted to the peak
+        window = self.ring.read_span(guard_start, WINDOW_LEN)
+        taps = correlate(*window, record.next_phase)
+        first = merge_revised(taps, self.history, self.threshold, self.avg_shift)
+        record.iteration1 = first
+        store = first.store()
 
-        # cancel 2 and stream
-        cancel_taps = [(delay, (saturate(self.history.h1[delay][0], 12), saturate(self.history.h1[delay][1], 12)))
-                       for delay in second.stored]
-        record.body = body_stream(self.ring, body_start, guard_start, cancel_taps, record.phase)
-        record.taps = tap_stream(self.history)
-        for j, (value_i, value_q) in enumerate(record.body):
-            self.requests.append((KIND_BODY, int(j == BODY_LEN - 1), value_i, value_q))
-        for delay, (value_i, value_q) in enumerate(record.taps):
-            self.requests.append((KIND_TAP, int(delay == NUM_TAPS - 1), value_i, value_q))
-        self.frames.append(record)
+        # cancel 1 over the whole window
+        cancel_window(self.ring, guard_start, store, record.next_phase)
+
+        # iteration 2 on decoupled taps
+        window = self.ring.read_span(guard_start, WINDOW_LEN)
+        taps = decouple(correlate(*window, record.next_phase))
+        keep_threshold = max(self.threshold, first.peak >> KEEP_SHIFT)
+        second = merge_revised(taps, self.history, keep_threshold, self.avg_shift, kept_store=store)
+        record.iteration2 = second
+        write_history(self.history, second)
+        if first.overflow or second.overflow:
+            self.status |= STATUS_KEPT_OVERFLOW
+        record.cancel_taps = self.final_taps(second)
+
+        # spill from the final taps
+        record.spill = guard_spill(self.ring, guard_start, store, record.cancel_taps, record.next_phase)
 
     @property
     def kept_register(self):

@@ -45,13 +45,21 @@ def test_equalizer():
     assert ceq.equalize(1, 0, 181, 181)[2] == 8 * 15 + 7
 
 
-def feed_guards(model, amplitude, delay, frames, first_phase=0):
-    """Frames whose guard arrives through a single path and whose bodies are zero."""
+def feed_paths(model, paths, frames, first_phase=0):
+    """Frames whose guard arrives through the paths (delay, amplitude) and whose bodies are zero."""
     total = frames * ceq.FRAME_LEN + ceq.WINDOW_LEN
     for n in range(total):
-        frame, position = divmod(n - delay, ceq.FRAME_LEN)
-        sign = ceq.guard_sign((first_phase + frame) % ceq.SUPERFRAME_LEN, position) if n >= delay else 0
-        model.push(int(n % ceq.FRAME_LEN == 0), (sign * amplitude[0]) & 0xFFF, (sign * amplitude[1]) & 0xFFF)
+        value_i = value_q = 0
+        for delay, amplitude in paths:
+            frame, position = divmod(n - delay, ceq.FRAME_LEN)
+            sign = ceq.guard_sign((first_phase + frame) % ceq.SUPERFRAME_LEN, position) if n >= delay else 0
+            value_i += sign * amplitude[0]
+            value_q += sign * amplitude[1]
+        model.push(int(n % ceq.FRAME_LEN == 0), value_i & 0xFFF, value_q & 0xFFF)
+
+
+def feed_guards(model, amplitude, delay, frames, first_phase=0):
+    feed_paths(model, [(delay, amplitude)], frames, first_phase)
 
 
 def test_single_echo_cancel():
@@ -71,6 +79,77 @@ def test_single_echo_cancel():
     # iteration 2 adds the kept value back to the residual's own tap of 1
     assert record.taps[delay] == amplitude
     assert max(max(abs(i), abs(q)) for i, q in record.body) <= 1
+
+
+def test_decouple():
+    # a path of 1000 shows 217/511 of it, 425, on the tap 511 away
+    taps = [(0, 0)] * ceq.NUM_TAPS
+    taps[100] = (1000, -1000)
+    taps[611] = (425, -425)
+    out = ceq.decouple(taps)
+    assert out[100] == (1000, -1000) and out[611] == (0, 0), (out[100], out[611])
+    assert sum(1 for value in out if value != (0, 0)) == 1
+
+    # the chain 0, 511, 1022 with its path in the middle
+    taps = [(0, 0)] * ceq.NUM_TAPS
+    taps[0] = taps[1022] = (425, 0)
+    taps[511] = (1000, 0)
+    out = ceq.decouple(taps)
+    assert (out[0], out[511], out[1022]) == ((0, 0), (1000, 0), (0, 0)), (out[0], out[511], out[1022])
+
+    # (4997 * 32767 + 2122 * 32768 + 2048) >> 12 saturates
+    taps = [(0, 0)] * ceq.NUM_TAPS
+    taps[5] = (32767, 0)
+    taps[516] = (-32768, 0)
+    assert ceq.decouple(taps)[5] == (32767, 0)
+
+
+def test_largest_kept():
+    mags = [0] * ceq.NUM_TAPS
+    for delay in range(40):
+        mags[3 * delay] = 100 + delay
+    mags[600] = mags[603] = 100
+    kept = [delay for delay in range(ceq.NUM_TAPS) if mags[delay] >= 100]
+    chosen = ceq.largest(kept, mags)
+    assert chosen == [3 * delay for delay in range(8, 40)], chosen
+
+    # taps 200 and 500 tie with tap 24 for the last entry, which the lowest index takes
+    mags[500] = mags[200] = 108
+    chosen = ceq.largest(sorted(kept + [200, 500]), mags)
+    assert 24 in chosen and 200 not in chosen and 500 not in chosen, chosen
+
+
+def test_revised_single_echo():
+    amplitude = (300, -200)
+    delay = 37
+    model = ceq.CeqModel(thr_min=300, estimator=ceq.ESTIMATOR_REVISED)
+    feed_guards(model, amplitude, delay, 1)
+    record = model.frames[0]
+    assert record.iteration1.store() == [(delay, (299, -200))]
+    assert record.iteration1.threshold == 300 and record.iteration1.peak == 499
+    assert record.iteration2.stored == [delay]
+    assert record.taps[delay] == amplitude
+    assert max(max(abs(i), abs(q)) for i, q in record.body) <= 1
+    assert max(max(abs(i), abs(q)) for i, q in record.spill) <= 1
+
+    # the head of body 1 is back to its raw samples after the stream
+    guard_start = ceq.FRAME_LEN
+    for q in range(ceq.GUARD_LEN, ceq.WINDOW_LEN):
+        sign = ceq.guard_sign(1, q - delay)
+        assert model.ring.read(guard_start + q) == (sign * amplitude[0], sign * amplitude[1]), q
+
+
+def test_revised_weak_echo():
+    model = ceq.CeqModel(thr_min=16, estimator=ceq.ESTIMATOR_REVISED)
+    feed_paths(model, [(0, (1000, 0)), (100, (60, 0))], 1)
+    record = model.frames[0]
+    peak = record.iteration1.peak
+    assert peak == 998 and record.iteration1.threshold == peak >> 4 and record.iteration2.threshold == peak >> 5
+
+    # the echo is under the store's 62 but over the keep threshold of 31
+    assert [delay for delay, _ in record.iteration1.store()] == [0, 511]
+    assert record.iteration2.stored == [0, 100]
+    assert record.taps[100] != (0, 0) and record.taps[511] == (0, 0)
 
 
 def test_superframe_index():
@@ -108,8 +187,9 @@ def test_committed_case():
     assert [model.status] == ceq.read_hex(folder / "status.hex")
 
 
-TESTS = [test_sequence, test_equalizer, test_single_echo_cancel, test_superframe_index,
-         test_marker_error, test_committed_case]
+TESTS = [test_sequence, test_equalizer, test_single_echo_cancel, test_decouple, test_largest_kept,
+         test_revised_single_echo, test_revised_weak_echo, test_superframe_index, test_marker_error,
+         test_committed_case]
 
 
 if __name__ == "__main__":

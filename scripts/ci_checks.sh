@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The project's tests: lock, design, bench, mutants and coverage, reference model, flow through placement
-# with its early sign-off and the floorplan check, the merge cone proof on the synthesized netlist, and
-# the well check on its two test layouts
+# The project's tests: lock, design, bench, mutants and coverage, reference model, design review cases,
+# flow through placement with its early sign-off and the floorplan check, the merge cone proof on the
+# synthesized netlist, and the well check on its two test layouts
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -25,6 +25,9 @@ signoff_job=$!
 
 /usr/bin/python3 model/test_model.py
 record "reference model" $?
+
+make review-cases
+record "estimator against the true channel (design review cases)" $?
 
 make xcheck
 record "four-state reset check" $?
