@@ -10,6 +10,7 @@ CONFIG = signoff/ceq_top.toml
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 
 # Reference model and cases
 model:

@@ -279,7 +279,7 @@ not listed read zero and ignore writes.
      - ``STATUS``
      - RW1C
      - core
-     - [0] ``KEPT_OVERFLOW``, [1] ``STREAM_LATE``, [2] ``MARK_ERR`` (all 0)
+     - [0] ``KEPT_OVERFLOW``, [1] ``STREAM_LATE``, [2] ``MARK_ERR``, [3] reserved, ``LONG_ECHO`` in the respin (all 0)
    * - 0x20
      - ``NOISE``
      - RO
@@ -307,6 +307,41 @@ returns a snapshot of the whole register taken in one ``clk`` cycle.
 hold for that frame. A written ``SFI`` value of 200 or more loads the value
 less 200. ``SFI.LOAD_PENDING`` is 1 from the write until the frame start that
 takes the value.
+
+``STATUS`` bit 3 is reserved in the base revision. It reads 0 and a write
+to it has no effect, but the base already carries its read term and the
+decoded ``STATUS`` write strobe, so the respin can add the field by a metal
+change.
+
+Respin field
+~~~~~~~~~~~~
+
+The respin revision defines ``STATUS`` bit 3 as ``LONG_ECHO``. It is set
+when iteration 2 of a frame keeps a tap with an index above 945 (946 to
+1,023), whether or not that tap enters the index list. It is set before
+the first body sample of that frame is offered on ``tfm_req_``. Software
+clears it by writing ``STATUS`` with bit 3 at 1, through the same crossing
+as the other core registers. Bits 31:14 of ``apb_pwdata`` are not used by
+any register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bit
+     - Access
+     - Reset
+     - Core reset alone
+     - APB reset alone
+   * - ``LONG_ECHO``
+     - 3
+     - RW1C
+     - 0
+     - cleared
+     - kept
+
+A write of 1 that reaches the core in the same ``clk`` cycle as a set
+leaves the bit set, as for the other ``STATUS`` bits.
 
 Requests that meet
 ------------------

@@ -972,6 +972,102 @@ register holds 16 MUX2, six NAND4, six NOR4, two NOR2 and two buffers for the
 threshold change. Spare flops hang on ungated ``clk`` leaves, or on
 ``apb_pclk`` in the register block, and sit in the scan chains.
 
+Respin
+------
+
+The next stepping adds two changes as a metal change of the routed base
+database. No cell is added, removed or moved. The change rewires spare cells
+and three groups of hook cells that the base carries for this purpose. The
+RTL, model and case-generator changes are kept as patches,
+``eco/change_a.patch`` and ``eco/change_b.patch``, against the base sources.
+``make respin-rtl`` applies both to a copy in ``build/respin`` and stops if
+either does not apply exactly, ``make respin-cases`` regenerates the cases
+there from the patched model, and ``make respin-bench`` runs the testbench on
+the patched copy.
+
+Change A (hysteresis). Step 5 of the merge becomes: the tap is kept when
+``mag >= T``, or when ``h1[d]`` is nonzero on either rail and
+``mag >= T >> 1``. For example, with ``T = 200`` a tap of magnitude 120 is
+dropped if its history is zero and kept if it is not. In the base a tap with
+a zero history is decided by the comparator of the aligned estimate and any
+other tap by the comparator of the average (stage 6), so only the average
+comparator has to see ``T >> 1``. It takes ``T`` through 14 kit multiplexers
+of its own (``g_average_threshold[k].u_select``, which select between
+``thr_min`` and the threshold register by ``threshold_known``). The respin
+moves both data inputs of multiplexer ``k`` to bit ``k + 1`` of the same
+source and ties both inputs of bit 13 low, which is 26 pin moves and two
+connections to a spare tie net, with no spare gate. A synthesized comparator
+cannot be rewired like this, because the two comparators share gates on the
+threshold bits. In a standalone synthesis of ``ceq_merge`` without the hook
+multiplexers, one inverter of bit 10 feeds both.
+
+Change B (long-echo status) adds ``STATUS.LONG_ECHO`` (Sunbird-CEQ interface,
+"Respin field"). Spare gates in the merge unit compare the stage-6 index with
+945 and combine it with ``stage_valid[6]``, ``keep`` and ``second``, all
+plain flops, and a spare flop registers the result as ``long_echo_set``.
+Taps enter the pipeline only while a merge runs, so the state machine needs
+no term. The sticky flop and its three gates sit beside the register block,
+on ``clk`` and the core reset. The clear is taken from ``u_regs/status_write``
+and ``held_data[3]``, and the flop's output takes over the only load of
+``u_regs/status_reserved``.
+
+.. list-table:: Hook cells in the base
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Net kept
+     - Respin use
+   * - ``u_merge/g_average_threshold[0..13].u_select``
+     - ``sg13g2_mux2_1``
+     - ``average_threshold[k]``
+     - A: data inputs move one bit down
+   * - ``u_regs/u_status_write``
+     - ``sg13g2_and2_1``
+     - ``status_write``
+     - B: clear of ``LONG_ECHO``
+   * - ``u_regs/u_status_reserved``
+     - ``sg13g2_inv_1``, input tied high
+     - ``status_reserved``
+     - B: its load moves to the ``LONG_ECHO`` flop
+
+The hooks are kit cells so that synthesis keeps their nets and the
+floorplan stage does not rename them (a plain tie cell is replaced there by
+the tie repair). After the flow's synthesis and floorplan all three are in
+the database with their names, nets and loads. The flops that change B reads
+keep their names too. In ``u_merge`` the stage-6 index is ``index[60]`` to
+``index[69]``. Placement, the clock tree and routing have not been checked
+for resized or cloned hook cells yet.
+
+The spare cells were sized by synthesizing the change logic alone, mapped to
+the cell types of a spare cluster only (slow library). Change A uses none.
+
+.. list-table:: Spare cells of change B
+   :header-rows: 1
+
+   * - Place
+     - Cells
+   * - merge unit
+     - 3 INV, 4 NOR2, 1 NAND2, 1 NAND4, 1 NOR4, 1 scan flop
+   * - register block
+     - 1 INV, 3 NAND2, 1 scan flop on ``clk``
+   * - between them
+     - repeaters from spare buffers as routing needs
+
+That is 14 gates and two flops before repeaters, against the limit of 30.
+The merge part fits one cluster of the merge unit, with a NOR2 of the
+comparator group as the third inverter. The ``long_echo_set`` wire runs flop
+to flop over about 2 mm, estimated from the floorplan and not yet timed. Note that the register block's own clusters
+hang their flops on ``apb_pclk``, so the sticky flop comes from the
+nearest cluster on ``clk`` (capture or the north-west region). The merge
+comparator group of ``flow/spares.tcl`` was sized for a threshold select of
+16 multiplexers. Change A no longer needs it, and its four-input gates and
+NOR2 can serve change B.
+
+Still to be done for the respin: the script on the routed database, its
+equivalence with the patched RTL, the configuration ``ceq_top_respin`` and
+the comparison of the layouts below Metal1.
+
 Scan
 ----
 

@@ -110,6 +110,7 @@ module ceq_merge #(
   logic [16:0]             magnitude_average;
   logic                    history_zero;
   logic [16:0]             compared;
+  logic [13:0]             average_threshold;
   logic                    keep;
   logic                    keep_restart;
   logic                    keep_average;
@@ -286,6 +287,18 @@ module ceq_merge #(
     end
   end
 
+  // The average comparator takes the threshold through kit multiplexers of its own. Their
+  // inputs keep their nets through synthesis, so a metal change can move each one a bit down
+  // and compare against half the threshold.
+  for (genvar k = 0; k < 14; k++) begin : g_average_threshold
+    sg13g2_mux2_1 u_select (
+      .A0 (thr_min[k]),
+      .A1 (threshold_value[k]),
+      .S  (threshold_known),
+      .X  (average_threshold[k])
+    );
+  end
+
   // stage 6: a tap with a zero history restarts from e
   // Both magnitudes are compared one stage earlier and the zero test of the history tap only
   // selects, so the path from the registered history read keeps the slack that a later change
@@ -320,7 +333,7 @@ module ceq_merge #(
     magnitude_aligned_copy <= magnitude_aligned;
     magnitude_average <= magnitude(average);
     keep_restart <= magnitude_aligned >= {3'd0, threshold};
-    keep_average <= magnitude(average) >= {3'd0, threshold};
+    keep_average <= magnitude(average) >= {3'd0, average_threshold};
     outcome <= result;
     result_magnitude <= compared;
     keep <= history_zero ? keep_restart : keep_average;

@@ -310,7 +310,14 @@ module ceq_regs (
   assign config_write = write_strobe && (held_address == REG_CONFIG);
   assign thr_min_write = write_strobe && (held_address == REG_THR_MIN);
   assign sfi_write = write_strobe && (held_address == REG_SFI);
-  assign status_write = write_strobe && (held_address == REG_STATUS);
+
+  // The STATUS strobe comes from a kit gate, so that its net keeps its name and loads through
+  // synthesis. The respin takes the clear of a new STATUS bit from it.
+  sg13g2_and2_1 u_status_write (
+    .A (write_strobe),
+    .B (held_address == REG_STATUS),
+    .X (status_write)
+  );
 
   assign sfi_reduced = (held_data[7:0] >= SFI_WRAP) ? held_data[7:0] - SFI_WRAP : held_data[7:0];
 
@@ -363,7 +370,16 @@ module ceq_regs (
   end
 
   // Core register reads
+  // STATUS bit 3 is reserved. It reads an inverter with its input tied high, which keeps a
+  // named net and its term in the read logic, where a tie cell would be replaced during
+  // floorplanning. The respin moves that net's load to the flop of the new bit.
   logic [31:0] core_read_value;
+  logic        status_reserved;
+
+  sg13g2_inv_1 u_status_reserved (
+    .A (1'b1),
+    .Y (status_reserved)
+  );
 
   always_comb begin
     core_read_value = '0;
@@ -381,6 +397,7 @@ module ceq_regs (
       end
       REG_STATUS: begin
         core_read_value[2:0] = status;
+        core_read_value[3] = status_reserved;
       end
       REG_NOISE: begin
         core_read_value[15:0] = noise_level;
