@@ -61,9 +61,11 @@ CHECK_RESULTS = $(FLOW_RESULTS)
 spare-map:
 	SPARE_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/spare_map.tcl
 
+# The skew target and the SRAM clock lead (doc/plan.rst, "Clock tree") are checked at the slow corner.
 clock-report:
 	status=0; for corner in slow typ fast; do \
-		CORNER=$$corner CLOCK_DB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef \
+		limits=""; [ $$corner = slow ] && limits="MAX_SKEW_NS=0.3 MIN_SRAM_LEAD_NS=0.25"; \
+		env $$limits CORNER=$$corner CLOCK_DB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef \
 			openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 

@@ -683,6 +683,31 @@ and the equalizer drops response pairs up to the next index 0, because the
 shared engine is not reset with the block. The outcome at the ports is given
 in the interface document.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built by the flow's tree builder from the west pin, with
+root buffers every 200 um toward the centre, clusters of at most eight sinks,
+and every buffer at a fanout of at most eight (the library's limit). A buffer
+over that fanout is cloned at its own level. The targets at the slow corner
+are a skew of about 0.3 ns over the registers and an SRAM clock 0.3 ns ahead
+of the mean of the registers in its pin band, which launch its inputs and
+catch its read data. The earlier SRAM clock eases the SRAM input hold of
+0.28 ns and gives the 6.5 ns read more of the cycle, and the SRAM inputs have
+about 5 ns of setup slack. The builder brings each SRAM clock to the
+registers' mean through delay buffers, and the flow takes buffers out of that
+chain until the lead is reached. The port budgets count from the mean arrival
+at the port registers, which the constraints read on the built tree.
+``make clock-report`` gives the skew, the insertion and the SRAM lead at each
+corner.
+
+The builder balances the subtrees behind the 135 clock gates only coarsely.
+In the tree trials the register groups behind each gate had means 0.5 ns
+apart at the slow corner, while each group spread by 0.2 ns at most, so the
+skew stays near 0.6 to 0.7 ns (runs record "Clock tree trials"). Delay cells
+in front of every early leaf buffer overshot and made it worse. The skew
+target is open.
+
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
@@ -914,14 +939,18 @@ wholly in the channel, where it keeps its capacity.
    * - Stack
      - Order
    * - West
-     - ``u_fb[0]`` MX, channel, ``u_fb[1]`` R0, ``u_fb[2]`` MX, channel,
-       ``u_fb[3]`` R0, ``u_fb[6]`` MX
+     - ``u_fb[0]`` MX, channel, ``u_fb[1]`` R0, gap, ``u_fb[2]`` MX, channel,
+       ``u_fb[3]`` R0, gap, ``u_fb[6]`` MX
    * - East
-     - ``u_fb[4]`` MX, channel, ``u_fb[5]`` R0, ``u_hist[0]`` MX, channel,
+     - ``u_fb[4]`` MX, channel, ``u_fb[5]`` R0, gap, ``u_hist[0]`` MX, channel,
        ``u_hist[1]`` R0
 
-The west stack is 5 x 191.34 + 2 x 120 = 1,196.7 um tall before the
-alignment steps, the east stack 4 x 191.34 + 120 + 180 = 1,065.4 um. The centre column between the stacks is 2,761.4 -
+Macros that stand back to back keep at least 2 um apart, ordinary macro
+spacing (8.1 um after the alignment step). Abutted, their NWell strips were
+0.92 um apart, which the sign-off run's well deck flagged on its stand-ins of
+the macros. The west stack is 5 x 191.34 + 2 x 120 + 2 x 2 = 1,200.7 um tall
+before the alignment steps, the east stack 4 x 191.34 + 120 + 180 + 2 =
+1,067.4 um. The centre column between the stacks is 2,761.4 -
 2 x 784.5 = 1,192.5 um wide. The correlator takes the centre column, the
 merge unit sits at the mouth of the history channel with the equalizer in the
 north-east corner beside the demapper pins, and the canceller and the
@@ -940,32 +969,43 @@ loads to a buffer. Every remaining wire then has a route of its plain
 Manhattan length. The scan chains visit each channel in one stretch that
 enters and leaves at the mouth.
 
-Every flop that a signal port of the sample, transform or demapper link
-reaches directly is held 12 um inside its pin during global placement, so
-that the placer pulls the logic behind it toward the edge.
+Every flop that a signal port of the sample, transform, demapper or APB
+link reaches directly is held 12 um inside its pin during global placement,
+so that the placer pulls the logic behind it toward the edge. A flop that
+drives macro inputs and nothing else (the history write data) is held in the
+fourth and fifth rows of its pin band, beside its pins, in the same way. Out
+in the logic such a flop drove 0.15 pF of wire into ``u_hist[1]``, where the
+hold repair at global route stalled.
 
 Power grid
 ----------
 
 The grid has Metal1 rails under every row, TopMetal1 straps (2.2 um wide on a
-75.6 um pitch) that are also the block's supply pins, and a Metal5 grid over
-every macro (2 um straps on a 20 um pitch) that crosses the macro's
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 and joins TopMetal1.
-TopMetal2 is left to the chip. The plan's Metal5 straps over the core could
-not be built, because the grid generator could not repair its channels with
-them (PDN-0179), so in the core Metal1 joins TopMetal1 by via stacks. The
-static drop limit is 3% on each rail.
+75.6 um pitch) that are also the block's supply pins, Metal5 straps over the
+core, and a Metal5 grid over every macro (2 um straps on a 20 um pitch) that
+crosses the macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 and
+joins TopMetal1. TopMetal2 is left to the chip.
+
+The rails join TopMetal1 by via stacks. The core's Metal5 straps run parallel
+to the rails and join only TopMetal1, because joining them to the rails
+stopped the grid generator (PDN-0179). Each is 1.2 um wide in the middle of a
+row, VDD and VSS four rows apart, on a 151.2 um pitch. A 2 um strap came so
+near the rails' via stacks that the rails beside it lost every connection
+(PDN-0178). At this pitch the straps take about 2% of the Metal5 tracks,
+which matter because Metal5 is the one layer that crosses the macros. The
+static drop was 0.35% without them (``power_1``), so they are sized for the
+routing and not for the drop. The limit is 3% on each rail.
 
 Spares
 ------
 
-Spare clusters of about 2% of the cell area are placed after global
+Spare clusters of about 2% of the final cell area are placed after global
 placement among the cells of every unit, the merge unit, the equalizer and
-the register block included. A region of the floorplan (the corners over the
-stacks, the north band and the centre column) that no unit's clusters
-reached gets a cluster amid its own cells. The pin channels get none,
-because they hold only the macros' output registers, read enables and
-address selects. A cluster holds four NAND2 and four NOR2, two
+the register block included. They are sized at 2.4% of each unit's cell area
+at that point, because the tree and the repairs still add 15 to 20% to the
+area (``route_5`` ended at 1.67% from 2%). A region of the floorplan (the
+corners over the stacks, the north band, the centre column and each pin
+channel) that no unit's clusters reached gets a cluster amid its own cells. A cluster holds four NAND2 and four NOR2, two
 each of NAND4, NOR4, AOI22, OAI21, MUX2, XOR2, inverters and buffers, and two
 scan flops, with every input tied. A group beside the merge unit's ``keep``
 register holds 16 MUX2, six NAND4, six NOR4, two NOR2 and two buffers for the
@@ -1073,6 +1113,10 @@ Scan
 
 Every flop is replaced by its scan twin before the grid is built, and eight
 chains are stitched by location after global placement: chains 0 to 6 on
-``clk``, about 1,260 flops each, and chain 7 on ``apb_pclk``. The first stage
+``clk``, about 1,260 flops each, and chain 7 on ``apb_pclk``. Each chain
+starts on the flop nearest its ``scan_in`` pin and ends on the one nearest
+its ``scan_out`` pin, so that the port paths are short and see the clock
+arrival that the port budgets assume. In ``route_5`` chain 2 began in the
+merge unit, 1.5 mm from its pin, and held the worst hold miss. The first stage
 of every synchronizer is kept next to its second stage, so no chain ends on
 it.

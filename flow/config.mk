@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# At 100 um between root buffers the mean insertion was 3.58 ns at the slow corner, and at 200 um
+# 3.11 ns with 9% fewer tree cells and the same skew (runs record "Clock tree trials").
+export CTS_BUF_DISTANCE = 200
 # Timing is repaired in the hook, on constraints read again over the tree. The flow has unset
 # SDC_FILE by then, so the hook takes the path from FUNC_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1

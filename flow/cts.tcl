@@ -153,19 +153,44 @@ proc early_sram_clocks {lead band} {
             if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} {
                 break
             }
+
+            # A delay buffer that serves only macros is taken out. One that also drives cells
+            # keeps them, and the SRAM clock pin alone moves to its input.
             set input [[$driver findITerm A] getNet]
+            set loads {}
+            set cell_loads 0
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                    if {![[[$iterm getInst] getMaster] isBlock]} {
+                        incr cell_loads
+                    }
+                }
+            }
+            if {$cell_loads == 0} {
+                foreach iterm $loads {
                     $iterm disconnect
                     $iterm connect $input
                 }
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            } else {
+                set input_loads 0
+                foreach iterm [$input getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr input_loads
+                    }
+                }
+                if {$input_loads >= 8} {
+                    break
+                }
+                $clock_pin disconnect
+                $clock_pin connect $input
             }
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
             estimate_parasitics -placement
             incr removed
         }
-        puts [format "SRAM clock: %s %.3f -> %.3f ns, pin-band registers %.3f ns (%d), %d delay buffers out" \
+        puts [format "SRAM clock: %s %.3f -> %.3f ns, pin-band registers %.3f ns (%d), %d delay buffers passed" \
             [$macro getName] $before [clock_latency $sta_pin] [expr {$sum / $count}] $count $removed]
     }
 }

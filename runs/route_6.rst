@@ -120,8 +120,17 @@ folder) drops the extra SRAM margin and keeps the rest. Its tree repair added
 630 delay cells (setup -0.14 ns, hold +0.05 ns after it), its first global
 route had no overflow, and the setup repair took -1.480 ns to +0.004 ns. Its
 hold repair started at -0.278 ns (``u_hist[0]`` ``A_DIN[61]``, as in
-``route_5``) and stood at -0.060 ns after 10 rounds when this state was
-committed, so its end is not known.
+``route_5``). Taken up again from its tree database in a later session, the
+same repair reached -0.006 ns at ``u_hist[1]`` ``A_DIN[32]`` after 30 rounds
+and stayed there for 50 more rounds and about 50 minutes, adding 24 buffers
+that did not move the endpoint, and the run was stopped::
+
+          0 |       0 |       0 |            0 |    +0.0% |  -0.278 |  -1.178 | u_merge/u_hist[0].u_sram/u_macro/A_DIN[61]
+         30 |       2 |       1 |            0 |    +0.0% |  -0.006 |  -0.011 | u_merge/u_hist[1].u_sram/u_macro/A_DIN[32]
+         80 |       3 |      25 |            0 |    +0.0% |  -0.006 |  -0.011 | u_merge/u_hist[1].u_sram/u_macro/A_DIN[32]
+
+So the stall does not come from the extra margin alone. The history write
+registers that drive these pins are now held beside their pins (``route_10``).
 
 One of the stalled paths was timed on the tree of ``route_8`` with a fresh
 global route and its parasitics, in the flow's constraints::

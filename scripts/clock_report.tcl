@@ -1,7 +1,8 @@
 # Clock insertion delay and skew at one corner
 # Usage, from the project root: CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
-# CORNER is slow, typ or fast. CLOCK_DB names another database, SPEF its parasitics, and
-# MAX_SKEW_NS a limit on the skew of each clock.
+# CORNER is slow, typ or fast. CLOCK_DB names another database, SPEF its parasitics,
+# MAX_SKEW_NS a limit on the skew of each clock over its registers, and MIN_SRAM_LEAD_NS the
+# least time by which each SRAM clock must lead the registers in its pin band.
 
 if {![info exists ::env(CLOCK_DB)]} {
     set ::env(CLOCK_DB) build/flow/results/ihp-sg13g2/ceq_top/base/6_final.odb
@@ -33,6 +34,13 @@ set views {
 }
 if {![info exists ::env(CORNER)] || ![dict exists $views $::env(CORNER)]} {
     give_up "CORNER must be one of [join [dict keys $views] {, }]"
+}
+set min_lead ""
+if {[info exists ::env(MIN_SRAM_LEAD_NS)]} {
+    if {![string is double -strict $::env(MIN_SRAM_LEAD_NS)]} {
+        give_up "MIN_SRAM_LEAD_NS '$::env(MIN_SRAM_LEAD_NS)' is not a number"
+    }
+    set min_lead $::env(MIN_SRAM_LEAD_NS)
 }
 set max_skew ""
 if {[info exists ::env(MAX_SKEW_NS)]} {
@@ -198,6 +206,7 @@ set clocked 0
 foreach clock {clk apb_pclk} {
     lassign [dict get $networks $clock] buffers gates macro_pins
     set groups [dict create sram {} port {} other {}]
+    set placed {}
     set unclocked 0
     foreach pin [all_registers -clock_pins -clock $clock] {
         set value [latency $pin]
@@ -206,8 +215,13 @@ foreach clock {clk apb_pclk} {
             continue
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         set group [expr {[dict exists $port_registers [$inst getName]] ? "port" : "other"}]
         dict lappend groups $group $value
+        lassign [$inst getLocation] x y
+        lappend placed [list $x $y $value]
     }
     foreach name $macro_pins {
         set value [latency [sta::find_pin $name]]
@@ -244,17 +258,53 @@ foreach clock {clk apb_pclk} {
     } else {
         pass "$clock is buffered by a tree of $buffers cells"
     }
-    set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    # SRAM lead: the registers within 40 um of a macro's pin edge, over its width, against its clock
+    foreach name $macro_pins {
+        set value [latency [sta::find_pin $name]]
+        set macro [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        if {$value eq "" || $macro eq "NULL"} {
+            fail "no clock arrival or instance for $name"
+            continue
+        }
+        set box [$macro getBBox]
+        set edge [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+        set band {}
+        foreach entry $placed {
+            lassign $entry x y arrival
+            if {$x >= [$box xMin] && $x <= [$box xMax] && abs($y - $edge) <= 40 * [$block getDbUnitsPerMicron]} {
+                lappend band $arrival
+            }
+        }
+        if {![llength $band]} {
+            fail "no register in the pin band of $name"
+            continue
+        }
+        set lead [expr {[tcl::mathop::+ {*}$band] / [llength $band] - $value}]
+        if {$min_lead ne "" && $lead < $min_lead} {
+            fail [format "%s leads its %d pin-band registers by %.3f ns, under %.3f ns" $name [llength $band] $lead $min_lead]
+        } else {
+            pass [format "%s leads its %d pin-band registers by %.3f ns" $name [llength $band] $lead]
+        }
+    }
+
+    # Skew over the registers; the SRAMs lead on purpose
+    set registers_only [concat [dict get $groups port] [dict get $groups other]]
+    set skew [expr {[tcl::mathfunc::max {*}$registers_only] - [tcl::mathfunc::min {*}$registers_only]}]
     if {$max_skew eq ""} {
-        puts [format "note: %s skew %.3f ns, no limit given" $clock $skew]
+        puts [format "note: %s skew %.3f ns over the registers, no limit given" $clock $skew]
     } elseif {$skew > $max_skew} {
-        fail [format "%s skew %.3f ns exceeds %.3f ns" $clock $skew $max_skew]
+        fail [format "%s skew %.3f ns over the registers exceeds %.3f ns" $clock $skew $max_skew]
     } else {
-        pass [format "%s skew %.3f ns within %.3f ns" $clock $skew $max_skew]
+        pass [format "%s skew %.3f ns over the registers within %.3f ns" $clock $skew $max_skew]
     }
 }
 
-set registers [llength [all_registers -clock_pins]]
+set registers 0
+foreach pin [all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        incr registers
+    }
+}
 if {$registers > $clocked} {
     puts "note: [expr {$registers - $clocked}] of $registers registers are reached by neither clock"
 }
