@@ -11,6 +11,7 @@
     "rtl/ceq_framebuf.sv",
     "rtl/ceq_corr_lane.sv",
     "rtl/ceq_correlator.sv",
+    "rtl/ceq_decoupler.sv",
     "rtl/ceq_merge.sv",
     "rtl/ceq_canceller.sv",
     "rtl/ceq_equalizer.sv",
@@ -61,11 +62,11 @@
       "+test=stalls +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",
-      "+test=collide +seed=8",
+      "+test=collide+reset_sweep +seed=8",
       "+test=long_echo +seed=9",
       "+test=steady_echo +seed=10",
       "+test=sfi +seed=11",
-      "+test=reset_sweep +seed=12"
+      "+test=head_echo+full_scale+weak_echo +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -123,9 +123,9 @@ are still open keep their failing check, and the misses are listed in
 ``signoff/pending``.
 
 Estimator revision 2 of the reference model fixes R11 to R13 and R17, and
-``make review-cases`` runs it. The RTL still implements the first estimator,
-so these four items stay open for the design until the RTL follows the
-revision and the bench cases are regenerated from it.
+``make review-cases`` runs it. The RTL follows the revision bit for bit, and
+the bench runs the review's channels against it (``single_path``,
+``head_echo``, ``off_grid``, ``full_scale`` and ``weak_echo``).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ revision and the bench cases are regenerated from it.
        was never received, and iteration 2 then reads tap 0 at 0.82 of the
        path in every frame, so averaging cannot remove it.
      - high
-     - Fixed in estimator revision 2 of the reference model. Iteration 2
+     - Fixed in estimator revision 2, in the model and the RTL. Iteration 2
        runs its passes in pairs 511 apart and removes the coupling before the
        merge (about 2,200 cells and 260 cycles, estimated).
      - ``make review-cases``, case 1. Tap 0 goes from 0.824 to 1.004 of the
@@ -154,11 +154,11 @@ revision and the bench cases are regenerated from it.
        twice its size. The guard residual keeps iteration 1's errors, which
        cancel 2 adds to the body as spill.
      - high
-     - Fixed in estimator revision 2 of the reference model. Cancel 1 writes
+     - Fixed in estimator revision 2, in the model and the RTL. Cancel 1 writes
        the residual over the whole window, cancel 2 adds the residual of the
        final taps, and the head of body k+1 gets its raw samples back after
        the stream (about 250 cells and 1,850 cycles before iteration 2). The
-       hold-off margin shrinks to about 6,820 cycles (R19).
+       hold-off margin shrinks to 6,613 cycles (R19).
      - ``make review-cases``, case 2. Tap 800 goes from 1.942 to 0.960 of
        the echo, the spill error from -4.2 dB to -28.7 dB and the body from
        +0.5 dB to -25.9 dB.
@@ -169,7 +169,7 @@ revision and the bench cases are regenerated from it.
        are still sent to the engine from ``u_hist[1]`` (0.98 of the path),
        so the equalizer does see the echo.
      - high
-     - Fixed in estimator revision 2 of the reference model. The store and
+     - Fixed in estimator revision 2, in the model and the RTL. The store and
        the index list keep the 32 taps of largest magnitude, the lower index
        first on a tie (about 2,900 cells, estimated). The body still reads
        -11.5 dB against -25 dB, which is a stated limit of 32 kept taps. Even
@@ -219,7 +219,7 @@ revision and the bench cases are regenerated from it.
        reach 5% of its size, above ``THR_MIN`` at its reset value, so 181
        taps pass the threshold and fill the kept-tap store.
      - high
-     - Fixed in estimator revision 2 of the reference model. The store takes
+     - Fixed in estimator revision 2, in the model and the RTL. The store takes
        the frame threshold ``T_f = max(T, P >>> 4)`` from the largest
        magnitude ``P`` of iteration 1 (about 200 cells). Iteration 2 keeps
        from ``max(T, P >>> 5)`` since R18.
@@ -280,10 +280,12 @@ plan.
        iteration 2, which share the lanes, so overlapping them does not help.
        28 lanes would bring the margin near 8,900 cycles, but the die limit
        of 5.6 mm2 leaves no room for them. The plan, the interface and the
-       integration notes state the margin as about one transform plus 3,000
-       cycles, and the chip's engine arbitration must start this block's
-       transform within it.
-     - Bench run ``holdoff_margin`` once the RTL follows the revision.
+       integration notes state the margin as 6,600 cycles, one transform
+       plus about 2,800, and the chip's engine arbitration must start this
+       block's transform within it. The RTL's margin is 6,613 cycles, because
+       each cancel-1 group carries about 8 cycles more than the plan counted.
+     - Bench runs ``holdoff_margin`` (6,600 cycles, no stale sample) and
+       ``holdoff_past`` (7,560 cycles, 94 stale samples).
    * - R20
      - One path at delay 0 and an echo of 0.5 half a sample off the grid at
        300.5. The revision cancelled 7 taps, because the echo's side taps

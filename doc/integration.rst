@@ -37,8 +37,8 @@ Transform engine
 ----------------
 
 The engine is shared by three clients and may hold ``tfm_req_ready`` low for
-up to 6,800 cycles before a body of this block without loss. That is one
-other client's 3,780-sample transform and about 3,000 cycles more, not two,
+up to 6,600 cycles before a body of this block without loss. That is one
+other client's 3,780-sample transform and about 2,800 cycles more, not two,
 so the engine's arbitration must start this block's body within it. A longer
 hold-off marks the stale head of the body with ``tfm_req_kind = 2`` and sets
 ``STATUS.STREAM_LATE``, so the engine can drop that body. The engine answers

@@ -169,7 +169,7 @@ Last, the head of body k+1 gets its raw samples back.
      - 52,030
      - 1,024
    * - Restore of the body k+1 head (34 groups of at most 56)
-     - 52,030
+     - 53,054
      - 1,904
 
 ``NUM_LANES`` is 24. The first synthesis at 32 lanes gave 53,800 cells
@@ -178,24 +178,28 @@ range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
 71,875 in every run. It was about 38,400 at 24 lanes and ``K = 32`` with the
 first estimator and grows by the 4,724 cycles derived below to about 43,100.
-The restore ends about 880 cycles after the last tap. The worst bench figure
-of the first estimator with the four-cycle frame-buffer read, 65,578 cycles in
-``holdoff_past``, grows by the same amount to about 70,300, still within 71,875 (a projection until the bench runs
-the new RTL). The equalizer is not touched and keeps its latency of 12 cycles.
+The restore starts once the last tap has left the emitter and ends about 2,200
+cycles after it (2,197 in the bench), because it shares the emitter and the
+sum queue with the stream, which keeps the canceller to one of each. The
+restore is not part of ``frame_cycles``. The worst bench figure is
+70,693 cycles in ``holdoff_past`` (65,578 with the first estimator), within
+71,875. The equalizer is not touched and keeps its latency of 12 cycles.
 
-The body stream starts about 44,715 cycles after ``G(k+1)`` when 32 taps are
-kept (42,490 with the first estimator in the bench run ``holdoff_margin``). The first overwrite of body k comes at ``G(k+1) + 51,537``, so the
-schedule tolerates a hold-off of ``tfm_req_ready`` of about 6,820 cycles
-before a body. That is one other client's transform (3,780 cycles) and about
-3,000 cycles more, not the two transforms (7,560 cycles) that a body can wait
-behind in the worst case. The chip's engine arbitration must therefore start
-this block's transform within the margin, and the interface states
-6,800 cycles. More lanes would restore two transforms, but 28 lanes do not
-fit the die limit of 5.6 mm2. The margin is an open item (design review R19)
-until the bench run ``holdoff_margin`` measures it on the RTL of this
-estimator. A frame whose processing is still running when the next frame's
-first pass is due delays that frame, and a hold-off of over 29,000 cycles is
-outside the operating range.
+The body stream starts 45,101 cycles after ``G(k+1)`` when 32 taps are
+kept (bench run ``holdoff_margin``; 42,490 with the first estimator). The
+derivation below gave about 44,715, and the difference is cancel 1, whose 73
+groups carry about 8 cycles each of feed, pipeline and drain on top of their
+56. The first overwrite of body k comes at ``G(k+1) + 51,537``, so the
+schedule tolerates a hold-off of ``tfm_req_ready`` of 6,613 cycles before a
+body, and the interface states 6,600. That is one other client's transform
+(3,780 cycles) and about 2,800 cycles more, not the two transforms (7,560
+cycles) that a body can wait behind in the worst case. The chip's engine
+arbitration must therefore start this block's transform within the margin.
+More lanes would restore two transforms, but 28 lanes do not fit the die
+limit of 5.6 mm2. The margin stays an open item (design review R19). A frame whose processing is still running when the next frame's
+first pass is due delays that frame, and a hold-off of over about 26,000
+cycles is outside the operating range, because the restore must end before
+``G(k+2) + 11,400``.
 
 We derived the growth of each step from its group and pass counts. Cancel 1 covers
 1,751 positions instead of 945, which is 33 groups more (1,848 cycles). In
@@ -271,14 +275,44 @@ For example ``c[100] = 1000`` and ``c[611] = 425`` give 1,000 and 0.
 
 Iteration 2 runs its passes in 22 pairs. Pair ``p`` has the taps
 ``24p .. 24p + 23`` (A) and the same plus 511 (B), clipped to 0 to 512 and
-511 to 1,023. Pair 21 comes first, with 9 taps in each pass, and leaves
-``c[1022]`` and ``c[1023]`` in two registers for the chains of pair 0. Its
-A taps 511 and 512 are not merged there. The A pass drains into a 24-entry
-pair buffer, and as the B pass drains, lane ``j`` of each is decoupled and
-both results are merged. A B pass starts on an odd tap, so its first and last
-history words are shared with the neighbouring pair, and the merge writes such
-a word with the other half as it read it. The result does not depend on the
-order of the taps.
+511 to 1,023. Pair 21 comes first, with 9 taps in each pass. Its A taps 511
+and 512 and its B taps 1,022 and 1,023 are not merged there but held in four
+registers (128 flops). The A pass drains into a 24-entry pair buffer, and as
+the B pass drains, lane ``j`` of each is decoupled at once (``ceq_decoupler``
+in the merge unit). The A result goes straight to the merge, and the B result
+takes the place of the A tap in the buffer. Once the merge pipeline is empty,
+the B results follow from the buffer one every other cycle, so that every
+history read leaves the next cycle free for a write. The order of the taps
+does not change the result.
+
+The pair weights are applied to the sum ``s = a + b`` and the difference
+``d = a - b`` of the A and B taps. Twice the A sum is ``2,875 s + 7,119 d``
+and twice the B sum is ``2,875 s - 7,119 d``, so each rail needs two
+constant products a cycle instead of four. With ``2,875 = 23 * 125`` and
+``7,119 = 63 * 113`` they take seven adders, and the rounding constant
+becomes 4,096 with a shift of 13. The pair path has two register stages, one
+after the sum and difference and one after the products.
+
+The six chain outputs go through a serial path instead. It forms each output
+as a sum over the 13 weight bits, one bit a cycle from the top, of
+``wn n - wm m + wf f`` on one rail (negated for the middle output), and adds
+the rounding 2,048 as a carry where the total is still even. The path starts
+when the A pass of pair 0 has drained ``c[0]`` and ``c[1]``, reads the held
+taps and buffer slots 0 and 1, and takes 2 chains x 3 outputs x 2 rails x 13
+= 156 cycles. The B pass of pair 0 drains about 270 cycles later, and an
+assertion in the RTL checks that the path is idle by then. The results
+replace the raw taps: the middle result in buffer slot ``j`` (replayed with
+the B results), the near result in the held register of 1,022 (merged in
+place of the A result of lane ``j``) and the far result in the held register
+of 511 (merged after the B results).
+
+A B pass starts on an odd tap, so its first and last history words are shared
+with the neighbouring pair. The RTL writes such a word one tap at a time with
+the macro's bit mask, which leaves the other half as it is. An odd tap that
+directly follows its even partner shares the partner's read and is written
+with it as one word. This needs no read of the other half before the write,
+and a tap that is read before its partner's half is written still finds its
+own half unchanged.
 
 Merge
 -----
@@ -317,8 +351,10 @@ of the store and is cancelled in the body through the index list.
 
 The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
 ``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
-``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, entries below it are
-invalidated in a 32-cycle sweep. The valid entries are ``K1``. Iteration 2
+``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, a sweep of one entry a
+cycle drops the entries below it and moves the others down, so the ``K1``
+valid entries stay in slots 0 to ``K1 - 1``, which cancel 1, cancel 2 and the
+restore read in order. Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
 zero, and keeps the 32 kept taps of largest ``mag`` in the index list by the
 same rule (``K2`` entries). The store and the list share one bank of
@@ -413,7 +449,7 @@ the word is sent with kind 2.
 Restore
 ~~~~~~~
 
-Once the last body sample has been read, the lanes rebuild ``y[q]`` for
+Once the last tap has left the emitter, the lanes rebuild ``y[q]`` for
 ``q = 945 .. 1750`` from the same store entries and write
 ``x[q] = sat14(x[q] + y[q])`` back into the ring. Frame k+1 reads these
 samples as the head of its own body. The store is not written again before
@@ -499,10 +535,10 @@ half-sample path at 300.5 reads -14.0 dB, and -20.3 dB even with its 32
 largest true taps (48 are needed). Case 7 reads -12.5 dB in the first body,
 although its 32 largest true taps would give -25.3 dB.
 
-Until the RTL follows this estimator, the frozen RTL implements the first one
-(cancel 1 on the guard only, no decoupling, the first 32 taps in index order,
-no peak term). The reference model keeps it as its default
-(``ESTIMATOR_REVISION``), and the bench cases are generated from it.
+The RTL implements this estimator, and it is the reference model's default
+(``ESTIMATOR_REVISION``), from which the bench cases are generated. The first
+estimator (cancel 1 on the guard only, no decoupling, the first 32 taps in
+index order, no peak term) stays in the model for the review cases.
 
 Equalizer
 ---------
@@ -561,7 +597,7 @@ In convolve mode the lanes add one broadcast 12-bit tap a cycle.
    * - tap ``c``, ``e``, ``a``, history entries
      - 16 signed
    * - kept value, cancel tap
-     - 12 signed
+     - 12 signed, 13 when the store's value goes in negated (cancel 2, restore)
    * - decoupling weights, products
      - 13 unsigned, 29 signed
    * - cancel 2 lane sum ``s``, sample sum before saturation
@@ -603,8 +639,9 @@ macro's pin channel with no logic ahead of it, because the clock-to-output
 of about 6.5 ns at the slow corner leaves about 1.2 ns. No macro is reset.
 The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
 1,088 flops), the index list (32 entries of 10 bits, 320 flops), their shared
-bank of magnitudes (32 of 17 bits, 544 flops) and the pair buffer of
-iteration 2 (24 taps of two 16-bit values, 768 flops) are flip-flops.
+bank of magnitudes (32 of 17 bits, 544 flops), the pair buffer of
+iteration 2 (24 taps of two 16-bit values, 768 flops) and its four held chain
+taps (128 flops) are flip-flops.
 
 Frame-buffer reads
 ~~~~~~~~~~~~~~~~~~
@@ -1025,15 +1062,19 @@ either does not apply exactly, ``make respin-cases`` regenerates the cases
 there from the patched model, and ``make respin-bench`` runs the testbench on
 the patched copy.
 
-Change A (hysteresis). Step 5 of the merge becomes: the tap is kept when
-``mag >= T``, or when ``h1[d]`` is nonzero on either rail and
-``mag >= T >> 1``. For example, with ``T = 200`` a tap of magnitude 120 is
-dropped if its history is zero and kept if it is not. In the base a tap with
-a zero history is decided by the comparator of the aligned estimate and any
-other tap by the comparator of the average (stage 6), so only the average
-comparator has to see ``T >> 1``. It takes ``T`` through 14 kit multiplexers
-of its own (``g_average_threshold[k].u_select``, which select between
-``thr_min`` and the threshold register by ``threshold_known``). The respin
+Change A (hysteresis). The drain comparator of the merge compares with
+``T`` for the store's admission in iteration 1 and with ``T_k`` for the keep
+of iteration 2. In the respin it passes a tap whose ``h1[d]`` is nonzero on
+either rail from half that threshold. For example, with ``T_k = 200`` a tap
+of magnitude 120 is dropped in iteration 2 if its history is zero and kept
+if it is not. The prune to ``T_f`` compares the stored magnitudes alone and
+ignores the history (design review R21), so the change has no effect on the
+store. In the base a tap with a zero history is decided by the comparator of
+the aligned estimate and any other tap by the comparator of the average
+(stage 6), so only the average comparator has to see the half threshold. It
+takes its threshold through 14 kit multiplexers of its own
+(``g_average_threshold[k].u_select``, which select between ``T`` and
+``T_k`` by the iteration flag ``second``). The respin
 moves both data inputs of multiplexer ``k`` to bit ``k + 1`` of the same
 source and ties both inputs of bit 13 low, which is 26 pin moves and two
 connections to a spare tie net, with no spare gate. A synthesized comparator

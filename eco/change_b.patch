@@ -10,7 +10,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
  
  KIND_BODY = 0
  KIND_TAP = 1
-@@ -570,6 +572,8 @@
+@@ -577,6 +579,8 @@
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -19,7 +19,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
          record.cancel_taps = self.final_taps(second)
          record.spill = [self.ring.read(guard_start + q) for q in range(GUARD_LEN)]
  
-@@ -593,6 +597,8 @@
+@@ -600,6 +604,8 @@
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -31,7 +31,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -280,12 +280,12 @@
+@@ -292,12 +292,12 @@
  
  
  def check_workload(model):
@@ -46,10 +46,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check_kept_cap(model):
-@@ -344,8 +344,8 @@
-     notes = check_phases(1)(model)
-     for record in model.frames:
-         assert record.iteration1.over == ceq.K_MAX and record.iteration2.over == ceq.K_MAX
+@@ -359,8 +359,8 @@
+     counts = [(record.iteration1.over, record.iteration2.over) for record in model.frames]
+     assert all(count == (ceq.K_MAX, ceq.K_MAX) for count in counts), \
+         f"taps over the threshold in iterations 1 and 2 by body {counts}, STATUS {model.status:#x}"
 -    assert model.status == 0
 -    notes.append("check: exactly K_MAX taps over the threshold in both iterations of every body, STATUS 0")
 +    assert not model.status & ceq.STATUS_KEPT_OVERFLOW
@@ -60,7 +60,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    output logic signed [15:0] hist_data_i,
    output logic signed [15:0] hist_data_q,
    output logic               kept_overflow_set,
@@ -68,27 +68,29 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
    output logic        [15:0] noise_level,
    output logic        [13:0] threshold
  );
-@@ -54,6 +55,7 @@
+@@ -56,6 +57,7 @@
+     STATE_LIMIT
    } state_t;
  
-   localparam logic [9:0] LAST_TAP = 10'd1023;
 +  localparam logic [9:0] LONG_ECHO_INDEX = 10'(ceq_pkg::GUARD_LEN);
    localparam int STAGES = 7;
- 
-   function automatic logic [15:0] saturate16(logic [16:0] value);
-@@ -352,9 +354,12 @@
+   localparam int LAST = STAGES - 1;
+   localparam int SLOT_BITS = $clog2(K_MAX);
+@@ -505,11 +507,14 @@
        list_count <= '0;
        noise_sum <= '0;
        kept_overflow_set <= 1'b0;
 +      long_echo_set <= 1'b0;
+       merged_taps <= '0;
+       peak <= '0;
+       left_out <= '0;
+       left_out_valid <= 1'b0;
      end else begin
-       kept_overflow_set <= stage_valid[STAGES-1] & keep & running
-                          & ((second ? list_count : kept_count) == 6'(K_MAX));
 +      // Taps reach the pipeline only while a merge runs, so the state needs no term here.
-+      long_echo_set <= stage_valid[STAGES-1] & keep & second & (index[STAGES-1] > LONG_ECHO_INDEX);
-       if (merge_begin && !merge_iteration) begin
-         kept_count <= '0;
-       end else if (kept_write) begin
++      long_echo_set <= stage_valid[LAST] & keep & second & (index[LAST] > LONG_ECHO_INDEX);
+       kept_overflow_set <= (candidate & rank_full & second)
+                          | (prune_active & (prune_read == kept_count) & ~prune_loaded
+                             & left_out_valid & (left_out >= 17'(frame_threshold)));
 diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
 --- a/rtl/ceq_regs.sv
 +++ b/rtl/ceq_regs.sv
@@ -100,7 +102,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    input  logic        body_done,
    input  logic [15:0] noise_level,
    input  logic [13:0] threshold,
-@@ -295,6 +296,7 @@
+@@ -304,6 +305,7 @@
    logic       status_write;
    logic [7:0] sfi_reduced;
    logic [2:0] status;
@@ -108,7 +110,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    logic [15:0] frames;
  
    assign write_strobe = request_fire && held_write;
-@@ -352,6 +354,17 @@
+@@ -361,6 +363,17 @@
      end
    end
  
@@ -126,7 +128,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
        frames <= '0;
-@@ -361,16 +374,7 @@
+@@ -370,16 +383,7 @@
    end
  
    // Core register reads
@@ -143,7 +145,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
  
    always_comb begin
      core_read_value = '0;
-@@ -388,7 +392,7 @@
+@@ -397,7 +401,7 @@
        end
        REG_STATUS: begin
          core_read_value[2:0] = status;
@@ -171,7 +173,7 @@ diff -ruN a/rtl/ceq_top.sv b/rtl/ceq_top.sv
      .body_done        (body_done),
      .noise_level      (noise_level),
      .threshold        (threshold),
-@@ -363,6 +365,7 @@
+@@ -368,6 +370,7 @@
      .hist_data_i       (hist_data_i),
      .hist_data_q       (hist_data_q),
      .kept_overflow_set (kept_overflow_set),

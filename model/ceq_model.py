@@ -19,12 +19,12 @@ WINDOW_LEN = EXT_LEN + SEQ_LEN - 1 + NUM_TAPS
 CONFIG_RESET = 0x218
 THR_MIN_RESET = 64
 
-# Estimator revision 1 is the one the RTL implements. Revision 2 removes the
-# coupling of taps 511 apart, cancels over the whole window, keeps the largest
-# taps and lifts the threshold with the peak tap.
+# Estimator revision 2 is the one the RTL implements. It removes the coupling
+# of taps 511 apart, cancels over the whole window, keeps the largest taps and
+# lifts the threshold with the peak tap. Revision 1 stays for comparison.
 ESTIMATOR_PRESENT = 1
 ESTIMATOR_REVISED = 2
-ESTIMATOR_REVISION = ESTIMATOR_PRESENT
+ESTIMATOR_REVISION = ESTIMATOR_REVISED
 
 # Iteration 2 keeps taps from 1/32 of the peak while the store admits them
 # from 1/16. A dropped echo's tail carries the guard's power into the body,

@@ -16,6 +16,13 @@ QAM_LEVELS = (-7, -5, -3, -1, 1, 3, 5, 7)
 FULL_SCALE = 2047
 NO_SFI = 0xFFFFFFFF
 
+# Cases of the second estimator ask for it until it is the model's default.
+REVISED = ceq.ESTIMATOR_REVISED
+
+# Bounds of the specification's estimator limits on a tap sent to the engine
+TAP_TOLERANCE = 0.03
+ECHO_TOLERANCE = 0.05
+
 
 class Echo:
     def __init__(self, delay, amplitude, angle, since=None):
@@ -54,6 +61,15 @@ def convolve(transmitted, echoes):
                 value += echo.gain * transmitted[offset + source]
         out.append(value)
     return out
+
+
+def path_tap(scale, gain):
+    """Tap that the correlation gives for a path, the guard being sent on both rails."""
+    return gain * scale * ceq.SEQ_LEN / 512 * (1 + 1j)
+
+
+def tap_ratio(value, true):
+    return abs(complex(*value)) / abs(true)
 
 
 def peak_of(values):
@@ -180,9 +196,16 @@ def register_word(record):
     return (record.noise << 48) | (record.threshold << 32) | (record.k1 << 16) | record.k2
 
 
+def path_word(delay, tolerance, value):
+    true_i = round(value.real) & 0xFFFF
+    true_q = round(value.imag) & 0xFFFF
+    return (delay << 48) | (round(1000 * tolerance) << 32) | (true_i << 16) | true_q
+
+
 def summary_lines(case, model, scale, samples):
     peak = max(max(abs(i), abs(q)) for i, q in samples)
     lines = [HEADER, f"case {case.name}: {case.purpose}"]
+    lines.append(f"estimator revision {model.estimator}")
     lines.append(f"registers: CONFIG {case.config:#06x} THR_MIN {case.thr_min} "
                  f"SFI {'none' if case.sfi == NO_SFI else case.sfi} bodies {case.bodies}")
     lines.append("echoes (delay, amplitude, angle, from sample): " + ", ".join(
@@ -221,6 +244,9 @@ def write_case(case, model, samples, scale):
     write_hex(folder / "symbol.hex", symbols, 12)
     write_hex(folder / "status.hex", [model.status], 8)
     write_hex(folder / "registers.hex", [register_word(record) for record in model.frames], 16)
+    if case.paths:
+        write_hex(folder / "paths.hex", [path_word(delay, tolerance, path_tap(scale, gain))
+                                         for delay, gain, tolerance in case.paths], 16)
     (folder / "summary.txt").write_text("\n".join(summary_lines(case, model, scale, samples)) + "\n")
 
 
@@ -228,7 +254,8 @@ def write_case(case, model, samples, scale):
 
 class Case:
     def __init__(self, name, purpose, seed, bodies, echoes, body_rms=230.0, peak=1850,
-                 noise_sigma=6.0, config=ceq.CONFIG_RESET, thr_min=ceq.THR_MIN_RESET, sfi=NO_SFI, check=None):
+                 noise_sigma=6.0, config=ceq.CONFIG_RESET, thr_min=ceq.THR_MIN_RESET, sfi=NO_SFI, check=None,
+                 estimator=None, threshold_share=None, paths=()):
         self.name = name
         self.purpose = purpose
         self.seed = seed
@@ -241,6 +268,10 @@ class Case:
         self.thr_min = thr_min
         self.sfi = sfi
         self.check = check
+        self.estimator = estimator
+        self.threshold_share = threshold_share
+        self.paths = paths
+        self.scale = None
         self.notes = []
 
     def first_phase(self):
@@ -250,7 +281,12 @@ class Case:
         rng = random.Random(self.seed)
         guards, payload = transmit(rng, self.bodies, self.first_phase())
         samples, scale = receive(rng, guards, payload, self.echoes, self.peak, self.body_rms, self.noise_sigma)
-        model = ceq.CeqModel(self.config, self.thr_min)
+        self.scale = scale
+
+        # THR_MIN as a share of the main path's mag, which counts both rails
+        if self.threshold_share is not None:
+            self.thr_min = round(self.threshold_share * 2 * abs(path_tap(scale, 1.0).real))
+        model = ceq.CeqModel(self.config, self.thr_min, self.estimator)
         if self.sfi != NO_SFI:
             model.load_sfi(self.sfi)
         for n, (sample_i, sample_q) in enumerate(samples):
@@ -267,6 +303,7 @@ def main(argv):
         model, samples, scale = case.build()
         if case.check:
             case.notes = case.check(model)
+        case.notes += path_notes(case, model)
         for line in summary_lines(case, model, scale, samples)[1:]:
             print(line)
         write_case(case, model, samples, scale)
@@ -299,8 +336,7 @@ def check_long_echo(model):
     for record in model.frames:
         store, index_list = kept_delays(record)
         assert 985 in store and 985 in index_list and record.taps[985] != (0, 0)
-    assert max(abs(value) for value in model.frames[0].iteration2.averaged[985]) > 2047
-    notes = ["check: tap 985 kept in both iterations of every body, its kept value saturates to 12 bits"]
+    notes = ["check: tap 985 kept in both iterations of every body"]
     for record in model.frames:
         notes.append(f"body {record.index}: tap 985 iteration 1 c {record.iteration1.taps[985]} "
                      f"a {record.iteration1.averaged[985]}, iteration 2 c {record.iteration2.taps[985]} "
@@ -343,10 +379,64 @@ def check_phases(first):
 def check_sfi_high(model):
     notes = check_phases(1)(model)
     for record in model.frames:
-        assert record.iteration1.over == ceq.K_MAX and record.iteration2.over == ceq.K_MAX
+        store, index_list = kept_delays(record)
+        assert record.iteration1.over == ceq.K_MAX and 511 in store, record.describe()
+        assert record.iteration2.over == ceq.K_MAX - 1 and 511 not in index_list, record.describe()
     assert model.status == 0
-    notes.append("check: exactly K_MAX taps over the threshold in both iterations of every body, STATUS 0")
+    notes.append("check: exactly K_MAX taps over the threshold in iteration 1, the coupled tap 511 among them, "
+                 "and K_MAX - 1 in iteration 2 without it, in every body, STATUS 0")
     return notes
+
+
+def check_kept(store, index_list, overflow=False):
+    """The store and the list of every body, and KEPT_OVERFLOW."""
+    def check(model):
+        for record in model.frames:
+            assert kept_delays(record) == (store, index_list), f"body {record.index}: {kept_delays(record)}"
+        assert bool(model.status & ceq.STATUS_KEPT_OVERFLOW) == overflow and not model.status & ~1
+        return [f"check: store {store} and index list {index_list} in every body, "
+                f"KEPT_OVERFLOW {int(overflow)}"]
+    return check
+
+
+def check_off_grid(model):
+    record = model.frames[0]
+    store, index_list = kept_delays(record)
+    for delay in (10, 11, 900, 901):
+        assert delay in store and delay in index_list, f"main tap {delay} not kept"
+    assert record.k1 == ceq.K_MAX and record.k2 == ceq.K_MAX
+    assert model.status == ceq.STATUS_KEPT_OVERFLOW
+    return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
+            f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
+
+
+def check_weak_echo(model):
+    for record in model.frames:
+        store, index_list = kept_delays(record)
+        assert store == [0, 511] and 800 in index_list and record.taps[800] != (0, 0)
+    assert model.status == 0
+    return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
+
+
+def path_notes(case, model):
+    notes = []
+    for delay, gain, tolerance in case.paths:
+        true = path_tap(case.scale, gain)
+        for record in model.frames:
+            ratio = tap_ratio(record.taps[delay], true)
+            assert abs(ratio - 1) <= tolerance, f"body {record.index}: tap {delay} sent at {ratio:.3f}"
+            notes.append(f"body {record.index}: tap {delay} sent at {ratio:.3f} of its path, "
+                         f"true tap {true.real:.1f} {true.imag:.1f}, bound 1 +- {tolerance}")
+    return notes
+
+
+def sinc_path(center, span=30):
+    """Path half a sample off the grid, band-limited, as paths on whole delays."""
+    echoes = []
+    for delay in range(max(0, math.floor(center) - span), math.floor(center) + span + 1):
+        amplitude = math.sin(math.pi * (delay - center)) / (math.pi * (delay - center))
+        echoes.append(Echo(delay, abs(amplitude), 0 if amplitude > 0 else 180))
+    return echoes
 
 
 CASE_LIST = [
@@ -358,8 +448,9 @@ CASE_LIST = [
          seed=2, bodies=2, thr_min=130, check=check_kept_cap,
          echoes=[Echo(0, 1.0, 0)] + [Echo(17 + 29 * n, 0.3, 53 * n) for n in range(34)]),
     Case("long_echo", "a 0 dB echo at delay 985, beyond the guard, AVG_SHIFT 3",
-         seed=3, bodies=2, config=0x318, thr_min=96, check=check_long_echo,
-         echoes=[Echo(0, 1.0, 0), Echo(130, 0.2, 50), Echo(985, 1.0, 45)]),
+         seed=3, bodies=2, config=0x318, thr_min=96, check=check_long_echo, estimator=REVISED,
+         echoes=[Echo(0, 1.0, 0), Echo(130, 0.2, 50), Echo(985, 1.0, 45)],
+         paths=[(985, cmath.rect(1.0, math.radians(45)), ECHO_TOLERANCE)]),
     Case("steady_echo", "an echo at delay 150 from body 1 on, its tap between T and T over the weight",
          seed=4, bodies=3, thr_min=110, check=check_steady_echo,
          echoes=[Echo(0, 1.0, 0), Echo(25, 0.4, 120), Echo(300, 0.3, -30),
@@ -367,9 +458,29 @@ CASE_LIST = [
     Case("sfi", "superframe index loaded as 199, so frames 199, 0 and 1, THR_MULT 255, AVG_SHIFT 1",
          seed=5, bodies=2, config=0x1FF, thr_min=100, sfi=199, check=check_phases(199),
          echoes=[Echo(0, 1.0, 0), Echo(60, 0.5, -45), Echo(240, 0.4, 100), Echo(610, 0.3, 10)]),
-    Case("sfi_high", "superframe index written as 201 and loaded as 1, 32 paths and exactly K_MAX taps kept",
-         seed=6, bodies=2, thr_min=130, sfi=0xC9, check=check_sfi_high,
-         echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(31)]),
+    Case("sfi_high", "superframe index written as 201 and loaded as 1, 31 paths, exactly K_MAX taps over the "
+         "threshold in iteration 1 with the coupled tap 511",
+         seed=6, bodies=2, thr_min=110, sfi=0xC9, check=check_sfi_high, estimator=REVISED,
+         echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(30)]),
+
+    # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
+    Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
+         seed=21, bodies=3, body_rms=300.0, noise_sigma=0.0, threshold_share=0.1, estimator=REVISED,
+         check=check_kept([0, 511], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
+    Case("head_echo", "review case 2, an echo of 0.5 at delay 800 in the head of the next body",
+         seed=22, bodies=1, body_rms=300.0, noise_sigma=0.0, threshold_share=0.1, estimator=REVISED,
+         check=check_kept([0, 289, 511, 800], [0, 800]), echoes=[Echo(0, 1.0, 0), Echo(800, 0.5, 60)],
+         paths=[(0, 1.0, TAP_TOLERANCE), (800, cmath.rect(0.5, math.radians(60)), ECHO_TOLERANCE)]),
+    Case("off_grid", "review case 3, two paths half a sample off the grid at 10.5 and 900.5, THR_MIN at 3%",
+         seed=23, bodies=1, body_rms=300.0, noise_sigma=0.0, config=0x200, threshold_share=0.03,
+         estimator=REVISED, check=check_off_grid, echoes=sinc_path(10.5) + sinc_path(900.5),
+         paths=[(900, 2 / math.pi, ECHO_TOLERANCE), (901, 2 / math.pi, ECHO_TOLERANCE)]),
+    Case("full_scale", "review case 5, one full-scale path at delay 0, THR_MIN at its reset value",
+         seed=25, bodies=3, body_rms=300.0, noise_sigma=0.0, peak=2040, estimator=REVISED,
+         check=check_kept([0, 511], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
+    Case("weak_echo", "review case 6, an echo of 0.06 at delay 800, between the two frame thresholds",
+         seed=31, bodies=2, body_rms=300.0, noise_sigma=0.0, estimator=REVISED, check=check_weak_echo,
+         echoes=[Echo(0, 1.0, 0), Echo(800, 0.06, 60)]),
 ]
 
 

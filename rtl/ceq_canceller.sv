@@ -1,12 +1,13 @@
 // Canceller and transform request port
 //
-// Cancel 1 rebuilds the kept taps' sequence over the guard, NUM_LANES positions
-// a group, and writes the residual back into the ring. Cancel 2 removes the
-// tail of the frame's own sequence from the body head, adds the residual of the
-// next guard and streams the body, then the 1,024 taps. The feeder hands one
-// tap a cycle to the lanes, the fill reads ring words ahead into a sum queue,
-// and the emitter joins the queue with the drained lane values, one position a
-// cycle.
+// Cancel 1 rebuilds the kept taps' sequence over the whole window, NUM_LANES
+// positions a group, and writes the residual back into the ring. Cancel 2
+// removes the tail of the frame's own sequence from the body head, adds the
+// residual of the final taps over the next guard and streams the body, then
+// the 1,024 taps. The restore then adds the kept taps' sequence back onto the
+// next body's head. The feeder hands one tap a cycle to the lanes, the fill
+// reads ring words ahead into a sum queue, and the emitter joins the queue
+// with the drained lane values, one position a cycle.
 
 module ceq_canceller #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -17,10 +18,12 @@ module ceq_canceller #(
 
   // control
   input  logic               cancel_start,
+  input  logic               cancel_restore,
   input  logic               stream_start,
   input  logic [16:0]        guard_number,
   input  logic [11:0]        guard_word,
-  input  logic [5:0]         tap_count,
+  input  logic [5:0]         kept_count,
+  input  logic [5:0]         list_count,
   output logic               cancel_done,
   output logic               stream_done,
 
@@ -41,14 +44,16 @@ module ceq_canceller #(
   input  logic               corr_busy,
   output logic               step_valid,
   output logic signed [12:0] step_base,
-  output logic signed [11:0] step_value_i,
-  output logic signed [11:0] step_value_q,
+  output logic               step_tail,
+  output logic [4:0]         step_last_lane,
+  output logic signed [12:0] step_value_i,
+  output logic signed [12:0] step_value_q,
   output logic               group_end,
   output logic               drain_ready,
   input  logic               drain_issue,
   input  logic               drain_valid,
-  input  logic signed [17:0] drain_sum_i,
-  input  logic signed [17:0] drain_sum_q,
+  input  logic signed [18:0] drain_sum_i,
+  input  logic signed [18:0] drain_sum_q,
 
   // ring
   output logic               read_valid,
@@ -81,14 +86,17 @@ module ceq_canceller #(
   localparam int LANES = NUM_LANES;
   localparam int GUARD_LEN = ceq_pkg::GUARD_LEN;
   localparam int BODY_LEN = ceq_pkg::BODY_LEN;
-  localparam int GROUPS_CANCEL = (GUARD_LEN + LANES - 1) / LANES;
+  localparam int WINDOW_LEN = ceq_pkg::EXT_LEN + ceq_pkg::SEQ_LEN - 1 + ceq_pkg::NUM_TAPS;
+  localparam int GROUPS_CANCEL = (WINDOW_LEN + LANES - 1) / LANES;
+  localparam int GROUPS_RESTORE = (WINDOW_LEN - GUARD_LEN + LANES - 1) / LANES;
   localparam int GROUPS_STREAM = (ceq_pkg::NUM_TAPS + LANES - 1) / LANES;
-  localparam logic [11:0] POSITIONS_CANCEL = 12'(GROUPS_CANCEL * LANES);
   localparam logic [11:0] POSITIONS_STREAM = 12'(GROUPS_STREAM * LANES);
   localparam logic [11:0] GUARD_LAST = 12'(GUARD_LEN - 1);
+  localparam logic [11:0] WINDOW_LAST = 12'(WINDOW_LEN - 1);
   localparam logic [11:0] BODY_LAST = 12'(BODY_LEN - 1);
   localparam int BODY_WORDS = BODY_LEN / 2;
   localparam logic [11:0] RING_WORD_LAST = 12'(ceq_pkg::RING_WORDS - 1);
+  localparam logic [4:0] LANE_LAST = 5'(LANES - 1);
   localparam logic [1:0] KIND_BODY = 2'd0;
   localparam logic [1:0] KIND_TAP = 2'd1;
   localparam logic [1:0] KIND_LATE = 2'd2;
@@ -103,8 +111,20 @@ module ceq_canceller #(
     PHASE_TAPS
   } phase_t;
 
+  // Steps of a group: the tail of the frame's own sequence over the list, then for positions on
+  // the next guard the list's and the store's sequences over it
+  typedef enum logic [1:0] {
+    PART_TAIL,
+    PART_LIST,
+    PART_STORE,
+    PART_NONE
+  } part_t;
+
   phase_t      phase;
   logic        parity;
+  logic        restore;
+  logic [11:0] cancel_first;
+  logic [11:0] cancel_last;
   logic [11:0] emit_position;
   logic [11:0] emit_word;
   logic        emit_odd;
@@ -118,13 +138,16 @@ module ceq_canceller #(
     if (!core_rst_n) begin
       phase <= PHASE_IDLE;
       parity <= 1'b0;
+      restore <= 1'b0;
     end else begin
       if (cancel_start) begin
         phase <= PHASE_CANCEL;
         parity <= guard_number[0];
+        restore <= cancel_restore;
       end else if (stream_start) begin
         phase <= PHASE_STREAM;
         parity <= guard_number[0];
+        restore <= 1'b0;
       end else if (cancel_done || stream_done) begin
         phase <= PHASE_IDLE;
       end else if (phase == PHASE_STREAM && emit_body && emit_position == BODY_LAST) begin
@@ -133,8 +156,25 @@ module ceq_canceller #(
     end
   end
 
+  // Cancel 1 covers window positions 0 to 1,750, the restore 945 to 1,750, in whole groups
+  assign cancel_first = restore ? GUARD_LAST + 12'd1 : 12'd0;
+  assign cancel_last = restore ? GUARD_LAST + 12'(GROUPS_RESTORE * LANES)
+                               : 12'(GROUPS_CANCEL * LANES) - 12'd1;
+
+  // Ring word and global word number of the first position of a cancel
+  logic [11:0] first_offset;
+  logic [12:0] first_word_sum;
+  logic [11:0] first_word;
+  logic [15:0] first_number;
+
+  assign first_offset = cancel_restore ? 12'((GUARD_LEN + 1) / 2 - 1) + 12'(guard_number[0]) : 12'd0;
+  assign first_word_sum = {1'b0, guard_word} + {1'b0, first_offset};
+  assign first_word = (first_word_sum > {1'b0, RING_WORD_LAST}) ? 12'(first_word_sum - 13'(ceq_pkg::RING_WORDS))
+                                                                : first_word_sum[11:0];
+  assign first_number = guard_number[16:1] + 16'(first_offset);
+
   //--------------------------------------------------------------------------
-  // Feeder: one kept tap a cycle into the lanes, one group at a time
+  // Feeder: one tap a cycle into the lanes, one group at a time
 
   typedef enum logic [1:0] {
     FEED_IDLE,
@@ -144,24 +184,54 @@ module ceq_canceller #(
   } feed_t;
 
   feed_t              feed_state;
+  part_t              feed_part;
+  part_t              first_part;
+  part_t              next_part;
   logic [5:0]         feed_tap;
-  logic [5:0]         feed_group;
-  logic [5:0]         feed_groups;
-  logic signed [12:0] feed_base;
+  logic [5:0]         part_count;
+  logic [6:0]         feed_group;
+  logic [6:0]         feed_groups;
+  logic [11:0]        feed_base;
+  logic               guard_group;
   logic               feed_reading;
+  logic               feed_part_last;
   logic               feed_read_last;
   logic               read1_valid;
   logic               read1_last;
+  part_t              read1_part;
   logic               direct_end;
+  logic [11:0]        guard_room;
 
+  // Groups that hold positions of the next guard also take its spill
+  assign guard_group = (phase == PHASE_STREAM) && (feed_base <= GUARD_LAST);
+  assign guard_room = GUARD_LAST - feed_base;
+
+  always_comb begin
+    first_part = PART_NONE;
+    if (phase == PHASE_STREAM && list_count != '0) begin
+      first_part = PART_TAIL;
+    end else if ((phase == PHASE_CANCEL || guard_group) && kept_count != '0) begin
+      first_part = PART_STORE;
+    end
+    next_part = PART_NONE;
+    if (feed_part == PART_TAIL && guard_group) begin
+      next_part = PART_LIST;
+    end else if (feed_part == PART_LIST && kept_count != '0) begin
+      next_part = PART_STORE;
+    end
+  end
+
+  assign part_count = (feed_part == PART_STORE) ? kept_count : list_count;
   assign feed_reading = (feed_state == FEED_READ);
-  assign feed_read_last = feed_reading && (feed_tap == tap_count - 6'd1);
+  assign feed_part_last = feed_reading && (feed_tap == part_count - 6'd1);
+  assign feed_read_last = feed_part_last && (next_part == PART_NONE);
   assign kept_read_address = feed_tap[4:0];
   assign list_read_address = feed_tap[4:0];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       feed_state <= FEED_IDLE;
+      feed_part <= PART_NONE;
       feed_tap <= '0;
       feed_group <= '0;
       feed_groups <= '0;
@@ -174,14 +244,16 @@ module ceq_canceller #(
           if (cancel_start || stream_start) begin
             feed_state <= FEED_START;
             feed_group <= '0;
-            feed_groups <= cancel_start ? 6'(GROUPS_CANCEL) : 6'(GROUPS_STREAM);
-            feed_base <= cancel_start ? 13'sd0 : 13'(GUARD_LEN);
+            feed_groups <= !cancel_start ? 7'(GROUPS_STREAM)
+                         : cancel_restore ? 7'(GROUPS_RESTORE) : 7'(GROUPS_CANCEL);
+            feed_base <= (cancel_start && cancel_restore) ? GUARD_LAST + 12'd1 : 12'd0;
           end
         end
         FEED_START: begin
           feed_tap <= '0;
+          feed_part <= first_part;
           if (!corr_busy) begin
-            if (tap_count == '0) begin
+            if (first_part == PART_NONE) begin
               direct_end <= 1'b1;
               feed_state <= FEED_FLUSH;
             end else begin
@@ -190,16 +262,19 @@ module ceq_canceller #(
           end
         end
         FEED_READ: begin
-          feed_tap <= feed_tap + 6'd1;
+          feed_tap <= feed_part_last ? 6'd0 : feed_tap + 6'd1;
+          if (feed_part_last) begin
+            feed_part <= next_part;
+          end
           if (feed_read_last) begin
             feed_state <= FEED_FLUSH;
           end
         end
         FEED_FLUSH: begin
           if (group_end) begin
-            feed_group <= feed_group + 6'd1;
-            feed_base <= feed_base + 13'(LANES);
-            if (feed_group == feed_groups - 6'd1) begin
+            feed_group <= feed_group + 7'd1;
+            feed_base <= feed_base + 12'(LANES);
+            if (feed_group == feed_groups - 7'd1) begin
               feed_state <= FEED_IDLE;
             end else begin
               feed_state <= FEED_START;
@@ -213,37 +288,63 @@ module ceq_canceller #(
     end
   end
 
-  // Step registers; the value follows three cycles after its step
+  // Step registers; the value follows three cycles after its step. A tail step lies on guard k,
+  // 945 positions before the body sample, in the phase of frame k.
+  logic [11:0] step_origin;
+  logic [9:0]  step_index;
+  part_t       step_part;
+
+  assign step_origin = (read1_part == PART_TAIL) ? feed_base + 12'(GUARD_LEN) : feed_base;
+  assign step_index = (read1_part == PART_STORE) ? kept_read_index : list_read_index;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read1_valid <= 1'b0;
       read1_last <= 1'b0;
+      read1_part <= PART_NONE;
       step_valid <= 1'b0;
       step_base <= '0;
+      step_tail <= 1'b0;
+      step_last_lane <= '0;
+      step_part <= PART_NONE;
       group_end <= 1'b0;
       hist_read_valid <= 1'b0;
       hist_read_index <= '0;
     end else begin
       read1_valid <= feed_reading;
       read1_last <= feed_read_last;
+      read1_part <= feed_part;
       step_valid <= read1_valid;
       group_end <= (read1_valid && read1_last) || direct_end;
       if (read1_valid) begin
-        step_base <= feed_base - ((phase == PHASE_CANCEL) ? $signed({3'd0, kept_read_index})
-                                                          : $signed({3'd0, list_read_index}));
+        step_base <= $signed({1'b0, step_origin}) - $signed({3'd0, step_index});
+        step_tail <= (read1_part == PART_TAIL);
+        step_part <= read1_part;
+        if (read1_part == PART_TAIL || phase == PHASE_CANCEL || guard_room >= 12'(LANE_LAST)) begin
+          step_last_lane <= LANE_LAST;
+        end else begin
+          step_last_lane <= guard_room[4:0];
+        end
       end
-      hist_read_valid <= (read1_valid && phase == PHASE_STREAM) || tap_read;
+      hist_read_valid <= (read1_valid && phase == PHASE_STREAM && read1_part != PART_STORE) || tap_read;
       hist_read_index <= tap_read ? tap_read_index : list_read_index;
     end
   end
 
-  // Kept values wait four cycles to meet their step
+  // Store values wait four cycles to meet their step. The store's sequence is added back in
+  // cancel 2 and in the restore, so its value goes in negated there, which needs a 13th bit.
   logic                           value_clk;
   logic [VALUE_DEPTH-1:0][23:0]   kept_delay;
+  logic [2:0]                     store_delay;
+  logic [2:0]                     negate_delay;
+  logic signed [11:0]             kept_value_i;
+  logic signed [11:0]             kept_value_q;
+  logic signed [12:0]             store_value_i;
+  logic signed [12:0]             store_value_q;
 
   ceq_clock_gate u_value_gate (
     .clk         (clk),
-    .enable      (phase == PHASE_CANCEL),
+    .enable      (phase == PHASE_CANCEL || phase == PHASE_STREAM),
     .test_enable (scan_mode),
     .gated_clk   (value_clk)
   );
@@ -256,13 +357,28 @@ module ceq_canceller #(
     end
   end
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      store_delay <= '0;
+      negate_delay <= '0;
+    end else begin
+      store_delay <= {store_delay[1:0], step_part == PART_STORE};
+      negate_delay <= {negate_delay[1:0], step_part == PART_STORE && (phase == PHASE_STREAM || restore)};
+    end
+  end
+
+  assign kept_value_i = kept_delay[VALUE_DEPTH-1][11:0];
+  assign kept_value_q = kept_delay[VALUE_DEPTH-1][23:12];
+  assign store_value_i = negate_delay[2] ? -13'(kept_value_i) : 13'(kept_value_i);
+  assign store_value_q = negate_delay[2] ? -13'(kept_value_q) : 13'(kept_value_q);
+
   logic signed [11:0] hist_value_i;
   logic signed [11:0] hist_value_q;
 
   assign hist_value_i = saturate12(hist_data_i);
   assign hist_value_q = saturate12(hist_data_q);
-  assign step_value_i = (phase == PHASE_CANCEL) ? kept_delay[VALUE_DEPTH-1][11:0] : hist_value_i;
-  assign step_value_q = (phase == PHASE_CANCEL) ? kept_delay[VALUE_DEPTH-1][23:12] : hist_value_q;
+  assign step_value_i = store_delay[2] ? store_value_i : 13'(hist_value_i);
+  assign step_value_q = store_delay[2] ? store_value_q : 13'(hist_value_q);
 
   //--------------------------------------------------------------------------
   // Fill: ring words into the sum queue, body word then residual word
@@ -286,12 +402,14 @@ module ceq_canceller #(
   logic        queue_pop;
   logic [15:0] body_number;
   logic [11:0] body_word;
+  logic [11:0] cancel_positions;
 
   // The body starts 3,780 samples (1,890 words) before the guard
   assign body_number = guard_number[16:1] - 16'(BODY_WORDS);
   assign body_word = (guard_word >= 12'(BODY_WORDS))
                    ? guard_word - 12'(BODY_WORDS)
                    : guard_word + 12'(ceq_pkg::RING_WORDS - BODY_WORDS);
+  assign cancel_positions = cancel_restore ? 12'(GROUPS_RESTORE * LANES) : 12'(GROUPS_CANCEL * LANES);
 
   assign fill_load = !read_valid || read_grant;
   assign fill_residual_load = fill_load && fill_residual_next;
@@ -316,11 +434,11 @@ module ceq_canceller #(
       read_odd_residual <= 1'b0;
     end else if (cancel_start || stream_start) begin
       fill_words_left <= cancel_start
-                       ? 11'(({1'b0, POSITIONS_CANCEL} + 13'(guard_number[0]) - 13'd1) >> 1) + 11'd1
+                       ? 11'(({1'b0, cancel_positions} + 13'(guard_number[0] ^ cancel_restore) - 13'd1) >> 1) + 11'd1
                        : 11'(({1'b0, BODY_LAST} + 13'(guard_number[0])) >> 1) + 11'd1;
       fill_residual_left <= cancel_start ? 10'd0 : 10'(({1'b0, GUARD_LAST} + 13'(guard_number[0])) >> 1) + 10'd1;
-      fill_body_word <= cancel_start ? guard_word : body_word;
-      fill_body_number <= cancel_start ? guard_number[16:1] : body_number;
+      fill_body_word <= cancel_start ? first_word : body_word;
+      fill_body_number <= cancel_start ? first_number : body_number;
       fill_residual_word <= guard_word;
       fill_residual_number <= guard_number[16:1];
       fill_residual_next <= 1'b0;
@@ -461,26 +579,26 @@ module ceq_canceller #(
   //--------------------------------------------------------------------------
   // Sequence FIFO: drained lane values, or history taps in the tap phase
 
-  logic [VALUE_DEPTH-1:0][35:0] value_word;
+  logic [VALUE_DEPTH-1:0][37:0] value_word;
   logic [1:0]                   value_write;
   logic [1:0]                   value_read;
   logic [2:0]                   value_count;
   logic [2:0]                   value_inflight;
   logic                         value_push;
   logic                         value_pop;
-  logic [35:0]                  value_in;
+  logic [37:0]                  value_in;
   logic                         tap_reads_done;
 
   assign value_push = drain_valid || (phase == PHASE_TAPS && hist_data_valid);
   assign value_in = drain_valid
                   ? {drain_sum_q, drain_sum_i}
-                  : {{2{hist_data_q[15]}}, hist_data_q, {2{hist_data_i[15]}}, hist_data_i};
+                  : {{3{hist_data_q[15]}}, hist_data_q, {3{hist_data_i[15]}}, hist_data_i};
   assign drain_ready = (value_count + value_inflight) < 3'(VALUE_DEPTH);
   assign tap_read = (phase == PHASE_TAPS) && !tap_reads_done && drain_ready;
 
   for (genvar entry = 0; entry < VALUE_DEPTH; entry++) begin : g_value
     logic        entry_clk;
-    logic [35:0] entry_word;
+    logic [37:0] entry_word;
 
     ceq_clock_gate u_entry_gate (
       .clk         (clk),
@@ -530,13 +648,13 @@ module ceq_canceller #(
   logic               value_ready;
   logic               uses_value;
   logic [59:0]        queue_head;
-  logic [35:0]        value_head;
+  logic [37:0]        value_head;
   logic signed [14:0] head_i;
   logic signed [14:0] head_q;
-  logic signed [17:0] sequence_i;
-  logic signed [17:0] sequence_q;
-  logic signed [18:0] total_i;
-  logic signed [18:0] total_q;
+  logic signed [18:0] sequence_i;
+  logic signed [18:0] sequence_q;
+  logic signed [19:0] total_i;
+  logic signed [19:0] total_q;
   logic [13:0]        result_i;
   logic [13:0]        result_q;
   logic               head_late;
@@ -562,22 +680,22 @@ module ceq_canceller #(
     end
   end
 
-  assign emit_cancel = (phase == PHASE_CANCEL) && (emit_position < POSITIONS_CANCEL)
+  assign emit_cancel = (phase == PHASE_CANCEL) && (emit_position <= cancel_last)
                     && queue_ready && value_ready
-                    && (emit_position > GUARD_LAST || assembly_free);
+                    && (emit_position > WINDOW_LAST || assembly_free);
   assign emit_body = (phase == PHASE_STREAM) && queue_ready && (value_ready || !uses_value)
                   && (skid_count != 2'd2);
   assign emit_tap = (phase == PHASE_TAPS) && value_ready && (skid_count != 2'd2);
 
   assign queue_pop = (emit_cancel || emit_body) && (emit_odd || emit_position == BODY_LAST
-                                                    || (phase == PHASE_CANCEL && emit_position == POSITIONS_CANCEL - 12'd1));
+                                                    || (phase == PHASE_CANCEL && emit_position == cancel_last));
   assign value_pop = (emit_cancel || (emit_body && uses_value) || emit_tap);
 
-  // Residual or body sample: queue sum plus the negated sequence, saturated
-  assign sequence_i = (emit_tap || uses_value) ? $signed(value_head[17:0]) : 18'sd0;
-  assign sequence_q = (emit_tap || uses_value) ? $signed(value_head[35:18]) : 18'sd0;
-  assign total_i = (emit_tap ? 19'sd0 : 19'(head_i)) + 19'(sequence_i);
-  assign total_q = (emit_tap ? 19'sd0 : 19'(head_q)) + 19'(sequence_q);
+  // Residual or body sample: queue sum plus the lanes' value, saturated
+  assign sequence_i = (emit_tap || uses_value) ? $signed(value_head[18:0]) : 19'sd0;
+  assign sequence_q = (emit_tap || uses_value) ? $signed(value_head[37:19]) : 19'sd0;
+  assign total_i = (emit_tap ? 20'sd0 : 20'(head_i)) + 20'(sequence_i);
+  assign total_q = (emit_tap ? 20'sd0 : 20'(head_q)) + 20'(sequence_q);
   assign result_i = saturate14(total_i);
   assign result_q = saturate14(total_q);
 
@@ -587,7 +705,11 @@ module ceq_canceller #(
       emit_word <= '0;
       tap_emit_index <= '0;
     end else begin
-      if (cancel_start || stream_start) begin
+      if (cancel_start) begin
+        emit_position <= cancel_restore ? GUARD_LAST + 12'd1 : 12'd0;
+        emit_word <= first_word;
+        tap_emit_index <= '0;
+      end else if (stream_start) begin
         emit_position <= '0;
         emit_word <= guard_word;
         tap_emit_index <= '0;
@@ -605,14 +727,14 @@ module ceq_canceller #(
     end
   end
 
-  // Residual write-back, one word or a single slot at the ends
+  // Residual write-back, one word or a single slot at the ends of the window
   logic        assembly_take;
   logic        even_slot_clk;
   logic        odd_slot_clk;
   logic [27:0] even_slot;
   logic [27:0] odd_slot;
 
-  assign assembly_take = emit_cancel && (emit_position <= GUARD_LAST);
+  assign assembly_take = emit_cancel && (emit_position <= WINDOW_LAST);
 
   ceq_clock_gate u_even_slot_gate (
     .clk         (clk),
@@ -655,11 +777,11 @@ module ceq_canceller #(
       if (assembly_take) begin
         write_word <= emit_word;
         if (emit_odd) begin
-          write_slots <= {1'b1, (emit_position != '0)};
+          write_slots <= {1'b1, (emit_position != cancel_first)};
           assembly_full <= 1'b1;
         end else begin
           write_slots <= 2'b01;
-          assembly_full <= (emit_position == GUARD_LAST);
+          assembly_full <= (emit_position == WINDOW_LAST);
         end
       end else if (write_grant) begin
         assembly_full <= 1'b0;
@@ -675,7 +797,7 @@ module ceq_canceller #(
       stream_done <= 1'b0;
       stream_late_set <= 1'b0;
     end else begin
-      cancel_done <= (phase == PHASE_CANCEL) && !cancel_done && (emit_position == POSITIONS_CANCEL)
+      cancel_done <= (phase == PHASE_CANCEL) && !cancel_done && (emit_position == cancel_last + 12'd1)
                   && !assembly_full;
       stream_done <= emit_tap && (tap_emit_index == 10'd1023);
       stream_late_set <= emit_body && head_late;
@@ -797,10 +919,10 @@ module ceq_canceller #(
     end
   endfunction
 
-  function automatic logic [13:0] saturate14(input logic signed [18:0] value);
-    if (value > 19'sd8191) begin
+  function automatic logic [13:0] saturate14(input logic signed [19:0] value);
+    if (value > 20'sd8191) begin
       return 14'h1FFF;
-    end else if (value < -19'sd8192) begin
+    end else if (value < -20'sd8192) begin
       return 14'h2000;
     end else begin
       return value[13:0];

@@ -3,8 +3,8 @@
 // In correlate mode a pass broadcasts one ring word (two samples) a cycle to
 // every lane, and lane l weighs them with the chips of tap first_tap + l. In
 // convolve mode the canceller feeds one kept tap a cycle and lane l takes the
-// chip at guard position base + l, which rebuilds NUM_LANES consecutive
-// positions of the sequence. Afterwards the lanes shift one a cycle towards
+// chip at guard position base + l of the step's own phase, which rebuilds
+// NUM_LANES consecutive positions of the sequence. Afterwards the lanes shift one a cycle towards
 // lane 0 and its two-stage vector-merge adder; zeros shift in at the top, so a
 // full drain also clears the lanes.
 
@@ -23,6 +23,7 @@ module ceq_correlator #(
   input  logic [6:0]         pass_tap_count,
   input  logic               convolve_mode,
   input  logic [7:0]         sequence_phase,
+  input  logic [7:0]         tail_phase,
   output logic               busy,
 
   // ring reads
@@ -36,14 +37,16 @@ module ceq_correlator #(
   // convolve steps, value three cycles after its step
   input  logic               step_valid,
   input  logic signed [12:0] step_base,
-  input  logic signed [11:0] step_value_i,
-  input  logic signed [11:0] step_value_q,
+  input  logic               step_tail,
+  input  logic [4:0]         step_last_lane,
+  input  logic signed [12:0] step_value_i,
+  input  logic signed [12:0] step_value_q,
   input  logic               group_end,
   input  logic               drain_ready,
   output logic               drain_issue,
   output logic               drain_valid,
-  output logic signed [17:0] drain_sum_i,
-  output logic signed [17:0] drain_sum_q,
+  output logic signed [18:0] drain_sum_i,
+  output logic signed [18:0] drain_sum_q,
 
   // local sequence
   output logic [8:0]         chip_position,
@@ -127,9 +130,15 @@ module ceq_correlator #(
   logic signed [12:0] stage1_low;
   logic signed [12:0] stage1_high;
   logic [11:0]        index_sum;
+  logic [7:0]         issue_phase;
+  logic signed [12:0] guard_room;
 
-  assign index_sum = 12'(issue_base + 13'($unsigned(sequence_phase))
+  assign issue_phase = (convolve_mode && step_tail) ? tail_phase : sequence_phase;
+  assign index_sum = 12'(issue_base + 13'($unsigned(issue_phase))
                    + (convolve_mode ? CONVOLVE_OFFSET : CORRELATE_OFFSET));
+
+  // A spill step stops at guard position 944 of the body, whatever its tap.
+  assign guard_room = GUARD_LAST - issue_base;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -142,7 +151,13 @@ module ceq_correlator #(
       if (issue) begin
         stage1_index <= index_sum;
         stage1_low <= -issue_base;
-        stage1_high <= (convolve_mode ? GUARD_LAST : SEQUENCE_LAST) - issue_base;
+        if (!convolve_mode) begin
+          stage1_high <= SEQUENCE_LAST - issue_base;
+        end else if (guard_room > $signed({8'd0, step_last_lane})) begin
+          stage1_high <= $signed({8'd0, step_last_lane});
+        end else begin
+          stage1_high <= guard_room;
+        end
       end
     end
   end
@@ -249,7 +264,7 @@ module ceq_correlator #(
   logic [55:0] broadcast_source;
 
   assign broadcast_source[27:0] = convolve_mode
-                                ? {{2{step_value_q[11]}}, step_value_q, {2{step_value_i[11]}}, step_value_i}
+                                ? {step_value_q[12], step_value_q, step_value_i[12], step_value_i}
                                 : read_data[27:0];
   assign broadcast_source[55:28] = read_data[55:28];
 
@@ -435,8 +450,8 @@ module ceq_correlator #(
     tap_index <= merge1_index;
     tap_i <= {merged_i[23], merged_i[23:9]};
     tap_q <= {merged_q[23], merged_q[23:9]};
-    drain_sum_i <= merged_i[17:0];
-    drain_sum_q <= merged_q[17:0];
+    drain_sum_i <= merged_i[18:0];
+    drain_sum_q <= merged_q[18:0];
     end
   end
 

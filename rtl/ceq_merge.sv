@@ -1,8 +1,9 @@
-// Merge unit: each tap from the correlator is aligned with the previous guard's estimate,
-// averaged with the kept history and compared with the threshold, one tap a cycle. The even tap
-// of a pair reads the history word, whose registered copy meets the tap two stages later, and in
-// iteration 2 each finished pair is written back in a cycle between reads. Iteration 1 fills the
-// kept-tap store, and iteration 2 the index list, the noise level and the next frame's threshold.
+// Merge unit: each tap is aligned with the previous guard's estimate, averaged with the kept history
+// and compared with the threshold, one tap a cycle. Iteration 1 ranks the taps at or over T into the
+// kept-tap store by magnitude, keeps the peak magnitude and then prunes the store to the frame
+// threshold. Iteration 2 takes the decoupled taps in pair order, adds the store back, writes the
+// history a pair or a single tap at a time and ranks the kept taps into the index list, then updates
+// the noise level and the next frame's threshold.
 module ceq_merge #(
   parameter int K_MAX = 32
 ) (
@@ -43,18 +44,25 @@ module ceq_merge #(
     logic [11:0] value_q;
   } kept_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_RUN,
     STATE_FLUSH,
+    STATE_PEAK,
+    STATE_PRUNE,
     STATE_NOISE,
     STATE_TRACK,
     STATE_SCALE,
     STATE_LIMIT
   } state_t;
 
-  localparam logic [9:0] LAST_TAP = 10'd1023;
   localparam int STAGES = 7;
+  localparam int LAST = STAGES - 1;
+  localparam int SLOT_BITS = $clog2(K_MAX);
+  localparam int LEVELS = SLOT_BITS;
+  localparam logic [9:0] TAP_LAST = 10'd1023;
+  localparam int PEAK_SHIFT = 4;
+  localparam int KEEP_SHIFT = 5;
 
   function automatic logic [15:0] saturate16(logic [16:0] value);
     if (value[16] != value[15]) begin
@@ -75,12 +83,21 @@ module ceq_merge #(
          + 17'(value[0][15]) + 17'(value[1][15]);
   endfunction
 
+  function automatic logic [13:0] larger14(logic [13:0] base, logic [16:0] peak_part);
+    return (peak_part > 17'(base)) ? peak_part[13:0] : base;
+  endfunction
+
+  // decoupled taps
+  logic                    pipe_clear;
+  logic                    merged_valid;
+  logic [9:0]              merged_index;
+  logic signed [15:0]      merged_i;
+  logic signed [15:0]      merged_q;
+
   // control
   state_t                  state;
   logic                    second;
   logic                    running;
-  logic                    lookup_active;
-  logic                    lookup_start;
   logic [1:0]              history_valid;
   logic                    threshold_known;
   logic [13:0]             threshold_value;
@@ -91,13 +108,27 @@ module ceq_merge #(
   logic [16:0]             scale_partial;
   logic [2:0]              scale_step;
   logic [20:0]             scaled_noise;
+  logic [10:0]             merged_taps;
+
+  // frame thresholds from the iteration-1 peak
+  logic [16:0]             peak;
+  logic [13:0]             frame_threshold;
+  logic [13:0]             keep_threshold;
+  logic [13:0]             drain_threshold;
+  logic [16:0]             left_out;
+  logic                    left_out_valid;
 
   // tap pipeline, stage k holds a tap k cycles after it entered
   logic [STAGES-1:0]       stage_valid;
   logic                    pipe_clock;
   logic [STAGES-1:0][9:0]  index;
+  logic [STAGES-1:0]       joined;
+  logic                    joined_in;
   logic [STAGES-1:0][1:0][15:0] estimate;
   logic [1:0][11:0]        kept_add;
+  logic                    store_hit;
+  logic [SLOT_BITS-1:0]    store_slot;
+  logic [23:0]             store_add;
   logic [1:0][15:0]        aligned;
   logic [1:0][15:0]        aligned_next;
   logic [STAGES-2:3][1:0][15:0] aligned_copy;
@@ -120,32 +151,49 @@ module ceq_merge #(
   logic [1:0][15:0]        hist_tap_0;
   logic [1:0][15:0]        hist_tap_1;
 
-  // kept-tap lookup in iteration 2
-  kept_t                   head;
-  logic                    head_clock;
-  logic [5:0]              remaining;
-  logic [5:0]              lookup_pointer;
-  logic                    match;
-  logic                    kept_read_clock;
-  logic                    kept_read_enable;
-  logic [4:0]              kept_address;
-  kept_t                   kept_read_word;
+  // ranking of the store (iteration 1) and the index list (iteration 2) on one bank of magnitudes
+  kept_t [K_MAX-1:0]           kept_entry;
+  logic [K_MAX-1:0][9:0]       list_entry;
+  logic [K_MAX-1:0][16:0]      rank_magnitude;
+  logic [K_MAX-1:0][9:0]       rank_index;
+  logic                        last_valid;
+  logic                        candidate;
+  logic [5:0]                  rank_count;
+  logic                        rank_full;
+  logic [SLOT_BITS-1:0]        weakest_slot;
+  logic [16:0]                 weakest_magnitude;
+  logic [26:0]                 weakest_key;
+  logic                        beats_weakest;
+  logic                        rank_write;
+  logic [SLOT_BITS-1:0]        rank_slot;
+  logic [16:0]                 left_magnitude;
+  kept_t                       new_entry;
 
-  // stores
-  kept_t [K_MAX-1:0]       kept_entry;
-  logic [K_MAX-1:0][9:0]   list_entry;
-  logic                    kept_write;
-  logic                    list_write;
-  kept_t                   kept_write_word;
+  // prune sweep
+  logic [5:0]                  prune_read;
+  logic [5:0]                  prune_write;
+  logic                        prune_loaded;
+  logic [16:0]                 prune_magnitude;
+  logic                        prune_move;
+  logic                        prune_active;
+
+  // store read port
+  logic                        kept_read_clock;
+  logic [SLOT_BITS-1:0]        kept_address;
+  kept_t                       kept_word;
+  kept_t                       kept_read_word;
 
   // history macros
   logic                    read_now;
   logic                    write_now;
+  logic                    write_make;
+  logic                    partner_joined;
   logic                    port_read_now;
   logic [1:0]              hist_enable;
   logic [8:0]              hist_address;
   logic [1:0]              hist_loaded;
   logic [1:0][63:0]        hist_write_data;
+  logic [1:0]              hist_write_half;
   logic [1:0][63:0]        hist_word;
   logic                    write_pending;
   logic [8:0]              write_address;
@@ -160,8 +208,26 @@ module ceq_merge #(
   logic [31:0]             port_tap;
 
   assign running = state == STATE_RUN;
-  assign lookup_active = running & second;
-  assign lookup_start = merge_begin & merge_iteration;
+  assign prune_active = state == STATE_PRUNE;
+  assign pipe_clear = ~(|stage_valid) & ~write_pending;
+
+  // Iteration 2 takes its taps in pair order through the decoupler
+  ceq_decoupler u_decoupler (
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .scan_mode       (scan_mode),
+    .merge_begin     (merge_begin),
+    .merge_iteration (merge_iteration),
+    .in_valid        (tap_valid),
+    .in_index        (tap_index),
+    .in_i            (tap_i),
+    .in_q            (tap_q),
+    .merge_clear     (pipe_clear),
+    .tap_valid       (merged_valid),
+    .tap_index       (merged_index),
+    .tap_i           (merged_i),
+    .tap_q           (merged_q)
+  );
 
   // sequence
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -176,6 +242,10 @@ module ceq_merge #(
       noise_step <= '0;
       scale_product <= '0;
       scale_step <= '0;
+      frame_threshold <= '0;
+      keep_threshold <= '0;
+      prune_read <= '0;
+      prune_write <= '0;
     end else begin
       merge_done <= 1'b0;
       if (merge_begin) begin
@@ -184,18 +254,34 @@ module ceq_merge #(
       end else begin
         case (state)
           STATE_RUN: begin
-            if (stage_valid[STAGES-1] && index[STAGES-1] == LAST_TAP) begin
+            if (last_valid && merged_taps == 11'(TAP_LAST)) begin
               state <= STATE_FLUSH;
             end
           end
           STATE_FLUSH: begin
-            if (!write_pending) begin
-              if (second) begin
-                state <= STATE_NOISE;
-              end else begin
-                state <= STATE_IDLE;
-                merge_done <= 1'b1;
-              end
+            if (!write_pending && second) begin
+              state <= STATE_NOISE;
+            end else if (!write_pending) begin
+              state <= STATE_PEAK;
+            end
+          end
+          STATE_PEAK: begin
+            frame_threshold <= larger14(threshold, peak >> PEAK_SHIFT);
+            keep_threshold <= larger14(threshold, peak >> KEEP_SHIFT);
+            prune_read <= '0;
+            prune_write <= '0;
+            state <= STATE_PRUNE;
+          end
+          STATE_PRUNE: begin
+            if (prune_read != kept_count) begin
+              prune_read <= prune_read + 6'd1;
+            end
+            if (prune_move) begin
+              prune_write <= prune_write + 6'd1;
+            end
+            if (prune_read == kept_count && !prune_loaded) begin
+              state <= STATE_IDLE;
+              merge_done <= 1'b1;
             end
           end
           STATE_NOISE: begin
@@ -238,10 +324,14 @@ module ceq_merge #(
   assign scaled_noise = scale_product[23:3];
   assign threshold = threshold_known ? threshold_value : thr_min;
 
+  // Threshold of the drain comparators: T for the store's admission, T_keep for the keep of
+  // iteration 2
+  assign drain_threshold = second ? keep_threshold : threshold;
+
   // tap pipeline
   ceq_clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (tap_valid | (|stage_valid[STAGES-2:0])),
+    .enable     (merged_valid | (|stage_valid[STAGES-2:0])),
     .test_enable(scan_mode),
     .gated_clk  (pipe_clock)
   );
@@ -250,11 +340,29 @@ module ceq_merge #(
     if (!core_rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], tap_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], merged_valid};
     end
   end
 
-  assign match = lookup_active & stage_valid[0] & (remaining != 6'd0) & (index[0] == head.index);
+  // An odd tap that directly follows its even partner shares the partner's history read and write.
+  assign joined_in = merged_index[0] & (stage_valid[0] ? (index[0] == merged_index - 10'd1)
+                                                       : (stage_valid[1] & (index[1] == merged_index - 10'd1)));
+
+  // stage 1: store value of the same index, iteration 2 only
+  // The store holds an index at most once, so the matching slot is encoded by OR and read through
+  // the store's own read multiplexer, which is idle while a merge runs.
+  always_comb begin
+    store_hit = 1'b0;
+    store_slot = '0;
+    for (int j = 0; j < K_MAX; j++) begin
+      if (6'(j) < kept_count && kept_entry[j].index == index[0]) begin
+        store_hit = 1'b1;
+        store_slot = store_slot | SLOT_BITS'(j);
+      end
+    end
+  end
+
+  assign store_add = (second & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
 
   // stage 2: c + v1 (v1 is zero in iteration 1)
   always_comb begin
@@ -287,39 +395,41 @@ module ceq_merge #(
     end
   end
 
-  // The average comparator takes the threshold through kit multiplexers of its own. Their
-  // inputs keep their nets through synthesis, so a metal change can move each one a bit down
-  // and compare against half the threshold.
+  // The average comparator decides every tap with a nonzero history. It takes the drain threshold
+  // through kit multiplexers of its own, whose inputs keep their nets through synthesis, so that
+  // a metal change can move each one a bit down and compare against half the threshold.
   for (genvar k = 0; k < 14; k++) begin : g_average_threshold
     sg13g2_mux2_1 u_select (
-      .A0 (thr_min[k]),
-      .A1 (threshold_value[k]),
-      .S  (threshold_known),
+      .A0 (threshold[k]),
+      .A1 (keep_threshold[k]),
+      .S  (second),
       .X  (average_threshold[k])
     );
   end
 
   // stage 6: a tap with a zero history restarts from e
-  // Both magnitudes are compared one stage earlier and the zero test of the history tap only
-  // selects, so the path from the registered history read keeps the slack that a later change
-  // to the threshold on this path needs. Separate registers keep synthesis from sharing one
-  // comparator behind the select.
+  // Both magnitudes are compared one stage earlier, the aligned one against drain_threshold and the
+  // average against its multiplexed copy, and the zero test of the history tap only selects. The
+  // path from the registered history read so keeps the slack that a later change to the threshold
+  // needs. Separate registers keep synthesis from sharing one comparator behind the select.
   assign history_zero = history[5] == '0;
   assign compared = history_zero ? magnitude_aligned_copy : magnitude_average;
   assign result = history_zero ? aligned_copy[STAGES-2] : average_copy;
 
   always_ff @(posedge pipe_clock) begin
-    index[0] <= tap_index;
-    estimate[0][0] <= tap_i;
-    estimate[0][1] <= tap_q;
+    index[0] <= merged_index;
+    joined[0] <= joined_in;
+    estimate[0][0] <= merged_i;
+    estimate[0][1] <= merged_q;
     for (int k = 1; k < STAGES; k++) begin
       index[k] <= index[k-1];
+      joined[k] <= joined[k-1];
     end
     for (int k = 1; k < STAGES; k++) begin
       estimate[k] <= (k == 2) ? aligned_next : estimate[k-1];
     end
     for (int rail = 0; rail < 2; rail++) begin
-      kept_add[rail] <= match ? (rail == 0 ? head.value_i : head.value_q) : 12'd0;
+      kept_add[rail] <= store_add[rail*12 +: 12];
     end
     aligned_copy[3] <= aligned;
     history[3] <= history_valid[1] ? hist_tap_1 : '0;
@@ -332,19 +442,57 @@ module ceq_merge #(
     average_copy <= average;
     magnitude_aligned_copy <= magnitude_aligned;
     magnitude_average <= magnitude(average);
-    keep_restart <= magnitude_aligned >= {3'd0, threshold};
+    keep_restart <= magnitude_aligned >= {3'd0, drain_threshold};
     keep_average <= magnitude(average) >= {3'd0, average_threshold};
     outcome <= result;
     result_magnitude <= compared;
     keep <= history_zero ? keep_restart : keep_average;
   end
 
-  // stage 7: the kept store, the index list, the noise sum and the history write
-  assign kept_write = stage_valid[STAGES-1] & keep & running & ~second & (kept_count != 6'(K_MAX));
-  assign list_write = stage_valid[STAGES-1] & keep & running & second & (list_count != 6'(K_MAX));
-  assign kept_write_word.index = index[STAGES-1];
-  assign kept_write_word.value_i = saturate12(outcome[0]);
-  assign kept_write_word.value_q = saturate12(outcome[1]);
+  // stage 7: ranking, peak, noise sum and the history write
+  assign last_valid = stage_valid[LAST] & running;
+  assign candidate = last_valid & keep;
+  assign rank_count = second ? list_count : kept_count;
+  assign rank_full = rank_count == 6'(K_MAX);
+
+  // The list registers take every ranked index, in iteration 1 too, so that the ranking reads one
+  // bank of indices. The list is not read between iteration 1 and iteration 2, and the prune moves
+  // only the store.
+  assign rank_index = list_entry;
+
+  // Weakest entry: smallest magnitude, and of equal magnitudes the higher index, because the lower
+  // index wins a tie. Both go into one key, the magnitude over the inverted index, so each of the
+  // five levels in the cycle is a single compare and select.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    logic [(K_MAX >> level)-1:0][26:0]          node_key;
+    logic [(K_MAX >> level)-1:0][SLOT_BITS-1:0] node_slot;
+
+    for (genvar j = 0; j < (K_MAX >> level); j++) begin : g_node
+      if (level == 0) begin : g_leaf
+        assign node_key[j] = {rank_magnitude[j], ~rank_index[j]};
+        assign node_slot[j] = SLOT_BITS'(j);
+      end else begin : g_pick
+        logic right_weaker;
+
+        assign right_weaker = g_level[level-1].node_key[2*j+1] < g_level[level-1].node_key[2*j];
+        assign node_key[j] = right_weaker ? g_level[level-1].node_key[2*j+1] : g_level[level-1].node_key[2*j];
+        assign node_slot[j] = right_weaker ? g_level[level-1].node_slot[2*j+1] : g_level[level-1].node_slot[2*j];
+      end
+    end
+  end
+
+  assign weakest_key = g_level[LEVELS].node_key[0];
+  assign weakest_magnitude = weakest_key[26:10];
+  assign weakest_slot = g_level[LEVELS].node_slot[0];
+
+  assign beats_weakest = {result_magnitude, ~index[LAST]} > weakest_key;
+  assign rank_write = candidate & (~rank_full | beats_weakest);
+  assign rank_slot = rank_full ? weakest_slot : rank_count[SLOT_BITS-1:0];
+  assign left_magnitude = beats_weakest ? weakest_magnitude : result_magnitude;
+
+  assign new_entry.index = index[LAST];
+  assign new_entry.value_i = saturate12(outcome[0]);
+  assign new_entry.value_q = saturate12(outcome[1]);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -352,19 +500,49 @@ module ceq_merge #(
       list_count <= '0;
       noise_sum <= '0;
       kept_overflow_set <= 1'b0;
+      merged_taps <= '0;
+      peak <= '0;
+      left_out <= '0;
+      left_out_valid <= 1'b0;
     end else begin
-      kept_overflow_set <= stage_valid[STAGES-1] & keep & running
-                         & ((second ? list_count : kept_count) == 6'(K_MAX));
+      kept_overflow_set <= (candidate & rank_full & second)
+                         | (prune_active & (prune_read == kept_count) & ~prune_loaded
+                            & left_out_valid & (left_out >= 17'(frame_threshold)));
+
+      // counts and sums of the pass
+      if (merge_begin) begin
+        merged_taps <= '0;
+      end else if (last_valid) begin
+        merged_taps <= merged_taps + 11'd1;
+      end
+
       if (merge_begin && !merge_iteration) begin
         kept_count <= '0;
-      end else if (kept_write) begin
-        kept_count <= kept_count + 6'd1;
+        peak <= '0;
+        left_out <= '0;
+        left_out_valid <= 1'b0;
+      end else if (prune_active && prune_read == kept_count && !prune_loaded) begin
+        kept_count <= prune_write;
+      end else if (last_valid && !second) begin
+        if (rank_write && !rank_full) begin
+          kept_count <= kept_count + 6'd1;
+        end
+        if (result_magnitude > peak) begin
+          peak <= result_magnitude;
+        end
+        if (candidate && rank_full) begin
+          left_out_valid <= 1'b1;
+          if (left_magnitude > left_out) begin
+            left_out <= left_magnitude;
+          end
+        end
       end
-      if (lookup_start) begin
+
+      if (merge_begin && merge_iteration) begin
         list_count <= '0;
         noise_sum <= '0;
-      end else if (stage_valid[STAGES-1] && running && second) begin
-        if (list_write) begin
+      end else if (last_valid && second) begin
+        if (rank_write && !rank_full) begin
           list_count <= list_count + 6'd1;
         end
         if (!keep) begin
@@ -374,17 +552,34 @@ module ceq_merge #(
     end
   end
 
+  // Prune: entry prune_read is read through the store port, and a valid one moves down to
+  // prune_write, so the surviving entries stay in slots 0 to K1 - 1.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      prune_loaded <= 1'b0;
+    end else begin
+      prune_loaded <= prune_active && (prune_read != kept_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prune_magnitude <= rank_magnitude[prune_read[SLOT_BITS-1:0]];
+  end
+
+  assign prune_move = prune_active & prune_loaded & (prune_magnitude >= 17'(frame_threshold));
+
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
     logic  entry_clock;
     kept_t entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     (kept_write & (kept_count == 6'(j))),
+      .enable     ((rank_write & ~second & (rank_slot == SLOT_BITS'(j)))
+                 | (prune_move & (prune_write == 6'(j)))),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= kept_write_word;
+      entry <= prune_active ? kept_read_word : new_entry;
     end
     assign kept_entry[j] = entry;
   end
@@ -394,72 +589,66 @@ module ceq_merge #(
     logic [9:0] entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     (list_write & (list_count == 6'(j))),
+      .enable     (rank_write & (rank_slot == SLOT_BITS'(j))),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= index[STAGES-1];
+      entry <= index[LAST];
     end
     assign list_entry[j] = entry;
+  end
+
+  for (genvar j = 0; j < K_MAX; j++) begin : g_rank
+    logic        entry_clock;
+    logic [16:0] entry;
+    ceq_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (rank_write & (rank_slot == SLOT_BITS'(j))),
+      .test_enable(scan_mode),
+      .gated_clk  (entry_clock)
+    );
+    always_ff @(posedge entry_clock) begin
+      entry <= result_magnitude;
+    end
+    assign rank_magnitude[j] = entry;
   end
 
   always_ff @(posedge clk) begin
     list_read_index <= list_entry[list_read_address];
   end
 
-  // kept store read: cancel 1 addresses it, iteration 2 walks it in index order with the
-  // registered word as the entry after the head
-  assign kept_address = lookup_start ? 5'd1 : lookup_active ? lookup_pointer[4:0] : kept_read_address;
-  assign kept_read_enable = lookup_start | ~lookup_active | match;
+  // store read: the prune sweep, cancel 1, the store add of iteration 2, cancel 2 and the restore
+  assign kept_address = prune_active ? prune_read[SLOT_BITS-1:0] : running ? store_slot : kept_read_address;
+  assign kept_word = kept_entry[kept_address];
 
   ceq_clock_gate u_kept_read_gate (
     .clk        (clk),
-    .enable     (kept_read_enable),
+    .enable     (~running),
     .test_enable(scan_mode),
     .gated_clk  (kept_read_clock)
   );
 
   always_ff @(posedge kept_read_clock) begin
-    kept_read_word <= kept_entry[kept_address];
+    kept_read_word <= kept_word;
   end
 
   assign kept_read_index = kept_read_word.index;
   assign kept_read_i = kept_read_word.value_i;
   assign kept_read_q = kept_read_word.value_q;
 
-  ceq_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (lookup_start | match),
-    .test_enable(scan_mode),
-    .gated_clk  (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head <= lookup_start ? kept_entry[0] : kept_read_word;
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      remaining <= '0;
-      lookup_pointer <= '0;
-    end else if (lookup_start) begin
-      remaining <= kept_count;
-      lookup_pointer <= 6'd2;
-    end else if (match) begin
-      remaining <= remaining - 6'd1;
-      lookup_pointer <= lookup_pointer + 6'd1;
-    end
-  end
-
-  // history port: a merge read takes the port when the even tap of a pair enters, a write
-  // takes the next free cycle, and cancel 2 reads only between merges
-  assign read_now = running & stage_valid[0] & ~index[0][0];
+  // History port: a tap reads its word as it enters unless it is joined to its partner, a write
+  // takes the next free cycle, and cancel 2 reads only between merges. The decoupled taps come in
+  // pair order, so a word can be written one tap at a time with the other half masked.
+  assign read_now = running & stage_valid[0] & ~joined[0];
   assign write_now = write_pending & ~read_now;
   assign port_read_now = port_request & ~running & ~write_pending;
   assign hist_address = read_now ? index[0][9:1] : write_now ? write_address : port_index[9:1];
   assign hist_enable[0] = read_now | write_now;
   assign hist_enable[1] = read_now | write_now | port_read_now;
+
+  assign partner_joined = stage_valid[LAST-1] ? joined[LAST-1] : (stage_valid[LAST-2] & joined[LAST-2]);
+  assign write_make = last_valid & second & (index[LAST][0] | ~partner_joined);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -471,7 +660,7 @@ module ceq_merge #(
     end else begin
       hist_loaded[0] <= read_now;
       hist_loaded[1] <= read_now | port_read_now;
-      if (stage_valid[STAGES-1] && running && second && index[STAGES-1][0]) begin
+      if (write_make) begin
         write_pending <= 1'b1;
       end else if (write_now) begin
         write_pending <= 1'b0;
@@ -491,20 +680,20 @@ module ceq_merge #(
   assign hist_data_i = history_valid[1] ? port_tap[15:0] : 16'd0;
   assign hist_data_q = history_valid[1] ? port_tap[31:16] : 16'd0;
 
-  // write staging: a pair is written once its odd tap is done, at most one cycle late
-  assign new_half[0] = estimate[STAGES-1];
+  // write staging: an even tap waits for its joined partner, any other tap is written alone
+  assign new_half[0] = estimate[LAST];
   assign new_half[1] = keep ? outcome : 32'd0;
 
   ceq_clock_gate u_low_gate (
     .clk        (clk),
-    .enable     (stage_valid[STAGES-1] & second & ~index[STAGES-1][0]),
+    .enable     (last_valid & second & ~index[LAST][0]),
     .test_enable(scan_mode),
     .gated_clk  (low_clock)
   );
 
   ceq_clock_gate u_write_gate (
     .clk        (clk),
-    .enable     (stage_valid[STAGES-1] & second & index[STAGES-1][0]),
+    .enable     (write_make),
     .test_enable(scan_mode),
     .gated_clk  (write_clock)
   );
@@ -515,9 +704,10 @@ module ceq_merge #(
 
   always_ff @(posedge write_clock) begin
     for (int k = 0; k < 2; k++) begin
-      hist_write_data[k] <= {new_half[k], low_half[k]};
+      hist_write_data[k] <= {new_half[k], index[LAST][0] ? low_half[k] : new_half[k]};
     end
-    write_address <= index[STAGES-1][9:1];
+    hist_write_half <= {index[LAST][0], ~index[LAST][0] | joined[LAST]};
+    write_address <= index[LAST][9:1];
   end
 
   // history macros, every A_DOUT bit registered with nothing in front of it
@@ -531,7 +721,7 @@ module ceq_merge #(
       .write      (write_now),
       .address    (hist_address),
       .write_data (hist_write_data[k]),
-      .write_mask ({64{1'b1}}),
+      .write_mask ({{32{hist_write_half[1]}}, {32{hist_write_half[0]}}}),
       .read_data  (read_data)
     );
     ceq_clock_gate u_read_gate (

@@ -1,11 +1,12 @@
 // Frame scheduler
 //
-// Frame k is processed against the window of guard k+1 in four steps:
-// iteration 1, cancel 1, iteration 2, then cancel 2 with the body stream and
-// the taps. In iteration 1 each pass starts as soon as the capture's count of
-// written words covers its last sample. If a newer frame has already started
-// when a frame is due, we move on to the newest guard, so that no step reads a
-// window that the ring has begun to overwrite.
+// Frame k is processed against the window of guard k+1 in five steps:
+// iteration 1, cancel 1 over the window, iteration 2 in pairs of passes 511
+// taps apart, cancel 2 with the body stream and the taps, and the restore of
+// the next body's head. In iteration 1 each pass starts as soon as the
+// capture's count of written words covers its last sample. If a newer frame
+// has already started when a frame is due, we move on to the newest guard, so
+// that no step reads a window that the ring has begun to overwrite.
 
 module ceq_sched #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -36,27 +37,29 @@ module ceq_sched #(
   output logic [6:0]  pass_tap_count,
   output logic        convolve_mode,
   output logic [7:0]  sequence_phase,
+  output logic [7:0]  tail_phase,
   input  logic        corr_busy,
 
   // merge
   output logic        merge_begin,
   output logic        merge_iteration,
   input  logic        merge_done,
-  input  logic [5:0]  kept_count,
-  input  logic [5:0]  list_count,
 
   // canceller
   output logic        cancel_start,
+  output logic        cancel_restore,
   output logic        stream_start,
   output logic [16:0] guard_number,
   output logic [11:0] guard_word,
-  output logic [5:0]  cancel_tap_count,
   input  logic        cancel_done,
   input  logic        stream_done
 );
 
   localparam int LANES = NUM_LANES;
   localparam int PASSES = (ceq_pkg::NUM_TAPS + LANES - 1) / LANES;
+  localparam int PAIRS = (ceq_pkg::SEQ_LEN + 1 + LANES) / LANES;
+  localparam int PAIR_PASSES = 2 * PAIRS;
+  localparam logic [6:0] PAIR_LAST_TAPS = 7'(ceq_pkg::SEQ_LEN + 2 - (PAIRS - 1) * LANES);
   localparam logic [16:0] FRAME_LEN = 17'(ceq_pkg::FRAME_LEN);
   localparam logic [12:0] RING_LEN = 13'(ceq_pkg::RING_LEN);
   localparam logic [12:0] EXT_LEN = 13'(ceq_pkg::EXT_LEN);
@@ -69,7 +72,8 @@ module ceq_sched #(
     CANCEL_1,
     PASSES_2,
     MERGE_2,
-    STREAM
+    STREAM,
+    RESTORE
   } state_t;
 
   state_t      state;
@@ -78,6 +82,10 @@ module ceq_sched #(
   logic [5:0]  pass_index;
   logic [10:0] next_first_tap;
   logic [6:0]  next_tap_count;
+  logic [10:0] plain_first_tap;
+  logic [6:0]  plain_tap_count;
+  logic [5:0]  pair_number;
+  logic [10:0] pair_first_tap;
   logic [16:0] filled;
   logic [16:0] pass_need;
   logic        pass_data_ready;
@@ -85,8 +93,6 @@ module ceq_sched #(
   logic        frame_overtaken;
   logic        pass_allowed;
   logic        last_pass;
-  logic [7:0]  phase_guard;
-  logic [7:0]  phase_tail;
   logic [13:0] pass_slot_sum;
   logic [12:0] pass_slot;
   logic [13:0] next_slot_sum;
@@ -96,12 +102,18 @@ module ceq_sched #(
   assign guard_number = base_number;
   assign guard_word = base_slot[12:1];
 
-  // Pass geometry
-  assign next_first_tap = 11'(pass_index) * 11'(LANES);
-  assign next_tap_count = ((11'(ceq_pkg::NUM_TAPS) - next_first_tap) < 11'(LANES))
-                        ? 7'(11'(ceq_pkg::NUM_TAPS) - next_first_tap)
-                        : 7'(LANES);
-  assign last_pass = (pass_index == 6'(PASSES - 1));
+  // Pass geometry: index order in iteration 1. Iteration 2 runs pair 21 (A 504 to 512, B 1015 to
+  // 1023) first, then pairs 0 to 20, each pass A (24p to 24p + 23) followed by B (A + 511).
+  assign plain_first_tap = 11'(pass_index) * 11'(LANES);
+  assign plain_tap_count = ((11'(ceq_pkg::NUM_TAPS) - plain_first_tap) < 11'(LANES))
+                         ? 7'(11'(ceq_pkg::NUM_TAPS) - plain_first_tap)
+                         : 7'(LANES);
+  assign pair_number = (pass_index[5:1] == '0) ? 6'(PAIRS - 1) : 6'(pass_index[5:1]) - 6'd1;
+  assign pair_first_tap = 11'(pair_number) * 11'(LANES) + (pass_index[0] ? 11'(ceq_pkg::SEQ_LEN) : 11'd0);
+  assign next_first_tap = (state == PASSES_2) ? pair_first_tap : plain_first_tap;
+  assign next_tap_count = (state == PASSES_2 && pair_number == 6'(PAIRS - 1)) ? PAIR_LAST_TAPS
+                        : (state == PASSES_2) ? 7'(LANES) : plain_tap_count;
+  assign last_pass = (state == PASSES_2) ? (pass_index == 6'(PAIR_PASSES - 1)) : (pass_index == 6'(PASSES - 1));
 
   // The pass may start once window position 727 + first tap + tap count - 1 is written.
   assign filled = {written_words, 1'b0} - base_number;
@@ -112,7 +124,7 @@ module ceq_sched #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pass_data_ready <= 1'b0;
-    end else if ((state == STREAM && stream_done) || (state == WAIT_FRAME && frame_overtaken)) begin
+    end else if ((state == RESTORE && cancel_done) || (state == WAIT_FRAME && frame_overtaken)) begin
       pass_data_ready <= 1'b0;
     end else begin
       pass_data_ready <= $signed(filled) >= $signed(pass_need);
@@ -141,13 +153,12 @@ module ceq_sched #(
       pass_tap_count <= '0;
       convolve_mode <= 1'b0;
       sequence_phase <= '0;
-      phase_guard <= '0;
-      phase_tail <= '0;
+      tail_phase <= '0;
       merge_begin <= 1'b0;
       merge_iteration <= 1'b0;
       cancel_start <= 1'b0;
+      cancel_restore <= 1'b0;
       stream_start <= 1'b0;
-      cancel_tap_count <= '0;
       thr_mult <= 8'd24;
       avg_shift <= 2'd2;
       thr_min <= 14'd64;
@@ -166,9 +177,8 @@ module ceq_sched #(
             base_slot <= frame_start_slot;
           end else if (pass_allowed && pass_data_ready) begin
             state <= PASSES_1;
-            phase_guard <= sfi_current;
-            phase_tail <= sfi_previous;
             sequence_phase <= sfi_current;
+            tail_phase <= sfi_previous;
             thr_mult <= config_thr_mult;
             avg_shift <= config_avg_shift;
             thr_min <= config_thr_min;
@@ -198,7 +208,7 @@ module ceq_sched #(
           if (merge_finished && !corr_busy) begin
             state <= CANCEL_1;
             convolve_mode <= 1'b1;
-            cancel_tap_count <= kept_count;
+            cancel_restore <= 1'b0;
             cancel_start <= 1'b1;
           end
         end
@@ -217,17 +227,23 @@ module ceq_sched #(
           if (merge_finished && !corr_busy) begin
             state <= STREAM;
             convolve_mode <= 1'b1;
-            sequence_phase <= phase_tail;
-            cancel_tap_count <= list_count;
             stream_start <= 1'b1;
           end
         end
 
+        // The head of body k+1 gets its raw samples back once the stream has read body k.
         STREAM: begin
           if (stream_done) begin
+            state <= RESTORE;
+            cancel_restore <= 1'b1;
+            cancel_start <= 1'b1;
+          end
+        end
+
+        RESTORE: begin
+          if (cancel_done) begin
             state <= WAIT_FRAME;
             convolve_mode <= 1'b0;
-            sequence_phase <= phase_guard;
             base_number <= base_number + FRAME_LEN;
             base_slot <= next_base_slot;
           end

@@ -216,15 +216,16 @@ module ceq_top #(
   logic [6:0]  pass_tap_count;
   logic        convolve_mode;
   logic [7:0]  sequence_phase;
+  logic [7:0]  tail_phase;
   logic        corr_busy;
   logic        merge_begin;
   logic        merge_iteration;
   logic        merge_done;
   logic        cancel_start;
+  logic        cancel_restore;
   logic        stream_start;
   logic [16:0] guard_number;
   logic [11:0] guard_word;
-  logic [5:0]  cancel_tap_count;
   logic        cancel_done;
   logic        stream_done;
 
@@ -251,17 +252,16 @@ module ceq_top #(
     .pass_tap_count     (pass_tap_count),
     .convolve_mode      (convolve_mode),
     .sequence_phase     (sequence_phase),
+    .tail_phase         (tail_phase),
     .corr_busy          (corr_busy),
     .merge_begin        (merge_begin),
     .merge_iteration    (merge_iteration),
     .merge_done         (merge_done),
-    .kept_count         (kept_count),
-    .list_count         (list_count),
     .cancel_start       (cancel_start),
+    .cancel_restore     (cancel_restore),
     .stream_start       (stream_start),
     .guard_number       (guard_number),
     .guard_word         (guard_word),
-    .cancel_tap_count   (cancel_tap_count),
     .cancel_done        (cancel_done),
     .stream_done        (stream_done)
   );
@@ -269,14 +269,16 @@ module ceq_top #(
   // Correlator
   logic               step_valid;
   logic signed [12:0] step_base;
-  logic signed [11:0] step_value_i;
-  logic signed [11:0] step_value_q;
+  logic               step_tail;
+  logic [4:0]         step_last_lane;
+  logic signed [12:0] step_value_i;
+  logic signed [12:0] step_value_q;
   logic               group_end;
   logic               drain_ready;
   logic               drain_issue;
   logic               drain_valid;
-  logic signed [17:0] drain_sum_i;
-  logic signed [17:0] drain_sum_q;
+  logic signed [18:0] drain_sum_i;
+  logic signed [18:0] drain_sum_q;
   logic               tap_valid;
   logic [9:0]         tap_index;
   logic signed [15:0] tap_i;
@@ -295,6 +297,7 @@ module ceq_top #(
     .pass_tap_count   (pass_tap_count),
     .convolve_mode    (convolve_mode),
     .sequence_phase   (sequence_phase),
+    .tail_phase       (tail_phase),
     .busy             (corr_busy),
     .read_valid       (corr_read_valid),
     .read_word        (corr_read_word),
@@ -304,6 +307,8 @@ module ceq_top #(
     .read_data        (read_data),
     .step_valid       (step_valid),
     .step_base        (step_base),
+    .step_tail        (step_tail),
+    .step_last_lane   (step_last_lane),
     .step_value_i     (step_value_i),
     .step_value_q     (step_value_q),
     .group_end        (group_end),
@@ -375,10 +380,12 @@ module ceq_top #(
     .core_rst_n        (core_rst_n),
     .scan_mode         (scan_mode),
     .cancel_start      (cancel_start),
+    .cancel_restore    (cancel_restore),
     .stream_start      (stream_start),
     .guard_number      (guard_number),
     .guard_word        (guard_word),
-    .tap_count         (cancel_tap_count),
+    .kept_count        (kept_count),
+    .list_count        (list_count),
     .cancel_done       (cancel_done),
     .stream_done       (stream_done),
     .kept_read_address (kept_read_address),
@@ -395,6 +402,8 @@ module ceq_top #(
     .corr_busy         (corr_busy),
     .step_valid        (step_valid),
     .step_base         (step_base),
+    .step_tail         (step_tail),
+    .step_last_lane    (step_last_lane),
     .step_value_i      (step_value_i),
     .step_value_q      (step_value_q),
     .group_end         (group_end),

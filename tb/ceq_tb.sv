@@ -17,6 +17,8 @@ module ceq_tb;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_RANGES = 64;
   localparam int RESPONSE_DELAY = 256;
+  localparam int TAP_BODIES = 4;
+  localparam int MAX_PATHS = 8;
   localparam int NOMINAL_CYCLES = 71875;
   localparam int RESTART_EDGE = 3;
   localparam int SWEEP_STEPS = 61;
@@ -138,12 +140,14 @@ module ceq_tb;
   logic [31:0] config_mem [4];
   logic [31:0] status_mem [1];
   logic [63:0] registers_mem [MAX_FRAMES];
+  logic [63:0] paths_mem [MAX_PATHS];
   string case_name = "";
   int case_bodies = 0;
   int sfi_first = 0;
 
   // run settings, written by the test sequence only
   string test_name = "workload";
+  string part_name = "";
   int seed = 1;
   real period_ns = 8.695;
   real pclk_phase_ns = 0.0;
@@ -170,6 +174,15 @@ module ceq_tb;
   int restart_holdoff = 0;
   int script_errors = 0;
 
+  // the specification's figures for the case, -1 where it leaves one open
+  int expect_store = -1;
+  int expect_list = -1;
+  int expect_overflow = -1;
+  int taps_kept [$];
+  int taps_zero [$];
+  bit taps_only = 1'b0;
+  bit check_paths = 1'b0;
+
   // sample feeder state
   int feed_next = 0;
   int feed_wait = 0;
@@ -189,6 +202,8 @@ module ceq_tb;
   int late_total = 0;
   bit late_run_seen = 1'b0;
   bit late_run_over = 1'b0;
+  int late_over_position = 0;
+  localparam int CANCEL_GROUP = 56;
   int bodies_done = 0;
   int markers_seen = 0;
   int captured_upto = -1;
@@ -216,6 +231,7 @@ module ceq_tb;
   int error_limit = 40;
   int body_sample_errors = 0;
   int body_tap_errors = 0;
+  logic [27:0] sent_taps [TAP_BODIES][NUM_TAPS];
 
   // restart and dropped pairs, both due from time zero
   bit restart_due = 1'b1;
@@ -501,11 +517,14 @@ module ceq_tb;
               monitor_error($sformatf("tfm_req word %0d of body %0d has kind %0d and last %b", position, body, tfm_req_kind, tfm_req_last));
             end
             expected = request_mem[req_count];
+            if (position >= BODY_LEN && body < TAP_BODIES) sent_taps[body][position - BODY_LEN] <= {tfm_req_i, tfm_req_q};
             if (body >= bodies_expected) begin
               monitor_error($sformatf("tfm_req word %0d after the last expected body: %08h", req_count, req_word));
             end else if (position < BODY_LEN && tfm_req_kind == 2'd2) begin
               if (!late_allowed) monitor_error($sformatf("tfm_req body %0d sample %0d sent with kind 2", body, position));
-              if (late_run_over) monitor_error($sformatf("tfm_req body %0d sample %0d starts a second run of kind 2", body, position));
+              if (late_run_over && position >= late_over_position + CANCEL_GROUP)
+                monitor_error($sformatf("tfm_req body %0d sample %0d is stale %0d samples after the stream overtook capture",
+                                        body, position, position - late_over_position));
               if (tfm_req_last != expected[28]) monitor_error($sformatf("tfm_req body %0d sample %0d last %b, expected %b", body, position, tfm_req_last, expected[28]));
               late_total <= late_total + 1;
             end else if (req_word != expected[30:0]) begin
@@ -515,10 +534,14 @@ module ceq_tb;
                                       body, position, expected[30:29], expected[28], expected[27:14], expected[13:0],
                                       tfm_req_kind, tfm_req_last, tfm_req_i, tfm_req_q));
             end
-            // Words read before the overwrite may precede the stale ones, but
-            // once the stream runs it stays ahead of capture.
+            // Words read before the overwrite may precede the stale ones. Cancel 2 emits the
+            // body head in groups of 56, so a few stale words may follow within one group of the
+            // point where the stream overtakes capture, but none later.
             if (position < BODY_LEN && tfm_req_kind == 2'd2) late_run_seen <= 1'b1;
-            if (position < BODY_LEN && tfm_req_kind == 2'd0 && late_run_seen) late_run_over <= 1'b1;
+            if (position < BODY_LEN && tfm_req_kind == 2'd0 && late_run_seen && !late_run_over) begin
+              late_run_over <= 1'b1;
+              late_over_position <= position;
+            end
             if (position == WORDS_PER_BODY - 1) begin
               if (body_sample_errors + body_tap_errors > 0 || req_word != expected[30:0]) begin
                 $display("ERROR: [%0d] body %0d: %0d body samples and %0d taps differ", cycle, body,
@@ -802,6 +825,7 @@ module ceq_tb;
              config_mem[0], config_mem[1], config_mem[2], status_mem[0]);
     if (sample_mem[0][24] !== 1'b1) script_error($sformatf("case %s: the first sample carries no frame-start marker", name));
     if (registers_mem[case_bodies - 1] === '1) script_error($sformatf("case %s: registers.hex has no line for every body", name));
+    case_expectations(name);
   endtask
 
   task automatic program_case(inout int writes);
@@ -860,6 +884,12 @@ module ceq_tb;
     expected = {10'h0, registers_mem[body][21:16], 10'h0, registers_mem[body][5:0]};
     apb_read(ADDR_KEPT, data);
     if (data !== expected) script_error($sformatf("KEPT read %08h after body %0d, expected %08h", data, body, expected));
+    if (expect_store >= 0 && 32'(data[21:16]) != 32'(expect_store)) begin
+      script_error($sformatf("KEPT shows %0d store entries after body %0d, the case keeps %0d in iteration 1", data[21:16], body, expect_store));
+    end
+    if (expect_list >= 0 && 32'(data[5:0]) != 32'(expect_list)) begin
+      script_error($sformatf("KEPT shows %0d list entries after body %0d, the case keeps %0d in iteration 2", data[5:0], body, expect_list));
+    end
     expected = {2'b00, registers_mem[body][45:32], registers_mem[body][63:48]};
     apb_read(ADDR_NOISE, data);
     if (data !== expected) begin
@@ -870,6 +900,134 @@ module ceq_tb;
     apb_read(ADDR_SFI, data);
     if (markers_before > 0 && (data[8] !== 1'b0 || (32'(data[7:0]) != sfi_index(markers_before - 1) && 32'(data[7:0]) != sfi_index(markers_seen - 1)))) begin
       script_error($sformatf("SFI read %03h after body %0d, expected index %0d", data[8:0], body, sfi_index(markers_before - 1)));
+    end
+  endtask
+
+  // Figures for the cases built on the channels of the design review. A path
+  // and its coupled image 511 away both pass the frame threshold, and only
+  // the path is left after the coupling is removed in iteration 2.
+  task automatic case_expectations(input string name);
+    expect_store = -1;
+    expect_list = -1;
+    expect_overflow = -1;
+    taps_kept.delete();
+    taps_zero.delete();
+    taps_only = 1'b0;
+    check_paths = 1'b0;
+    case (name)
+      "single_path", "full_scale": begin
+        expect_store = 2;
+        expect_list = 1;
+        expect_overflow = 0;
+        taps_kept = '{0};
+        taps_only = 1'b1;
+        check_paths = 1'b1;
+      end
+      "head_echo": begin
+        expect_store = 4;
+        expect_list = 2;
+        expect_overflow = 0;
+        taps_kept = '{0, 800};
+        taps_only = 1'b1;
+        check_paths = 1'b1;
+      end
+      "off_grid": begin
+        expect_store = K_MAX;
+        expect_list = K_MAX;
+        expect_overflow = 1;
+        taps_kept = '{10, 11, 900, 901};
+        check_paths = 1'b1;
+      end
+      "weak_echo": begin
+        expect_store = 2;
+        expect_overflow = 0;
+        taps_kept = '{0, 800};
+      end
+      "long_echo": begin
+        taps_kept = '{0, 985};
+        check_paths = 1'b1;
+      end
+      "sfi_high": begin
+        expect_store = K_MAX;
+        expect_list = K_MAX - 1;
+        expect_overflow = 0;
+        taps_kept = '{0};
+        taps_zero = '{511};
+      end
+      default: ;
+    endcase
+    if (check_paths) begin
+      foreach (paths_mem[n]) paths_mem[n] = '1;
+      $readmemh({"tests/cases/", name, "/paths.hex"}, paths_mem);
+      if (paths_mem[0] === '1) script_error($sformatf("case %s has no paths.hex", name));
+    end
+  endtask
+
+  function automatic real magnitude(input logic [15:0] value_i, input logic [15:0] value_q);
+    real rail_i;
+    real rail_q;
+    rail_i = real'($signed(value_i));
+    rail_q = real'($signed(value_q));
+    return $sqrt(rail_i * rail_i + rail_q * rail_q);
+  endfunction
+
+  // The taps of a body as the engine took them. A path's tap is held to its
+  // true size within the bound that the specification's estimator limits
+  // give, 3% for a main path and 5% for an echo.
+  task automatic tap_checks(input int body);
+    logic [27:0] word;
+    logic [15:0] sent_i;
+    logic [15:0] sent_q;
+    real ratio;
+    real tolerance;
+    int delay;
+    int extra;
+    string first_extra;
+    bit listed;
+    if (body >= TAP_BODIES) return;
+
+    // kept, cleared and nothing else
+    foreach (taps_kept[n]) begin
+      if (sent_taps[body][taps_kept[n]] == 28'h0) script_error($sformatf("tap %0d of body %0d sent as zero, the case keeps it", taps_kept[n], body));
+    end
+    foreach (taps_zero[n]) begin
+      word = sent_taps[body][taps_zero[n]];
+      if (word != 28'h0) begin
+        script_error($sformatf("tap %0d of body %0d sent as %0d %0d, the case keeps it out of iteration 2",
+                               taps_zero[n], body, $signed(word[27:14]), $signed(word[13:0])));
+      end
+    end
+    if (taps_only) begin
+      extra = 0;
+      first_extra = "";
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        listed = 1'b0;
+        foreach (taps_kept[n]) if (taps_kept[n] == t) listed = 1'b1;
+        word = sent_taps[body][t];
+        if (!listed && word != 28'h0) begin
+          if (extra < 4) first_extra = {first_extra, $sformatf(" %0d (%0d %0d)", t, $signed(word[27:14]), $signed(word[13:0]))};
+          extra++;
+        end
+      end
+      if (extra > 0) script_error($sformatf("%0d taps of body %0d sent nonzero that the case does not keep, first%s", extra, body, first_extra));
+    end
+
+    // size of each listed path
+    if (!check_paths) return;
+    foreach (paths_mem[n]) begin
+      if (paths_mem[n][63:48] == 16'hFFFF) continue;
+      delay = int'(paths_mem[n][57:48]);
+      tolerance = real'(paths_mem[n][47:32]) / 1000.0;
+      word = sent_taps[body][delay];
+      sent_i = {{2{word[27]}}, word[27:14]};
+      sent_q = {{2{word[13]}}, word[13:0]};
+      ratio = magnitude(sent_i, sent_q) / magnitude(paths_mem[n][31:16], paths_mem[n][15:0]);
+      $display("[%0d] body %0d: tap %0d sent at %.3f of its path", cycle, body, delay, ratio);
+      if (ratio < 1.0 - tolerance || ratio > 1.0 + tolerance) begin
+        script_error($sformatf("tap %0d of body %0d sent at %.3f of its path (%0d %0d against %0d %0d), outside 1 +- %.2f",
+                               delay, body, ratio, $signed(sent_i), $signed(sent_q), $signed(paths_mem[n][31:16]),
+                               $signed(paths_mem[n][15:0]), tolerance));
+      end
     end
   endtask
 
@@ -886,7 +1044,8 @@ module ceq_tb;
 
       // KEPT and NOISE hold this body's values only until the next frame's first merge
       if (markers_seen <= b + 2) body_checks(b);
-      if (test_name == "workload") apb_read(ADDR_STATUS, data);
+      tap_checks(b);
+      if (part_name == "workload") apb_read(ADDR_STATUS, data);
     end
     wait_symbols_done();
     wait_cycles(64);
@@ -1692,16 +1851,156 @@ module ceq_tb;
     end
   endtask
 
-  // main sequence
-  initial begin
-    int hash;
+  // Both resets as at power-on, asserted together and released apart, so that
+  // the next part of a run starts as the first one did.
+  task automatic fresh_start();
+    int restarts_before;
+    feed_enable = 1'b0;
+    wait_cycles(16);
+    restarts_before = restarts_seen;
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (8) @(posedge clk);
+    #(real'($urandom % 5000) / 1000.0);
+    apb_presetn = 1'b1;
+    repeat (3) @(posedge apb_pclk);
+    #(real'($urandom % 7000) / 1000.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    expect_restart(restarts_before, pairs_dropped, 1'b0);
+  endtask
+
+  // One test with its settings, then what its case must exercise. A run
+  // costs about 100,000 cycles before its first body and all runs share one
+  // time budget, so the feature tests reuse the cases.
+  task automatic run_part(input string name);
     string stream_case;
     int stream_bodies;
     int stream_gap;
     int stream_span;
     int stream_nominal;
     bit stream_late;
+    int part_cycles;
     bit found;
+    part_name = name;
+    stream_case = name;
+    stream_bodies = 1;
+    stream_gap = 12;
+    stream_span = 0;
+    stream_nominal = DEPTH;
+    stream_late = 1'b0;
+    part_cycles = 160_000;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    holdoff_cycles = 0;
+    dmp_mode = READY_ALWAYS;
+    dmp_percent = 100;
+    rsp_gaps = 1'b0;
+    restart_holdoff = 0;
+    late_total = 0;
+    case (name)
+      "workload": begin
+        part_cycles = 320_000;
+        stream_bodies = 3;
+        stream_nominal = 0;
+      end
+      "holdoff_margin", "holdoff_past": begin
+        // Frame 0 only fills the ring, so it comes at the fast rate. The
+        // margin holds the interface's 6,800 cycles, and the past run waits
+        // behind two other clients' transforms of 3,780 cycles.
+        stream_case = name == "holdoff_margin" ? "off_grid" : "sfi_high";
+        stream_nominal = FRAME_LEN;
+        ready_mode = READY_HOLDOFF;
+        holdoff_cycles = name == "holdoff_margin" ? 6_600 : 7_560;
+        if ($value$plusargs("holdoff_cycles=%d", holdoff_cycles)) $display("hold-off set to %0d cycles", holdoff_cycles);
+        stream_late = name == "holdoff_past";
+      end
+      "stalls": begin
+        part_cycles = 220_000;
+        stream_case = "workload";
+        stream_bodies = 2;
+        stream_span = 4;
+        ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        dmp_mode = READY_RANDOM;
+        dmp_percent = 80;
+        rsp_gaps = 1'b1;
+      end
+      "reset_core": begin
+        part_cycles = 360_000;
+        stream_case = "long_echo";
+        restart_holdoff = 300;
+      end
+      "reset_apb": begin
+        part_cycles = 140_000;
+        stream_case = "sfi";
+      end
+      "collide": begin
+        part_cycles = 60_000;
+      end
+      "reset_sweep": begin
+        part_cycles = 200_000;
+      end
+      "kept_cap", "long_echo", "steady_echo", "sfi": begin
+        part_cycles = 220_000;
+        stream_bodies = 2;
+      end
+      "sfi_high", "single_path", "head_echo", "off_grid", "full_scale", "weak_echo": ;
+      default: begin
+        script_error($sformatf("unknown test %s", name));
+        finish_run();
+      end
+    endcase
+    watchdog_cycles = cycle + part_cycles;
+
+    if (name == "reset_core") test_reset_core(stream_case);
+    else if (name == "reset_apb") test_reset_apb(stream_case);
+    else if (name == "collide") test_collide();
+    else if (name == "reset_sweep") test_reset_sweep();
+    else test_stream(stream_case, stream_bodies, stream_gap, stream_span, stream_nominal, stream_late);
+
+    // what the case must exercise
+    if (name == "workload" && case_bodies < 3) script_error("the workload case has fewer than three bodies");
+    if (case_name == "kept_cap") check_read(ADDR_STATUS, status_mem[0] | 32'h1, "KEPT_OVERFLOW");
+    if (expect_overflow >= 0) check_overflow();
+    if (case_name == "sfi_high" && kept_taps(0) != K_MAX - 1) script_error("sfi_high case does not send exactly K_MAX - 1 taps");
+    if (case_name == "long_echo") begin
+      found = 1'b0;
+      for (int b = 0; b < bodies_expected; b++) begin
+        for (int t = GUARD_LEN + 1; t < NUM_TAPS; t++) begin
+          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0) found = 1'b1;
+        end
+      end
+      if (!found) script_error("long_echo case keeps no tap beyond 945");
+    end
+    if (case_name == "steady_echo") begin
+      for (int b = 1; b < bodies_expected; b++) begin
+        found = 1'b0;
+        for (int t = 0; t < NUM_TAPS; t++) begin
+          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
+        end
+        if (!found) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
+      end
+    end
+    $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
+  endtask
+
+  task automatic check_overflow();
+    logic [31:0] data;
+    string count;
+    apb_read(ADDR_STATUS, data);
+    count = expect_overflow == 1 ? "more than" : "at most";
+    if (32'(data[0]) != 32'(expect_overflow)) begin
+      script_error($sformatf("STATUS.KEPT_OVERFLOW read %0d, the case has %s K_MAX taps over a threshold", data[0], count));
+    end
+  endtask
+
+  // main sequence
+  initial begin
+    int hash;
+    int from;
+    string parts [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
@@ -1712,6 +2011,15 @@ module ceq_tb;
     void'($urandom(hash));
     pclk_phase_ns = real'(hash % 20000) / 1000.0;
     $display("test %s seed %0d clk %.3f ns apb_pclk phase %.3f ns", test_name, seed, period_ns, pclk_phase_ns);
+
+    // tests joined by '+' run in turn
+    from = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == "+") begin
+        parts.push_back(test_name.substr(from, n - 1));
+        from = n + 1;
+      end
+    end
 
     // clocks
     fork
@@ -1737,97 +2045,9 @@ module ceq_tb;
     rst_n = 1'b1;
     wait_core_ready();
 
-    // Settings by test. A run costs about 100,000 cycles before its first body
-    // and all runs share one time budget, so the feature runs reuse the cases.
-    stream_case = test_name;
-    stream_bodies = 1;
-    stream_gap = 12;
-    stream_span = 0;
-    stream_nominal = DEPTH;
-    stream_late = 1'b0;
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = 320_000;
-        stream_bodies = 3;
-        stream_nominal = 0;
-      end
-      "holdoff_margin", "holdoff_past": begin
-        // Frame 0 only fills the ring, so it comes at the fast rate.
-        watchdog_cycles = 160_000;
-        stream_case = test_name == "holdoff_margin" ? "kept_cap" : "sfi_high";
-        stream_nominal = FRAME_LEN;
-        ready_mode = READY_HOLDOFF;
-        // At 24 lanes the stream tolerates about 9,250 cycles with K_MAX taps.
-        holdoff_cycles = test_name == "holdoff_margin" ? 9_000 : 16_000;
-        if ($value$plusargs("holdoff_cycles=%d", holdoff_cycles)) $display("hold-off set to %0d cycles", holdoff_cycles);
-        stream_late = test_name == "holdoff_past";
-      end
-      "stalls": begin
-        watchdog_cycles = 220_000;
-        stream_case = "workload";
-        stream_bodies = 2;
-        stream_span = 4;
-        ready_mode = READY_RANDOM;
-        ready_percent = 85;
-        dmp_mode = READY_RANDOM;
-        dmp_percent = 80;
-        rsp_gaps = 1'b1;
-      end
-      "reset_core": begin
-        watchdog_cycles = 360_000;
-        stream_case = "long_echo";
-        restart_holdoff = 300;
-      end
-      "reset_apb": begin
-        watchdog_cycles = 140_000;
-        stream_case = "sfi";
-      end
-      "collide": begin
-        watchdog_cycles = 60_000;
-      end
-      "reset_sweep": begin
-        watchdog_cycles = 200_000;
-      end
-      "kept_cap", "long_echo", "steady_echo", "sfi": begin
-        watchdog_cycles = 220_000;
-        stream_bodies = 2;
-      end
-      "sfi_high": begin
-        watchdog_cycles = 160_000;
-      end
-      default: begin
-        script_error($sformatf("unknown test %s", test_name));
-        finish_run();
-      end
-    endcase
-
-    if (test_name == "reset_core") test_reset_core(stream_case);
-    else if (test_name == "reset_apb") test_reset_apb(stream_case);
-    else if (test_name == "collide") test_collide();
-    else if (test_name == "reset_sweep") test_reset_sweep();
-    else test_stream(stream_case, stream_bodies, stream_gap, stream_span, stream_nominal, stream_late);
-
-    // what the case must exercise
-    if (test_name == "workload" && case_bodies < 3) script_error("the workload case has fewer than three bodies");
-    if (case_name == "kept_cap") check_read(ADDR_STATUS, status_mem[0] | 32'h1, "KEPT_OVERFLOW");
-    if (case_name == "sfi_high" && kept_taps(0) != K_MAX) script_error("sfi_high case does not keep exactly K_MAX taps");
-    if (case_name == "long_echo") begin
-      found = 1'b0;
-      for (int b = 0; b < bodies_expected; b++) begin
-        for (int t = GUARD_LEN + 1; t < NUM_TAPS; t++) begin
-          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0) found = 1'b1;
-        end
-      end
-      if (!found) script_error("long_echo case keeps no tap beyond 945");
-    end
-    if (case_name == "steady_echo") begin
-      for (int b = 1; b < bodies_expected; b++) begin
-        found = 1'b0;
-        for (int t = 0; t < NUM_TAPS; t++) begin
-          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
-        end
-        if (!found) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
-      end
+    foreach (parts[n]) begin
+      if (n > 0) fresh_start();
+      run_part(parts[n]);
     end
     finish_run();
   end

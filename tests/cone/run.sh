@@ -12,7 +12,7 @@ cd "$(dirname "$0")/../.."
 work=build/cone/$(basename "$netlist" .v)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-rtl=(rtl/ceq_merge.sv rtl/ceq_clock_gate.sv rtl/ceq_sram_512x64.sv)
+rtl=(rtl/ceq_pkg.sv rtl/ceq_decoupler.sv rtl/ceq_merge.sv rtl/ceq_clock_gate.sv rtl/ceq_sram_512x64.sv)
 
 # A check that could not decide exits with 2, so that the mutant test can tell it from a
 # netlist that differs (exit 1).
@@ -52,7 +52,10 @@ rm -f "$work/netlist.json"
 
 # Proofs against the RTL and the saturated sum
 # The RTL is read against blackbox cells, and the cell functions are loaded over them
-# afterwards, because read_liberty leaves out the clock gate that the RTL instantiates.
+# afterwards, because read_liberty leaves out the clock gate that the RTL instantiates. A few
+# decoupler flops and its assertion lie outside the cone, stay unexposed, and have no SAT model,
+# so they are deleted. Their outputs would then be free inputs, which could only make the proof
+# fail.
 shown="-show estimate_1_i -show estimate_1_q -show kept_add_i -show kept_add_q -show netlist_i -show netlist_q"
 timeout 600 yosys -l "$work/proof.log" -p "
     read_liberty -lib $kit
@@ -67,6 +70,8 @@ timeout 600 yosys -l "$work/proof.log" -p "
     read_verilog -sv tests/cone/cone_check.sv
     hierarchy -top cone_check
     flatten
+    opt_clean -purge
+    delete t:\$dff t:\$aldff t:\$adff t:\$dffe t:\$adffe t:\$aldffe t:\$check
     opt_clean -purge
     select -assert-none t:sg13g2_* t:RM_*
     tee -o $work/rtl.txt sat -prove rtl_differs 0 $shown -show rtl_i -show rtl_q

@@ -1,0 +1,487 @@
+// Decoupler of taps 511 apart, between the correlator drain and the merge pipeline
+//
+// In iteration 2 the passes come in pairs, A (taps 24p to 24p + 23) then B (the same plus 511), and
+// the A pass drains into the pair buffer. As the B pass drains, lane j of both is decoupled at once:
+// the A result goes straight to the merge and the B result replaces the A tap in the buffer, to be
+// merged after the drain. The chains of taps 0, 1, 511, 512, 1022 and 1023 are computed on a slow
+// serial path from taps held since pair 21 and the A pass of pair 0, and iteration 1 passes through.
+
+module ceq_decoupler (
+  input  logic               clk,
+  input  logic               core_rst_n,
+  input  logic               scan_mode,
+  input  logic               merge_begin,
+  input  logic               merge_iteration,
+
+  // correlator taps
+  input  logic               in_valid,
+  input  logic [9:0]         in_index,
+  input  logic signed [15:0] in_i,
+  input  logic signed [15:0] in_q,
+
+  // merge taps
+  input  logic               merge_clear,
+  output logic               tap_valid,
+  output logic [9:0]         tap_index,
+  output logic signed [15:0] tap_i,
+  output logic signed [15:0] tap_q
+);
+
+  localparam int LANES = ceq_pkg::NUM_LANES;
+  localparam int SEQ_LEN = ceq_pkg::SEQ_LEN;
+  localparam int PAIRS = (SEQ_LEN + 1 + LANES) / LANES;
+  localparam logic [9:0] PAIR_LAST_A = 10'((PAIRS - 1) * LANES);
+  localparam logic [9:0] PAIR_LAST_B = 10'((PAIRS - 1) * LANES + SEQ_LEN);
+  localparam logic [4:0] PAIR_LAST_MERGED = 5'(SEQ_LEN - (PAIRS - 1) * LANES);
+
+  // Chain weights in steps of 1/4,096 of the near, middle and far tap, indexed by the output
+  // (0 near, 1 middle, 2 far) and taken a bit a cycle from the top
+  localparam int WEIGHT_BITS = 13;
+  localparam logic [3*WEIGHT_BITS-1:0] NEAR_WEIGHT = {13'd1155, 13'd2721, 13'd5251};
+  localparam logic [3*WEIGHT_BITS-1:0] MIDDLE_WEIGHT = {13'd2721, 13'd6407, 13'd2721};
+  localparam logic [3*WEIGHT_BITS-1:0] FAR_WEIGHT = {13'd5251, 13'd2721, 13'd1155};
+
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  logic second;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      second <= 1'b0;
+    end else if (merge_begin) begin
+      second <= merge_iteration;
+    end
+  end
+
+  // Lane of the drain and the kind of pass, taken from the first tap of each drain
+  logic       previous_valid;
+  logic [4:0] lane_count;
+  logic [4:0] lane;
+  logic       pass_b;
+  logic       pass_b_held;
+  logic       pair_last;
+  logic       pair_last_held;
+  logic       pair_first;
+  logic       pair_first_held;
+  logic [9:0] b_first;
+
+  assign lane = previous_valid ? lane_count : 5'd0;
+  assign pass_b = previous_valid ? pass_b_held : (in_index >= 10'(SEQ_LEN));
+  assign pair_last = previous_valid ? pair_last_held : (in_index == PAIR_LAST_A || in_index == PAIR_LAST_B);
+  assign pair_first = previous_valid ? pair_first_held : (in_index == 10'd0 || in_index == 10'(SEQ_LEN));
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      previous_valid <= 1'b0;
+      lane_count <= '0;
+      pass_b_held <= 1'b0;
+      pair_last_held <= 1'b0;
+      pair_first_held <= 1'b0;
+      b_first <= '0;
+    end else begin
+      previous_valid <= in_valid;
+      if (in_valid) begin
+        lane_count <= lane + 5'd1;
+        pass_b_held <= pass_b;
+        pair_last_held <= pair_last;
+        pair_first_held <= pair_first;
+        if (pass_b && lane == 5'd0) begin
+          b_first <= in_index;
+        end
+      end
+    end
+  end
+
+  // Lane jobs in iteration 2
+  logic decouple;
+  logic chain;
+  logic hold_middle;
+  logic hold_far;
+
+  assign decouple = second & in_valid & pass_b & ~(pair_last & lane >= PAIR_LAST_MERGED);
+  assign chain = pair_first & (lane < 5'd2);
+  assign hold_middle = second & in_valid & ~pass_b & pair_last & (lane >= PAIR_LAST_MERGED);
+  assign hold_far = second & in_valid & pass_b & pair_last & (lane >= PAIR_LAST_MERGED);
+
+  // Pair buffer and the held chain taps. Slots 0 and 1 and the held taps change meaning in pair 0,
+  // when the chain results replace the raw taps (near in held_far, middle in the slot, far in
+  // held_middle).
+  logic [LANES-1:0][1:0][15:0] pair_buffer;
+  logic [1:0][1:0][15:0]       held_middle;
+  logic [1:0][1:0][15:0]       held_far;
+  logic [1:0][15:0]            drain_tap;
+  logic [4:0]                  read_slot;
+  logic [1:0][15:0]            read_tap;
+
+  assign drain_tap[0] = in_i;
+  assign drain_tap[1] = in_q;
+
+  // The B drain and the replay never overlap, so they share one read port
+  logic replay_active;
+  logic [4:0] replay_slot;
+
+  assign read_slot = replay_active ? replay_slot : lane;
+  assign read_tap = pair_buffer[read_slot];
+
+  // Pair stage 1: sum and difference of the A and B taps
+  logic                    sum_clock;
+  logic [1:0][16:0]        pair_sum;
+  logic [1:0][16:0]        pair_difference;
+  logic [4:0]              sum_lane;
+  logic [9:0]              sum_index;
+  logic                    sum_valid;
+  logic                    sum_chain;
+
+  ceq_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (decouple),
+    .test_enable (scan_mode),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    for (int rail = 0; rail < 2; rail++) begin
+      pair_sum[rail] <= 17'($signed(read_tap[rail])) + 17'($signed(drain_tap[rail]));
+      pair_difference[rail] <= 17'($signed(read_tap[rail])) - 17'($signed(drain_tap[rail]));
+    end
+    sum_lane <= lane;
+    sum_index <= in_index - 10'(SEQ_LEN);
+    sum_chain <= chain;
+  end
+
+  // Pair stage 2: with s = a + b and d = a - b, twice the A sum is 2875 s + 7119 d and twice the
+  // B sum is 2875 s - 7119 d. The factors are 23 * 125 and 63 * 113, four and three adders.
+  logic                    product_clock;
+  logic [1:0][17:0]        result_a_wide;
+  logic [1:0][17:0]        result_b_wide;
+  logic [1:0][15:0]        result_a;
+  logic [1:0][15:0]        result_b;
+  logic [4:0]              result_lane;
+  logic [9:0]              result_index;
+  logic                    result_valid;
+  logic                    result_chain;
+
+  ceq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    for (int rail = 0; rail < 2; rail++) begin
+      logic signed [21:0] sum_23;
+      logic signed [28:0] sum_2875;
+      logic signed [22:0] difference_63;
+      logic signed [29:0] difference_7119;
+      logic signed [30:0] total_a;
+      logic signed [30:0] total_b;
+
+      sum_23 = (22'($signed(pair_sum[rail])) <<< 4) + (22'($signed(pair_sum[rail])) <<< 3)
+             - 22'($signed(pair_sum[rail]));
+      sum_2875 = (29'(sum_23) <<< 7) - (29'(sum_23) <<< 2) + 29'(sum_23);
+      difference_63 = (23'($signed(pair_difference[rail])) <<< 6) - 23'($signed(pair_difference[rail]));
+      difference_7119 = (30'(difference_63) <<< 7) - (30'(difference_63) <<< 4) + 30'(difference_63);
+
+      total_a = 31'(sum_2875) + 31'(difference_7119) + 31'sd4096;
+      total_b = 31'(sum_2875) - 31'(difference_7119) + 31'sd4096;
+      result_a_wide[rail] <= total_a[30:13];
+      result_b_wide[rail] <= total_b[30:13];
+    end
+    result_lane <= sum_lane;
+    result_index <= sum_index;
+    result_chain <= sum_chain;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      sum_valid <= decouple;
+      result_valid <= sum_valid;
+    end
+  end
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_saturate
+    assign result_a[rail] = saturate16(result_a_wide[rail]);
+    assign result_b[rail] = saturate16(result_b_wide[rail]);
+  end
+
+  // Chains, on a serial path: each output is a Horner sum over the 13 weight bits of
+  // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle, rail by rail. The middle output takes -t.
+  // Pair 0 starts it as its A pass drains taps 0 and 1, and it needs 156 cycles, well inside the
+  // B pass of pair 0 that must find its results.
+  logic                    chain_start;
+  logic                    chain_clock;
+  logic                    chain_busy;
+  logic                    chain_number;
+  logic [1:0]              chain_output;
+  logic                    chain_rail;
+  logic [3:0]              chain_step;
+  logic                    chain_last_step;
+  logic                    chain_done;
+  logic                    chain_write;
+  logic [1:0][15:0]        chain_near_tap;
+  logic [1:0][15:0]        chain_middle_tap;
+  logic [1:0][15:0]        chain_far_tap;
+  logic signed [15:0]      chain_near;
+  logic signed [15:0]      chain_middle;
+  logic signed [15:0]      chain_far;
+  logic signed [17:0]      chain_term;
+  logic signed [29:0]      chain_total;
+  logic signed [29:0]      chain_total_next;
+  logic signed [15:0]      chain_result;
+  logic [4:0][15:0]        chain_results;
+  logic [WEIGHT_BITS-1:0]  weight_near;
+  logic [WEIGHT_BITS-1:0]  weight_middle;
+  logic [WEIGHT_BITS-1:0]  weight_far;
+  logic [3:0]              weight_bit;
+
+  assign chain_start = second & in_valid & ~pass_b & pair_first & (lane == 5'd1);
+  assign chain_last_step = chain_step == 4'(WEIGHT_BITS - 1);
+  assign chain_done = chain_busy & chain_last_step;
+  assign chain_write = chain_done & chain_rail & (chain_output == 2'd2);
+
+  assign chain_near_tap = pair_buffer[chain_number];
+  assign chain_middle_tap = held_middle[chain_number];
+  assign chain_far_tap = held_far[chain_number];
+  assign chain_near = chain_near_tap[chain_rail];
+  assign chain_middle = chain_middle_tap[chain_rail];
+  assign chain_far = chain_far_tap[chain_rail];
+
+  assign weight_bit = 4'(WEIGHT_BITS - 1) - chain_step;
+  assign weight_near = NEAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+  assign weight_middle = MIDDLE_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+  assign weight_far = FAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+
+  assign chain_term = (weight_near[weight_bit] ? 18'(chain_near) : 18'sd0)
+                    - (weight_middle[weight_bit] ? 18'(chain_middle) : 18'sd0)
+                    + (weight_far[weight_bit] ? 18'(chain_far) : 18'sd0);
+
+  // The rounding 2^11 goes in as bit 0 after the second step, where the total is even anyway.
+  always_comb begin
+    logic signed [29:0] doubled;
+    doubled = (chain_step == 4'd0) ? 30'sd0 : {chain_total[28:0], chain_step == 4'd1};
+    chain_total_next = (chain_output == 2'd1) ? doubled - 30'(chain_term) : doubled + 30'(chain_term);
+    if ($signed(chain_total_next[29:12]) > 18'sd32767) begin
+      chain_result = 16'sh7fff;
+    end else if ($signed(chain_total_next[29:12]) < -18'sd32768) begin
+      chain_result = 16'sh8000;
+    end else begin
+      chain_result = chain_total_next[27:12];
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      chain_busy <= 1'b0;
+      chain_number <= 1'b0;
+      chain_output <= '0;
+      chain_rail <= 1'b0;
+      chain_step <= '0;
+    end else if (chain_start) begin
+      chain_busy <= 1'b1;
+      chain_number <= 1'b0;
+      chain_output <= '0;
+      chain_rail <= 1'b0;
+      chain_step <= '0;
+    end else if (chain_busy) begin
+      chain_step <= chain_last_step ? 4'd0 : chain_step + 4'd1;
+      if (chain_last_step) begin
+        chain_rail <= ~chain_rail;
+        if (chain_rail) begin
+          chain_output <= (chain_output == 2'd2) ? 2'd0 : chain_output + 2'd1;
+          if (chain_output == 2'd2) begin
+            chain_number <= ~chain_number;
+            chain_busy <= ~chain_number;
+          end
+        end
+      end
+    end
+  end
+
+  ceq_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (chain_busy),
+    .test_enable (scan_mode),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    chain_total <= chain_total_next;
+    if (chain_done) begin
+      chain_results <= {chain_results[3:0], chain_result};
+    end
+  end
+
+  // The chain results of pair 0 must be in place before its B pass drains lanes 0 and 1
+  always @(posedge clk) begin
+    assert (!(decouple && chain && chain_busy));
+  end
+
+  // Buffer slots: raw A taps, B results, and the middle chain results in slots 0 and 1. Only one
+  // source writes in any cycle, so the slots share one data bus.
+  logic [1:0][15:0] write_tap;
+
+  assign write_tap = result_valid ? result_b
+                   : chain_write ? {chain_results[1], chain_results[2]}
+                   : drain_tap;
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_buffer
+    logic slot_clock;
+    logic raw_write;
+    logic result_write;
+    logic chain_slot_write;
+
+    assign raw_write = second & in_valid & ~pass_b & (lane == 5'(slot));
+    assign result_write = result_valid & ~result_chain & (result_lane == 5'(slot));
+    assign chain_slot_write = (slot < 2) && chain_write && (chain_number == 1'(slot));
+
+    ceq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (raw_write | result_write | chain_slot_write),
+      .test_enable (scan_mode),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      pair_buffer[slot] <= write_tap;
+    end
+  end
+
+  // Held taps: raw taps 511, 512, 1022 and 1023 from pair 21, then the far and near chain results
+  for (genvar held = 0; held < 2; held++) begin : g_held
+    logic middle_clock;
+    logic far_clock;
+    logic middle_raw;
+    logic far_raw;
+    logic result_write;
+
+    assign middle_raw = hold_middle & (lane[0] == 1'(held + 1));
+    assign far_raw = hold_far & (lane[0] == 1'(held + 1));
+    assign result_write = chain_write & (chain_number == 1'(held));
+
+    ceq_clock_gate u_middle_gate (
+      .clk         (clk),
+      .enable      (middle_raw | result_write),
+      .test_enable (scan_mode),
+      .gated_clk   (middle_clock)
+    );
+
+    ceq_clock_gate u_far_gate (
+      .clk         (clk),
+      .enable      (far_raw | result_write),
+      .test_enable (scan_mode),
+      .gated_clk   (far_clock)
+    );
+
+    always_ff @(posedge middle_clock) begin
+      held_middle[held] <= result_write ? {chain_result, chain_results[0]} : drain_tap;
+    end
+
+    always_ff @(posedge far_clock) begin
+      held_far[held] <= result_write ? {chain_results[3], chain_results[4]} : drain_tap;
+    end
+  end
+
+  // B taps from the buffer, one every other cycle once the merge pipeline is clear, then the far
+  // chain taps after pair 0. The gaps leave a free history port cycle after every read.
+  logic       replay_pending;
+  logic       replay_gap;
+  logic [4:0] replay_count;
+  logic       replay_chain;
+  logic [9:0] replay_base;
+  logic       replay_issue;
+  logic       replay_from_held;
+  logic [1:0] drain_delay;
+
+  assign replay_from_held = replay_chain & (replay_slot >= replay_count);
+  assign replay_issue = replay_active & ~replay_gap;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      replay_pending <= 1'b0;
+      replay_active <= 1'b0;
+      replay_gap <= 1'b0;
+      replay_slot <= '0;
+      replay_count <= '0;
+      replay_chain <= 1'b0;
+      replay_base <= '0;
+      drain_delay <= '0;
+    end else begin
+      drain_delay <= {drain_delay[0], previous_valid & ~in_valid & pass_b_held & second};
+      if (drain_delay[1]) begin
+        replay_pending <= 1'b1;
+        replay_count <= pair_last_held ? PAIR_LAST_MERGED : 5'(LANES);
+        replay_chain <= pair_first_held;
+        replay_base <= b_first;
+      end else if (replay_pending && merge_clear && !tap_valid) begin
+        replay_pending <= 1'b0;
+        replay_active <= 1'b1;
+        replay_gap <= 1'b0;
+        replay_slot <= '0;
+      end else if (replay_active) begin
+        replay_gap <= ~replay_gap;
+        if (replay_issue) begin
+          replay_slot <= replay_slot + 5'd1;
+          if (replay_slot + 5'd1 == replay_count + (replay_chain ? 5'd2 : 5'd0)) begin
+            replay_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Output register to the merge unit
+  logic             output_clock;
+  logic             output_load;
+  logic [1:0][15:0] near_tap;
+  logic [1:0][15:0] replay_tap;
+  logic [9:0]       replay_index;
+
+  assign near_tap = held_far[result_lane[0]];
+  assign replay_tap = replay_from_held ? held_middle[replay_slot[0]] : read_tap;
+  assign replay_index = replay_from_held ? 10'(2 * SEQ_LEN) + 10'(replay_slot[0])
+                                         : replay_base + 10'(replay_slot);
+  assign output_load = second ? (result_valid | replay_issue) : in_valid;
+
+  ceq_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_mode),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tap_valid <= 1'b0;
+    end else begin
+      tap_valid <= output_load;
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (!second) begin
+      tap_index <= in_index;
+      tap_i <= in_i;
+      tap_q <= in_q;
+    end else if (result_valid) begin
+      tap_index <= result_index;
+      tap_i <= result_chain ? near_tap[0] : result_a[0];
+      tap_q <= result_chain ? near_tap[1] : result_a[1];
+    end else begin
+      tap_index <= replay_index;
+      tap_i <= replay_tap[0];
+      tap_q <= replay_tap[1];
+    end
+  end
+
+endmodule
