@@ -95,13 +95,17 @@ foreach name [dict keys $macros] {
 }
 
 # Routing space in the channels
-# Only the pin-edge bands hold cells: the output registers, the address select and the buffers.
-# The middle of each channel stays clear for the wires that run out to the mouth.
-set band [expr {$pin_halo + 5 * 3.78}]
+# Only the pin-edge bands hold cells: the output and input registers, the address select, the tie
+# cells and the buffers. The middle of each channel stays clear for the wires that run out to the
+# mouth. The bands are five rows deep, and eight in the history channel, which also holds the
+# 128 write-data registers. With five rows there (route_10) the band overflowed, the placer put
+# 446 of the macros' tie cells over 100 um from their pins, up to 916 um across u_hist[1], and
+# global routing ran into 15,444 overflows where route_9 had 270.
 dict for {side stack} $stacks {
     set lower ""
     foreach {name orientation channel} $stack {
         set box [[dict get $macros $name] getBBox]
+        set band [expr {$pin_halo + ($channel >= 180 ? 8 : 5) * 3.78}]
         if {$channel > 2 * $band && $lower ne ""} {
             set bottom [expr {[$lower yMax] / double($dbu) + $band}]
             set top [expr {[$box yMin] / double($dbu) - $band}]
