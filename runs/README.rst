@@ -195,3 +195,27 @@ OpenROAD reports it, macros included.
      - overflow after the repairs (GRT-0116)
      - not routed
      -
+   * - ``route_9`` (``route_6.rst``)
+     - global route without the extra SRAM hold margin; stopped in its hold repair
+     - +0.004 after global-route setup repair
+     -
+     - stalled at -0.006 at ``u_hist[1]`` ``A_DIN[32]`` for 50 rounds
+     - none in the first route
+     - not routed
+     -
+   * - ``cts_3`` (``cts_3.rst``)
+     - clock tree trials on ``route_10``'s placement (200 um root buffers, clock gates at their sinks, leaf balance)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - ``route_10``, ``route_11`` (``route_10.rst``)
+     - input registers, scan ends, spares, Metal5 straps; first global route not converged, stopped
+     - +0.06 and -0.16 after the tree
+     - 0.00 and -4.57 after the tree
+     - +0.05 after the tree
+     - 15,444 after five rounds (a separate global route of ``route_10``'s tree)
+     - not routed
+     - 2.669 and 2.680 (design area with macros), 53% and 52%
