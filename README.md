@@ -12,21 +12,24 @@ that come back for the demapper.
 
 ![ceq_top routed (route_5), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-The block is **not signed off**. Its RTL is frozen at commit `1f1dfc3`
-(`doc/plan.rst`). The best routed database is `route_5`. Its whole sign-off
-run, `signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss
-stands in `signoff/pending` with its figure: slew on long nets of the frame
-buffer and the setup miss behind it, a few hold misses at the scan and SRAM
-inputs, two clock roots over the fanout limit, two antenna nets, and the
-parasitics of the scan port buffers, whose names stopped power and IR. Two
-items are faults of the command, each with a check of the project's own in
-its place (see "Sign-off gaps" below). The flow changes that answer the
-timing and electrical misses stopped at global route in `route_6`, `route_7`
-and `route_8`, with overflow after the repairs (`runs/route_6.rst`). The
-timing ECO on the routed database now routes clean (`runs/eco_2.rst`). The
-estimator has open faults from the second design review (R11 to R14 and R17
-in `doc/design_review.rst`), which a later RTL change must address. The figures
-below name the run that made them; `runs/` has the records.
+The block is **not signed off**. The RTL was frozen at commit `1f1dfc3` and
+has been reopened for the estimator's second revision, which fixes the
+faults R11 to R13, R17 and R18 of the design reviews and is bit-exact with
+the reference model, for a four-cycle frame-buffer read and direct port
+registers, and for the hooks of the metal-only respin (`doc/plan.rst`). It
+is not frozen again: the revision adds about 19,000 cells, so the outline
+that the floorplan sizes from it (die 5.835 mm2) breaks the die limit of
+5.6 mm2, and its timing has not been through the flow. The best routed
+database is still `route_5`, on the first estimator. Its whole sign-off run,
+`signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss stands
+in `signoff/pending` with its figure. Two items are faults of the command,
+each with a check of the project's own in its place (see "Sign-off gaps"
+below). Since then the global-route hold repair at the history SRAM inputs
+has been cured by placing the registers that drive them beside their pins,
+the SRAMs stand 2 um apart, and the scan chains end at their ports, but the
+runs with those changes (`route_10`, `route_11`) overfilled the history
+channel and stopped at global route (`runs/route_10.rst`). The figures below
+name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
@@ -34,16 +37,16 @@ below name the run that made them; `runs/` has the records.
 |---|---|---|---|
 | Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints), the same in shift | `signoff_3` |
 | Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
-| Planned size | about 31,000 cells | 60,300 logic cells at 24 lanes | `runs/trial_synthesis.rst` |
-| Synthesized cells | at most 62,000 (1.5 times allowed by the size check) | 63,721, size check passes | `signoff_3` |
-| Outline | 3:2 at 53% utilization | 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um; 52.76% of the routed core (cells 1.331 mm2, macros 1.351 mm2) | `route_5` (`make` floorplan check) |
-| Frame cycles, worst bench run | at most 71,875 | 65,456 (bound from the frame marker) | bench, `holdoff_past` |
-| Equalizer latency, worst bench run | at most 13 cycles | 12 | bench, every run |
-| Coverage | 90% of lines and branches | pass | `signoff_3`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | pass | `signoff_3`, CI |
-| Spares | about 2% of cell area, every region | 1.67% of cell area; one frame-buffer channel has none (listed) | `make spare-map` on `route_5` |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 82,639 synthesized cells with the estimator's second revision (63,721 with the first) | synthesis of `57959ff` |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 82,639 (size check not yet run on it); 63,721 on `route_5`, which passed | synthesis of `57959ff`, `signoff_3` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | `route_5`: 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um (5.18 mm2), 52.76%; with the second estimator the floorplan sizes a 2,931.36 by 1,954.26 um core and a die of 5.835 mm2, over the limit | `route_5` (`make` floorplan check), floorplan of `57959ff` |
+| Frame cycles, worst bench run | at most 71,875 | 70,693 (`holdoff_past`) | bench on `57959ff` |
+| Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
+| Coverage | 90% of lines and branches | pass | bench, coverage and mutants on `57959ff`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | pass | bench, coverage and mutants on `57959ff`, CI |
+| Spares | about 2% of cell area, every region | 2.51% of the cell area at placement, every channel served, in `route_10` (not routed); 1.67% and one channel without a cluster on `route_5` | `route_10` placement, `make spare-map` on `route_5` |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
-| Clock tree | kit fanout limit, SRAM and port registers balanced | skew 0.676 ns at slow, mean insertion 3.17 ns; two roots over the fanout limit | `make clock-report` on `route_5` |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.678 ns over the registers at slow with placement parasitics, SRAM lead 0.33 to 0.44 ns, mean insertion 3.11 ns; on `route_5` skew 0.676 ns and two roots over the fanout limit | `cts_3`, `make clock-report` on `route_5` |
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
 | Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_3` |
 | Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS, faults, goals | pass | pass; the `rtl` check's random comparison is open as a fault of the command, with `make cone` in its place | `signoff_3` |
