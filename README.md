@@ -105,8 +105,8 @@ is a sign-off; these items keep the verdict from it.
 
 | Item | What the command does | What stands in |
 |---|---|---|
-| `ceq_top:rtl:random` | Its random comparison of the final netlist with the RTL reports two sign bits of the merge unit's stage-2 estimate, whose next states the same check proves equal (`runs/logic_1.rst`). | `make cone`: a SAT proof (Yosys) that the netlist's logic from the `estimate[1]` and `kept_add` registers to the D pins of `estimate[2]` is the RTL's function, and a second saturated sum written apart from the RTL. It says nothing of the registers' clocking, scan or reset, so it does not explain the random differences. |
-| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply. Strips of two abutted SRAMs, 0.92 um apart, then count as different nets and break NW.b1 (780 markers on `route_5`, in the three gaps of the stacks). The kit's deck on the flow's GDS, with the SRAMs' own layout, finds no marker (`runs/signoff_3.rst`). | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds` (no marker on `route_5`). |
+| `ceq_top:rtl:random` | Its random comparison of the final netlist with the RTL reports two sign bits of the merge unit's stage-2 estimate (`u_merge.estimate[79]` and `[95]`, both in cycle 9083 of one of its 64 runs on `route_5`), whose next states the same check proves equal (`runs/logic_1.rst`). Duplicate state is ruled out: the one pair of always-equal registers of the merge unit, which synthesis merges, lies outside that cone, and folding it into one in a trial RTL left the same two differences in the same cycle. The command writes no trace or seed of a failing run, so no earlier point of difference can be named. | `make cone`: a SAT proof (Yosys) that the netlist's logic from the `estimate[1]` and `kept_add` registers to the D pins of `estimate[2]` is the RTL's function, and a second saturated sum written apart from the RTL. It says nothing of the registers' clocking, scan or reset, so it does not explain the random differences. |
+| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply. Strips of two abutted SRAMs, 0.92 um apart, then count as different nets and break NW.b1 (780 markers on `route_5`, in the three gaps of the stacks). The kit's deck on the flow's GDS, with the SRAMs' own layout, finds no marker (`runs/signoff_3.rst`). The macros that stood back to back now keep 8.1 um apart, which keeps the stand-ins' strips apart too, but no routed run has shown the markers gone yet. | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds` (no marker on `route_5`). |
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
