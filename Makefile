@@ -11,6 +11,7 @@ all: place
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # Reference model and cases
 model:

@@ -90,6 +90,7 @@ which is the project's sign-off and which the project needs installed.
 | `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum (see below), and its test on a copy with one gate of that logic swapped |
 | `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database, then `signoff run --record -j 8` on it (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: repairs on extracted parasitics, then an incremental route of the changed nets, into the variant `eco`; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`) |
+| `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
 | `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model and case changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well check test |
 
