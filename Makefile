@@ -82,6 +82,18 @@ wells:
 wells-test:
 	bash tests/wells/run.sh
 
+# Every layer outside the metal stack of the respin's GDS against the base's (doc/plan.rst, "Respin"),
+# and the check's own test on small generated layouts
+XOR_BASE = $(FLOW_RESULTS)/6_final.gds
+XOR_RESPIN = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/respin/6_final.gds
+XOR_THREADS = 2
+.PHONY: xor xor-test
+xor:
+	$(PYTHON) scripts/check_xor.py $(XOR_BASE) $(XOR_RESPIN) --top ceq_top --threads $(XOR_THREADS)
+
+xor-test:
+	bash tests/xor/run.sh
+
 # Proof that the netlist's logic in front of u_merge's stage-2 estimate is the RTL's saturated sum,
 # in place of the sign-off run's random comparison of those bits (README, "Sign-off gaps"), and
 # its test on a copy of the netlist with one gate of that logic swapped

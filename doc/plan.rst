@@ -1145,9 +1145,104 @@ comparator group of ``flow/spares.tcl`` was sized for a threshold select of
 16 multiplexers. Change A no longer needs it, and its four-input gates and
 NOR2 can serve change B.
 
+Layers below Metal1
+~~~~~~~~~~~~~~~~~~~
+
+The respin may change only the metal and via layers from Metal1 up, and
+``make xor`` holds it to that. It compares ``XOR_RESPIN`` (by default the
+``respin`` variant's ``6_final.gds``) with ``XOR_BASE`` (the base's) on every
+other layer and fails on any difference, or when a file or the kit's layer
+tables cannot be read. The flow's final GDS has the standard cells' and
+SRAMs' own layouts merged in, so the check sees their transistors and not
+their abstracts.
+
+The layers that may differ are taken at run time from the kit's stream map
+(``sg13g2.map``): Metal1 to Metal5, TopMetal1 and TopMetal2, and the vias
+between them, each with every datatype (drawing, pin, text, fill). Every
+other layer number is compared, whether or not the kit's layer table
+(``sg13g2.lyp``) names it, so the wells, active area, implants, poly and
+contacts are compared along with the marker and boundary layers. On
+``route_5`` these layers hold shapes:
+
+.. list-table:: Layers compared on route_5
+   :header-rows: 1
+
+   * - Layer
+     - GDS
+     - Polygons
+   * - Activ
+     - 1/0
+     - 6,722,474
+   * - GatPoly
+     - 5/0
+     - 4,930,101
+   * - Cont
+     - 6/0
+     - 14,661,084
+   * - pSD
+     - 14/0
+     - 2,054,158
+   * - DigiBnd
+     - 16/0
+     - 363,735
+   * - SRAM
+     - 25/0
+     - 336,960
+   * - NWell
+     - 31/0
+     - 1,323,232
+   * - Recog.diode
+     - 99/31
+     - 504
+   * - prBoundary.boundary
+     - 189/4
+     - 657,845
+
+The TEXT layer (63/0) holds only the SRAMs' labels. Labels carry no mask
+data and are not compared.
+
+Each layer of the two top cells is XORed as if flat, so a change in a cell's
+own layout shows at every placement of the cell, and a moved placement shows
+where it was and where it went. We run it in KLayout's deep mode on two
+threads. Both layouts keep their hierarchy there, and a cell that is the
+same in both is worked once. The polygon counts are those of the deep store,
+which splits large polygons, so they run above the shape counts of the file.
+For each layer the check prints the polygons of both files and of the XOR,
+and the corners (um) of the first five differences. Note that an XOR sees
+merged geometry. A shape that moves under another shape of its own layer
+does not show, and on prBoundary the die's own box covers every cell's
+outline, so a moved cell shows on its device layers but not there.
+
+.. list-table:: Trial on route_5's GDS (two threads)
+   :header-rows: 1
+
+   * - Respin GDS
+     - Result
+     - Time
+   * - copy read and written by KLayout
+     - PASS on 9 layers
+     - 107 s, 17 s of it reading
+   * - the same copy with its lowest logic cell, an ``sg13g2_sdfrbpq_1`` at
+       (90.96, 215.24) um, moved 2.88 um east (``tests/faults/cell_moved.py``)
+     - FAIL with 336 polygons on Activ, GatPoly, Cont, pSD and NWell
+     - 234 s
+   * - the base's GDS itself, flat XOR in tiles of 200 um
+     - PASS
+     - 503 s
+
+The runs peaked below 1 GB of memory. On the moved copy a flat XOR in tiles
+found exactly the same difference area on every layer (for example
+22.245 um2 on Activ), which is how we checked that the deep mode sees a
+moved placement in full. ``make xor-test`` runs the check on
+small layouts that ``tests/cases/xor/make_gds.py`` writes: an identical copy
+and a copy with only Metal1, Via1 and Metal2 changed must pass, while a copy
+with one cell moved 2.4 um and one with a gate widened by 0.1 um in every
+placement of its cell must fail. A missing GDS and a missing kit must fail
+as well.
+
 Still to be done for the respin: the script on the routed database, its
 equivalence with the patched RTL, the configuration ``ceq_top_respin`` and
-the comparison of the layouts below Metal1.
+a run of ``make xor`` on the respin's GDS.
 
 Scan
 ----

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's tests: lock, design, bench, mutants and coverage, reference model, design review cases,
 # flow through placement with its early sign-off and the floorplan check, the merge cone proof on the
-# synthesized netlist, and the well check on its two test layouts
+# synthesized netlist, and the well and XOR checks on their test layouts
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -48,6 +48,9 @@ record "floorplan and scan targets" $?
 
 make wells-test
 record "well check on its two test layouts" $?
+
+make xor-test
+record "XOR check below Metal1 on its test layouts" $?
 
 wait $signoff_job
 status=$?
