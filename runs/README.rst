@@ -219,3 +219,11 @@ OpenROAD reports it, macros included.
      - 15,444 after five rounds (a separate global route of ``route_10``'s tree)
      - not routed
      - 2.669 and 2.680 (design area with macros), 53% and 52%
+   * - ``route_12`` (``route_12.rst``)
+     - second estimator, placement; stopped in the tree stage's repair
+     - -8.14 after placement, -10.50 in the tree repair
+     - -6,657 after placement
+     - not timed
+     - not routed
+     - not routed
+     - 2.827 (design area with macros), 49% before the tree
