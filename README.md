@@ -19,7 +19,9 @@ the reference model, for a four-cycle frame-buffer read and direct port
 registers, and for the hooks of the metal-only respin (`doc/plan.rst`). It
 is not frozen again: the revision adds about 19,000 cells, so the outline
 that the floorplan sizes from it (die 5.835 mm2) breaks the die limit of
-5.6 mm2, and its timing has not been through the flow. The best routed
+5.6 mm2, and its first placement (`route_12`) misses the clock by up to
+9 ns, mostly in the merge unit's ranked store, which needs pipelining
+(`runs/route_12.rst`). The best routed
 database is still `route_5`, on the first estimator. Its whole sign-off run,
 `signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss stands
 in `signoff/pending` with its figure. Two items are faults of the command,
