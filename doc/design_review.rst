@@ -158,7 +158,8 @@ the bench runs the review's channels against it (``single_path``,
        the residual over the whole window, cancel 2 adds the residual of the
        final taps, and the head of body k+1 gets its raw samples back after
        the stream (about 250 cells and 1,850 cycles before iteration 2). The
-       hold-off margin shrinks to 6,613 cycles (R19).
+       hold-off margin shrank to 6,613 cycles, and overlapping the drains
+       brought it back to 7,817 (R19).
      - ``make review-cases``, case 2. Tap 800 goes from 1.942 to 0.960 of
        the echo, the spill error from -4.2 dB to -28.7 dB and the body from
        +0.5 dB to -25.9 dB.
@@ -276,16 +277,17 @@ plan.
        integration notes also called 9,000 cycles a little under two
        transforms, which is 2.4 at 3,780 cycles each.
      - high
-     - Open. The cycles come from cancel 1 over 73 groups and the pairs of
-       iteration 2, which share the lanes, so overlapping them does not help.
-       28 lanes would bring the margin near 8,900 cycles, but the die limit
-       of 5.6 mm2 leaves no room for them. The plan, the interface and the
-       integration notes state the margin as 6,600 cycles, one transform
-       plus about 2,800, and the chip's engine arbitration must start this
-       block's transform within it. The RTL's margin is 6,613 cycles, because
-       each cancel-1 group carries about 8 cycles more than the plan counted.
-     - Bench runs ``holdoff_margin`` (6,600 cycles, no stale sample) and
-       ``holdoff_past`` (7,560 cycles, 94 stale samples).
+     - Fixed in the RTL without more lanes. Cancel 1 and iteration 2 share
+       the lanes and cannot overlap each other, but each pass and group
+       carried about 8 cycles of pipeline fill and drain start, and the last
+       pass of iteration 1 waited for its whole window. The next pass now
+       starts while the lanes drain, the next cancel group is fed during the
+       drain and held at the lanes, and the passes of iteration 1 read each
+       word once it is written. The stream starts at 43,899 cycles, which
+       leaves 7,817 cycles of hold-off. The plan, the interface and the
+       integration notes state 7,800 cycles, which covers two transforms.
+     - Bench runs ``holdoff_margin`` (7,800 cycles, no stale sample) and
+       ``holdoff_past`` (8,400 cycles, 56 stale samples).
    * - R20
      - One path at delay 0 and an echo of 0.5 half a sample off the grid at
        300.5. The revision cancelled 7 taps, because the echo's side taps

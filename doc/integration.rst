@@ -39,11 +39,12 @@ Transform engine
 ----------------
 
 The engine is shared by three clients and may hold ``tfm_req_ready`` low for
-up to 6,600 cycles before a body of this block without loss. That is one
-other client's 3,780-sample transform and about 2,800 cycles more, not two,
-so the engine's arbitration must start this block's body within it. A longer
-hold-off marks the stale head of the body with ``tfm_req_kind = 2`` and sets
-``STATUS.STREAM_LATE``, so the engine can drop that body. The engine answers
+up to 7,800 cycles before a body of this block without loss. That covers two
+other clients' 3,780-sample transforms (7,560 cycles at one sample a cycle),
+which is the longest that a body waits when the engine takes its clients in
+turn. A longer hold-off marks the stale head of the body with
+``tfm_req_kind = 2`` and sets ``STATUS.STREAM_LATE``, so the engine can drop
+that body. The engine answers
 each body with 3,780 pairs in any rhythm, because the equalizer has no notion
 of frames.
 

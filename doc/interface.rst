@@ -201,14 +201,14 @@ pair moves on ``tfm_rsp_`` to the first edge at which its symbol is offered on
 ``dmp_``, is at most 13 cycles while ``dmp_ready`` is high. ``tfm_rsp_ready``
 comes straight from a register.
 
-The engine may hold ``tfm_req_ready`` low for up to 6,600 cycles before a
-body without loss. That is about one other client's transform (3,780 cycles)
-and 2,800 cycles more, so the chip's engine arbitration must start this
-block's body within it. A longer hold-off makes the head of the body
-stale: each such sample is sent with kind 2 and sets ``STATUS.STREAM_LATE``.
-The stale samples lie ahead of the point where the stream overtakes capture,
-and at most a few more follow within the next 56 samples, because the head of
-the body is sent in groups of 56.
+The engine may hold ``tfm_req_ready`` low for up to 7,800 cycles before a
+body without loss. That covers two other clients' transforms of 3,780 cycles
+each, the longest that a body waits when the engine serves its three clients
+in turn. A longer hold-off makes the head of the body stale, and each such
+sample is sent with kind 2 and sets ``STATUS.STREAM_LATE``. The stale samples
+lie ahead of the point where the stream overtakes capture, and at most a few
+more follow within the next 56 samples, because the head of the body is sent
+in groups of 56.
 
 The engine is shared with two other clients and is not reset with this
 block, so both transform links start afresh after every core reset,

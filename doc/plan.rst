@@ -144,72 +144,114 @@ from the body head and adds the residual of the final taps over guard k+1,
 group by group while the body streams, after which the 1,024 taps are sent.
 Last, the head of body k+1 gets its raw samples back.
 
-.. list-table:: Schedule at 24 lanes and K = 32 (cycles after ``G(k+1)``)
+.. list-table:: Schedule at 24 lanes and K = 32 (cycles after ``G(k+1)``, bench run ``holdoff_margin`` without hold-off)
    :header-rows: 1
 
    * - Step
      - Start
      - Cycles
-   * - Iteration 1, first pass (window positions 217 to 750 in)
-     - 11,400
-     - 43 passes of about 300, each as soon as its last sample is in
-   * - Iteration 1 end, store pruned to the frame threshold
-     - 26,920
-     - 32
+   * - Iteration 1 (43 passes, the first once window positions 217 to 750
+       are in)
+     - 11,413
+     - 15,329, up to the end of the prune
    * - Cancel 1 (73 groups of at most 56, positions 0 to 1,751)
-     - 26,952
-     - 4,088
+     - 26,742
+     - 4,139
    * - Iteration 2 (22 pairs of passes)
-     - 31,080
-     - 13,160
-   * - Cancel 2 and body stream
-     - 44,715
-     - about 7,360
-   * - Taps
-     - 52,030
-     - 1,024
+     - 30,881
+     - 12,909
+   * - Cancel 2 and body stream, first word offered at 43,899
+     - 43,790
+     - 9,641, taps included
    * - Restore of the body k+1 head (34 groups of at most 56)
-     - 53,054
-     - 1,904
+     - 53,431
+     - 1,933
 
 ``NUM_LANES`` is 24. The first synthesis at 32 lanes gave 53,800 cells
 against the planned 31,000, so the lane count was set to the low end of its
 range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
-71,875 in every run. It was about 38,400 at 24 lanes and ``K = 32`` with the
-first estimator and grows by the 4,724 cycles derived below to about 43,100.
-The restore starts once the last tap has left the emitter and ends about 2,200
-cycles after it (2,197 in the bench), because it shares the emitter and the
-sum queue with the stream, which keeps the canceller to one of each. The
-restore is not part of ``frame_cycles``. The worst bench figure is
-70,693 cycles in ``holdoff_past`` (65,578 with the first estimator), within
-71,875. The equalizer is not touched and keeps its latency of 12 cycles.
+71,875 in every run. The worst bench figure is 61,759 cycles in
+``holdoff_past``, within 71,875. The restore starts once the last tap has
+left the emitter, because it shares the emitter and the sum queue with the
+stream, which keeps the canceller to one of each. The restore is not part of
+``frame_cycles``, and it must end before ``G(k+2) + 11,400``, so a hold-off
+of over about 26,000 cycles is outside the operating range. A frame whose
+processing is still running when the next frame's first pass is due delays
+that frame. The equalizer is not touched and keeps its latency of 12 cycles.
 
-The body stream starts 45,101 cycles after ``G(k+1)`` when 32 taps are
-kept (bench run ``holdoff_margin``; 42,490 with the first estimator). The
-derivation below gave about 44,715, and the difference is cancel 1, whose 73
-groups carry about 8 cycles each of feed, pipeline and drain on top of their
-56. The first overwrite of body k comes at ``G(k+1) + 51,537``, so the
-schedule tolerates a hold-off of ``tfm_req_ready`` of 6,613 cycles before a
-body, and the interface states 6,600. That is one other client's transform
-(3,780 cycles) and about 2,800 cycles more, not the two transforms (7,560
-cycles) that a body can wait behind in the worst case. The chip's engine
-arbitration must therefore start this block's transform within the margin.
-More lanes would restore two transforms, but 28 lanes do not fit the die
-limit of 5.6 mm2. The margin stays an open item (design review R19). A frame whose processing is still running when the next frame's
-first pass is due delays that frame, and a hold-off of over about 26,000
-cycles is outside the operating range, because the restore must end before
-``G(k+2) + 11,400``.
+The lanes are the resource that every step shares, so we keep them busy.
+A pass or a group holds the lanes while it accumulates and for the
+``NUM_LANES`` cycles of its drain, and the next one fills the step pipeline
+in the meantime.
 
-We derived the growth of each step from its group and pass counts. Cancel 1 covers
-1,751 positions instead of 945, which is 33 groups more (1,848 cycles). In
-iteration 2 the pairs need two 9-tap passes where the first estimator had one
-16-tap pass (260 cycles), the last pair merges 48 taps after its drain (24),
-and the prune takes 32. In cancel 2 the 40 groups on guard positions feed
-the index list twice and the store once, ``K1 + 2 K2 + 24`` cycles a group
-instead of ``K2 + 24`` (2,560).
+- A pass of iteration 1 or 2 is started seven cycles before the drain of the
+  previous pass ends, so its first word meets empty lanes. A drain in
+  correlate mode never stalls, so the timing is exact, and an assertion
+  checks that no pass meets a drain in the lanes.
+- In iteration 1 only the first pass waits until its window is in the ring.
+  Every later pass starts as the lanes free up and reads each ring word once
+  capture has written it, so the iteration ends about one drain after the
+  window's last sample arrives.
+- In cancel 1 and the restore the next group is fed as soon as the drain of
+  the previous one has begun. Its first step waits at the lanes, and with it
+  every stage back to the feeder (``step_hold``), until the drain ends. The
+  drain can stall when the emitter falls behind, so a fixed lead would not
+  be safe here.
+- The groups of cancel 2 still wait for idle lanes, because their history
+  values come back from ``u_hist[1]`` at a fixed latency and cannot be held.
 
-A pass computes ``NUM_LANES`` adjacent taps over the 511 chips in about 268
+A group of cancel 1 therefore takes ``K1 + NUM_LANES`` cycles, and a pair of
+iteration 2 two passes of about 267 reads and a drain each, 582 cycles. The
+table below shows where the cycles went before the overlap and after it, in
+the same run.
+
+.. list-table:: Cycles of each step before and after the overlap (``holdoff_margin``, K = 32)
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+     - Cause of the difference
+   * - Iteration 1, from its first pass to the start of cancel 1
+     - 15,612
+     - 15,329
+     - the last pass no longer waits for its whole window
+   * - Cancel 1
+     - 4,714
+     - 4,139
+     - 65 to 57 cycles a group, which is 56 and 38 drain stalls over the step
+   * - Iteration 2
+     - 13,254
+     - 12,909
+     - 298 to 291 cycles a pass
+   * - Stream start to the first body word
+     - 110
+     - 109
+     - the drain starts a cycle earlier
+   * - Restore
+     - 2,196
+     - 1,933
+     - as cancel 1
+
+The body stream now starts 43,899 cycles after ``G(k+1)`` when 32 taps are
+kept (45,103 before the overlap, 42,490 with the first estimator). The first
+overwrite of body k comes at ``G(k+1) + 51,537`` and the stream then runs
+ahead of capture, so the schedule tolerates a hold-off of ``tfm_req_ready``
+of 7,817 cycles before a body (found with ``+holdoff_cycles``, 7,818 fails).
+The interface states 7,800. That covers the two other clients' transforms
+of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
+case (design review R19), with 240 cycles to spare.
+
+We derived the growth of each step of the second estimator from its group
+and pass counts. Cancel 1 covers 1,751 positions instead of 945, which is 33
+groups more (1,848 cycles). In iteration 2 the pairs need two 9-tap passes
+where the first estimator had one 16-tap pass (260 cycles), the last pair
+merges 48 taps after its drain (24), and the prune takes 32. In cancel 2 the
+40 groups on guard positions feed the index list twice and the store once,
+``K1 + 2 K2 + 24`` cycles a group instead of ``K2 + 24`` (2,560).
+
+A pass computes ``NUM_LANES`` adjacent taps over the 511 chips in about 267
 cycles, reading one ring word (two samples) a cycle, and then drains the
 taps one a cycle into the merge unit. A read that loses the frame-buffer
 port to a capture write retries in the next cycle.

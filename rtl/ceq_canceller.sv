@@ -7,7 +7,10 @@
 // the 1,024 taps. The restore then adds the kept taps' sequence back onto the
 // next body's head. The feeder hands one tap a cycle to the lanes, the fill
 // reads ring words ahead into a sum queue, and the emitter joins the queue
-// with the drained lane values, one position a cycle.
+// with the drained lane values, one position a cycle. In cancel 1 and the
+// restore the next group is fed while the lanes drain, and the correlator's
+// step_hold stops the feeder and the step and value registers until the lanes
+// are free.
 
 module ceq_canceller #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -42,6 +45,8 @@ module ceq_canceller #(
 
   // correlator in convolve mode
   input  logic               corr_busy,
+  input  logic               corr_start_ready,
+  input  logic               step_hold,
   output logic               step_valid,
   output logic signed [12:0] step_base,
   output logic               step_tail,
@@ -201,6 +206,9 @@ module ceq_canceller #(
   part_t              read1_part;
   logic               direct_end;
   logic [11:0]        guard_room;
+  logic [4:0]         read1_tap;
+  logic               group_end_held;
+  logic               feed_go;
 
   // Groups that hold positions of the next guard also take its spill
   assign guard_group = (phase == PHASE_STREAM) && (feed_base <= GUARD_LAST);
@@ -225,8 +233,17 @@ module ceq_canceller #(
   assign feed_reading = (feed_state == FEED_READ);
   assign feed_part_last = feed_reading && (feed_tap == part_count - 6'd1);
   assign feed_read_last = feed_part_last && (next_part == PART_NONE);
-  assign kept_read_address = feed_tap[4:0];
+  // The store's read register reloads every cycle, so during a hold it is given the address of
+  // the step that waits in read1.
+  assign kept_read_address = step_hold ? read1_tap : feed_tap[4:0];
   assign list_read_address = feed_tap[4:0];
+
+  // The stream's history reads cannot wait, so its groups still start on idle lanes.
+  assign feed_go = (phase == PHASE_CANCEL) ? corr_start_ready : !corr_busy;
+
+  always @(posedge clk) begin
+    assert (!(step_hold && phase == PHASE_STREAM));
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -237,7 +254,7 @@ module ceq_canceller #(
       feed_groups <= '0;
       feed_base <= '0;
       direct_end <= 1'b0;
-    end else begin
+    end else if (feed_state == FEED_IDLE || !step_hold) begin
       direct_end <= 1'b0;
       case (feed_state)
         FEED_IDLE: begin
@@ -252,7 +269,7 @@ module ceq_canceller #(
         FEED_START: begin
           feed_tap <= '0;
           feed_part <= first_part;
-          if (!corr_busy) begin
+          if (feed_go) begin
             if (first_part == PART_NONE) begin
               direct_end <= 1'b1;
               feed_state <= FEED_FLUSH;
@@ -299,23 +316,36 @@ module ceq_canceller #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      hist_read_valid <= 1'b0;
+      hist_read_index <= '0;
+    end else begin
+      hist_read_valid <= (read1_valid && phase == PHASE_STREAM && read1_part != PART_STORE) || tap_read;
+      hist_read_index <= tap_read ? tap_read_index : list_read_index;
+    end
+  end
+
+  // A held group end is passed on once, in the cycle the hold ends.
+  assign group_end = group_end_held && !step_hold;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       read1_valid <= 1'b0;
       read1_last <= 1'b0;
       read1_part <= PART_NONE;
+      read1_tap <= '0;
       step_valid <= 1'b0;
       step_base <= '0;
       step_tail <= 1'b0;
       step_last_lane <= '0;
       step_part <= PART_NONE;
-      group_end <= 1'b0;
-      hist_read_valid <= 1'b0;
-      hist_read_index <= '0;
-    end else begin
+      group_end_held <= 1'b0;
+    end else if (!step_hold) begin
       read1_valid <= feed_reading;
       read1_last <= feed_read_last;
       read1_part <= feed_part;
+      read1_tap <= feed_tap[4:0];
       step_valid <= read1_valid;
-      group_end <= (read1_valid && read1_last) || direct_end;
+      group_end_held <= (read1_valid && read1_last) || direct_end;
       if (read1_valid) begin
         step_base <= $signed({1'b0, step_origin}) - $signed({3'd0, step_index});
         step_tail <= (read1_part == PART_TAIL);
@@ -326,8 +356,6 @@ module ceq_canceller #(
           step_last_lane <= guard_room[4:0];
         end
       end
-      hist_read_valid <= (read1_valid && phase == PHASE_STREAM && read1_part != PART_STORE) || tap_read;
-      hist_read_index <= tap_read ? tap_read_index : list_read_index;
     end
   end
 
@@ -344,7 +372,7 @@ module ceq_canceller #(
 
   ceq_clock_gate u_value_gate (
     .clk         (clk),
-    .enable      (phase == PHASE_CANCEL || phase == PHASE_STREAM),
+    .enable      ((phase == PHASE_CANCEL || phase == PHASE_STREAM) && !step_hold),
     .test_enable (scan_mode),
     .gated_clk   (value_clk)
   );
@@ -361,7 +389,7 @@ module ceq_canceller #(
     if (!core_rst_n) begin
       store_delay <= '0;
       negate_delay <= '0;
-    end else begin
+    end else if (!step_hold) begin
       store_delay <= {store_delay[1:0], step_part == PART_STORE};
       negate_delay <= {negate_delay[1:0], step_part == PART_STORE && (phase == PHASE_STREAM || restore)};
     end

@@ -6,7 +6,10 @@
 // chip at guard position base + l of the step's own phase, which rebuilds
 // NUM_LANES consecutive positions of the sequence. Afterwards the lanes shift one a cycle towards
 // lane 0 and its two-stage vector-merge adder; zeros shift in at the top, so a
-// full drain also clears the lanes.
+// full drain also clears the lanes. The next pass or group fills the pipeline
+// while the lanes drain: a pass is started so that its first sample meets
+// empty lanes, and a convolve step that reaches the lanes early holds the
+// whole step pipeline until the drain ends.
 
 module ceq_correlator #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -21,10 +24,13 @@ module ceq_correlator #(
   input  logic [11:0]        pass_base_word,
   input  logic [9:0]         pass_first_tap,
   input  logic [6:0]         pass_tap_count,
+  input  logic [15:0]        written_words,
   input  logic               convolve_mode,
   input  logic [7:0]         sequence_phase,
   input  logic [7:0]         tail_phase,
   output logic               busy,
+  output logic               start_ready,
+  output logic               step_hold,
 
   // ring reads
   output logic               read_valid,
@@ -74,6 +80,24 @@ module ceq_correlator #(
   logic signed [12:0] even_position;
   logic               drain_pending;
   logic               draining;
+  logic [15:0]        next_read_number;
+  logic [15:0]        unwritten;
+  logic               word_written;
+
+  // A read waits until capture has written its word, so a pass of iteration 1 can start before
+  // the last samples of its window arrive. The check looks at the count of the cycle before,
+  // which can only be lower.
+  assign next_read_number = pass_start ? pass_base_number[16:1]
+                          : (read_valid && read_grant) ? read_number + 16'd1 : read_number;
+  assign unwritten = next_read_number - written_words;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_written <= 1'b0;
+    end else begin
+      word_written <= unwritten[15];
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -93,11 +117,11 @@ module ceq_correlator #(
       issue_active <= (words_left != 10'd1);
       even_position <= even_position + 13'sd2;
       read_word <= (read_word == 12'(ceq_pkg::RING_WORDS - 1)) ? 12'd0 : read_word + 12'd1;
-      read_number <= read_number + 16'd1;
+      read_number <= next_read_number;
     end
   end
 
-  assign read_valid = issue_active;
+  assign read_valid = issue_active && word_written;
 
   // Step into the chip pipeline
   //
@@ -146,7 +170,7 @@ module ceq_correlator #(
       stage1_index <= '0;
       stage1_low <= '0;
       stage1_high <= '0;
-    end else begin
+    end else if (!step_hold) begin
       stage1_valid <= issue;
       if (issue) begin
         stage1_index <= index_sum;
@@ -164,6 +188,7 @@ module ceq_correlator #(
 
   // Stage 2: reduction mod 511 and clamped bounds
   logic        stage2_valid;
+  logic [8:0]  stage2_position;
   logic [6:0]  stage2_first;
   logic [6:0]  stage2_last;
   logic        stage2_none;
@@ -176,14 +201,14 @@ module ceq_correlator #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage2_valid <= 1'b0;
-      chip_position <= '0;
+      stage2_position <= '0;
       stage2_first <= '0;
       stage2_last <= '0;
       stage2_none <= 1'b1;
-    end else begin
+    end else if (!step_hold) begin
       stage2_valid <= stage1_valid;
       if (stage1_valid) begin
-        chip_position <= reduced_index;
+        stage2_position <= reduced_index;
         if (stage1_low < 13'sd0) begin
           stage2_first <= '0;
         end else if (stage1_low > $signed({6'd0, LANE_COUNT})) begin
@@ -203,8 +228,14 @@ module ceq_correlator #(
 
   // Stage 3: chip validity over the window (the window itself is registered in the generator)
   logic             stage3_valid;
+  logic [8:0]       stage3_position;
   logic [LANES:0]   stage3_chip_ok;
   logic [LANES:0]   chip_ok;
+
+  // The generator registers its window every cycle. While the pipeline holds, it is given the
+  // position of the step in stage 3 again, so that the window still belongs to that step when
+  // the step moves on.
+  assign chip_position = step_hold ? stage3_position : stage2_position;
 
   always_comb begin
     for (int offset = 0; offset <= LANES; offset++) begin
@@ -215,10 +246,12 @@ module ceq_correlator #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage3_valid <= 1'b0;
+      stage3_position <= '0;
       stage3_chip_ok <= '0;
-    end else begin
+    end else if (!step_hold) begin
       stage3_valid <= stage2_valid;
       if (stage2_valid) begin
+        stage3_position <= stage2_position;
         stage3_chip_ok <= chip_ok;
       end
     end
@@ -233,7 +266,7 @@ module ceq_correlator #(
 
   ceq_clock_gate u_chip_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (stage3_valid && !step_hold),
     .test_enable (scan_mode),
     .gated_clk   (lane_chip_clk)
   );
@@ -276,7 +309,7 @@ module ceq_correlator #(
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         accumulate[replica] <= 1'b0;
-      end else begin
+      end else if (!step_hold) begin
         accumulate[replica] <= stage3_valid;
       end
     end
@@ -291,41 +324,55 @@ module ceq_correlator #(
   end
 
   // Drain control
+  //
+  // The drain starts in the cycle after the last accumulate. A pass may start while
+  // the lanes still drain, once no more than PASS_LEAD drain steps remain, because
+  // its first sample reaches the lanes seven cycles after the scheduler sees
+  // start_ready and a drain in correlate mode never stalls.
+  localparam logic [6:0] PASS_LEAD = 7'd7;
+
   logic [6:0] drain_count;
   logic [6:0] drain_taps;
   logic [9:0] drain_first_tap;
-  logic       pipeline_empty;
+  logic       drain_begin;
   logic       drain_step;
 
-  assign pipeline_empty = !issue && !stage1_valid && !stage2_valid && !stage3_valid && (accumulate == '0);
+  assign drain_begin = drain_pending && !draining && !issue_active && !issue
+                    && !stage1_valid && !stage2_valid && !stage3_valid;
   assign drain_step = draining && (!convolve_mode || drain_ready);
   assign drain_issue = drain_step && convolve_mode && (drain_count < drain_taps);
   assign busy = issue_active || drain_pending || draining;
+  assign start_ready = !issue_active && !drain_pending
+                    && (!draining || convolve_mode || drain_count >= LANE_COUNT - PASS_LEAD);
+
+  // A convolve step that reaches the lanes while they drain waits there, and every
+  // stage before it waits with it.
+  assign step_hold = convolve_mode && draining && accumulate[0];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drain_pending <= 1'b0;
+    end else if (pass_start || group_end) begin
+      drain_pending <= 1'b1;
+    end else if (drain_begin) begin
+      drain_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       draining <= 1'b0;
       drain_count <= '0;
       drain_taps <= '0;
       drain_first_tap <= '0;
-    end else begin
-      if (pass_start) begin
-        drain_pending <= 1'b1;
-        drain_taps <= pass_tap_count;
-        drain_first_tap <= pass_first_tap;
-      end else if (group_end) begin
-        drain_pending <= 1'b1;
-        drain_taps <= LANE_COUNT;
-        drain_first_tap <= '0;
-      end else if (drain_pending && !issue_active && pipeline_empty) begin
-        drain_pending <= 1'b0;
-        draining <= 1'b1;
-        drain_count <= '0;
-      end else if (drain_step) begin
-        drain_count <= drain_count + 7'd1;
-        draining <= (drain_count != LANE_COUNT - 7'd1);
-      end
+    end else if (drain_begin) begin
+      draining <= 1'b1;
+      drain_count <= '0;
+      drain_taps <= convolve_mode ? LANE_COUNT : pass_tap_count;
+      drain_first_tap <= convolve_mode ? 10'd0 : pass_first_tap;
+    end else if (drain_step) begin
+      drain_count <= drain_count + 7'd1;
+      draining <= (drain_count != LANE_COUNT - 7'd1);
     end
   end
 
@@ -347,7 +394,7 @@ module ceq_correlator #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .scan_mode     (scan_mode),
-      .accumulate    (accumulate[REPLICA]),
+      .accumulate    (accumulate[REPLICA] && !draining),
       .drain         (draining),
       .drain_step    (drain_step),
       .even_i        (broadcast[REPLICA][13:0]),
@@ -455,10 +502,11 @@ module ceq_correlator #(
     end
   end
 
-  // Ring data must line up with the chip pipeline
+  // Ring data must line up with the chip pipeline, and a pass never meets a drain in the lanes.
   always @(posedge clk) begin
     if (!convolve_mode) begin
       assert (read_data_valid == stage3_valid);
+      assert (!(draining && accumulate[0]));
     end
   end
 

@@ -3,10 +3,11 @@
 // Frame k is processed against the window of guard k+1 in five steps:
 // iteration 1, cancel 1 over the window, iteration 2 in pairs of passes 511
 // taps apart, cancel 2 with the body stream and the taps, and the restore of
-// the next body's head. In iteration 1 each pass starts as soon as the
-// capture's count of written words covers its last sample. If a newer frame
-// has already started when a frame is due, we move on to the newest guard, so
-// that no step reads a window that the ring has begun to overwrite.
+// the next body's head. A frame starts once capture has written the last
+// sample of its first pass. Each later pass starts as the lanes drain the one
+// before, and in iteration 1 its reads wait for capture. If a newer frame has
+// already started when a frame is due, we move on to the newest guard, so that
+// no step reads a window that the ring has begun to overwrite.
 
 module ceq_sched #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -39,6 +40,7 @@ module ceq_sched #(
   output logic [7:0]  sequence_phase,
   output logic [7:0]  tail_phase,
   input  logic        corr_busy,
+  input  logic        corr_start_ready,
 
   // merge
   output logic        merge_begin,
@@ -115,9 +117,9 @@ module ceq_sched #(
                         : (state == PASSES_2) ? 7'(LANES) : plain_tap_count;
   assign last_pass = (state == PASSES_2) ? (pass_index == 6'(PAIR_PASSES - 1)) : (pass_index == 6'(PASSES - 1));
 
-  // The pass may start once window position 727 + first tap + tap count - 1 is written.
+  // The frame may start once window position 727 + NUM_LANES - 1 is written.
   assign filled = {written_words, 1'b0} - base_number;
-  assign pass_need = PASS_DATA + 17'(next_first_tap) + 17'(next_tap_count);
+  assign pass_need = PASS_DATA + 17'(LANES);
 
   // Registered, so the fill compare has a cycle of its own. It is cleared whenever the base moves,
   // because the value computed in that cycle still belongs to the old base.
@@ -132,7 +134,7 @@ module ceq_sched #(
   end
   assign newer_frame = frame_start_number - base_number;
   assign frame_overtaken = !newer_frame[16] && (newer_frame != '0);
-  assign pass_allowed = !corr_busy && !pass_start;
+  assign pass_allowed = corr_start_ready && !pass_start;
 
   // Ring slots wrap at 7,168; the sums need one bit more than a slot
   assign pass_slot_sum = {1'b0, base_slot} + 14'(EXT_LEN) + 14'(next_first_tap);
@@ -189,7 +191,7 @@ module ceq_sched #(
 
         PASSES_1,
         PASSES_2: begin
-          if (pass_allowed && (state == PASSES_2 || pass_data_ready)) begin
+          if (pass_allowed) begin
             pass_start <= 1'b1;
             pass_base_number <= base_number + 17'(EXT_LEN) + 17'(next_first_tap);
             pass_base_word <= pass_slot[12:1];

@@ -218,6 +218,7 @@ module ceq_top #(
   logic [7:0]  sequence_phase;
   logic [7:0]  tail_phase;
   logic        corr_busy;
+  logic        corr_start_ready;
   logic        merge_begin;
   logic        merge_iteration;
   logic        merge_done;
@@ -254,6 +255,7 @@ module ceq_top #(
     .sequence_phase     (sequence_phase),
     .tail_phase         (tail_phase),
     .corr_busy          (corr_busy),
+    .corr_start_ready   (corr_start_ready),
     .merge_begin        (merge_begin),
     .merge_iteration    (merge_iteration),
     .merge_done         (merge_done),
@@ -267,6 +269,7 @@ module ceq_top #(
   );
 
   // Correlator
+  logic               step_hold;
   logic               step_valid;
   logic signed [12:0] step_base;
   logic               step_tail;
@@ -295,10 +298,13 @@ module ceq_top #(
     .pass_base_word   (pass_base_word),
     .pass_first_tap   (pass_first_tap),
     .pass_tap_count   (pass_tap_count),
+    .written_words    (written_words),
     .convolve_mode    (convolve_mode),
     .sequence_phase   (sequence_phase),
     .tail_phase       (tail_phase),
     .busy             (corr_busy),
+    .start_ready      (corr_start_ready),
+    .step_hold        (step_hold),
     .read_valid       (corr_read_valid),
     .read_word        (corr_read_word),
     .read_number      (corr_read_number),
@@ -400,6 +406,8 @@ module ceq_top #(
     .hist_data_i       (hist_data_i),
     .hist_data_q       (hist_data_q),
     .corr_busy         (corr_busy),
+    .corr_start_ready  (corr_start_ready),
+    .step_hold         (step_hold),
     .step_valid        (step_valid),
     .step_base         (step_base),
     .step_tail         (step_tail),

@@ -1907,12 +1907,12 @@ module ceq_tb;
       end
       "holdoff_margin", "holdoff_past": begin
         // Frame 0 only fills the ring, so it comes at the fast rate. The
-        // margin holds the interface's 6,800 cycles, and the past run waits
-        // behind two other clients' transforms of 3,780 cycles.
+        // margin run holds off for the interface's 7,800 cycles, and the past
+        // run 600 cycles longer, so that part of the body head goes stale.
         stream_case = name == "holdoff_margin" ? "off_grid" : "sfi_high";
         stream_nominal = FRAME_LEN;
         ready_mode = READY_HOLDOFF;
-        holdoff_cycles = name == "holdoff_margin" ? 6_600 : 7_560;
+        holdoff_cycles = name == "holdoff_margin" ? 7_800 : 8_400;
         if ($value$plusargs("holdoff_cycles=%d", holdoff_cycles)) $display("hold-off set to %0d cycles", holdoff_cycles);
         stream_late = name == "holdoff_past";
       end
