@@ -340,13 +340,16 @@ as a sum over the 13 weight bits, one bit a cycle from the top, of
 ``wn n - wm m + wf f`` on one rail (negated for the middle output), and adds
 the rounding 2,048 as a carry where the total is still even. The path starts
 when the A pass of pair 0 has drained ``c[0]`` and ``c[1]``, reads the held
-taps and buffer slots 0 and 1, and takes 2 chains x 3 outputs x 2 rails x 13
+taps and buffer slots 0 and 1, and takes 2 chains x 2 rails x 3 outputs x 13
 = 156 cycles. The B pass of pair 0 drains about 270 cycles later, and an
 assertion in the RTL checks that the path is idle by then. The results
 replace the raw taps: the middle result in buffer slot ``j`` (replayed with
 the B results), the near result in the held register of 1,022 (merged in
 place of the A result of lane ``j``) and the far result in the held register
-of 511 (merged after the B results).
+of 511 (merged after the B results). The path finishes the three outputs of
+one rail before it starts the other rail, so it holds only two results (32
+flops) and writes each rail of the three registers as soon as that rail is
+done. Those registers have a clock gate for each rail.
 
 A B pass starts on an odd tap, so its first and last history words are shared
 with the neighbouring pair. The RTL writes such a word one tap at a time with
@@ -355,6 +358,14 @@ directly follows its even partner shares the partner's read and is written
 with it as one word. This needs no read of the other half before the write,
 and a tap that is read before its partner's half is written still finds its
 own half unchanged.
+
+The two macros are written at different stages, each with its own staging
+registers, address and write strobe. ``h0[d] = c[d]`` is final in stage 2 and
+goes to ``u_hist[0]`` from there, so the raw tap does not travel down the
+pipeline with the average, and ``h1[d]`` follows from stage 6. Both stages
+are even, so each macro sees the same spacing of reads and writes, and an
+assertion in the RTL checks that a write has been done before the next one
+is made. The reads stay shared, and cancel 2 reads ``u_hist[1]`` only.
 
 Merge
 -----
@@ -400,12 +411,27 @@ restore read in order. Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
 zero, and keeps the 32 kept taps of largest ``mag`` in the index list by the
 same rule (``K2`` entries). The store and the list share one bank of
-magnitudes, because they are never built at once. In either iteration more
-than 32 taps at or over the iteration's threshold (``T_f`` or ``T_k``) set the
-sticky status bit ``KEPT_OVERFLOW``. A kept tap outside the 32 is otherwise
-treated as kept: its history entry is still written and it is left out of the
-noise sum, but it is not cancelled and adds nothing back in iteration 2.
-``KEPT.COUNT`` shows ``K2`` of the last iteration 2 (0 to 32).
+magnitudes, because they are never built at once.
+
+The ranking needs the weakest entry (smallest ``mag``, and of equal ``mag``
+the higher index) whenever a kept tap arrives at a full store or list. Only
+the entry that is written changes, so the entries are split into four groups
+of eight, and each group keeps its weakest entry (key and slot, 120 flops in
+all) in a register. As a tap is written into a group, the group's weakest is
+found again in the same cycle over its seven other entries and the new tap,
+and the weakest of all is the weakest of the four group registers. An entry
+that is being replaced, or not written yet, is taken out of the search by
+setting the top two bits of its key, which no ``mag`` reaches. Outside a
+merge pass the same search reads one entry, with every other entry of its
+group taken out. The prune sweep reads the magnitudes this way, and so does
+the index list's read port.
+
+In either iteration more than 32 taps at or over the iteration's threshold
+(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
+outside the 32 is otherwise treated as kept: its history entry is still
+written and it is left out of the noise sum, but it is not cancelled and
+adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
+iteration 2 (0 to 32).
 
 The respin's half threshold for a tap with nonzero history acts on the
 comparator of the drain only. It halves ``T`` for the store's admission in
@@ -681,7 +707,8 @@ macro's pin channel with no logic ahead of it, because the clock-to-output
 of about 6.5 ns at the slow corner leaves about 1.2 ns. No macro is reset.
 The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
 1,088 flops), the index list (32 entries of 10 bits, 320 flops), their shared
-bank of magnitudes (32 of 17 bits, 544 flops), the pair buffer of
+bank of magnitudes (32 of 17 bits, 544 flops), the group minima of the
+ranking (120 flops), the pair buffer of
 iteration 2 (24 taps of two 16-bit values, 768 flops) and its four held chain
 taps (128 flops) are flip-flops.
 
@@ -780,7 +807,8 @@ at the port registers, which the constraints read on the built tree.
 ``make clock-report`` gives the skew, the insertion and the SRAM lead at each
 corner.
 
-The builder balances the subtrees behind the 135 clock gates only coarsely.
+The builder balances the subtrees behind the clock gates (135 in the trials,
+20 fewer in the present RTL) only coarsely.
 In the tree trials the register groups behind each gate had means 0.5 ns
 apart at the slow corner, while each group spread by 0.2 ns at most, so the
 skew stays near 0.6 to 0.7 ns (runs record "Clock tree trials"). Delay cells
@@ -1111,9 +1139,10 @@ either rail from half that threshold. For example, with ``T_k = 200`` a tap
 of magnitude 120 is dropped in iteration 2 if its history is zero and kept
 if it is not. The prune to ``T_f`` compares the stored magnitudes alone and
 ignores the history (design review R21), so the change has no effect on the
-store. In the base a tap with a zero history is decided by the comparator of
-the aligned estimate and any other tap by the comparator of the average
-(stage 6), so only the average comparator has to see the half threshold. It
+store. In the base both comparators see the same magnitude, and a tap with a
+zero history is decided by the drain comparator and any other tap by the
+comparator of the average (stage 6), so only the average comparator has to
+see the half threshold. It
 takes its threshold through 14 kit multiplexers of its own
 (``g_average_threshold[k].u_select``, which select between ``T`` and
 ``T_k`` by the iteration flag ``second``). The respin

@@ -33,16 +33,16 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
 diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -142,6 +142,8 @@
-   logic                    history_zero;
-   logic [16:0]             compared;
+@@ -144,6 +144,8 @@
+   logic [16:0]             magnitude_next;
+   logic [16:0]             magnitude_average;
    logic [13:0]             average_threshold;
 +  logic [13:0]             half_threshold;
 +  logic [13:0]             half_keep_threshold;
    logic                    keep;
    logic                    keep_restart;
    logic                    keep_average;
-@@ -395,13 +397,16 @@
+@@ -403,13 +405,16 @@
      end
    end
  

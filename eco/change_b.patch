@@ -31,7 +31,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -292,12 +292,12 @@
+@@ -317,12 +317,12 @@
  
  
  def check_workload(model):
@@ -46,15 +46,22 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check_kept_cap(model):
-@@ -359,8 +359,8 @@
-     counts = [(record.iteration1.over, record.iteration2.over) for record in model.frames]
-     assert all(count == (ceq.K_MAX, ceq.K_MAX) for count in counts), \
-         f"taps over the threshold in iterations 1 and 2 by body {counts}, STATUS {model.status:#x}"
+@@ -405,7 +405,7 @@
+     for delay in (10, 11, 900, 901):
+         assert delay in store and delay in index_list, f"main tap {delay} not kept"
+     assert record.k1 == ceq.K_MAX and record.k2 == ceq.K_MAX
+-    assert model.status == ceq.STATUS_KEPT_OVERFLOW
++    assert (model.status & ~ceq.STATUS_LONG_ECHO) == ceq.STATUS_KEPT_OVERFLOW
+     return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
+             f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
+ 
+@@ -414,7 +414,7 @@
+     for record in model.frames:
+         store, index_list = kept_delays(record)
+         assert store == [0, 511] and 800 in index_list and record.taps[800] != (0, 0)
 -    assert model.status == 0
--    notes.append("check: exactly K_MAX taps over the threshold in both iterations of every body, STATUS 0")
 +    assert not model.status & ceq.STATUS_KEPT_OVERFLOW
-+    notes.append("check: exactly K_MAX taps over the threshold in both iterations of every body, KEPT_OVERFLOW clear")
-     return notes
+     return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
 diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
@@ -76,7 +83,7 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
    localparam int STAGES = 7;
    localparam int LAST = STAGES - 1;
    localparam int SLOT_BITS = $clog2(K_MAX);
-@@ -505,11 +507,14 @@
+@@ -563,11 +565,14 @@
        list_count <= '0;
        noise_sum <= '0;
        kept_overflow_set <= 1'b0;

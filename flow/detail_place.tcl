@@ -14,9 +14,11 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Setup repair on the placed design
 # The clock is still ideal here. The long paths cross the die between the units, so we repair
-# them on placement parasitics now and again on the real tree after clock tree synthesis.
+# them on placement parasitics now and again on the real tree after clock tree synthesis. The
+# repair is capped at 2,000 moves: route_10 needed about 1,400, and on an RTL that misses the
+# clock by several nanoseconds (route_12) it ran on for over an hour without closing.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations 2000
 detailed_placement
 check_placement -verbose
 global_connect

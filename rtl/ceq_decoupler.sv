@@ -135,7 +135,6 @@ module ceq_decoupler (
   logic [1:0][16:0]        pair_sum;
   logic [1:0][16:0]        pair_difference;
   logic [4:0]              sum_lane;
-  logic [9:0]              sum_index;
   logic                    sum_valid;
   logic                    sum_chain;
 
@@ -152,7 +151,6 @@ module ceq_decoupler (
       pair_difference[rail] <= 17'($signed(read_tap[rail])) - 17'($signed(drain_tap[rail]));
     end
     sum_lane <= lane;
-    sum_index <= in_index - 10'(SEQ_LEN);
     sum_chain <= chain;
   end
 
@@ -196,7 +194,6 @@ module ceq_decoupler (
       result_b_wide[rail] <= total_b[30:13];
     end
     result_lane <= sum_lane;
-    result_index <= sum_index;
     result_chain <= sum_chain;
   end
 
@@ -216,7 +213,8 @@ module ceq_decoupler (
   end
 
   // Chains, on a serial path: each output is a Horner sum over the 13 weight bits of
-  // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle, rail by rail. The middle output takes -t.
+  // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle, the three outputs of one rail before the
+  // other rail. The middle output takes -t.
   // Pair 0 starts it as its A pass drains taps 0 and 1, and it needs 156 cycles, well inside the
   // B pass of pair 0 that must find its results.
   logic                    chain_start;
@@ -239,7 +237,7 @@ module ceq_decoupler (
   logic signed [29:0]      chain_total;
   logic signed [29:0]      chain_total_next;
   logic signed [15:0]      chain_result;
-  logic [4:0][15:0]        chain_results;
+  logic [1:0][15:0]        chain_results;
   logic [WEIGHT_BITS-1:0]  weight_near;
   logic [WEIGHT_BITS-1:0]  weight_middle;
   logic [WEIGHT_BITS-1:0]  weight_far;
@@ -248,7 +246,7 @@ module ceq_decoupler (
   assign chain_start = second & in_valid & ~pass_b & pair_first & (lane == 5'd1);
   assign chain_last_step = chain_step == 4'(WEIGHT_BITS - 1);
   assign chain_done = chain_busy & chain_last_step;
-  assign chain_write = chain_done & chain_rail & (chain_output == 2'd2);
+  assign chain_write = chain_done & (chain_output == 2'd2);
 
   assign chain_near_tap = pair_buffer[chain_number];
   assign chain_middle_tap = held_middle[chain_number];
@@ -296,10 +294,10 @@ module ceq_decoupler (
     end else if (chain_busy) begin
       chain_step <= chain_last_step ? 4'd0 : chain_step + 4'd1;
       if (chain_last_step) begin
-        chain_rail <= ~chain_rail;
-        if (chain_rail) begin
-          chain_output <= (chain_output == 2'd2) ? 2'd0 : chain_output + 2'd1;
-          if (chain_output == 2'd2) begin
+        chain_output <= (chain_output == 2'd2) ? 2'd0 : chain_output + 2'd1;
+        if (chain_output == 2'd2) begin
+          chain_rail <= ~chain_rail;
+          if (chain_rail) begin
             chain_number <= ~chain_number;
             chain_busy <= ~chain_number;
           end
@@ -318,7 +316,7 @@ module ceq_decoupler (
   always_ff @(posedge chain_clock) begin
     chain_total <= chain_total_next;
     if (chain_done) begin
-      chain_results <= {chain_results[3:0], chain_result};
+      chain_results <= {chain_results[0], chain_result};
     end
   end
 
@@ -328,39 +326,51 @@ module ceq_decoupler (
   end
 
   // Buffer slots: raw A taps, B results, and the middle chain results in slots 0 and 1. Only one
-  // source writes in any cycle, so the slots share one data bus.
+  // source writes in any cycle, so the slots share one data bus. A chain result replaces one rail,
+  // so slots 0 and 1 and the held taps have a clock gate for each rail.
   logic [1:0][15:0] write_tap;
 
   assign write_tap = result_valid ? result_b
-                   : chain_write ? {chain_results[1], chain_results[2]}
+                   : chain_write ? {2{chain_results[0]}}
                    : drain_tap;
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_buffer
-    logic slot_clock;
     logic raw_write;
     logic result_write;
-    logic chain_slot_write;
 
     assign raw_write = second & in_valid & ~pass_b & (lane == 5'(slot));
     assign result_write = result_valid & ~result_chain & (result_lane == 5'(slot));
-    assign chain_slot_write = (slot < 2) && chain_write && (chain_number == 1'(slot));
 
-    ceq_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (raw_write | result_write | chain_slot_write),
-      .test_enable (scan_mode),
-      .gated_clk   (slot_clock)
-    );
-
-    always_ff @(posedge slot_clock) begin
-      pair_buffer[slot] <= write_tap;
+    if (slot < 2) begin : g_chain
+      for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+        logic slot_clock;
+        ceq_clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (raw_write | result_write
+                      | (chain_write & (chain_number == 1'(slot)) & (chain_rail == 1'(rail)))),
+          .test_enable (scan_mode),
+          .gated_clk   (slot_clock)
+        );
+        always_ff @(posedge slot_clock) begin
+          pair_buffer[slot][rail] <= write_tap[rail];
+        end
+      end
+    end else begin : g_pair
+      logic slot_clock;
+      ceq_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (raw_write | result_write),
+        .test_enable (scan_mode),
+        .gated_clk   (slot_clock)
+      );
+      always_ff @(posedge slot_clock) begin
+        pair_buffer[slot] <= write_tap;
+      end
     end
   end
 
   // Held taps: raw taps 511, 512, 1022 and 1023 from pair 21, then the far and near chain results
   for (genvar held = 0; held < 2; held++) begin : g_held
-    logic middle_clock;
-    logic far_clock;
     logic middle_raw;
     logic far_raw;
     logic result_write;
@@ -369,26 +379,34 @@ module ceq_decoupler (
     assign far_raw = hold_far & (lane[0] == 1'(held + 1));
     assign result_write = chain_write & (chain_number == 1'(held));
 
-    ceq_clock_gate u_middle_gate (
-      .clk         (clk),
-      .enable      (middle_raw | result_write),
-      .test_enable (scan_mode),
-      .gated_clk   (middle_clock)
-    );
+    for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+      logic middle_clock;
+      logic far_clock;
+      logic rail_write;
 
-    ceq_clock_gate u_far_gate (
-      .clk         (clk),
-      .enable      (far_raw | result_write),
-      .test_enable (scan_mode),
-      .gated_clk   (far_clock)
-    );
+      assign rail_write = result_write & (chain_rail == 1'(rail));
 
-    always_ff @(posedge middle_clock) begin
-      held_middle[held] <= result_write ? {chain_result, chain_results[0]} : drain_tap;
-    end
+      ceq_clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (middle_raw | rail_write),
+        .test_enable (scan_mode),
+        .gated_clk   (middle_clock)
+      );
 
-    always_ff @(posedge far_clock) begin
-      held_far[held] <= result_write ? {chain_results[3], chain_results[4]} : drain_tap;
+      ceq_clock_gate u_far_gate (
+        .clk         (clk),
+        .enable      (far_raw | rail_write),
+        .test_enable (scan_mode),
+        .gated_clk   (far_clock)
+      );
+
+      always_ff @(posedge middle_clock) begin
+        held_middle[held][rail] <= result_write ? chain_result : drain_tap[rail];
+      end
+
+      always_ff @(posedge far_clock) begin
+        held_far[held][rail] <= result_write ? chain_results[1] : drain_tap[rail];
+      end
     end
   end
 
@@ -398,7 +416,6 @@ module ceq_decoupler (
   logic       replay_gap;
   logic [4:0] replay_count;
   logic       replay_chain;
-  logic [9:0] replay_base;
   logic       replay_issue;
   logic       replay_from_held;
   logic [1:0] drain_delay;
@@ -414,7 +431,6 @@ module ceq_decoupler (
       replay_slot <= '0;
       replay_count <= '0;
       replay_chain <= 1'b0;
-      replay_base <= '0;
       drain_delay <= '0;
     end else begin
       drain_delay <= {drain_delay[0], previous_valid & ~in_valid & pass_b_held & second};
@@ -422,7 +438,6 @@ module ceq_decoupler (
         replay_pending <= 1'b1;
         replay_count <= pair_last_held ? PAIR_LAST_MERGED : 5'(LANES);
         replay_chain <= pair_first_held;
-        replay_base <= b_first;
       end else if (replay_pending && merge_clear && !tap_valid) begin
         replay_pending <= 1'b0;
         replay_active <= 1'b1;
@@ -450,8 +465,12 @@ module ceq_decoupler (
   assign near_tap = held_far[result_lane[0]];
   assign replay_tap = replay_from_held ? held_middle[replay_slot[0]] : read_tap;
   assign replay_index = replay_from_held ? 10'(2 * SEQ_LEN) + 10'(replay_slot[0])
-                                         : replay_base + 10'(replay_slot);
+                                         : b_first + 10'(replay_slot);
   assign output_load = second ? (result_valid | replay_issue) : in_valid;
+
+  // The drain gives the lanes consecutive taps, and the next B pass comes long after the replay, so
+  // the tap index follows from the first B tap
+  assign result_index = b_first - 10'(SEQ_LEN) + 10'(result_lane);
 
   ceq_clock_gate u_output_gate (
     .clk         (clk),

@@ -59,7 +59,10 @@ module ceq_merge #(
   localparam int STAGES = 7;
   localparam int LAST = STAGES - 1;
   localparam int SLOT_BITS = $clog2(K_MAX);
-  localparam int LEVELS = SLOT_BITS;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int MEMBERS = K_MAX / GROUPS;
+  localparam int MEMBER_BITS = $clog2(MEMBERS);
   localparam logic [9:0] TAP_LAST = 10'd1023;
   localparam int PEAK_SHIFT = 4;
   localparam int KEEP_SHIFT = 5;
@@ -124,28 +127,26 @@ module ceq_merge #(
   logic [STAGES-1:0][9:0]  index;
   logic [STAGES-1:0]       joined;
   logic                    joined_in;
-  logic [STAGES-1:0][1:0][15:0] estimate;
+  logic [2:0][1:0][15:0]   estimate;
   logic [1:0][11:0]        kept_add;
   logic                    store_hit;
   logic [SLOT_BITS-1:0]    store_slot;
   logic [23:0]             store_add;
   logic [1:0][15:0]        aligned;
   logic [1:0][15:0]        aligned_next;
-  logic [STAGES-2:3][1:0][15:0] aligned_copy;
-  logic [STAGES-2:3][1:0][15:0] history;
+  logic [1:0][15:0]        aligned_copy;
+  logic [1:0][15:0]        history;
+  logic                    history_zero;
+  logic [STAGES-2:4]       restart;
   logic [1:0][15:0]        average;
   logic [1:0][15:0]        average_next;
   logic [1:0][15:0]        average_copy;
-  logic [16:0]             magnitude_aligned;
-  logic [16:0]             magnitude_aligned_copy;
+  logic [16:0]             magnitude_next;
   logic [16:0]             magnitude_average;
-  logic                    history_zero;
-  logic [16:0]             compared;
   logic [13:0]             average_threshold;
   logic                    keep;
   logic                    keep_restart;
   logic                    keep_average;
-  logic [1:0][15:0]        result;
   logic [1:0][15:0]        outcome;
   logic [16:0]             result_magnitude;
   logic [1:0][15:0]        hist_tap_0;
@@ -156,6 +157,7 @@ module ceq_merge #(
   logic [K_MAX-1:0][9:0]       list_entry;
   logic [K_MAX-1:0][16:0]      rank_magnitude;
   logic [K_MAX-1:0][9:0]       rank_index;
+  logic [K_MAX-1:0][26:0]      rank_key;
   logic                        last_valid;
   logic                        candidate;
   logic [5:0]                  rank_count;
@@ -167,13 +169,22 @@ module ceq_merge #(
   logic                        rank_write;
   logic [SLOT_BITS-1:0]        rank_slot;
   logic [16:0]                 left_magnitude;
+  logic [26:0]                 new_key;
+  logic [SLOT_BITS-1:0]        read_slot;
+  logic [GROUP_BITS-1:0]       update_group;
+  logic [26:0]                 rest_key;
+  logic [MEMBER_BITS-1:0]      rest_member;
+  logic [26:0]                 group_key_next;
+  logic [MEMBER_BITS-1:0]      group_member_next;
+  logic [GROUPS-1:0][26:0]     group_key;
+  logic [GROUPS-1:0][MEMBER_BITS-1:0] group_member;
   kept_t                       new_entry;
 
   // prune sweep
   logic [5:0]                  prune_read;
   logic [5:0]                  prune_write;
   logic                        prune_loaded;
-  logic [16:0]                 prune_magnitude;
+  logic                        prune_pass;
   logic                        prune_move;
   logic                        prune_active;
 
@@ -185,21 +196,15 @@ module ceq_merge #(
 
   // history macros
   logic                    read_now;
-  logic                    write_now;
-  logic                    write_make;
-  logic                    partner_joined;
+  logic [1:0]              write_now;
   logic                    port_read_now;
   logic [1:0]              hist_enable;
-  logic [8:0]              hist_address;
+  logic [1:0][8:0]         hist_address;
   logic [1:0]              hist_loaded;
   logic [1:0][63:0]        hist_write_data;
-  logic [1:0]              hist_write_half;
+  logic [1:0][1:0]         hist_write_half;
   logic [1:0][63:0]        hist_word;
-  logic                    write_pending;
-  logic [8:0]              write_address;
-  logic                    low_clock;
-  logic                    write_clock;
-  logic [1:0][31:0]        low_half;
+  logic [1:0]              write_pending;
   logic [1:0][31:0]        new_half;
   logic                    port_request;
   logic [9:0]              port_index;
@@ -209,7 +214,7 @@ module ceq_merge #(
 
   assign running = state == STATE_RUN;
   assign prune_active = state == STATE_PRUNE;
-  assign pipe_clear = ~(|stage_valid) & ~write_pending;
+  assign pipe_clear = ~(|stage_valid) & ~(|write_pending);
 
   // Iteration 2 takes its taps in pair order through the decoupler
   ceq_decoupler u_decoupler (
@@ -259,9 +264,9 @@ module ceq_merge #(
             end
           end
           STATE_FLUSH: begin
-            if (!write_pending && second) begin
+            if (!(|write_pending) && second) begin
               state <= STATE_NOISE;
-            end else if (!write_pending) begin
+            end else if (!(|write_pending)) begin
               state <= STATE_PEAK;
             end
           end
@@ -386,12 +391,15 @@ module ceq_merge #(
   end
 
   // stage 4: a = h1 + ((e - h1) >>> W) taken as (e + (2^W - 1) h1) >>> W; the average lies
-  // between h1 and e, so it cannot leave 16 bits and needs no saturation
+  // between h1 and e, so it cannot leave 16 bits and needs no saturation. A tap with a zero
+  // history restarts from e.
+  assign history_zero = history == '0;
+
   always_comb begin
     for (int rail = 0; rail < 2; rail++) begin
-      average_next[rail] = 16'(($signed(19'($signed(aligned_copy[3][rail])))
-                              - $signed(19'($signed(history[3][rail])))
-                              + $signed(19'($signed(history[3][rail])) <<< avg_shift)) >>> avg_shift);
+      average_next[rail] = 16'(($signed(19'($signed(aligned_copy[rail])))
+                              - $signed(19'($signed(history[rail])))
+                              + $signed(19'($signed(history[rail])) <<< avg_shift)) >>> avg_shift);
     end
   end
 
@@ -407,14 +415,10 @@ module ceq_merge #(
     );
   end
 
-  // stage 6: a tap with a zero history restarts from e
-  // Both magnitudes are compared one stage earlier, the aligned one against drain_threshold and the
-  // average against its multiplexed copy, and the zero test of the history tap only selects. The
-  // path from the registered history read so keeps the slack that a later change to the threshold
-  // needs. Separate registers keep synthesis from sharing one comparator behind the select.
-  assign history_zero = history[5] == '0;
-  assign compared = history_zero ? magnitude_aligned_copy : magnitude_average;
-  assign result = history_zero ? aligned_copy[STAGES-2] : average_copy;
+  // stage 5: the magnitude goes to both comparators, the drain comparator for a restarted tap and
+  // the average comparator for any other, and the registered zero test only selects in stage 6.
+  // Separate registers keep synthesis from sharing one comparator behind the select.
+  assign magnitude_next = magnitude(average);
 
   always_ff @(posedge pipe_clock) begin
     index[0] <= merged_index;
@@ -425,31 +429,26 @@ module ceq_merge #(
       index[k] <= index[k-1];
       joined[k] <= joined[k-1];
     end
-    for (int k = 1; k < STAGES; k++) begin
-      estimate[k] <= (k == 2) ? aligned_next : estimate[k-1];
-    end
+    estimate[1] <= estimate[0];
+    estimate[2] <= aligned_next;
     for (int rail = 0; rail < 2; rail++) begin
       kept_add[rail] <= store_add[rail*12 +: 12];
     end
-    aligned_copy[3] <= aligned;
-    history[3] <= history_valid[1] ? hist_tap_1 : '0;
-    aligned_copy[4] <= aligned_copy[3];
-    history[4] <= history[3];
-    average <= average_next;
-    magnitude_aligned <= magnitude(aligned_copy[3]);
-    aligned_copy[5] <= aligned_copy[4];
-    history[5] <= history[4];
+    aligned_copy <= aligned;
+    history <= history_valid[1] ? hist_tap_1 : '0;
+    restart[4] <= history_zero;
+    average <= history_zero ? aligned_copy : average_next;
+    restart[5] <= restart[4];
     average_copy <= average;
-    magnitude_aligned_copy <= magnitude_aligned;
-    magnitude_average <= magnitude(average);
-    keep_restart <= magnitude_aligned >= {3'd0, drain_threshold};
-    keep_average <= magnitude(average) >= {3'd0, average_threshold};
-    outcome <= result;
-    result_magnitude <= compared;
-    keep <= history_zero ? keep_restart : keep_average;
+    magnitude_average <= magnitude_next;
+    keep_restart <= magnitude_next >= {3'd0, drain_threshold};
+    keep_average <= magnitude_next >= {3'd0, average_threshold};
+    outcome <= average_copy;
+    result_magnitude <= magnitude_average;
+    keep <= restart[5] ? keep_restart : keep_average;
   end
 
-  // stage 7: ranking, peak, noise sum and the history write
+  // stage 7: ranking, peak, noise sum and the h1 write
   assign last_valid = stage_valid[LAST] & running;
   assign candidate = last_valid & keep;
   assign rank_count = second ? list_count : kept_count;
@@ -461,29 +460,88 @@ module ceq_merge #(
   assign rank_index = list_entry;
 
   // Weakest entry: smallest magnitude, and of equal magnitudes the higher index, because the lower
-  // index wins a tie. Both go into one key, the magnitude over the inverted index, so each of the
-  // five levels in the cycle is a single compare and select.
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    logic [(K_MAX >> level)-1:0][26:0]          node_key;
-    logic [(K_MAX >> level)-1:0][SLOT_BITS-1:0] node_slot;
+  // index wins a tie. Both go into one key, the magnitude over the inverted index.
+  // Only the written entry changes, so each group of eight keeps its own weakest in a register and
+  // finds it again as it is written, over its other members and the new key. The weakest of the
+  // store is then the weakest of the four group registers.
+  for (genvar j = 0; j < K_MAX; j++) begin : g_key
+    assign rank_key[j] = {rank_magnitude[j], ~rank_index[j]};
+  end
 
-    for (genvar j = 0; j < (K_MAX >> level); j++) begin : g_node
+  assign new_key = {result_magnitude, ~index[LAST]};
+  assign read_slot = prune_active ? prune_read[SLOT_BITS-1:0] : list_read_address;
+  assign update_group = running ? rank_slot[SLOT_BITS-1:MEMBER_BITS] : read_slot[SLOT_BITS-1:MEMBER_BITS];
+
+  // A member that is replaced or not yet written is left out by setting its top two bits, which no
+  // magnitude reaches (at most 2^16). Outside a merge pass every member but one is left out, so the
+  // group search also serves as the read port of the list and of the magnitudes for the prune.
+  for (genvar level = 0; level <= MEMBER_BITS; level++) begin : g_search
+    logic [(MEMBERS >> level)-1:0][26:0]            node_key;
+    logic [(MEMBERS >> level)-1:0][MEMBER_BITS-1:0] node_member;
+
+    for (genvar j = 0; j < (MEMBERS >> level); j++) begin : g_node
       if (level == 0) begin : g_leaf
-        assign node_key[j] = {rank_magnitude[j], ~rank_index[j]};
-        assign node_slot[j] = SLOT_BITS'(j);
+        logic [26:0] key;
+        logic        excluded;
+
+        assign key = rank_key[MEMBERS * update_group + j];
+        assign excluded = ~running ? (MEMBER_BITS'(j) != read_slot[MEMBER_BITS-1:0])
+                        : rank_full ? (MEMBER_BITS'(j) == rank_slot[MEMBER_BITS-1:0])
+                        : (MEMBER_BITS'(j) >= rank_slot[MEMBER_BITS-1:0]);
+        assign node_key[j] = {key[26:25] | {2{excluded}}, key[24:0]};
+        assign node_member[j] = MEMBER_BITS'(j);
       end else begin : g_pick
         logic right_weaker;
 
-        assign right_weaker = g_level[level-1].node_key[2*j+1] < g_level[level-1].node_key[2*j];
-        assign node_key[j] = right_weaker ? g_level[level-1].node_key[2*j+1] : g_level[level-1].node_key[2*j];
-        assign node_slot[j] = right_weaker ? g_level[level-1].node_slot[2*j+1] : g_level[level-1].node_slot[2*j];
+        assign right_weaker = g_search[level-1].node_key[2*j+1] < g_search[level-1].node_key[2*j];
+        assign node_key[j] = right_weaker ? g_search[level-1].node_key[2*j+1] : g_search[level-1].node_key[2*j];
+        assign node_member[j] = right_weaker ? g_search[level-1].node_member[2*j+1]
+                                             : g_search[level-1].node_member[2*j];
       end
     end
   end
 
-  assign weakest_key = g_level[LEVELS].node_key[0];
+  assign rest_key = g_search[MEMBER_BITS].node_key[0];
+  assign rest_member = g_search[MEMBER_BITS].node_member[0];
+
+  assign group_key_next = (new_key < rest_key) ? new_key : rest_key;
+  assign group_member_next = (new_key < rest_key) ? rank_slot[MEMBER_BITS-1:0] : rest_member;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_clock;
+    ceq_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (rank_write & (update_group == GROUP_BITS'(g))),
+      .test_enable(scan_mode),
+      .gated_clk  (group_clock)
+    );
+    always_ff @(posedge group_clock) begin
+      group_key[g] <= group_key_next;
+      group_member[g] <= group_member_next;
+    end
+  end
+
+  for (genvar level = 0; level <= GROUP_BITS; level++) begin : g_weakest
+    logic [(GROUPS >> level)-1:0][26:0]          node_key;
+    logic [(GROUPS >> level)-1:0][SLOT_BITS-1:0] node_slot;
+
+    for (genvar j = 0; j < (GROUPS >> level); j++) begin : g_node
+      if (level == 0) begin : g_leaf
+        assign node_key[j] = group_key[j];
+        assign node_slot[j] = {GROUP_BITS'(j), group_member[j]};
+      end else begin : g_pick
+        logic right_weaker;
+
+        assign right_weaker = g_weakest[level-1].node_key[2*j+1] < g_weakest[level-1].node_key[2*j];
+        assign node_key[j] = right_weaker ? g_weakest[level-1].node_key[2*j+1] : g_weakest[level-1].node_key[2*j];
+        assign node_slot[j] = right_weaker ? g_weakest[level-1].node_slot[2*j+1] : g_weakest[level-1].node_slot[2*j];
+      end
+    end
+  end
+
+  assign weakest_key = g_weakest[GROUP_BITS].node_key[0];
+  assign weakest_slot = g_weakest[GROUP_BITS].node_slot[0];
   assign weakest_magnitude = weakest_key[26:10];
-  assign weakest_slot = g_level[LEVELS].node_slot[0];
 
   assign beats_weakest = {result_magnitude, ~index[LAST]} > weakest_key;
   assign rank_write = candidate & (~rank_full | beats_weakest);
@@ -563,10 +621,10 @@ module ceq_merge #(
   end
 
   always_ff @(posedge clk) begin
-    prune_magnitude <= rank_magnitude[prune_read[SLOT_BITS-1:0]];
+    prune_pass <= rest_key[26:10] >= 17'(frame_threshold);
   end
 
-  assign prune_move = prune_active & prune_loaded & (prune_magnitude >= 17'(frame_threshold));
+  assign prune_move = prune_active & prune_loaded & prune_pass;
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
     logic  entry_clock;
@@ -584,9 +642,11 @@ module ceq_merge #(
     assign kept_entry[j] = entry;
   end
 
+  // The list and the magnitudes are written together, so each pair of entries shares one gate
   for (genvar j = 0; j < K_MAX; j++) begin : g_list
-    logic       entry_clock;
-    logic [9:0] entry;
+    logic        entry_clock;
+    logic [9:0]  entry;
+    logic [16:0] magnitude;
     ceq_clock_gate u_gate (
       .clk        (clk),
       .enable     (rank_write & (rank_slot == SLOT_BITS'(j))),
@@ -595,27 +655,14 @@ module ceq_merge #(
     );
     always_ff @(posedge entry_clock) begin
       entry <= index[LAST];
+      magnitude <= result_magnitude;
     end
     assign list_entry[j] = entry;
-  end
-
-  for (genvar j = 0; j < K_MAX; j++) begin : g_rank
-    logic        entry_clock;
-    logic [16:0] entry;
-    ceq_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (rank_write & (rank_slot == SLOT_BITS'(j))),
-      .test_enable(scan_mode),
-      .gated_clk  (entry_clock)
-    );
-    always_ff @(posedge entry_clock) begin
-      entry <= result_magnitude;
-    end
-    assign rank_magnitude[j] = entry;
+    assign rank_magnitude[j] = magnitude;
   end
 
   always_ff @(posedge clk) begin
-    list_read_index <= list_entry[list_read_address];
+    list_read_index <= ~rest_key[9:0];
   end
 
   // store read: the prune sweep, cancel 1, the store add of iteration 2, cancel 2 and the restore
@@ -641,30 +688,17 @@ module ceq_merge #(
   // takes the next free cycle, and cancel 2 reads only between merges. The decoupled taps come in
   // pair order, so a word can be written one tap at a time with the other half masked.
   assign read_now = running & stage_valid[0] & ~joined[0];
-  assign write_now = write_pending & ~read_now;
-  assign port_read_now = port_request & ~running & ~write_pending;
-  assign hist_address = read_now ? index[0][9:1] : write_now ? write_address : port_index[9:1];
-  assign hist_enable[0] = read_now | write_now;
-  assign hist_enable[1] = read_now | write_now | port_read_now;
-
-  assign partner_joined = stage_valid[LAST-1] ? joined[LAST-1] : (stage_valid[LAST-2] & joined[LAST-2]);
-  assign write_make = last_valid & second & (index[LAST][0] | ~partner_joined);
+  assign port_read_now = port_request & ~running & ~(|write_pending);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hist_loaded <= 2'b00;
-      write_pending <= 1'b0;
       port_request <= 1'b0;
       port_reading <= 1'b0;
       hist_data_valid <= 1'b0;
     end else begin
       hist_loaded[0] <= read_now;
       hist_loaded[1] <= read_now | port_read_now;
-      if (write_make) begin
-        write_pending <= 1'b1;
-      end else if (write_now) begin
-        write_pending <= 1'b0;
-      end
       port_request <= hist_read_valid;
       port_reading <= port_request;
       hist_data_valid <= port_reading;
@@ -680,35 +714,76 @@ module ceq_merge #(
   assign hist_data_i = history_valid[1] ? port_tap[15:0] : 16'd0;
   assign hist_data_q = history_valid[1] ? port_tap[31:16] : 16'd0;
 
-  // write staging: an even tap waits for its joined partner, any other tap is written alone
-  assign new_half[0] = estimate[LAST];
+  // Write staging: an even tap waits for its joined partner, any other tap is written alone.
+  // The raw estimate is final in stage 2 and goes to u_hist[0] from there, so it does not ride
+  // along to stage 6 with the average. Both stages are even, so each macro sees the same spacing
+  // of reads and writes, and the assertion checks that a write is done before the next is made.
+  assign new_half[0] = estimate[2];
   assign new_half[1] = keep ? outcome : 32'd0;
 
-  ceq_clock_gate u_low_gate (
-    .clk        (clk),
-    .enable     (last_valid & second & ~index[LAST][0]),
-    .test_enable(scan_mode),
-    .gated_clk  (low_clock)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_write
+    localparam int STAGE = (k == 0) ? 2 : LAST;
 
-  ceq_clock_gate u_write_gate (
-    .clk        (clk),
-    .enable     (write_make),
-    .test_enable(scan_mode),
-    .gated_clk  (write_clock)
-  );
+    logic        partner_joined;
+    logic        write_make;
+    logic        pending;
+    logic        low_clock;
+    logic        write_clock;
+    logic [31:0] low_half;
+    logic [63:0] write_data;
+    logic [1:0]  write_half;
+    logic [8:0]  write_address;
 
-  always_ff @(posedge low_clock) begin
-    low_half <= new_half;
-  end
+    assign partner_joined = stage_valid[STAGE-1] ? joined[STAGE-1] : (stage_valid[STAGE-2] & joined[STAGE-2]);
+    assign write_make = stage_valid[STAGE] & running & second & (index[STAGE][0] | ~partner_joined);
+    assign write_now[k] = pending & ~read_now;
+    assign write_pending[k] = pending;
 
-  always_ff @(posedge write_clock) begin
-    for (int k = 0; k < 2; k++) begin
-      hist_write_data[k] <= {new_half[k], index[LAST][0] ? low_half[k] : new_half[k]};
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pending <= 1'b0;
+      end else if (write_make) begin
+        pending <= 1'b1;
+      end else if (write_now[k]) begin
+        pending <= 1'b0;
+      end
     end
-    hist_write_half <= {index[LAST][0], ~index[LAST][0] | joined[LAST]};
-    write_address <= index[LAST][9:1];
+
+    always @(posedge clk) begin
+      assert (!(write_make && pending && !write_now[k]));
+    end
+
+    ceq_clock_gate u_low_gate (
+      .clk        (clk),
+      .enable     (stage_valid[STAGE] & running & second & ~index[STAGE][0]),
+      .test_enable(scan_mode),
+      .gated_clk  (low_clock)
+    );
+
+    ceq_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (write_make),
+      .test_enable(scan_mode),
+      .gated_clk  (write_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      low_half <= new_half[k];
+    end
+
+    always_ff @(posedge write_clock) begin
+      write_data <= {new_half[k], index[STAGE][0] ? low_half : new_half[k]};
+      write_half <= {index[STAGE][0], ~index[STAGE][0] | joined[STAGE]};
+      write_address <= index[STAGE][9:1];
+    end
+
+    assign hist_write_data[k] = write_data;
+    assign hist_write_half[k] = write_half;
+    assign hist_address[k] = read_now ? index[0][9:1] : write_now[k] ? write_address : port_index[9:1];
   end
+
+  assign hist_enable[0] = read_now | write_now[0];
+  assign hist_enable[1] = read_now | write_now[1] | port_read_now;
 
   // history macros, every A_DOUT bit registered with nothing in front of it
   for (genvar k = 0; k < 2; k++) begin : u_hist
@@ -718,10 +793,10 @@ module ceq_merge #(
     ceq_sram_512x64 u_sram (
       .clk        (clk),
       .enable     (hist_enable[k]),
-      .write      (write_now),
-      .address    (hist_address),
+      .write      (write_now[k]),
+      .address    (hist_address[k]),
       .write_data (hist_write_data[k]),
-      .write_mask ({{32{hist_write_half[1]}}, {32{hist_write_half[0]}}}),
+      .write_mask ({{32{hist_write_half[k][1]}}, {32{hist_write_half[k][0]}}}),
       .read_data  (read_data)
     );
     ceq_clock_gate u_read_gate (

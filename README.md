@@ -14,11 +14,11 @@ that come back for the demapper.
 
 The block is **not signed off**. The RTL was frozen at commit `1f1dfc3` and
 has been reopened for the estimator's second revision, which fixes the
-faults R11 to R13, R17 and R18 of the design reviews and is bit-exact with
+faults R11 to R13, R17 to R19 of the design reviews and is bit-exact with
 the reference model, for a four-cycle frame-buffer read and direct port
 registers, and for the hooks of the metal-only respin (`doc/plan.rst`). It
-is not frozen again: the revision adds about 19,000 cells, so the outline
-that the floorplan sizes from it (die 5.835 mm2) breaks the die limit of
+is not frozen again: the revision adds about 14,000 cells, so the outline
+that the floorplan sizes from it (die 5.701 mm2) breaks the die limit of
 5.6 mm2, and its first placement (`route_12`) misses the clock by up to
 9 ns, mostly in the merge unit's ranked store, which needs pipelining
 (`runs/route_12.rst`). The best routed
@@ -39,9 +39,9 @@ name the run that made them; `runs/` has the records.
 |---|---|---|---|
 | Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints), the same in shift | `signoff_3` |
 | Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 82,639 synthesized cells with the estimator's second revision (63,721 with the first) | synthesis of `57959ff` |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 82,639 (size check not yet run on it); 63,721 on `route_5`, which passed | synthesis of `57959ff`, `signoff_3` |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | `route_5`: 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um (5.18 mm2), 52.76%; with the second estimator the floorplan sizes a 2,931.36 by 1,954.26 um core and a die of 5.835 mm2, over the limit | `route_5` (`make` floorplan check), floorplan of `57959ff` |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 78,023 synthesized cells with the estimator's second revision (63,721 with the first) | flow synthesis of the merge unit with group ranking |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 78,023 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis, `signoff_3` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | `route_5`: 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um (5.18 mm2), 52.76%; with the second estimator the floorplan sizes a 2,897.28 by 1,931.58 um core and a die of 5.701 mm2, over the limit | `route_5` (`make` floorplan check), floorplan of the second estimator |
 | Frame cycles, worst bench run | at most 71,875 | 61,759 (`holdoff_past`, 8,400 cycles of hold-off) | bench on `f051f5d` |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
 | Coverage | 90% of lines and branches | pass | bench, coverage and mutants on `57959ff`, CI |
