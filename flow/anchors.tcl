@@ -6,13 +6,27 @@
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Fixes a flop in the given row off the pin edge of its macro, level with the pin
+proc hold_beside_pin {flop iterm rows_off} {
+    upvar 1 row_height row_height
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {[$pin xMin] - [[$flop getMaster] getWidth] / 2}]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + $rows_off * $row_height}]
+    } else {
+        set y [expr {[$box yMin] - ($rows_off + 1) * $row_height}]
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+}
+
 set anchored 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
     }
-    set box [$macro getBBox]
-    set pins_up [expr {[$macro getOrient] eq "MX"}]
     set index 0
     foreach iterm [$macro getITerms] {
         if {![regexp {^A_DOUT\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -29,16 +43,7 @@ foreach macro [$block getInsts] {
         }
 
         # Two rows of flops off the pin edge, past the 4 um keep-out
-        set pin [$iterm getBBox]
-        set x [expr {[$pin xMin] - [[$flop getMaster] getWidth] / 2}]
-        set rows_off [expr {2 + $index % 2}]
-        if {$pins_up} {
-            set y [expr {[$box yMax] + $rows_off * $row_height}]
-        } else {
-            set y [expr {[$box yMin] - ($rows_off + 1) * $row_height}]
-        }
-        $flop setLocation $x $y
-        $flop setPlacementStatus FIRM
+        hold_beside_pin $flop $iterm [expr {2 + $index % 2}]
         incr index
         incr anchored
     }
@@ -55,8 +60,6 @@ foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
     }
-    set box [$macro getBBox]
-    set pins_up [expr {[$macro getOrient] eq "MX"}]
     set index 0
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
@@ -77,16 +80,7 @@ foreach macro [$block getInsts] {
         if {$flop eq "" || $other_loads > 0 || [$flop getPlacementStatus] eq "FIRM"} {
             continue
         }
-        set pin_box [$iterm getBBox]
-        set x [expr {[$pin_box xMin] - [[$flop getMaster] getWidth] / 2}]
-        set rows_off [expr {4 + $index % 2}]
-        if {$pins_up} {
-            set y [expr {[$box yMax] + $rows_off * $row_height}]
-        } else {
-            set y [expr {[$box yMin] - ($rows_off + 1) * $row_height}]
-        }
-        $flop setLocation $x $y
-        $flop setPlacementStatus FIRM
+        hold_beside_pin $flop $iterm [expr {4 + $index % 2}]
         incr index
         incr anchored
     }
