@@ -159,7 +159,7 @@ the bench runs the review's channels against it (``single_path``,
        final taps, and the head of body k+1 gets its raw samples back after
        the stream (about 250 cells and 1,850 cycles before iteration 2). The
        hold-off margin shrank to 6,613 cycles, and overlapping the drains
-       brought it back to 7,817 (R19).
+       brought it back to 7,820 (R19).
      - ``make review-cases``, case 2. Tap 800 goes from 1.942 to 0.960 of
        the echo, the spill error from -4.2 dB to -28.7 dB and the body from
        +0.5 dB to -25.9 dB.
@@ -283,8 +283,8 @@ plan.
        pass of iteration 1 waited for its whole window. The next pass now
        starts while the lanes drain, the next cancel group is fed during the
        drain and held at the lanes, and the passes of iteration 1 read each
-       word once it is written. The stream starts at 43,899 cycles, which
-       leaves 7,817 cycles of hold-off. The plan, the interface and the
+       word once it is written. The stream starts at 43,898 cycles, which
+       leaves 7,820 cycles of hold-off. The plan, the interface and the
        integration notes state 7,800 cycles, which covers two transforms.
      - Bench runs ``holdoff_margin`` (7,800 cycles, no stale sample) and
        ``holdoff_past`` (8,400 cycles, 56 stale samples).

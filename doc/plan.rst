@@ -156,22 +156,22 @@ Last, the head of body k+1 gets its raw samples back.
      - 15,329, up to the end of the prune
    * - Cancel 1 (73 groups of at most 56, positions 0 to 1,751)
      - 26,742
-     - 4,139
+     - 4,137
    * - Iteration 2 (22 pairs of passes)
-     - 30,881
+     - 30,879
      - 12,909
-   * - Cancel 2 and body stream, first word offered at 43,899
-     - 43,790
-     - 9,641, taps included
+   * - Cancel 2 and body stream, first word offered at 43,898
+     - 43,788
+     - 9,564, taps included
    * - Restore of the body k+1 head (34 groups of at most 56)
-     - 53,431
-     - 1,933
+     - 53,352
+     - 1,935
 
 ``NUM_LANES`` is 24. The first synthesis at 32 lanes gave 53,800 cells
 against the planned 31,000, so the lane count was set to the low end of its
 range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
-71,875 in every run. The worst bench figure is 61,759 cycles in
+71,875 in every run. The worst bench figure is 61,677 cycles in
 ``holdoff_past``, within 71,875. The restore starts once the last tap has
 left the emitter, because it shares the emitter and the sum queue with the
 stream, which keeps the canceller to one of each. The restore is not part of
@@ -234,14 +234,30 @@ the same run.
      - 1,933
      - as cancel 1
 
-The body stream now starts 43,899 cycles after ``G(k+1)`` when 32 taps are
+The body stream now starts 43,898 cycles after ``G(k+1)`` when 32 taps are
 kept (45,103 before the overlap, 42,490 with the first estimator). The first
 overwrite of body k comes at ``G(k+1) + 51,537`` and the stream then runs
 ahead of capture, so the schedule tolerates a hold-off of ``tfm_req_ready``
-of 7,817 cycles before a body (found with ``+holdoff_cycles``, 7,818 fails).
+of 7,820 cycles before a body (found with ``+holdoff_cycles``, 7,821 fails).
 The interface states 7,800. That covers the two other clients' transforms
 of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
-case (design review R19), with 240 cycles to spare.
+case (design review R19), with 260 cycles to spare.
+
+The canceller's emitter takes one position a cycle from the sum queue and
+the drained lane values, and a result stage (``result_*`` in
+``u_canceller``) adds and saturates them in the next cycle. The residual
+write-back and the skid buffer of the request port load from that stage.
+With the queue head select, the 20-bit sum and the saturation in one cycle
+the emitter missed the clock by 4.3 ns in the first placement of the second
+estimator. A result waits in its stage while the skid buffer is full or the
+write-back word is still pending, and the emitter waits with it, so the
+stage adds a cycle to each cancel and to the stream and costs no throughput.
+The write-back then comes a cycle later and takes the macro in the cycle in
+which the fill would read the next queue word. The fill therefore counts a
+queue word popped in the same cycle as free, which keeps the fill as far
+ahead as before. Against the overlap figures above, cancel 1 takes 4,137
+cycles instead of 4,139, the stream 79 cycles less and the restore 1,935
+cycles instead of 1,933.
 
 We derived the growth of each step of the second estimator from its group
 and pass counts. Cancel 1 covers 1,751 positions instead of 945, which is 33

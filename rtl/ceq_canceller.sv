@@ -7,10 +7,10 @@
 // the 1,024 taps. The restore then adds the kept taps' sequence back onto the
 // next body's head. The feeder hands one tap a cycle to the lanes, the fill
 // reads ring words ahead into a sum queue, and the emitter joins the queue
-// with the drained lane values, one position a cycle. In cancel 1 and the
-// restore the next group is fed while the lanes drain, and the correlator's
-// step_hold stops the feeder and the step and value registers until the lanes
-// are free.
+// with the drained lane values, one position a cycle, which a result stage
+// adds and saturates in the next cycle. In cancel 1 and the restore the next
+// group is fed while the lanes drain, and the correlator's step_hold stops the
+// feeder and the step and value registers until the lanes are free.
 
 module ceq_canceller #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -441,8 +441,11 @@ module ceq_canceller #(
 
   assign fill_load = !read_valid || read_grant;
   assign fill_residual_load = fill_load && fill_residual_next;
+  // A queue word popped in this cycle already counts as free. The residual write-back comes a
+  // cycle after the emit and takes the macro in the cycle the refill would read it, so without
+  // that cycle the queue ran dry about twice a group (130 cycles over cancel 1).
   assign fill_body_load = fill_load && !fill_residual_next && (fill_words_left != '0)
-                       && ((queue_count + fill_outstanding) < 3'(QUEUE_DEPTH));
+                       && ((queue_count + fill_outstanding - 3'(queue_pop)) < 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -675,23 +678,20 @@ module ceq_canceller #(
   logic               queue_ready;
   logic               value_ready;
   logic               uses_value;
+  logic               emit_any;
   logic [59:0]        queue_head;
   logic [37:0]        value_head;
   logic signed [14:0] head_i;
   logic signed [14:0] head_q;
   logic signed [18:0] sequence_i;
   logic signed [18:0] sequence_q;
-  logic signed [19:0] total_i;
-  logic signed [19:0] total_q;
-  logic [13:0]        result_i;
-  logic [13:0]        result_q;
   logic               head_late;
   logic               assembly_full;
   logic               assembly_free;
   logic [1:0]         skid_count;
   logic [9:0]         tap_emit_index;
+  logic               result_free;
 
-  assign emit_odd = parity ^ emit_position[0];
   assign queue_head = queue_word[queue_read];
   assign head_late = queue_late[queue_read];
   assign value_head = value_word[value_read];
@@ -709,41 +709,41 @@ module ceq_canceller #(
   end
 
   assign emit_cancel = (phase == PHASE_CANCEL) && (emit_position <= cancel_last)
-                    && queue_ready && value_ready
-                    && (emit_position > WINDOW_LAST || assembly_free);
-  assign emit_body = (phase == PHASE_STREAM) && queue_ready && (value_ready || !uses_value)
-                  && (skid_count != 2'd2);
-  assign emit_tap = (phase == PHASE_TAPS) && value_ready && (skid_count != 2'd2);
+                    && queue_ready && value_ready && result_free;
+  assign emit_body = (phase == PHASE_STREAM) && queue_ready && (value_ready || !uses_value) && result_free;
+  assign emit_tap = (phase == PHASE_TAPS) && value_ready && result_free;
+  assign emit_any = emit_cancel || emit_body || emit_tap;
 
   assign queue_pop = (emit_cancel || emit_body) && (emit_odd || emit_position == BODY_LAST
                                                     || (phase == PHASE_CANCEL && emit_position == cancel_last));
   assign value_pop = (emit_cancel || (emit_body && uses_value) || emit_tap);
 
-  // Residual or body sample: queue sum plus the lanes' value, saturated
   assign sequence_i = (emit_tap || uses_value) ? $signed(value_head[18:0]) : 19'sd0;
   assign sequence_q = (emit_tap || uses_value) ? $signed(value_head[37:19]) : 19'sd0;
-  assign total_i = (emit_tap ? 20'sd0 : 20'(head_i)) + 20'(sequence_i);
-  assign total_q = (emit_tap ? 20'sd0 : 20'(head_q)) + 20'(sequence_q);
-  assign result_i = saturate14(total_i);
-  assign result_q = saturate14(total_q);
 
+  // emit_odd is kept as a flop of its own, equal to parity ^ emit_position[0], because it
+  // selects every bit of the queue head.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       emit_position <= '0;
       emit_word <= '0;
+      emit_odd <= 1'b0;
       tap_emit_index <= '0;
     end else begin
       if (cancel_start) begin
         emit_position <= cancel_restore ? GUARD_LAST + 12'd1 : 12'd0;
         emit_word <= first_word;
+        emit_odd <= guard_number[0] ^ cancel_restore;
         tap_emit_index <= '0;
       end else if (stream_start) begin
         emit_position <= '0;
         emit_word <= guard_word;
+        emit_odd <= guard_number[0];
         tap_emit_index <= '0;
       end else begin
         if (emit_cancel || emit_body) begin
           emit_position <= emit_position + 12'd1;
+          emit_odd <= !emit_odd;
           if (emit_odd) begin
             emit_word <= (emit_word == RING_WORD_LAST) ? 12'd0 : emit_word + 12'd1;
           end
@@ -755,6 +755,88 @@ module ceq_canceller #(
     end
   end
 
+  always @(posedge clk) begin
+    assert (emit_odd == (parity ^ emit_position[0]));
+  end
+
+  //--------------------------------------------------------------------------
+  // Result stage: queue sample plus lane value, saturated, a cycle after the emit
+
+  logic               result_valid;
+  logic               result_take;
+  logic               result_push;
+  logic               result_odd;
+  logic               result_first;
+  logic               result_window_last;
+  logic               result_last;
+  logic [1:0]         result_kind;
+  logic [11:0]        result_word;
+  logic               result_leave;
+  logic               result_clk;
+  logic signed [14:0] result_head_i;
+  logic signed [14:0] result_head_q;
+  logic signed [18:0] result_sequence_i;
+  logic signed [18:0] result_sequence_q;
+  logic signed [19:0] total_i;
+  logic signed [19:0] total_q;
+  logic [13:0]        result_i;
+  logic [13:0]        result_q;
+
+  // A result waits here while the skid is full or the write-back word is still pending, and
+  // the emitter waits with it.
+  assign result_leave = result_push ? (skid_count != 2'd2) : (!result_take || assembly_free);
+  assign result_free = !result_valid || result_leave;
+
+  ceq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (emit_any),
+    .test_enable (scan_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+    end else if (result_free) begin
+      result_valid <= emit_any;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result_take <= 1'b0;
+      result_push <= 1'b0;
+      result_odd <= 1'b0;
+      result_first <= 1'b0;
+      result_window_last <= 1'b0;
+      result_last <= 1'b0;
+      result_kind <= KIND_BODY;
+      result_word <= '0;
+      result_head_i <= '0;
+      result_head_q <= '0;
+      result_sequence_i <= '0;
+      result_sequence_q <= '0;
+    end else begin
+      result_take <= emit_cancel && (emit_position <= WINDOW_LAST);
+      result_push <= emit_body || emit_tap;
+      result_odd <= emit_odd;
+      result_first <= (emit_position == cancel_first);
+      result_window_last <= (emit_position == WINDOW_LAST);
+      result_last <= emit_tap ? (tap_emit_index == 10'd1023) : (emit_position == BODY_LAST);
+      result_kind <= emit_tap ? KIND_TAP : head_late ? KIND_LATE : KIND_BODY;
+      result_word <= emit_word;
+      result_head_i <= emit_tap ? 15'sd0 : head_i;
+      result_head_q <= emit_tap ? 15'sd0 : head_q;
+      result_sequence_i <= sequence_i;
+      result_sequence_q <= sequence_q;
+    end
+  end
+
+  assign total_i = 20'(result_head_i) + 20'(result_sequence_i);
+  assign total_q = 20'(result_head_q) + 20'(result_sequence_q);
+  assign result_i = saturate14(total_i);
+  assign result_q = saturate14(total_q);
+
   // Residual write-back, one word or a single slot at the ends of the window
   logic        assembly_take;
   logic        even_slot_clk;
@@ -762,18 +844,18 @@ module ceq_canceller #(
   logic [27:0] even_slot;
   logic [27:0] odd_slot;
 
-  assign assembly_take = emit_cancel && (emit_position <= WINDOW_LAST);
+  assign assembly_take = result_valid && result_take && assembly_free;
 
   ceq_clock_gate u_even_slot_gate (
     .clk         (clk),
-    .enable      (assembly_take && !emit_odd),
+    .enable      (assembly_take && !result_odd),
     .test_enable (scan_mode),
     .gated_clk   (even_slot_clk)
   );
 
   ceq_clock_gate u_odd_slot_gate (
     .clk         (clk),
-    .enable      (assembly_take && emit_odd),
+    .enable      (assembly_take && result_odd),
     .test_enable (scan_mode),
     .gated_clk   (odd_slot_clk)
   );
@@ -803,13 +885,13 @@ module ceq_canceller #(
       write_slots <= '0;
     end else begin
       if (assembly_take) begin
-        write_word <= emit_word;
-        if (emit_odd) begin
-          write_slots <= {1'b1, (emit_position != cancel_first)};
+        write_word <= result_word;
+        if (result_odd) begin
+          write_slots <= {1'b1, !result_first};
           assembly_full <= 1'b1;
         end else begin
           write_slots <= 2'b01;
-          assembly_full <= (emit_position == WINDOW_LAST);
+          assembly_full <= result_window_last;
         end
       end else if (write_grant) begin
         assembly_full <= 1'b0;
@@ -826,8 +908,8 @@ module ceq_canceller #(
       stream_late_set <= 1'b0;
     end else begin
       cancel_done <= (phase == PHASE_CANCEL) && !cancel_done && (emit_position == cancel_last + 12'd1)
-                  && !assembly_full;
-      stream_done <= emit_tap && (tap_emit_index == 10'd1023);
+                  && !result_valid && !assembly_full;
+      stream_done <= result_valid && result_push && result_leave && (result_kind == KIND_TAP) && result_last;
       stream_late_set <= emit_body && head_late;
     end
   end
@@ -849,10 +931,8 @@ module ceq_canceller #(
   logic             port_next_valid;
   logic             restart_pending;
 
-  assign skid_push = emit_body || emit_tap;
-  assign skid_in = emit_tap
-                 ? {tap_emit_index == 10'd1023, KIND_TAP, result_q, result_i}
-                 : {emit_position == BODY_LAST, head_late ? KIND_LATE : KIND_BODY, result_q, result_i};
+  assign skid_push = result_valid && result_push && (skid_count != 2'd2);
+  assign skid_in = {result_last, result_kind, result_q, result_i};
   assign skid_head = skid_word[skid_read];
   assign skid_pop = (skid_count != '0) && (tfm_req_ready || !port_valid);
 

@@ -172,6 +172,8 @@ module ceq_tb;
   int prerelease_req = 0;
   int prerelease_body = 0;
   int restart_holdoff = 0;
+  int offer_expected = -1;
+  bit offer_checked = 1'b0;
   int script_errors = 0;
 
   // the specification's figures for the case, -1 where it leaves one open
@@ -487,6 +489,13 @@ module ceq_tb;
       if (tfm_req_valid && !req_held && position == 0 && markers_seen > body + 1) begin
         $display("[%0d] body %0d: first offered %0d cycles after the marker of guard %0d", cycle, body,
                  cycle - marker_cycle[body + 1], body + 1);
+        if (body == 0 && offer_expected >= 0) begin
+          offer_checked <= 1'b1;
+          if (cycle - marker_cycle[1] != longint'(offer_expected)) begin
+            monitor_error($sformatf("body 0 first offered %0d cycles after the marker of guard 1, the schedule gives %0d",
+                                    cycle - marker_cycle[1], offer_expected));
+          end
+        end
       end
       if (tfm_req_valid) begin
         if (req_held && req_word != req_held_word) begin
@@ -1898,6 +1907,8 @@ module ceq_tb;
     dmp_percent = 100;
     rsp_gaps = 1'b0;
     restart_holdoff = 0;
+    offer_expected = -1;
+    offer_checked = 1'b0;
     late_total = 0;
     case (name)
       "workload": begin
@@ -1915,6 +1926,10 @@ module ceq_tb;
         holdoff_cycles = name == "holdoff_margin" ? 7_800 : 8_400;
         if ($value$plusargs("holdoff_cycles=%d", holdoff_cycles)) $display("hold-off set to %0d cycles", holdoff_cycles);
         stream_late = name == "holdoff_past";
+
+        // The margin is measured from this start, so a body that is offered
+        // a cycle early or late means the schedule has moved.
+        if (name == "holdoff_margin") offer_expected = 43_898;
       end
       "stalls": begin
         part_cycles = 220_000;
@@ -1964,6 +1979,7 @@ module ceq_tb;
     if (name == "workload" && case_bodies < 3) script_error("the workload case has fewer than three bodies");
     if (case_name == "kept_cap") check_read(ADDR_STATUS, status_mem[0] | 32'h1, "KEPT_OVERFLOW");
     if (expect_overflow >= 0) check_overflow();
+    if (offer_expected >= 0 && !offer_checked) script_error("body 0 was never offered");
     if (case_name == "sfi_high" && kept_taps(0) != K_MAX - 1) script_error("sfi_high case does not send exactly K_MAX - 1 taps");
     if (case_name == "long_echo") begin
       found = 1'b0;

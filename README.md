@@ -42,7 +42,7 @@ name the run that made them; `runs/` has the records.
 | Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 78,023 synthesized cells with the estimator's second revision (63,721 with the first) | flow synthesis of the merge unit with group ranking |
 | Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 78,023 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis, `signoff_3` |
 | Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | `route_5`: 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um (5.18 mm2), 52.76%; with the second estimator the floorplan sizes a 2,897.28 by 1,931.58 um core and a die of 5.701 mm2, over the limit | `route_5` (`make` floorplan check), floorplan of the second estimator |
-| Frame cycles, worst bench run | at most 71,875 | 61,759 (`holdoff_past`, 8,400 cycles of hold-off) | bench on `f051f5d` |
+| Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | bench with the canceller's result stage |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
 | Coverage | 90% of lines and branches | pass | bench, coverage and mutants on `57959ff`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | pass | bench, coverage and mutants on `57959ff`, CI |
