@@ -85,7 +85,7 @@ which is the project's sign-off and which the project needs installed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage in `build/flow` |
 | `make xcheck` | four-state reset check in Icarus: no control output unknown after reset |
 | `make scan-check` | shift through all eight scan chains of the placed netlist |
-| `make review-cases` | the estimator against the true channel, for the open design-review items (fails today) |
+| `make review-cases` | the estimator (the model's second revision) against the true channel for the design-review cases; passes with four listed misses, each a stated limit of the plan, and fails if a listed miss starts to pass |
 | `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the base's final database (or the results in `CHECK_RESULTS`) |
 | `make wells` | the kit's NWell and nBuLay rules on the flow's own GDS, in place of the sign-off run's well deck (see below) |
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
@@ -94,8 +94,8 @@ which is the project's sign-off and which the project needs installed.
 | `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database, then `signoff run --record -j 8` on it (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: repairs on extracted parasitics, then an incremental route of the changed nets, into the variant `eco`; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`) |
 | `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
-| `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model and case changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
-| `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well and XOR check tests |
+| `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
+| `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, design-review cases, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well and XOR check tests |
 
 `build/` is kept out of the repository. A stage of the flow is rebuilt when
 the content of its sources changes (`flow/refresh.sh`).
