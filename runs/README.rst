@@ -227,3 +227,11 @@ OpenROAD reports it, macros included.
      - not routed
      - not routed
      - 2.827 (design area with macros), 49% before the tree
+   * - ``route_13`` (``route_10.rst``)
+     - eight-row history bands, first-estimator RTL with the four-cycle read; first global route ended with 6 overflows, stopped
+     - +0.11 after the tree
+     - 0.00 after the tree
+     - +0.05 after the tree
+     - 6 (GRT-0116, after 30 and after 60 rounds), at the mouth of a west channel
+     - not routed
+     -

@@ -95,3 +95,31 @@ rest.
 Not checked: whether the eight-row bands hold every cell of that channel
 (``route_12``), the routed timing of any of these changes, and the
 ``route_11`` read path, which needs a routed run.
+
+route_13: eight-row bands
+-------------------------
+
+``route_13`` took the flow of commit ``b82bcb3`` (eight-row bands in the
+history channel, root buffers every 200 um, the corrected SRAM clock lead)
+with the RTL of commit ``f8333b9`` (first estimator, four-cycle frame-buffer
+read, respin hooks), rebuilt as ``git checkout f8333b9 -- rtl model tests
+design.json`` on that commit. After the tree repair setup was +0.11 ns and
+hold +0.05 ns; ``make clock-report``'s checks on the tree database at the slow
+corner gave a register skew of 0.637 ns (over the 0.3 ns target) and SRAM
+leads of 0.44 to 0.54 ns.
+
+The first global route came within 6 overflows and a wirelength of 5.91 m
+(``route_9``: 5.83 m), so the bands now hold the history channel's cells. The
+6 overflows did not clear, after 30 rounds and again after 60::
+
+   Total          2770744        627219           22.64%             2 /  0 /  6
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All six lie at the mouth of the west channel between ``u_fb[2]`` and
+``u_fb[3]`` (x 698 to 785 um, y 749 to 792 um), on the nets of the west
+stack's read register (``u_framebuf/g_stack[0].picked[*]``, the channels'
+``held_data``) and the zone buffers. The placer put the 114 cells of that
+register 400 to 700 um away in the centre column (centroid at 1,285 by
+736 um), so all five west channels' read words converge on that mouth. The
+plan puts the register on the centre-column side of its stack between its
+channels' mouths, and no region holds it there yet. The run was stopped.
