@@ -200,7 +200,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Hysteresis
  ~~~~~~~~~~
-@@ -621,3 +623,120 @@
+@@ -621,3 +623,123 @@
  
  On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
  as zero, and ``KEPT`` reads 1 list entry instead of 2.
@@ -258,27 +258,30 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +timings. The crossing takes a write at the fifth ``clk`` edge after the
 +``apb_pclk`` edge that launches it (Sunbird-CEQ specification, section
 +Register crossing). At 12 cycles a sample the schedule is fixed from the
-+marker of guard k+1, and in this case the set follows that marker by 37,657
-+edges in frame 0 and 37,630 in frame 1 (``LONG_ECHO_SET_CYCLES``). We
-+measured both on the respin RTL with a copy of the bench that prints
-+``u_regs.long_echo_set``, and they were the same in all three attempts of
-+``reset_core``. An ``apb_pclk`` edge comes only every 2.3 ``clk`` cycles, so
-+the bench holds the marker of guard k+1 back by 0 to 5 cycles until an
-+``apb_pclk`` edge lies at least 0.3 ns inside the window that launches the
-+write in time. It then checks that the marker came at the predicted cycle,
-+that the write was launched at the planned ``apb_pclk`` edge and that the
-+fifth ``clk`` edge after it is the aimed one, and prints that edge. In the
-+probe copy ``u_regs.status_write`` and ``long_echo_set`` were high at the
-+same edge (94,467 in ``long_echo`` with seed 9).
++marker of guard k+1, and in this case the set follows that marker by 36,412
++edges in frame 0 and 36,411 in frame 1 (``LONG_ECHO_SET_CYCLES``), which is
++634 and 633 edges before the first offer of the body. We measured both on the
++respin RTL with a copy of the bench that prints ``u_regs.long_echo_set``, and
++they were the same in all three attempts of ``reset_core`` and in
++``long_echo`` with seeds 2 and 9. An ``apb_pclk`` edge comes only every 2.3
++``clk`` cycles, so the bench holds the marker of guard k+1 back by 0 to 5
++cycles until an ``apb_pclk`` edge lies at least 0.3 ns inside the window that
++launches the write in time. It then checks that the marker came at the
++predicted cycle, that the write was launched at the planned ``apb_pclk`` edge
++and that the fifth ``clk`` edge after it is the aimed one, and prints that
++edge. In the probe copy ``u_regs.status_write`` and ``long_echo_set`` were
++high at the same edge (93,221 in ``long_echo`` with seed 9).
 +
 +The offsets -1, 0 and +1 give set, set and clear. That pattern holds only if
 +the set lands on the measured edge and wins there. A clear that won would
 +read 0 at offset 0, a set one edge later would read 0x8 at offset +1, and one
-+edge earlier would read 0 at offset 0. Note that the two figures belong to
-+this RTL and not to the specification, which says only that the bit is set
-+before the first body sample of the frame is offered. A change of the
-+schedule moves them, and ``long_echo`` and ``reset_core`` then fail until
-+they are measured again.
++edge earlier would read 0 at offset 0. Note that the two figures are
++measured on the RTL and are not derived from the specification, which says
++only that the bit is set before the first body sample of the frame is
++offered. They must be measured again whenever the schedule moves, as it did
++when the merge pipeline was shortened and the canceller gained its result
++stage (the set then came 1,245 and 1,219 edges earlier). Until then
++``long_echo`` and ``reset_core`` fail.
 +
 +Each of these checks was seen to fail on a bad input, built from a changed
 +copy of the respin RTL or bench:
@@ -316,26 +319,27 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - 10 wait states with seeds 1 and 3. Seeds 2 and 9 give 11, which the
 +       check allows.
 +
-+In the sign-off run on the respin copy the twelve entries took 2,344,333
-+cycles. The hysteresis part takes 218,417 of them, about 10%, and the aimed
-+clears add a few cycles of marker hold. The sign-off tool reported 57 s and
-+62 s for the runs in two sign-offs on a shared machine, against 58 s before
++In the sign-off run on the respin copy the twelve entries took 2,325,868
++cycles. The hysteresis part takes 217,021 of them, about 9%, and the aimed
++clears add a few cycles of marker hold. The sign-off tool reported 52 s to
++67 s for the runs in three sign-offs on a shared machine, against 58 s before
 +these checks were added.
 diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
-@@ -25,6 +25,10 @@
+@@ -25,6 +25,11 @@
    localparam real SWEEP_STEP_NS = 4.0;
    localparam int HYSTERESIS_TAP = 200;
  
 +  // Edges from the accepted marker of guard k+1 to the LONG_ECHO set of frame k
-+  // in the long_echo case at 12 cycles a sample, measured on the respin RTL
-+  localparam int LONG_ECHO_SET_CYCLES [2] = '{37_657, 37_630};
++  // in the long_echo case at 12 cycles a sample. They are measured on the respin
++  // RTL and must be measured again whenever its schedule moves.
++  localparam int LONG_ECHO_SET_CYCLES [2] = '{36_412, 36_411};
 +
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLDOFF = 2;
-@@ -45,6 +49,7 @@
+@@ -45,6 +50,7 @@
    localparam logic [31:0] NOISE_RESET = 32'h0040_0000;
    localparam logic [1:0] KIND_RESTART = 2'd3;
    localparam logic [31:0] THR_MIN_SWEEP = 32'h0000_3FFF;
@@ -343,7 +347,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
  
    // ports
    logic clk = 1'b0;
-@@ -161,6 +166,8 @@
+@@ -161,6 +167,8 @@
    int feed_gap_span = 0;
    int feed_restart_req = 0;
    int feed_restart_line = 0;
@@ -352,7 +356,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    int inject_req = 0;
    logic [24:0] inject_word = '0;
    int ready_mode = READY_ALWAYS;
-@@ -210,6 +217,7 @@
+@@ -210,6 +218,7 @@
    int bodies_done = 0;
    int markers_seen = 0;
    int captured_upto = -1;
@@ -360,7 +364,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    longint marker_cycle [MAX_FRAMES];
    int frame_cycles_max = 0;
    bit req_held = 1'b0;
-@@ -268,9 +276,11 @@
+@@ -268,9 +277,11 @@
  
    // At the nominal rate 4,725 samples take exactly 71,875 cycles (15 or 16 apart).
    function automatic int next_gap(input int acc, input int line);
@@ -375,7 +379,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    endfunction
  
    // sample feeder, engine and demapper drive
-@@ -450,7 +460,10 @@
+@@ -450,7 +461,10 @@
        end
  
        // frame-start markers
@@ -387,7 +391,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
        if (smp_valid && smp_frame_start && smp_line >= 0 && smp_line % FRAME_LEN == 0) begin
          marker_cycle[smp_line / FRAME_LEN] <= cycle;
          markers_seen <= smp_line / FRAME_LEN + 1;
-@@ -1447,6 +1460,8 @@
+@@ -1447,6 +1461,8 @@
      dropped_before = pairs_dropped;
      core_reset_in_traffic(writes);
      expect_restart(restarts_before, dropped_before, 1'b1);
@@ -396,7 +400,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
  
      // Odd count, reset in the stream of body 1 once the engine holds about
      // 2,000 of its samples. The marker of guard 2 is in by then, so any
-@@ -1465,6 +1480,7 @@
+@@ -1465,6 +1481,7 @@
        apb_write(ADDR_CONFIG, 32'h0000_0135);
        writes += 1;
      end
@@ -404,7 +408,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
      `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 2000)
      if (range_current >= ranges_total) script_error("no pair is in flight at the core reset in body 1");
      $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
-@@ -1545,6 +1561,153 @@
+@@ -1545,6 +1562,153 @@
      run_bodies(1, 1'b0);
    endtask
  
@@ -558,7 +562,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    task automatic pulse_core_reset();
      #(real'($urandom % 8000) / 1000.0);
      rst_n = 1'b0;
-@@ -1978,6 +2141,7 @@
+@@ -1978,6 +2142,7 @@
      else if (name == "reset_apb") test_reset_apb(stream_case);
      else if (name == "collide") test_collide();
      else if (name == "reset_sweep") test_reset_sweep();
