@@ -28,9 +28,11 @@ in `signoff/pending` with its figure. Two items are faults of the command,
 each with a check of the project's own in its place (see "Sign-off gaps"
 below). Since then the global-route hold repair at the history SRAM inputs
 has been cured by placing the registers that drive them beside their pins,
-the SRAMs stand 2 um apart, and the scan chains end at their ports, but the
-runs with those changes (`route_10`, `route_11`) overfilled the history
-channel and stopped at global route (`runs/route_10.rst`). The figures below
+the SRAMs stand 2 um apart, and the scan chains end at their ports. The runs
+with those changes overfilled the history channel (`route_10`, `route_11`),
+and with deeper pin bands there (`route_13`) global route stopped with 6
+overflows at the mouth of a west channel, where the new west-stack read
+register draws its channels' words (`runs/route_10.rst`). The figures below
 name the run that made them; `runs/` has the records.
 
 ## Targets and results
