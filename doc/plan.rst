@@ -348,17 +348,60 @@ The pair weights are applied to the sum ``s = a + b`` and the difference
 and twice the B sum is ``2,875 s - 7,119 d``, so each rail needs two
 constant products a cycle instead of four. With ``2,875 = 23 * 125`` and
 ``7,119 = 63 * 113`` they take seven adders, and the rounding constant
-becomes 4,096 with a shift of 13. The pair path has two register stages, one
-after the sum and difference and one after the products.
+becomes 4,096 with a shift of 13.
+
+The pair path is split so that no stage needs more than about 6 ns of logic
+at the slow corner. The lane of the next drain cycle and the slot of the next
+replay cycle are known a cycle early, so the pair buffer is read a cycle ahead
+into a register, and its 24:1 select of 32 bits stays out of the adders. Only
+bits 13 and up of the two sums are used, so stage 2 keeps the upper parts of
+the two products and reduces their low 13 bits to a carry for the A sum and a
+borrow for the B sum. The sums are finished and saturated in the cycle after,
+ahead of the output register and the buffer write. With ``t`` the cycle in
+which lane ``j`` of the B pass arrives, the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registers (flops)
+   * - ``t - 1``
+     - buffer read at the next lane or replay slot
+     - ``read_tap`` (32)
+   * - ``t``
+     - ``23 s`` and ``63 d``
+     - ``sum_23``, ``difference_63`` (90)
+   * - ``t + 1``
+     - ``125 (23 s) + 4,096`` and ``113 (63 d)``, upper parts, low carry and
+       borrow
+     - ``sum_high``, ``difference_high``, ``low_carry``, ``low_borrow`` (70)
+   * - ``t + 2``
+     - A and B sums, saturation
+     - output register, buffer slot ``j``
+
+The A result thus reaches the merge on ``tap_valid`` three cycles after the B
+tap, as before the split. No slot may be written in the cycle before its
+read is used, and assertions in the RTL check that every read taken a cycle
+ahead finds what a direct read would.
 
 The six chain outputs go through a serial path instead. It forms each output
-as a sum over the 13 weight bits, one bit a cycle from the top, of
-``wn n - wm m + wf f`` on one rail (negated for the middle output), and adds
-the rounding 2,048 as a carry where the total is still even. The path starts
-when the A pass of pair 0 has drained ``c[0]`` and ``c[1]``, reads the held
-taps and buffer slots 0 and 1, and takes 2 chains x 2 rails x 3 outputs x 13
-= 156 cycles. The B pass of pair 0 drains about 270 cycles later, and an
-assertion in the RTL checks that the path is idle by then. The results
+as a sum over the 13 weight bits, one bit a cycle from the bottom, of
+``wn n - wm m + wf f`` on one rail (negated for the middle output). The term
+is registered, and a cycle later it is added to a partial sum, which is then
+halved by an arithmetic shift. The shift floors, and flooring twice in a row
+gives the same as flooring once by the product, so after the step of bit
+``k`` the partial sum is the floor of the sum so far over ``2^(k+1)``. It fits
+18 bits, where a total built from the top needs 30. The rounding 2,048 goes
+in with bit 11, and the step of bit 12 adds without halving, which leaves
+``(sum + 2,048) >>> 12``. For example, a near tap of 1,000 alone gives the
+terms 1,000 at the set bits 0, 1, 7, 10 and 12 of 5,251, and the path ends
+at 1,282, the floor of 5,253,048 / 4,096. The path starts when the A pass of
+pair 0 has drained ``c[0]`` and ``c[1]``, reads the held taps and buffer
+slots 0 and 1, and takes 2 chains x 2 rails x 3 outputs x 13 = 156 steps,
+with the last result written a cycle after the last step. The B pass of
+pair 0 drains about 270 cycles later, and an assertion in the RTL checks that
+the path is idle by then. The results
 replace the raw taps: the middle result in buffer slot ``j`` (replayed with
 the B results), the near result in the held register of 1,022 (merged in
 place of the A result of lane ``j``) and the far result in the held register

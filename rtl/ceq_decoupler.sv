@@ -35,7 +35,7 @@ module ceq_decoupler (
   localparam logic [4:0] PAIR_LAST_MERGED = 5'(SEQ_LEN - (PAIRS - 1) * LANES);
 
   // Chain weights in steps of 1/4,096 of the near, middle and far tap, indexed by the output
-  // (0 near, 1 middle, 2 far) and taken a bit a cycle from the top
+  // (0 near, 1 middle, 2 far) and taken a bit a cycle from the bottom
   localparam int WEIGHT_BITS = 13;
   localparam logic [3*WEIGHT_BITS-1:0] NEAR_WEIGHT = {13'd1155, 13'd2721, 13'd5251};
   localparam logic [3*WEIGHT_BITS-1:0] MIDDLE_WEIGHT = {13'd2721, 13'd6407, 13'd2721};
@@ -117,23 +117,41 @@ module ceq_decoupler (
   logic [1:0][1:0][15:0]       held_middle;
   logic [1:0][1:0][15:0]       held_far;
   logic [1:0][15:0]            drain_tap;
-  logic [4:0]                  read_slot;
+  logic [4:0]                  lane_next;
+  logic [4:0]                  read_slot_next;
+  logic                        read_clock;
   logic [1:0][15:0]            read_tap;
 
   assign drain_tap[0] = in_i;
   assign drain_tap[1] = in_q;
 
-  // The B drain and the replay never overlap, so they share one read port
-  logic replay_active;
+  // The B drain and the replay never overlap, so they share one read port. We read it a cycle
+  // ahead, at the lane or replay slot of the next cycle, to keep the 24:1 select out of the pair
+  // adders. A slot written in that cycle would be read stale, which assertions after the replay
+  // rule out.
+  logic       replay_active;
+  logic       replay_active_next;
   logic [4:0] replay_slot;
+  logic [4:0] replay_slot_next;
 
-  assign read_slot = replay_active ? replay_slot : lane;
-  assign read_tap = pair_buffer[read_slot];
+  assign lane_next = in_valid ? lane + 5'd1 : 5'd0;
+  assign read_slot_next = replay_active_next ? replay_slot_next : lane_next;
 
-  // Pair stage 1: sum and difference of the A and B taps
+  ceq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (second),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_tap <= pair_buffer[read_slot_next];
+  end
+
+  // Pair stage 1: 23 s and 63 d, with s = a + b and d = a - b of the A and B taps
   logic                    sum_clock;
-  logic [1:0][16:0]        pair_sum;
-  logic [1:0][16:0]        pair_difference;
+  logic [1:0][21:0]        sum_23;
+  logic [1:0][22:0]        difference_63;
   logic [4:0]              sum_lane;
   logic                    sum_valid;
   logic                    sum_chain;
@@ -147,16 +165,27 @@ module ceq_decoupler (
 
   always_ff @(posedge sum_clock) begin
     for (int rail = 0; rail < 2; rail++) begin
-      pair_sum[rail] <= 17'($signed(read_tap[rail])) + 17'($signed(drain_tap[rail]));
-      pair_difference[rail] <= 17'($signed(read_tap[rail])) - 17'($signed(drain_tap[rail]));
+      logic signed [21:0] sum;
+      logic signed [22:0] difference;
+
+      sum = 22'($signed(read_tap[rail])) + 22'($signed(drain_tap[rail]));
+      difference = 23'($signed(read_tap[rail])) - 23'($signed(drain_tap[rail]));
+      sum_23[rail] <= (sum <<< 4) + (sum <<< 3) - sum;
+      difference_63[rail] <= (difference <<< 6) - difference;
     end
     sum_lane <= lane;
     sum_chain <= chain;
   end
 
-  // Pair stage 2: with s = a + b and d = a - b, twice the A sum is 2875 s + 7119 d and twice the
-  // B sum is 2875 s - 7119 d. The factors are 23 * 125 and 63 * 113, four and three adders.
+  // Pair stage 2: twice the A sum is 2875 s + 7119 d and twice the B sum is 2875 s - 7119 d, with
+  // 2875 = 23 * 125 and 7119 = 63 * 113. Only bits 13 and up of the sums are kept, so the stage
+  // stores the upper parts of the two products with the carry and borrow of their low 13 bits,
+  // and the sums are finished in stage 3.
   logic                    product_clock;
+  logic [1:0][15:0]        sum_high;
+  logic [1:0][16:0]        difference_high;
+  logic [1:0]              low_carry;
+  logic [1:0]              low_borrow;
   logic [1:0][17:0]        result_a_wide;
   logic [1:0][17:0]        result_b_wide;
   logic [1:0][15:0]        result_a;
@@ -175,23 +204,22 @@ module ceq_decoupler (
 
   always_ff @(posedge product_clock) begin
     for (int rail = 0; rail < 2; rail++) begin
-      logic signed [21:0] sum_23;
+      logic signed [28:0] sum;
+      logic signed [29:0] difference;
       logic signed [28:0] sum_2875;
-      logic signed [22:0] difference_63;
       logic signed [29:0] difference_7119;
-      logic signed [30:0] total_a;
-      logic signed [30:0] total_b;
+      logic        [13:0] low_sum;
 
-      sum_23 = (22'($signed(pair_sum[rail])) <<< 4) + (22'($signed(pair_sum[rail])) <<< 3)
-             - 22'($signed(pair_sum[rail]));
-      sum_2875 = (29'(sum_23) <<< 7) - (29'(sum_23) <<< 2) + 29'(sum_23);
-      difference_63 = (23'($signed(pair_difference[rail])) <<< 6) - 23'($signed(pair_difference[rail]));
-      difference_7119 = (30'(difference_63) <<< 7) - (30'(difference_63) <<< 4) + 30'(difference_63);
+      sum = 29'($signed(sum_23[rail]));
+      difference = 30'($signed(difference_63[rail]));
+      sum_2875 = (sum <<< 7) - (sum <<< 2) + sum + 29'sd4096;
+      difference_7119 = (difference <<< 7) - (difference <<< 4) + difference;
 
-      total_a = 31'(sum_2875) + 31'(difference_7119) + 31'sd4096;
-      total_b = 31'(sum_2875) - 31'(difference_7119) + 31'sd4096;
-      result_a_wide[rail] <= total_a[30:13];
-      result_b_wide[rail] <= total_b[30:13];
+      sum_high[rail] <= sum_2875[28:13];
+      difference_high[rail] <= difference_7119[29:13];
+      low_sum = 14'(sum_2875[12:0]) + 14'(difference_7119[12:0]);
+      low_carry[rail] <= low_sum[13];
+      low_borrow[rail] <= sum_2875[12:0] < difference_7119[12:0];
     end
     result_lane <= sum_lane;
     result_chain <= sum_chain;
@@ -207,15 +235,20 @@ module ceq_decoupler (
     end
   end
 
+  // Pair stage 3: sums and saturation
   for (genvar rail = 0; rail < 2; rail++) begin : g_saturate
+    assign result_a_wide[rail] = 18'($signed(sum_high[rail])) + 18'($signed(difference_high[rail]))
+                               + 18'(low_carry[rail]);
+    assign result_b_wide[rail] = 18'($signed(sum_high[rail])) - 18'($signed(difference_high[rail]))
+                               - 18'(low_borrow[rail]);
     assign result_a[rail] = saturate16(result_a_wide[rail]);
     assign result_b[rail] = saturate16(result_b_wide[rail]);
   end
 
-  // Chains, on a serial path: each output is a Horner sum over the 13 weight bits of
-  // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle, the three outputs of one rail before the
-  // other rail. The middle output takes -t.
-  // Pair 0 starts it as its A pass drains taps 0 and 1, and it needs 156 cycles, well inside the
+  // Chains, on a serial path: each output is a sum over the 13 weight bits of
+  // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle from the bottom, the three outputs of one rail
+  // before the other rail. The middle output takes -t.
+  // Pair 0 starts it as its A pass drains taps 0 and 1, and it needs 157 cycles, well inside the
   // B pass of pair 0 that must find its results.
   logic                    chain_start;
   logic                    chain_clock;
@@ -225,8 +258,6 @@ module ceq_decoupler (
   logic                    chain_rail;
   logic [3:0]              chain_step;
   logic                    chain_last_step;
-  logic                    chain_done;
-  logic                    chain_write;
   logic [1:0][15:0]        chain_near_tap;
   logic [1:0][15:0]        chain_middle_tap;
   logic [1:0][15:0]        chain_far_tap;
@@ -234,10 +265,6 @@ module ceq_decoupler (
   logic signed [15:0]      chain_middle;
   logic signed [15:0]      chain_far;
   logic signed [17:0]      chain_term;
-  logic signed [29:0]      chain_total;
-  logic signed [29:0]      chain_total_next;
-  logic signed [15:0]      chain_result;
-  logic [1:0][15:0]        chain_results;
   logic [WEIGHT_BITS-1:0]  weight_near;
   logic [WEIGHT_BITS-1:0]  weight_middle;
   logic [WEIGHT_BITS-1:0]  weight_far;
@@ -245,38 +272,6 @@ module ceq_decoupler (
 
   assign chain_start = second & in_valid & ~pass_b & pair_first & (lane == 5'd1);
   assign chain_last_step = chain_step == 4'(WEIGHT_BITS - 1);
-  assign chain_done = chain_busy & chain_last_step;
-  assign chain_write = chain_done & (chain_output == 2'd2);
-
-  assign chain_near_tap = pair_buffer[chain_number];
-  assign chain_middle_tap = held_middle[chain_number];
-  assign chain_far_tap = held_far[chain_number];
-  assign chain_near = chain_near_tap[chain_rail];
-  assign chain_middle = chain_middle_tap[chain_rail];
-  assign chain_far = chain_far_tap[chain_rail];
-
-  assign weight_bit = 4'(WEIGHT_BITS - 1) - chain_step;
-  assign weight_near = NEAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
-  assign weight_middle = MIDDLE_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
-  assign weight_far = FAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
-
-  assign chain_term = (weight_near[weight_bit] ? 18'(chain_near) : 18'sd0)
-                    - (weight_middle[weight_bit] ? 18'(chain_middle) : 18'sd0)
-                    + (weight_far[weight_bit] ? 18'(chain_far) : 18'sd0);
-
-  // The rounding 2^11 goes in as bit 0 after the second step, where the total is even anyway.
-  always_comb begin
-    logic signed [29:0] doubled;
-    doubled = (chain_step == 4'd0) ? 30'sd0 : {chain_total[28:0], chain_step == 4'd1};
-    chain_total_next = (chain_output == 2'd1) ? doubled - 30'(chain_term) : doubled + 30'(chain_term);
-    if ($signed(chain_total_next[29:12]) > 18'sd32767) begin
-      chain_result = 16'sh7fff;
-    end else if ($signed(chain_total_next[29:12]) < -18'sd32768) begin
-      chain_result = 16'sh8000;
-    end else begin
-      chain_result = chain_total_next[27:12];
-    end
-  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -306,23 +301,90 @@ module ceq_decoupler (
     end
   end
 
+  // Chain term
+  assign chain_near_tap = pair_buffer[chain_number];
+  assign chain_middle_tap = held_middle[chain_number];
+  assign chain_far_tap = held_far[chain_number];
+  assign chain_near = chain_near_tap[chain_rail];
+  assign chain_middle = chain_middle_tap[chain_rail];
+  assign chain_far = chain_far_tap[chain_rail];
+
+  assign weight_bit = chain_step;
+  assign weight_near = NEAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+  assign weight_middle = MIDDLE_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+  assign weight_far = FAR_WEIGHT[chain_output * WEIGHT_BITS +: WEIGHT_BITS];
+
+  // Chain accumulate, a cycle behind the term
+  logic                    accumulate_first;
+  logic                    accumulate_round;
+  logic                    accumulate_negate;
+  logic                    accumulate_number;
+  logic                    accumulate_rail;
+  logic                    accumulate_done;
+  logic                    accumulate_write;
+  logic signed [18:0]      accumulate_sum;
+  logic signed [17:0]      chain_partial;
+  logic signed [15:0]      chain_result;
+  logic [1:0][15:0]        chain_results;
+
   ceq_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (chain_busy),
+    .enable      (chain_busy | accumulate_done),
     .test_enable (scan_mode),
     .gated_clk   (chain_clock)
   );
 
   always_ff @(posedge chain_clock) begin
-    chain_total <= chain_total_next;
-    if (chain_done) begin
+    chain_term <= (weight_near[weight_bit] ? 18'(chain_near) : 18'sd0)
+                - (weight_middle[weight_bit] ? 18'(chain_middle) : 18'sd0)
+                + (weight_far[weight_bit] ? 18'(chain_far) : 18'sd0);
+    accumulate_first <= chain_step == 4'd0;
+    accumulate_round <= chain_step == 4'd11;
+    accumulate_negate <= chain_output == 2'd1;
+    accumulate_number <= chain_number;
+    accumulate_rail <= chain_rail;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      accumulate_done <= 1'b0;
+      accumulate_write <= 1'b0;
+    end else begin
+      accumulate_done <= chain_busy & chain_last_step;
+      accumulate_write <= chain_busy & chain_last_step & (chain_output == 2'd2);
+    end
+  end
+
+  // Each step adds its term to the partial sum and halves it with an arithmetic shift, which
+  // floors, so the partial sum fits 18 bits. The last step adds without halving and leaves
+  // floor(total / 4096). The rounding 2^11 goes in with weight bit 11.
+  always_comb begin
+    accumulate_sum = accumulate_first ? 19'sd0 : 19'(chain_partial);
+    if (accumulate_negate) begin
+      accumulate_sum = accumulate_sum - 19'(chain_term);
+    end else begin
+      accumulate_sum = accumulate_sum + 19'(chain_term);
+    end
+    accumulate_sum = accumulate_sum + 19'(accumulate_round);
+    if (accumulate_sum > 19'sd32767) begin
+      chain_result = 16'sh7fff;
+    end else if (accumulate_sum < -19'sd32768) begin
+      chain_result = 16'sh8000;
+    end else begin
+      chain_result = accumulate_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge chain_clock) begin
+    chain_partial <= accumulate_sum[18:1];
+    if (accumulate_done) begin
       chain_results <= {chain_results[0], chain_result};
     end
   end
 
   // The chain results of pair 0 must be in place before its B pass drains lanes 0 and 1
   always @(posedge clk) begin
-    assert (!(decouple && chain && chain_busy));
+    assert (!(decouple && chain && (chain_busy || accumulate_done)));
   end
 
   // Buffer slots: raw A taps, B results, and the middle chain results in slots 0 and 1. Only one
@@ -331,7 +393,7 @@ module ceq_decoupler (
   logic [1:0][15:0] write_tap;
 
   assign write_tap = result_valid ? result_b
-                   : chain_write ? {2{chain_results[0]}}
+                   : accumulate_write ? {2{chain_results[0]}}
                    : drain_tap;
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_buffer
@@ -347,7 +409,8 @@ module ceq_decoupler (
         ceq_clock_gate u_slot_gate (
           .clk         (clk),
           .enable      (raw_write | result_write
-                      | (chain_write & (chain_number == 1'(slot)) & (chain_rail == 1'(rail)))),
+                      | (accumulate_write & (accumulate_number == 1'(slot))
+                         & (accumulate_rail == 1'(rail)))),
           .test_enable (scan_mode),
           .gated_clk   (slot_clock)
         );
@@ -377,14 +440,14 @@ module ceq_decoupler (
 
     assign middle_raw = hold_middle & (lane[0] == 1'(held + 1));
     assign far_raw = hold_far & (lane[0] == 1'(held + 1));
-    assign result_write = chain_write & (chain_number == 1'(held));
+    assign result_write = accumulate_write & (accumulate_number == 1'(held));
 
     for (genvar rail = 0; rail < 2; rail++) begin : g_rail
       logic middle_clock;
       logic far_clock;
       logic rail_write;
 
-      assign rail_write = result_write & (chain_rail == 1'(rail));
+      assign rail_write = result_write & (accumulate_rail == 1'(rail));
 
       ceq_clock_gate u_middle_gate (
         .clk         (clk),
@@ -419,9 +482,25 @@ module ceq_decoupler (
   logic       replay_issue;
   logic       replay_from_held;
   logic [1:0] drain_delay;
+  logic       replay_ready;
 
   assign replay_from_held = replay_chain & (replay_slot >= replay_count);
   assign replay_issue = replay_active & ~replay_gap;
+  assign replay_ready = replay_pending & merge_clear & ~tap_valid;
+
+  always_comb begin
+    replay_active_next = replay_active;
+    replay_slot_next = replay_slot;
+    if (!drain_delay[1]) begin
+      if (replay_ready) begin
+        replay_active_next = 1'b1;
+        replay_slot_next = '0;
+      end else if (replay_issue) begin
+        replay_slot_next = replay_slot + 5'd1;
+        replay_active_next = replay_slot_next != replay_count + (replay_chain ? 5'd2 : 5'd0);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -438,21 +517,21 @@ module ceq_decoupler (
         replay_pending <= 1'b1;
         replay_count <= pair_last_held ? PAIR_LAST_MERGED : 5'(LANES);
         replay_chain <= pair_first_held;
-      end else if (replay_pending && merge_clear && !tap_valid) begin
+      end else if (replay_ready) begin
         replay_pending <= 1'b0;
-        replay_active <= 1'b1;
         replay_gap <= 1'b0;
-        replay_slot <= '0;
       end else if (replay_active) begin
         replay_gap <= ~replay_gap;
-        if (replay_issue) begin
-          replay_slot <= replay_slot + 5'd1;
-          if (replay_slot + 5'd1 == replay_count + (replay_chain ? 5'd2 : 5'd0)) begin
-            replay_active <= 1'b0;
-          end
-        end
       end
+      replay_active <= replay_active_next;
+      replay_slot <= replay_slot_next;
     end
+  end
+
+  // Reads taken a cycle ahead
+  always @(posedge clk) begin
+    assert (!decouple || read_tap == pair_buffer[lane]);
+    assert (!(replay_issue && !replay_from_held) || read_tap == pair_buffer[replay_slot]);
   end
 
   // Output register to the merge unit
