@@ -24,6 +24,15 @@ module ceq_tb;
   localparam int SWEEP_STEPS = 61;
   localparam real SWEEP_STEP_NS = 4.0;
 
+  // The throttled engine refuses 12 edges and then takes a window of 1 to 8
+  // edges, the windows in turn. A window asks for at most the eight taps that
+  // the block holds and 12 edges refill them, so every ready edge must move a
+  // tap. Then 28 rounds of windows move 1,008 taps in 3,696 edges, and windows
+  // 1 to 5 and one edge of window 6 move the last 16 in 88.
+  localparam int THROTTLE_REFUSED = 12;
+  localparam int THROTTLE_WINDOWS = 8;
+  localparam int THROTTLE_EDGES = 3_784;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLDOFF = 2;
@@ -174,6 +183,8 @@ module ceq_tb;
   int restart_holdoff = 0;
   int offer_expected = -1;
   bit offer_checked = 1'b0;
+  int throttle_body = -1;
+  bit throttle_checked = 1'b0;
   int script_errors = 0;
 
   // the specification's figures for the case, -1 where it leaves one open
@@ -211,6 +222,9 @@ module ceq_tb;
   int captured_upto = -1;
   longint marker_cycle [MAX_FRAMES];
   int frame_cycles_max = 0;
+  int throttle_edges = 0;
+  int throttle_idle = 0;
+  int throttle_first_idle = -1;
   bit req_held = 1'b0;
   logic [30:0] req_held_word = '0;
   int range_start [MAX_RANGES];
@@ -253,6 +267,8 @@ module ceq_tb;
   int holdoff_left = 0;
   bit holdoff_started = 1'b0;
   int ready_burst = 0;
+  int throttle_count = 0;
+  int throttle_window = 1;
   int dmp_burst = 0;
   logic rsp_ready_before = 1'b0;
   int run_edges = 0;
@@ -260,6 +276,11 @@ module ceq_tb;
   // APB monitor state
   int pclk_reset_edges = 0;
   int apb_monitor_errors = 0;
+
+  // taps of the chosen body, after its last sample has moved
+  logic tap_throttle;
+  assign tap_throttle = throttle_body >= 0 && !restart_due && req_count / WORDS_PER_BODY == throttle_body
+                        && req_count % WORDS_PER_BODY >= BODY_LEN;
 
   // Script waits poll every eight cycles. An event control on each condition
   // would be evaluated at every time step and slows the simulation by half.
@@ -309,7 +330,20 @@ module ceq_tb;
     end
 
     // request ready, with the restart taken at once unless held off
-    if (restart_due && restart_wait > 0) begin
+    if (!tap_throttle) begin
+      throttle_count <= 0;
+      throttle_window <= 1;
+    end
+    if (tap_throttle) begin
+      if (throttle_count < THROTTLE_REFUSED + throttle_window) begin
+        tfm_req_ready <= throttle_count >= THROTTLE_REFUSED;
+        throttle_count <= throttle_count + 1;
+      end else begin
+        tfm_req_ready <= 1'b0;
+        throttle_count <= 1;
+        throttle_window <= throttle_window % THROTTLE_WINDOWS + 1;
+      end
+    end else if (restart_due && restart_wait > 0) begin
       tfm_req_ready <= 1'b0;
     end else if (ready_mode == READY_ALWAYS || (ready_mode == READY_HOLDOFF && tfm_req_valid && tfm_req_kind == KIND_RESTART)) begin
       tfm_req_ready <= 1'b1;
@@ -460,6 +494,15 @@ module ceq_tb;
       position = req_count % WORDS_PER_BODY;
       body = req_count / WORDS_PER_BODY;
 
+      // A throttled engine must find a tap at every ready edge.
+      if (tap_throttle) begin
+        throttle_edges <= throttle_edges + 1;
+        if (tfm_req_ready && !tfm_req_valid) begin
+          throttle_idle <= throttle_idle + 1;
+          if (throttle_first_idle < 0) throttle_first_idle <= position - BODY_LEN;
+        end
+      end
+
       // The first word offered after every core reset must be one restart,
       // offered from the fourth edge after rst_n rises, and no other word may
       // use kind 3. A missing restart is reported once.
@@ -561,6 +604,19 @@ module ceq_tb;
               late_run_seen <= 1'b0;
               late_run_over <= 1'b0;
               bodies_done <= body + 1;
+              if (body == throttle_body) begin
+                throttle_checked <= 1'b1;
+                $display("[%0d] body %0d: taps took %0d edges against the throttled engine, %0d ready edges without a tap",
+                         cycle, body, throttle_edges + 1, throttle_idle);
+                if (throttle_idle != 0) begin
+                  monitor_error($sformatf("body %0d: %0d ready edges of the throttled engine found no tap, the first before tap %0d",
+                                          body, throttle_idle, throttle_first_idle));
+                end
+                if (throttle_edges + 1 != THROTTLE_EDGES) begin
+                  monitor_error($sformatf("body %0d taps took %0d edges against the throttled engine, every ready edge moving a tap gives %0d",
+                                          body, throttle_edges + 1, THROTTLE_EDGES));
+                end
+              end
               if (body + 1 < MAX_FRAMES && markers_seen > body + 1) begin
                 fc = int'(cycle - marker_cycle[body + 1]);
                 if (fc > frame_cycles_max) frame_cycles_max <= fc;
@@ -1909,6 +1965,11 @@ module ceq_tb;
     restart_holdoff = 0;
     offer_expected = -1;
     offer_checked = 1'b0;
+    throttle_body = -1;
+    throttle_checked = 1'b0;
+    throttle_edges = 0;
+    throttle_idle = 0;
+    throttle_first_idle = -1;
     late_total = 0;
     case (name)
       "workload": begin
@@ -1941,6 +2002,10 @@ module ceq_tb;
         dmp_mode = READY_RANDOM;
         dmp_percent = 80;
         rsp_gaps = 1'b1;
+
+        // Body 0's taps meet a slower engine in windows, so a stage that
+        // costs throughput shows. Body 1 keeps the random stalls.
+        throttle_body = 0;
       end
       "reset_core": begin
         part_cycles = 360_000;
@@ -1980,6 +2045,7 @@ module ceq_tb;
     if (case_name == "kept_cap") check_read(ADDR_STATUS, status_mem[0] | 32'h1, "KEPT_OVERFLOW");
     if (expect_overflow >= 0) check_overflow();
     if (offer_expected >= 0 && !offer_checked) script_error("body 0 was never offered");
+    if (throttle_body >= 0 && !throttle_checked) script_error($sformatf("the taps of body %0d never met the throttled engine", throttle_body));
     if (case_name == "sfi_high" && kept_taps(0) != K_MAX - 1) script_error("sfi_high case does not send exactly K_MAX - 1 taps");
     if (case_name == "long_echo") begin
       found = 1'b0;
