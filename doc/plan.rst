@@ -463,27 +463,30 @@ of the store and is cancelled in the body through the index list.
 
 The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
 ``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
-``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, a sweep of one entry a
-cycle drops the entries below it and moves the others down, so the ``K1``
-valid entries stay in slots 0 to ``K1 - 1``, which cancel 1, cancel 2 and the
-restore read in order. Iteration 2
+``v1 = sat12(a)`` on each rail. The store is kept in this order, strongest
+first. Once ``T_f`` is known, a sweep of one entry a cycle counts the entries
+at or over it, which form a prefix of the store, so the ``K1`` valid entries
+stay in slots 0 to ``K1 - 1``, which cancel 1, cancel 2 and the restore read
+in order. A count alone would do, but the sweep still reads every stored
+entry, one a cycle, because the schedule above is built on its length.
+Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
 zero, and keeps the 32 kept taps of largest ``mag`` in the index list by the
 same rule (``K2`` entries). The store and the list share one bank of
 magnitudes, because they are never built at once.
 
-The ranking needs the weakest entry (smallest ``mag``, and of equal ``mag``
-the higher index) whenever a kept tap arrives at a full store or list. Only
-the entry that is written changes, so the entries are split into four groups
-of eight, and each group keeps its weakest entry (key and slot, 120 flops in
-all) in a register. As a tap is written into a group, the group's weakest is
-found again in the same cycle over its seven other entries and the new tap,
-and the weakest of all is the weakest of the four group registers. An entry
-that is being replaced, or not written yet, is taken out of the search by
-setting the top two bits of its key, which no ``mag`` reaches. Outside a
-merge pass the same search reads one entry, with every other entry of its
-group taken out. The prune sweep reads the magnitudes this way, and so does
-the index list's read port.
+The bank is a sorted insertion array. The key of a tap is ``mag`` over its
+inverted index, so that of equal ``mag`` the lower index ranks higher, and
+no two keys are equal. Each entry compares the key of the arriving tap with
+its own key, all 32 in the same cycle. A kept tap is written at the first
+entry that it outranks, and every filled entry below moves down one place.
+An entry not written yet counts as weaker than any key. In a full bank the
+last entry, the weakest, falls out, and a tap under every entry is refused.
+For example, with entries of ``mag`` 900, 700 and 400, a tap of ``mag`` 500
+is written into the third entry and the 400 moves to the fourth. The prune
+puts ``T_f`` over a zero index on the same comparators, and an entry passes
+when that key does not outrank it. The index list and the store are read
+through 32-way multiplexers.
 
 In either iteration more than 32 taps at or over the iteration's threshold
 (``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
@@ -766,8 +769,7 @@ macro's pin channel with no logic ahead of it, because the clock-to-output
 of about 6.5 ns at the slow corner leaves about 1.2 ns. No macro is reset.
 The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
 1,088 flops), the index list (32 entries of 10 bits, 320 flops), their shared
-bank of magnitudes (32 of 17 bits, 544 flops), the group minima of the
-ranking (120 flops), the pair buffer of
+bank of magnitudes (32 of 17 bits, 544 flops), the pair buffer of
 iteration 2 (24 taps of two 16-bit values, 768 flops) and its four held chain
 taps (128 flops) are flip-flops.
 

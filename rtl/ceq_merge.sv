@@ -59,10 +59,6 @@ module ceq_merge #(
   localparam int STAGES = 7;
   localparam int LAST = STAGES - 1;
   localparam int SLOT_BITS = $clog2(K_MAX);
-  localparam int GROUPS = 4;
-  localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int MEMBERS = K_MAX / GROUPS;
-  localparam int MEMBER_BITS = $clog2(MEMBERS);
   localparam logic [9:0] TAP_LAST = 10'd1023;
   localparam int PEAK_SHIFT = 4;
   localparam int KEEP_SHIFT = 5;
@@ -105,6 +101,7 @@ module ceq_merge #(
   logic                    threshold_known;
   logic [13:0]             threshold_value;
   logic [26:0]             noise_sum;
+  logic                    noise_carry;
   logic [15:0]             noise_limited;
   logic [14:0]             noise_step;
   logic [23:0]             scale_product;
@@ -120,6 +117,8 @@ module ceq_merge #(
   logic [13:0]             drain_threshold;
   logic [16:0]             left_out;
   logic                    left_out_valid;
+  logic [16:0]             left_candidate;
+  logic                    left_offered;
 
   // tap pipeline, stage k holds a tap k cycles after it entered
   logic [STAGES-1:0]       stage_valid;
@@ -129,6 +128,8 @@ module ceq_merge #(
   logic                    joined_in;
   logic [2:0][1:0][15:0]   estimate;
   logic [1:0][11:0]        kept_add;
+  logic [K_MAX-1:0]        store_match;
+  logic [SLOT_BITS-1:0]    match_slot;
   logic                    store_hit;
   logic [SLOT_BITS-1:0]    store_slot;
   logic [23:0]             store_add;
@@ -156,41 +157,32 @@ module ceq_merge #(
   kept_t [K_MAX-1:0]           kept_entry;
   logic [K_MAX-1:0][9:0]       list_entry;
   logic [K_MAX-1:0][16:0]      rank_magnitude;
-  logic [K_MAX-1:0][9:0]       rank_index;
-  logic [K_MAX-1:0][26:0]      rank_key;
+  kept_t [K_MAX-1:0]           kept_above;
+  logic [K_MAX-1:0][9:0]       list_above;
+  logic [K_MAX-1:0][16:0]      magnitude_above;
   logic                        last_valid;
   logic                        candidate;
   logic [5:0]                  rank_count;
   logic                        rank_full;
-  logic [SLOT_BITS-1:0]        weakest_slot;
-  logic [16:0]                 weakest_magnitude;
-  logic [26:0]                 weakest_key;
-  logic                        beats_weakest;
-  logic                        rank_write;
-  logic [SLOT_BITS-1:0]        rank_slot;
-  logic [16:0]                 left_magnitude;
   logic [26:0]                 new_key;
-  logic [SLOT_BITS-1:0]        read_slot;
-  logic [GROUP_BITS-1:0]       update_group;
-  logic [26:0]                 rest_key;
-  logic [MEMBER_BITS-1:0]      rest_member;
-  logic [26:0]                 group_key_next;
-  logic [MEMBER_BITS-1:0]      group_member_next;
-  logic [GROUPS-1:0][26:0]     group_key;
-  logic [GROUPS-1:0][MEMBER_BITS-1:0] group_member;
+  logic [26:0]                 probe_key;
+  logic [K_MAX-1:0]            rank_filled;
+  logic [K_MAX-1:0]            probe_above;
+  logic [K_MAX-1:0]            shift_down;
+  logic [K_MAX-1:0]            rank_write;
+  logic [16:0]                 left_magnitude;
   kept_t                       new_entry;
 
   // prune sweep
   logic [5:0]                  prune_read;
-  logic [5:0]                  prune_write;
+  logic [5:0]                  prune_kept;
   logic                        prune_loaded;
   logic                        prune_pass;
-  logic                        prune_move;
+  logic                        prune_hit;
   logic                        prune_active;
 
   // store read port
   logic                        kept_read_clock;
-  logic [SLOT_BITS-1:0]        kept_address;
   kept_t                       kept_word;
   kept_t                       kept_read_word;
 
@@ -250,7 +242,7 @@ module ceq_merge #(
       frame_threshold <= '0;
       keep_threshold <= '0;
       prune_read <= '0;
-      prune_write <= '0;
+      prune_kept <= '0;
     end else begin
       merge_done <= 1'b0;
       if (merge_begin) begin
@@ -274,15 +266,15 @@ module ceq_merge #(
             frame_threshold <= larger14(threshold, peak >> PEAK_SHIFT);
             keep_threshold <= larger14(threshold, peak >> KEEP_SHIFT);
             prune_read <= '0;
-            prune_write <= '0;
+            prune_kept <= '0;
             state <= STATE_PRUNE;
           end
           STATE_PRUNE: begin
             if (prune_read != kept_count) begin
               prune_read <= prune_read + 6'd1;
             end
-            if (prune_move) begin
-              prune_write <= prune_write + 6'd1;
+            if (prune_hit) begin
+              prune_kept <= prune_kept + 6'd1;
             end
             if (prune_read == kept_count && !prune_loaded) begin
               state <= STATE_IDLE;
@@ -354,17 +346,25 @@ module ceq_merge #(
                                                        : (stage_valid[1] & (index[1] == merged_index - 10'd1)));
 
   // stage 1: store value of the same index, iteration 2 only
-  // The store holds an index at most once, so the matching slot is encoded by OR and read through
+  // The store holds an index at most once, so the matching slot is encoded by OR. The match is
+  // taken on the incoming index and registered with stage 0, and stage 1 reads the value through
   // the store's own read multiplexer, which is idle while a merge runs.
+  for (genvar j = 0; j < K_MAX; j++) begin : g_match
+    assign store_match[j] = (6'(j) < kept_count) & (kept_entry[j].index == merged_index);
+  end
+
   always_comb begin
-    store_hit = 1'b0;
-    store_slot = '0;
+    match_slot = '0;
     for (int j = 0; j < K_MAX; j++) begin
-      if (6'(j) < kept_count && kept_entry[j].index == index[0]) begin
-        store_hit = 1'b1;
-        store_slot = store_slot | SLOT_BITS'(j);
+      if (store_match[j]) begin
+        match_slot = match_slot | SLOT_BITS'(j);
       end
     end
+  end
+
+  always_ff @(posedge pipe_clock) begin
+    store_hit <= |store_match;
+    store_slot <= match_slot;
   end
 
   assign store_add = (second & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
@@ -454,99 +454,34 @@ module ceq_merge #(
   assign rank_count = second ? list_count : kept_count;
   assign rank_full = rank_count == 6'(K_MAX);
 
-  // The list registers take every ranked index, in iteration 1 too, so that the ranking reads one
-  // bank of indices. The list is not read between iteration 1 and iteration 2, and the prune moves
-  // only the store.
-  assign rank_index = list_entry;
-
-  // Weakest entry: smallest magnitude, and of equal magnitudes the higher index, because the lower
-  // index wins a tie. Both go into one key, the magnitude over the inverted index.
-  // Only the written entry changes, so each group of eight keeps its own weakest in a register and
-  // finds it again as it is written, over its other members and the new key. The weakest of the
-  // store is then the weakest of the four group registers.
-  for (genvar j = 0; j < K_MAX; j++) begin : g_key
-    assign rank_key[j] = {rank_magnitude[j], ~rank_index[j]};
-  end
-
+  // The bank is kept sorted by key, strongest first. The key is the magnitude over the inverted
+  // index, so of equal magnitudes the lower index ranks higher, and keys are unique because an
+  // index comes once a pass. The list registers take every ranked index, in iteration 1 too, so
+  // that the ranking reads one bank of keys. The list is not read between the two iterations.
   assign new_key = {result_magnitude, ~index[LAST]};
-  assign read_slot = prune_active ? prune_read[SLOT_BITS-1:0] : list_read_address;
-  assign update_group = running ? rank_slot[SLOT_BITS-1:MEMBER_BITS] : read_slot[SLOT_BITS-1:MEMBER_BITS];
 
-  // A member that is replaced or not yet written is left out by setting its top two bits, which no
-  // magnitude reaches (at most 2^16). Outside a merge pass every member but one is left out, so the
-  // group search also serves as the read port of the list and of the magnitudes for the prune.
-  for (genvar level = 0; level <= MEMBER_BITS; level++) begin : g_search
-    logic [(MEMBERS >> level)-1:0][26:0]            node_key;
-    logic [(MEMBERS >> level)-1:0][MEMBER_BITS-1:0] node_member;
+  // The prune puts T_f over a zero index on the comparators, so an entry passes when the probe
+  // does not rank above it.
+  assign probe_key = prune_active ? {3'd0, frame_threshold, 10'd0} : new_key;
 
-    for (genvar j = 0; j < (MEMBERS >> level); j++) begin : g_node
-      if (level == 0) begin : g_leaf
-        logic [26:0] key;
-        logic        excluded;
-
-        assign key = rank_key[MEMBERS * update_group + j];
-        assign excluded = ~running ? (MEMBER_BITS'(j) != read_slot[MEMBER_BITS-1:0])
-                        : rank_full ? (MEMBER_BITS'(j) == rank_slot[MEMBER_BITS-1:0])
-                        : (MEMBER_BITS'(j) >= rank_slot[MEMBER_BITS-1:0]);
-        assign node_key[j] = {key[26:25] | {2{excluded}}, key[24:0]};
-        assign node_member[j] = MEMBER_BITS'(j);
-      end else begin : g_pick
-        logic right_weaker;
-
-        assign right_weaker = g_search[level-1].node_key[2*j+1] < g_search[level-1].node_key[2*j];
-        assign node_key[j] = right_weaker ? g_search[level-1].node_key[2*j+1] : g_search[level-1].node_key[2*j];
-        assign node_member[j] = right_weaker ? g_search[level-1].node_member[2*j+1]
-                                             : g_search[level-1].node_member[2*j];
-      end
-    end
+  for (genvar j = 0; j < K_MAX; j++) begin : g_rank
+    assign rank_filled[j] = 6'(j) < rank_count;
+    assign probe_above[j] = ~rank_filled[j] | (probe_key > {rank_magnitude[j], ~list_entry[j]});
   end
 
-  assign rest_key = g_search[MEMBER_BITS].node_key[0];
-  assign rest_member = g_search[MEMBER_BITS].node_member[0];
+  // A kept tap goes in at the first entry that it outranks and every filled entry below it moves
+  // down one place, so the last entry of a full bank falls out. A tap under every entry of a full
+  // bank is refused.
+  assign shift_down = {probe_above[K_MAX-2:0], 1'b0};
+  assign kept_above = {kept_entry[K_MAX-2:0], new_entry};
+  assign list_above = {list_entry[K_MAX-2:0], index[LAST]};
+  assign magnitude_above = {rank_magnitude[K_MAX-2:0], result_magnitude};
+  assign rank_write = {K_MAX{candidate}} & probe_above & {rank_filled[K_MAX-2:0], 1'b1};
+  assign left_magnitude = probe_above[K_MAX-1] ? rank_magnitude[K_MAX-1] : result_magnitude;
 
-  assign group_key_next = (new_key < rest_key) ? new_key : rest_key;
-  assign group_member_next = (new_key < rest_key) ? rank_slot[MEMBER_BITS-1:0] : rest_member;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic group_clock;
-    ceq_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (rank_write & (update_group == GROUP_BITS'(g))),
-      .test_enable(scan_mode),
-      .gated_clk  (group_clock)
-    );
-    always_ff @(posedge group_clock) begin
-      group_key[g] <= group_key_next;
-      group_member[g] <= group_member_next;
-    end
+  always_ff @(posedge clk) begin
+    left_candidate <= left_magnitude;
   end
-
-  for (genvar level = 0; level <= GROUP_BITS; level++) begin : g_weakest
-    logic [(GROUPS >> level)-1:0][26:0]          node_key;
-    logic [(GROUPS >> level)-1:0][SLOT_BITS-1:0] node_slot;
-
-    for (genvar j = 0; j < (GROUPS >> level); j++) begin : g_node
-      if (level == 0) begin : g_leaf
-        assign node_key[j] = group_key[j];
-        assign node_slot[j] = {GROUP_BITS'(j), group_member[j]};
-      end else begin : g_pick
-        logic right_weaker;
-
-        assign right_weaker = g_weakest[level-1].node_key[2*j+1] < g_weakest[level-1].node_key[2*j];
-        assign node_key[j] = right_weaker ? g_weakest[level-1].node_key[2*j+1] : g_weakest[level-1].node_key[2*j];
-        assign node_slot[j] = right_weaker ? g_weakest[level-1].node_slot[2*j+1] : g_weakest[level-1].node_slot[2*j];
-      end
-    end
-  end
-
-  assign weakest_key = g_weakest[GROUP_BITS].node_key[0];
-  assign weakest_slot = g_weakest[GROUP_BITS].node_slot[0];
-  assign weakest_magnitude = weakest_key[26:10];
-
-  assign beats_weakest = {result_magnitude, ~index[LAST]} > weakest_key;
-  assign rank_write = candidate & (~rank_full | beats_weakest);
-  assign rank_slot = rank_full ? weakest_slot : rank_count[SLOT_BITS-1:0];
-  assign left_magnitude = beats_weakest ? weakest_magnitude : result_magnitude;
 
   assign new_entry.index = index[LAST];
   assign new_entry.value_i = saturate12(outcome[0]);
@@ -555,6 +490,8 @@ module ceq_merge #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       kept_count <= '0;
+      noise_carry <= 1'b0;
+      left_offered <= 1'b0;
       list_count <= '0;
       noise_sum <= '0;
       kept_overflow_set <= 1'b0;
@@ -574,44 +511,57 @@ module ceq_merge #(
         merged_taps <= merged_taps + 11'd1;
       end
 
+      // A tap left out of a full store is weighed a cycle later, long before the prune reads left_out.
+      left_offered <= candidate & rank_full & ~second;
+
       if (merge_begin && !merge_iteration) begin
         kept_count <= '0;
         peak <= '0;
         left_out <= '0;
         left_out_valid <= 1'b0;
       end else if (prune_active && prune_read == kept_count && !prune_loaded) begin
-        kept_count <= prune_write;
-      end else if (last_valid && !second) begin
-        if (rank_write && !rank_full) begin
-          kept_count <= kept_count + 6'd1;
-        end
-        if (result_magnitude > peak) begin
-          peak <= result_magnitude;
-        end
-        if (candidate && rank_full) begin
+        kept_count <= prune_kept;
+      end else begin
+        if (left_offered) begin
           left_out_valid <= 1'b1;
-          if (left_magnitude > left_out) begin
-            left_out <= left_magnitude;
+          if (left_candidate > left_out) begin
+            left_out <= left_candidate;
+          end
+        end
+        if (last_valid && !second) begin
+          if (candidate && !rank_full) begin
+            kept_count <= kept_count + 6'd1;
+          end
+          if (result_magnitude > peak) begin
+            peak <= result_magnitude;
           end
         end
       end
 
+      // The carry out of the low 17 bits of S reaches the high bits a cycle later, which keeps the
+      // adder short. S is read only after the flush, several cycles after the last tap.
       if (merge_begin && merge_iteration) begin
         list_count <= '0;
         noise_sum <= '0;
-      end else if (last_valid && second) begin
-        if (rank_write && !rank_full) begin
-          list_count <= list_count + 6'd1;
-        end
-        if (!keep) begin
-          noise_sum <= noise_sum + 27'(result_magnitude);
+        noise_carry <= 1'b0;
+      end else begin
+        noise_carry <= 1'b0;
+        noise_sum[26:17] <= noise_sum[26:17] + 10'(noise_carry);
+        if (last_valid && second) begin
+          if (candidate && !rank_full) begin
+            list_count <= list_count + 6'd1;
+          end
+          if (!keep) begin
+            {noise_carry, noise_sum[16:0]} <= 18'(noise_sum[16:0]) + 18'(result_magnitude);
+          end
         end
       end
     end
   end
 
-  // Prune: entry prune_read is read through the store port, and a valid one moves down to
-  // prune_write, so the surviving entries stay in slots 0 to K1 - 1.
+  // Prune: the store is sorted, so the entries at or over T_f are a prefix of it and only the count
+  // changes. The sweep still takes a cycle an entry, because the frame's schedule is built on its
+  // length.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prune_loaded <= 1'b0;
@@ -621,23 +571,22 @@ module ceq_merge #(
   end
 
   always_ff @(posedge clk) begin
-    prune_pass <= rest_key[26:10] >= 17'(frame_threshold);
+    prune_pass <= ~probe_above[prune_read[SLOT_BITS-1:0]];
   end
 
-  assign prune_move = prune_active & prune_loaded & prune_pass;
+  assign prune_hit = prune_active & prune_loaded & prune_pass;
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
     logic  entry_clock;
     kept_t entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((rank_write & ~second & (rank_slot == SLOT_BITS'(j)))
-                 | (prune_move & (prune_write == 6'(j)))),
+      .enable     (rank_write[j] & ~second),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= prune_active ? kept_read_word : new_entry;
+      entry <= shift_down[j] ? kept_above[j] : new_entry;
     end
     assign kept_entry[j] = entry;
   end
@@ -649,25 +598,24 @@ module ceq_merge #(
     logic [16:0] magnitude;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     (rank_write & (rank_slot == SLOT_BITS'(j))),
+      .enable     (rank_write[j]),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= index[LAST];
-      magnitude <= result_magnitude;
+      entry <= shift_down[j] ? list_above[j] : index[LAST];
+      magnitude <= shift_down[j] ? magnitude_above[j] : result_magnitude;
     end
     assign list_entry[j] = entry;
     assign rank_magnitude[j] = magnitude;
   end
 
   always_ff @(posedge clk) begin
-    list_read_index <= ~rest_key[9:0];
+    list_read_index <= list_entry[list_read_address];
   end
 
-  // store read: the prune sweep, cancel 1, the store add of iteration 2, cancel 2 and the restore
-  assign kept_address = prune_active ? prune_read[SLOT_BITS-1:0] : running ? store_slot : kept_read_address;
-  assign kept_word = kept_entry[kept_address];
+  // store read: cancel 1, the store add of iteration 2, cancel 2 and the restore
+  assign kept_word = kept_entry[running ? store_slot : kept_read_address];
 
   ceq_clock_gate u_kept_read_gate (
     .clk        (clk),
