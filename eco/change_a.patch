@@ -1,4 +1,5 @@
-diff -ruN a/design.json b/design.json
+diff --git a/design.json b/design.json
+index fd9955c..6f0a0d6 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,7 @@
@@ -10,10 +11,11 @@ diff -ruN a/design.json b/design.json
        "+test=sfi +seed=11",
        "+test=head_echo+full_scale+weak_echo +seed=12"
      ]
-diff -ruN a/model/ceq_model.py b/model/ceq_model.py
+diff --git a/model/ceq_model.py b/model/ceq_model.py
+index 446ee26..1176301 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -277,6 +277,7 @@
+@@ -277,6 +277,7 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
      result = MergeResult()
      added = dict(kept_store or [])
      mags = []
@@ -21,7 +23,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
      for delay, tap in enumerate(taps):
          back = added.get(delay, (0, 0))
          tap = (saturate(tap[0] + back[0], 16), saturate(tap[1] + back[1], 16))
-@@ -287,13 +288,19 @@
+@@ -287,13 +288,19 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
          result.estimates.append(estimate)
          result.averaged.append(value)
          mags.append(magnitude(value))
@@ -42,10 +44,11 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
          result.over_threshold.append(kept)
          if kept:
              result.kept.append(delay)
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 4e1a136..8d070a3 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -418,6 +418,29 @@
+@@ -418,6 +418,29 @@ def check_weak_echo(model):
      return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
@@ -75,7 +78,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def path_notes(case, model):
      notes = []
      for delay, gain, tolerance in case.paths:
-@@ -439,6 +462,17 @@
+@@ -439,6 +462,17 @@ def sinc_path(center, span=30):
      return echoes
  
  
@@ -93,7 +96,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASE_LIST = [
      Case("workload", "six paths, two of them beyond the cyclic extension, default registers",
           seed=1, bodies=3, body_rms=300.0, check=check_workload,
-@@ -462,6 +496,11 @@
+@@ -462,6 +496,11 @@ CASE_LIST = [
           "threshold in iteration 1 with the coupled tap 511",
           seed=6, bodies=2, thr_min=110, sfi=0xC9, check=check_sfi_high, estimator=REVISED,
           echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(30)]),
@@ -105,10 +108,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
      Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
-diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
+diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
+index 24da687..613676c 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -144,6 +144,8 @@
+@@ -145,6 +145,8 @@ module ceq_merge #(
    logic [16:0]             magnitude_next;
    logic [16:0]             magnitude_average;
    logic [13:0]             average_threshold;
@@ -117,7 +121,7 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
    logic                    keep;
    logic                    keep_restart;
    logic                    keep_average;
-@@ -403,13 +405,16 @@
+@@ -403,13 +405,16 @@ module ceq_merge #(
      end
    end
  
@@ -139,10 +143,11 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
        .S  (second),
        .X  (average_threshold[k])
      );
-diff -ruN a/tb/README.rst b/tb/README.rst
+diff --git a/tb/README.rst b/tb/README.rst
+index 8a049cb..aa8d4dc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -562,5 +562,62 @@
+@@ -597,5 +597,62 @@ That is 38 seconds against the sign-off tool's budget of 40. A run passes
  when its last line is ``BENCH PASS``. Misses that are still open are listed
  in ``signoff/pending``.
  
@@ -207,18 +212,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +
 +On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
 +as zero, and ``KEPT`` reads 1 list entry instead of 2.
-diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
+diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
+index b284adc..acc6bd8 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
-@@ -23,6 +23,7 @@
+@@ -23,6 +23,7 @@ module ceq_tb;
    localparam int RESTART_EDGE = 3;
    localparam int SWEEP_STEPS = 61;
    localparam real SWEEP_STEP_NS = 4.0;
 +  localparam int HYSTERESIS_TAP = 200;
  
-   localparam int READY_ALWAYS = 0;
-   localparam int READY_RANDOM = 1;
-@@ -1961,6 +1962,10 @@
+   // The throttled engine refuses 12 edges and then takes a window of 1 to 8
+   // edges, the windows in turn. A window asks for at most the eight taps that
+@@ -2026,6 +2027,10 @@ module ceq_tb;
          part_cycles = 220_000;
          stream_bodies = 2;
        end
@@ -229,7 +235,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
        "sfi_high", "single_path", "head_echo", "off_grid", "full_scale", "weak_echo": ;
        default: begin
          script_error($sformatf("unknown test %s", name));
-@@ -1990,6 +1995,7 @@
+@@ -2056,6 +2061,7 @@ module ceq_tb;
        end
        if (!found) script_error("long_echo case keeps no tap beyond 945");
      end
@@ -237,7 +243,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
      if (case_name == "steady_echo") begin
        for (int b = 1; b < bodies_expected; b++) begin
          found = 1'b0;
-@@ -2002,6 +2008,30 @@
+@@ -2068,6 +2074,30 @@ module ceq_tb;
      $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
    endtask
  

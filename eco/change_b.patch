@@ -1,7 +1,8 @@
-diff -ruN a/model/ceq_model.py b/model/ceq_model.py
+diff --git a/model/ceq_model.py b/model/ceq_model.py
+index 1176301..5433516 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -43,6 +43,8 @@
+@@ -43,6 +43,8 @@ CHAIN_FAR = 1155
  STATUS_KEPT_OVERFLOW = 0x1
  STATUS_STREAM_LATE = 0x2
  STATUS_MARK_ERR = 0x4
@@ -10,7 +11,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
  
  KIND_BODY = 0
  KIND_TAP = 1
-@@ -577,6 +579,8 @@
+@@ -577,6 +579,8 @@ class CeqModel:
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -19,7 +20,7 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
          record.cancel_taps = self.final_taps(second)
          record.spill = [self.ring.read(guard_start + q) for q in range(GUARD_LEN)]
  
-@@ -600,6 +604,8 @@
+@@ -600,6 +604,8 @@ class CeqModel:
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -28,10 +29,11 @@ diff -ruN a/model/ceq_model.py b/model/ceq_model.py
          record.cancel_taps = self.final_taps(second)
  
          # spill from the final taps
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 8d070a3..0cadbd1 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -317,12 +317,12 @@
+@@ -317,12 +317,12 @@ def kept_delays(record):
  
  
  def check_workload(model):
@@ -46,7 +48,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check_kept_cap(model):
-@@ -405,7 +405,7 @@
+@@ -405,7 +405,7 @@ def check_off_grid(model):
      for delay in (10, 11, 900, 901):
          assert delay in store and delay in index_list, f"main tap {delay} not kept"
      assert record.k1 == ceq.K_MAX and record.k2 == ceq.K_MAX
@@ -55,7 +57,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
              f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
  
-@@ -414,7 +414,7 @@
+@@ -414,7 +414,7 @@ def check_weak_echo(model):
      for record in model.frames:
          store, index_list = kept_delays(record)
          assert store == [0, 511] and 800 in index_list and record.taps[800] != (0, 0)
@@ -64,10 +66,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
-diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
+diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
+index 613676c..5a17862 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -34,6 +34,7 @@
+@@ -34,6 +34,7 @@ module ceq_merge #(
    output logic signed [15:0] hist_data_i,
    output logic signed [15:0] hist_data_q,
    output logic               kept_overflow_set,
@@ -75,7 +78,7 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
    output logic        [15:0] noise_level,
    output logic        [13:0] threshold
  );
-@@ -56,6 +57,7 @@
+@@ -56,6 +57,7 @@ module ceq_merge #(
      STATE_LIMIT
    } state_t;
  
@@ -83,7 +86,7 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
    localparam int STAGES = 7;
    localparam int LAST = STAGES - 1;
    localparam int SLOT_BITS = $clog2(K_MAX);
-@@ -563,11 +565,14 @@
+@@ -500,11 +502,14 @@ module ceq_merge #(
        list_count <= '0;
        noise_sum <= '0;
        kept_overflow_set <= 1'b0;
@@ -98,10 +101,11 @@ diff -ruN a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
        kept_overflow_set <= (candidate & rank_full & second)
                           | (prune_active & (prune_read == kept_count) & ~prune_loaded
                              & left_out_valid & (left_out >= 17'(frame_threshold)));
-diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
+diff --git a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
+index d6b2061..856b036 100644
 --- a/rtl/ceq_regs.sv
 +++ b/rtl/ceq_regs.sv
-@@ -28,6 +28,7 @@
+@@ -28,6 +28,7 @@ module ceq_regs (
    input  logic        sfi_load_taken,
    input  logic [7:0]  sfi_current,
    input  logic [2:0]  status_set,
@@ -109,7 +113,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    input  logic        body_done,
    input  logic [15:0] noise_level,
    input  logic [13:0] threshold,
-@@ -304,6 +305,7 @@
+@@ -304,6 +305,7 @@ module ceq_regs (
    logic       status_write;
    logic [7:0] sfi_reduced;
    logic [2:0] status;
@@ -117,7 +121,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    logic [15:0] frames;
  
    assign write_strobe = request_fire && held_write;
-@@ -361,6 +363,17 @@
+@@ -361,6 +363,17 @@ module ceq_regs (
      end
    end
  
@@ -135,7 +139,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
        frames <= '0;
-@@ -370,16 +383,7 @@
+@@ -370,16 +383,7 @@ module ceq_regs (
    end
  
    // Core register reads
@@ -152,7 +156,7 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
  
    always_comb begin
      core_read_value = '0;
-@@ -397,7 +401,7 @@
+@@ -397,7 +401,7 @@ module ceq_regs (
        end
        REG_STATUS: begin
          core_read_value[2:0] = status;
@@ -161,10 +165,11 @@ diff -ruN a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
        end
        REG_NOISE: begin
          core_read_value[15:0] = noise_level;
-diff -ruN a/rtl/ceq_top.sv b/rtl/ceq_top.sv
+diff --git a/rtl/ceq_top.sv b/rtl/ceq_top.sv
+index f94ce07..5a4df9e 100644
 --- a/rtl/ceq_top.sv
 +++ b/rtl/ceq_top.sv
-@@ -84,6 +84,7 @@
+@@ -84,6 +84,7 @@ module ceq_top #(
    logic [7:0]  sfi_current;
    logic [7:0]  sfi_previous;
    logic        kept_overflow_set;
@@ -172,7 +177,7 @@ diff -ruN a/rtl/ceq_top.sv b/rtl/ceq_top.sv
    logic        stream_late_set;
    logic        mark_error_set;
    logic        body_done;
-@@ -114,6 +115,7 @@
+@@ -114,6 +115,7 @@ module ceq_top #(
      .sfi_load_taken   (sfi_load_taken),
      .sfi_current      (sfi_current),
      .status_set       ({mark_error_set, stream_late_set, kept_overflow_set}),
@@ -180,7 +185,7 @@ diff -ruN a/rtl/ceq_top.sv b/rtl/ceq_top.sv
      .body_done        (body_done),
      .noise_level      (noise_level),
      .threshold        (threshold),
-@@ -374,6 +376,7 @@
+@@ -374,6 +376,7 @@ module ceq_top #(
      .hist_data_i       (hist_data_i),
      .hist_data_q       (hist_data_q),
      .kept_overflow_set (kept_overflow_set),
@@ -188,10 +193,11 @@ diff -ruN a/rtl/ceq_top.sv b/rtl/ceq_top.sv
      .noise_level       (noise_level),
      .threshold         (threshold)
    );
-diff -ruN a/tb/README.rst b/tb/README.rst
+diff --git a/tb/README.rst b/tb/README.rst
+index aa8d4dc..b943f28 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -571,6 +571,8 @@
+@@ -606,6 +606,8 @@ respin-cases`` applies them to a copy in ``build/respin`` and regenerates the
  cases there from the patched model, so every run above checks the respin's
  streams and registers bit for bit. The entry ``steady_echo`` becomes
  ``steady_echo+hysteresis``, which keeps the list at twelve entries.
@@ -200,7 +206,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Hysteresis
  ~~~~~~~~~~
-@@ -621,3 +623,123 @@
+@@ -656,3 +658,123 @@ after every body are compared as in the other runs.
  
  On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
  as zero, and ``KEPT`` reads 1 list entry instead of 2.
@@ -324,12 +330,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +clears add a few cycles of marker hold. The sign-off tool reported 52 s to
 +67 s for the runs in three sign-offs on a shared machine, against 58 s before
 +these checks were added.
-diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
+diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
+index acc6bd8..8fcb75e 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
-@@ -25,6 +25,11 @@
-   localparam real SWEEP_STEP_NS = 4.0;
-   localparam int HYSTERESIS_TAP = 200;
+@@ -34,6 +34,11 @@ module ceq_tb;
+   localparam int THROTTLE_WINDOWS = 8;
+   localparam int THROTTLE_EDGES = 3_784;
  
 +  // Edges from the accepted marker of guard k+1 to the LONG_ECHO set of frame k
 +  // in the long_echo case at 12 cycles a sample. They are measured on the respin
@@ -339,7 +346,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLDOFF = 2;
-@@ -45,6 +50,7 @@
+@@ -54,6 +59,7 @@ module ceq_tb;
    localparam logic [31:0] NOISE_RESET = 32'h0040_0000;
    localparam logic [1:0] KIND_RESTART = 2'd3;
    localparam logic [31:0] THR_MIN_SWEEP = 32'h0000_3FFF;
@@ -347,7 +354,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
  
    // ports
    logic clk = 1'b0;
-@@ -161,6 +167,8 @@
+@@ -170,6 +176,8 @@ module ceq_tb;
    int feed_gap_span = 0;
    int feed_restart_req = 0;
    int feed_restart_line = 0;
@@ -356,15 +363,15 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    int inject_req = 0;
    logic [24:0] inject_word = '0;
    int ready_mode = READY_ALWAYS;
-@@ -210,6 +218,7 @@
+@@ -221,6 +229,7 @@ module ceq_tb;
    int bodies_done = 0;
    int markers_seen = 0;
    int captured_upto = -1;
 +  longint captured_cycle = 0;
    longint marker_cycle [MAX_FRAMES];
    int frame_cycles_max = 0;
-   bit req_held = 1'b0;
-@@ -268,9 +277,11 @@
+   int throttle_edges = 0;
+@@ -289,9 +298,11 @@ module ceq_tb;
  
    // At the nominal rate 4,725 samples take exactly 71,875 cycles (15 or 16 apart).
    function automatic int next_gap(input int acc, input int line);
@@ -379,7 +386,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    endfunction
  
    // sample feeder, engine and demapper drive
-@@ -450,7 +461,10 @@
+@@ -484,7 +495,10 @@ module ceq_tb;
        end
  
        // frame-start markers
@@ -391,7 +398,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
        if (smp_valid && smp_frame_start && smp_line >= 0 && smp_line % FRAME_LEN == 0) begin
          marker_cycle[smp_line / FRAME_LEN] <= cycle;
          markers_seen <= smp_line / FRAME_LEN + 1;
-@@ -1447,6 +1461,8 @@
+@@ -1503,6 +1517,8 @@ module ceq_tb;
      dropped_before = pairs_dropped;
      core_reset_in_traffic(writes);
      expect_restart(restarts_before, dropped_before, 1'b1);
@@ -400,7 +407,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
  
      // Odd count, reset in the stream of body 1 once the engine holds about
      // 2,000 of its samples. The marker of guard 2 is in by then, so any
-@@ -1465,6 +1481,7 @@
+@@ -1521,6 +1537,7 @@ module ceq_tb;
        apb_write(ADDR_CONFIG, 32'h0000_0135);
        writes += 1;
      end
@@ -408,7 +415,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
      `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 2000)
      if (range_current >= ranges_total) script_error("no pair is in flight at the core reset in body 1");
      $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
-@@ -1545,6 +1562,153 @@
+@@ -1601,6 +1618,153 @@ module ceq_tb;
      run_bodies(1, 1'b0);
    endtask
  
@@ -562,7 +569,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    task automatic pulse_core_reset();
      #(real'($urandom % 8000) / 1000.0);
      rst_n = 1'b0;
-@@ -1978,6 +2142,7 @@
+@@ -2043,6 +2207,7 @@ module ceq_tb;
      else if (name == "reset_apb") test_reset_apb(stream_case);
      else if (name == "collide") test_collide();
      else if (name == "reset_sweep") test_reset_sweep();
