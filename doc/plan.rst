@@ -463,30 +463,42 @@ of the store and is cancelled in the body through the index list.
 
 The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
 ``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
-``v1 = sat12(a)`` on each rail. The store is kept in this order, strongest
-first. Once ``T_f`` is known, a sweep of one entry a cycle counts the entries
-at or over it, which form a prefix of the store, so the ``K1`` valid entries
-stay in slots 0 to ``K1 - 1``, which cancel 1, cancel 2 and the restore read
-in order. A count alone would do, but the sweep still reads every stored
-entry, one a cycle, because the schedule above is built on its length.
-Iteration 2
+``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, the prune drops the
+entries under it and packs the others into slots 0 to ``K1 - 1``, which
+cancel 1, cancel 2 and the restore read in order. The slot order is not the
+rank order, and no result depends on it. Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
 zero, and keeps the 32 kept taps of largest ``mag`` in the index list by the
-same rule (``K2`` entries). The store and the list share one bank of
-magnitudes, because they are never built at once.
+same rule (``K2`` entries, in slots 0 to ``K2 - 1``). The store and the list
+share one bank of magnitudes, because they are never built at once.
 
-The bank is a sorted insertion array. The key of a tap is ``mag`` over its
-inverted index, so that of equal ``mag`` the lower index ranks higher, and
-no two keys are equal. Each entry compares the key of the arriving tap with
-its own key, all 32 in the same cycle. A kept tap is written at the first
-entry that it outranks, and every filled entry below moves down one place.
-An entry not written yet counts as weaker than any key. In a full bank the
-last entry, the weakest, falls out, and a tap under every entry is refused.
-For example, with entries of ``mag`` 900, 700 and 400, a tap of ``mag`` 500
-is written into the third entry and the 400 moves to the fourth. The prune
-puts ``T_f`` over a zero index on the same comparators, and an entry passes
-when that key does not outrank it. The index list and the store are read
-through 32-way multiplexers.
+An entry of the bank stays in the slot where it was written, and only its
+rank moves. The key of a tap is ``mag`` over its inverted index, so that of
+equal ``mag`` the lower index ranks higher, and no two keys are equal. Each
+slot compares the key of the arriving tap with its own key, all 32 in the
+same cycle, and the number of filled slots that the tap does not outrank is
+its rank. A kept tap is written into the next free slot, or in a full bank
+into the slot of the weakest entry, which falls out. A tap under every entry
+of a full bank is refused. A separate order of 32 five-bit slot numbers
+(``ranked_slot``) names the slot of each rank, and the ranks from the new
+one down move one place in it. For example, with entries of ``mag`` 900, 700
+and 400 in slots 0 to 2, a tap of ``mag`` 500 is written into slot 3 with
+rank 2, and the order reads slots 0, 1, 3 and 2. Counting the 32 compare
+results does not fit in the cycle of the compare, so the results are held
+and the order is written a cycle later. A tap in that cycle takes the
+weakest slot past the pending write, which is the slot of the held tap if it
+ranked last and otherwise the slot one rank up.
+
+The prune puts ``T_f`` over a zero index on the same comparators, and an
+entry passes when that key does not outrank it. The passing slots are held
+as a mask in the first cycle of the prune. In every later cycle the entry in
+the highest passing slot moves into the lowest free slot, through the
+store's read multiplexer, until the mask covers slots 0 to ``K1 - 1``. A
+store of n entries needs at most n / 2 moves. The prune still takes a cycle
+for every stored entry, because the schedule above is built on its length.
+The index list needs no packing, because a list entry leaves only when a
+stronger tap takes its slot. The index list and the store are read through
+32-way multiplexers.
 
 In either iteration more than 32 taps at or over the iteration's threshold
 (``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
@@ -769,7 +781,8 @@ macro's pin channel with no logic ahead of it, because the clock-to-output
 of about 6.5 ns at the slow corner leaves about 1.2 ns. No macro is reset.
 The kept-tap store (32 entries of a 10-bit index and two 12-bit values,
 1,088 flops), the index list (32 entries of 10 bits, 320 flops), their shared
-bank of magnitudes (32 of 17 bits, 544 flops), the pair buffer of
+bank of magnitudes (32 of 17 bits, 544 flops), the rank order and its held
+compare (192 flops), the pair buffer of
 iteration 2 (24 taps of two 16-bit values, 768 flops) and its four held chain
 taps (128 flops) are flip-flops.
 

@@ -86,6 +86,21 @@ module ceq_merge #(
     return (peak_part > 17'(base)) ? peak_part[13:0] : base;
   endfunction
 
+  // The 32 key comparators are written as a ripple from the lowest bit. Mapped, they take about
+  // 30% less area than a plain >, and the compare has the slack for the longer path.
+  function automatic logic outranks(logic [26:0] probe, logic [26:0] key);
+    logic above;
+    above = 1'b0;
+    for (int b = 0; b < 27; b++) begin
+      above = (probe[b] & ~key[b]) | (~(probe[b] ^ key[b]) & above);
+    end
+    return above;
+  endfunction
+
+  function automatic logic single(logic [K_MAX-1:0] value);
+    return (value & (value - K_MAX'(1))) == '0;
+  endfunction
+
   // decoupled taps
   logic                    pipe_clear;
   logic                    merged_valid;
@@ -154,32 +169,47 @@ module ceq_merge #(
   logic [1:0][15:0]        hist_tap_1;
 
   // ranking of the store (iteration 1) and the index list (iteration 2) on one bank of magnitudes
-  kept_t [K_MAX-1:0]           kept_entry;
-  logic [K_MAX-1:0][9:0]       list_entry;
-  logic [K_MAX-1:0][16:0]      rank_magnitude;
-  kept_t [K_MAX-1:0]           kept_above;
-  logic [K_MAX-1:0][9:0]       list_above;
-  logic [K_MAX-1:0][16:0]      magnitude_above;
-  logic                        last_valid;
-  logic                        candidate;
-  logic [5:0]                  rank_count;
-  logic                        rank_full;
-  logic [26:0]                 new_key;
-  logic [26:0]                 probe_key;
-  logic [K_MAX-1:0]            rank_filled;
-  logic [K_MAX-1:0]            probe_above;
-  logic [K_MAX-1:0]            shift_down;
-  logic [K_MAX-1:0]            rank_write;
-  logic [16:0]                 left_magnitude;
-  kept_t                       new_entry;
+  kept_t [K_MAX-1:0]                kept_entry;
+  logic [K_MAX-1:0][9:0]            list_entry;
+  logic [K_MAX-1:0][16:0]           rank_magnitude;
+  logic [K_MAX-1:0][SLOT_BITS-1:0]  ranked_slot;
+  logic                             last_valid;
+  logic                             candidate;
+  logic [5:0]                       rank_count;
+  logic                             rank_full;
+  logic [26:0]                      new_key;
+  logic [26:0]                      probe_key;
+  logic [K_MAX-1:0]                 rank_filled;
+  logic [K_MAX-1:0]                 probe_above;
+  logic [K_MAX-1:0]                 stronger;
+  logic                             refused;
+  logic                             rank_write;
+  logic [SLOT_BITS-1:0]             new_slot;
+  logic [K_MAX-1:0]                 slot_write;
+  logic [16:0]                      left_magnitude;
+  kept_t                            new_entry;
 
-  // prune sweep
-  logic [5:0]                  prune_read;
-  logic [5:0]                  prune_kept;
-  logic                        prune_loaded;
-  logic                        prune_pass;
-  logic                        prune_hit;
-  logic                        prune_active;
+  // rank order, written a cycle after the compare
+  logic                             held_clock;
+  logic [K_MAX-1:0]                 held;
+  logic [15:0][1:0]                 held_2;
+  logic [7:0][2:0]                  held_4;
+  logic [3:0][3:0]                  held_8;
+  logic [1:0][4:0]                  held_16;
+  logic [5:0]                       held_count;
+  logic                             order_pending;
+  logic [SLOT_BITS-1:0]             order_slot;
+  logic                             order_last;
+  logic [SLOT_BITS-1:0]             weakest_slot;
+
+  // prune sweep and store compaction
+  logic [5:0]                       prune_read;
+  logic                             prune_loaded;
+  logic                             prune_active;
+  logic                             prune_first;
+  logic                             move;
+  logic [K_MAX-1:0]                 move_target;
+  logic [SLOT_BITS-1:0]             move_source;
 
   // store read port
   logic                        kept_read_clock;
@@ -242,7 +272,6 @@ module ceq_merge #(
       frame_threshold <= '0;
       keep_threshold <= '0;
       prune_read <= '0;
-      prune_kept <= '0;
     end else begin
       merge_done <= 1'b0;
       if (merge_begin) begin
@@ -266,15 +295,11 @@ module ceq_merge #(
             frame_threshold <= larger14(threshold, peak >> PEAK_SHIFT);
             keep_threshold <= larger14(threshold, peak >> KEEP_SHIFT);
             prune_read <= '0;
-            prune_kept <= '0;
             state <= STATE_PRUNE;
           end
           STATE_PRUNE: begin
             if (prune_read != kept_count) begin
               prune_read <= prune_read + 6'd1;
-            end
-            if (prune_hit) begin
-              prune_kept <= prune_kept + 6'd1;
             end
             if (prune_read == kept_count && !prune_loaded) begin
               state <= STATE_IDLE;
@@ -454,10 +479,11 @@ module ceq_merge #(
   assign rank_count = second ? list_count : kept_count;
   assign rank_full = rank_count == 6'(K_MAX);
 
-  // The bank is kept sorted by key, strongest first. The key is the magnitude over the inverted
-  // index, so of equal magnitudes the lower index ranks higher, and keys are unique because an
-  // index comes once a pass. The list registers take every ranked index, in iteration 1 too, so
-  // that the ranking reads one bank of keys. The list is not read between the two iterations.
+  // An entry stays in the slot where it was written, and only its rank moves. The key is the
+  // magnitude over the inverted index, so of equal magnitudes the lower index ranks higher, and
+  // keys are unique because an index comes once a pass. The list registers take every ranked
+  // index, in iteration 1 too, so that the ranking reads one bank of keys. The list is not read
+  // between the two iterations.
   assign new_key = {result_magnitude, ~index[LAST]};
 
   // The prune puts T_f over a zero index on the comparators, so an entry passes when the probe
@@ -466,18 +492,87 @@ module ceq_merge #(
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_rank
     assign rank_filled[j] = 6'(j) < rank_count;
-    assign probe_above[j] = ~rank_filled[j] | (probe_key > {rank_magnitude[j], ~list_entry[j]});
+    assign probe_above[j] = outranks(probe_key, {rank_magnitude[j], ~list_entry[j]});
+    assign stronger[j] = rank_filled[j] & ~probe_above[j];
   end
 
-  // A kept tap goes in at the first entry that it outranks and every filled entry below it moves
-  // down one place, so the last entry of a full bank falls out. A tap under every entry of a full
-  // bank is refused.
-  assign shift_down = {probe_above[K_MAX-2:0], 1'b0};
-  assign kept_above = {kept_entry[K_MAX-2:0], new_entry};
-  assign list_above = {list_entry[K_MAX-2:0], index[LAST]};
-  assign magnitude_above = {rank_magnitude[K_MAX-2:0], result_magnitude};
-  assign rank_write = {K_MAX{candidate}} & probe_above & {rank_filled[K_MAX-2:0], 1'b1};
-  assign left_magnitude = probe_above[K_MAX-1] ? rank_magnitude[K_MAX-1] : result_magnitude;
+  // A kept tap takes the next free slot, or in a full bank the slot of the weakest entry, which
+  // falls out. A tap under every entry of a full bank is refused.
+  assign refused = &stronger;
+  assign rank_write = candidate & ~refused;
+  assign new_slot = rank_full ? weakest_slot : rank_count[SLOT_BITS-1:0];
+  assign left_magnitude = refused ? result_magnitude : rank_magnitude[weakest_slot];
+
+  for (genvar j = 0; j < K_MAX; j++) begin : g_slot_write
+    assign slot_write[j] = rank_write & (new_slot == SLOT_BITS'(j));
+  end
+
+  // ranked_slot[p] is the slot of the entry of rank p. The new tap's rank is the number of entries
+  // above it, and every rank from there down moves one place. Counting them does not fit in the
+  // cycle of the compare, so the compare is held and the order is written in the next cycle. The
+  // weakest slot is taken past a pending write: the new tap itself if it ranks last, else the
+  // entry one rank up.
+  ceq_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (rank_write | prune_first | move),
+    .test_enable(scan_mode),
+    .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= move ? (held | move_target) & ~(K_MAX'(1) << move_source) : stronger;
+    order_slot <= new_slot;
+    order_last <= single(~stronger);
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      order_pending <= 1'b0;
+    end else begin
+      order_pending <= rank_write;
+    end
+  end
+
+  // rank of the held tap, or K1 in the prune
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      held_2[j] = 2'(held[2*j]) + 2'(held[2*j+1]);
+    end
+    for (int j = 0; j < 8; j++) begin
+      held_4[j] = 3'(held_2[2*j]) + 3'(held_2[2*j+1]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      held_8[j] = 4'(held_4[2*j]) + 4'(held_4[2*j+1]);
+    end
+    for (int j = 0; j < 2; j++) begin
+      held_16[j] = 5'(held_8[2*j]) + 5'(held_8[2*j+1]);
+    end
+    held_count = 6'(held_16[0]) + 6'(held_16[1]);
+  end
+
+  assign weakest_slot = !order_pending ? ranked_slot[K_MAX-1]
+                      : order_last ? order_slot : ranked_slot[K_MAX-2];
+
+  for (genvar p = 0; p < K_MAX; p++) begin : g_order
+    logic                 rank_clock;
+    logic [SLOT_BITS-1:0] slot;
+    ceq_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (order_pending & (held_count <= 6'(p))),
+      .test_enable(scan_mode),
+      .gated_clk  (rank_clock)
+    );
+    if (p == 0) begin : g_first
+      always_ff @(posedge rank_clock) begin
+        slot <= order_slot;
+      end
+    end else begin : g_next
+      always_ff @(posedge rank_clock) begin
+        slot <= (held_count == 6'(p)) ? order_slot : ranked_slot[p-1];
+      end
+    end
+    assign ranked_slot[p] = slot;
+  end
 
   always_ff @(posedge clk) begin
     left_candidate <= left_magnitude;
@@ -520,7 +615,7 @@ module ceq_merge #(
         left_out <= '0;
         left_out_valid <= 1'b0;
       end else if (prune_active && prune_read == kept_count && !prune_loaded) begin
-        kept_count <= prune_kept;
+        kept_count <= prune_first ? 6'd0 : held_count;
       end else begin
         if (left_offered) begin
           left_out_valid <= 1'b1;
@@ -559,9 +654,11 @@ module ceq_merge #(
     end
   end
 
-  // Prune: the store is sorted, so the entries at or over T_f are a prefix of it and only the count
-  // changes. The sweep still takes a cycle an entry, because the frame's schedule is built on its
-  // length.
+  // Prune: the comparators find the entries at or over T_f in the first cycle and the held mask
+  // takes them. The store is then packed into slots 0 to K1 - 1, one move a cycle from the highest
+  // kept slot into the lowest free one, and a store of n entries needs at most n / 2 moves. The
+  // sweep still takes a cycle an entry, because the frame's schedule is built on its length. An
+  // empty store ends the prune in its first cycle, before the mask is held.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prune_loaded <= 1'b0;
@@ -570,23 +667,35 @@ module ceq_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    prune_pass <= ~probe_above[prune_read[SLOT_BITS-1:0]];
+  assign prune_first = prune_active & ~prune_loaded & (prune_read == 6'd0);
+  assign move = prune_active & ~prune_first & (|(held[K_MAX-1:1] & ~held[K_MAX-2:0]));
+  assign move_target = ~held & (held + K_MAX'(1));
+
+  always_comb begin
+    move_source = '0;
+    for (int j = 0; j < K_MAX; j++) begin
+      if (held[j]) begin
+        move_source = SLOT_BITS'(j);
+      end
+    end
   end
 
-  assign prune_hit = prune_active & prune_loaded & prune_pass;
+  always @(posedge clk) begin
+    assert (!(prune_active && prune_read == kept_count && !prune_loaded && move));
+  end
 
+  // A move reads its entry through the store's read multiplexer
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
     logic  entry_clock;
     kept_t entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     (rank_write[j] & ~second),
+      .enable     ((slot_write[j] & ~second) | (move & move_target[j])),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= shift_down[j] ? kept_above[j] : new_entry;
+      entry <= prune_active ? kept_word : new_entry;
     end
     assign kept_entry[j] = entry;
   end
@@ -598,13 +707,13 @@ module ceq_merge #(
     logic [16:0] magnitude;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     (rank_write[j]),
+      .enable     (slot_write[j]),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= shift_down[j] ? list_above[j] : index[LAST];
-      magnitude <= shift_down[j] ? magnitude_above[j] : result_magnitude;
+      entry <= index[LAST];
+      magnitude <= result_magnitude;
     end
     assign list_entry[j] = entry;
     assign rank_magnitude[j] = magnitude;
@@ -614,8 +723,8 @@ module ceq_merge #(
     list_read_index <= list_entry[list_read_address];
   end
 
-  // store read: cancel 1, the store add of iteration 2, cancel 2 and the restore
-  assign kept_word = kept_entry[running ? store_slot : kept_read_address];
+  // store read: cancel 1, the store add of iteration 2, the prune's moves, cancel 2 and the restore
+  assign kept_word = kept_entry[running ? store_slot : prune_active ? move_source : kept_read_address];
 
   ceq_clock_gate u_kept_read_gate (
     .clk        (clk),
