@@ -329,7 +329,26 @@ def check_kept_cap(model):
     for record in model.frames:
         assert record.iteration1.over > ceq.K_MAX and record.iteration2.over > ceq.K_MAX
     assert model.status & ceq.STATUS_KEPT_OVERFLOW
-    return ["check: more than K_MAX taps over the threshold in both iterations of every body, KEPT_OVERFLOW set"]
+
+    # tie for the last list place of body 0
+    tie = (447, 510)
+    second = model.frames[0].iteration2
+    mags = [ceq.magnitude(value) for value in second.averaged]
+    ranked = sorted(second.kept, key=lambda delay: (-mags[delay], delay))
+    boundary = tuple(ranked[ceq.K_MAX - 1:ceq.K_MAX + 1])
+    assert boundary == tie and mags[tie[0]] == mags[tie[1]], \
+        f"places 32 and 33 of body 0: {[(delay, mags[delay]) for delay in boundary]}"
+    assert tie[0] in second.stored and tie[1] not in second.stored
+
+    # Iteration 2 drains pair 21 first and then pairs 0 to 20, so these taps come before 447.
+    stronger = ranked[:ceq.K_MAX - 1]
+    early = sorted(delay for delay in stronger if delay < 447 or 504 <= delay <= 942 or delay >= 1015)
+    assert len(early) == 5, f"taps over the tie that drain before {tie[0]}: {early}"
+    return ["check: more than K_MAX taps over the threshold in both iterations of every body, KEPT_OVERFLOW set",
+            f"check: taps {tie[0]} and {tie[1]} tie at mag {mags[tie[0]]} for the last list place of body 0, "
+            f"and {tie[0]} takes it",
+            f"check: {len(early)} stronger taps drain before {tie[0]} in iteration 2 ({', '.join(map(str, early))}), "
+            f"so {tie[1]} stands in list entry {len(early)} when {tie[0]} arrives"]
 
 
 def check_long_echo(model):
@@ -444,9 +463,18 @@ CASE_LIST = [
          seed=1, bodies=3, body_rms=300.0, check=check_workload,
          echoes=[Echo(0, 1.0, 0), Echo(9, 0.45, 70), Echo(41, 0.3, -120), Echo(163, 0.25, 160),
                  Echo(388, 0.3, 35), Echo(702, 0.2, -60)]),
-    Case("kept_cap", "35 paths, more than K_MAX taps over the threshold in every iteration",
-         seed=2, bodies=2, thr_min=130, check=check_kept_cap,
-         echoes=[Echo(0, 1.0, 0)] + [Echo(17 + 29 * n, 0.3, 53 * n) for n in range(34)]),
+    # The echo at 447 is set to tie with the one at 510 in body 0. Tap 510 drains with pair 21, which
+    # iteration 2 runs first, and 447 with pair 18 behind five stronger taps, so the tie is decided at list
+    # entry 5, where the sign-off mutant of index bit 6 sits. The 26 echoes of pairs 18 to 20 then push
+    # both to the last place.
+    Case("kept_cap", "33 paths, more than K_MAX taps over the threshold in every iteration, the echoes at 447 "
+         "and 510 tied for the last list place of body 0",
+         seed=2, bodies=2, thr_min=90, check=check_kept_cap,
+         echoes=[Echo(0, 1.0, 0), Echo(40, 0.34, 20), Echo(130, 0.34, 75), Echo(250, 0.34, 130),
+                 Echo(620, 0.34, -60)]
+         + [Echo(452 + 4 * n, 0.34, 53 * n) for n in range(13)]
+         + [Echo(947 + 5 * n, 0.34, 53 * n + 27) for n in range(13)]
+         + [Echo(447, 0.188, 0), Echo(510, 0.2, 0)]),
     Case("long_echo", "a 0 dB echo at delay 985, beyond the guard, AVG_SHIFT 3",
          seed=3, bodies=2, config=0x318, thr_min=96, check=check_long_echo, estimator=REVISED,
          echoes=[Echo(0, 1.0, 0), Echo(130, 0.2, 50), Echo(985, 1.0, 45)],
