@@ -1071,28 +1071,33 @@ Floorplan
 
 The outline follows the synthesized netlist. Utilization is taken as
 OpenROAD reports it, the standard cells (logic, spares, clock and repair
-buffers, no fill) plus the macros over the core area, and is 53% on the final
-database. The floorplan hook measures the cell area after scan replacement,
-adds 2% for spares and 28% for the repair and clock buffers still to come,
-and sizes a 3:2 core on whole rows and sites. The buffer share was 15% at
-first, but the tree and its hold repair took the cells from 1.03 to
-1.30 mm2 (``runs/cts_2.rst``), which left the core at 55%.
+buffers, no fill) plus the macros over the core area, and must lie between
+52% and 54% on the final database. The floorplan hook measures the cell area
+after scan replacement, adds 2% for spares and 23% for the repair and clock
+buffers still to come, and sizes a 3:2 core at 53.5% on whole rows and sites.
+The buffer share was 15% at first, but the tree and its hold repair took the
+cells from 1.03 to 1.30 mm2 (``runs/cts_2.rst``), which left the core at 55%.
+That growth held a tie cell for every tied pin, 7,592 of them (0.055 mm2),
+most on the reset pins of flops without a reset. The hook now shares each tie
+among up to eight cell pins of one module before it measures the area, and
+after global placement the shared pins are grouped again by 50 um bins, so
+that a tie sits among its pins. Macro pins and ports keep a tie each.
 
-.. list-table:: Outline at 24 lanes (flow run ``place_5``)
+.. list-table:: Outline at 24 lanes with the second estimator (flow run ``route_14``)
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cells after scan replacement
-     - 1.029 mm2
+   * - cells after scan replacement, with 2,099 shared ties
+     - 1.289 mm2
    * - cells planned, with spares and buffers
-     - 1.338 mm2
+     - 1.611 mm2
    * - nine macros (784.48 by 191.34 um each)
      - 1.351 mm2
-   * - core, (1.338 + 1.351) / 0.53
-     - 5.083 mm2, 2,761.4 by 1,840.9 um
-   * - die, with about 10 um for the pins
-     - 2,781.6 by 1,863.5 um
+   * - core, (1.611 + 1.351) / 0.535
+     - 5.531 mm2, 2,880.5 by 1,920.2 um
+   * - die, with about 5 um for the pins
+     - 2,890.1 by 1,935.4 um, 5.593 mm2
 
 The macros stand in two stacks flush with the west and east core edges. Each
 facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
@@ -1102,9 +1107,12 @@ channel 180 um, because it carries about 280 nets (two read words, two write
 words and the addresses) past the merge unit at its mouth. The channels hold the registers on every ``A_DOUT`` bit,
 the address select and the read enable and select of each macro, in bands
 of five rows along the pin edges. Each stack's read register
-(``g_stack[s].data``) belongs on the centre-column side of its stack between
-the mouths of its channels. No region holds it there. The placer is left to
-put it by its connections, which no placed run has checked yet.
+(``g_stack[s].data``, 56 flops) takes the words of its own channels only, so
+it is held during global placement as a block of eight rows 20 um off the
+stack's inner edge, level with the mean pin edge of the stack's frame-buffer
+macros. Left to the placer in ``route_13``, the west one sat in the centre
+column 400 to 700 um from its stack, and all five channels' words ran out
+through one channel mouth, where global routing overflowed.
 The middle of each channel is kept free of cells, because every wire between
 a channel and the rest of the block must leave through the channel's mouth
 on the centre-column side. An 80 um channel ran out of horizontal tracks
@@ -1131,8 +1139,8 @@ spacing (8.1 um after the alignment step). Abutted, their NWell strips were
 0.92 um apart, which the sign-off run's well deck flagged on its stand-ins of
 the macros. The west stack is 5 x 191.34 + 2 x 120 + 2 x 2 = 1,200.7 um tall
 before the alignment steps, the east stack 4 x 191.34 + 120 + 180 + 2 =
-1,067.4 um. The centre column between the stacks is 2,761.4 -
-2 x 784.5 = 1,192.5 um wide. The correlator takes the centre column, the
+1,067.4 um. The centre column between the stacks is 2,880.5 -
+2 x 784.5 = 1,311.5 um wide. The correlator takes the centre column, the
 merge unit sits at the mouth of the history channel with the equalizer in the
 north-east corner beside the demapper pins, and the canceller and the
 transform port registers take the north band. Capture, the registers and the

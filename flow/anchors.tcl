@@ -86,3 +86,63 @@ foreach macro [$block getInsts] {
     }
 }
 puts "Anchors: $anchored macro input registers fixed at their pins for global placement"
+
+# Frame-buffer stack registers beside their stacks
+# Each stack's read register takes the words of its own channels only. Left to the placer, the
+# west one sat in the centre column 400 to 700 um from the stack, and the five channels' words all
+# ran out through one channel mouth, the only overflow of route_13's global route. Its 56 flops are
+# held as a block just off the stack's inner edge, level with the mean pin edge of its macros.
+set dbu [$block getDbUnitsPerMicron]
+set stack_macros {0 {0 1 2 3 6} 1 {4 5}}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set anchored 0
+dict for {side members} $stack_macros {
+    set pin_edges {}
+    set inner ""
+    foreach index $members {
+        set macro ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [regexp "u_fb\\\\?\\\[$index\\\\?\\\]" [$inst getName]]} {
+                set macro $inst
+            }
+        }
+        if {$macro eq ""} {
+            error "Frame-buffer macro $index not found."
+        }
+        set box [$macro getBBox]
+        lappend pin_edges [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+        set inner [expr {$side == 0 ? [$box xMax] : [$box xMin]}]
+    }
+    set centre_y [expr {[tcl::mathop::+ {*}$pin_edges] / [llength $pin_edges]}]
+
+    set flops {}
+    foreach net [$block getNets] {
+        if {![regexp "g_stack\\\\?\\\[$side\\\\?\\\]\\.data\\\\?\\\[(\\d+)\\\\?\\\]$" [$net getName] -> bit]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]} {
+                lappend flops [list $bit [$iterm getInst]]
+            }
+        }
+    }
+    if {[llength $flops] != 56} {
+        error "Found [llength $flops] of the 56 flops of stack register $side."
+    }
+
+    # Eight rows of seven, 20 um off the stack
+    set flop_width [[[lindex [lindex $flops 0] 1] getMaster] getWidth]
+    set pitch [expr {(($flop_width + $site_width - 1) / $site_width + 1) * $site_width}]
+    set gap [expr {20 * $dbu}]
+    set left [expr {$side == 0 ? $inner + $gap : $inner - $gap - 7 * $pitch}]
+    set bottom [expr {$centre_y - 4 * $row_height}]
+    set count 0
+    foreach entry [lsort -integer -index 0 $flops] {
+        set flop [lindex $entry 1]
+        $flop setLocation [expr {$left + ($count % 7) * $pitch}] [expr {$bottom + ($count / 7) * $row_height}]
+        $flop setPlacementStatus FIRM
+        incr count
+        incr anchored
+    }
+}
+puts "Anchors: $anchored frame-buffer stack registers fixed beside their stacks for global placement"

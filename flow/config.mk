@@ -44,6 +44,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan.tcl
+# flow/floorplan.tcl shares each tie cell among up to eight cell pins
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

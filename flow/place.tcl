@@ -8,6 +8,72 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Tie cells regrouped by place
+# The floorplan shares each tie among up to eight pins of one module in name order, which left
+# 5% of the tie nets over 170 um and one at 1.4 mm after global placement in place_8. The pins
+# that share ties are now grouped again by 50 um bins, eight at most, with a tie at the centre of
+# each group. Ties of macro pins and ports keep their nets.
+set bin [expr {50 * [$block getDbUnitsPerMicron]}]
+set regrouped 0
+foreach cell {sg13g2_tiehi sg13g2_tielo} {
+    set master [[ord::get_db] findMaster $cell]
+    set output [expr {$cell eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads {}
+        set shared 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set shared 0
+            }
+            lappend loads $iterm
+        }
+        if {!$shared} {
+            continue
+        }
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $iterm]
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    dict for {key members} $bins {
+        set members [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first 8} {
+            set group [lrange $members $first [expr {$first + 7}]]
+            incr regrouped
+            set tie [odb::dbInst_create $block $master "tie_group_$regrouped"]
+            set net [odb::dbNet_create $block "tie_group_${regrouped}_net"]
+            $net setSigType SIGNAL
+            [$tie findITerm $output] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach member $group {
+                set iterm [lindex $member 1]
+                $iterm connect $net
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $tie setPlacementStatus PLACED
+        }
+    }
+}
+puts "Ties: $regrouped shared tie cells after regrouping by place"
+
 source $::env(FLOW_HOOKS)/spares.tcl
 source $::env(FLOW_HOOKS)/scan.tcl
 source $::env(FLOW_HOOKS)/channels.tcl
