@@ -111,8 +111,8 @@ set spare_share 0.02
 set buffer_share 0.23
 set final_cell_area [expr {$cell_area * (1.0 + $spare_share + $buffer_share)}]
 
-# 3:2 core at 53.5% utilization, macros included, inside the specification's 52 to 54%
-set utilization 0.535
+# 3:2 core at 53.75% utilization, macros included, inside the specification's 52 to 54%
+set utilization 0.5375
 set aspect 1.5
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 

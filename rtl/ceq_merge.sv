@@ -179,6 +179,7 @@ module ceq_merge #(
   logic                             rank_full;
   logic [26:0]                      new_key;
   logic [26:0]                      probe_key;
+  logic                             probe_clock;
   logic [K_MAX-1:0]                 rank_filled;
   logic [K_MAX-1:0]                 probe_above;
   logic [K_MAX-1:0]                 stronger;
@@ -487,8 +488,20 @@ module ceq_merge #(
   assign new_key = {result_magnitude, ~index[LAST]};
 
   // The prune puts T_f over a zero index on the comparators, so an entry passes when the probe
-  // does not rank above it.
-  assign probe_key = prune_active ? {3'd0, frame_threshold, 10'd0} : new_key;
+  // does not rank above it. The probe is a register of its own, loaded with the key as the tap
+  // enters stage 7 and with T_f as the prune starts, so that the 32 comparators take their
+  // 864 inputs straight from flops and no state decode lies ahead of them.
+  ceq_clock_gate u_probe_gate (
+    .clk        (clk),
+    .enable     (merged_valid | (|stage_valid[STAGES-2:0]) | (state == STATE_PEAK)),
+    .test_enable(scan_mode),
+    .gated_clk  (probe_clock)
+  );
+
+  always_ff @(posedge probe_clock) begin
+    probe_key <= (state == STATE_PEAK) ? {3'd0, larger14(threshold, peak >> PEAK_SHIFT), 10'd0}
+                                       : {magnitude_average, ~index[LAST-1]};
+  end
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_rank
     assign rank_filled[j] = 6'(j) < rank_count;
