@@ -1102,9 +1102,12 @@ that a tie sits among its pins. Macro pins and ports keep a tie each.
 The macros stand in two stacks flush with the west and east core edges. Each
 facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
 edge of the master, face up into a channel that the upper macro (R0) faces
-down into. The frame-buffer channels are 120 um wide and the history
+down into. The frame-buffer channels are 150 um wide and the history
 channel 180 um, because it carries about 280 nets (two read words, two write
-words and the addresses) past the merge unit at its mouth. The channels hold the registers on every ``A_DOUT`` bit,
+words and the addresses) past the merge unit at its mouth. At 120 um the
+middle west channel overflowed near its mouth in ``route_13`` and
+``route_14``, where the per-channel read registers and the stack's select
+meet the read words. The channels hold the registers on every ``A_DOUT`` bit,
 the address select and the read enable and select of each macro, in bands
 of five rows along the pin edges. Each stack's read register
 (``g_stack[s].data``, 56 flops) takes the words of its own channels only, so
@@ -1137,9 +1140,9 @@ wholly in the channel, where it keeps its capacity.
 Macros that stand back to back keep at least 2 um apart, ordinary macro
 spacing (8.1 um after the alignment step). Abutted, their NWell strips were
 0.92 um apart, which the sign-off run's well deck flagged on its stand-ins of
-the macros. The west stack is 5 x 191.34 + 2 x 120 + 2 x 2 = 1,200.7 um tall
-before the alignment steps, the east stack 4 x 191.34 + 120 + 180 + 2 =
-1,067.4 um. The centre column between the stacks is 2,880.5 -
+the macros. The west stack is 5 x 191.34 + 2 x 150 + 2 x 2 = 1,260.7 um tall
+before the alignment steps, the east stack 4 x 191.34 + 150 + 180 + 2 =
+1,097.4 um. The centre column between the stacks is 2,880.5 -
 2 x 784.5 = 1,311.5 um wide. The correlator takes the centre column, the
 merge unit sits at the mouth of the history channel with the equalizer in the
 north-east corner beside the demapper pins, and the canceller and the

@@ -34,8 +34,10 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 # The lower macro of a pair is mirrored (MX) so that its pins, on the bottom edge of the master,
 # face up into the channel, where the upper macro (R0) faces down. A channel must carry the write
 # bus, the address and both macros' read data out to the centre column. An 80 um channel ran out
-# of horizontal tracks at its mouth with about 250 such nets, so the frame-buffer channels are
-# 120 um and the history channel, with about 280 nets and the merge unit at its mouth, 180 um.
+# of horizontal tracks at its mouth with about 250 such nets. At 120 um the middle west channel
+# still overflowed near its mouth in route_13 and route_14, where the per-channel read registers
+# and the stack's select join the read words, so the frame-buffer channels are 150 um and the
+# history channel, with about 280 nets and the merge unit at its mouth, 180 um.
 # Each pin edge is moved up to 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so
 # that the cell holding a row of pins lies almost wholly in the channel and keeps its capacity.
 # Macros that stand back to back keep at least 2 um apart, ordinary macro spacing. Abutted, their
@@ -44,8 +46,8 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set gcell 7.2
 set pin_inset 1.0
 set stacks {
-    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 2 u_fb3 R0 120 u_fb6 MX 2}
-    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 2 u_hist1 R0 180}
+    west {u_fb0 MX 0 u_fb1 R0 150 u_fb2 MX 2 u_fb3 R0 150 u_fb6 MX 2}
+    east {u_fb4 MX 0 u_fb5 R0 150 u_hist0 MX 2 u_hist1 R0 180}
 }
 dict for {side stack} $stacks {
     set x [expr {$side eq "west" ? $core_left : $core_right - $macro_width}]

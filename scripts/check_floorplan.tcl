@@ -113,8 +113,8 @@ if {abs($aspect - 1.5) > 0.01} {
 # lies 1 um inside a 7.2 um global-routing cell (grid origin 0, 0), so a macro may sit up to one
 # cell above its plain stacking height.
 set stacks {
-    west {u_fb0 MX 0 u_fb1 R0 120 u_fb2 MX 2 u_fb3 R0 120 u_fb6 MX 2}
-    east {u_fb4 MX 0 u_fb5 R0 120 u_hist0 MX 2 u_hist1 R0 180}
+    west {u_fb0 MX 0 u_fb1 R0 150 u_fb2 MX 2 u_fb3 R0 150 u_fb6 MX 2}
+    east {u_fb4 MX 0 u_fb5 R0 150 u_hist0 MX 2 u_hist1 R0 180}
 }
 set macros [dict create]
 foreach inst [$block getInsts] {
