@@ -235,3 +235,11 @@ OpenROAD reports it, macros included.
      - 6 (GRT-0116, after 30 and after 60 rounds), at the mouth of a west channel
      - not routed
      -
+   * - ``route_14`` (``route_14.rst``)
+     - pipelined second estimator, shared ties, stack registers beside their stacks; global route stopped
+     - -0.685 after the tree
+     - -32.4 after the tree
+     - +0.05 after the tree
+     - 46 (GRT-0116), in the middle west channel near its mouth
+     - not routed
+     - 1.289 after scan replacement, 52.8% after the tree

@@ -1,0 +1,105 @@
+Pipelined second estimator, first tree and global route (route_14)
+=====================================================================
+
+``route_14`` took the pipelined RTL of the second estimator (the decoupler of
+``d538fdf`` and the merge unit of ``94844f9``) through the flow of ``ae5276b``:
+tie cells shared by up to eight pins, the stack read registers held beside
+their stacks, and the outline planned at 53.5%. It stopped in global route.
+
+Outline and ties
+----------------
+
+Synthesis and scan replacement gave 1.289 mm2 of cells with 2,099 shared tie
+cells, where the stock repair had made one tie for each tied pin (7,592 cells,
+0.055 mm2, in ``route_12``). After global placement the shared pins were
+grouped again by 50 um bins, 1,051 shared ties in all. The floorplan sized a
+2,880.48 by 1,920.24 um core and a die of 2,890.08 by 1,935.36 um, 5.593 mm2
+against the specification's 5.6 mm2.
+
+A first attempt of this run shared the tie that held the eight ``scan_out``
+ports low with cell pins, so the scan step found no tie of its own on seven
+of them and left those chains unconnected to their ports. ``make
+ci-floorplan`` failed on it (``scan chain 0 does not end at scan_out[0]``).
+Each port now keeps its own tie and a net of its name, and the check passes
+on the run below (eight chains, 11,020 scan flops).
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Utilization
+   * - placement, before repair
+     - -7.663
+     - -13,682
+     - 6,209
+     - 48%
+   * - placement, after repair
+     - -0.251
+     - -31.1
+     - 247
+     - 50%
+   * - tree, after the hook's repair (flow)
+     - -0.685
+     - -32.4
+     - 133
+     - 52.8%
+   * - tree, plain STA of ``4_cts.odb``
+     - -1.19
+     - -45.2
+     -
+     -
+
+The hold repair after the tree ended at its margin of 0.05 ns with 1,066
+buffers. The failing paths after the tree all start in the merge unit::
+
+   arrival  endpoints  start -> end
+   12.553    1  u_merge/state[*] -> u_merge/order_last
+   11.643   32  u_merge/state[*] -> u_merge/g_kept[*].u_gate/u_icg
+   11.490   32  u_merge/state[*] -> u_merge/g_list[*].u_gate/u_icg
+   11.367   15  u_merge/index[*] -> u_merge/left_candidate[*]
+
+The worst spends 2.4 ns from ``state`` through the decode of the prune and
+its fan-out to the 864 comparator inputs, 1.9 ns in the ripple compare, and
+2.7 ns in a chain of 21 ``buf_1`` cells that setup repair strung on a side
+branch. Taking every repair chain of four or more cells out of the tree
+stage's database (101 cells) moved the worst slack to -1.09 ns but the total
+to -67.3 ns, so the flow keeps them. The probe key of the comparators is now
+a register of its own (``217a29d``), which takes the decode out of the path.
+The ``scan_en`` paths into ``u_regs`` are timed only by the flow's
+constraints, which leave the enable free.
+
+The clock report on ``4_cts.odb`` at the slow corner, with placement
+parasitics::
+
+   sinks             count     min     max    mean    skew
+   SRAM A_CLK            9   2.595   2.926   2.718   0.331
+   port registers      189   3.138   3.442   3.296   0.304
+   other registers   10759   2.986   3.649   3.287   0.663
+   FAIL: clk skew 0.663 ns over the registers exceeds 0.300 ns
+
+Global route
+------------
+
+Global route ran its 30 extra rounds and stopped with GRT-0116 and 46
+overflows (Metal3 19, Metal5 27), all horizontal, in 36 routing cells of the
+middle west channel between ``u_fb[2]`` and ``u_fb[3]``, within 140 um of its
+mouth (x 655 to 778 um, y 713 to 835 um). Wirelength 7.24 m::
+
+   Metal3          658665        287066           43.58%             3 /  0 / 19
+   Metal5         1092946        187912           17.19%             2 /  0 / 27
+
+The nets in those cells are mostly the per-channel read registers and the
+stack select of the frame buffer (``g_channel[*].held_data``, 99 entries, and
+``g_stack[*].picked``, 72). ``route_13`` overflowed at the same place with 6,
+before the stack register was held beside the stack, so the channel itself is
+short of horizontal tracks where the read words of its two macros meet the
+select of the stack. The frame-buffer channels are now 150 um instead of 120
+(``73691b1``), which the stacks' height allows.
+
+Not run: detailed routing and everything after it.
