@@ -16,24 +16,21 @@ The block is **not signed off**. The RTL was frozen at commit `1f1dfc3` and
 has been reopened for the estimator's second revision, which fixes the
 faults R11 to R13, R17 to R19 of the design reviews and is bit-exact with
 the reference model, for a four-cycle frame-buffer read and direct port
-registers, and for the hooks of the metal-only respin (`doc/plan.rst`). It
-is not frozen again: the revision adds about 14,000 cells, so the outline
-that the floorplan sizes from it (die 5.701 mm2) breaks the die limit of
-5.6 mm2, and its first placement (`route_12`) misses the clock by up to
-9 ns, mostly in the merge unit's ranked store, which needs pipelining
-(`runs/route_12.rst`). The best routed
-database is still `route_5`, on the first estimator. Its whole sign-off run,
+registers, and for the hooks of the metal-only respin (`doc/plan.rst`). The
+second revision is now pipelined in the decoupler and the merge unit, whose
+kept-tap ranking became a compare against all 32 entries with a rank order,
+and with tie cells shared by up to eight pins the floorplan sizes a die of
+5.593 mm2 against the limit of 5.6 mm2. Its first run (`route_14`) reached
+-0.69 ns after the clock tree, all in the merge unit's ranking, and stopped
+in global route with 46 overflows in the middle west channel. The ranking's
+probe key is now a register and the frame-buffer channels are 150 um wide;
+`route_15` carries both (`runs/route_14.rst`). The best routed database is
+still `route_5`, on the first estimator. Its whole sign-off run,
 `signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss stands
 in `signoff/pending` with its figure. Two items are faults of the command,
 each with a check of the project's own in its place (see "Sign-off gaps"
-below). Since then the global-route hold repair at the history SRAM inputs
-has been cured by placing the registers that drive them beside their pins,
-the SRAMs stand 2 um apart, and the scan chains end at their ports. The runs
-with those changes overfilled the history channel (`route_10`, `route_11`),
-and with deeper pin bands there (`route_13`) global route stopped with 6
-overflows at the mouth of a west channel, where the new west-stack read
-register draws its channels' words (`runs/route_10.rst`). The figures below
-name the run that made them; `runs/` has the records.
+below). The figures below name the run that made them; `runs/` has the
+records.
 
 ## Targets and results
 
@@ -41,16 +38,16 @@ name the run that made them; `runs/` has the records.
 |---|---|---|---|
 | Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints), the same in shift | `signoff_3` |
 | Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 78,023 synthesized cells with the estimator's second revision (63,721 with the first) | flow synthesis of the merge unit with group ranking |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 78,023 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis, `signoff_3` |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | `route_5`: 2,761.44 by 1,840.86 um core (1.500), die 2,781.60 by 1,863.54 um (5.18 mm2), 52.76%; with the second estimator the floorplan sizes a 2,897.28 by 1,931.58 um core and a die of 5.701 mm2, over the limit | `route_5` (`make` floorplan check), floorplan of the second estimator |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,313 synthesized cells with the estimator's second revision, pipelined (63,721 with the first) | flow synthesis of `route_15` |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 80,313 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis of `route_15`, `signoff_3` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | second estimator: 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 52.8% after the tree; `route_5` (first estimator): 5.18 mm2, 52.76% on the final database | `route_14`, `route_15` floorplan, `route_5` |
 | Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | bench with the canceller's result stage |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
-| Coverage | 90% of lines and branches | pass | bench, coverage and mutants on `57959ff`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | pass | bench, coverage and mutants on `57959ff`, CI |
-| Spares | about 2% of cell area, every region | 2.51% of the cell area at placement, every channel served, in `route_10` (not routed); 1.67% and one channel without a cluster on `route_5` | `route_10` placement, `make spare-map` on `route_5` |
+| Coverage | 90% of lines and branches | pass | lock, design, bench, mutants and coverage on `340a663` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (the survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst`) | lock, design, bench, mutants and coverage on `340a663` |
+| Spares | about 2% of cell area, every region | 2.48% of the cell area at placement, every channel served, in `route_14` (not routed); 1.67% and one channel without a cluster on `route_5` | `route_14` placement, `make spare-map` on `route_5` |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.678 ns over the registers at slow with placement parasitics, SRAM lead 0.33 to 0.44 ns, mean insertion 3.11 ns; on `route_5` skew 0.676 ns and two roots over the fanout limit | `cts_3`, `make clock-report` on `route_5` |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.663 ns over the registers at slow with placement parasitics, SRAM clocks ahead of their pin bands, mean insertion 3.29 ns; on `route_5` skew 0.676 ns and two roots over the fanout limit | `make clock-report` on `route_14`'s tree and on `route_5` |
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
 | Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_3` |
 | Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS, faults, goals | pass | pass; the `rtl` check's random comparison is open as a fault of the command, with `make cone` in its place | `signoff_3` |
