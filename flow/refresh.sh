@@ -5,6 +5,7 @@
 # Results that stay are then dated in stage order, so that make's own date checks rebuild
 # nothing else.
 set -eu
+export LC_ALL=C
 results="$1"
 shift
 mkdir -p "$results"
@@ -25,6 +26,18 @@ for entry in "$@"; do
   fi
   echo "$sum" > "$stamp"
 done
+
+# Stages without sources of their own (the tap cells, resizing, the tree's later steps, routing)
+# follow the changed stage too. Left in place, a tap-cell result of the old macro placement was
+# dated after the new one and carried the old floorplan into route_15.
+if [ -n "$changed" ]; then
+  for path in "$results"/[0-9]*; do
+    name=$(basename "$path")
+    if [[ "$name" != *.sources && ! "$name" < "$changed" ]]; then
+      rm -f "$path"
+    fi
+  done
+fi
 
 # date the remaining results in stage order, after the newest source
 now=$(date +%s)
