@@ -243,3 +243,11 @@ OpenROAD reports it, macros included.
      - 46 (GRT-0116), in the middle west channel near its mouth
      - not routed
      - 1.289 after scan replacement, 52.8% after the tree
+   * - ``route_15`` (``route_14.rst``)
+     - the merge probe register; the 120 um channels by a stale tap-cell result; global route stopped
+     - -0.293 after the tree
+     - -4.0 after the tree
+     - +0.05 after the tree
+     - 53 (GRT-0116), in the middle west channel near its mouth
+     - not routed
+     - 1.294 after scan replacement, 53% after the tree

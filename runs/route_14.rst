@@ -103,3 +103,55 @@ select of the stack. The frame-buffer channels are now 150 um instead of 120
 (``73691b1``), which the stacks' height allows.
 
 Not run: detailed routing and everything after it.
+
+route_15: the probe register, on the old channels
+-------------------------------------------------
+
+``route_15`` (``73691b1``) was meant to carry the merge unit's probe register
+(``217a29d``) and the 150 um channels. The macro step was redone with the new
+channels, but the tap-cell result of the old floorplan was kept and dated
+after it, so make carried the 120 um floorplan into placement. The run thus
+measured the probe register alone. ``flow/refresh.sh`` now removes every
+later result, the stages without sources of their own too (``b6eebeb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``route_14``
+     - ``route_15``
+   * - placement, after repair (WNS, TNS, endpoints)
+     - -0.251, -31.1, 247
+     - -0.250, -14.2, 154
+   * - tree, after the hook's repair (flow)
+     - -0.685, -32.4, 133
+     - -0.293, -4.0, 69
+   * - tree, plain STA of ``4_cts.odb``
+     - -1.19, -45.2
+     - -0.79, -8.8
+   * - hold buffers after the tree
+     - 1,066
+     - 1,202
+   * - global route overflows
+     - 46
+     - 53 (Metal5 47, Metal3 5, Metal4 1), same place
+
+The worst path after the tree now starts at the probe register, takes 0.7 ns
+of fan-out, 3.1 ns in the ripple compare and then 4.0 ns in a chain of 36
+``buf_1`` cells that the tree stage's setup repair strung on the way to
+``u_merge/held[31]``. The chain is not in the placed database, so it comes
+from the repair after the tree::
+
+   slack  endpoints  start -> end
+   -0.789   1  u_merge/probe_key[*] -> u_merge/held[*]
+   -0.618   1  u_merge/probe_key[*] -> u_merge/order_last
+   -0.431   1  u_merge/probe_key[*] -> u_merge/order_pending
+   -0.303  22  u_merge/probe_key[*] -> u_merge/g_kept[*].u_gate/u_icg
+   -0.254   5  u_merge/u_decoupler/chain_output[*] -> u_merge/u_decoupler/chain_term[*]
+   -0.154  14  scan_en -> u_regs/held_data[*]
+   -0.152   1  u_equalizer/g_x[*].x_i[*] -> u_equalizer/product_lower_i[*]
+
+The ``scan_en`` paths are the flow's own, as in ``route_14``. Taking the
+chain's 4.0 ns off the worst path leaves about 3 ns of slack by the report's
+own figures (arithmetic, not a run), so the chain and not the RTL is what the
+tree stage has to lose next.
