@@ -16,15 +16,18 @@ This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. Every arithmetic rule below is bit-exact. Where
 a rule leaves the order or timing free, it says so.
 
-The RTL is frozen at commit ``1f1dfc3`` (the reset changes of design review
-R15 and R16). A later RTL change needs a reason from a report, a review or a
-failing test. The open estimator items of the design review (R11 to R14 and
-R17 to R21, see Estimator limits) are such reasons. The frame-buffer read path and
-two port registers have changed since the freeze, because the worst setup
-path and the worst slew of ``signoff_3`` came from the read select and enable
-(runs record "Whole sign-off run on route_5") and ``make port-flops`` found a
-gate in front of the ``tfm_rsp_valid`` register (see Frame-buffer reads and
-Port registers).
+The RTL is frozen at commit ``217a29d``. It was first frozen at ``1f1dfc3``
+(the reset changes of design review R15 and R16) and reopened for reasons
+from reviews and reports: the estimator's second revision (design review R11
+to R13 and R17 to R19, see Estimator limits), the frame-buffer read path and
+two port registers, because the worst setup path and the worst slew of
+``signoff_3`` came from the read select and enable (runs record "Whole
+sign-off run on route_5") and ``make port-flops`` found a gate in front of
+the ``tfm_rsp_valid`` register (see Frame-buffer reads and Port registers),
+the respin's provisions (see Respin), and the pipelining of the decoupler
+and the merge unit, which the second revision needed at 115 MHz (runs
+records ``route_12`` and ``route_14``). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 Rates and frame
 ---------------
