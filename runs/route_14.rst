@@ -155,3 +155,12 @@ The ``scan_en`` paths are the flow's own, as in ``route_14``. Taking the
 chain's 4.0 ns off the worst path leaves about 3 ns of slack by the report's
 own figures (arithmetic, not a run), so the chain and not the RTL is what the
 tree stage has to lose next.
+
+A trial of the tree stage on ``route_15``'s placement with setup repair
+limited to the moves ``unbuffer,sizedown,sizeup,swap,clone,split`` (no
+rebuffering, ``SETUP_MOVE_SEQUENCE``) made no chain, but ended at -0.463 ns
+with 75 failing endpoints and -9.1 ns (-0.51 ns and -10.6 ns in a plain STA),
+against -0.293 ns, 69 and -4.0 ns with the full sequence. Its worst paths run
+from the probe register through the compare and the slot decode into the
+enables of the store's clock gates (``g_kept[*].u_gate``, 18 endpoints). The
+flow keeps the full sequence.
