@@ -251,3 +251,11 @@ OpenROAD reports it, macros included.
      - 53 (GRT-0116), in the middle west channel near its mouth
      - not routed
      - 1.294 after scan replacement, 53% after the tree
+   * - ``route_16`` (``route_14.rst``)
+     - the merge probe register and the 150 um channels; global route without overflow, hold repair not ended
+     - -0.147 after the tree, -1.086 at global route
+     - -0.4 after the tree, -9.3 at global route
+     - +0.05 after the tree
+     - 0
+     - not routed
+     - 1.294 after scan replacement, 53% after the tree

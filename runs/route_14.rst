@@ -164,3 +164,59 @@ against -0.293 ns, 69 and -4.0 ns with the full sequence. Its worst paths run
 from the probe register through the compare and the slot decode into the
 enables of the store's clock gates (``g_kept[*].u_gate``, 18 endpoints). The
 flow keeps the full sequence.
+
+route_16: the 150 um channels
+-----------------------------
+
+``route_16`` (``b6eebeb``, the RTL of ``217a29d``) reran ``route_15`` from
+the tap cells with the 150 um channels. Its placement is in
+``route_16_place.png`` (one colour a unit: correlator blue, merge green,
+equalizer orange, canceller magenta, frame buffer yellow, capture cyan,
+registers brown, spares black, macros grey). ``check_floorplan.tcl`` passes
+on it (eight chains, 11,045 scan flops), spares are 2.44% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - placement, before repair
+     - -6.786
+     - -10,662
+     - 3,977
+   * - placement, after repair
+     - -0.824
+     - -113.7
+     - 482
+   * - tree, after the hook's repair (flow)
+     - -0.147
+     - -0.4
+     - 9
+   * - tree, plain STA of ``4_cts.odb``
+     - -0.574
+     - -2.5
+     -
+   * - global route, after its setup repair
+     - -1.086
+     - -9.3
+     - 38
+
+The tree stood at 53% utilization with 912 hold buffers. Its skew over the
+registers is 0.755 ns at the slow corner (``make clock-report`` fails it
+against 0.3 ns); the nine SRAM clocks lead their pin bands. Global route
+ended with no overflow, 7.24 m of wire: the west channel that overflowed in
+``route_14`` and ``route_15`` is clear. On the way the router had to take
+leaf nets of the history write clock (``u_merge/g_write[*].write_clock``)
+round ``u_hist[1]``: 135 overflows after 10 rounds, all vertical over the
+macro, where no vertical layer is free. The clock gate of
+``g_write[1]`` was placed at (2384.16, 1130.22) um, just above ``u_hist[1]``,
+while its 75 registers are held at that macro's pins in the channel below.
+The gate belongs beside its registers, which the flow does not yet hold.
+
+The worst path at global route is again the merge unit's ranking,
+``u_merge/probe_key`` to ``u_merge/order_last`` (-1.94 ns before the repair,
+-1.086 ns after). The hold repair at global route went from -0.111 ns to
++0.017 ns in its first 110 rounds and had not ended when the session's time
+ran out, so detailed routing was not reached.
