@@ -218,5 +218,5 @@ The gate belongs beside its registers, which the flow does not yet hold.
 The worst path at global route is again the merge unit's ranking,
 ``u_merge/probe_key`` to ``u_merge/order_last`` (-1.94 ns before the repair,
 -1.086 ns after). The hold repair at global route went from -0.111 ns to
-+0.017 ns in its first 110 rounds and had not ended when the session's time
-ran out, so detailed routing was not reached.
++0.017 ns in its first 110 rounds and had not ended when this record was
+written. The run was stopped there, before detailed routing.

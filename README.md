@@ -12,25 +12,26 @@ that come back for the demapper.
 
 ![ceq_top routed (route_5), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-The block is **not signed off**. The RTL was frozen at commit `1f1dfc3` and
-has been reopened for the estimator's second revision, which fixes the
-faults R11 to R13, R17 to R19 of the design reviews and is bit-exact with
-the reference model, for a four-cycle frame-buffer read and direct port
-registers, and for the hooks of the metal-only respin (`doc/plan.rst`). The
-second revision is now pipelined in the decoupler and the merge unit, whose
-kept-tap ranking became a compare against all 32 entries with a rank order,
-and with tie cells shared by up to eight pins the floorplan sizes a die of
-5.593 mm2 against the limit of 5.6 mm2. Its first run (`route_14`) reached
--0.69 ns after the clock tree, all in the merge unit's ranking, and stopped
-in global route with 46 overflows in the middle west channel. The ranking's
-probe key is now a register and the frame-buffer channels are 150 um wide;
-`route_15` carries both (`runs/route_14.rst`). The best routed database is
-still `route_5`, on the first estimator. Its whole sign-off run,
-`signoff_3`, reached its verdict (`runs/signoff_3.rst`), and every miss stands
-in `signoff/pending` with its figure. Two items are faults of the command,
-each with a check of the project's own in its place (see "Sign-off gaps"
-below). The figures below name the run that made them; `runs/` has the
-records.
+The block is **not signed off**. The RTL is frozen at commit `217a29d`. It
+was first frozen at `1f1dfc3` and reopened for the estimator's second
+revision, which fixes the faults R11 to R13, R17 to R19 of the design reviews
+and is bit-exact with the reference model, for a four-cycle frame-buffer read
+and direct port registers, for the hooks of the metal-only respin, and for
+the pipelining that the second revision needed in the decoupler and the
+merge unit (`doc/plan.rst`). With tie cells shared by up to eight pins the
+floorplan sizes a die of 5.593 mm2 against the limit of 5.6 mm2. The first
+runs of this RTL (`route_14`, `route_15`) stopped in global route with about
+50 overflows in the middle west channel. With 150 um frame-buffer channels
+`route_16` reached -0.147 ns after the clock tree and global route without
+overflow, where the merge unit's ranking stands at -1.086 ns after repair
+(`runs/route_14.rst`, placement in `runs/route_16_place.png`). No detailed
+routing of this RTL has been run yet.
+The best routed database is still `route_5`, on the first estimator. Its
+whole sign-off run, `signoff_3`, reached its verdict
+(`runs/signoff_3.rst`), and every miss stands in `signoff/pending` with its
+figure. Two items are faults of the command, each with a check of the
+project's own in its place (see "Sign-off gaps" below). The figures below
+name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
