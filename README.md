@@ -41,14 +41,14 @@ name the run that made them; `runs/` has the records.
 | Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
 | Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,313 synthesized cells with the estimator's second revision, pipelined (63,721 with the first) | flow synthesis of `route_15` |
 | Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 80,313 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis of `route_15`, `signoff_3` |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | second estimator: 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 52.8% after the tree; `route_5` (first estimator): 5.18 mm2, 52.76% on the final database | `route_14`, `route_15` floorplan, `route_5` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | second estimator: 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 53% after the tree; `route_5` (first estimator): 5.18 mm2, 52.76% on the final database | `route_16` floorplan and tree, `route_5` |
 | Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | bench with the canceller's result stage |
 | Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
 | Coverage | 90% of lines and branches | pass | lock, design, bench, mutants and coverage on `340a663` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (the survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst`) | lock, design, bench, mutants and coverage on `340a663` |
 | Spares | about 2% of cell area, every region | 2.48% of the cell area at placement, every channel served, in `route_14` (not routed); 1.67% and one channel without a cluster on `route_5` | `route_14` placement, `make spare-map` on `route_5` |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.663 ns over the registers at slow with placement parasitics, SRAM clocks ahead of their pin bands, mean insertion 3.29 ns; on `route_5` skew 0.676 ns and two roots over the fanout limit | `make clock-report` on `route_14`'s tree and on `route_5` |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.755 ns over the registers at slow with placement parasitics, the nine SRAM clocks ahead of their pin bands, mean insertion 3.26 ns (0.663 ns in `route_14`); on `route_5` skew 0.676 ns and two roots over the fanout limit | `make clock-report` on `route_16`'s tree and on `route_5` |
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
 | Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_3` |
 | Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS, faults, goals | pass | pass; the `rtl` check's random comparison is open as a fault of the command, with `make cone` in its place | `signoff_3` |
