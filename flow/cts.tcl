@@ -202,9 +202,22 @@ early_sram_clocks 0.3 40
 # hold repair took most of an hour in route_5. Hold is cheaper to repair here. The setup margin here
 # covers part of the loss that global-route parasitics show after the tree (about 0.9 ns in
 # route_3), so that the slower repair at global route has less to do.
+# The setup repair runs first with every move, then its buffer chains are taken out
+# (flow/chains.tcl) and a second setup pass without the buffer move mends what that cost; on
+# route_16's tree that took a plain STA from -0.574 ns (TNS -1.90) to -0.21 ns (TNS -0.68). The
+# second pass asks 0.3 ns, more than the first, toward the loss that global-route parasitics show
+# (about 0.6 ns on IHP at this size). Hold is repaired last.
+source $::env(FLOW_HOOKS)/chains.tcl
+repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+remove_repair_chains 3
+estimate_parasitics -placement
+set sequence [expr {[info exists ::env(SETUP_MOVE_SEQUENCE)] ? $::env(SETUP_MOVE_SEQUENCE) : ""}]
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
+repair_timing_helper -setup -setup_margin 0.3
+set ::env(SETUP_MOVE_SEQUENCE) $sequence
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
-repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing_helper -hold
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement -verbose

@@ -16,3 +16,10 @@ foreach {layer resistance capacitance} {
 } {
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.2 * $capacitance}]
 }
+
+# Setup repair at global route without the buffer move
+# With buffer removal off, the rebuffer move grows chains of one-load buffers on the side branch of
+# a critical net, one buffer a round (flow/chains.tcl). In route_16 the global-route repair ended
+# at -1.086 ns on such a chain in u_merge. The tree stage removes its chains, and this stage's
+# repair sizes, swaps pins, clones and splits loads but adds no chain.
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
