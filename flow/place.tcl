@@ -2,11 +2,58 @@
 
 # Free the macro output registers that were held at their pins
 set block [ord::get_db_block]
+set held [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
+        dict set held [$inst getName] 1
     }
 }
+
+# Clock gates of held registers beside them
+# A clock gate of which three quarters or more of the registers were held at macro pins is moved
+# to the centroid of those registers. Left to the placer, the history write gate u_merge/g_write[1]
+# (66 of its 75 registers held) sat above u_hist[1] in route_16 while its registers lay at that
+# macro's pins below it, so its leaf clock nets crossed the macro, where no vertical layer is free,
+# and the router took them round it. The frame-buffer channel and stack gates and the history read
+# gates (all registers held) sat 90 to 470 um from theirs. Detailed placement legalizes the gates.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set total 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr total
+        if {[dict exists $held [[$iterm getInst] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0 || 4 * $count < 3 * $total} {
+        continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation $x $y
+    puts [format "Clock gate %s moved %.0f um to %d of its %d registers" [$inst getName] \
+        [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}] $count $total]
+    incr moved
+}
+puts "Clock gates: $moved moved beside their held registers"
 
 # Tie cells regrouped by place
 # The floorplan shares each tie among up to eight pins of one module in name order, which left
