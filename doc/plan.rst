@@ -1234,21 +1234,27 @@ see the half threshold. It
 takes its threshold through 14 kit multiplexers of its own
 (``g_average_threshold[k].u_select``, which select between ``T`` and
 ``T_k`` by the iteration flag ``second``). The respin
-moves both data inputs of multiplexer ``k`` to bit ``k + 1`` of the same
-source and ties both inputs of bit 13 low, which is 26 pin moves and two
-connections to a spare tie net, with no spare gate. A synthesized comparator
-cannot be rewired like this, because the two comparators share gates on the
-threshold bits. In a standalone synthesis of ``ceq_merge`` without the hook
-multiplexers, one inverter of bit 10 feeds both.
+moves both data inputs of multiplexer ``k`` to the nets on the data inputs
+of multiplexer ``k + 1``, which carry bit ``k + 1`` of the same source, and
+ties both inputs of multiplexer 13 to a spare tie-low net. That is 26 pin
+moves and two connections to a spare tie net, with no spare gate. A
+synthesized comparator cannot be rewired like this, because the two
+comparators share gates on the threshold bits. In a standalone synthesis of
+``ceq_merge`` without the hook multiplexers, one inverter of bit 10 feeds
+both.
 
 Change B (long-echo status) adds ``STATUS.LONG_ECHO`` (Sunbird-CEQ interface,
-"Respin field"). Spare gates in the merge unit compare the stage-6 index with
-945 and combine it with ``stage_valid[6]``, ``keep`` and ``second``, all
-plain flops, and a spare flop registers the result as ``long_echo_set``.
-Taps enter the pipeline only while a merge runs, so the state machine needs
-no term. The sticky flop and its three gates sit beside the register block,
-on ``clk`` and the core reset. The clear is taken from ``u_regs/status_write``
-and ``held_data[3]``, and the flop's output takes over the only load of
+"Respin field"). Spare gates beside the merge unit's stage 6 compare the
+stage-6 index with 945 and combine it with ``stage_valid[6]``, ``keep`` and
+``second``, all plain flops, and a spare flop on ``clk`` registers the
+result as ``long_echo_set``. Taps enter the pipeline only while a merge
+runs, so the state machine needs no term. The index is over 945 when
+``i9 i8 i7 (i6 + i5 i4 (i3 + i2 + i1))`` is true, which takes seven gates
+with the qualifiers. The sticky flop and its four gates sit beside the
+register block's ``STATUS`` registers, on ``clk`` and the core reset, and
+compute ``long_echo_set + LONG_ECHO (status_write held_data[3])'``, so a set
+wins over a clear. The clear is taken from ``u_regs/status_write`` and
+``held_data[3]``, and the flop's output takes over the only load of
 ``u_regs/status_reserved``.
 
 .. list-table:: Hook cells in the base
@@ -1273,36 +1279,79 @@ and ``held_data[3]``, and the flop's output takes over the only load of
 
 The hooks are kit cells so that synthesis keeps their nets and the
 floorplan stage does not rename them (a plain tie cell is replaced there by
-the tie repair). After the flow's synthesis and floorplan all three are in
-the database with their names, nets and loads. The flops that change B reads
-keep their names too. In ``u_merge`` the stage-6 index is ``index[60]`` to
-``index[69]``. Placement, the clock tree and routing have not been checked
-for resized or cloned hook cells yet.
+the tie repair). All three keep their names and cells through placement
+and the clock tree (``route_16`` and ``route_17``). Their input nets do not
+keep names, though. The repairs put buffers in front of input ``A0`` of
+multiplexers 8 to 13, and input ``A1`` of multiplexer 13 sits on
+``frame_threshold[13]``, the register that synthesis kept for bit 13 of both
+frame thresholds. The script therefore takes each new net from the pin of
+the next multiplexer and never from a net name. The flops that change B reads keep their names, and in
+``u_merge`` the stage-6 index is ``index[60]`` to ``index[69]``.
 
-The spare cells were sized by synthesizing the change logic alone, mapped to
-the cell types of a spare cluster only (slow library). Change A uses none.
+How the script finds its cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Spare cells of change B
+``eco/respin_map.tcl`` makes the connections, and ``eco/respin.tcl`` runs it
+on a routed database and routes the changed nets. The hooks are found by
+name and checked for their cell type, and a register by its name in front
+of the ``$`` that synthesis appends. Spares are found by name, type and
+place, so the script serves any placement of this RTL. A spare is free while
+each data input sits on a tie net and its output drives nothing but a scan
+input.
+
+- Each gate of change B is the free spare of its type nearest to the
+  centroid of the registers that its half reads: the stage-6 index,
+  ``stage_valid[6]`` and ``keep`` for the set, and the two hooks and the
+  ``STATUS`` read gate for the sticky bit. A flop must also reach ``clk``
+  from its clock pin through buffers alone.
+- A signal is taken from the net of its buffer tree nearest to the gate that
+  still has room under the kit's fanout limit of 8.
+- A wire longer than 400 um gets spare buffers, each the free one within
+  400 um that brings the signal nearest to its load, because the spare gates
+  and flops are the kit's smallest drives.
+- The two new flops take their resets from the trees that reset
+  ``u_merge/kept_overflow_set`` and ``u_regs/status[0]``, whose always
+  blocks they join in the RTL.
+
+The script prints every spare that it takes, with its type and place, and
+the gate count of each change. It stops with a ``FAIL`` line when a hook,
+register or spare is missing or a change takes more than 30 cells, and
+again after routing when a cell has moved, changed type or appeared, or a
+connection does not read back. The fault ``respin_hook_missing`` of the
+respin's configuration removes multiplexer 5 and expects that stop.
+
+The routing keeps every wire and the fill of the base. Only the nets that
+gained or lost a pin lose their wires and go through an incremental global
+route and the detailed router, with no antenna repair, since a diode would
+be a new cell. Read back from a routed database, the router's first pass
+marks hundreds of spacing violations away from any changed net (845 on
+``route_5``, 609 of them on Metal1), and the next two passes cleared only
+nine. The router is therefore capped at ``RESPIN_ROUTE_PASSES`` passes (4),
+and the script fails on any marker whose sources name a changed net or
+cell.
+
+.. list-table:: Spare cells of change B on route_16 and route_17 (one placement)
    :header-rows: 1
 
    * - Place
      - Cells
-   * - merge unit
-     - 3 INV, 4 NOR2, 1 NAND2, 1 NAND4, 1 NOR4, 1 scan flop
-   * - register block
-     - 1 INV, 3 NAND2, 1 scan flop on ``clk``
-   * - between them
-     - repeaters from spare buffers as routing needs
+   * - merge unit, stage 6 (cluster ``spare_u_merge_18``)
+     - 2 NOR4, 2 NAND2, 2 NOR2, 1 NAND4, 1 scan flop
+   * - register block, beside ``STATUS`` (cluster ``spare_u_sched_0``)
+     - 3 NAND2, 1 INV, 1 scan flop
+   * - ``second`` into the merge part
+     - 1 BUF
+   * - ``long_echo_set``, 1.3 mm from flop to flop
+     - 5 BUF
 
-That is 14 gates and two flops before repeaters, against the limit of 30.
-The merge part fits one cluster of the merge unit, with a NOR2 of the
-comparator group as the third inverter. The ``long_echo_set`` wire runs flop
-to flop over about 2 mm, estimated from the floorplan and not yet timed. Note that the register block's own clusters
-hang their flops on ``apb_pclk``, so the sticky flop comes from the
-nearest cluster on ``clk`` (capture or the north-west region). The merge
-comparator group of ``flow/spares.tcl`` was sized for a threshold select of
-16 multiplexers. Change A no longer needs it, and its four-input gates and
-NOR2 can serve change B.
+That is 11 gates and two flops, and 17 gates with the repeaters, against the
+limit of 30. The nearest copy of ``second`` with room lies over 400 um from
+the merge part, which explains its buffer. The merge comparator group of
+``flow/spares.tcl`` stays unused, because change A needs no gate and the
+cluster at stage 6 lies nearer than the group at ``keep``. The status
+registers sit beside the scheduler in the centre column, so the sticky flop
+comes from the scheduler's cluster on ``clk`` and not from the register
+block's own clusters, whose flops hang on ``apb_pclk``.
 
 Layers below Metal1
 ~~~~~~~~~~~~~~~~~~~
@@ -1399,9 +1448,44 @@ with one cell moved 2.4 um and one with a gate widened by 0.1 um in every
 placement of its cell must fail. A missing GDS and a missing kit must fail
 as well.
 
-Still to be done for the respin: the script on the routed database, its
-equivalence with the patched RTL, the configuration ``ceq_top_respin`` and
-a run of ``make xor`` on the respin's GDS.
+Sign-off of the respin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration ``ceq_top_respin`` includes the same limits as the base.
+Its ``[frozen]`` table compares the respin with the base's final database
+and keeps placement, the layers below Metal1, pins, outline and the clock
+tree, and its goals allow no added, removed, resized or moved cell. The
+equivalence check compares the respin's netlist with the synthesis of the
+patched RTL that ``make respin-synth`` writes, and the ``rtl`` check reads
+the patched copy of ``make respin-rtl``.
+
+.. list-table:: Respin checks before routing (make respin-map)
+   :header-rows: 1
+
+   * - Start
+     - ``frozen``
+     - ``equiv``
+     - ``rtl``
+   * - ``route_16`` after the tree
+     - pass
+     - pass
+     - 2,459 registers and 56 SRAM inputs differ, the same count as the
+       base RTL against the base database, none of them in either change
+   * - ``route_17`` after the tree
+     - pass
+     - pass
+     - not run
+
+The ``rtl`` differences lie in the correlator, canceller, equalizer and the
+merge unit's store, and they belong to the base. The routing steps were
+tried on ``route_5``'s final database with a trial mapping of three spares,
+since that RTL has no hooks. The route, final report and GDS took 54
+minutes on four threads, most of it in the router's pin access and its two
+passes. ``frozen``, the sign-off command's ``routing`` check and ``make
+xor`` passed on the result, and the router's passes had rerouted 448 nets
+around their markers. No routed
+database of the frozen RTL has been through the respin yet, so its routing,
+timing and ``make xor`` are still open.
 
 Scan
 ----

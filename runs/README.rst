@@ -259,3 +259,11 @@ OpenROAD reports it, macros included.
      - 0
      - not routed
      - 1.294 after scan replacement, 53% after the tree
+   * - ``respin_1`` (``respin_1.rst``)
+     - respin connections on ``route_16`` and ``route_17`` after the tree, and the routing, report and GDS steps on ``route_5`` with a trial mapping
+     - +5.90 and +3.99 at the two new flops alone, placement parasitics
+     - not timed
+     - not timed
+     -
+     - 835 router markers on ``route_5``, none on a changed net or cell and none in the routing check
+     - unchanged (no cell added, removed or moved)

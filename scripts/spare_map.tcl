@@ -234,6 +234,7 @@ set total_spare_area 0.0
 set group [dict create]
 set group_used 0
 set keep NULL
+set used_spares {}
 set flops 0
 set misclocked 0
 set unchained 0
@@ -256,6 +257,10 @@ foreach inst [$block getInsts] {
     }
 
     set used [spare_used $inst]
+    if {$used} {
+        lassign [$inst getLocation] x y
+        lappend used_spares [list $region $name $master_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
     dict update census $region counts {
         dict incr counts "$master_name placed"
         dict incr counts "$master_name used" $used
@@ -337,6 +342,28 @@ foreach master_name $masters {
     incr all_used $used
 }
 puts [format "  %-18s %6d %6d %6d" total $all_placed $all_used [expr {$all_placed - $all_used}]]
+puts ""
+
+# Used spares, and design pins on spare tie nets
+if {[llength $used_spares]} {
+    puts "Used spares"
+    puts [format "  %-12s %-34s %-18s %s" region cell master "place (um)"]
+    foreach entry [lsort -index 0 [lsort -index 1 -dictionary $used_spares]] {
+        lassign $entry region name master_name x y
+        puts [format "  %-12s %-34s %-18s (%.2f, %.2f)" $region $name $master_name $x $y]
+    }
+    puts ""
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_tielo"} {
+        continue
+    }
+    foreach load [[[$inst findITerm L_LO] getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+            puts "Spare tie [$inst getName] holds [[$load getInst] getName]/[[$load getMTerm] getName] low"
+        }
+    }
+}
 puts ""
 
 # Checks
