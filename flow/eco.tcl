@@ -24,6 +24,80 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     }
 }
 
+# Scan chain ends off synchronizer stages
+# A synchronizer stage other than the last may feed only the next stage, so a chain must not end
+# on one (route_18 ended chains 0 and 4 on middle stages). The nearest flop up the chain that is
+# no such stage is moved to the end: three input pins change nets, and no cell moves.
+proc chain_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set scan_nets {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_pin ""
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set out_pin [[$driver getInst] findITerm A]
+        set net [$out_pin getNet]
+    }
+    if {$out_pin eq "" || $driver eq ""} {
+        error "ECO: scan_out\[$chain\] has no buffer between its port and its last flop."
+    }
+    set members [list [$driver getInst]]
+    while {[llength $members] < 6 && [regexp {sync_meta|sync_middle|release_meta|release_middle} [[lindex $members end] getName]]} {
+        set previous [chain_source [[[lindex $members end] findITerm SCD] getNet]]
+        if {$previous eq "" || ![regexp {^sg13g2_sdf} [[$previous getMaster] getName]]} {
+            error "ECO: chain $chain cannot be followed up from [[lindex $members end] getName]."
+        }
+        lappend members $previous
+    }
+    set last [llength $members]
+    incr last -1
+    if {$last == 0} {
+        continue
+    }
+    if {[regexp {sync_meta|sync_middle|release_meta|release_middle} [[lindex $members end] getName]]} {
+        error "ECO: chain $chain ends on five synchronizer stages."
+    }
+    set moved [lindex $members end]
+    set after [[lindex $members end-1] findITerm SCD]
+    set moved_in [$moved findITerm SCD]
+    set after_net [$after getNet]
+    set moved_net [$moved_in getNet]
+    set end_net [$out_pin getNet]
+    $after disconnect
+    $after connect $moved_net
+    $moved_in disconnect
+    $moved_in connect $end_net
+    $out_pin disconnect
+    $out_pin connect $after_net
+    lappend scan_nets $after_net $moved_net $end_net
+    puts "ECO: chain $chain ended on [[lindex $members 0] getName]; [$moved getName] moved to its end"
+}
+
 # Wires kept through extraction
 # Each net's wire is copied before extraction and put back after it, because extraction rewrites
 # the wires in place. It joins a net's paths into branches with turns and drops the router's patch
@@ -112,7 +186,10 @@ foreach inst $changed {
         }
     }
 }
-puts "ECO: [dict size $nets] nets on changed cells"
+foreach net $scan_nets {
+    dict set nets [$net getName] $net
+}
+puts "ECO: [dict size $nets] nets on changed cells and scan links"
 
 foreach net [dict values $nets] {
     set wire [$net getWire]

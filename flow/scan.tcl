@@ -204,7 +204,8 @@ foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
     # Each chain starts on the flop nearest its scan input and ends on the one nearest its scan
     # output, so that the port paths stay short and see the clock that the port budgets assume.
     # In route_5 a chain began in the merge unit, 1.5 mm from its pin, and held the worst hold
-    # miss of the sign-off run. Single flops only, so no synchronizer stage ends a chain.
+    # miss of the sign-off run. Single flops only, and no synchronizer stage but the last, whose
+    # output may feed only the next stage: route_18 ended chains 0 and 4 on middle stages.
     set ends [dict create]
     for {set chain $first_chain} {$chain < $first_chain + $count} {incr chain} {
         set picked {}
@@ -218,7 +219,8 @@ foreach {clock count first_chain} {clk 7 0 apb_pclk 1 7} {
             foreach entry $open_units {
                 lassign $entry x y unit
                 set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-                if {[llength $unit] == 1 && ($best < 0 || $distance < $best)} {
+                if {[llength $unit] == 1 && ![regexp {sync_meta|sync_middle|release_meta|release_middle} \
+                        [[lindex $unit 0] getName]] && ($best < 0 || $distance < $best)} {
                     set best $distance
                     set nearest $position
                 }
