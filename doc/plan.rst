@@ -884,13 +884,25 @@ at the port registers, which the constraints read on the built tree.
 ``make clock-report`` gives the skew, the insertion and the SRAM lead at each
 corner.
 
-The builder balances the subtrees behind the clock gates (135 in the trials,
-20 fewer in the present RTL) only coarsely.
-In the tree trials the register groups behind each gate had means 0.5 ns
-apart at the slow corner, while each group spread by 0.2 ns at most, so the
-skew stays near 0.6 to 0.7 ns (runs record "Clock tree trials"). Delay cells
-in front of every early leaf buffer overshot and made it worse. The skew
-target is open.
+The builder balances the subtrees behind the clock gates only coarsely. On the
+tree of ``route_16`` the register groups behind the gates had means up to 0.7
+ns apart at the slow corner, while each group spread by 0.2 ns at most, and
+the skew over the registers was 0.755 ns. The tree stage therefore balances
+the groups before its timing repair (``flow/balance.tcl``). It fixes a target
+at the median register's group mean and moves every group one step toward it
+in each pass, timing the tree again between passes. An early group gets a
+delay cell ahead of its gate, chosen from the delays measured on this tree so
+that it lands at most 0.05 ns past the target. A late gate has its clock pin
+moved up the chain of delay buffers that the builder put above it, to the
+first net with fewer than eight loads, but no further than the setup slack at
+its enable allows, because the enable loses what the clock gains. The
+registers on each leaf net are then balanced the same way. The SRAM clocks are
+left where the lead step put them, and on ``route_16`` their lead grew. On
+``route_16``'s tree the skew fell to 0.294 ns at the slow corner with about a
+hundred delay cells and the same mean insertion (runs record "Clock group
+balance"). An earlier trial that put delay cells in front of every early leaf
+buffer, against a target that rose with them, overshot and made the skew worse
+(runs record "Clock tree trials").
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

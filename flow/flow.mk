@@ -18,7 +18,7 @@ STAGE_SOURCES = \
 	3_2_place_iop:flow/pins.tcl \
 	3_3_place_gp:flow/port_anchors.tcl,flow/place.tcl,flow/channels.tcl,flow/spares.tcl,flow/scan.tcl \
 	3_5_place_dp:flow/detail_place.tcl \
-	4_1_cts:flow/cts.tcl,flow/chains.tcl \
+	4_1_cts:flow/cts.tcl,flow/chains.tcl,flow/balance.tcl \
 	5_1_grt:flow/grt.tcl
 space := $(subst ,, )
 comma := ,

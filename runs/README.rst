@@ -267,3 +267,11 @@ OpenROAD reports it, macros included.
      -
      - 835 router markers on ``route_5``, none on a changed net or cell and none in the routing check
      - unchanged (no cell added, removed or moved)
+   * - ``cts_4`` (``cts_4.rst``)
+     - clock group balance in the tree stage of ``route_16``'s placement; register skew 0.294 ns at slow
+     - -0.12 after the tree
+     - -0.19 after the tree
+     - +0.05 after the tree
+     - not routed
+     - not routed
+     -

@@ -100,7 +100,8 @@ proc output_nets {inst} {
     return $nets
 }
 
-# Clock networks: buffers, inverters and gates from each port, and the SRAM clock pins on them
+# Clock networks: buffers, delay cells, inverters and gates from each port, and the SRAM clock
+# pins on them
 set networks [dict create]
 foreach clock {clk apb_pclk} {
     set bterm [$block findBTerm $clock]
@@ -126,7 +127,7 @@ foreach clock {clk apb_pclk} {
                 lappend macro_pins [string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]
                 continue
             }
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
                 incr buffers
             } elseif {[clock_gate $inst] && [[$load getMTerm] getName] eq "CLK"} {
                 incr gates
@@ -259,6 +260,18 @@ foreach clock {clk apb_pclk} {
         pass "$clock is buffered by a tree of $buffers cells"
     }
     # SRAM lead: the registers within 40 um of a macro's pin edge, over its width, against its clock
+    # Every macro of the block hangs on clk, so a walk that misses one has lost part of the tree.
+    if {$clock eq "clk"} {
+        set macros 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                incr macros
+            }
+        }
+        if {[llength $macro_pins] != $macros} {
+            fail "[llength $macro_pins] macro clock pins found on the clk tree, against $macros macros in the block"
+        }
+    }
     foreach name $macro_pins {
         set value [latency [sta::find_pin $name]]
         set macro [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
