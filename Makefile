@@ -105,16 +105,30 @@ cone-mutant:
 	bash tests/cone/mutant.sh $(CHECK_RESULTS)/6_final.v
 
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO on the routed database,
-# the project's own checks on the ECO's final database, then the command on it. The own checks
-# all run before the command, and any that failed stops make after it.
+# the metal-only respin on the ECO's database, each revision's own checks and the command on it,
+# the XOR of the two layouts and the hand-off views of both. Every check runs, and any that
+# failed stops make at the end.
 SIGNOFF_JOBS = 8
-.PHONY: signoff-checks
+RESPIN_CONFIG = signoff/ceq_top_respin.toml
+XCHECK_ROOT = .
+.PHONY: signoff-checks signoff-respin
 signoff: eco
-	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS)
+	status=0; \
+	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) signoff-respin || status=1; \
+	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) handoff HANDOFF_RESULTS=$(RESPIN_RESULTS) || status=1; \
+	exit $$status
+
+signoff-respin: respin-synth respin-cases respin
+	status=0; \
+	$(MAKE) xor || status=1; \
+	$(MAKE) signoff-checks CHECK_RESULTS=$(RESPIN_RESULTS) CONFIG=$(RESPIN_CONFIG) XCHECK_ROOT=$(RESPIN) || status=1; \
+	exit $$status
 
 signoff-checks:
 	status=0; \
-	$(MAKE) xcheck || status=1; \
+	bash $(XCHECK_ROOT)/tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(CHECK_RESULTS)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k spare-map clock-report port-flops wells cone CHECK_RESULTS=$(CHECK_RESULTS) || status=1; \

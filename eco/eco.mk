@@ -5,16 +5,22 @@ RESPIN_PATCHES = eco/change_a.patch eco/change_b.patch
 
 .PHONY: respin-rtl respin-cases respin-bench
 
-# A patch that does not apply exactly, without fuzz, stops make.
+# A patch that does not apply exactly, without fuzz, stops make. The copy is made aside and
+# then synchronized by content, so that unchanged files keep their dates and the respin's
+# synthesis is not redone.
 respin-rtl:
-	rm -rf $(RESPIN)
-	mkdir -p $(RESPIN)/tests
-	cp -r rtl model tb doc flow constraints design.json signoff $(RESPIN)/
-	cp -r tests/cases $(RESPIN)/tests/
+	rm -rf $(RESPIN).new
+	mkdir -p $(RESPIN).new/tests
+	cp -r rtl model tb doc flow constraints design.json signoff $(RESPIN).new/
+	cp -r tests/cases tests/xcheck $(RESPIN).new/tests/
 	for patch_file in $(RESPIN_PATCHES); do \
-		patch -d $(RESPIN) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
+		patch -d $(RESPIN).new -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
-	$(PYTHON) scripts/respin_design.py $(RESPIN)
+	$(PYTHON) scripts/respin_design.py $(RESPIN).new
+	sed -i 's|$(RESPIN).new|$(RESPIN)|g' $(RESPIN).new/design_respin.json
+	mkdir -p $(RESPIN)
+	rsync -rc --delete --exclude /build/ $(RESPIN).new/ $(RESPIN)/
+	rm -rf $(RESPIN).new
 
 # Both changes move the expected words and STATUS, so the cases come again from the patched model.
 respin-cases: respin-rtl
@@ -29,7 +35,7 @@ RESPIN_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/respin_synth
 .PHONY: respin-synth
 respin-synth: respin-rtl $(SRAM_VIEWS)
 	mkdir -p $(RESPIN)/build/flow/lib
-	cp $(SRAM_VIEWS) $(RESPIN)/build/flow/lib/
+	rsync -c $(SRAM_VIEWS) $(RESPIN)/build/flow/lib/
 	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(RESPIN)/flow/config.mk \
 		WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=respin_synth synth
 
@@ -42,16 +48,22 @@ RESPIN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/respin
 RESPIN_CORES = 4
 RESPIN_ROUTE_PASSES = 4
 RESPIN_MAP = $(CURDIR)/eco/respin_map.tcl
+RESPIN_SOURCES = eco/respin.tcl eco/respin_map.tcl $(RESPIN_BASE)
 .PHONY: respin
 respin:
-	rm -rf $(RESPIN_RESULTS)
-	mkdir -p $(RESPIN_RESULTS)
-	cp $(RESPIN_BASE) $(RESPIN_RESULTS)/6_respin_in.odb
-	cp $(basename $(RESPIN_BASE)).sdc $(RESPIN_RESULTS)/6_respin_in.sdc
-	cp $(basename $(RESPIN_BASE)).sdc $(RESPIN_RESULTS)/6_final.sdc
-	RESPIN_MAP=$(RESPIN_MAP) RESPIN_ROUTE_PASSES=$(RESPIN_ROUTE_PASSES) $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES) \
-		run RUN_SCRIPT=$(CURDIR)/eco/respin.tcl RUN_LOG_NAME_STEM=6_respin
-	$(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES) do-6_report do-gds
+	sum=$$(cat $(RESPIN_SOURCES) | sha256sum | cut -c1-64); \
+	if [ -f $(RESPIN_RESULTS)/6_final.gds ] && [ "$$(cat $(RESPIN_RESULTS)/respin.sources 2>/dev/null)" = "$$sum" ]; then \
+		echo "respin: up to date"; \
+	else \
+		rm -rf $(RESPIN_RESULTS) && mkdir -p $(RESPIN_RESULTS) && \
+		cp $(RESPIN_BASE) $(RESPIN_RESULTS)/6_respin_in.odb && \
+		cp $(basename $(RESPIN_BASE)).sdc $(RESPIN_RESULTS)/6_respin_in.sdc && \
+		cp $(basename $(RESPIN_BASE)).sdc $(RESPIN_RESULTS)/6_final.sdc && \
+		RESPIN_MAP=$(RESPIN_MAP) RESPIN_ROUTE_PASSES=$(RESPIN_ROUTE_PASSES) $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/eco/respin.tcl RUN_LOG_NAME_STEM=6_respin && \
+		$(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES) do-6_report do-gds && \
+		echo $$sum > $(RESPIN_RESULTS)/respin.sources; \
+	fi
 
 # The mapping alone on a placed or routed database, with no routing, for a quick look at the spares
 # that it takes and for the equivalence check before a routed base exists
