@@ -275,3 +275,19 @@ OpenROAD reports it, macros included.
      - not routed
      - not routed
      -
+   * - ``route_17`` (``route_17.rst``)
+     - the tree stage's removal of the setup repair's buffer chains, on ``route_16``'s placement; tree only
+     - -0.161 after the tree (plain STA)
+     - -0.39 after the tree
+     - not timed
+     - not routed
+     - not routed
+     -
+   * - ``route_18`` (``route_17.rst``)
+     - ``make signoff`` from a clean checkout of ``306128d``; the machine was replaced after detailed routing, before the final stage, and every result was lost
+     - -0.351 after placement, -0.25 after the tree, -0.942 at global route
+     - -11.7, -0.98 and -88.9
+     - +0.030 at global route
+     - 0
+     - 0 violations after the antenna rounds began (last count read); not finished
+     - 53% after the tree

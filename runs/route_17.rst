@@ -149,3 +149,13 @@ forms equal to the present ones for all inputs.
 
 This is an RTL change, so it waits for the next freeze with its bench,
 mutant and coverage runs; it is not in ``route_18``.
+
+End of route_18
+---------------
+
+The machine that held ``route_18`` was replaced after its detailed routing
+had read 0 violations and its antenna rounds had begun. The final stage had
+not run, and every result of the run was lost with the machine, so nothing
+of ``route_18`` after global route was measured. ``route_19`` runs the same
+flow again from a clean checkout, with the chain-end fix of the timing ECO
+and the clock group balance added.
