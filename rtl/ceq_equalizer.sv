@@ -44,8 +44,9 @@ module ceq_equalizer (
 
   localparam int STAGES = 10;
 
-  // y0 = round(2^19 / (129 + 2 idx)), never a tie because the divisor is odd. The table is
-  // written out as a case because Icarus Verilog rejects packed array parameters.
+  // y0 = round(2^19 / (129 + 2 idx)), never a tie because the divisor is odd. Every entry lies
+  // between 2,048 and 4,095, so the seed registers hold bits 10:0 and bit 11 is a constant 1.
+  // The table is written out as a case because Icarus Verilog rejects packed array parameters.
   function automatic logic [11:0] seed_value(input logic [5:0] index);
     case (index)
       6'd0:  seed_value = 12'd4064;  6'd1:  seed_value = 12'd4002;  6'd2:  seed_value = 12'd3942;  6'd3:  seed_value = 12'd3884;
@@ -106,10 +107,10 @@ module ceq_equalizer (
   logic [31:0]             normal;
   logic [4:0]              leading_zeros;
   logic [10:0]             fraction;
-  logic [11:0]             seed;
+  logic [10:0]             seed;
   logic [17:0]             newton_product;
   logic signed [6:0]       correction;
-  logic [11:0]             newton_seed;
+  logic [10:0]             newton_seed;
   logic [3:0]              half_exponent;
   logic signed [11:0]      narrowed_i;
   logic signed [11:0]      narrowed_q;
@@ -344,11 +345,11 @@ module ceq_equalizer (
 
   always_ff @(posedge stage_clock[3]) begin
     fraction <= normal[30:20];
-    seed <= seed_value(normal[30:25]);
+    seed <= 11'(seed_value(normal[30:25]));
   end
 
   // stage 4: n y0 lies within 2^23 +- 2^16, so t - 2^12 is bits 17:11 of the product, signed
-  assign newton_product = 18'({1'b1, fraction} * seed);
+  assign newton_product = 18'({1'b1, fraction} * {1'b1, seed});
 
   // H scaled by 2^(10 - floor(e / 2)), negated on the q rail for the conjugate
   assign half_exponent = g_csi[3].value[7:4];
@@ -363,7 +364,7 @@ module ceq_equalizer (
   end
 
   // stage 5: y1 = y0 (2^13 - t) >> 12 = (y0 2^12 - y0 (t - 2^12)) >> 12
-  assign newton = $signed({1'b0, newton_seed, 12'd0}) - 25'($signed({1'b0, newton_seed}) * correction);
+  assign newton = $signed({2'b01, newton_seed, 12'd0}) - 25'($signed({2'b01, newton_seed}) * correction);
 
   always_ff @(posedge stage_clock[5]) begin
     reciprocal <= 12'(newton >>> 12);

@@ -86,19 +86,35 @@ module ceq_merge #(
     return (peak_part > 17'(base)) ? peak_part[13:0] : base;
   endfunction
 
-  // The 32 key comparators are written as a ripple from the lowest bit. Mapped, they take about
-  // 30% less area than a plain >, and the compare has the slack for the longer path.
+  // The 32 key comparators are written as ripples from the lowest bit, which map to about 30%
+  // less area than a plain >. A single 27-bit ripple missed the cycle at global route, so each
+  // key is compared as three 9-bit parts, joined from the top by the parts' equality.
   function automatic logic outranks(logic [26:0] probe, logic [26:0] key);
-    logic above;
-    above = 1'b0;
-    for (int b = 0; b < 27; b++) begin
-      above = (probe[b] & ~key[b]) | (~(probe[b] ^ key[b]) & above);
+    logic [2:0] above;
+    logic [2:0] equal;
+    for (int part = 0; part < 3; part++) begin
+      above[part] = 1'b0;
+      for (int b = 9 * part; b < 9 * part + 9; b++) begin
+        above[part] = (probe[b] & ~key[b]) | (~(probe[b] ^ key[b]) & above[part]);
+      end
+      equal[part] = probe[9*part +: 9] == key[9*part +: 9];
     end
-    return above;
+    return above[2] | (equal[2] & above[1]) | (equal[2] & equal[1] & above[0]);
   endfunction
 
+  // At most one bit set, as a tree of pairs
   function automatic logic single(logic [K_MAX-1:0] value);
-    return (value & (value - K_MAX'(1))) == '0;
+    logic [K_MAX-1:0] any;
+    logic [K_MAX-1:0] several;
+    any = value;
+    several = '0;
+    for (int width = K_MAX; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        several[j] = several[2*j] | several[2*j+1] | (any[2*j] & any[2*j+1]);
+        any[j] = any[2*j] | any[2*j+1];
+      end
+    end
+    return ~several[0];
   endfunction
 
   // decoupled taps
