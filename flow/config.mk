@@ -41,6 +41,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The sequence generator's 511-entry state table (4,608 bits) is a constant table that maps to
 # gates, as does the equalizer's 64-entry seed table, so the memory bound sits above them.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# Flip-flops stay one for one with the RTL's registers (flow/synth_keep.tcl says why).
+export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_keep.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan.tcl

@@ -197,11 +197,10 @@ proc early_sram_clocks {lead band} {
 early_sram_clocks 0.3 40
 
 # Register groups toward one arrival
-# On route_16's placement this took the register skew at the slow corner from 0.755 to 0.294 ns
-# (typical 0.470 to 0.274 ns, fast 0.349 to 0.254 ns) with 97 delay cells, and the mean insertion
-# stayed at 3.26 ns. The repair below then ended at -0.12 ns against -0.09 ns without it.
-source $::env(FLOW_HOOKS)/balance.tcl
-balance_clock_groups clk slow 0.05 14 8
+# On route_16's placement flow/balance.tcl took the register skew at the slow corner from 0.755 to
+# 0.294 ns with 97 delay cells. In the flow (route_19) the parasitics estimate after its second
+# pass stopped the stage with EST-0104 (inconsistent parasitics state), so the stage does not run
+# it until that is mended.
 
 # The hold margin here is CTS_HOLD_MARGIN. The flow's global-route stage reads HOLD_SLACK_MARGIN,
 # which is kept small: a margin of 0.05 there made its incremental repair chase one scan link for

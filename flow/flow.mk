@@ -10,7 +10,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # files that design.json lists, and not the rest of that file, which holds the bench.
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_SOURCES = \
-	1_:$(subst $(space),$(comma),$(strip $(RTL_FILES) flow/config.mk constraints/func.sdc)) \
+	1_:$(subst $(space),$(comma),$(strip $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/func.sdc)) \
 	2_1_floorplan:flow/floorplan.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro:flow/macros.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl \
