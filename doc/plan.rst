@@ -16,7 +16,7 @@ This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. Every arithmetic rule below is bit-exact. Where
 a rule leaves the order or timing free, it says so.
 
-The RTL is frozen at commit ``217a29d``. It was first frozen at ``1f1dfc3``
+The RTL is frozen at commit ``a391a81``. It was first frozen at ``1f1dfc3``
 (the reset changes of design review R15 and R16) and reopened for reasons
 from reviews and reports: the estimator's second revision (design review R11
 to R13 and R17 to R19, see Estimator limits), the frame-buffer read path and
@@ -26,8 +26,16 @@ sign-off run on route_5") and ``make port-flops`` found a gate in front of
 the ``tfm_rsp_valid`` register (see Frame-buffer reads and Port registers),
 the respin's provisions (see Respin), and the pipelining of the decoupler
 and the merge unit, which the second revision needed at 115 MHz (runs
-records ``route_12`` and ``route_14``). A later RTL change needs a reason
-from a report, a review or a failing test.
+records ``route_12`` and ``route_14``). That freeze, ``217a29d``, was
+opened once more for two small changes. The merge unit's key compare and its
+one-entry test were the worst paths of ``route_18`` at global route, and are
+now written as three 9-bit ripples joined by their equality and as a tree of
+pairs, which a SAT proof shows equal to the old forms (runs record
+``route_17``, "The comparator in the RTL"). The equalizer's seed registers
+no longer store bit 11, which is 1 in every table entry, because synthesis
+removed that constant bit and the sign-off command's ``rtl`` check could not
+pair it with the RTL (runs record ``logic_2``). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Rates and frame
 ---------------
