@@ -291,3 +291,11 @@ OpenROAD reports it, macros included.
      - 0
      - 0 violations after the antenna rounds began (last count read); not finished
      - 53% after the tree
+   * - ``logic_2`` (``logic_2.rst``)
+     - the sign-off ``rtl`` check on the synthesized netlist: registers merged by synthesis, then kept one for one
+     - not timed
+     -
+     -
+     -
+     -
+     - 1.301 after scan replacement (``a391a81``, with the hook)
