@@ -90,8 +90,8 @@ which is the project's sign-off and which the project needs installed.
 | `make wells` | the kit's NWell and nBuLay rules on the flow's own GDS, in place of the sign-off run's well deck (see below) |
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
 | `make xor`, `xor-test` | XOR of the respin's GDS against the base's on every layer outside the metal stack, which fails on any difference or on a file or kit table that cannot be read (`XOR_BASE`, `XOR_RESPIN`, see `doc/plan.rst`, "Respin"), and its test on small generated layouts: an identical copy and a metal-only change must pass, a moved cell and a widened gate must fail |
-| `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum (see below), and its test on a copy with one gate of that logic swapped |
-| `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database, then `signoff run --record -j 8` on it (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
+| `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum, and its test on a copy with one gate of that logic swapped |
+| `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database and `signoff run --record -j 8` on it, then the respin on that database with its synthesis, cases, XOR, own checks and `signoff run` of `signoff/ceq_top_respin.toml`, and the hand-off views of both revisions (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: repairs on extracted parasitics, then an incremental route of the changed nets, into the variant `eco`; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`) |
 | `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
 | `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
@@ -111,8 +111,14 @@ is a sign-off; these items keep the verdict from it.
 
 | Item | What the command does | What stands in |
 |---|---|---|
-| `ceq_top:rtl:random` | Its random comparison of the final netlist with the RTL reports two sign bits of the merge unit's stage-2 estimate (`u_merge.estimate[79]` and `[95]`, both in cycle 9083 of one of its 64 runs on `route_5`), whose next states the same check proves equal (`runs/logic_1.rst`). Duplicate state is ruled out: the one pair of always-equal registers of the merge unit, which synthesis merges, lies outside that cone, and folding it into one in a trial RTL left the same two differences in the same cycle. The command writes no trace or seed of a failing run, so no earlier point of difference can be named. | `make cone`: a SAT proof (Yosys) that the netlist's logic from the `estimate[1]` and `kept_add` registers to the D pins of `estimate[2]` is the RTL's function, and a second saturated sum written apart from the RTL. It says nothing of the registers' clocking, scan or reset, so it does not explain the random differences. |
 | `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply. Strips of two abutted SRAMs, 0.92 um apart, then count as different nets and break NW.b1 (780 markers on `route_5`, in the three gaps of the stacks). The kit's deck on the flow's GDS, with the SRAMs' own layout, finds no marker (`runs/signoff_3.rst`). The macros that stood back to back now keep 8.1 um apart, which keeps the stand-ins' strips apart too, but no routed run has shown the markers gone yet. | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds` (no marker on `route_5`). |
+
+The `rtl` check's random comparison was listed here as a fault of the
+command until its cause was found in synthesis, which merged, trimmed and
+recoded registers that the check then could not pair with the RTL
+(`runs/logic_2.rst`). The flow now keeps every flip-flop, and the check
+passes on the synthesized netlist of `a391a81`. `make cone` stays as a
+proof of the merge unit's saturated sum.
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
