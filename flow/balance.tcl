@@ -165,122 +165,129 @@ proc balance_clock_groups {clock scene window passes limit} {
         }
 
         set changed 0
-        foreach group $means {
-            lassign $group key mean count
-            lassign $key kind name
-            set members [dict get $groups $key]
-            set need [expr {$target - $mean}]
+        # Delay cells first, then gate moves
+        # Once estimate_parasitics has run, the estimator follows database edits, so a clock pin
+        # moved by odb leaves its nets pending, and the next insert_buffer stops with EST-0104
+        # (inconsistent parasitics state), as it did in route_19. With every insert ahead of the
+        # moves, the estimate at the end of the pass takes up the moved nets.
+        foreach step {delay move} {
+            foreach group $means {
+                lassign $group key mean count
+                lassign $key kind name
+                set members [dict get $groups $key]
+                set need [expr {$target - $mean}]
 
-            # Early group: one delay cell ahead of its gate or leaf buffer
-            # A leaf net that also feeds other clock cells first gets a buffer of its own for
-            # its registers.
-            if {$need > $window} {
-                set load ""
-                if {$kind eq "gate"} {
-                    set load [[$block findInst $name] findITerm CLK]
-                } else {
-                    set leaf [lindex $members 0 2]
-                    set driver [apply $net_driver $leaf]
-                    if {$driver ne "" && [llength [apply $net_loads $leaf]] == $count
-                        && [regexp {^sg13g2_(buf|dlygate|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
-                        set driver [$driver getInst]
-                        set load [$driver findITerm [expr {[$driver findITerm A] eq "NULL" ? "CLK" : "A"}]]
-                    }
-                }
-                if {$load ne ""} {
-                    set class [expr {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]] ? "buffer" : "pin"}]
-                    set cell ""
-                    foreach {master delay} [dict get $ladders $class] {
-                        if {$delay <= $need + $window} {
-                            set cell $master
-                            break
+                # Early group: one delay cell ahead of its gate or leaf buffer
+                # A leaf net that also feeds other clock cells first gets a buffer of its own for
+                # its registers.
+                if {$step eq "delay" && $need > $window} {
+                    set load ""
+                    if {$kind eq "gate"} {
+                        set load [[$block findInst $name] findITerm CLK]
+                    } else {
+                        set leaf [lindex $members 0 2]
+                        set driver [apply $net_driver $leaf]
+                        if {$driver ne "" && [llength [apply $net_loads $leaf]] == $count
+                            && [regexp {^sg13g2_(buf|dlygate|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
+                            set driver [$driver getInst]
+                            set load [$driver findITerm [expr {[$driver findITerm A] eq "NULL" ? "CLK" : "A"}]]
                         }
                     }
-                    if {$cell eq ""} {
-                        continue
+                    if {$load ne ""} {
+                        set class [expr {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]] ? "buffer" : "pin"}]
+                        set cell ""
+                        foreach {master delay} [dict get $ladders $class] {
+                            if {$delay <= $need + $window} {
+                                set cell $master
+                                break
+                            }
+                        }
+                        if {$cell eq ""} {
+                            continue
+                        }
+                        set loads [list [apply $sta_pin $load]]
+                        lassign [$load getAvgXY] found x y
+                        dict set pending $key [list "$cell $class" $mean]
+                    } else {
+                        if {$need + $window < [dict get $ladders buffer sg13g2_buf_2]} {
+                            continue
+                        }
+                        set loads [lmap member $members {lindex $member 0}]
+                        set cell [expr {$count > 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+                        set x 0.0
+                        set y 0.0
+                        foreach pin $loads {
+                            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                            set x [expr {$x + $pin_x / $count}]
+                            set y [expr {$y + $pin_y / $count}]
+                        }
                     }
-                    set loads [list [apply $sta_pin $load]]
-                    lassign [$load getAvgXY] found x y
-                    dict set pending $key [list "$cell $class" $mean]
-                } else {
-                    if {$need + $window < [dict get $ladders buffer sg13g2_buf_2]} {
-                        continue
-                    }
-                    set loads [lmap member $members {lindex $member 0}]
-                    set cell [expr {$count > 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
-                    set x 0.0
-                    set y 0.0
-                    foreach pin $loads {
-                        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-                        set x [expr {$x + $pin_x / $count}]
-                        set y [expr {$y + $pin_y / $count}]
-                    }
-                }
-                insert_buffer -buffer_cell $cell -load_pins $loads \
-                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                    -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-                incr inserted
-                incr changed
-                continue
-            }
-
-            # Late gate: its clock pin moves up the buffer chain that drives it, to the lowest
-            # net with room. A move may land early by no more than the group was late, and the
-            # delay cells take it back to the target in the next passes. An earlier clock takes
-            # the same time from the gate's enable, so a gate moves only as far as the setup
-            # slack at its enable pins allows before repair.
-            if {$need < -$window && $kind eq "gate"} {
-                set gate [$block findInst $name]
-                set clock_pin [$gate findITerm CLK]
-                set gate_arrival [apply $arrival [apply $sta_pin $clock_pin] $scene $clock]
-                set enable_slack 1e9
-                foreach enable {GATE SCE} {
-                    set slack [get_property [apply $sta_pin [$gate findITerm $enable]] slack_max]
-                    if {[string is double -strict $slack] && $slack < $enable_slack} {
-                        set enable_slack $slack
-                    }
-                }
-                set old_net [$clock_pin getNet]
-                set sole [expr {[llength [apply $net_loads $old_net]] == 1}]
-                set net $old_net
-                set destination ""
-                while {[set driver [apply $net_driver $net]] ne ""} {
-                    set driver [$driver getInst]
-                    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
-                        break
-                    }
-                    set input [$driver findITerm A]
-                    set gain [expr {$gate_arrival - [apply $arrival [apply $sta_pin $input] $scene $clock]}]
-                    if {$gain > 2.0 * ($mean - $target) || $gain > $enable_slack} {
-                        break
-                    }
-                    # A buffer that drives the gate alone is removed below, so its input net
-                    # keeps its fanout.
-                    set net [$input getNet]
-                    if {[llength [apply $net_loads $net]] < $limit || $sole} {
-                        set destination $net
-                        break
-                    }
-                    set sole 0
-                }
-                if {$destination eq ""} {
+                    insert_buffer -buffer_cell $cell -load_pins $loads \
+                        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                        -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+                    incr inserted
+                    incr changed
                     continue
                 }
-                $clock_pin disconnect
-                $clock_pin connect $destination
 
-                # Buffers left without a load are taken out
-                set net $old_net
-                while {![llength [apply $net_loads $net]] && [set driver [apply $net_driver $net]] ne ""} {
-                    set driver [$driver getInst]
-                    set up [[$driver findITerm A] getNet]
-                    odb::dbInst_destroy $driver
-                    odb::dbNet_destroy $net
-                    incr removed
-                    set net $up
+                # Late gate: its clock pin moves up the buffer chain that drives it, to the lowest
+                # net with room. A move may land early by no more than the group was late, and the
+                # delay cells take it back to the target in the next passes. An earlier clock takes
+                # the same time from the gate's enable, so a gate moves only as far as the setup
+                # slack at its enable pins allows before repair.
+                if {$step eq "move" && $need < -$window && $kind eq "gate"} {
+                    set gate [$block findInst $name]
+                    set clock_pin [$gate findITerm CLK]
+                    set gate_arrival [apply $arrival [apply $sta_pin $clock_pin] $scene $clock]
+                    set enable_slack 1e9
+                    foreach enable {GATE SCE} {
+                        set slack [get_property [apply $sta_pin [$gate findITerm $enable]] slack_max]
+                        if {[string is double -strict $slack] && $slack < $enable_slack} {
+                            set enable_slack $slack
+                        }
+                    }
+                    set old_net [$clock_pin getNet]
+                    set sole [expr {[llength [apply $net_loads $old_net]] == 1}]
+                    set net $old_net
+                    set destination ""
+                    while {[set driver [apply $net_driver $net]] ne ""} {
+                        set driver [$driver getInst]
+                        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+                            break
+                        }
+                        set input [$driver findITerm A]
+                        set gain [expr {$gate_arrival - [apply $arrival [apply $sta_pin $input] $scene $clock]}]
+                        if {$gain > 2.0 * ($mean - $target) || $gain > $enable_slack} {
+                            break
+                        }
+                        # A buffer that drives the gate alone is removed below, so its input net
+                        # keeps its fanout.
+                        set net [$input getNet]
+                        if {[llength [apply $net_loads $net]] < $limit || $sole} {
+                            set destination $net
+                            break
+                        }
+                        set sole 0
+                    }
+                    if {$destination eq ""} {
+                        continue
+                    }
+                    $clock_pin disconnect
+                    $clock_pin connect $destination
+
+                    # Buffers left without a load are taken out
+                    set net $old_net
+                    while {![llength [apply $net_loads $net]] && [set driver [apply $net_driver $net]] ne ""} {
+                        set driver [$driver getInst]
+                        set up [[$driver findITerm A] getNet]
+                        odb::dbInst_destroy $driver
+                        odb::dbNet_destroy $net
+                        incr removed
+                        set net $up
+                    }
+                    incr moved
+                    incr changed
                 }
-                incr moved
-                incr changed
             }
         }
         if {!$changed} {

@@ -197,10 +197,13 @@ proc early_sram_clocks {lead band} {
 early_sram_clocks 0.3 40
 
 # Register groups toward one arrival
-# On route_16's placement flow/balance.tcl took the register skew at the slow corner from 0.755 to
-# 0.294 ns with 97 delay cells. In the flow (route_19) the parasitics estimate after its second
-# pass stopped the stage with EST-0104 (inconsistent parasitics state), so the stage does not run
-# it until that is mended.
+# In cts_6, on route_19's placement, this took the register skew at the slow corner from 0.688 to
+# 0.302 ns (typical 0.473 to 0.274 ns, fast 0.359 to 0.256 ns) with 65 inserted cells, and the
+# mean insertion stayed at 3.26 ns. The repair below then ended at -0.68 ns against -0.80 ns
+# without it. In route_19 the balance stopped the stage with EST-0104. Its delay cells now go in
+# ahead of its gate moves in each pass, and flow/balance.tcl says why.
+source $::env(FLOW_HOOKS)/balance.tcl
+balance_clock_groups clk slow 0.05 14 8
 
 # The hold margin here is CTS_HOLD_MARGIN. The flow's global-route stage reads HOLD_SLACK_MARGIN,
 # which is kept small: a margin of 0.05 there made its incremental repair chase one scan link for

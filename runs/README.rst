@@ -299,3 +299,11 @@ OpenROAD reports it, macros included.
      -
      -
      - 1.301 after scan replacement (``a391a81``, with the hook)
+   * - ``cts_6`` (``cts_6.rst``)
+     - clock group balance with its delay cells ahead of its gate moves, in the tree stage of ``route_19``'s placement; register skew 0.302 ns at slow
+     - -0.68 after the tree
+     - -11.92 after the tree
+     - +0.05 after the tree
+     - not routed
+     - not routed
+     - 1.587, 53% after the tree
