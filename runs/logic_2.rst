@@ -17,10 +17,9 @@ Cause
 -----
 
 Synthesis changes the register set, and the check starts both designs from
-matching random states, register by register. A register that lost its own
-flip-flop starts apart from the netlist, and so does everything it feeds.
-We replayed the flow's synthesis script on the canonical RTLIL with Yosys's
-debug messages and found 58 merges:
+matching random states, register by register. We replayed the flow's
+synthesis script on the canonical RTLIL with Yosys's debug messages and found
+58 changes:
 
 .. list-table::
    :header-rows: 1
@@ -32,23 +31,33 @@ debug messages and found 58 merges:
    * - ``wreduce``
      - sign-extended register bits of ``u_capture`` and ``u_correlator``
    * - ``fsm_recode``
-     - five state machines recoded one-hot, whose flops kept the binary names
+     - five state machines (``u_merge.state``, ``u_sched.state``, the canceller's ``feed_groups``, ``feed_state`` and ``phase``) recoded one-hot, whose new flops kept the names ``state[0]`` and up
    * - ``opt_dff``
      - ``u_equalizer.seed[11]`` and ``newton_seed[11]``, a constant 1
 
-The correlator's replicas are meant to stay apart, one register for each
-group of eight lanes, and ``ceq_correlator`` marks them ``keep``. In Yosys
-that attribute lands on the wire, and ``opt_merge`` honours it only on a
-cell, so the frozen netlist drove all 24 lanes from one set of 56 flops.
+A trial that only stopped the recoding (every wire marked ``fsm_encoding``
+``"none"``, every merge left in) took the check from 2,458 registers to 19,
+all behind the two constant seed bits. So the check pairs merged registers
+correctly, and what broke it was the recoding: a one-hot flop named
+``state[2]`` was paired with bit 2 of the RTL's binary code, and every
+register that reads the state then differed.
+
+The merges matter for another reason. The correlator's replicas are meant to
+stay apart, one register for each group of eight lanes, and
+``ceq_correlator`` marks them ``keep``. In Yosys that attribute lands on the
+wire, and ``opt_merge`` honours it only on a cell, so the frozen netlist
+drove all 24 lanes from one set of 56 flops.
 
 Fix
 ---
 
 ``flow/synth_keep.tcl`` runs in the flow's canonicalize step. It maps every
 flip-flop to single-bit cells, removes bits that nothing reads and marks the
-rest ``keep``, so that ``opt_merge``, ``wreduce`` and the state-machine
-recoding leave them alone. On the same RTL that left 19 registers apart, all
-behind the two constant seed bits. Those bits are gone from the RTL at
+rest ``keep``, so that the state-machine recoding, ``opt_merge`` and
+``wreduce`` leave them alone and the replicas stay as the RTL asks. The
+smaller hook of the trial above would have served the check alone, with
+2,170 um2 less cell area after scan replacement. On the same RTL the kept
+flops left 19 registers apart, all behind the two constant seed bits. Those bits are gone from the RTL at
 ``a391a81``: the seed registers hold bits 10:0, and bit 11 is written as a
 constant. With both, the ``rtl`` check passed on the synthesized netlist in
 310 s::
