@@ -157,6 +157,45 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Scan links left by the hold repair
+# repair_timing -hold can stop with endpoints under the margin (RSZ-0064, 134 scan links at
+# global route in route_20). A scan link left so gets a delay cell in front of its SCD pin,
+# because the shift path has most of the cycle to spare. The placer must have legalized once
+# in this session before insert_buffer, or the insertion crashes in the legalizer.
+set links {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SCD"} {
+        lappend links [get_full_name $pin]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+foreach name $links {
+    set pin [get_pins $name]
+    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$setup_path eq "" || [get_property $setup_path slack] < 2.0} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend changed [$iterm getInst]
+        }
+    }
+    incr delayed
+}
+puts "ECO: $delayed scan links given a delay cell"
+if {$delayed} {
+    detailed_placement
+    report_worst_slack -min
+}
+
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
