@@ -56,7 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=kept_cap +seed=2",
+      "+test=kept_cap+rank_order +seed=2",
       "+test=holdoff_margin +seed=3",
       "+test=holdoff_past +seed=4",
       "+test=stalls +seed=5",

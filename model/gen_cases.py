@@ -23,6 +23,9 @@ REVISED = ceq.ESTIMATOR_REVISED
 TAP_TOLERANCE = 0.03
 ECHO_TOLERANCE = 0.05
 
+# Taps of one correlator pass, which drain into the merge one a cycle
+NUM_LANES = 24
+
 
 class Echo:
     def __init__(self, delay, amplitude, angle, since=None):
@@ -351,6 +354,52 @@ def check_kept_cap(model):
             f"so {tie[1]} stands in list entry {len(early)} when {tie[0]} arrives"]
 
 
+def check_rank_order(model, held=100):
+    """Tap 100 meets a full store and outranks only two entries, and tap 101 follows it in the next cycle."""
+    record = model.frames[0]
+    first = record.iteration1
+    mags = [ceq.magnitude(value) for value in first.averaged]
+
+    def key(delay):
+        return mags[delay], -delay
+
+    # The store admits every tap at or over T in index order, into the next free slot and then into
+    # the slot of the weakest entry.
+    slots = []
+    before = None
+    after = None
+    follower = held + 1
+    for delay in range(ceq.NUM_TAPS):
+        if mags[delay] < record.threshold_used:
+            continue
+        if len(slots) < ceq.K_MAX:
+            slots.append(delay)
+            continue
+        if delay == held:
+            before = list(slots)
+        weaker = [slot for slot in range(ceq.K_MAX) if key(slots[slot]) < key(delay)]
+        if weaker:
+            slots[min(weaker, key=lambda slot: key(slots[slot]))] = delay
+        if delay == follower:
+            after = list(slots)
+    assert sorted(delay for delay in slots if mags[delay] >= first.threshold) == first.stored, slots
+
+    assert before is not None, f"tap {held} does not meet a full store"
+    weaker = [slot for slot in range(ceq.K_MAX) if key(before[slot]) < key(held)]
+    assert weaker == [8, 27], f"tap {held} outranks slots {weaker}"
+    weakest, next_weakest = sorted(weaker, key=lambda slot: key(before[slot]))
+    assert held // NUM_LANES == follower // NUM_LANES and mags[follower] >= record.threshold_used
+    assert key(follower) > key(before[next_weakest]) and mags[before[next_weakest]] >= first.threshold
+    assert after[weakest] == held and after[next_weakest] == follower, after
+    return [f"check: tap {held} (mag {mags[held]}) meets a full store and outranks only tap {before[weakest]} "
+            f"(mag {mags[before[weakest]]}) in slot {weakest} and tap {before[next_weakest]} "
+            f"(mag {mags[before[next_weakest]]}) in slot {next_weakest}, so it takes slot {weakest} "
+            f"and does not rank last",
+            f"check: tap {follower} (mag {mags[follower]}) drains in the next cycle of the same pass and takes "
+            f"slot {next_weakest}, and tap {before[next_weakest]} stays over T_f {first.threshold}, so a store "
+            f"that kept it would cancel another set"]
+
+
 def check_long_echo(model):
     for record in model.frames:
         store, index_list = kept_delays(record)
@@ -475,6 +524,17 @@ CASE_LIST = [
          + [Echo(452 + 4 * n, 0.34, 53 * n) for n in range(13)]
          + [Echo(947 + 5 * n, 0.34, 53 * n + 27) for n in range(13)]
          + [Echo(447, 0.188, 0), Echo(510, 0.2, 0)]),
+    # The main path and 31 echoes at 3 to 93 fill the store in index order, one slot each. Taps 100 and
+    # 101 then drain in one pass. Only the echoes at 24 (slot 8) and 81 (slot 27) are weaker than 100, so
+    # 100 takes slot 8 without ranking last, and 101 arrives while that rank is written and must take
+    # slot 27. The two slots lie in different pairs and halves of the one-entry test that sets
+    # order_last, where a sign-off mutant sits. The main path's image at 511 later takes the slot of 100.
+    Case("rank_order", "32 paths fill the store, then taps 100 and 101 drain in one pass, where 100 outranks "
+         "only the entries of slots 8 and 27 and 101 arrives while the rank of 100 is written",
+         seed=8, bodies=1, threshold_share=0.16, check=check_rank_order,
+         echoes=[Echo(0, 1.0, 0)]
+         + [Echo(3 * n, {8: 0.2, 27: 0.21}.get(n, 0.3), 90 * (n % 4)) for n in range(1, 32)]
+         + [Echo(100, 0.25, 0), Echo(101, 0.3, 90)]),
     Case("long_echo", "a 0 dB echo at delay 985, beyond the guard, AVG_SHIFT 3",
          seed=3, bodies=2, config=0x318, thr_min=96, check=check_long_echo, estimator=REVISED,
          echoes=[Echo(0, 1.0, 0), Echo(130, 0.2, 50), Echo(985, 1.0, 45)],

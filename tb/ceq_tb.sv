@@ -2022,6 +2022,7 @@ module ceq_tb;
       "reset_sweep": begin
         part_cycles = 200_000;
       end
+      "rank_order": ;
       "kept_cap", "long_echo", "steady_echo", "sfi": begin
         part_cycles = 220_000;
         stream_bodies = 2;
