@@ -216,6 +216,13 @@ balance_clock_groups clk slow 0.05 14 8
 # route_16's tree that took a plain STA from -0.574 ns (TNS -1.90) to -0.21 ns (TNS -0.68). The
 # second pass asks 0.3 ns, more than the first, toward the loss that global-route parasitics show
 # (about 0.6 ns on IHP at this size). Hold is repaired last.
+# Signal wires at 1.2 times the platform's capacitance, as at global route (flow/grt.tcl), so that
+# the repairs here see what global route will show. With the platform's value the tree stage of
+# route_20 ended at +0.04 ns and its global route began at -1.29 ns on 1,048 endpoints. With the
+# scaled value the same placement ended the stage at -0.73 ns, and a global route of that tree,
+# before any repair, read 240 endpoints under 0 (trial cts_7).
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.2 * 1.73072E-04}]
+estimate_parasitics -placement
 source $::env(FLOW_HOOKS)/chains.tcl
 repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 remove_repair_chains 3

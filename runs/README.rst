@@ -307,3 +307,11 @@ OpenROAD reports it, macros included.
      - not routed
      - not routed
      - 1.587, 53% after the tree
+   * - ``cts_7`` (``cts_7.rst``)
+     - tree stage of ``route_20``'s placement with the signal wires at 1.2 times the platform's capacitance, then an unrepaired global route
+     - -0.73 after the tree, -3.95 at global route before its slew repair
+     - -10.55 and -58.86
+     - +0.05 after the tree
+     - not measured
+     - not routed
+     -
