@@ -315,3 +315,43 @@ OpenROAD reports it, macros included.
      - not measured
      - not routed
      -
+   * - ``route_19`` (``route_20.rst``)
+     - ``make signoff`` from a clean checkout of ``be99eaa``; the tree stage stopped in the clock group balance (EST-0104)
+     - -0.37 after placement
+     - -19.3
+     - not timed
+     - not routed
+     - not routed
+     -
+   * - ``cts_6`` (``cts_6.rst``)
+     - the mended clock group balance in the tree stage of ``route_19``'s placement; register skew at slow 0.302 ns
+     - -0.68 after the tree
+     - -11.92
+     - +0.05 after the tree
+     - not routed
+     - not routed
+     - 1.587
+   * - ``route_20`` (``route_20.rst``)
+     - ``make signoff`` from a clean checkout of ``b83311f`` to the final database; the timing ECO's route stopped unconverged
+     - -0.35 after placement, +0.04 after the tree, -0.751 at global route, +0.19 at the final report
+     - -19.27, 0, -2.6 and 0
+     - -0.178 at global route
+     - 0
+     - 0 markers, 0 antenna nets
+     - 1.613, 53.59%
+   * - ``signoff_4`` (``route_20.rst``)
+     - whole sign-off run on ``route_20``'s final database before the ECO, from ``267bd24``
+     - -0.258 at slow (10 endpoints)
+     - -0.56
+     - -0.210 / -0.146 / -0.116 at slow / typ / fast
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1.613, 53.59%
+   * - ``respin_2`` (``respin_2.rst``)
+     - ``make respin`` on ``route_20``'s final database; Change A 0 gates, Change B 14 gates and 2 flops
+     - not timed
+     - not timed
+     - not timed
+     -
+     - 5 router markers after 4 passes, none on a changed net
+     - unchanged (no cell added, removed or moved)

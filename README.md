@@ -10,50 +10,56 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![ceq_top routed (route_5), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
+![ceq_top routed (route_20), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-The block is **not signed off**. The RTL is frozen at commit `217a29d`. It
+The block is **not signed off**. The RTL is frozen at commit `a391a81`. It
 was first frozen at `1f1dfc3` and reopened for the estimator's second
 revision, which fixes the faults R11 to R13, R17 to R19 of the design reviews
 and is bit-exact with the reference model, for a four-cycle frame-buffer read
 and direct port registers, for the hooks of the metal-only respin, and for
 the pipelining that the second revision needed in the decoupler and the
-merge unit (`doc/plan.rst`). With tie cells shared by up to eight pins the
-floorplan sizes a die of 5.593 mm2 against the limit of 5.6 mm2. The first
-runs of this RTL (`route_14`, `route_15`) stopped in global route with about
-50 overflows in the middle west channel. With 150 um frame-buffer channels
-`route_16` reached -0.147 ns after the clock tree and global route without
-overflow, where the merge unit's ranking stands at -1.086 ns after repair
-(`runs/route_14.rst`, placement in `runs/route_16_place.png`). No detailed
-routing of this RTL has been run yet.
-The best routed database is still `route_5`, on the first estimator. Its
-whole sign-off run, `signoff_3`, reached its verdict
-(`runs/signoff_3.rst`), and every miss stands in `signoff/pending` with its
-figure. Two items are faults of the command, each with a check of the
-project's own in its place (see "Sign-off gaps" below). The figures below
-name the run that made them; `runs/` has the records.
+merge unit. It was opened once more for two small changes that reports asked
+for: the merge unit's key compare, the worst path of `route_18` at global
+route, and the equalizer's constant seed bit, which kept the sign-off
+command's `rtl` check from pairing the registers (`doc/plan.rst`). The flow
+keeps every flip-flop through synthesis, so the `rtl` check now passes
+(`runs/logic_2.rst`).
+
+`route_20`, a clean checkout of `b83311f`, is the first routed database of
+this RTL (`runs/route_20.rst`). It routed without a marker or an antenna
+miss at 53.59% utilization in a die of 5.593 mm2. Its whole sign-off run,
+`signoff_4`, on the final database before the timing ECO, misses setup by
+0.258 ns on 10 endpoints and hold by up to 0.210 ns at the history SRAM
+inputs, and has 15 slew, 7 capacitance and 69 clock-slew misses, all in
+`signoff/pending` with their figures. The timing ECO repaired hold in its
+own timing, but its incremental detailed route did not converge and was
+stopped, so that database does not exist yet. The figures below name the run
+that made them; `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -1.584 ns at slow (24 endpoints); hold -0.178 / -0.137 / -0.123 ns at slow / typ / fast (7 / 7 / 27 endpoints), the same in shift | `signoff_3` |
-| Slew, capacitance, fanout | kit limits | 50 slew and 19 capacitance misses at slow (frame buffer), fanout 16 at two gated-clock roots | `signoff_3` |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,313 synthesized cells with the estimator's second revision, pipelined (63,721 with the first) | flow synthesis of `route_15` |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | 80,313 (size check not yet run on it); 63,721 on `route_5`, which passed | flow synthesis of `route_15`, `signoff_3` |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | second estimator: 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 53% after the tree; `route_5` (first estimator): 5.18 mm2, 52.76% on the final database | `route_16` floorplan and tree, `route_5` |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -0.258 ns at slow (10 of 23,641 endpoints, 0.56 ns in all); hold -0.210 / -0.146 / -0.116 ns at slow / typ / fast (33 / 31 / 49 endpoints, history SRAM inputs), the same in shift | `signoff_4` on `route_20` before the ECO |
+| Slew, capacitance, fanout | kit limits | 15 slew misses at slow (worst 2.79 ns against 2.507), 7 capacitance misses at slow and 2 at typ (worst 360 fF against 300), no fanout miss | `signoff_4` |
+| Clock slew | 150 ps | 507 ps at typ on 69 register clock pins, the history write clock's leaves with antenna diodes | `signoff_4` |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 79,415 synthesized cells with the estimator's second revision and every flip-flop kept (frozen `217a29d`); not counted on `a391a81` | `logic_2` |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | `signoff_4` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 53.59% on the final database | `route_20`, `make signoff-checks` |
 | Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | bench with the canceller's result stage |
-| Equalizer latency, worst bench run | at most 13 cycles | 12 | bench on `57959ff`, every run |
-| Coverage | 90% of lines and branches | pass | lock, design, bench, mutants and coverage on `340a663` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (the survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst`) | lock, design, bench, mutants and coverage on `340a663` |
-| Spares | about 2% of cell area, every region | 2.48% of the cell area at placement, every channel served, in `route_14` (not routed); 1.67% and one channel without a cluster on `route_5` | `route_14` placement, `make spare-map` on `route_5` |
-| Scan | eight chains, shift through each | 8 of 8 chains shift intact on the final netlist | `make scan-check` on `route_5` |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.755 ns over the registers at slow with placement parasitics, the nine SRAM clocks ahead of their pin bands, mean insertion 3.26 ns (0.663 ns in `route_14`); on `route_5` skew 0.676 ns and two roots over the fanout limit | `make clock-report` on `route_16`'s tree and on `route_5` |
-| Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 7 rounds and 3 antenna rounds | `route_5` |
-| Antennas | kit rule | 2 nets over (ratio 361 and 368 against 200) | `signoff_3` |
-| Gate simulation, equivalence, crossings, structure, placement, grid, routing, macros, LVS, faults, goals | pass | pass; the `rtl` check's random comparison is open as a fault of the command, with `make cone` in its place | `signoff_3` |
-| DRC | no violation | front-end and back-end decks clean; 780 NW.b1 counted in the well deck between the command's stand-ins of abutted SRAMs (a fault of the command); the kit's well rules on the flow's own GDS: no marker; extra decks 1, 2, 3 and 5 clean, 0 and 4 not ended | `signoff_3`, `make wells` on `route_5`, `signoff_2` |
-| Power, static IR drop | drop at most 3% | 47.35 mW, drop 0.35% (4.2 mV), on a copy with the scan port buffers renamed | `power_1` |
+| Equalizer latency, worst bench run | at most 13 cycles | 12 | `signoff_4` bench |
+| Coverage | 90% of lines and branches | pass | `signoff_4` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (the survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst`) | mutant run on `267bd24` |
+| Spares | about 2% of cell area, every region | 1.99% of the cell area, every channel served, three regions at 1.26 to 1.38% | `make spare-map` on `route_20` |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,201 scan flops) | `make signoff-checks` on `route_20` |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.710 ns over the registers at slow (no group balance in this run), the nine SRAM clocks 0.33 to 0.60 ns ahead of their pin bands; the mended balance gave 0.302 ns on `route_19`'s placement | `make clock-report` on `route_20`, `cts_6` |
+| Global and detailed routing | no overflow, no violation | 0 overflow; 0 markers after 8 passes and three antenna rounds | `route_20` |
+| Antennas | kit rule | pass | `signoff_4` |
+| Port registers | each port's first register near its pin | pass, every interface within its bound | `make port-flops` on `route_20` |
+| Gate simulation, equivalence, `rtl`, crossings, structure, placement, grid, corners, constraints | pass | pass | `signoff_4` |
+| DRC, LVS, routing, macros | no violation | pass: no DRC marker, the well deck's NW.b1 markers of `signoff_3` gone with the SRAMs 8.1 um apart | `signoff_4` |
+| Static IR drop | at most 3% | 0.106% (1.28 mV) | `signoff_4` |
+| Power | from the workload | 52.0 mW | `signoff_4` |
 
 ## Layout of the repository
 
@@ -107,18 +113,21 @@ the content of its sources changes (`flow/refresh.sh`).
 Where the `signoff` command cannot judge the design as it stands, the item
 stays open in `signoff/pending` with a reason that starts with `tool:`, and
 the smallest check of the project's own stands in for it. Only `SIGNOFF PASS`
-is a sign-off; these items keep the verdict from it.
-
-| Item | What the command does | What stands in |
-|---|---|---|
-| `ceq_top:drc:rule/NW.b1` | Its well deck reads the command's own copy of the layout, in which each SRAM is replaced by a stand-in of some of its layers: the array's NWell strips and metal stay, but no active area or contact, so no tap joins a strip to its supply. Strips of two abutted SRAMs, 0.92 um apart, then count as different nets and break NW.b1 (780 markers on `route_5`, in the three gaps of the stacks). The kit's deck on the flow's GDS, with the SRAMs' own layout, finds no marker (`runs/signoff_3.rst`). The macros that stood back to back now keep 8.1 um apart, which keeps the stand-ins' strips apart too, but no routed run has shown the markers gone yet. | `make wells`: the kit's NWell and nBuLay tables on the flow's `6_final.gds` (no marker on `route_5`). |
+is a sign-off. No such item is open now.
 
 The `rtl` check's random comparison was listed here as a fault of the
-command until its cause was found in synthesis, which merged, trimmed and
-recoded registers that the check then could not pair with the RTL
-(`runs/logic_2.rst`). The flow now keeps every flip-flop, and the check
-passes on the synthesized netlist of `a391a81`. `make cone` stays as a
-proof of the merge unit's saturated sum.
+command until its cause was found in synthesis, which recoded five state
+machines one-hot and gave the new flops the old names, so that the check
+paired them with the wrong RTL bits (`runs/logic_2.rst`). The flow now keeps
+every flip-flop, and the check passes. The well deck's NW.b1 markers between
+abutted SRAMs were the other such item. With the SRAMs 8.1 um apart they are
+gone in `signoff_4`. `make cone` and `make wells` stay as checks of the
+project's own.
+
+In `signoff_4` the `faults` check could not run three of its fault cases
+(`scan_chains_crossed`, `floorplan_routing_layer`, `spare_group_short`),
+because the run was made from a checkout whose `build/` had no placed
+database at the default path. A run of `make signoff` in one checkout has it.
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
@@ -126,4 +135,4 @@ The kit's extra DRC rule decks are left out of the configured run
 two had not ended after three and a half hours.
 
 `runs/signoff.csv` holds the main figures of the last whole run, written by
-`signoff run --record` (`signoff_3` on `route_5`).
+`signoff run --record` (`signoff_4` on `route_20`).
