@@ -353,5 +353,5 @@ OpenROAD reports it, macros included.
      - not timed
      - not timed
      -
-     - 5 router markers after 4 passes, none on a changed net
+     - 5 router markers after 4 passes, none on a changed net; XOR below Metal1 clean
      - unchanged (no cell added, removed or moved)

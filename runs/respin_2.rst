@@ -33,10 +33,14 @@ respin (``route_20.rst``, "Timing ECO").
      - pass, 153 s
    * - ``size``, ``structure``
      - pass
+   * - ``rtl`` against the patched RTL
+     - pass, 561 s
+   * - ``make xor`` against the base GDS, every layer below Metal1
+     - pass, 9 layers, 0 differences, 98.5 s on 4 threads
    * - Change A, Change B gates
      - 0 and 14 gates, and 2 spare flops for B, against 30 each
 
-Not run in the time left: the respin's ``rtl`` check, the XOR against the
-base GDS, its whole sign-off run with timing, and the hand-off views. The 5
+Not run in the time left: its whole sign-off run with timing and the
+hand-off views. The 5
 router markers are open, and the respin of record must be made on the
 signed-off base.
