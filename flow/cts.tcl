@@ -1,4 +1,14 @@
 # Timing after the clock tree
+
+# Clock gates free again
+# Detailed placement left the clock gates FIRM, so that the tree builder would not move them
+# (flow/detail_place.tcl); the legalization and repairs below may move them again.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Port budgets count from the mean clock arrival, so the constraints are read again on the tree.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -25,3 +25,21 @@ global_connect
 
 report_worst_slack -max
 report_tns
+
+# Clock gates held through the tree builder
+# clock_tree_synthesis moves each clock gate to the centre of its registers' bounding box. In
+# route_20 that put the history write gates u_merge/g_write[0] and [1] inside u_hist[1], whence
+# legalization took them above it, 220 um from their registers at that macro's pins below it:
+# the gated trees' leaf nets crossed the macro, drew 20 and 5 antenna diodes at global route,
+# and signoff_4 read a clock slew of 507 ps at typ on 69 register clock pins. The same move took
+# u_merge/g_kept[13]'s gate away from its enable logic (133 fF on the enable, setup -0.258 ns).
+# A gate that is FIRM stays where placement put it (a trial on route_20's placement: both write
+# gates kept in their pin band); the tree stage sets the gates PLACED again after the tree.
+set held_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr held_gates
+    }
+}
+puts "Clock gates: $held_gates held in place for the tree builder"
