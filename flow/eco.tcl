@@ -4,9 +4,18 @@
 # as 6_1_fill.odb, from which the flow's final report and GDS steps make 6_final.odb and .gds.
 #
 # On extracted parasitics: slew, capacitance and fanout first (the global-route estimate left
-# long nets on small drivers), then setup to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN at
-# both corners. Only new, resized and moved cells are placed again, and only the nets on their
-# pins lose their wires and are routed again.
+# long nets on small drivers), then setup and hold at both corners, to the margins below. Only
+# new, resized and moved cells are placed again, and only the nets on their pins lose their wires
+# and are routed again.
+
+# Margins of the repairs
+# Sign-off reads the slow corner with 1.12 and the fast with 0.88 times the extracted capacitance
+# (its max and min RC), and this script reads the same (see extract below). What is left between
+# the two is the estimate of the nets that this script changes before they are routed: setup is
+# repaired to 0.1 ns and hold to 0.05 ns, and slew and capacitance to 10% under their limits.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_design_margin 10
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -120,7 +129,18 @@ proc extract {name} {
     foreach {net copy} $saved {
         $copy attach $net
     }
-    read_spef $::env(RESULTS_DIR)/$name.spef
+    # Each corner reads the extraction at sign-off's scale of capacitance. Read at 1.0 for both
+    # corners, route_20's final database showed +0.19 ns of setup where sign-off read -0.258 ns
+    # (signoff_4, the same path with 10 to 12% more capacitance on each net), and a slew of
+    # 2.51 ns where sign-off read 2.79 ns.
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+        exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $::env(RESULTS_DIR)/$name.spef > $scaled
+        if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+            error "ECO: $scaled has no capacitance unit of $scale"
+        }
+        read_spef -corner $corner $scaled
+    }
 }
 
 extract 6_eco_in
@@ -141,9 +161,9 @@ remove_fillers
 # The layer adjustments are not kept in the database.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 
 # Only the cells that the repair added or changed may move.
 set changed {}
@@ -165,7 +185,7 @@ detailed_placement
 # in this session before insert_buffer, or the insertion crashes in the legalizer.
 set links {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_HOLD_MARGIN)] {
+        -slack_max $eco_hold_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin lib_pin_name] eq "SCD"} {
         lappend links [get_full_name $pin]

@@ -73,8 +73,6 @@ flow-clean:
 # parasitics, then the flow's final report and GDS steps for the variant "eco". It is redone when
 # the script or the base database changes in content.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/eco
-ECO_HOLD_MARGIN = 0.02
-ECO_SETUP_MARGIN = 0.05
 # The ECO runs on seven threads, beside a sign-off run.
 ECO_CORES = 7
 .PHONY: eco
@@ -88,7 +86,7 @@ eco: final
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 		cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=eco \
+		$(ORFS) FLOW_VARIANT=eco \
 			NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 		echo $$sum > $(ECO_RESULTS)/eco.sources; \
