@@ -77,7 +77,7 @@ port-flops:
 # (README, "Sign-off gaps"), and the check's own test on two small layouts
 .PHONY: wells wells-test
 wells:
-	bash scripts/check_wells.sh $(CHECK_RESULTS)/6_final.gds ceq_top build/wells 4
+	bash scripts/check_wells.sh $(CHECK_RESULTS)/6_final.gds ceq_top build/wells/$(notdir $(CHECK_RESULTS)) 4
 
 wells-test:
 	bash tests/wells/run.sh
@@ -107,18 +107,21 @@ cone-mutant:
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO on the routed database,
 # the metal-only respin on the ECO's database, each revision's own checks and the command on it,
 # the XOR of the two layouts and the hand-off views of both. Every check runs, and any that
-# failed stops make at the end.
+# failed stops make at the end. The base's checks and the respin (its build, then its checks) run
+# side by side, each in folders of its own.
 SIGNOFF_JOBS = 8
 RESPIN_CONFIG = signoff/ceq_top_respin.toml
 XCHECK_ROOT = .
-.PHONY: signoff-checks signoff-respin
+.PHONY: signoff-checks signoff-base signoff-respin
 signoff: eco
 	status=0; \
-	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) signoff-respin || status=1; \
+	$(MAKE) -k -j 2 signoff-base signoff-respin || status=1; \
 	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) handoff HANDOFF_RESULTS=$(RESPIN_RESULTS) || status=1; \
 	exit $$status
+
+signoff-base:
+	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS)
 
 signoff-respin: respin-synth respin-cases respin
 	status=0; \

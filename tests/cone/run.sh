@@ -9,7 +9,7 @@ if [ $# -gt 0 ]; then
 fi
 cd "$(dirname "$0")/../.."
 
-work=build/cone/$(basename "$netlist" .v)
+work=build/cone/$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 rtl=(rtl/ceq_pkg.sv rtl/ceq_decoupler.sv rtl/ceq_merge.sv rtl/ceq_clock_gate.sv rtl/ceq_sram_512x64.sv)

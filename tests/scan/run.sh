@@ -9,7 +9,8 @@ if [ $# -gt 0 ]; then
 fi
 cd "$(dirname "$0")/../.."
 
-work=build/scan
+# one folder for each results folder, so that two revisions can be checked side by side
+work=build/scan/$(basename "$(dirname "$netlist")")
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
