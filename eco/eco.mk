@@ -46,7 +46,7 @@ respin-synth: respin-rtl $(SRAM_VIEWS)
 RESPIN_BASE = $(ECO_RESULTS)/6_final.odb
 RESPIN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/respin
 RESPIN_CORES = 4
-RESPIN_ROUTE_PASSES = 4
+RESPIN_ROUTE_PASSES = 8
 RESPIN_MAP = $(CURDIR)/eco/respin_map.tcl
 RESPIN_SOURCES = eco/respin.tcl eco/respin_map.tcl $(RESPIN_BASE)
 .PHONY: respin

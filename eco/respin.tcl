@@ -32,9 +32,12 @@ foreach net [dict values $::touched] {
 puts "Respin: $rerouted routed nets lose their wires, [expr {[dict size $::touched] - $rerouted}] are new"
 global_route -end_incremental
 
-# The router's passes are capped. Read back from a routed database, its first pass marks hundreds
-# of spacing violations away from any changed net (845 on route_5), which later passes do not
-# clear, so an uncapped route could run all 64 passes. Only markers on changed nets and cells fail.
+# The router's passes are capped. Read back from a routed database, its first passes mark hundreds
+# of spacing violations away from any changed net (845 on route_5; 1,080, 895 and 889 in respin_2),
+# which its fourth pass cleared to 5 in respin_2 and the timing ECO's to 0 on the same database
+# (eco_3: 2,234, 1,126, 1,080, 6, then 0 in the fifth pass). The cap, RESPIN_ROUTE_PASSES in
+# eco/eco.mk, leaves room for that; the router stops by itself at no marker. Only markers on
+# changed nets and cells fail the respin; the sign-off run's DRC judges all of them.
 # No antenna repair: a diode would be a new cell. check_antennas reports what is left.
 set drc_report $::env(REPORTS_DIR)/respin_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter [expr {$::env(RESPIN_ROUTE_PASSES) - 1}] -verbose 1
