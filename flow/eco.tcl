@@ -3,7 +3,7 @@
 # 6_final.odb, copied to this variant as 6_eco_in.odb with its constraints. The result is written
 # as 6_1_fill.odb, from which the flow's final report and GDS steps make 6_final.odb and .gds.
 #
-# On extracted parasitics: slew, capacitance and fanout first (the global-route estimate left
+# On extracted parasitics: slew and capacitance first, by sizing (the global-route estimate left
 # long nets on small drivers), then setup and hold at both corners, to the margins below. Only
 # new, resized and moved cells are placed again, and only the nets on their pins lose their wires
 # and are routed again.
@@ -12,10 +12,9 @@
 # Sign-off reads the slow corner with 1.12 and the fast with 0.88 times the extracted capacitance
 # (its max and min RC), and this script reads the same (see extract below). What is left between
 # the two is the estimate of the nets that this script changes before they are routed: setup is
-# repaired to 0.1 ns and hold to 0.05 ns, and slew and capacitance to 10% under their limits.
+# repaired to 0.1 ns and hold to 0.05 ns.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-set eco_design_margin 10
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -161,8 +160,124 @@ remove_fillers
 # The layer adjustments are not kept in the database.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+
+# Slew and capacitance by sizing
+# repair_design here buffers against nets that have no parasitics yet: the nets that it makes are
+# not in the extraction, so it reads them at no wire (EST-0027), and it counts antenna diodes as
+# fanout, which sign-off does not. In eco_3 on route_20 it put a sg13g2_buf_1 on a 235 fF net
+# (fanout11326 in u_correlator, 1.18 ns of delay), and setup went from -0.26 to -1.17 ns. Each
+# driver of a net over its slew or capacitance limit, at either corner, is sized up instead, one
+# drive strength a round, so that every wire keeps its extraction. A driver that has no larger
+# size (sg13g2_nand3_1 and sg13g2_a221oi_1 in u_framebuf on route_20) gets a sg13g2_buf_4 beside
+# it, which takes over the net's loads and so drives the long wire; its input net is a few
+# microns long.
+proc eco_violators {} {
+    set pins {}
+    set section ""
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 4
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            continue
+        }
+        if {$section in {slew capacitance} && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc eco_size_up {rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sized 0
+    set buffered 0
+    # A driver's own net keeps its extracted wire until it is routed again, so the timer still reads
+    # the long wire behind a new buffer; such a driver is not buffered twice.
+    set buffered_drivers [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set violators [eco_violators]
+        set drivers [dict create]
+        foreach name $violators {
+            set sta_net ""
+            if {[string first / $name] < 0} {
+                set bterm [$block findBTerm $name]
+                set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+            } else {
+                set pins [get_pins -quiet $name]
+                if {![llength $pins]} {
+                    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+                }
+                if {[llength $pins] != 1} {
+                    error "ECO sizing: pin $name is not found once"
+                }
+                set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+                set sta_net [get_nets -of_objects [lindex $pins 0]]
+            }
+            # The clock tree is left to its own stages.
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $sta_net]
+                }
+            }
+        }
+        puts "ECO sizing round $round: [llength $violators] pins over a limit, [dict size $drivers] drivers"
+        if {![dict size $drivers]} {
+            break
+        }
+        set changed 0
+        foreach entry [dict values $drivers] {
+            lassign $entry inst sta_net
+            set master [[$inst getMaster] getName]
+            set next ""
+            if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+                foreach candidate [lsort -integer -unique [lmap cell [get_lib_cells -quiet ${family}_*] {
+                        regsub {^.*_} [get_name $cell] ""}]] {
+                    if {$candidate > $size && [lsearch -exact $::env(DONT_USE_CELLS) ${family}_$candidate] < 0} {
+                        set next ${family}_$candidate
+                        break
+                    }
+                }
+            }
+            if {$next ne ""} {
+                replace_cell [get_cells [$inst getName]] $next
+                incr sized
+                incr changed
+                continue
+            }
+            if {[dict exists $buffered_drivers [$inst getName]]} {
+                continue
+            }
+            if {[string match eco_slew_* [$inst getName]] || $sta_net eq ""} {
+                puts "ECO sizing: [$inst getName] ($master) has no larger size; left"
+                continue
+            }
+            set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+            puts "ECO sizing: [$inst getName] ($master) has no larger size; eco_slew_$buffered takes its [llength $loads] loads"
+            dict set buffered_drivers [$inst getName] 1
+            incr buffered
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "ECO sizing: $sized drivers sized up, $buffered buffers, [llength [eco_violators]] pins over a limit left (the inputs of new buffers read their driver's old wire until it is routed again)"
+}
+# insert_buffer needs the placer to have legalized once in this session.
+detailed_placement
+eco_size_up 3
+
+# Setup by sizing and pin swaps only, for the same reason: a buffer's new net would be read at
+# no wire.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 
 # Only the cells that the repair added or changed may move.
