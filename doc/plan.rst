@@ -912,6 +912,21 @@ balance"). An earlier trial that put delay cells in front of every early leaf
 buffer, against a target that rose with them, overshot and made the skew worse
 (runs record "Clock tree trials").
 
+The tree builder also moves each clock gate to the centre of the bounding box
+of its registers. The history write trees clock the write data registers in
+the pin band under ``u_hist[1]`` and nine address registers about 400 um
+away, so that centre lies inside the macro, and in ``route_20`` the write
+gates, their root buffers and most of their leaf buffers were legalized on the
+row above it: the leaf nets crossed the macro, drew antenna diodes at global
+route, and broke the clock slew limit at sign-off. Placement therefore leaves
+every clock gate FIRM for the tree builder, and the tree stage frees the gates
+after the tree (runs record "Clock gates and the tree builder"). The builder
+still draws each tree from the centre of its registers' box, so on
+``route_21`` the write trees' root and most leaf buffers stayed above the
+macro while the gates stayed in the pin band; the address registers need a
+tree of their own, or the leaf clusters must keep them apart, before the
+write trees meet the clock slew limit.
+
 Register crossing
 ~~~~~~~~~~~~~~~~~
 

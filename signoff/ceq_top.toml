@@ -7,6 +7,9 @@ patience = 4
 [vars]
 results = "build/flow/results/ihp-sg13g2/ceq_top/base"
 database = "6_final"
+# The base's placement, which the fault runs read whatever results are judged (the timing ECO's
+# results folder holds no placed database)
+placement = "build/flow/results/ihp-sg13g2/ceq_top/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -94,7 +97,7 @@ name = "floorplan_routing_layer"
 build = "sed -i 's/^export MAX_ROUTING_LAYER = Metal5/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk"
 command = "openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "FAIL: MAX_ROUTING_LAYER is TopMetal1"
-needs = ["$results/3_place.odb"]
+needs = ["$placement/3_place.odb"]
 
 [[fault]]
 patch = "tests/faults/xcheck_skid_count_reset.patch"
@@ -106,18 +109,18 @@ name = "scan_chains_crossed"
 build = "openroad -exit -no_init tests/scan/swap_chains.tcl"
 command = "bash tests/scan/run.sh"
 says = "bits wrong at scan_out[2]"
-needs = ["$results/3_place.odb"]
+needs = ["$placement/3_place.odb"]
 
 [[fault]]
 name = "spare_group_short"
 build = "openroad -exit -no_init tests/faults/spare_group_short.tcl"
-command = "env SPARE_DB=$results/3_place.odb openroad -exit -no_init scripts/spare_map.tcl"
+command = "env SPARE_DB=$placement/3_place.odb openroad -exit -no_init scripts/spare_map.tcl"
 says = "FAIL: the merge comparator group is incomplete"
-needs = ["$results/3_place.odb"]
+needs = ["$placement/3_place.odb"]
 
 [[fault]]
 name = "clock_tree_missing"
-build = "cp $results/3_place.odb $results/4_cts.odb"
-command = "env CORNER=slow CLOCK_DB=$results/4_cts.odb openroad -exit -no_init scripts/clock_report.tcl"
+build = "cp $placement/3_place.odb $placement/4_cts.odb"
+command = "env CORNER=slow CLOCK_DB=$placement/4_cts.odb openroad -exit -no_init scripts/clock_report.tcl"
 says = "FAIL: clk has no clock tree"
-needs = ["$results/3_place.odb", "$results/4_cts.odb"]
+needs = ["$placement/3_place.odb", "$placement/4_cts.odb"]
