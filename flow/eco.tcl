@@ -161,6 +161,302 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Spare cells to 2% of every region
+# Placement gives each unit's spares by unit area, so some regions ended short of the 2% that
+# every region needs (route_20: north-west 1.37%, channel-2 1.38%, channel-3 1.26%). A region
+# under 1.9% gets clusters here until it reaches 2%, without flops, which must sit on a clock
+# leaf and a scan chain. Regions near 2% are left, because the outline's utilization is within a
+# few hundredths of a point of its bound. Regions and census are those of scripts/spare_map.tcl
+# and must change with it.
+set dbu [$block getDbUnitsPerMicron]
+
+# The combinational part of the placement cluster
+# Spare flops are left out, because they must sit on a clock leaf and a scan chain.
+set topup_cluster {
+    sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_nand4_1 2  sg13g2_nor4_1 2
+    sg13g2_a22oi_1 2  sg13g2_o21ai_1 2  sg13g2_mux2_1 2  sg13g2_xor2_1 2
+    sg13g2_inv_1 2    sg13g2_buf_2 2
+}
+
+# Regions as scripts/spare_map.tcl draws them
+# The boxes and the census below must change together with that script's, or the two will
+# disagree on which region is short.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_right [$core xMin]
+set east_left [$core xMax]
+set west_top [$core yMin]
+set east_top [$core yMin]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMin] < $middle} {
+            set west_right [expr {max($west_right, [$box xMax])}]
+            set west_top [expr {max($west_top, [$box yMax])}]
+        } else {
+            set east_left [expr {min($east_left, [$box xMin])}]
+            set east_top [expr {max($east_top, [$box yMax])}]
+        }
+    }
+}
+set band_bottom [expr {[$core yMax] - 100 * $dbu}]
+set topup_regions [list \
+    north-west [list [$core xMin] $west_top $west_right [$core yMax]] \
+    north-east [list $east_left $east_top [$core xMax] [$core yMax]] \
+    north-band [list $west_right $band_bottom $east_left [$core yMax]] \
+    centre [list $west_right [$core yMin] $east_left $band_bottom]]
+set channel 0
+foreach lower $macros {
+    foreach upper $macros {
+        lassign $lower lower_orientation left bottom right top
+        lassign $upper upper_orientation upper_left upper_bottom
+        if {$lower_orientation eq "MX" && $upper_orientation eq "R0" && $upper_left == $left &&
+            $upper_bottom > $top && $upper_bottom - $top < 200 * $dbu} {
+            lappend topup_regions channel-$channel [list $left $top $right $upper_bottom]
+            incr channel
+        }
+    }
+}
+
+proc topup_region_of {inst} {
+    lassign [$inst getLocation] x y
+    foreach {name box} $::topup_regions {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            return $name
+        }
+    }
+    return elsewhere
+}
+
+# Census as the spare map takes it
+# Every cell but macros, fillers and decaps counts toward the region's cell area, spare tie
+# cells included, and only spare cells other than ties count as spares.
+set topup_cells [dict create]
+set topup_spares [dict create]
+foreach {region box} $topup_regions {
+    dict set topup_cells $region 0.0
+    dict set topup_spares $region 0.0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    set region [topup_region_of $inst]
+    if {$region eq "elsewhere"} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    dict set topup_cells $region [expr {[dict get $topup_cells $region] + $area}]
+    if {[string match spare_* [$inst getName]] && ![regexp {^sg13g2_tie} [$master getName]]} {
+        dict set topup_spares $region [expr {[dict get $topup_spares $region] + $area}]
+    }
+}
+
+# Occupied spans of every row, from placed cells and hard blockages
+set occupied [dict create]
+set first_row [lindex [$block getRows] 0]
+set row_bottom [lindex [$first_row getOrigin] 1]
+set row_height [[$first_row getSite] getHeight]
+proc topup_occupy {left bottom right top} {
+    upvar #0 occupied occupied row_bottom row_bottom row_height row_height
+    set floor [expr {$row_bottom + (($bottom - $row_bottom) / $row_height) * $row_height}]
+    for {set y $floor} {$y < $top} {incr y $row_height} {
+        dict lappend occupied $y [list $left $right]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+    }
+    set box [$inst getBBox]
+    topup_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        topup_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Free spans of the rows inside a region, on the site grid: {y orientation left right step}
+proc topup_free_spans {box} {
+    upvar #0 occupied occupied block block
+    lassign $box region_left region_bottom region_right region_top
+    set spans {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set site [$row getSite]
+        set step [$site getWidth]
+        set row_right [expr {$row_x + [$row getSiteCount] * $step}]
+        if {$row_y < $region_bottom || $row_y + [$site getHeight] > $region_top ||
+            $row_right <= $region_left || $row_x >= $region_right} {
+            continue
+        }
+        set taken [expr {[dict exists $occupied $row_y] ? [lsort -integer -index 0 [dict get $occupied $row_y]] : {}}]
+        set start [expr {max($row_x, $region_left)}]
+        set end [expr {min($row_right, $region_right)}]
+        lappend taken [list $end $end]
+        foreach span $taken {
+            lassign $span left right
+            set free_left [expr {$row_x + (($start - $row_x + $step - 1) / $step) * $step}]
+            set free_right [expr {$row_x + ((min($left, $end) - $row_x) / $step) * $step}]
+            if {$free_right > $free_left} {
+                lappend spans [list $row_y [$row getOrient] $free_left $free_right $step]
+            }
+            set start [expr {max($start, $right)}]
+            if {$start >= $end} {
+                break
+            }
+        }
+    }
+    return $spans
+}
+
+# Nearest free place of a width to an anchor point; the span list loses the place taken
+proc topup_take {spans_name width anchor_x anchor_y} {
+    upvar $spans_name spans
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach span $spans {
+        lassign $span y orientation left right step
+        if {$right - $left >= $width} {
+            set x [expr {min(max($anchor_x - $width / 2, $left), $right - $width)}]
+            set x [expr {$left + (($x - $left) / $step) * $step}]
+            set distance [expr {abs($x + $width / 2 - $anchor_x) + abs($y - $anchor_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+                set best_place [list $x $y $orientation]
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        return {}
+    }
+    lassign [lindex $spans $best] y orientation left right step
+    lassign $best_place x
+    set pieces {}
+    if {$x > $left} {
+        lappend pieces [list $y $orientation $left $x $step]
+    }
+    if {$right > $x + $width} {
+        lappend pieces [list $y $orientation [expr {$x + $width}] $right $step]
+    }
+    set spans [lreplace $spans $best $best {*}$pieces]
+    return $best_place
+}
+
+# One cluster, tied off as at placement: every input tied low, eight to a tie cell
+proc topup_add_cluster {name masters} {
+    set block [ord::get_db_block]
+    set vdd [$block findNet VDD]
+    set vss [$block findNet VSS]
+    set group {}
+    set low_net ""
+    set low_loads 8
+    foreach {master_name count} $masters {
+        set master [[ord::get_db] findMaster $master_name]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block $master "spare_${name}_[llength $group]"]
+            lappend group $inst
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {$low_loads == 8} {
+                    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] "spare_${name}_[llength $group]"]
+                    lappend group $tie
+                    set low_net [odb::dbNet_create $block "[$tie getName]_net"]
+                    [$tie findITerm L_LO] connect $low_net
+                    set low_loads 0
+                }
+                [$inst findITerm [$mterm getName]] connect $low_net
+                incr low_loads
+            }
+        }
+    }
+    foreach inst $group {
+        [$inst findITerm VDD] connect $vdd
+        [$inst findITerm VSS] connect $vss
+        $inst setDoNotTouch 1
+    }
+    return $group
+}
+
+# Clusters for every region under its share
+# Each cluster is anchored in the widest free span left in the region, nearest its centre,
+# and its cells take the free sites nearest that anchor, so that the legalizer moves nothing.
+set topup_floor 1.9
+set topup_share 2.0
+foreach {region box} $topup_regions {
+    set cells [dict get $topup_cells $region]
+    set spares [dict get $topup_spares $region]
+    set share_before [expr {$cells > 0 ? 100.0 * $spares / $cells : 0.0}]
+    set added 0
+    if {$cells > 0 && $share_before < $topup_floor} {
+        lassign $box left bottom right top
+        set centre_x [expr {($left + $right) / 2}]
+        set centre_y [expr {($bottom + $top) / 2}]
+        set spans [topup_free_spans $box]
+        set tag [string map {- _} $region]
+        set index 0
+        while {100.0 * $spares / $cells < $topup_share} {
+            while {[$block findInst spare_topup_${tag}_${index}_0] ne "NULL"} {
+                incr index
+            }
+            set anchor {}
+            set widest 0
+            set nearest 0
+            foreach span $spans {
+                lassign $span y orientation span_left span_right
+                set width [expr {$span_right - $span_left}]
+                set distance [expr {abs(($span_left + $span_right) / 2 - $centre_x) + abs($y - $centre_y)}]
+                if {$width > $widest || ($width == $widest && $distance < $nearest)} {
+                    set widest $width
+                    set nearest $distance
+                    set anchor [list [expr {($span_left + $span_right) / 2}] $y]
+                }
+            }
+            if {$anchor eq ""} {
+                error "Spare top-up: region $region has no free row left."
+            }
+            set group [topup_add_cluster topup_${tag}_$index $topup_cluster]
+            foreach inst $group {
+                set master [$inst getMaster]
+                set place [topup_take spans [$master getWidth] {*}$anchor]
+                if {$place eq ""} {
+                    error "Spare top-up: region $region has no free site for [$inst getName]."
+                }
+                lassign $place x y orientation
+                $inst setOrient $orientation
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                if {[topup_region_of $inst] ne $region} {
+                    error "Spare top-up: [$inst getName] fell outside region $region."
+                }
+                set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+                set cells [expr {$cells + $area}]
+                if {![regexp {^sg13g2_tie} [$master getName]]} {
+                    set spares [expr {$spares + $area}]
+                }
+            }
+            incr added
+            incr index
+        }
+    }
+    puts [format "Spare top-up: %-10s %5.2f%% before, %d clusters added, %5.2f%% after" \
+        $region $share_before $added [expr {$cells > 0 ? 100.0 * $spares / $cells : 0.0}]]
+}
+
+global_connect
+unset occupied
+
 # Slew and capacitance by sizing
 # repair_design here buffers against nets that have no parasitics yet: the nets that it makes are
 # not in the extraction, so it reads them at no wire (EST-0027), and it counts antenna diodes as
