@@ -129,13 +129,19 @@ signoff-respin: respin-synth respin-cases respin
 	$(MAKE) signoff-checks CHECK_RESULTS=$(RESPIN_RESULTS) CONFIG=$(RESPIN_CONFIG) XCHECK_ROOT=$(RESPIN) || status=1; \
 	exit $$status
 
+# The command runs beside the project's own checks, and its output follows theirs.
+SIGNOFF_LOG = build/signoff-$(notdir $(CHECK_RESULTS)).log
 signoff-checks:
+	mkdir -p build; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) -D results=$(CHECK_RESULTS) > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
 	status=0; \
 	bash $(XCHECK_ROOT)/tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(CHECK_RESULTS)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k spare-map clock-report port-flops wells cone CHECK_RESULTS=$(CHECK_RESULTS) || status=1; \
-	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) -D results=$(CHECK_RESULTS) || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 clean:
