@@ -591,9 +591,10 @@ detailed_placement
 
 # Scan links left by the hold repair
 # repair_timing -hold can stop with endpoints under the margin (RSZ-0064, 134 scan links at
-# global route in route_20). A scan link left so gets a delay cell in front of its SCD pin,
-# because the shift path has most of the cycle to spare. The placer must have legalized once
-# in this session before insert_buffer, or the insertion crashes in the legalizer.
+# global route in route_20). A scan link left so gets delay cells in front of its SCD pin, one at
+# a time and up to four, because the shift path has most of the cycle to spare; route_21's
+# global route left such a link at -0.917 ns, more than one cell gives. The placer must have
+# legalized once in this session before insert_buffer, or the insertion crashes in the legalizer.
 set links {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $eco_hold_margin] {
@@ -604,24 +605,32 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 set dbu [$block getDbUnitsPerMicron]
 set delayed 0
+set delayed_links 0
 foreach name $links {
-    set pin [get_pins $name]
-    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
-    if {$setup_path eq "" || [get_property $setup_path slack] < 2.0} {
-        continue
-    }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend changed [$iterm getInst]
+    for {set cell 0} {$cell < 4} {incr cell} {
+        set pin [get_pins $name]
+        set hold_path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+        set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+        if {$hold_path eq "" || [get_property $hold_path slack] >= $eco_hold_margin ||
+            $setup_path eq "" || [get_property $setup_path slack] < 2.0} {
+            break
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend changed [$iterm getInst]
+            }
+        }
+        incr delayed
+        if {$cell == 0} {
+            incr delayed_links
         }
     }
-    incr delayed
 }
-puts "ECO: $delayed scan links given a delay cell"
+puts "ECO: $delayed_links scan links given $delayed delay cells"
 if {$delayed} {
     detailed_placement
     report_worst_slack -min
