@@ -355,3 +355,43 @@ OpenROAD reports it, macros included.
      -
      - 5 router markers after 4 passes, none on a changed net; XOR below Metal1 clean
      - unchanged (no cell added, removed or moved)
+   * - ``cts_8`` (``cts_8.rst``)
+     - probes of ``route_20``'s placement: the tree builder moves each clock gate to its registers' box centre; a FIRM gate stays
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - ``eco_3`` (``eco_3.rst``)
+     - timing ECO on ``route_20``'s final database, read at sign-off's scale of capacitance, with ``repair_design``
+     - -0.26 before, -1.17 after (a new ``sg13g2_buf_1`` on 235 fF)
+     - -0.56 before, -25.63 after
+     - +0.05 after (240 buffers)
+     - 0
+     - 0 markers after five passes and an antenna round
+     - 1.613 before
+   * - ``eco_4`` (``eco_3.rst``)
+     - timing ECO on ``route_20``'s final database with sizing in place of ``repair_design``, from ``c10df4b``
+     - -0.21 after its route (its own reading)
+     - -0.21
+     - +0.05
+     - 0
+     - 0 markers after five passes, no antenna net
+     - 1.617, 53.66%
+   * - ``signoff_5`` (``eco_3.rst``)
+     - whole sign-off run on ``eco_4``'s final database, from ``24551a8``
+     - -0.214 at slow (1 endpoint)
+     - -0.214
+     - +0.148 / +0.090 / +0.046 at slow / typ / fast
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1.617, 53.66%
+   * - ``route_21`` (``route_21.rst``)
+     - ``make signoff`` from a clean checkout of ``e2c3d57``, brought to ``29d634e`` during placement and to ``4547af3`` before its ECO; to the final database and into the ECO
+     - -0.37 after the tree, -0.124 at global route, +0.15 on the final database (sign-off's scale)
+     - -6.76 after the tree, 0 on the final database
+     - -0.917 at global route, -0.09 on the final database
+     - 0
+     - 0 markers, 0 antenna nets
+     - 1.634, 53.97%

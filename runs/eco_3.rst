@@ -62,10 +62,49 @@ eco_4
 its slew or capacitance limit at either corner is sized up one drive
 strength a round; a driver with no larger size gets a ``sg13g2_buf_4``
 beside it that takes over the net's loads; the setup repair is limited to
-sizing and pin swaps. On ``route_20``'s database the sizing sized 9 drivers
-(the ``channel_data`` registers among them) and buffered 5 (``sg13g2_nand3_1``
-and ``sg13g2_a221oi_1`` in ``u_framebuf``, which have no larger size); the
-setup repair left -0.133 ns at ``g_kept[13]``'s enable, the path that the
-held clock gates of ``route_21`` remove at its cause, and the hold repair
-reached +0.050 ns with 240 buffers. The result of ``eco_4`` and its sign-off
-run are in the runs table.
+sizing and pin swaps. ``eco_4`` ran it on ``route_20``'s final database
+(variant ``eco4``, 7 threads, 45 minutes to the routed database). The sizing
+sized 9 drivers (the ``channel_data`` registers among them) and buffered 5
+(``sg13g2_nand3_1`` and ``sg13g2_a221oi_1`` in ``u_framebuf``, which have no
+larger size); the setup repair left -0.133 ns at ``g_kept[13]``'s enable, and
+the hold repair reached +0.050 ns with 240 buffers. Its route went 1,789,
+1,078, 1,062, 8 and 0 markers, with no antenna net left. Utilization rose from
+53.59% to 53.66%.
+
+``signoff_5`` is the whole sign-off run on ``eco_4``'s final database, from
+``24551a8`` (a clean clone whose ``build/flow`` is ``route_20``'s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff_4`` (``route_20``, no ECO)
+     - ``signoff_5`` (``route_20`` and ``eco_4``)
+   * - func setup at slow / typ / fast
+     - -0.258 / +1.271 / +1.816 ns, 10 endpoints
+     - -0.214 / +1.273 / +1.817 ns, 1 endpoint (``g_kept[13]``'s enable)
+   * - func hold at slow / typ / fast
+     - -0.210 / -0.146 / -0.116 ns
+     - +0.148 / +0.090 / +0.046 ns
+   * - shift setup, hold at fast
+     - +6.855, -0.116 ns
+     - +6.855, +0.046 ns
+   * - slew misses
+     - 15 (2.79 ns)
+     - 0
+   * - capacitance misses
+     - 7 at slow, 2 at typ (360 fF)
+     - 1 at slow and typ, ``u_framebuf/channel_data[184]`` Q, 345.5 fF
+   * - clock slew at typ
+     - 507 ps on 69 pins
+     - 507.76 ps on 69 pins, the same leaves
+   * - DRC, LVS, antenna, routing, macros, equiv, rtl, gatesim, power, IR
+     - pass
+     - pass
+
+The capacitance miss is new: ``channel_data[184]`` was under its limit
+before the ECO, and its net grew when the ECO routed it again; the ECO's own
+reading after its route shows it (350 fF), but the script makes no second
+round. The setup miss is ``route_20``'s clock gate placement, which the tree
+stage of ``route_21`` no longer has, and the clock slew is the write trees of
+``runs/cts_8.rst``.

@@ -10,7 +10,7 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![ceq_top routed (route_20), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
+![ceq_top routed (route_21), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
 The block is **not signed off**. The RTL is frozen at commit `a391a81`. It
 was first frozen at `1f1dfc3` and reopened for the estimator's second
@@ -26,40 +26,50 @@ keeps every flip-flop through synthesis, so the `rtl` check now passes
 (`runs/logic_2.rst`).
 
 `route_20`, a clean checkout of `b83311f`, is the first routed database of
-this RTL (`runs/route_20.rst`). It routed without a marker or an antenna
-miss at 53.59% utilization in a die of 5.593 mm2. Its whole sign-off run,
-`signoff_4`, on the final database before the timing ECO, misses setup by
-0.258 ns on 10 endpoints and hold by up to 0.210 ns at the history SRAM
-inputs, and has 15 slew, 7 capacitance and 69 clock-slew misses, all in
-`signoff/pending` with their figures. The timing ECO repaired hold in its
-own timing, but its incremental detailed route did not converge and was
-stopped, so that database does not exist yet. The figures below name the run
-that made them; `runs/` has the records.
+this RTL (`runs/route_20.rst`), at 53.59% utilization in a die of 5.593 mm2.
+Its whole sign-off run after the timing ECO `eco_4`, `signoff_5`, passes every
+check but four: one setup endpoint misses by 0.214 ns at slow (the enable of
+`u_merge/g_kept[13]`'s clock gate, which the tree builder had moved away from
+its logic), one register output is at 345.5 fF against 300 fF, the history
+write clocks' leaves have a clock slew of 508 ps against 150 ps, and the
+`faults` check errored on a damaged tree database of that run's folder (see
+"Sign-off gaps"). Hold passes in both modes at every corner, and slew, DRC,
+LVS, antenna, power and IR pass (`runs/eco_3.rst`).
+
+`route_21` holds the clock gates in place for the tree builder, balances the
+clock groups and repairs the tree on scaled wire capacitance
+(`runs/route_21.rst`). Its final database meets setup on the sign-off
+parasitics before any ECO (+0.15 ns), but it is at 53.97% utilization, 0.03
+points under the outline's bound, and the history write trees still cross
+`u_hist[1]` (`runs/cts_8.rst`). Every open item is in `signoff/pending` with
+its figures. The figures below name the run that made them; `runs/` has the
+records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -0.258 ns at slow (10 of 23,641 endpoints, 0.56 ns in all); hold -0.210 / -0.146 / -0.116 ns at slow / typ / fast (33 / 31 / 49 endpoints, history SRAM inputs), the same in shift | `signoff_4` on `route_20` before the ECO |
-| Slew, capacitance, fanout | kit limits | 15 slew misses at slow (worst 2.79 ns against 2.507), 7 capacitance misses at slow and 2 at typ (worst 360 fF against 300), no fanout miss | `signoff_4` |
-| Clock slew | 150 ps | 507 ps at typ on 69 register clock pins, the history write clock's leaves with antenna diodes | `signoff_4` |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 79,415 synthesized cells with the estimator's second revision and every flip-flop kept (frozen `217a29d`); not counted on `a391a81` | `logic_2` |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | `signoff_4` |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2), 53.59% on the final database | `route_20`, `make signoff-checks` |
-| Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | bench with the canceller's result stage |
-| Equalizer latency, worst bench run | at most 13 cycles | 12 | `signoff_4` bench |
-| Coverage | 90% of lines and branches | pass | `signoff_4` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (the survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst`) | mutant run on `267bd24` |
-| Spares | about 2% of cell area, every region | 1.99% of the cell area, every channel served, three regions at 1.26 to 1.38% | `make spare-map` on `route_20` |
-| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,201 scan flops) | `make signoff-checks` on `route_20` |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.710 ns over the registers at slow (no group balance in this run), the nine SRAM clocks 0.33 to 0.60 ns ahead of their pin bands; the mended balance gave 0.302 ns on `route_19`'s placement | `make clock-report` on `route_20`, `cts_6` |
-| Global and detailed routing | no overflow, no violation | 0 overflow; 0 markers after 8 passes and three antenna rounds | `route_20` |
-| Antennas | kit rule | pass | `signoff_4` |
-| Port registers | each port's first register near its pin | pass, every interface within its bound | `make port-flops` on `route_20` |
-| Gate simulation, equivalence, `rtl`, crossings, structure, placement, grid, corners, constraints | pass | pass | `signoff_4` |
-| DRC, LVS, routing, macros | no violation | pass: no DRC marker, the well deck's NW.b1 markers of `signoff_3` gone with the SRAMs 8.1 um apart | `signoff_4` |
-| Static IR drop | at most 3% | 0.106% (1.28 mV) | `signoff_4` |
-| Power | from the workload | 52.0 mW | `signoff_4` |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -0.214 / +1.273 / +1.817 ns at slow / typ / fast (1 of 23,641 endpoints, the enable of `u_merge/g_kept[13]`'s clock gate); func hold +0.148 / +0.090 / +0.046 ns; shift setup +3.554 / +5.713 / +6.855 ns, shift hold as func | `signoff_5` on `route_20` after `eco_4` |
+| The same, before any ECO, with the clock gates held for the tree builder | as above | setup +0.15 ns and hold -0.09 ns on the ECO's reading of the final database (sign-off's scale of capacitance) | `route_21` |
+| Slew, capacitance, fanout | kit limits | no slew miss; 1 capacitance miss at slow and typ (`u_framebuf/channel_data[184]` Q, 345.5 fF against 300); no fanout miss | `signoff_5` |
+| Clock slew | 150 ps | 507.76 ps at typ on 69 register clock pins, the history write clocks' leaves, which cross `u_hist[1]` | `signoff_5` |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 79,705 synthesized cells with the estimator's second revision and every flip-flop kept | `signoff_5` |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | `signoff_5` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2); 53.66% after `eco_4`, 53.97% on `route_21`'s final database before its ECO | `signoff_5`, `route_21` |
+| Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | `signoff_5` goals |
+| Equalizer latency, worst bench run | at most 13 cycles | 12 | `signoff_5` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | `signoff_5` |
+| Mutants | 85% of 30, 70% of 20 in control | pass; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | `signoff_5` |
+| Spares | about 2% of cell area, every region | 1.98% of the cell area, three regions at 1.26 to 1.38% after `eco_4`; the ECO's top-up brings every region under 1.9% to 2% (`route_21`'s ECO: north-west 1.35 to 2.20%, channel-2 1.38 to 3.09%, channel-3 1.10 to 2.50%) | `make spare-map` on `eco_4`, `route_21` ECO log |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,201 scan flops) | `make signoff-checks` on `eco_4` |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks 0.3 ns ahead of their pin bands (`doc/plan.rst`) | skew 0.707 ns over the registers at slow on `route_20` (no group balance), the nine SRAM clocks 0.33 to 0.60 ns ahead of their pin bands | `make clock-report` on `eco_4` |
+| Global and detailed routing | no overflow, no violation | 0 overflow; 0 markers after the ECO's five passes, no antenna net | `eco_4` |
+| Antennas | kit rule | pass | `signoff_5` |
+| Port registers | each port's first register near its pin | pass, every interface within its bound | `make port-flops` on `eco_4` |
+| Gate simulation, equivalence, `rtl`, crossings, structure, placement, grid, corners, constraints | pass | pass | `signoff_5` |
+| DRC, LVS, routing, macros | no violation | pass | `signoff_5` |
+| Static IR drop | at most 3% | 0.106% (1.27 mV) | `signoff_5` |
+| Power | from the workload | 52.0 mW | `signoff_5` |
 
 ## Layout of the repository
 
@@ -97,8 +107,8 @@ which is the project's sign-off and which the project needs installed.
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
 | `make xor`, `xor-test` | XOR of the respin's GDS against the base's on every layer outside the metal stack, which fails on any difference or on a file or kit table that cannot be read (`XOR_BASE`, `XOR_RESPIN`, see `doc/plan.rst`, "Respin"), and its test on small generated layouts: an identical copy and a metal-only change must pass, a moved cell and a widened gate must fail |
 | `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum, and its test on a copy with one gate of that logic swapped |
-| `make signoff` | every stage to GDS, the timing ECO, the project's own checks on the ECO's final database and `signoff run --record -j 8` on it, then the respin on that database with its synthesis, cases, XOR, own checks and `signoff run` of `signoff/ceq_top_respin.toml`, and the hand-off views of both revisions (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: repairs on extracted parasitics, then an incremental route of the changed nets, into the variant `eco`; on `route_5` it routed clean in 83 minutes on 4 threads and left setup misses of its own (`runs/eco_2.rst`) |
+| `make signoff` | every stage to GDS and the timing ECO, then side by side the base's checks (the project's own checks and `signoff run --record -j 8` on the ECO's final database, the command beside the own checks) and the respin on that database with its synthesis, cases, XOR, own checks and `signoff run` of `signoff/ceq_top_respin.toml`, then the hand-off views of both revisions (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), redone when the script or the base database changes: on its own extraction read at sign-off's scale of capacitance, spares for regions under 1.9%, slew and capacitance by sizing, setup by sizing and pin swaps, hold by buffers and scan-link delay cells, then an incremental route of the changed nets, into the variant `eco`; on `route_20` it took 45 minutes on 7 threads to the routed database (`eco_4`, `runs/eco_3.rst`) |
 | `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
 | `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
 | `make respin-synth` | the flow's synthesis of the patched copy, into the variant `respin_synth`, which the respin's equivalence check compares against |
@@ -124,10 +134,14 @@ abutted SRAMs were the other such item. With the SRAMs 8.1 um apart they are
 gone in `signoff_4`. `make cone` and `make wells` stay as checks of the
 project's own.
 
-In `signoff_4` the `faults` check could not run three of its fault cases
-(`scan_chains_crossed`, `floorplan_routing_layer`, `spare_group_short`),
-because the run was made from a checkout whose `build/` had no placed
-database at the default path. A run of `make signoff` in one checkout has it.
+In `signoff_5` the `faults` check errored on one case, `clock_tree_missing`,
+whose clean copy already failed: `route_20`'s `base/4_cts.odb` is a copy of its
+`3_place.odb`. The case's own build (`cp` of the placed database over the tree
+database) had written it there during `signoff_4`, which was given the results
+folder as an absolute path, so that the copy of the project still pointed at
+the real build. The configuration now reads the placement through a relative
+variable (`placement` in `signoff/ceq_top.toml`), and a run of `make signoff`
+in one checkout gives relative paths. The other five cases passed.
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
@@ -135,4 +149,4 @@ The kit's extra DRC rule decks are left out of the configured run
 two had not ended after three and a half hours.
 
 `runs/signoff.csv` holds the main figures of the last whole run, written by
-`signoff run --record` (`signoff_4` on `route_20`).
+`signoff run --record` (`signoff_5` on `route_20` after `eco_4`).
