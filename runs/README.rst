@@ -395,3 +395,11 @@ OpenROAD reports it, macros included.
      - 0
      - 0 markers, 0 antenna nets
      - 1.634, 53.97%
+   * - ``signoff_6`` (``route_21.rst``)
+     - whole sign-off run on ``route_21``'s final database before its ECO, from ``1454d73``
+     - +0.149 at slow
+     - 0
+     - +0.002 / -0.029 / -0.086 at slow / typ / fast
+     - 0
+     - 1 marker (M2.b); LVS passes
+     - 1.634, 53.97%

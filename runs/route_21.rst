@@ -47,3 +47,34 @@ its enable logic. It cost 0.38 points of
 utilization, most of it in 1,417 hold buffers at the tree stage, which leaves
 0.03 points, about 1,660 um2, under the outline's bound of 54% for the timing
 ECO.
+
+signoff_6
+---------
+
+``signoff_6`` is the whole sign-off run on ``route_21``'s final database
+before its ECO, from ``1454d73`` (a clean clone whose ``build/flow`` is
+``route_21``'s), run beside the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff_6``
+   * - func setup at slow / typ / fast
+     - +0.149 / +1.334 / +1.870 ns, no miss
+   * - func hold at slow / typ / fast
+     - +0.002 / -0.029 / -0.086 ns (0 / 14 / 77 endpoints, TNS -2.33 ns at fast, scan links in ``u_merge``)
+   * - shift setup at slow, hold at fast
+     - +3.732 ns, -0.086 ns
+   * - slew, capacitance
+     - 6 slew misses (2.787 ns at ``u_framebuf/g_stack[0].data[11]`` D), 9 capacitance misses at slow and 2 at typ (375.5 fF at ``channel_data[176]``)
+   * - clock slew at typ
+     - 435.25 ps on 70 register clock pins (the write trees)
+   * - DRC
+     - 1 marker, M2.b (Metal2 space or notch 0.21 um) at (2151.84, 1783.49), which the router did not mark
+   * - LVS, antenna, routing, macros, equiv, rtl, gatesim, power, IR, goals, mutants
+     - pass (utilization 53.97%)
+
+The setup of ``signoff_5``'s moved gate is gone, and the slew, capacitance
+and hold misses are the kind that the timing ECO repairs. The clock slew and
+the skew of 0.808 ns stay with the write trees.

@@ -38,10 +38,13 @@ LVS, antenna, power and IR pass (`runs/eco_3.rst`).
 
 `route_21` holds the clock gates in place for the tree builder, balances the
 clock groups and repairs the tree on scaled wire capacitance
-(`runs/route_21.rst`). Its final database meets setup on the sign-off
-parasitics before any ECO (+0.15 ns), but it is at 53.97% utilization, 0.03
-points under the outline's bound, and the history write trees still cross
-`u_hist[1]` (`runs/cts_8.rst`). Every open item is in `signoff/pending` with
+(`runs/route_21.rst`). Its whole sign-off run before any ECO, `signoff_6`,
+meets setup in both modes at every corner (+0.149 ns at slow) and misses hold
+by up to 0.086 ns at fast on scan links, with slew and capacitance misses of
+the kind that the ECO sizes, one Metal2 notch marker, and a clock slew of
+435 ps on the write trees, which still cross `u_hist[1]` (`runs/cts_8.rst`).
+It is at 53.97% utilization, 0.03 points under the outline's bound. Its timing
+ECO had not ended when these records were written. Every open item is in `signoff/pending` with
 its figures. The figures below name the run that made them; `runs/` has the
 records.
 
@@ -50,7 +53,7 @@ records.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup -0.214 / +1.273 / +1.817 ns at slow / typ / fast (1 of 23,641 endpoints, the enable of `u_merge/g_kept[13]`'s clock gate); func hold +0.148 / +0.090 / +0.046 ns; shift setup +3.554 / +5.713 / +6.855 ns, shift hold as func | `signoff_5` on `route_20` after `eco_4` |
-| The same, before any ECO, with the clock gates held for the tree builder | as above | setup +0.15 ns and hold -0.09 ns on the ECO's reading of the final database (sign-off's scale of capacitance) | `route_21` |
+| The same, before any ECO, with the clock gates held for the tree builder | as above | func setup +0.149 / +1.334 / +1.870 ns, no miss; func hold +0.002 / -0.029 / -0.086 ns (0 / 14 / 77 endpoints); shift setup +3.732 ns at slow, shift hold as func | `signoff_6` on `route_21` |
 | Slew, capacitance, fanout | kit limits | no slew miss; 1 capacitance miss at slow and typ (`u_framebuf/channel_data[184]` Q, 345.5 fF against 300); no fanout miss | `signoff_5` |
 | Clock slew | 150 ps | 507.76 ps at typ on 69 register clock pins, the history write clocks' leaves, which cross `u_hist[1]` | `signoff_5` |
 | Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 79,705 synthesized cells with the estimator's second revision and every flip-flop kept | `signoff_5` |
