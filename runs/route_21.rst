@@ -72,8 +72,8 @@ before its ECO, from ``1454d73`` (a clean clone whose ``build/flow`` is
      - 435.25 ps on 70 register clock pins (the write trees)
    * - DRC
      - 1 marker, M2.b (Metal2 space or notch 0.21 um) at (2151.84, 1783.49), which the router did not mark
-   * - LVS, antenna, routing, macros, equiv, rtl, gatesim, power, IR, goals, mutants
-     - pass (utilization 53.97%)
+   * - LVS, antenna, routing, macros, equiv, rtl, gatesim, power, IR, goals, mutants, faults
+     - pass (utilization 53.97%); verdict SIGNOFF FAIL on DRC, with slack, clocks and electrical open
 
 The setup of ``signoff_5``'s moved gate is gone, and the slew, capacitance
 and hold misses are the kind that the timing ECO repairs. The clock slew and

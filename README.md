@@ -144,7 +144,8 @@ database) had written it there during `signoff_4`, which was given the results
 folder as an absolute path, so that the copy of the project still pointed at
 the real build. The configuration now reads the placement through a relative
 variable (`placement` in `signoff/ceq_top.toml`), and a run of `make signoff`
-in one checkout gives relative paths. The other five cases passed.
+in one checkout gives relative paths. The other five cases passed, and in
+`signoff_6`, made with the relative variable, all six passed.
 
 The kit's extra DRC rule decks are left out of the configured run
 (`[decks] extra_rules = false`), as a release run leaves them out above
