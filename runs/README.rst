@@ -403,3 +403,11 @@ OpenROAD reports it, macros included.
      - 0
      - 1 marker (M2.b); LVS passes
      - 1.634, 53.97%
+   * - ``route_21`` ECO (``route_21.rst``)
+     - timing ECO on ``route_21``'s final database, to its routed database
+     - +0.27 (its own reading)
+     - 0
+     - +0.02
+     - 0
+     - 0 markers, 0 antenna nets
+     - not measured (322 hold buffers, 5 spare clusters added)

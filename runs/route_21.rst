@@ -78,3 +78,17 @@ before its ECO, from ``1454d73`` (a clean clone whose ``build/flow`` is
 The setup of ``signoff_5``'s moved gate is gone, and the slew, capacitance
 and hold misses are the kind that the timing ECO repairs. The clock slew and
 the skew of 0.808 ns stay with the write trees.
+
+The ECO
+-------
+
+``route_21``'s timing ECO (``flow/eco.tcl`` of ``4547af3``, variant ``eco``)
+read setup +0.15 ns and hold -0.09 ns on entry, added 5 spare clusters
+(north-west 1.35 to 2.20%, channel-2 1.38 to 3.09%, channel-3 1.10 to 2.50%),
+sized 9 drivers and buffered 3 for slew and capacitance, and inserted 322 hold
+buffers; no scan link was left for delay cells. Its route went 2,123, 1,340,
+21, 2 and 0 markers, and its antenna round (2 nets) routed clean. Its own
+reading after the route, at sign-off's scale of capacitance: setup +0.27 ns,
+hold +0.02 ns, TNS 0, no slew or capacitance miss (the worst capacitance is
+300 fF at ``u_merge/hist_word[125]`` Q, at its limit). Its final report, GDS,
+utilization and sign-off run had not been made when this record was written.

@@ -44,7 +44,10 @@ by up to 0.086 ns at fast on scan links, with slew and capacitance misses of
 the kind that the ECO sizes, one Metal2 notch marker, and a clock slew of
 435 ps on the write trees, which still cross `u_hist[1]` (`runs/cts_8.rst`).
 It is at 53.97% utilization, 0.03 points under the outline's bound. Its timing
-ECO had not ended when these records were written. Every open item is in `signoff/pending` with
+ECO reads +0.27 ns setup and +0.02 ns hold with no slew or capacitance miss
+after its route, with 322 hold buffers that will take the utilization past
+the bound; its sign-off run had not been made when these records were
+written. Every open item is in `signoff/pending` with
 its figures. The figures below name the run that made them; `runs/` has the
 records.
 
