@@ -108,18 +108,24 @@ cone-mutant:
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO on the routed database,
 # the metal-only respin on the ECO's database, each revision's own checks and the command on it,
 # the XOR of the two layouts and the hand-off views of both. Every check runs, and any that
-# failed stops make at the end. The base's checks and the respin (its build, then its checks) run
-# side by side, each in folders of its own.
+# failed stops make at the end. The respin is built first, alone, on the ECO's database; then the
+# two revisions' checks and hand-off views run side by side, each in folders of their own.
 SIGNOFF_JOBS = 8
 RESPIN_CONFIG = signoff/ceq_top_respin.toml
 XCHECK_ROOT = .
 .PHONY: signoff-checks signoff-base signoff-respin
 signoff: eco
 	status=0; \
-	$(MAKE) -k -j 2 signoff-base signoff-respin || status=1; \
-	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) handoff HANDOFF_RESULTS=$(RESPIN_RESULTS) || status=1; \
+	$(MAKE) respin-synth respin-cases respin || status=1; \
+	$(MAKE) -k -j 4 signoff-base signoff-respin handoff-base handoff-respin || status=1; \
 	exit $$status
+
+.PHONY: handoff-base handoff-respin
+handoff-base:
+	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS)
+
+handoff-respin:
+	$(MAKE) handoff HANDOFF_RESULTS=$(RESPIN_RESULTS)
 
 signoff-base:
 	$(MAKE) signoff-checks CHECK_RESULTS=$(ECO_RESULTS)

@@ -45,7 +45,9 @@ respin-synth: respin-rtl $(SRAM_VIEWS)
 # and GDS steps.
 RESPIN_BASE = $(ECO_RESULTS)/6_final.odb
 RESPIN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/respin
-RESPIN_CORES = 4
+# The respin routes alone in make signoff, ahead of the two revisions' checks, on fourteen threads:
+# on four, the respin on eco_8 took 55 minutes, 17 of them in the router's first pass.
+RESPIN_CORES = 14
 RESPIN_ROUTE_PASSES = 8
 RESPIN_MAP = $(CURDIR)/eco/respin_map.tcl
 RESPIN_SOURCES = eco/respin.tcl eco/respin_map.tcl $(RESPIN_BASE)

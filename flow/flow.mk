@@ -54,9 +54,10 @@ cts: place
 	$(REFRESH)
 	$(ORFS) cts
 
-# Routing runs on eight threads, so that two runs fit the machine side by side; the count stays
-# fixed, so a run repeats.
-ROUTE_CORES = 8
+# Detailed routing runs on fourteen threads, alone on the machine in make signoff; the count stays
+# fixed, so a run repeats. On eight threads route_21's detailed routing took 2 h 21 min at 7.1
+# cores' load (its first pass 1 h 03 min), and the ECO's router scaled to 13.4 cores on fourteen.
+ROUTE_CORES = 14
 
 route: cts
 	$(REFRESH)
