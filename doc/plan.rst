@@ -1289,7 +1289,15 @@ RTL, model and case-generator changes are kept as patches,
 ``make respin-rtl`` applies both to a copy in ``build/respin`` and stops if
 either does not apply exactly, ``make respin-cases`` regenerates the cases
 there from the patched model, and ``make respin-bench`` runs the testbench on
-the patched copy.
+the patched copy. The sign-off command runs a bench from the project root,
+and the testbench reads its cases by a path from the folder that it runs in,
+so the copy's testbench names its cases under ``build/respin``
+(``scripts/respin_design.py``, which stops if a testbench names no case
+folder). Before this, the respin's sign-off run of the respin on ``eco_8``
+read the base revision's cases and failed six of its twelve bench runs on
+expected words and STATUS (and with them coverage, mutants, the gate-level
+runs, power and IR); the bench on the patched RTL passed 16 of 16 items once
+the path was moved.
 
 Change A (hysteresis). The drain comparator of the merge compares with
 ``T`` for the store's admission in iteration 1 and with ``T_k`` for the keep

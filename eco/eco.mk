@@ -16,8 +16,7 @@ respin-rtl:
 	for patch_file in $(RESPIN_PATCHES); do \
 		patch -d $(RESPIN).new -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
-	$(PYTHON) scripts/respin_design.py $(RESPIN).new
-	sed -i 's|$(RESPIN).new|$(RESPIN)|g' $(RESPIN).new/design_respin.json
+	$(PYTHON) scripts/respin_design.py $(RESPIN).new $(RESPIN)
 	mkdir -p $(RESPIN)
 	rsync -rc --delete --exclude /build/ $(RESPIN).new/ $(RESPIN)/
 	rm -rf $(RESPIN).new
@@ -26,8 +25,9 @@ respin-rtl:
 respin-cases: respin-rtl
 	cd $(RESPIN) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py
 
+# The bench runs from the project root, as in the respin's sign-off run, on the copy's files.
 respin-bench: respin-cases
-	cd $(RESPIN) && $(SIGNOFF) run signoff/ceq_top.toml --only design,bench --out build/signoff-bench
+	$(SIGNOFF) run signoff/ceq_top_respin.toml --only design,bench --out build/signoff-respin-bench
 
 # Synthesis of the patched RTL, the reference of the respin's equivalence check. The copy's own flow
 # configuration is used, so its SRAM views are copied in beside it.

@@ -136,7 +136,7 @@ which is the project's sign-off and which the project needs installed.
 | `make signoff` | every stage to GDS and the timing ECO, then side by side the base's checks (the project's own checks and `signoff run --record -j 8` on the ECO's final database, the command beside the own checks) and the respin on that database with its synthesis, cases, XOR, own checks and `signoff run` of `signoff/ceq_top_respin.toml`, then the hand-off views of both revisions (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`, `flow/clock_rebuild.tcl`), redone when its scripts or the base database change: on its own extraction read at sign-off's scale of capacitance, the history write trees rebuilt beside their registers, hold buffers with slack to spare taken out down to 53.8% utilization, spares for regions under 1.9%, register clock nets over the clock slew limit and other nets over their slew or capacitance limit by sizing, setup by sizing and pin swaps, hold by buffers and scan-link delay cells, then an incremental route of the changed nets with the flow's antenna rounds, and a second round where the first leaves a miss, into the variant `eco`, on 14 threads (`runs/eco_5.rst`) |
 | `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
-| `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it |
+| `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it from the project root, as the respin's sign-off run runs it |
 | `make respin-synth` | the flow's synthesis of the patched copy, into the variant `respin_synth`, which the respin's equivalence check compares against |
 | `make respin`, `respin-map` | the metal-only respin (`eco/respin.tcl`) on a routed final database (`RESPIN_BASE`, by default the timing ECO's), into the variant `respin` with its final report and GDS; `respin-map` makes the connections alone, without routing, into `build/respin_trial`. Both print the spares that each change takes and stop when a hook, register or spare cannot be found (`doc/plan.rst`, "Respin") |
 | `make ci` | the tests, as CI runs them (`.ci/run` installs what they use, then calls it): lock, design, bench, mutants and coverage, model, design-review cases, four-state check, flow through placement, early sign-off, floorplan check, merge cone proof on the synthesized netlist, well and XOR check tests |
