@@ -105,6 +105,10 @@ proc respin_hop_guides {net hop_um} {
     }
     foreach entry [concat $kept $added] {
         lassign $entry layer x0 y0 x1 y1 via_layer congested term jumper
+        # A guide of a wire names its own layer as its via layer, as global routing writes it.
+        if {$via_layer eq "NULL" || $via_layer eq ""} {
+            set via_layer $layer
+        }
         set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
         if {$term} {
             $guide setIsConnectedToTerm 1
@@ -144,7 +148,7 @@ detailed_route {*}$route_args
 for {set antenna_round 1} {1} {incr antenna_round} {
     set breaking {}
     foreach net [dict values $::touched] {
-        if {[ant::check_net_violation [$net getName]]} {
+        if {[check_antennas -net [$net getName]] > 0} {
             lappend breaking $net
         }
     }

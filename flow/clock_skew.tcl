@@ -1,4 +1,8 @@
-# Register clock skew balanced on the routed database, for the timing ECO (flow/eco.tcl)
+# Register clock skew balanced on the routed database: a trial for the timing ECO, not sourced
+# by flow/eco.tcl. Wired into the ECO's rounds on route_24 (runs record "Clock skew trial on the
+# routed database"), its first round read 2.595 to 3.580 ns (0.985 ns) after the route where it
+# had predicted 3.306 to 3.752 ns, with setup at -0.538 ns and 698 hold buffers, so the ECO was
+# taken back to its earlier form. Where the early shift of up to 0.57 ns came from is open.
 #
 # The tree stage balances its register groups to 0.05 ns on placement estimates of the clock
 # wires, and those estimates miss the routed arrivals register by register: on route_23, against

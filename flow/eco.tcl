@@ -19,13 +19,6 @@ set eco_hold_margin 0.05
 set eco_clock_slew_limit 0.15
 # Utilization of the outline (macros included) down to which hold buffers are taken out below
 set eco_utilization_target 53.8
-# The plan's clock skew target over the registers at the slow corner, and the part of it kept
-# for the wires of the clock nets that a round changes, which are routed after the balance
-set eco_skew_target 0.3
-set eco_skew_margin 0.06
-# The plan's least lead of each SRAM clock over the registers in its pin band at the slow corner
-set eco_sram_lead 0.25
-source $::env(FLOW_HOOKS)/clock_skew.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -164,7 +157,7 @@ report_tns
 # The ECO works in rounds. The second is made only where the first leaves a miss on its own
 # extraction after its route: nets that the route makes longer than the estimate that repaired
 # them (on route_20, eco_4's one round left u_framebuf/channel_data[184] at 345.5 fF).
-set eco_rounds 3
+set eco_rounds 2
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     puts "ECO: round $eco_round"
     # Nets routed again besides those on changed cells, by name
@@ -778,13 +771,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     }
     # insert_buffer needs the placer to have legalized once in this session.
     detailed_placement
-
-    # Register clock skew to the plan's target on the routed arrivals (flow/clock_skew.tcl). In
-    # the first round the rebuilt write trees are read at their lumped loads; each later round
-    # reads every clock net from the extraction.
-    lappend extra_nets {*}[clock_skew_sram_lead clk slow $eco_sram_lead $eco_skew_margin]
-    lappend extra_nets {*}[clock_skew_balance clk slow $eco_skew_target $eco_skew_margin]
-    detailed_placement
     eco_clock_slew $eco_clock_slew_limit 3
     eco_size_up 3
 
@@ -922,7 +908,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     if {[info exists clock_rebuild_cells]} {
         clock_rebuild_unload
     }
-    clock_skew_unload
     extract [expr {$eco_round == 1 ? "6_eco_out" : "6_eco_out$eco_round"}]
     puts "ECO: after"
     report_check_types -max_slew -max_capacitance -max_fanout
@@ -933,12 +918,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set round_slew [expr {[llength [eco_violators]] + [llength [eco_clock_slew_pins $eco_clock_slew_limit]]}]
     set round_setup [sta::worst_slack -max]
     set round_hold [sta::worst_slack -min]
-    clock_skew_read clk slow
-    lassign [clock_skew_spread] skew_low skew_high
-    set round_skew [expr {$skew_high - $skew_low}]
-    puts [format "ECO: round %d leaves %d pins over a slew, clock slew or capacitance limit, setup %.3f ns, hold %.3f ns, %d antenna nets, clock skew %.3f ns (%.3f to %.3f)" \
-        $eco_round $round_slew $round_setup $round_hold $antenna_nets $round_skew $skew_low $skew_high]
-    if {$round_slew == 0 && $round_setup >= 0 && $round_hold >= 0 && $antenna_nets == 0 && $round_skew <= $eco_skew_target} {
+    puts [format "ECO: round %d leaves %d pins over a slew, clock slew or capacitance limit, setup %.3f ns, hold %.3f ns, %d antenna nets" \
+        $eco_round $round_slew $round_setup $round_hold $antenna_nets]
+    if {$round_slew == 0 && $round_setup >= 0 && $round_hold >= 0 && $antenna_nets == 0} {
         break
     }
 }
