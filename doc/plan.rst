@@ -949,9 +949,34 @@ The skew target of 0.3 ns is not met. On the signed-off ECO database of
 ``route_21`` (``eco_8``) the registers spread over 0.804 ns at slow: the 402
 registers behind ``u_merge/u_pipe_gate`` form the early end (3.056 to
 3.261 ns), the write-address registers at the end of the ECO's chain the late
-one (up to 3.860 ns); a probe of ``eco_6``'s database, the same ECO before
-the clock slew step, read 1% of all registers under 3.175 ns and 1% over
-3.604 ns. Both tails need the tree stage, not the ECO.
+one (up to 3.860 ns), and ``u_fb[6]``'s clock led its pin band by only
+0.199 ns. The tree stage's balance works on placement estimates of the clock
+wires, and these miss the routed arrivals register by register: on
+``route_23``, against its extracted database, the estimate was 0.56 ns late
+on average with a standard deviation of 0.09 ns, and its error spread over
+at least 0.37 ns from the 1st to the 99th percentile with any wire
+resistance and capacitance tried (``signoff_10``, clock estimate probe). On
+``route_24``'s routed database the registers spread from 3.052 to 3.860 ns
+at slow (1st percentile 3.172, median 3.325, 99th percentile 3.573 ns), so
+even without its tails the tree is wider than the target.
+
+A balance on the routed arrivals (``flow/clock_skew.tcl``) was therefore
+tried inside the timing ECO, and is not part of the flow (runs record "Clock
+skew trial on the routed database"). It reads every register's arrival at
+slow and the tree above it, places a window 0.24 ns wide where a register
+above it counts four times one below it, moves the top cell of each late
+subtree up past the buffer that drives it, and puts a delay cell in front of
+each early subtree; each SRAM clock short of its lead loses the buffers that
+serve it alone. A changed net loses its extracted parasitics in the timer
+(one delay cell ahead of a gate took them off its driver's 650 um net, and
+the timer then read that driver's eight subtrees 0.34 ns early), so the
+trial predicts its effects from the arrivals read before its first change
+and gives the changed nets lumped loads. On ``route_24`` it predicted 3.306
+to 3.752 ns for its first round, but after that round's route the
+extraction read 2.595 to 3.580 ns (0.985 ns), with setup at -0.538 ns and
+698 hold buffers inserted, and the ECO was taken back to its earlier form.
+Where the early shift of up to 0.57 ns comes from is the next thing to find;
+until then the target stays open with its figures in ``signoff/pending``.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -1408,6 +1433,23 @@ marks hundreds of spacing violations away from any changed net (845 on
 nine. The router is therefore capped at ``RESPIN_ROUTE_PASSES`` passes (4),
 and the script fails on any marker whose sources name a changed net or
 cell.
+
+Without a diode, a changed net's antenna ratio depends on its layers alone.
+In ``respin_3`` on ``eco_9`` three rerouted nets ran long on Metal3 into an
+input before any higher layer joined their driver, and the sign-off run's
+antenna check read Metal3 ratios of 392.22 (``u_merge/keep`` at
+``u_merge/fanout5248/A``), 276.79 and 241.04 against 200 (``signoff_10``).
+The global router's own antenna repair does not serve, because with the
+base's nets routed it works on detailed routes and inserts only diodes. The
+respin therefore edits the guides of its changed nets after the incremental
+global route: a guide on Metal2 or Metal3 that runs longer than 60 um keeps
+its layer only in its end tiles and where another guide of the net meets it,
+gets the layer above in those tiles, and the run itself goes two layers up,
+on the layer of the same direction (Metal4 over Metal2, Metal5 over Metal3).
+There, at the layer that joins the driver, the run no longer counts against
+the input below. A changed net that still breaks a rule after the detailed
+route loses its wire, hops on runs of half and then a third of that length,
+and is routed again, up to two more times.
 
 .. list-table:: Spare cells of change B on route_16 and route_17 (one placement)
    :header-rows: 1
