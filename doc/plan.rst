@@ -1449,7 +1449,11 @@ on the layer of the same direction (Metal4 over Metal2, Metal5 over Metal3).
 There, at the layer that joins the driver, the run no longer counts against
 the input below. A changed net that still breaks a rule after the detailed
 route loses its wire, hops on runs of half and then a third of that length,
-and is routed again, up to two more times.
+and is routed again, up to two more times. On ``eco_10`` (``respin_4``) and
+``eco_12`` (``respin_5``) 31 runs of 21 changed nets hop, among them the three
+nets of ``respin_3``; the router ends at 0 markers, no changed net breaks a
+rule in OpenROAD's check, and the sign-off command's antenna check passes
+(``signoff_11``).
 
 .. list-table:: Spare cells of change B on route_16 and route_17 (one placement)
    :header-rows: 1

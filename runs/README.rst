@@ -451,3 +451,43 @@ OpenROAD reports it, macros included.
      - 0
      - 0 markers; no antenna net; LVS passes
      - 1.630, 53.90%
+   * - ``signoff_10`` (``signoff_10.rst``)
+     - ``make signoff`` from a clean checkout of ``fc44fb5``: ``route_23``, ``eco_9`` and ``respin_3``; base SIGNOFF PASS, respin FAIL (case path, 3 antenna nets)
+     - +0.271 at slow
+     - 0
+     - +0.155 / +0.105 / +0.048 at slow / typ / fast
+     - 0
+     - base: 0 markers, LVS passes; respin: 3 antenna nets
+     - 1.630, 53.90%
+   * - ``route_24``, ``eco_10`` (``signoff_11.rst``)
+     - ``make signoff`` from a clean checkout of ``e641b3b``, stopped after the base's sign-off run (SIGNOFF PASS)
+     - +0.271 at slow
+     - 0
+     - +0.048 at fast
+     - 0
+     - 0 markers; LVS passes
+     - 1.630, 53.90%
+   * - ``eco_11`` (``signoff_11.rst``)
+     - trial: routed clock skew balance inside the ECO on ``route_24``, from ``b331f36``; stopped in its second round
+     - -0.538 after round 1 (its own reading)
+     -
+     - -0.092
+     - 0
+     - clock skew 0.985 ns (2.595 to 3.580) after round 1
+     -
+   * - ``respin_4`` (``signoff_11.rst``)
+     - respin on ``eco_10`` with layer hops on long Metal2 and Metal3 runs, from ``1dff1f7``
+     - not timed
+     -
+     -
+     - 0
+     - 0 markers; antenna check of the sign-off command passes
+     - no cell changed
+   * - ``route_25``, ``eco_12``, ``respin_5``, ``signoff_11`` (``signoff_11.rst``)
+     - ``make signoff`` from a clean checkout of ``1dff1f7``, 2 h 28 min: base SIGNOFF PASS; respin XOR 0, antenna pass, slack FAIL (hold -0.0006 ns at fast), sign-off run killed for lack of memory
+     - +0.271 at slow
+     - 0
+     - base +0.048 at fast; respin -0.0006 at fast
+     - 0
+     - base: 0 markers, LVS passes; respin: 0 router markers, antenna pass
+     - 1.630, 53.90%
