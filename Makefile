@@ -108,8 +108,10 @@ cone-mutant:
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO on the routed database,
 # the metal-only respin on the ECO's database, each revision's own checks and the command on it,
 # the XOR of the two layouts and the hand-off views of both. Every check runs, and any that
-# failed stops make at the end. The respin is built first, alone, on the ECO's database; then the
-# two revisions' checks and hand-off views run side by side, each in folders of their own.
+# failed stops make at the end. The respin is built first, alone, on the ECO's database. The base's
+# checks then run beside the hand-off views of both revisions, each in folders of their own, and the
+# respin's checks follow alone: with both sign-off runs side by side as well (SIGNOFF_JOBS of 8
+# each), the kernel killed the respin's run for lack of memory on a 48 GiB machine (signoff_11).
 SIGNOFF_JOBS = 8
 RESPIN_CONFIG = signoff/ceq_top_respin.toml
 XCHECK_ROOT = .
@@ -117,7 +119,8 @@ XCHECK_ROOT = .
 signoff: eco
 	status=0; \
 	$(MAKE) respin-synth respin-cases respin || status=1; \
-	$(MAKE) -k -j 4 signoff-base signoff-respin handoff-base handoff-respin || status=1; \
+	$(MAKE) -k -j 3 signoff-base handoff-base handoff-respin || status=1; \
+	$(MAKE) signoff-respin || status=1; \
 	exit $$status
 
 .PHONY: handoff-base handoff-respin

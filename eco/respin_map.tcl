@@ -445,7 +445,15 @@ drive [output $middle_over Y respin_long_echo_middle] $lower_zero B
 drive [output $top_nand Y respin_long_echo_top_under] $set_nor A
 drive [output $keep_nand Y respin_long_echo_qualifier_under] $set_nor B
 drive [output $lower_zero Y respin_long_echo_lower_under] $set_nor C
-drive [output $set_nor Y respin_long_echo_set_next] $set_flop D
+# The set path is two gates from the stage-6 index to the set flop, and at the fast corner it
+# missed hold by 0.0006 ns on eco_12 (respin_5, signoff_11). A spare buffer beside the flop, in
+# front of its D input, adds the delay that it lacked.
+set set_delay [take sg13g2_buf_2 [center $set_flop]]
+if {$::failures} {
+    error "Respin: change B has no spare buffer near its set flop"
+}
+drive [output $set_nor Y respin_long_echo_set_next] $set_delay A
+drive [output $set_delay X respin_long_echo_set_delayed] $set_flop D
 drive [tap [tree_root [pin_net $merge_reset RESET_B]] [center $set_flop]] $set_flop RESET_B
 set long_echo_set [output $set_flop Q respin_long_echo_set]
 

@@ -1,8 +1,12 @@
-# Register clock skew balanced on the routed database: a trial for the timing ECO, not sourced
-# by flow/eco.tcl. Wired into the ECO's rounds on route_24 (runs record "Clock skew trial on the
-# routed database"), its first round read 2.595 to 3.580 ns (0.985 ns) after the route where it
-# had predicted 3.306 to 3.752 ns, with setup at -0.538 ns and 698 hold buffers, so the ECO was
-# taken back to its earlier form. Where the early shift of up to 0.57 ns came from is open.
+# Register clock skew balanced on the routed database, and the SRAM clock lead. flow/eco.tcl
+# sources this file and calls clock_skew_sram_lead in its first round; clock_skew_balance is a
+# trial that the ECO does not call. Wired into the ECO's rounds on route_24 (runs record "Clock skew
+# trial on the routed database"), the balance's first round seemed to read 2.595 to 3.580 ns after
+# its route where it had predicted 3.306 to 3.752 ns. That reading was wrong, not the tree: the
+# lumped loads below, once set back to 0, left the changed nets with no wire in the ECO's timer.
+# The same round on eco_12, routed and read by scripts/clock_report.tcl in a session of its own,
+# gave 3.288 to 3.867 ns against a prediction of 3.299 to 3.837 ns (runs record "Clock skew probe
+# on eco_12").
 #
 # The tree stage balances its register groups to 0.05 ns on placement estimates of the clock
 # wires, and those estimates miss the routed arrivals register by register: on route_23, against
@@ -163,7 +167,18 @@ proc clock_skew_pin_arrival {inst pin_name scene clock} {
 # a lumped load from its pins' bounding box (flow/clock_rebuild.tcl's capacitance per micron)
 # until the ECO has routed and extracted it.
 set ::clock_skew_lumped [dict create]
+# A caller that reads no timing between a change and its route can go without the lumped loads:
+# OpenSTA lets a net's set_load take the place of its parasitics, and there is no command that
+# takes it back, so a net once lumped reads with no wire at all after set_load 0, even once it is
+# extracted again (on a routed probe of this trial, the clk port net read 0.041 ns in place of
+# 0.254 ns at the input of its second load).
+if {![info exists ::clock_skew_lumps]} {
+    set ::clock_skew_lumps 1
+}
 proc clock_skew_lump {net} {
+    if {!$::clock_skew_lumps} {
+        return
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xs {}
     set ys {}

@@ -19,6 +19,10 @@ set eco_hold_margin 0.05
 set eco_clock_slew_limit 0.15
 # Utilization of the outline (macros included) down to which hold buffers are taken out below
 set eco_utilization_target 53.8
+# The plan's least lead of each SRAM clock over the registers in its pin band at the slow corner
+set eco_sram_lead 0.25
+set ::clock_skew_lumps 0
+source $::env(FLOW_HOOKS)/clock_skew.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -771,6 +775,15 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     }
     # insert_buffer needs the placer to have legalized once in this session.
     detailed_placement
+
+    # SRAM clock lead (flow/clock_skew.tcl): where an SRAM clock leads the registers in its pin
+    # band by less than the plan's 0.25 ns at slow, the buffers that serve that clock pin alone are
+    # taken out, nearest the pin first. On eco_12, u_fb[6] led by 0.199 ns, and taking out its two
+    # chain buffers gave 0.424 ns on a routed probe. The changed nets get no lumped load, since a
+    # net once given one would read with no wire after its route (see flow/clock_skew.tcl).
+    if {$eco_round == 1} {
+        lappend extra_nets {*}[clock_skew_sram_lead clk slow $eco_sram_lead 0.06]
+    }
     eco_clock_slew $eco_clock_slew_limit 3
     eco_size_up 3
 

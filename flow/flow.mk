@@ -72,13 +72,14 @@ flow-clean:
 
 # Timing ECO on the routed database (flow/eco.tcl): slew, setup and hold repaired on extracted
 # parasitics, then the flow's final report and GDS steps for the variant "eco". It is redone when
-# its scripts (flow/eco.tcl, flow/clock_rebuild.tcl) or the base database change in content.
+# its scripts (flow/eco.tcl, flow/clock_rebuild.tcl, flow/clock_skew.tcl) or the base database
+# change in content.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq_top/eco
 # The ECO runs alone in make signoff, on fourteen threads; the count stays fixed, so a run repeats.
 ECO_CORES = 14
 .PHONY: eco
 eco: final
-	sum=$$(cat flow/eco.tcl flow/clock_rebuild.tcl $(FLOW_RESULTS)/6_final.odb | sha256sum | cut -c1-64); \
+	sum=$$(cat flow/eco.tcl flow/clock_rebuild.tcl flow/clock_skew.tcl $(FLOW_RESULTS)/6_final.odb | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.sources 2>/dev/null)" = "$$sum" ]; then \
 		echo "eco: up to date"; \
 	else \
