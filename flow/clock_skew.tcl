@@ -1,12 +1,13 @@
 # Register clock skew balanced on the routed database, and the SRAM clock lead. flow/eco.tcl
 # sources this file and calls clock_skew_sram_lead in its first round; clock_skew_balance is a
-# trial that the ECO does not call. Wired into the ECO's rounds on route_24 (runs record "Clock skew
-# trial on the routed database"), the balance's first round seemed to read 2.595 to 3.580 ns after
-# its route where it had predicted 3.306 to 3.752 ns. That reading was wrong, not the tree: the
-# lumped loads below, once set back to 0, left the changed nets with no wire in the ECO's timer.
-# The same round on eco_12, routed and read by scripts/clock_report.tcl in a session of its own,
-# gave 3.288 to 3.867 ns against a prediction of 3.299 to 3.837 ns (runs record "Clock skew probe
-# on eco_12").
+# trial that the ECO calls only with flow/trials/eco_clock_skew.patch applied. Wired into the ECO's
+# rounds on route_24 (runs record "Clock skew trial on the routed database"), the balance's first
+# round seemed to read 2.595 to 3.580 ns after its route where it had predicted 3.306 to 3.752 ns.
+# That reading was wrong, not the tree: the lumped loads below, once set back to 0, left the changed
+# nets with no wire in the ECO's timer. The same round on eco_12, routed and read by
+# scripts/clock_report.tcl in a session of its own, gave 3.288 to 3.867 ns against a prediction of
+# 3.299 to 3.837 ns (runs record "Clock skew probe on eco_12"). With the trial patch, each round
+# after the first reads its arrivals in a session of its own (clock_skew_fresh_read).
 #
 # The tree stage balances its register groups to 0.05 ns on placement estimates of the clock
 # wires, and those estimates miss the routed arrivals register by register: on route_23, against
@@ -31,6 +32,14 @@
 # Arrival of a clock pin at one scene, midway between early and late. With two corners loaded,
 # the pin properties mix the fast early and the slow late arrival, so the scene's paths are read.
 proc clock_skew_arrival {pin scene clock} {
+    # Arrivals read in a session of their own, where the caller has read them
+    if {[dict size $::clock_skew_fresh]} {
+        set name [get_full_name $pin]
+        if {[dict exists $::clock_skew_fresh $name]} {
+            return [dict get $::clock_skew_fresh $name]
+        }
+        return ""
+    }
     set vertex [lindex [$pin vertices] 0]
     set early ""
     set late ""
@@ -55,6 +64,43 @@ proc clock_skew_arrival {pin scene clock} {
         return ""
     }
     expr {($early + $late) / 2.0}
+}
+
+# Arrivals at the slow corner from a session of its own (flow/clock_arrivals.tcl), on the database
+# as it stands and the slow extraction given. Once the ECO has given any net a lumped load, its own
+# timer cannot read that net's extraction again (see the lumped loads below). Until
+# clock_skew_fresh_clear, clock_skew_arrival answers from this reading.
+set ::clock_skew_fresh [dict create]
+proc clock_skew_fresh_read {spef} {
+    set dir $::env(RESULTS_DIR)
+    set db $dir/clock_arrivals.odb
+    set out $dir/clock_arrivals.txt
+    file delete -force $out
+    write_db $db
+    set started [clock seconds]
+    set views [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    set code [catch {exec env ARRIVALS_DB=$db ARRIVALS_SDC=$dir/6_eco_in.sdc ARRIVALS_SPEF=$spef \
+        ARRIVALS_VIEWS=$views ARRIVALS_OUT=$out \
+        openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_HOOKS)/clock_arrivals.tcl \
+        > $dir/clock_arrivals.log 2>@1} message]
+    file delete -force $db
+    if {$code || ![file isfile $out]} {
+        error "Clock skew: the arrival reading failed ($message), see $dir/clock_arrivals.log"
+    }
+    set ::clock_skew_fresh [dict create]
+    set file [open $out]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            close $file
+            error "Clock skew: unparsed line in $out: $line"
+        }
+        dict set ::clock_skew_fresh [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+    puts "Clock skew: [dict size $::clock_skew_fresh] clock pin arrivals read from $spef in a session of their own, [expr {[clock seconds] - $started}] s"
+}
+proc clock_skew_fresh_clear {} {
+    set ::clock_skew_fresh [dict create]
 }
 
 proc clock_skew_sta_pin {iterm} {
@@ -357,6 +403,11 @@ proc clock_skew_balance {clock scene target margin} {
             }
             set gain [expr {$here - $there}]
             set up_net [[$parent findITerm A] getNet]
+            # Not onto a port's net: the port's driving cell would then drive the moved subtree's
+            # wire as well.
+            if {[llength [$up_net getBTerms]]} {
+                break
+            }
             set alone [expr {[clock_skew_loads $net] == 1}]
             if {!($alone || [clock_skew_loads $up_net] < 8) || $gain < 0.03 ||
                 $sub_low - $gained - $gain < $bottom - 0.2 || $gained + $gain + 0.05 > $slack} {
