@@ -945,7 +945,8 @@ The ECO also sizes up the driver of any register clock net over the clock
 slew limit; on ``route_21`` that was two ``sg13g2_buf_2`` that the balance had
 put at the centre of registers up to 600 um apart.
 
-The skew target of 0.3 ns is not met. On the signed-off ECO database of
+The skew target of 0.3 ns is not met: 0.805 ns at slow on ``eco_15``, the
+signed-off database of ``signoff_12``. On the signed-off ECO database of
 ``route_21`` (``eco_8``) the registers spread over 0.804 ns at slow: the 402
 registers behind ``u_merge/u_pipe_gate`` form the early end (3.056 to
 3.261 ns), the write-address registers at the end of the ECO's chain the late
@@ -961,22 +962,50 @@ at slow (1st percentile 3.172, median 3.325, 99th percentile 3.573 ns), so
 even without its tails the tree is wider than the target.
 
 A balance on the routed arrivals (``flow/clock_skew.tcl``) was therefore
-tried inside the timing ECO, and is not part of the flow (runs record "Clock
-skew trial on the routed database"). It reads every register's arrival at
-slow and the tree above it, places a window 0.24 ns wide where a register
-above it counts four times one below it, moves the top cell of each late
-subtree up past the buffer that drives it, and puts a delay cell in front of
-each early subtree; each SRAM clock short of its lead loses the buffers that
-serve it alone. A changed net loses its extracted parasitics in the timer
-(one delay cell ahead of a gate took them off its driver's 650 um net, and
-the timer then read that driver's eight subtrees 0.34 ns early), so the
-trial predicts its effects from the arrivals read before its first change
-and gives the changed nets lumped loads. On ``route_24`` it predicted 3.306
-to 3.752 ns for its first round, but after that round's route the
-extraction read 2.595 to 3.580 ns (0.985 ns), with setup at -0.538 ns and
-698 hold buffers inserted, and the ECO was taken back to its earlier form.
-Where the early shift of up to 0.57 ns comes from is the next thing to find;
-until then the target stays open with its figures in ``signoff/pending``.
+tried inside the timing ECO (runs records "Clock skew trial on the routed
+database" in ``signoff_11`` and ``signoff_12``). It reads every register's
+arrival at slow and the tree above it, places a window 0.24 ns wide where a
+register above it counts four times one below it, moves the top cell of each
+late subtree up past the buffer that drives it, and puts a delay cell in
+front of each early subtree; each SRAM clock short of its lead loses the
+buffers that serve it alone. A changed net loses its extracted parasitics in
+the timer (one delay cell ahead of a gate took them off its driver's 650 um
+net, and the timer then read that driver's eight subtrees 0.34 ns early), so
+the balance predicts its effects from the arrivals read before its first
+change and gives the changed nets lumped loads (``set_load``). On
+``route_24`` it predicted 3.306 to 3.752 ns for its first round, and the
+ECO's own reading after that round's route was 2.595 to 3.580 ns.
+
+That reading was wrong, not the tree. OpenSTA lets a net's ``set_load``
+stand in place of its parasitics even after the net is extracted again, and
+has no command that takes it back; the lumped loads, set back to 0 once the
+nets were routed, left every changed clock net with no wire at all. On
+``eco_12``'s routed database the arrival at one moved buffer read 0.254 ns
+from the extraction, 0.105 ns after ``set_load 0.05`` on its net and
+0.041 ns after ``set_load 0``. The same round repeated on ``eco_12``, routed,
+and read by ``scripts/clock_report.tcl`` in a session of its own gave 3.288
+to 3.867 ns against a prediction of 3.299 to 3.837 ns: the registers lay
+0.171 ns later than predicted on average, with a standard deviation of
+0.047 ns, and every SRAM clock led its pin band by at least 0.42 ns (runs
+record ``signoff_12``, "Clock skew probe on ``eco_12``"). The ECO's own
+post-route reading of the rebuilt history write trees has the same fault,
+since ``flow/clock_rebuild.tcl`` also sets their lumped loads back to 0: its
+second round, where it runs, times those nets without their wires. Sign-off
+reads its own extraction and is not affected.
+
+Of the balance, the ECO keeps one step in its first round: each SRAM clock
+short of the 0.25 ns lead loses the chain buffers that serve it alone,
+nearest the pin first, with no lumped load (``u_fb[6]`` led by 0.199 ns on
+``eco_12``, and by 0.424 ns on the probe with two buffers taken out; on
+``eco_15`` of ``signoff_12`` every SRAM clock leads by 0.395 ns or more). The
+register balance stays a trial, kept as ``flow/trials/eco_clock_skew.patch``
+and not applied by the flow: with it, every ECO round balances, each
+extraction gives every lumped clock net a load equal to its extracted
+capacitance (1.12 times for setup, 0.88 times for hold), and each round
+after the first reads its arrivals in a session of its own
+(``flow/clock_arrivals.tcl``). Its results are in the runs record
+``signoff_12`` (``eco_13``); until a clean run with it passes, the
+skew target stays open with its figures in ``signoff/pending``.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -1413,6 +1442,10 @@ input.
 - A wire longer than 400 um gets spare buffers, each the free one within
   400 um that brings the signal nearest to its load, because the spare gates
   and flops are the kit's smallest drives.
+- The set flop takes its D input through the free spare buffer nearest to
+  it. Without it, the two gates from ``index[69]`` to that flop missed hold
+  by 0.0006 ns at the fast corner (``respin_5``); with it the respin's slack
+  check passes (``respin_6`` and ``respin_8``, runs record ``signoff_12``).
 - The two new flops take their resets from the trees that reset
   ``u_merge/kept_overflow_set`` and ``u_regs/status[0]``, whose always
   blocks they join in the RTL.

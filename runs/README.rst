@@ -491,3 +491,35 @@ OpenROAD reports it, macros included.
      - 0
      - base: 0 markers, LVS passes; respin: 0 router markers, antenna pass
      - 1.630, 53.90%
+   * - ``respin_6`` (``signoff_12.rst``)
+     - respin on ``eco_12`` with a spare buffer in front of Change B's set flop, from ``580dce8``; its whole sign-off run: SIGNOFF PASS
+     - slack check passes
+     -
+     - slack check passes
+     - 0
+     - 0 router markers; LVS passes
+     - no cell changed
+   * - ``eco_13`` (``signoff_12.rst``)
+     - trial: ``flow/trials/eco_clock_skew.patch`` on ``route_25``; stopped in its third round by the machine's shutdown
+     - +0.046 after round 2
+     -
+     - +0.013 after round 2
+     - 0
+     - clock skew 0.589 ns after round 1, 0.339 ns after round 2
+     - about 54.07% projected
+   * - ``route_26``, ``eco_14``, ``respin_7`` (``signoff_12.rst``)
+     - ``make signoff`` from a clean checkout of ``580dce8``; stopped in the respin's checks by the machine's shutdown, no verdict
+     - +0.271 (the ECO's own reading)
+     -
+     - +0.033 (the ECO's own reading)
+     - 0
+     -
+     -
+   * - ``route_27``, ``eco_15``, ``respin_8``, ``signoff_12`` (``signoff_12.rst``)
+     - ``make signoff`` from a clean checkout of ``9e1c65c``, 3 h 00 min: both revisions SIGNOFF PASS; XOR 0; ``make clock-report`` fails on skew (0.805 ns)
+     - base +0.271, respin +0.273 at slow
+     - 0
+     - base +0.041, respin +0.040 at fast
+     - 0
+     - 0 markers, LVS passes on both
+     - 1.630, 53.90%
