@@ -523,3 +523,11 @@ OpenROAD reports it, macros included.
      - 0
      - 0 markers, LVS passes on both
      - 1.630, 53.90%
+   * - ``eco_16`` (``signoff_12.rst``)
+     - trial: the patch with hold buffers taken out in every round, on ``route_27``; OpenROAD stopped on a segmentation fault in round 2
+     - -0.117 after round 1
+     -
+     - -0.007 after round 1
+     - 0
+     - clock skew 0.607 ns after round 1
+     - 53.83% after round 1

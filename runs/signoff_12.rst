@@ -263,3 +263,49 @@ and 0.380 ns at typ and fast, where the report sets no limit. ``make
 signoff`` therefore exits with status 2 after every other stage and check
 has passed. The hand-off views of both revisions were built, each with its
 manifest.
+
+``eco_16``: the trial with hold buffers taken out in every round, on ``route_27``
+-------------------------------------------------------------------------------------
+
+``eco_13`` took hold buffers out only in its first round, before the
+balance. This trial ran ``flow/trials/eco_clock_skew.patch`` with one more
+edit, in a scratch checkout on a copy of ``route_27``'s build (the same
+database as ``route_25``), with the flow's 14 threads, at low priority
+beside ``signoff_12`` until that ended. After each round's balance and
+legalization, the ECO's own removal of hold buffers with slack to spare ran
+again, down to the same 53.5% target:
+
+::
+
+    clock_skew_fresh_clear
+    detailed_placement
+    eco_recover_hold_buffers $eco_utilization_target $eco_hold_margin 0.05
+    eco_clock_slew $eco_clock_slew_limit 3
+
+Its log:
+
+::
+
+    ECO: 740 of 1378 hold buffers with slack to spare taken out; utilization 53.98% -> 53.76%
+    Clock skew clk: 11129 registers 3.165 to 3.866 ns (skew 0.702), median 3.416, 1st percentile 3.271, 99th 3.687; window 3.321 to 3.561 ns, 465 above it, 1462 below it
+    Clock skew clk: 3 clock inputs moved up (2 cells taken out), 38 delay cells inserted; predicted registers 3.306 to 3.752 ns (skew 0.446), 3 s
+    ECO: 488 of 763 hold buffers with slack to spare taken out; utilization 53.76% -> 53.62%
+    [INFO RSZ-0032] Inserted 706 hold buffers.
+    ECO: round 1 leaves 0 pins over a slew, clock slew or capacitance limit, setup -0.117 ns, hold -0.007 ns, 0 antenna nets, clock skew 0.607 ns over the registers (3.145 to 3.751)
+    ECO: round 2
+    Clock skew clk: 5 clock inputs moved up (1 cells taken out), 22 delay cells inserted; predicted registers 3.297 to 3.559 ns (skew 0.262), 4 s
+    ECO: 142 of 513 hold buffers with slack to spare taken out; utilization 53.83% -> 53.79%
+    [INFO RSZ-0032] Inserted 310 hold buffers.
+    ECO: 848 nets on changed cells, scan links, joined hold nets and the marked net
+    Signal 11 received
+
+The second removal took out 488 more buffers in the first round, and the
+first round ended at 53.83% where ``eco_13``'s first round inserted the same
+706 from 53.76%. Its first round read about as ``eco_13``'s did (skew 0.607
+against 0.589 ns, setup -0.117 against -0.112 ns, hold -0.007 against
++0.006 ns). In its second round OpenROAD stopped on a segmentation fault
+after the ECO had listed the nets to route again, in the removal of their
+wires or in the incremental global route that follows; the same steps had
+passed in the first round. The binary has no symbols, and the cause was not
+found. The trial was then started again with the patch alone (``eco_17``,
+below), so as to read the third round that ``eco_13`` lost.
