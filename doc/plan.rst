@@ -1003,9 +1003,16 @@ and not applied by the flow: with it, every ECO round balances, each
 extraction gives every lumped clock net a load equal to its extracted
 capacitance (1.12 times for setup, 0.88 times for hold), and each round
 after the first reads its arrivals in a session of its own
-(``flow/clock_arrivals.tcl``). Its results are in the runs record
-``signoff_12`` (``eco_13``); until a clean run with it passes, the
-skew target stays open with its figures in ``signoff/pending``.
+(``flow/clock_arrivals.tcl``). On ``route_27`` (``eco_17``, runs record
+``signoff_12``) its three rounds read 0.589, 0.339 and 0.379 ns at slow,
+with setup and hold met after the second, but the hold repair inserted
+1,051 buffers against 740 taken out, and the utilization ended at 54.08%
+against the outline's 54%. The balance therefore stays out of the flow
+until its hold cost fits the outline: fewer moves that pull launch and
+capture apart, or hold buffers taken out again after each round (a trial of
+that, ``eco_16``, stopped on a segmentation fault in OpenROAD in its second
+round). The skew target stays open with its figures in
+``signoff/pending``.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

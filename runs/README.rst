@@ -531,3 +531,11 @@ OpenROAD reports it, macros included.
      - 0
      - clock skew 0.607 ns after round 1
      - 53.83% after round 1
+   * - ``eco_17`` (``signoff_12.rst``)
+     - trial: ``flow/trials/eco_clock_skew.patch`` on ``route_27``, three rounds; stopped before its final report
+     - +0.138 after round 3
+     -
+     - +0.016 after round 3
+     - 0
+     - clock skew 0.589, 0.339, 0.379 ns after rounds 1 to 3
+     - 54.08%

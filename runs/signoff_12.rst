@@ -309,3 +309,58 @@ wires or in the incremental global route that follows; the same steps had
 passed in the first round. The binary has no symbols, and the cause was not
 found. The trial was then started again with the patch alone (``eco_17``,
 below), so as to read the third round that ``eco_13`` lost.
+
+``eco_17``: the trial patch alone on ``route_27``
+--------------------------------------------------
+
+``flow/trials/eco_clock_skew.patch`` alone, in the same scratch checkout on
+``route_27`` (final database MD5 ``3de20d00...``, as ``route_25``), 14
+threads, alone on the machine. Its first two rounds gave ``eco_13``'s
+figures to the last digit; the third, which ``eco_13`` lost, read later
+than its prediction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Balance: predicted skew (range, ns)
+     - Hold buffers inserted
+     - After the round's route: skew (range, ns)
+     - Setup (ns)
+     - Hold (ns)
+   * - 1
+     - 0.446 (3.306 to 3.752)
+     - 706 (after 740 taken out)
+     - 0.589 (3.154 to 3.743)
+     - -0.112
+     - +0.006
+   * - 2
+     - 0.341 (3.283 to 3.623)
+     - 255
+     - 0.339 (3.332 to 3.672)
+     - +0.046
+     - +0.013
+   * - 3
+     - 0.276 (3.380 to 3.656)
+     - 90
+     - 0.379 (3.380 to 3.759)
+     - +0.138
+     - +0.016
+
+::
+
+    ECO: round 3 leaves 0 pins over a slew, clock slew or capacitance limit, setup 0.138 ns, hold 0.016 ns, 0 antenna nets, clock skew 0.379 ns over the registers (3.380 to 3.759)
+    ECO: utilization 54.08%
+
+After three rounds the skew is 0.379 ns against the 0.3 ns target, and the
+utilization 54.08% against the goal's 54%, so the trial would fail
+``outline_utilization`` as it stands. The third round's late end came out
+0.103 ns later than predicted, where the first two rounds' late ends came
+out 0.009 ns earlier and 0.049 ns later than predicted; which registers moved was not read before
+the run was stopped. The run was stopped after its ECO had written its
+database, before the final report and GDS, so neither a clock report nor a
+sign-off run was made on it. What it shows: the balance takes the skew from
+0.805 to 0.34 to 0.38 ns over two to three rounds with setup and hold met,
+but its hold buffers (1,051 inserted against 740 taken out) cost 0.3 points
+of utilization that the outline does not have, and a third round does not
+bring the skew lower.

@@ -65,9 +65,9 @@ Metal1 on 9 layers. Its sign-off run reads setup +0.273 ns and hold
   outside the flow (`flow/trials/eco_clock_skew.patch`): the false early
   reading that stopped it in `signoff_11` came from OpenSTA keeping a net's
   `set_load` in place of its parasitics, and with that fixed its rounds bring
-  the skew down, but its hold repair adds buffers that push the utilization
-  towards its bound of 54% (`doc/plan.rst`, "Clock tree";
-  `runs/signoff_12.rst`).
+  the skew down to 0.339 ns and then 0.379 ns (`eco_17`), but its hold
+  repair leaves the utilization at 54.08%, over the bound of 54%
+  (`doc/plan.rst`, "Clock tree"; `runs/signoff_12.rst`).
 - The tree stage's hold margins leave about 2,000 hold buffers (2.0% of the
   cell area); the ECO takes out 598 of them with slack to spare to keep the
   utilization at 53.90%, under its bound of 54%. The margins are still to
