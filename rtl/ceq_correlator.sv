@@ -417,19 +417,20 @@ module ceq_correlator #(
   end
 
   // Vector-merge adder, stage 1: low half with the rounding constant
+  // The two 12-bit halves and the rounding reach 8,446, so the low sum keeps two carry bits.
   logic        merge1_valid;
   logic        merge1_convolve;
   logic [9:0]  merge1_index;
-  logic [12:0] merge1_low_i;
-  logic [12:0] merge1_low_q;
+  logic [13:0] merge1_low_i;
+  logic [13:0] merge1_low_q;
   logic [11:0] merge1_sum_high_i;
   logic [11:0] merge1_carry_high_i;
   logic [11:0] merge1_sum_high_q;
   logic [11:0] merge1_carry_high_q;
-  logic [12:0] rounding;
+  logic [13:0] rounding;
   logic        merge_clk;
 
-  assign rounding = convolve_mode ? 13'd0 : 13'd256;
+  assign rounding = convolve_mode ? 14'd0 : 14'd256;
 
   ceq_clock_gate u_merge_gate (
     .clk         (clk),
@@ -459,8 +460,8 @@ module ceq_correlator #(
     end else begin
     merge1_convolve <= convolve_mode;
     merge1_index <= drain_first_tap + {3'd0, drain_count};
-    merge1_low_i <= {1'b0, lane_sum_i[0][11:0]} + {1'b0, lane_carry_i[0][11:0]} + rounding;
-    merge1_low_q <= {1'b0, lane_sum_q[0][11:0]} + {1'b0, lane_carry_q[0][11:0]} + rounding;
+    merge1_low_i <= {2'b0, lane_sum_i[0][11:0]} + {2'b0, lane_carry_i[0][11:0]} + rounding;
+    merge1_low_q <= {2'b0, lane_sum_q[0][11:0]} + {2'b0, lane_carry_q[0][11:0]} + rounding;
     merge1_sum_high_i <= lane_sum_i[0][23:12];
     merge1_carry_high_i <= lane_carry_i[0][23:12];
     merge1_sum_high_q <= lane_sum_q[0][23:12];
@@ -472,8 +473,8 @@ module ceq_correlator #(
   logic [23:0] merged_i;
   logic [23:0] merged_q;
 
-  assign merged_i = {merge1_sum_high_i + merge1_carry_high_i + {11'd0, merge1_low_i[12]}, merge1_low_i[11:0]};
-  assign merged_q = {merge1_sum_high_q + merge1_carry_high_q + {11'd0, merge1_low_q[12]}, merge1_low_q[11:0]};
+  assign merged_i = {merge1_sum_high_i + merge1_carry_high_i + {10'd0, merge1_low_i[13:12]}, merge1_low_i[11:0]};
+  assign merged_q = {merge1_sum_high_q + merge1_carry_high_q + {10'd0, merge1_low_q[13:12]}, merge1_low_q[11:0]};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

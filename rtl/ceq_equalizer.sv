@@ -100,6 +100,9 @@ module ceq_equalizer (
   logic                    deliver;
   logic                    load_output;
   symbol_t                 output_next;
+  logic [STAGES:1]         stage_valid_next;
+  logic [3:0]              gaps_ahead;
+  logic                    out_backlog;
 
   // pipeline data
   logic [1:0][15:0]        feed_h;
@@ -223,7 +226,7 @@ module ceq_equalizer (
       in_read_pointer <= 1'b0;
       in_write_pointer <= 1'b0;
     end else begin
-      rsp_ready <= (in_count_next == 2'd0) | ((in_count_next == 2'd1) & ~rsp_ready);
+      rsp_ready <= ((in_count_next == 2'd0) | ((in_count_next == 2'd1) & ~rsp_ready)) & ~out_backlog;
       port_offered <= rsp_valid;
       port_was_ready <= rsp_ready;
       aligned <= aligned | port_kept;
@@ -232,6 +235,20 @@ module ceq_equalizer (
       in_write_pointer <= in_write_pointer ^ in_push;
     end
   end
+
+  // A symbol left in the output skid buffer by a demapper stall would delay every later symbol
+  // while pairs arrive each cycle, so ready drops until a gap is on its way down the pipeline for
+  // each entry. The gap of a low ready enters stage 1 unless the input skid buffer takes it.
+  assign stage_valid_next = go ? {stage_valid[STAGES-1:1], feed_valid} : stage_valid;
+
+  always_comb begin
+    gaps_ahead = {3'd0, ~rsp_ready & (in_count_next == 2'd0)};
+    for (int k = 1; k <= STAGES; k++) begin
+      gaps_ahead = gaps_ahead + {3'd0, ~stage_valid_next[k]};
+    end
+  end
+
+  assign out_backlog = {2'd0, out_count_next} > gaps_ahead;
 
   // pipeline control
   always_ff @(posedge clk or negedge core_rst_n) begin

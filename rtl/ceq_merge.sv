@@ -28,6 +28,8 @@ module ceq_merge #(
   input  logic        [4:0]  list_read_address,
   output logic        [9:0]  list_read_index,
   output logic        [5:0]  list_count,
+  output logic        [5:0]  kept_reported,
+  output logic        [5:0]  list_reported,
   input  logic               hist_read_valid,
   input  logic        [9:0]  hist_read_index,
   output logic               hist_data_valid,
@@ -711,6 +713,19 @@ module ceq_merge #(
 
   always @(posedge clk) begin
     assert (!(prune_active && prune_read == kept_count && !prune_loaded && move));
+  end
+
+  // KEPT shows the counts of the last completed iterations, and each loads whole when its
+  // iteration ends, since the live counts run up while the store and the list fill.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      kept_reported <= '0;
+      list_reported <= '0;
+    end else if (merge_done && second) begin
+      list_reported <= list_count;
+    end else if (merge_done) begin
+      kept_reported <= kept_count;
+    end
   end
 
   // A move reads its entry through the store's read multiplexer

@@ -91,6 +91,8 @@ module ceq_top #(
   logic [13:0] threshold;
   logic [5:0]  list_count;
   logic [5:0]  kept_count;
+  logic [5:0]  list_reported;
+  logic [5:0]  kept_reported;
 
   ceq_regs u_regs (
     .apb_pclk         (apb_pclk),
@@ -117,8 +119,8 @@ module ceq_top #(
     .body_done        (body_done),
     .noise_level      (noise_level),
     .threshold        (threshold),
-    .list_count       (list_count),
-    .kept_count       (kept_count)
+    .list_count       (list_reported),
+    .kept_count       (kept_reported)
   );
 
   // Capture
@@ -368,6 +370,8 @@ module ceq_top #(
     .list_read_address (list_read_address),
     .list_read_index   (list_read_index),
     .list_count        (list_count),
+    .kept_reported     (kept_reported),
+    .list_reported     (list_reported),
     .hist_read_valid   (hist_read_valid),
     .hist_read_index   (hist_read_index),
     .hist_data_valid   (hist_data_valid),
