@@ -729,6 +729,13 @@ The index and last flag pass through. The latency from a pair accepted on
 and saturation, and the output register, 12 in all. A stall stops the
 pipeline through its clock gates.
 
+A symbol that the demapper refuses waits in a two-entry skid buffer ahead of
+the output register. While a pair arrives every cycle that entry would delay
+every later symbol by a cycle, so ``tfm_rsp_ready`` drops for one cycle for
+each skid entry that no gap already in the pipeline will drain. The pairs
+after the gap keep the 12 cycles, and ``tfm_rsp_ready`` is never low for
+more edges than ``dmp_ready`` refused.
+
 Arithmetic widths
 -----------------
 
@@ -736,6 +743,9 @@ Each lane holds one complex accumulator in carry-save form, a sum and a carry
 vector of 24 bits for I and for Q. Two samples a cycle enter through a 4:2
 compressor, so the loop is two full-adder levels and no carry propagates in
 it. The drain resolves each tap once in a pipelined adder outside the loop.
+Its first stage adds the low 12 bits of the two vectors and the rounding
+constant, which can reach 8,446, so that partial sum is 14 bits wide and both
+of its top bits go into the high half in the second stage.
 In convolve mode the lanes add one broadcast 12-bit tap a cycle.
 
 .. list-table:: Widths
