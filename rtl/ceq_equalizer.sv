@@ -102,6 +102,7 @@ module ceq_equalizer (
   symbol_t                 output_next;
   logic [STAGES:1]         stage_valid_next;
   logic [3:0]              gaps_ahead;
+  logic [1:0]              out_count_ready;
   logic                    out_backlog;
 
   // pipeline data
@@ -238,8 +239,11 @@ module ceq_equalizer (
 
   // A symbol left in the output skid buffer by a demapper stall would delay every later symbol
   // while pairs arrive each cycle, so ready drops until a gap is on its way down the pipeline for
-  // each entry. The gap of a low ready enters stage 1 unless the input skid buffer takes it.
+  // each entry. The gap of a low ready enters stage 1 unless the input skid buffer takes it. The
+  // count assumes that the demapper takes a symbol in this cycle, because dmp_ready comes from a
+  // port with most of the cycle used outside; a refusal shows in the count a cycle later.
   assign stage_valid_next = go ? {stage_valid[STAGES-1:1], feed_valid} : stage_valid;
+  assign out_count_ready = out_count - {1'b0, (out_count != 2'd0) & ~deliver};
 
   always_comb begin
     gaps_ahead = {3'd0, ~rsp_ready & (in_count_next == 2'd0)};
@@ -248,7 +252,7 @@ module ceq_equalizer (
     end
   end
 
-  assign out_backlog = {2'd0, out_count_next} > gaps_ahead;
+  assign out_backlog = {2'd0, out_count_ready} > gaps_ahead;
 
   // pipeline control
   always_ff @(posedge clk or negedge core_rst_n) begin
