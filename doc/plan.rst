@@ -732,9 +732,11 @@ pipeline through its clock gates.
 A symbol that the demapper refuses waits in a two-entry skid buffer ahead of
 the output register. While a pair arrives every cycle that entry would delay
 every later symbol by a cycle, so ``tfm_rsp_ready`` drops for one cycle for
-each skid entry that no gap already in the pipeline will drain. The pairs
-after the gap keep the 12 cycles, and ``tfm_rsp_ready`` is never low for
-more edges than ``dmp_ready`` refused.
+each skid entry that no gap already in the pipeline will drain. The count
+is taken from flops and sees a refusal a cycle late, because ``dmp_ready``
+arrives late from its port, so the pair that moves in that cycle takes 13
+cycles and the pairs after the gap take 12. ``tfm_rsp_ready`` is never low
+for more edges than ``dmp_ready`` refused.
 
 Arithmetic widths
 -----------------
