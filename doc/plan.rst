@@ -719,8 +719,17 @@ so that the products stay narrow:
    ``sym = sat12((w + 2^(r - 1)) >>> r)`` on each rail. The symbol has 8
    fraction bits, so 1.0 is 256.
 
-In 200,000 random pairs run through the model, every symbol that does not
-saturate lies within one step of the exact ``256 X / H``.
+Three truncations make the symbol inexact, and together they cost at most
+0.26% of ``|256 X / H|``. The scaled ``H`` has a magnitude of at least 1,024
+and loses less than one on each rail, which costs up to 0.14%, the
+reciprocal ``y1`` costs up to 0.07% and the inverse up to 0.05%. With the
+rounding of the symbol, every symbol that does not saturate lies within half
+a step plus 0.26% of ``|256 X / H|`` of the exact ``256 X / H`` on each
+rail. For example, ``X = (-4492, 22220)`` and ``H = (-4122, -1500)`` give
+(-197, -1310) against (-197.10, -1308.27), and ``X = (-30092, -14538)`` with
+``H = (-3981, -1045)`` gives (2044, 399) against (2039.92, 399.40), 4.1 steps
+off. The model's self-check holds 20,000 random pairs from four
+distributions and both examples to this bound.
 
 The index and last flag pass through. The latency from a pair accepted on
 ``tfm_rsp_`` to its symbol on ``dmp_`` is at most 13 cycles with

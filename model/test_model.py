@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Self-checks of the reference model, run with python3 model/test_model.py."""
 
+import cmath
+import math
+import random
 import sys
 from pathlib import Path
 
@@ -43,6 +46,50 @@ def test_equalizer():
     assert ceq.equalize(-32768, 0, 1, 0) == (-2048, 0, 0)
     assert ceq.equalize(-32768, -32768, -32768, -32768) == (256, 0, 248)
     assert ceq.equalize(1, 0, 181, 181)[2] == 8 * 15 + 7
+
+
+def random_pairs(rng, count):
+    """Pairs (x_i, x_q, h_i, h_q) from four distributions, count of each."""
+    def rail():
+        return rng.randint(-32768, 32767)
+
+    def spread_h():
+        h = cmath.rect(math.exp(rng.uniform(0.0, math.log(32767))), rng.uniform(0.0, 2 * math.pi))
+        return int(h.real), int(h.imag)
+
+    def carried():
+        h_i, h_q = spread_h()
+        x = complex(h_i, h_q) * complex(rng.uniform(-8, 8), rng.uniform(-8, 8))
+        return min(max(int(x.real), -32768), 32767), min(max(int(x.imag), -32768), 32767), h_i, h_q
+
+    makers = [
+        lambda: (rail(), rail(), rail(), rail()),
+        lambda: (rail(), rail()) + spread_h(),
+        carried,
+        lambda: (rail(), rail(), rng.randint(-300, 300), rng.randint(-300, 300)),
+    ]
+    return [maker() for maker in makers for _ in range(count)]
+
+
+def test_equalizer_error():
+    # Truncating the scaled H, the reciprocal and the inverse costs at most 0.26% of |256 X / H|,
+    # and the rounding of the symbol half a step.
+    pairs = random_pairs(random.Random(1), 5000)
+    pairs += [(-4492, 22220, -4122, -1500), (-30092, -14538, -3981, -1045)]
+    assert ceq.equalize(-4492, 22220, -4122, -1500)[:2] == (-197, -1310)
+    checked = 0
+    for x_i, x_q, h_i, h_q in pairs:
+        if h_i == 0 and h_q == 0:
+            continue
+        sym_i, sym_q, _ = ceq.equalize(x_i, x_q, h_i, h_q)
+        if -2048 in (sym_i, sym_q) or 2047 in (sym_i, sym_q):
+            continue
+        exact = 256 * complex(x_i, x_q) / complex(h_i, h_q)
+        bound = 0.5 + 0.0026 * abs(exact)
+        assert abs(sym_i - exact.real) <= bound and abs(sym_q - exact.imag) <= bound, \
+            (x_i, x_q, h_i, h_q, sym_i, sym_q, exact)
+        checked += 1
+    assert checked > 10000, checked
 
 
 def feed_paths(model, paths, frames, first_phase=0):
@@ -187,7 +234,7 @@ def test_committed_case():
     assert [model.status] == ceq.read_hex(folder / "status.hex")
 
 
-TESTS = [test_sequence, test_equalizer, test_single_echo_cancel, test_decouple, test_largest_kept,
+TESTS = [test_sequence, test_equalizer, test_equalizer_error, test_single_echo_cancel, test_decouple, test_largest_kept,
          test_revised_single_echo, test_revised_weak_echo, test_superframe_index, test_marker_error,
          test_committed_case]
 
