@@ -38,15 +38,17 @@ registers, so the top must deliver its data against the same reference.
 Transform engine
 ----------------
 
-The engine is shared by three clients and may hold ``tfm_req_ready`` low for
-up to 7,800 cycles before a body of this block without loss. That covers two
-other clients' 3,780-sample transforms (7,560 cycles at one sample a cycle),
-which is the longest that a body waits when the engine takes its clients in
-turn. A longer hold-off marks the stale head of the body with
-``tfm_req_kind = 2`` and sets ``STATUS.STREAM_LATE``, so the engine can drop
-that body. The engine answers
-each body with 3,780 pairs in any rhythm, because the equalizer has no notion
-of frames.
+The engine is shared by three clients. While the samples come at the
+nominal rate (within 500 ppm), it may hold ``tfm_req_ready`` low for up to
+7,800 cycles before a body of this block without loss, counted from the
+first edge at which body sample 0 is offered. That covers two other
+clients' 3,780-sample transforms (7,560 cycles at one sample a cycle), which
+is the longest that a body waits when the engine takes its clients in turn.
+Faster samples leave less (Sunbird-CEQ interface, Streaming links). A longer
+hold-off marks the stale head of the body with ``tfm_req_kind = 2`` and sets
+``STATUS.STREAM_LATE``, so the engine can drop that body. The engine answers
+each body with 3,780 pairs in any rhythm, because the equalizer has no
+notion of frames.
 
 After every reset of the core, power-on included, the block's first request
 word is a restart (``tfm_req_kind = 3``). The engine must drop this client's

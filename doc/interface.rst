@@ -183,14 +183,21 @@ Streaming links
 ---------------
 
 The sample input is a valid-only link. A sample is taken at each rising edge
-of ``clk`` with ``smp_valid`` high, at most one every 12 cycles (the nominal rate is one every 15.21 cycles).
-The schedule fits a frame down to 12 cycles a sample.
+of ``clk`` with ``smp_valid`` high. Samples come on average at the nominal
+rate within 500 ppm (one every 15.21 cycles), and never two within 12 cycles.
+The block also runs at any faster sustained rate up to one sample every 12
+cycles, but the hold-off that the engine may apply (below) then shrinks, to
+7,400 cycles at one sample every 15 cycles and to 1,700 at one every 12.
+Samples that run ahead of the nominal rate after a gap shorten it in the
+same way. Without hold-off the schedule fits a frame at any rate down to 12
+cycles a sample.
 
 The transform request, transform response and demapper links are
 valid/ready links. A word moves at a rising edge where both ``valid`` and
 ``ready`` are high. Once ``valid`` is high it stays high, with the word
 unchanged, until the word moves. ``ready`` may change at any time and may
-depend on nothing else. Every word is sent exactly once, in order.
+depend on ``valid``, and ``valid`` never depends on ``ready``. Every word is
+sent exactly once, in order.
 
 A frame produces one body of 3,780 samples followed by its 1,024 taps on
 ``tfm_req_``. The engine answers with 3,780 pairs on ``tfm_rsp_``, and the
@@ -201,14 +208,15 @@ pair moves on ``tfm_rsp_`` to the first edge at which its symbol is offered on
 ``dmp_``, is at most 13 cycles while ``dmp_ready`` is high. ``tfm_rsp_ready``
 comes straight from a register.
 
-The engine may hold ``tfm_req_ready`` low for up to 7,800 cycles before a
-body without loss. That covers two other clients' transforms of 3,780 cycles
-each, the longest that a body waits when the engine serves its three clients
-in turn. A longer hold-off makes the head of the body stale, and each such
-sample is sent with kind 2 and sets ``STATUS.STREAM_LATE``. The stale samples
-lie ahead of the point where the stream overtakes capture, and at most a few
-more follow within the next 56 samples, because the head of the body is sent
-in groups of 56.
+At the nominal sample rate (within 500 ppm) the engine may hold
+``tfm_req_ready`` low for up to 7,800 cycles before a body without loss,
+counted from the first edge at which body sample 0 is offered. That covers
+two other clients' transforms of 3,780 cycles each, the longest that a body
+waits when the engine serves its three clients in turn. A longer hold-off
+makes the head of the body stale, and each such sample is sent with kind 2
+and sets ``STATUS.STREAM_LATE``. The stale samples lie ahead of the point
+where the stream overtakes capture. The head of the body is sent in groups
+of 56, so a sample up to 56 after a stale one may also be sent with kind 2.
 
 The engine is shared with two other clients and is not reset with this
 block, so both transform links start afresh after every core reset,

@@ -254,6 +254,40 @@ The interface states 7,800. That covers the two other clients' transforms
 of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
 case (design review R19), with 260 cycles to spare.
 
+These figures hold at the nominal sample rate. Samples that come faster
+overwrite body k sooner, while every step after iteration 1 takes as many
+cycles as before, so the margin shrinks. In trials of ``holdoff_margin``
+with the feed changed to other sustained rates from frame 1 on, the longest
+hold-off was:
+
+.. list-table:: Longest hold-off without a stale sample (``off_grid``, K = 32)
+   :header-rows: 1
+
+   * - Sample rate
+     - Passes
+     - Fails
+   * - 500 ppm under nominal
+     - 7,832
+     - 7,833
+   * - nominal
+     - 7,820
+     - 7,821
+   * - 500 ppm over nominal
+     - 7,811
+     - 7,812
+   * - 1,000 ppm over nominal
+     - 7,800
+     - 7,801
+   * - one sample every 15 cycles
+     - 7,494
+     - 7,495
+   * - one sample every 12 cycles
+     - 1,754
+     - 1,755
+
+The interface therefore gives the 7,800 cycles for the nominal rate within
+500 ppm, and lower budgets for faster rates.
+
 The canceller's emitter takes one position a cycle from the sum queue and
 the drained lane values, and a result stage (``result_*`` in
 ``u_canceller``) adds and saturates them in the next cycle. The residual
