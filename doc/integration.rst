@@ -22,8 +22,10 @@ Clocks and resets
        the block's registers against its own, not the port (see Clocks and
        resets at the top).
    * - ``apb_pclk``
-     - 50 MHz bus clock, asynchronous to ``clk``. The block holds its own
-       synchronizers, so no relation between the clocks is needed.
+     - 50 MHz bus clock, asynchronous to ``clk``. The register crossing
+       needs a period between 17.4 and 30.4 ns, because its reset copies
+       are sized for the two clock periods (Sunbird-CEQ specification,
+       Register crossing).
    * - ``rst_n``, ``apb_presetn``
      - Asserted asynchronously and released inside the block through its
        own synchronizers. Both must be asserted together at power-on, because

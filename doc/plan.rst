@@ -1134,6 +1134,11 @@ late.
      - new access takes one more than 8P = 160 ns after
      - 13.9 ns
 
+The first two rows bound the APB period. The core sees a slave reset only
+if P exceeds 2T = 17.4 ns, and the slave sees a core reset only if 2P stays
+under 7T = 60.9 ns, that is P under 30.4 ns. The last three rows hold over
+that whole range.
+
 The slave's internal reset releases at the second ``apb_pclk`` edge after
 the pin rises, so even a short pulse keeps it low for more than one APB
 period, which is more than two core periods. The core's internal reset can
