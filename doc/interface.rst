@@ -306,14 +306,47 @@ not listed read zero and ignore writes.
 APB-side registers complete without wait states. An access to a core
 register crosses to ``clk`` and back, so ``apb_pready`` stays low for six or
 seven ``apb_pclk`` cycles at 115 and 50 MHz, depending on the phase of the
-two clocks. A write completes only
-after the core has taken it, so a later read returns the new value. A read
-returns a snapshot of the whole register taken in one ``clk`` cycle.
+two clocks. A write reaches the core at the ``clk`` edge at which the core
+applies it, and it completes only after that, so a later read returns the
+new value. A read returns a snapshot of the whole register taken in one
+``clk`` cycle. ``FRAMES`` counts a body at the ``clk`` edge after its sample
+3,779 is taken, whatever its kind.
 
-``CONFIG`` and ``THR_MIN`` are sampled at the first pass of each frame and
-hold for that frame. A written ``SFI`` value of 200 or more loads the value
-less 200. ``SFI.LOAD_PENDING`` is 1 from the write until the frame start that
-takes the value.
+``CONFIG`` and ``THR_MIN`` are sampled once a frame, for its first pass, and
+hold for that frame. Frame k samples them at the fourth ``clk`` edge after
+the edge that takes sample 750 of frame k+1, counted from its marker as
+sample 0, or sample 751 when k is odd, because the ring word that holds
+sample 750 is then written with 751. If the previous frame's processing ends
+later, they are sampled when it ends. For example, frame 0 samples them four
+edges after the edge that takes sample 5,475 after the first marker.
+
+A written ``SFI`` value of 200 or more loads the value less 200.
+``SFI.LOAD_PENDING`` is 1 from the write until the frame start that takes
+the value. A value written before the first frame start after a reset loads
+there, so frame 0 carries it.
+
+Each ``STATUS`` bit is set at the ``clk`` edge given below and stays set
+until software clears it or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+     - Set at
+   * - ``KEPT_OVERFLOW``
+     - iteration 1 or 2 of a frame has more than 32 taps at or over its
+       threshold (Sunbird-CEQ specification, Merge)
+     - an edge of the frame's processing, at least 93 cycles before the
+       first edge at which the body's sample 0 is offered
+   * - ``STREAM_LATE``
+     - a body sample is sent with kind 2
+     - the second edge before the first edge at which the body's first kind
+       2 sample is offered, or earlier while ``tfm_req_ready`` low holds that
+       sample back
+   * - ``MARK_ERR``
+     - a marker comes at a frame position other than 0
+     - the second edge after the edge that takes the marker
 
 ``STATUS`` bit 3 is reserved in the base revision. It reads 0 and a write
 to it has no effect, but the base already carries its read term and the
@@ -325,11 +358,11 @@ Respin field
 
 The respin revision defines ``STATUS`` bit 3 as ``LONG_ECHO``. It is set
 when iteration 2 of a frame keeps a tap with an index above 945 (946 to
-1,023), whether or not that tap enters the index list. It is set before
-the first body sample of that frame is offered on ``tfm_req_``. Software
-clears it by writing ``STATUS`` with bit 3 at 1, through the same crossing
-as the other core registers. Bits 31:14 of ``apb_pwdata`` are not used by
-any register.
+1,023), whether or not that tap enters the index list. It is set at least
+31 cycles before the first edge at which body sample 0 of that frame is
+offered on ``tfm_req_``. Software clears it by writing ``STATUS`` with bit 3
+at 1, through the same crossing as the other core registers. Bits 31:14 of
+``apb_pwdata`` are not used by any register.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +380,8 @@ any register.
      - cleared
      - kept
 
-A write of 1 that reaches the core in the same ``clk`` cycle as a set
-leaves the bit set, as for the other ``STATUS`` bits.
+A write of 1 that reaches the core at the edge of a set leaves the bit set,
+as for the other ``STATUS`` bits.
 
 Requests that meet
 ------------------
@@ -358,15 +391,19 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - a ``STATUS`` write of 1 and a hardware set of the same bit in one ``clk`` cycle
+   * - a ``STATUS`` write of 1 that reaches the core at the edge at which a
+       hardware set of the same bit takes effect (see Registers)
      - the bit stays set
-   * - an ``SFI`` write that reaches the core in the cycle of a frame start
+   * - an ``SFI`` write that reaches the core at the edge that ends a frame
+       start. A frame start is the ``clk`` cycle after the edge that takes
+       the marker's sample.
      - it loads at the following frame start
    * - two ``SFI`` writes before a frame start
      - the later one loads
    * - a read of a core register in the cycle that the core updates it
      - the old or the new value, whole; the order is free
-   * - a ``CONFIG`` or ``THR_MIN`` write during a frame
+   * - a ``CONFIG`` or ``THR_MIN`` write that reaches the core at or after
+       the edge at which a frame samples them
      - it applies from the next frame
    * - a capture write and a read of the same macro in one cycle
      - the write goes first and the read retries

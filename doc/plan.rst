@@ -105,7 +105,8 @@ case for ``q < 0`` and ``q > 944``.
 The block counts the superframe index itself. The first frame after a reset
 of the core has index 0, and each frame start adds one, modulo 200. A value
 written to ``SFI`` replaces the count at the next frame start, which then
-carries that index.
+carries that index. A value written before the first frame start after a
+reset loads there, so frame 0 carries it.
 
 Sample capture and the ring
 ---------------------------
@@ -478,8 +479,9 @@ The merge unit takes one tap a cycle. It uses the threshold ``T`` of the
 previous frame, and reads the history macros ``u_hist[0]`` (raw estimate
 ``h0[d]`` of guard k) and ``u_hist[1]`` (average ``h1[d]`` after the
 threshold). A history macro reads as zero until its history-valid flop is
-set, which happens when a second merge has written the whole macro after a
-reset. Each rail is computed alone unless stated.
+set, which happens when the first iteration 2 after a reset ends, so frame 1
+is the first frame that averages with an earlier one. Each rail is computed
+alone unless stated.
 
 1. Iteration 2 only: ``c[d] = c[d] + v1[d]`` on the decoupled tap, where
    ``v1[d]`` is the value of a valid store entry with index ``d``
@@ -576,12 +578,12 @@ and the threshold for the next frame becomes
 
     ``T = min(max((N * THR_MULT) >> 3, THR_MIN), 16383)``
 
-with ``THR_MULT`` (8 bits) and ``THR_MIN`` (14 bits) from the registers. Until
-the first iteration 2 after a reset, ``T`` is ``THR_MIN`` as sampled for the
-frame. ``THRESHOLD`` shows ``T``, without the peak term. Both the average and
-the noise level saturate, which keeps the recursions stable ("Implementation
-of a Combined Interpolator and Decimator for an OFDM System Demonstrator",
-section 3).
+with ``THR_MULT`` (8 bits) and ``THR_MIN`` (14 bits) as sampled for the frame
+whose iteration 2 computes ``T``. Until the first iteration 2 after a reset,
+``T`` is ``THR_MIN`` as sampled for the frame. ``NOISE`` shows ``T`` in bits
+29:16, without the peak term. Both the average and the noise level saturate, which
+keeps the recursions stable ("Implementation of a Combined Interpolator and
+Decimator for an OFDM System Demonstrator", section 3).
 
 Cancel 1
 --------
