@@ -383,6 +383,11 @@ at 1, through the same crossing as the other core registers. Bits 31:14 of
 A write of 1 that reaches the core at the edge of a set leaves the bit set,
 as for the other ``STATUS`` bits.
 
+The respin's other change keeps a tap whose history is nonzero from half
+the threshold that it is compared with, rounded down (``mag >= T >> 1``).
+It changes which taps are kept and sent and the counts in ``KEPT``, and adds
+no field (Sunbird-CEQ specification, Respin).
+
 Requests that meet
 ------------------
 

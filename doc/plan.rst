@@ -548,7 +548,8 @@ stronger tap takes its slot. The index list and the store are read through
 32-way multiplexers.
 
 In either iteration more than 32 taps at or over the iteration's threshold
-(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
+(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. In the
+respin a tap kept from half the threshold counts toward the 32. A kept tap
 outside the 32 is otherwise treated as kept: its history entry is still
 written and it is left out of the noise sum, but it is not cancelled and
 adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
@@ -1413,11 +1414,12 @@ the path was moved.
 Change A (hysteresis). The drain comparator of the merge compares with
 ``T`` for the store's admission in iteration 1 and with ``T_k`` for the keep
 of iteration 2. In the respin it passes a tap whose ``h1[d]`` is nonzero on
-either rail from half that threshold. For example, with ``T_k = 200`` a tap
-of magnitude 120 is dropped in iteration 2 if its history is zero and kept
-if it is not. The prune to ``T_f`` compares the stored magnitudes alone and
-ignores the history (design review R21), so the change has no effect on the
-store. In the base both comparators see the same magnitude, and a tap with a
+either rail from half that threshold, rounded down (``mag >= T >> 1`` in
+iteration 1, ``mag >= T_k >> 1`` in iteration 2). For example, with
+``T_k = 200`` a tap of magnitude 120 is dropped in iteration 2 if its
+history is zero and kept if it is not. The prune to ``T_f`` compares the
+stored magnitudes alone and ignores the history (design review R21), so the
+change has no effect on the store. In the base both comparators see the same magnitude, and a tap with a
 zero history is decided by the drain comparator and any other tap by the
 comparator of the average (stage 6), so only the average comparator has to
 see the half threshold. It
