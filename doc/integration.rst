@@ -22,8 +22,10 @@ Clocks and resets
        the block's registers against its own, not the port (see Clocks and
        resets at the top).
    * - ``apb_pclk``
-     - 50 MHz bus clock, asynchronous to ``clk``. The block holds its own
-       synchronizers, so no relation between the clocks is needed.
+     - 50 MHz bus clock, asynchronous to ``clk``. The register crossing
+       needs a period between 17.4 and 30.4 ns, because its reset copies
+       are sized for the two clock periods (Sunbird-CEQ specification,
+       Register crossing).
    * - ``rst_n``, ``apb_presetn``
      - Asserted asynchronously and released inside the block through its
        own synchronizers. Both must be asserted together at power-on, because
@@ -38,15 +40,17 @@ registers, so the top must deliver its data against the same reference.
 Transform engine
 ----------------
 
-The engine is shared by three clients and may hold ``tfm_req_ready`` low for
-up to 7,800 cycles before a body of this block without loss. That covers two
-other clients' 3,780-sample transforms (7,560 cycles at one sample a cycle),
-which is the longest that a body waits when the engine takes its clients in
-turn. A longer hold-off marks the stale head of the body with
-``tfm_req_kind = 2`` and sets ``STATUS.STREAM_LATE``, so the engine can drop
-that body. The engine answers
-each body with 3,780 pairs in any rhythm, because the equalizer has no notion
-of frames.
+The engine is shared by three clients. While the samples come at the
+nominal rate (within 500 ppm), it may hold ``tfm_req_ready`` low for up to
+7,800 cycles before a body of this block without loss, counted from the
+first edge at which body sample 0 is offered. That covers two other
+clients' 3,780-sample transforms (7,560 cycles at one sample a cycle), which
+is the longest that a body waits when the engine takes its clients in turn.
+Faster samples leave less (Sunbird-CEQ interface, Streaming links). A longer
+hold-off marks the stale head of the body with ``tfm_req_kind = 2`` and sets
+``STATUS.STREAM_LATE``, so the engine can drop that body. The engine answers
+each body with 3,780 pairs in any rhythm, because the equalizer has no
+notion of frames.
 
 After every reset of the core, power-on included, the block's first request
 word is a restart (``tfm_req_kind = 3``). The engine must drop this client's

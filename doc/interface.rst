@@ -183,14 +183,21 @@ Streaming links
 ---------------
 
 The sample input is a valid-only link. A sample is taken at each rising edge
-of ``clk`` with ``smp_valid`` high, at most one every 12 cycles (the nominal rate is one every 15.21 cycles).
-The schedule fits a frame down to 12 cycles a sample.
+of ``clk`` with ``smp_valid`` high. Samples come on average at the nominal
+rate within 500 ppm (one every 15.21 cycles), and never two within 12 cycles.
+The block also runs at any faster sustained rate up to one sample every 12
+cycles, but the hold-off that the engine may apply (below) then shrinks, to
+7,400 cycles at one sample every 15 cycles and to 1,700 at one every 12.
+Samples that run ahead of the nominal rate after a gap shorten it in the
+same way. Without hold-off the schedule fits a frame at any rate down to 12
+cycles a sample.
 
 The transform request, transform response and demapper links are
 valid/ready links. A word moves at a rising edge where both ``valid`` and
 ``ready`` are high. Once ``valid`` is high it stays high, with the word
 unchanged, until the word moves. ``ready`` may change at any time and may
-depend on nothing else. Every word is sent exactly once, in order.
+depend on ``valid``, and ``valid`` never depends on ``ready``. Every word is
+sent exactly once, in order.
 
 A frame produces one body of 3,780 samples followed by its 1,024 taps on
 ``tfm_req_``. The engine answers with 3,780 pairs on ``tfm_rsp_``, and the
@@ -201,14 +208,15 @@ pair moves on ``tfm_rsp_`` to the first edge at which its symbol is offered on
 ``dmp_``, is at most 13 cycles while ``dmp_ready`` is high. ``tfm_rsp_ready``
 comes straight from a register.
 
-The engine may hold ``tfm_req_ready`` low for up to 7,800 cycles before a
-body without loss. That covers two other clients' transforms of 3,780 cycles
-each, the longest that a body waits when the engine serves its three clients
-in turn. A longer hold-off makes the head of the body stale, and each such
-sample is sent with kind 2 and sets ``STATUS.STREAM_LATE``. The stale samples
-lie ahead of the point where the stream overtakes capture, and at most a few
-more follow within the next 56 samples, because the head of the body is sent
-in groups of 56.
+At the nominal sample rate (within 500 ppm) the engine may hold
+``tfm_req_ready`` low for up to 7,800 cycles before a body without loss,
+counted from the first edge at which body sample 0 is offered. That covers
+two other clients' transforms of 3,780 cycles each, the longest that a body
+waits when the engine serves its three clients in turn. A longer hold-off
+makes the head of the body stale, and each such sample is sent with kind 2
+and sets ``STATUS.STREAM_LATE``. The stale samples lie ahead of the point
+where the stream overtakes capture. The head of the body is sent in groups
+of 56, so a sample up to 56 after a stale one may also be sent with kind 2.
 
 The engine is shared with two other clients and is not reset with this
 block, so both transform links start afresh after every core reset,
@@ -298,14 +306,47 @@ not listed read zero and ignore writes.
 APB-side registers complete without wait states. An access to a core
 register crosses to ``clk`` and back, so ``apb_pready`` stays low for six or
 seven ``apb_pclk`` cycles at 115 and 50 MHz, depending on the phase of the
-two clocks. A write completes only
-after the core has taken it, so a later read returns the new value. A read
-returns a snapshot of the whole register taken in one ``clk`` cycle.
+two clocks. A write reaches the core at the ``clk`` edge at which the core
+applies it, and it completes only after that, so a later read returns the
+new value. A read returns a snapshot of the whole register taken in one
+``clk`` cycle. ``FRAMES`` counts a body at the ``clk`` edge after its sample
+3,779 is taken, whatever its kind.
 
-``CONFIG`` and ``THR_MIN`` are sampled at the first pass of each frame and
-hold for that frame. A written ``SFI`` value of 200 or more loads the value
-less 200. ``SFI.LOAD_PENDING`` is 1 from the write until the frame start that
-takes the value.
+``CONFIG`` and ``THR_MIN`` are sampled once a frame, for its first pass, and
+hold for that frame. Frame k samples them at the fourth ``clk`` edge after
+the edge that takes sample 750 of frame k+1, counted from its marker as
+sample 0, or sample 751 when k is odd, because the ring word that holds
+sample 750 is then written with 751. If the previous frame's processing ends
+later, they are sampled when it ends. For example, frame 0 samples them four
+edges after the edge that takes sample 5,475 after the first marker.
+
+A written ``SFI`` value of 200 or more loads the value less 200.
+``SFI.LOAD_PENDING`` is 1 from the write until the frame start that takes
+the value. A value written before the first frame start after a reset loads
+there, so frame 0 carries it.
+
+Each ``STATUS`` bit is set at the ``clk`` edge given below and stays set
+until software clears it or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+     - Set at
+   * - ``KEPT_OVERFLOW``
+     - iteration 1 or 2 of a frame has more than 32 taps at or over its
+       threshold (Sunbird-CEQ specification, Merge)
+     - an edge of the frame's processing, at least 93 cycles before the
+       first edge at which the body's sample 0 is offered
+   * - ``STREAM_LATE``
+     - a body sample is sent with kind 2
+     - the second edge before the first edge at which the body's first kind
+       2 sample is offered, or earlier while ``tfm_req_ready`` low holds that
+       sample back
+   * - ``MARK_ERR``
+     - a marker comes at a frame position other than 0
+     - the second edge after the edge that takes the marker
 
 ``STATUS`` bit 3 is reserved in the base revision. It reads 0 and a write
 to it has no effect, but the base already carries its read term and the
@@ -317,11 +358,11 @@ Respin field
 
 The respin revision defines ``STATUS`` bit 3 as ``LONG_ECHO``. It is set
 when iteration 2 of a frame keeps a tap with an index above 945 (946 to
-1,023), whether or not that tap enters the index list. It is set before
-the first body sample of that frame is offered on ``tfm_req_``. Software
-clears it by writing ``STATUS`` with bit 3 at 1, through the same crossing
-as the other core registers. Bits 31:14 of ``apb_pwdata`` are not used by
-any register.
+1,023), whether or not that tap enters the index list. It is set at least
+31 cycles before the first edge at which body sample 0 of that frame is
+offered on ``tfm_req_``. Software clears it by writing ``STATUS`` with bit 3
+at 1, through the same crossing as the other core registers. Bits 31:14 of
+``apb_pwdata`` are not used by any register.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +380,13 @@ any register.
      - cleared
      - kept
 
-A write of 1 that reaches the core in the same ``clk`` cycle as a set
-leaves the bit set, as for the other ``STATUS`` bits.
+A write of 1 that reaches the core at the edge of a set leaves the bit set,
+as for the other ``STATUS`` bits.
+
+The respin's other change keeps a tap whose history is nonzero from half
+the threshold that it is compared with, rounded down (``mag >= T >> 1``).
+It changes which taps are kept and sent and the counts in ``KEPT``, and adds
+no field (Sunbird-CEQ specification, Respin).
 
 Requests that meet
 ------------------
@@ -350,15 +396,19 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - a ``STATUS`` write of 1 and a hardware set of the same bit in one ``clk`` cycle
+   * - a ``STATUS`` write of 1 that reaches the core at the edge at which a
+       hardware set of the same bit takes effect (see Registers)
      - the bit stays set
-   * - an ``SFI`` write that reaches the core in the cycle of a frame start
+   * - an ``SFI`` write that reaches the core at the edge that ends a frame
+       start. A frame start is the ``clk`` cycle after the edge that takes
+       the marker's sample.
      - it loads at the following frame start
    * - two ``SFI`` writes before a frame start
      - the later one loads
    * - a read of a core register in the cycle that the core updates it
      - the old or the new value, whole; the order is free
-   * - a ``CONFIG`` or ``THR_MIN`` write during a frame
+   * - a ``CONFIG`` or ``THR_MIN`` write that reaches the core at or after
+       the edge at which a frame samples them
      - it applies from the next frame
    * - a capture write and a read of the same macro in one cycle
      - the write goes first and the read retries

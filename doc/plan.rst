@@ -105,7 +105,8 @@ case for ``q < 0`` and ``q > 944``.
 The block counts the superframe index itself. The first frame after a reset
 of the core has index 0, and each frame start adds one, modulo 200. A value
 written to ``SFI`` replaces the count at the next frame start, which then
-carries that index.
+carries that index. A value written before the first frame start after a
+reset loads there, so frame 0 carries it.
 
 Sample capture and the ring
 ---------------------------
@@ -253,6 +254,40 @@ of 7,820 cycles before a body (found with ``+holdoff_cycles``, 7,821 fails).
 The interface states 7,800. That covers the two other clients' transforms
 of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
 case (design review R19), with 260 cycles to spare.
+
+These figures hold at the nominal sample rate. Samples that come faster
+overwrite body k sooner, while every step after iteration 1 takes as many
+cycles as before, so the margin shrinks. In trials of ``holdoff_margin``
+with the feed changed to other sustained rates from frame 1 on, the longest
+hold-off was:
+
+.. list-table:: Longest hold-off without a stale sample (``off_grid``, K = 32)
+   :header-rows: 1
+
+   * - Sample rate
+     - Passes
+     - Fails
+   * - 500 ppm under nominal
+     - 7,832
+     - 7,833
+   * - nominal
+     - 7,820
+     - 7,821
+   * - 500 ppm over nominal
+     - 7,811
+     - 7,812
+   * - 1,000 ppm over nominal
+     - 7,800
+     - 7,801
+   * - one sample every 15 cycles
+     - 7,494
+     - 7,495
+   * - one sample every 12 cycles
+     - 1,754
+     - 1,755
+
+The interface therefore gives the 7,800 cycles for the nominal rate within
+500 ppm, and lower budgets for faster rates.
 
 The canceller's emitter takes one position a cycle from the sum queue and
 the drained lane values, and a result stage (``result_*`` in
@@ -444,8 +479,9 @@ The merge unit takes one tap a cycle. It uses the threshold ``T`` of the
 previous frame, and reads the history macros ``u_hist[0]`` (raw estimate
 ``h0[d]`` of guard k) and ``u_hist[1]`` (average ``h1[d]`` after the
 threshold). A history macro reads as zero until its history-valid flop is
-set, which happens when a second merge has written the whole macro after a
-reset. Each rail is computed alone unless stated.
+set, which happens when the first iteration 2 after a reset ends, so frame 1
+is the first frame that averages with an earlier one. Each rail is computed
+alone unless stated.
 
 1. Iteration 2 only: ``c[d] = c[d] + v1[d]`` on the decoupled tap, where
    ``v1[d]`` is the value of a valid store entry with index ``d``
@@ -512,7 +548,8 @@ stronger tap takes its slot. The index list and the store are read through
 32-way multiplexers.
 
 In either iteration more than 32 taps at or over the iteration's threshold
-(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
+(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. In the
+respin a tap kept from half the threshold counts toward the 32. A kept tap
 outside the 32 is otherwise treated as kept: its history entry is still
 written and it is left out of the noise sum, but it is not cancelled and
 adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
@@ -542,12 +579,12 @@ and the threshold for the next frame becomes
 
     ``T = min(max((N * THR_MULT) >> 3, THR_MIN), 16383)``
 
-with ``THR_MULT`` (8 bits) and ``THR_MIN`` (14 bits) from the registers. Until
-the first iteration 2 after a reset, ``T`` is ``THR_MIN`` as sampled for the
-frame. ``THRESHOLD`` shows ``T``, without the peak term. Both the average and
-the noise level saturate, which keeps the recursions stable ("Implementation
-of a Combined Interpolator and Decimator for an OFDM System Demonstrator",
-section 3).
+with ``THR_MULT`` (8 bits) and ``THR_MIN`` (14 bits) as sampled for the frame
+whose iteration 2 computes ``T``. Until the first iteration 2 after a reset,
+``T`` is ``THR_MIN`` as sampled for the frame. ``NOISE`` shows ``T`` in bits
+29:16, without the peak term. Both the average and the noise level saturate, which
+keeps the recursions stable ("Implementation of a Combined Interpolator and
+Decimator for an OFDM System Demonstrator", section 3).
 
 Cancel 1
 --------
@@ -719,8 +756,17 @@ so that the products stay narrow:
    ``sym = sat12((w + 2^(r - 1)) >>> r)`` on each rail. The symbol has 8
    fraction bits, so 1.0 is 256.
 
-In 200,000 random pairs run through the model, every symbol that does not
-saturate lies within one step of the exact ``256 X / H``.
+Three truncations make the symbol inexact, and together they cost at most
+0.26% of ``|256 X / H|``. The scaled ``H`` has a magnitude of at least 1,024
+and loses less than one on each rail, which costs up to 0.14%, the
+reciprocal ``y1`` costs up to 0.07% and the inverse up to 0.05%. With the
+rounding of the symbol, every symbol that does not saturate lies within half
+a step plus 0.26% of ``|256 X / H|`` of the exact ``256 X / H`` on each
+rail. For example, ``X = (-4492, 22220)`` and ``H = (-4122, -1500)`` give
+(-197, -1310) against (-197.10, -1308.27), and ``X = (-30092, -14538)`` with
+``H = (-3981, -1045)`` gives (2044, 399) against (2039.92, 399.40), 4.1 steps
+off. The model's self-check holds 20,000 random pairs from four
+distributions and both examples to this bound.
 
 The index and last flag pass through. The latency from a pair accepted on
 ``tfm_rsp_`` to its symbol on ``dmp_`` is at most 13 cycles with
@@ -1103,6 +1149,11 @@ late.
      - new access takes one more than 8P = 160 ns after
      - 13.9 ns
 
+The first two rows bound the APB period. The core sees a slave reset only
+if P exceeds 2T = 17.4 ns, and the slave sees a core reset only if 2P stays
+under 7T = 60.9 ns, that is P under 30.4 ns. The last three rows hold over
+that whole range.
+
 The slave's internal reset releases at the second ``apb_pclk`` edge after
 the pin rises, so even a short pulse keeps it low for more than one APB
 period, which is more than two core periods. The core's internal reset can
@@ -1375,11 +1426,12 @@ the path was moved.
 Change A (hysteresis). The drain comparator of the merge compares with
 ``T`` for the store's admission in iteration 1 and with ``T_k`` for the keep
 of iteration 2. In the respin it passes a tap whose ``h1[d]`` is nonzero on
-either rail from half that threshold. For example, with ``T_k = 200`` a tap
-of magnitude 120 is dropped in iteration 2 if its history is zero and kept
-if it is not. The prune to ``T_f`` compares the stored magnitudes alone and
-ignores the history (design review R21), so the change has no effect on the
-store. In the base both comparators see the same magnitude, and a tap with a
+either rail from half that threshold, rounded down (``mag >= T >> 1`` in
+iteration 1, ``mag >= T_k >> 1`` in iteration 2). For example, with
+``T_k = 200`` a tap of magnitude 120 is dropped in iteration 2 if its
+history is zero and kept if it is not. The prune to ``T_f`` compares the
+stored magnitudes alone and ignores the history (design review R21), so the
+change has no effect on the store. In the base both comparators see the same magnitude, and a tap with a
 zero history is decided by the drain comparator and any other tap by the
 comparator of the average (stage 6), so only the average comparator has to
 see the half threshold. It
