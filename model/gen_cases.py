@@ -36,7 +36,7 @@ class Echo:
 
 # Transmitted and received samples
 
-def transmit(rng, bodies, first_phase):
+def transmit(rng, bodies, first_phase, gaussian=False):
     """Guards and bodies of frames -1 .. bodies at unit scale, the last frame cut after its window."""
     guards = []
     payload = []
@@ -48,7 +48,10 @@ def transmit(rng, bodies, first_phase):
             payload.append(0j)
         for _ in range(ceq.BODY_LEN):
             guards.append(0j)
-            payload.append(complex(rng.choice(QAM_LEVELS), rng.choice(QAM_LEVELS)) / 7.0)
+            if gaussian:
+                payload.append(complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)))
+            else:
+                payload.append(complex(rng.choice(QAM_LEVELS), rng.choice(QAM_LEVELS)) / 7.0)
     length = (bodies + 1) * ceq.FRAME_LEN + ceq.WINDOW_LEN
     return guards[:length], payload[:length]
 
@@ -258,7 +261,7 @@ def write_case(case, model, samples, scale):
 class Case:
     def __init__(self, name, purpose, seed, bodies, echoes, body_rms=230.0, peak=1850,
                  noise_sigma=6.0, config=ceq.CONFIG_RESET, thr_min=ceq.THR_MIN_RESET, sfi=NO_SFI, check=None,
-                 estimator=None, threshold_share=None, paths=()):
+                 estimator=None, threshold_share=None, paths=(), gaussian=False, overrides=()):
         self.name = name
         self.purpose = purpose
         self.seed = seed
@@ -274,7 +277,10 @@ class Case:
         self.estimator = estimator
         self.threshold_share = threshold_share
         self.paths = paths
+        self.gaussian = gaussian
+        self.overrides = overrides
         self.scale = None
+        self.samples = None
         self.notes = []
 
     def first_phase(self):
@@ -282,9 +288,14 @@ class Case:
 
     def build(self):
         rng = random.Random(self.seed)
-        guards, payload = transmit(rng, self.bodies, self.first_phase())
+        guards, payload = transmit(rng, self.bodies, self.first_phase(), self.gaussian)
         samples, scale = receive(rng, guards, payload, self.echoes, self.peak, self.body_rms, self.noise_sigma)
         self.scale = scale
+        for number, rail, value in self.overrides:
+            sample = list(samples[number])
+            sample[rail] = value
+            samples[number] = tuple(sample)
+        self.samples = samples
 
         # THR_MIN as a share of the main path's mag, which counts both rails
         if self.threshold_share is not None:
@@ -478,6 +489,52 @@ def check_off_grid(model):
             f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
 
 
+def lane_pair(samples, guard_start, phase, first_tap, lane, rail):
+    """Sum and carry vectors that a correlator lane holds at the end of an iteration-1 pass, formed
+    as the lane's 4:2 compressor forms them: two samples a word, the even one first, a negated sample
+    inverted with its one in the free low bit of that row's carry."""
+    mask = (1 << 24) - 1
+    parity = (guard_start + ceq.EXT_LEN + first_tap) & 1
+    words = ((parity + ceq.SEQ_LEN - 2 + NUM_LANES) >> 1) + 1
+    total, carry = 0, 0
+    for word in range(words):
+        rows = []
+        for position in (2 * word - parity, 2 * word - parity + 1):
+            chip = position - lane
+            if 0 <= chip < ceq.SEQ_LEN:
+                negate = ceq.M_SEQUENCE[(chip + phase) % ceq.SEQ_LEN]
+                value = samples[guard_start + ceq.EXT_LEN + first_tap + position][rail] & mask
+                rows.append((value ^ mask if negate else value, negate))
+            else:
+                rows.append((0, 0))
+        for addend, negate in rows:
+            row_sum = total ^ carry ^ addend
+            row_carry = (total & carry) | (total & addend) | (carry & addend)
+            total, carry = row_sum, ((row_carry << 1) & mask) | negate
+    return total, carry
+
+
+def check_merge_carry(model, samples, delay=743, rail=1):
+    """The last lane of the pass of taps 720 to 743 ends iteration 1 of body 0 with low halves that
+    carry into bit 13 of the vector-merge adder's first stage, on a tap that the store keeps."""
+    record = model.frames[0]
+    first_tap = delay - delay % NUM_LANES
+    total, carry = lane_pair(samples, ceq.FRAME_LEN, record.next_phase, first_tap, delay - first_tap, rail)
+    low = (total & 0xFFF) + (carry & 0xFFF)
+    tap = ((to_signed_24(total + carry) + 256) >> 9)
+    assert tap == record.iteration1.taps[delay][rail], f"lane gives {tap}, model {record.iteration1.taps[delay]}"
+    assert low + 256 >= 1 << 13, f"low halves add up to {low}"
+    assert delay in record.iteration1.stored
+    return [f"check: tap {delay} rail {'IQ'[rail]} leaves iteration 1 of body 0 with sum {total:#08x} and carry "
+            f"{carry:#08x}, low halves {low} (7,936 or more carries into bit 13 with the rounding constant), "
+            f"and the store keeps it"]
+
+
+def to_signed_24(value):
+    value &= (1 << 24) - 1
+    return value - (1 << 24) if value >> 23 else value
+
+
 def check_weak_echo(model):
     for record in model.frames:
         store, index_list = kept_delays(record)
@@ -566,10 +623,27 @@ CASE_LIST = [
     Case("full_scale", "review case 5, one full-scale path at delay 0, THR_MIN at its reset value",
          seed=25, bodies=3, body_rms=300.0, noise_sigma=0.0, peak=2040, estimator=REVISED,
          check=check_kept([0, 511], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
+    # Review case 5 with a Gaussian body and guard chips of 2,000. With the threshold at THR_MIN in the
+    # first frame, a correlation side tap past T_k is sent at 0.039 of the path (tap 971) in the model of
+    # this revision.
+    Case("full_scale_gauss", "review case 5 with a Gaussian body, guard chips of 2,000, THR_MIN at its reset value",
+         seed=23, bodies=3, body_rms=300.0, noise_sigma=0.0, peak=2000, gaussian=True, estimator=REVISED,
+         echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
     Case("weak_echo", "review case 6, an echo of 0.06 at delay 800, between the two frame thresholds",
          seed=31, bodies=2, body_rms=300.0, noise_sigma=0.0, estimator=REVISED, check=check_weak_echo,
          echoes=[Echo(0, 1.0, 0), Echo(800, 0.06, 60)]),
 ]
+
+
+# The echo at 743 is the last lane of its pass. The last two Q samples of that lane, in the head of
+# body 1, are set so that its sum and carry vectors end iteration 1 with low halves of 7,936 or more,
+# a state that random channels seldom reach.
+MERGE_CARRY = Case("merge_carry", "an echo at delay 743 whose lane ends iteration 1 with a carry out of the "
+                   "low half of the vector-merge adder",
+                   seed=47, bodies=1, body_rms=300.0, echoes=[Echo(0, 1.0, 0), Echo(743, 0.4, 30)],
+                   overrides=[(ceq.FRAME_LEN + 1469, 1, 0), (ceq.FRAME_LEN + 1470, 1, -1)])
+MERGE_CARRY.check = lambda model: check_merge_carry(model, MERGE_CARRY.samples)
+CASE_LIST.append(MERGE_CARRY)
 
 
 if __name__ == "__main__":
