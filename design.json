@@ -57,9 +57,9 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=kept_cap+rank_order +seed=2",
-      "+test=holdoff_margin +seed=3",
-      "+test=holdoff_past +seed=4",
-      "+test=stalls +seed=5",
+      "+test=holdoff_margin+merge_carry +seed=3",
+      "+test=holdoff_past+full_scale_gauss +seed=4",
+      "+test=stalls+demapper_stalls +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",
       "+test=collide+reset_sweep +seed=8",

@@ -36,6 +36,10 @@ module ceq_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLDOFF = 2;
+  localparam int READY_PERIODIC = 3;
+
+  // the interface's bound, from a pair's move to the first offer of its symbol
+  localparam int EQ_LATENCY_LIMIT = 13;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_BUS_STATUS = 8'h04;
@@ -176,6 +180,8 @@ module ceq_tb;
   int holdoff_cycles = 0;
   int dmp_mode = READY_ALWAYS;
   int dmp_percent = 100;
+  int dmp_burst_span = 4;
+  int dmp_period = 40;
   bit rsp_gaps = 1'b0;
   bit late_allowed = 1'b0;
   int prerelease_req = 0;
@@ -195,6 +201,8 @@ module ceq_tb;
   int taps_zero [$];
   bit taps_only = 1'b0;
   bit check_paths = 1'b0;
+  real other_tap_bound = 0.0;
+  real body_error_bound_db = 0.0;
 
   // sample feeder state
   int feed_next = 0;
@@ -241,6 +249,14 @@ module ceq_tb;
   int symbols_checked = 0;
   int symbols_lost = 0;
   int eq_latency_max = 0;
+  int eq_latency_symbols = 0;
+  int eq_latency_over = 0;
+  int part_latency_max = 0;
+  longint dmp_low_edges = 0;
+  longint queue_low [QUEUE_DEPTH];
+  int bodies_offered = 0;
+  longint body_error [TAP_BODIES];
+  longint body_power [TAP_BODIES];
   bit dmp_held = 1'b0;
   logic [44:0] dmp_held_word = '0;
   int mismatches_shown = 0;
@@ -270,6 +286,7 @@ module ceq_tb;
   int throttle_count = 0;
   int throttle_window = 1;
   int dmp_burst = 0;
+  int dmp_count = 0;
   logic rsp_ready_before = 1'b0;
   int run_edges = 0;
 
@@ -379,11 +396,14 @@ module ceq_tb;
     // demapper ready
     if (dmp_mode == READY_ALWAYS) begin
       dmp_ready <= 1'b1;
+    end else if (dmp_mode == READY_PERIODIC) begin
+      dmp_ready <= dmp_count != dmp_period - 1;
+      dmp_count <= (dmp_count + 1) % dmp_period;
     end else if (dmp_burst > 0) begin
       dmp_burst <= dmp_burst - 1;
       dmp_ready <= 1'b0;
     end else if (int'($urandom % 100) >= dmp_percent) begin
-      dmp_burst <= int'($urandom % 4);
+      dmp_burst <= int'($urandom % dmp_burst_span);
       dmp_ready <= 1'b0;
     end else begin
       dmp_ready <= 1'b1;
@@ -421,6 +441,10 @@ module ceq_tb;
     int head_next;
     int tail_next;
     bit discard_output;
+    longint low_edges;
+    int latency;
+    int wanted_i;
+    int wanted_q;
 
     cycle <= cycle + 1;
     ranges_next = ranges_total;
@@ -440,6 +464,9 @@ module ceq_tb;
 
     head_next = queue_head;
     tail_next = queue_tail;
+    // refused demapper edges up to and including this one
+    low_edges = dmp_low_edges + (dmp_ready === 1'b1 ? 0 : 1);
+    dmp_low_edges <= low_edges;
 
     // A reset pulse between two edges counts as a reset as well.
     if (!rst_n || reset_falls != reset_falls_seen) begin
@@ -458,6 +485,7 @@ module ceq_tb;
       late_run_seen <= 1'b0;
       late_run_over <= 1'b0;
       bodies_done <= 0;
+      bodies_offered <= 0;
       markers_seen <= 0;
       captured_upto <= -1;
       req_held <= 1'b0;
@@ -529,6 +557,7 @@ module ceq_tb;
           && captured_upto < body * FRAME_LEN + GUARD_LEN + position + RING_LEN) begin
         monitor_error($sformatf("tfm_req body %0d sample %0d marked late before its slot was overwritten", body, position));
       end
+      if (tfm_req_valid && !req_held && position == 0 && tfm_req_kind != KIND_RESTART) bodies_offered <= body + 1;
       if (tfm_req_valid && !req_held && position == 0 && markers_seen > body + 1) begin
         $display("[%0d] body %0d: first offered %0d cycles after the marker of guard %0d", cycle, body,
                  cycle - marker_cycle[body + 1], body + 1);
@@ -570,6 +599,15 @@ module ceq_tb;
             end
             expected = request_mem[req_count];
             if (position >= BODY_LEN && body < TAP_BODIES) sent_taps[body][position - BODY_LEN] <= {tfm_req_i, tfm_req_q};
+
+            // With one path at delay 0 and no noise the body should come out as it was received.
+            if (position < BODY_LEN && body < TAP_BODIES && body_error_bound_db < 0.0) begin
+              wanted_i = int'($signed(sample_mem[body * FRAME_LEN + GUARD_LEN + position][23:12]));
+              wanted_q = int'($signed(sample_mem[body * FRAME_LEN + GUARD_LEN + position][11:0]));
+              body_error[body] <= body_error[body] + longint'((int'($signed(tfm_req_i)) - wanted_i) ** 2)
+                                  + longint'((int'($signed(tfm_req_q)) - wanted_q) ** 2);
+              body_power[body] <= body_power[body] + longint'(wanted_i * wanted_i + wanted_q * wanted_q);
+            end
             if (body >= bodies_expected) begin
               monitor_error($sformatf("tfm_req word %0d after the last expected body: %08h", req_count, req_word));
             end else if (position < BODY_LEN && tfm_req_kind == 2'd2) begin
@@ -649,6 +687,7 @@ module ceq_tb;
           rsp_dropping <= 1'b0;
           queue_pair[tail_next % QUEUE_DEPTH] <= rsp_driven_pair;
           queue_cycle[tail_next % QUEUE_DEPTH] <= cycle;
+          queue_low[tail_next % QUEUE_DEPTH] <= dmp_low_edges;
           queue_joined[tail_next % QUEUE_DEPTH] <= !rsp_gap_seen && !rsp_dropping;
           tail_next = tail_next + 1;
         end
@@ -691,9 +730,18 @@ module ceq_tb;
         end
         if (queue_head == queue_tail) begin
           if (!dmp_held) monitor_error($sformatf("dmp symbol %012h offered with no pair outstanding", dmp_word));
-        end else if (!dmp_held && dmp_mode == READY_ALWAYS) begin
-          if (int'(cycle - queue_cycle[queue_head % QUEUE_DEPTH]) > eq_latency_max) begin
-            eq_latency_max <= int'(cycle - queue_cycle[queue_head % QUEUE_DEPTH]);
+        end else if (!dmp_held && queue_low[queue_head % QUEUE_DEPTH] == low_edges) begin
+          // latency of a pair that saw dmp_ready high at every edge since it moved
+          latency = int'(cycle - queue_cycle[queue_head % QUEUE_DEPTH]);
+          eq_latency_symbols <= eq_latency_symbols + 1;
+          if (latency > eq_latency_max) eq_latency_max <= latency;
+          if (latency > part_latency_max) part_latency_max <= latency;
+          if (latency > EQ_LATENCY_LIMIT) begin
+            if (eq_latency_over < 4) begin
+              $display("ERROR: [%0d] pair %0d: symbol first offered %0d cycles after the pair moved, with dmp_ready high throughout",
+                       cycle, queue_pair[queue_head % QUEUE_DEPTH], latency);
+            end
+            eq_latency_over <= eq_latency_over + 1;
           end
         end
         if (dmp_ready) begin
@@ -979,6 +1027,12 @@ module ceq_tb;
     taps_zero.delete();
     taps_only = 1'b0;
     check_paths = 1'b0;
+    other_tap_bound = 0.0;
+    body_error_bound_db = 0.0;
+    foreach (body_error[n]) begin
+      body_error[n] = 0;
+      body_power[n] = 0;
+    end
     case (name)
       "single_path", "full_scale": begin
         expect_store = 2;
@@ -1002,6 +1056,12 @@ module ceq_tb;
         expect_overflow = 1;
         taps_kept = '{10, 11, 900, 901};
         check_paths = 1'b1;
+      end
+      "full_scale_gauss": begin
+        taps_kept = '{0};
+        check_paths = 1'b1;
+        other_tap_bound = 0.03;
+        body_error_bound_db = -25.0;
       end
       "weak_echo": begin
         expect_store = 2;
@@ -1077,6 +1137,35 @@ module ceq_tb;
       if (extra > 0) script_error($sformatf("%0d taps of body %0d sent nonzero that the case does not keep, first%s", extra, body, first_extra));
     end
 
+    // every other tap against the first path of paths.hex
+    if (other_tap_bound > 0.0) begin
+      extra = 0;
+      first_extra = "";
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        listed = 1'b0;
+        foreach (taps_kept[n]) if (taps_kept[n] == t) listed = 1'b1;
+        word = sent_taps[body][t];
+        sent_i = {{2{word[27]}}, word[27:14]};
+        sent_q = {{2{word[13]}}, word[13:0]};
+        ratio = magnitude(sent_i, sent_q) / magnitude(paths_mem[0][31:16], paths_mem[0][15:0]);
+        if (!listed && ratio > other_tap_bound) begin
+          if (extra < 4) first_extra = {first_extra, $sformatf(" %0d (%0d %0d, %.3f)", t, $signed(sent_i), $signed(sent_q), ratio)};
+          extra++;
+        end
+      end
+      if (extra > 0) begin
+        script_error($sformatf("%0d taps of body %0d sent over %.2f of the path, first%s", extra, body, other_tap_bound, first_extra));
+      end
+    end
+    if (body_error_bound_db < 0.0) begin
+      ratio = 10.0 * $log10(real'(body_error[body]) / real'(body_power[body]));
+      $display("[%0d] body %0d: error against the received body %.1f dB", cycle, body, ratio);
+      if (body_power[body] == 0 || ratio > body_error_bound_db) begin
+        script_error($sformatf("body %0d sent with an error of %.1f dB against the received body, bound %.0f dB",
+                               body, ratio, body_error_bound_db));
+      end
+    end
+
     // size of each listed path
     if (!check_paths) return;
     foreach (paths_mem[n]) begin
@@ -1100,18 +1189,65 @@ module ceq_tb;
     `WAIT_UNTIL(range_current == ranges_total && queue_head == queue_tail && !tfm_rsp_valid)
   endtask
 
+  // KEPT after each completed iteration of the case: 0 after the reset, then
+  // for each body the K1 of its iteration 1 with the K2 of the body before,
+  // then its own K1 and K2.
+  function automatic logic [31:0] kept_step_value(input int step);
+    int body;
+    logic [5:0] list_entries;
+    if (step == 0) return 32'h0;
+    body = (step - 1) / 2;
+    if (step % 2 == 0) list_entries = registers_mem[body][5:0];
+    else if (body > 0) list_entries = registers_mem[body - 1][5:0];
+    else list_entries = 6'd0;
+    return {10'h0, registers_mem[body][21:16], 10'h0, list_entries};
+  endfunction
+
+  // Reads KEPT until the body has streamed. Every value must be one that a
+  // completed iteration leaves, and none may come before the one read last.
+  task automatic poll_kept(input int body, inout int step, inout int wrong);
+    logic [31:0] data;
+    int found;
+    int early;
+    early = 0;
+    while (bodies_done <= body) begin
+      apb_read(ADDR_KEPT, data);
+      found = -1;
+      for (int n = step; n <= 2 * case_bodies && found < 0; n++) if (kept_step_value(n) == data) found = n;
+      if (found >= 0) begin
+        step = found;
+      end else begin
+        if (wrong < 4) begin
+          $display("ERROR: [%0d] KEPT read %08h while body %0d is processed, a completed iteration leaves %08h or %08h",
+                   cycle, data, body, kept_step_value(step), kept_step_value(step + 1));
+        end
+        wrong++;
+      end
+      if (captured_upto >= (body + 1) * FRAME_LEN + 750 && bodies_offered <= body) early++;
+    end
+    $display("[%0d] body %0d: KEPT read %0d times between guard position 750 of frame %0d and the first body word",
+             cycle, body, early, body + 1);
+    if (early < 100) script_error($sformatf("KEPT read only %0d times while body %0d was processed", early, body));
+  endtask
+
   // Runs the case's first bodies and checks every word, then STATUS.
   task automatic run_bodies(input int bodies, input bit expect_late);
     logic [31:0] data;
     logic [31:0] expected_status;
+    int kept_step;
+    int kept_wrong;
+    kept_step = 0;
+    kept_wrong = 0;
     for (int b = 0; b < bodies; b++) begin
-      `WAIT_UNTIL(bodies_done > b)
+      if (part_name == "workload") poll_kept(b, kept_step, kept_wrong);
+      else `WAIT_UNTIL(bodies_done > b)
 
       // KEPT and NOISE hold this body's values only until the next frame's first merge
       if (markers_seen <= b + 2) body_checks(b);
       tap_checks(b);
       if (part_name == "workload") apb_read(ADDR_STATUS, data);
     end
+    if (kept_wrong > 0) script_error($sformatf("%0d reads of KEPT gave a value that no completed iteration leaves", kept_wrong));
     wait_symbols_done();
     wait_cycles(64);
     apb_read(ADDR_STATUS, data);
@@ -1132,8 +1268,21 @@ module ceq_tb;
     $display("run %s: %0d cycles, %0d request words checked in the last epoch, %0d late, %0d symbols checked, %0d lost in resets",
              test_name, cycle, req_count, late_total, symbols_checked, symbols_lost);
     $display("run %s: %0d restarts taken, %0d pairs dropped after core resets", test_name, restarts_seen, pairs_dropped);
+    $display("run %s: %0d symbols saw dmp_ready high from the move of their pair to their first offer",
+             test_name, eq_latency_symbols);
     if (frame_cycles_max > 0) $display("FIGURE frame_cycles %0d", frame_cycles_max);
-    if (eq_latency_max > 0) $display("FIGURE eq_latency_cycles %0d", eq_latency_max);
+    if (eq_latency_symbols > 0) $display("FIGURE eq_latency_cycles %0d", eq_latency_max);
+
+    // A run with no latency to measure could not check the bound.
+    if (eq_latency_symbols == 0) begin
+      $display("ERROR: no symbol saw dmp_ready high over its whole latency");
+      errors++;
+    end
+    if (eq_latency_over > 0) begin
+      $display("ERROR: %0d symbols took more than %0d cycles from the move of their pair, the worst %0d",
+               eq_latency_over, EQ_LATENCY_LIMIT, eq_latency_max);
+      errors++;
+    end
     if (errors > 0) begin
       $display("ERROR: %0d errors", errors);
       $display("BENCH FAIL");
@@ -1533,6 +1682,41 @@ module ceq_tb;
     run_bodies(1, 1'b0);
   endtask
 
+  // Pairs at every edge from the reset on, with the demapper refusing one edge
+  // in 40 and then 30% of edges at random. Only the equalizer works here.
+  task automatic test_demapper_stalls();
+    load_case("workload");
+    bodies_expected = 0;
+    rsp_gaps = 1'b0;
+
+    dmp_mode = READY_PERIODIC;
+    dmp_period = 40;
+    demapper_pattern(0, 1, "dmp_ready low one edge in 40", 2_000);
+
+    dmp_mode = READY_RANDOM;
+    dmp_percent = 70;
+    dmp_burst_span = 1;
+    demapper_pattern(1, 2, "dmp_ready high on 70% of edges", 20);
+  endtask
+
+  task automatic demapper_pattern(input int first_body, input int bodies, input string pattern, input int least);
+    int measured;
+    measured = eq_latency_symbols;
+    part_latency_max = 0;
+    for (int b = first_body; b < first_body + bodies; b++) begin
+      prerelease_body = b;
+      prerelease_req = prerelease_req + 1;
+      @(posedge clk);
+      @(posedge clk);
+    end
+    wait_symbols_done();
+    wait_cycles(4);
+    measured = eq_latency_symbols - measured;
+    $display("[%0d] %s: %0d of %0d symbols saw dmp_ready high throughout, the worst after %0d cycles",
+             cycle, pattern, measured, bodies * BODY_LEN, part_latency_max);
+    if (measured < least) script_error($sformatf("%s: only %0d symbols saw dmp_ready high over their whole latency", pattern, measured));
+  endtask
+
   // Waits for the restart that follows a core reset. With drops expected,
   // the engine must have offered pairs of the interrupted frame after the
   // reset, which the scoreboard expects no symbol for.
@@ -1851,6 +2035,13 @@ module ceq_tb;
       check_read(ADDR_THR_MIN, 32'h0000_0123, "THR_MIN after a read abandoned by an APB reset");
     end
     if (value < 3) script_error($sformatf("an APB reset met the core's take of a read only %0d times", value));
+
+    // one body of pairs, so that the run measures the equalizer latency too
+    prerelease_body = 0;
+    prerelease_req = prerelease_req + 1;
+    wait_cycles(2);
+    wait_symbols_done();
+    if (symbols_checked < BODY_LEN) script_error($sformatf("only %0d symbols after the register tests", symbols_checked));
   endtask
 
   task automatic pulse_apb_reset();
@@ -1961,6 +2152,8 @@ module ceq_tb;
     holdoff_cycles = 0;
     dmp_mode = READY_ALWAYS;
     dmp_percent = 100;
+    dmp_burst_span = 4;
+    dmp_count = 0;
     rsp_gaps = 1'b0;
     restart_holdoff = 0;
     offer_expected = -1;
@@ -2022,7 +2215,10 @@ module ceq_tb;
       "reset_sweep": begin
         part_cycles = 200_000;
       end
-      "rank_order": ;
+      "demapper_stalls": begin
+        part_cycles = 40_000;
+      end
+      "rank_order", "full_scale_gauss", "merge_carry": ;
       "kept_cap", "long_echo", "steady_echo", "sfi": begin
         part_cycles = 220_000;
         stream_bodies = 2;
@@ -2035,7 +2231,8 @@ module ceq_tb;
     endcase
     watchdog_cycles = cycle + part_cycles;
 
-    if (name == "reset_core") test_reset_core(stream_case);
+    if (name == "demapper_stalls") test_demapper_stalls();
+    else if (name == "reset_core") test_reset_core(stream_case);
     else if (name == "reset_apb") test_reset_apb(stream_case);
     else if (name == "collide") test_collide();
     else if (name == "reset_sweep") test_reset_sweep();
