@@ -32,6 +32,15 @@ ESTIMATOR_REVISION = ESTIMATOR_REVISED
 PEAK_SHIFT = 4
 KEEP_SHIFT = 5
 PAIR_DISTANCE = SEQ_LEN
+
+# A store entry is taken as the coupled image of its partner when the partner's stored value has
+# more than twice its magnitude. An image is 217/511 of its path, so an echo of up to about 0.1 of
+# the path on the image's tap is dropped with it, and iteration 2 then measures that echo in the
+# residual. An entry whose stored value has a rail at a limit may have been saturated, and it is
+# never taken as an image.
+IMAGE_SHIFT = 1
+STORE_LIMITS = (-2048, 2047)
+
 COEF_SHIFT = 12
 PAIR_MAIN = 4997
 PAIR_CROSS = 2122
@@ -184,6 +193,26 @@ def largest(delays, mags):
     return sorted(ranked[:K_MAX])
 
 
+def store_value(value):
+    return saturate(value[0], 12), saturate(value[1], 12)
+
+
+def without_images(delays, values):
+    """Drops each delay whose partner 511 taps away has more than twice its stored magnitude.
+
+    The extensions show a path at 0.42 of its size on the tap 511 away. That image was never
+    received as a sequence of its own, so cancel 1 must not rebuild it."""
+    stored = [store_value(value) for value in values]
+
+    def image(delay):
+        if any(rail in STORE_LIMITS for rail in stored[delay]):
+            return False
+        partners = [partner for partner in (delay - PAIR_DISTANCE, delay + PAIR_DISTANCE) if 0 <= partner < NUM_TAPS]
+        return any(magnitude(stored[partner]) > magnitude(stored[delay]) << IMAGE_SHIFT for partner in partners)
+
+    return [delay for delay in delays if not image(delay)]
+
+
 # Coupling of taps 511 apart
 
 def combine(terms):
@@ -242,8 +271,7 @@ class MergeResult:
 
     def store(self):
         """Kept-tap store of iteration 1: index and the 12-bit kept value."""
-        return [(delay, (saturate(self.averaged[delay][0], 12), saturate(self.averaged[delay][1], 12)))
-                for delay in self.stored]
+        return [(delay, store_value(self.averaged[delay])) for delay in self.stored]
 
 
 def merge(taps, history, threshold, avg_shift, kept_store=None):
@@ -300,6 +328,8 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
         elif kept_store is not None:
             result.noise_sum += mag
     result.selected = largest(result.kept, mags)
+    if kept_store is None:
+        result.selected = without_images(result.selected, result.averaged)
     assert result.noise_sum < (1 << 27)
     return result
 

@@ -147,9 +147,51 @@ def test_revised_weak_echo():
     assert peak == 998 and record.iteration1.threshold == peak >> 4 and record.iteration2.threshold == peak >> 5
 
     # the echo is under the store's 62 but over the keep threshold of 31
-    assert [delay for delay, _ in record.iteration1.store()] == [0, 511]
+    assert [delay for delay, _ in record.iteration1.store()] == [0]
     assert record.iteration2.stored == [0, 100]
     assert record.taps[100] != (0, 0) and record.taps[511] == (0, 0)
+
+
+def test_image_prune():
+    def first_record(paths):
+        model = ceq.CeqModel(thr_min=16, estimator=ceq.ESTIMATOR_REVISED)
+        feed_paths(model, paths, 1)
+        return model.frames[0]
+
+    # the image of a path at 0 on tap 511 passes T_f and leaves the store
+    record = first_record([(0, (1000, 0))])
+    assert record.iteration1.over == 2 and record.iteration1.store() == [(0, (998, 0))]
+    assert record.taps[0] == (1000, 0) and record.taps[511] == (0, 0)
+
+    # a path at 511 loses both images, at 0 and at 1022
+    record = first_record([(511, (1000, 0))])
+    assert record.iteration1.over == 3 and [delay for delay, _ in record.iteration1.store()] == [511]
+
+    # an echo of 0.3 on tap 511 stays in the store, and one of 0.05 is measured in iteration 2
+    record = first_record([(0, (1000, 0)), (511, (300, 0))])
+    assert [delay for delay, _ in record.iteration1.store()] == [0, 511] and record.taps[511] == (301, 0)
+    record = first_record([(0, (1000, 0)), (511, (50, 0))])
+    assert [delay for delay, _ in record.iteration1.store()] == [0] and record.taps[511] == (50, 0)
+
+    # more than twice the stored magnitude, not exactly twice
+    values = [(0, 0)] * ceq.NUM_TAPS
+    values[100] = (600, -400)
+    values[611] = (250, 250)
+    assert ceq.without_images([100, 611], values) == [100, 611]
+    values[611] = (250, -249)
+    assert ceq.without_images([100, 611], values) == [100]
+
+    # the stored values count, and an entry at a 12-bit limit is never an image
+    values[100] = (9000, 9000)
+    values[611] = (1100, 1000)
+    assert ceq.without_images([100, 611], values) == [100, 611]
+    values[611] = (1000, 1000)
+    assert ceq.without_images([100, 611], values) == [100]
+    values[100] = (-9000, -9000)
+    values[611] = (-2048, 0)
+    assert ceq.without_images([100, 611], values) == [100, 611]
+    values[611] = (-2047, 0)
+    assert ceq.without_images([100, 611], values) == [100]
 
 
 def test_superframe_index():
@@ -188,8 +230,8 @@ def test_committed_case():
 
 
 TESTS = [test_sequence, test_equalizer, test_single_echo_cancel, test_decouple, test_largest_kept,
-         test_revised_single_echo, test_revised_weak_echo, test_superframe_index, test_marker_error,
-         test_committed_case]
+         test_revised_single_echo, test_revised_weak_echo, test_image_prune, test_superframe_index,
+         test_marker_error, test_committed_case]
 
 
 if __name__ == "__main__":
