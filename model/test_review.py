@@ -29,9 +29,13 @@ LIMIT_MARGIN_DB = 1.0
 LISTED_MISSES = {
     (3, "body"): "32 kept taps are too few for two off-grid paths",
     (4, "body"): "body k-1 reaches body k through an echo beyond the guard",
-    (6, "body"): "an echo under 1/16 of the peak stays out of the store",
     (7, "body"): "the side taps of an off-grid echo fall under the threshold",
 }
+
+# Cases 1, 5 and 6 depend on the body's leak into the correlation, so they run
+# at their own seed and at these as well. The figure checked is the worst of
+# all seeds.
+SEEDS = (1, 2, 3, 4, 5, 6, 7, 8)
 
 ESTIMATORS = {"present": ceq.ESTIMATOR_PRESENT, "revised": ceq.ESTIMATOR_REVISED}
 estimator = ceq.ESTIMATOR_REVISED
@@ -136,6 +140,58 @@ def within(value, tolerance):
     return abs(value - 1) <= tolerance
 
 
+def seeds_from(own):
+    return (own,) + tuple(seed for seed in SEEDS if seed != own)
+
+
+def decibels(values):
+    return ", ".join(f"{value:+.1f}" for value in values)
+
+
+def single_path(seed, peak, thr_min=None):
+    """One path at delay 0: the channel, its model run, tap 0 of every body, the largest other tap
+    sent as (ratio, delay) and the interference of every body."""
+    channel = Channel([gen.Echo(0, 1.0, 0)], bodies=3, seed=seed, peak=peak)
+    true = channel.tap(1.0)
+    if thr_min is None:
+        # threshold at 10% of the path, above its partial-correlation sidelobes
+        thr_min = round(0.1 * 2 * abs(true.real))
+    model = channel.run(thr_min=thr_min)
+    main = [ratio(record.taps[0], true) for record in model.frames]
+    other = max((ratio(record.taps[delay], true), delay) for record in model.frames
+                for delay in range(1, ceq.NUM_TAPS))
+    bodies = [interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames]
+    return model, main, other, bodies
+
+
+def check_single_path(case, label, own_seed, peak, thr_min=None):
+    main = []
+    other = (0.0, 0)
+    worst_db = None
+    seeds = seeds_from(own_seed)
+    for seed in seeds:
+        model, taps, largest, bodies = single_path(seed, peak, thr_min)
+        print(f"case {case}, {label}, seed {seed}: tap 0 at {max(taps, key=lambda v: abs(v - 1)):.3f}, largest "
+              f"other tap {largest[0]:.3f} (tap {largest[1]}), bodies {decibels(bodies)} dB")
+        main.extend(taps)
+        other = max(other, largest)
+        if worst_db is None or max(bodies) > worst_db[0]:
+            worst_db = (max(bodies), seed)
+    if case == 5:
+        over = max(record.iteration1.over for record in single_path(own_seed, peak, thr_min)[0].frames)
+        report(5, "over", f"taps over the threshold in iteration 1, worst body {over}", f"at most {ceq.K_MAX}",
+               over <= ceq.K_MAX)
+
+    span = f"worst of {len(seeds)} seeds"
+    worst = max(main, key=lambda value: abs(value - 1))
+    report(case, f"tap 0 {label}", f"tap 0 sent to the engine is {worst:.3f} of the path with {label} ({span})",
+           f"1 +- {TAP_TOLERANCE}", within(worst, TAP_TOLERANCE))
+    report(case, f"other {label}", f"largest other tap sent is {other[0]:.3f} of the path (tap {other[1]}) with "
+           f"{label} ({span})", f"at most {TAP_TOLERANCE}", other[0] <= TAP_TOLERANCE)
+    report(case, f"body {label}", f"interference in the body after cancel 2 {worst_db[0]:+.1f} dB with {label} "
+           f"(seed {worst_db[1]}, {span})", f"{INTERFERENCE_DB} dB", worst_db[0] <= INTERFERENCE_DB)
+
+
 def plan_body(channel, taps, phase, next_phase):
     """Cancel 2 of body 0 by the specification's rule from raw samples, with the given taps."""
     tail_i, tail_q = ceq.rebuild(taps, phase, ceq.GUARD_LEN, ceq.BODY_LEN)
@@ -151,27 +207,12 @@ def plan_body(channel, taps, phase, next_phase):
     return out
 
 
-# Case 1: false tap 511 samples from a path
+# Case 1: false tap 511 samples from a path, at THR_MIN 10% of the path and at
+# its reset value
 
 def check_extension_tap():
-    channel = Channel([gen.Echo(0, 1.0, 0)], bodies=3, seed=21)
-    true = channel.tap(1.0)
-
-    # threshold at 10% of the path, above its partial-correlation sidelobes
-    model = channel.run(thr_min=round(0.1 * 2 * abs(true.real)))
-
-    main = [ratio(record.taps[0], true) for record in model.frames]
-    worst = max(main, key=lambda value: abs(value - 1))
-    report(1, "tap 0", f"tap 0 after iteration 2 is {worst:.3f} of the path (worst of {len(main)} bodies)",
-           f"1 +- {TAP_TOLERANCE}", within(worst, TAP_TOLERANCE))
-
-    false = max(ratio(record.taps[511], true) for record in model.frames)
-    report(1, "tap 511", f"tap 511 sent to the engine is {false:.3f} of the path", f"at most {TAP_TOLERANCE}",
-           false <= TAP_TOLERANCE)
-
-    worst_db = max(interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames)
-    report(1, "body", f"interference in the body after cancel 2 {worst_db:+.1f} dB", f"{INTERFERENCE_DB} dB",
-           worst_db <= INTERFERENCE_DB)
+    check_single_path(1, "THR_MIN at 10%", 21, 1850)
+    check_single_path(1, f"THR_MIN {ceq.THR_MIN_RESET}", 21, 1850, ceq.THR_MIN_RESET)
 
 
 # Case 2: echo whose window lies in the head of the next body
@@ -258,44 +299,28 @@ def check_long_echo():
 # Case 5: one full-scale path with THR_MIN at its reset value
 
 def check_full_scale():
-    channel = Channel([gen.Echo(0, 1.0, 0)], bodies=3, seed=25, peak=2040)
-    true = channel.tap(1.0)
-    model = channel.run()
-
-    over = max(record.iteration1.over for record in model.frames)
-    report(5, "over", f"taps over the threshold in iteration 1, worst body {over}", f"at most {ceq.K_MAX}",
-           over <= ceq.K_MAX)
-
-    main = [ratio(record.taps[0], true) for record in model.frames]
-    worst = max(main, key=lambda value: abs(value - 1))
-    report(5, "tap 0", f"tap 0 sent to the engine is {worst:.3f} of the path", f"1 +- {TAP_TOLERANCE}",
-           within(worst, TAP_TOLERANCE))
-
-    false = max(ratio(record.taps[delay], true) for record in model.frames for delay in range(1, ceq.NUM_TAPS))
-    report(5, "other", f"largest other tap sent is {false:.3f} of the path", f"at most {TAP_TOLERANCE}",
-           false <= TAP_TOLERANCE)
-
-    worst_db = max(interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames)
-    report(5, "body", f"interference in the body after cancel 2 {worst_db:+.1f} dB", f"{INTERFERENCE_DB} dB",
-           worst_db <= INTERFERENCE_DB)
+    check_single_path(5, f"THR_MIN {ceq.THR_MIN_RESET}", 25, 2040, ceq.THR_MIN_RESET)
 
 
 # Case 6: an echo just under 1/16 of the main tap
 
 def check_weak_echo():
+    # The echo stays out of the store, and iteration 2 keeps it from 1/32 of the
+    # peak tap. Its tail carries the guard's power, about 16 dB over the body's
+    # here, so an echo left in the body costs far more than its own power.
     echo = gen.Echo(800, 0.06, 60)
-    channel = Channel([gen.Echo(0, 1.0, 0), echo], bodies=2, seed=31)
-    model = channel.run()
-
-    # The echo stays out of the store, and iteration 2 reads it low until the
-    # average has settled. Its tail carries the guard's power, about 16 dB over
-    # the body's here, so the first body misses by far more than the echo's own
-    # power.
-    sent = ", ".join(f"{ratio(record.taps[800], channel.tap(echo.gain)):.3f}" for record in model.frames)
-    bodies = [interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames]
-    figures = ", ".join(f"{value:+.1f}" for value in bodies)
-    report(6, "body", f"echo of 0.06 at delay 800 sent at {sent} of the echo, interference in the bodies "
-           f"{figures} dB", f"{INTERFERENCE_DB} dB", max(bodies) <= INTERFERENCE_DB)
+    worst = None
+    seeds = seeds_from(31)
+    for seed in seeds:
+        channel = Channel([gen.Echo(0, 1.0, 0), echo], bodies=2, seed=seed)
+        model = channel.run()
+        sent = ", ".join(f"{ratio(record.taps[800], channel.tap(echo.gain)):.3f}" for record in model.frames)
+        bodies = [interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames]
+        print(f"case 6, seed {seed}: echo sent at {sent} of its size, bodies {decibels(bodies)} dB")
+        if worst is None or max(bodies) > worst[0]:
+            worst = (max(bodies), seed)
+    report(6, "body", f"echo of 0.06 at delay 800, interference in the body after cancel 2 {worst[0]:+.1f} dB "
+           f"(seed {worst[1]}, worst of {len(seeds)} seeds)", f"{INTERFERENCE_DB} dB", worst[0] <= INTERFERENCE_DB)
 
 
 # Case 7: an echo half a sample off the grid
