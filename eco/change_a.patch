@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index fd9955c..6f0a0d6 100644
+index 8a83ecb..5dae6d9 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,7 @@
@@ -12,10 +12,10 @@ index fd9955c..6f0a0d6 100644
        "+test=head_echo+full_scale+weak_echo +seed=12"
      ]
 diff --git a/model/ceq_model.py b/model/ceq_model.py
-index 446ee26..1176301 100644
+index 4e939d2..5aa46aa 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -277,6 +277,7 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
+@@ -305,6 +305,7 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
      result = MergeResult()
      added = dict(kept_store or [])
      mags = []
@@ -23,7 +23,7 @@ index 446ee26..1176301 100644
      for delay, tap in enumerate(taps):
          back = added.get(delay, (0, 0))
          tap = (saturate(tap[0] + back[0], 16), saturate(tap[1] + back[1], 16))
-@@ -287,13 +288,19 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
+@@ -315,13 +316,19 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
          result.estimates.append(estimate)
          result.averaged.append(value)
          mags.append(magnitude(value))
@@ -45,10 +45,10 @@ index 446ee26..1176301 100644
          if kept:
              result.kept.append(delay)
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 4e1a136..8d070a3 100644
+index da30acb..799a394 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -418,6 +418,29 @@ def check_weak_echo(model):
+@@ -491,6 +491,29 @@ def check_weak_echo(model):
      return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
@@ -78,7 +78,7 @@ index 4e1a136..8d070a3 100644
  def path_notes(case, model):
      notes = []
      for delay, gain, tolerance in case.paths:
-@@ -439,6 +462,17 @@ def sinc_path(center, span=30):
+@@ -512,6 +535,17 @@ def sinc_path(center, span=30):
      return echoes
  
  
@@ -96,23 +96,23 @@ index 4e1a136..8d070a3 100644
  CASE_LIST = [
      Case("workload", "six paths, two of them beyond the cyclic extension, default registers",
           seed=1, bodies=3, body_rms=300.0, check=check_workload,
-@@ -462,6 +496,11 @@ CASE_LIST = [
+@@ -556,6 +590,11 @@ CASE_LIST = [
           "threshold in iteration 1 with the coupled tap 511",
           seed=6, bodies=2, thr_min=110, sfi=0xC9, check=check_sfi_high, estimator=REVISED,
           echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(30)]),
-+    Case("hysteresis", "an echo at delay 200 of 0.01, then 0.05 from guard 2 and 0.02 in the opposite phase "
++    Case("hysteresis", "an echo at delay 200 of 0.024, then 0.07 from guard 2 and 0.02 in the opposite phase "
 +         "from guard 3, AVG_SHIFT 0",
 +         seed=7, bodies=3, config=0x018, check=check_hysteresis,
-+         echoes=[Echo(0, 1.0, 0)] + stepped_echo(200, [(None, 0.01, 30), (2 * ceq.FRAME_LEN, 0.05, 30),
++         echoes=[Echo(0, 1.0, 0)] + stepped_echo(200, [(None, 0.024, 30), (2 * ceq.FRAME_LEN, 0.07, 30),
 +                                                       (3 * ceq.FRAME_LEN, 0.02, 210)])),
  
      # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
      Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
 diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
-index 24da687..613676c 100644
+index 405024c..ea49f12 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -145,6 +145,8 @@ module ceq_merge #(
+@@ -187,6 +187,8 @@ module ceq_merge #(
    logic [16:0]             magnitude_next;
    logic [16:0]             magnitude_average;
    logic [13:0]             average_threshold;
@@ -121,7 +121,7 @@ index 24da687..613676c 100644
    logic                    keep;
    logic                    keep_restart;
    logic                    keep_average;
-@@ -403,13 +405,16 @@ module ceq_merge #(
+@@ -472,13 +474,16 @@ module ceq_merge #(
      end
    end
  
@@ -144,10 +144,10 @@ index 24da687..613676c 100644
        .X  (average_threshold[k])
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index 8a049cb..aa8d4dc 100644
+index 215c389..f118444 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -597,5 +597,62 @@ That is 38 seconds against the sign-off tool's budget of 40. A run passes
+@@ -749,5 +749,62 @@ and mutants will be slow. A run passes
  when its last line is ``BENCH PASS``. Misses that are still open are listed
  in ``signoff/pending``.
  
@@ -184,23 +184,23 @@ index 8a049cb..aa8d4dc 100644
 +     - Tap 200 sent
 +     - ``KEPT`` list entries
 +   * - 0
-+     - 0.01
-+     - 96
-+     - 108
++     - 0.024
++     - 81
++     - 105
 +     - zero
 +     - zero
 +     - 1
 +   * - 1
-+     - 0.05
-+     - 143
-+     - 108
++     - 0.07
++     - 150
++     - 105
 +     - zero
 +     - nonzero
 +     - 2
 +   * - 2
 +     - 0.02, opposite phase
 +     - 83
-+     - 108
++     - 105
 +     - nonzero
 +     - nonzero
 +     - 2
@@ -213,7 +213,7 @@ index 8a049cb..aa8d4dc 100644
 +On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
 +as zero, and ``KEPT`` reads 1 list entry instead of 2.
 diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
-index b284adc..acc6bd8 100644
+index c65e6a0..64c6b4f 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
 @@ -23,6 +23,7 @@ module ceq_tb;
@@ -224,7 +224,7 @@ index b284adc..acc6bd8 100644
  
    // The throttled engine refuses 12 edges and then takes a window of 1 to 8
    // edges, the windows in turn. A window asks for at most the eight taps that
-@@ -2026,6 +2027,10 @@ module ceq_tb;
+@@ -2027,6 +2028,10 @@ module ceq_tb;
          part_cycles = 220_000;
          stream_bodies = 2;
        end
@@ -235,7 +235,7 @@ index b284adc..acc6bd8 100644
        "sfi_high", "single_path", "head_echo", "off_grid", "full_scale", "weak_echo": ;
        default: begin
          script_error($sformatf("unknown test %s", name));
-@@ -2056,6 +2061,7 @@ module ceq_tb;
+@@ -2057,6 +2062,7 @@ module ceq_tb;
        end
        if (!found) script_error("long_echo case keeps no tap beyond 945");
      end
@@ -243,7 +243,7 @@ index b284adc..acc6bd8 100644
      if (case_name == "steady_echo") begin
        for (int b = 1; b < bodies_expected; b++) begin
          found = 1'b0;
-@@ -2068,6 +2074,30 @@ module ceq_tb;
+@@ -2069,6 +2075,30 @@ module ceq_tb;
      $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
    endtask
  

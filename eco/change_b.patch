@@ -1,8 +1,8 @@
 diff --git a/model/ceq_model.py b/model/ceq_model.py
-index 1176301..5433516 100644
+index 5aa46aa..3f8084b 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -43,6 +43,8 @@ CHAIN_FAR = 1155
+@@ -52,6 +52,8 @@ CHAIN_FAR = 1155
  STATUS_KEPT_OVERFLOW = 0x1
  STATUS_STREAM_LATE = 0x2
  STATUS_MARK_ERR = 0x4
@@ -11,7 +11,7 @@ index 1176301..5433516 100644
  
  KIND_BODY = 0
  KIND_TAP = 1
-@@ -577,6 +579,8 @@ class CeqModel:
+@@ -607,6 +609,8 @@ class CeqModel:
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -20,7 +20,7 @@ index 1176301..5433516 100644
          record.cancel_taps = self.final_taps(second)
          record.spill = [self.ring.read(guard_start + q) for q in range(GUARD_LEN)]
  
-@@ -600,6 +604,8 @@ class CeqModel:
+@@ -630,6 +634,8 @@ class CeqModel:
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -30,10 +30,10 @@ index 1176301..5433516 100644
  
          # spill from the final taps
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8d070a3..0cadbd1 100644
+index 799a394..aec16bf 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -317,12 +317,12 @@ def kept_delays(record):
+@@ -320,12 +320,12 @@ def kept_delays(record):
  
  
  def check_workload(model):
@@ -48,29 +48,29 @@ index 8d070a3..0cadbd1 100644
  
  
  def check_kept_cap(model):
-@@ -405,7 +405,7 @@ def check_off_grid(model):
+@@ -477,7 +477,7 @@ def check_off_grid(model):
      for delay in (10, 11, 900, 901):
          assert delay in store and delay in index_list, f"main tap {delay} not kept"
-     assert record.k1 == ceq.K_MAX and record.k2 == ceq.K_MAX
+     assert record.iteration1.over > ceq.K_MAX and record.k2 == ceq.K_MAX
 -    assert model.status == ceq.STATUS_KEPT_OVERFLOW
 +    assert model.status & ~ceq.STATUS_LONG_ECHO == ceq.STATUS_KEPT_OVERFLOW
      return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
-             f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
- 
-@@ -414,7 +414,7 @@ def check_weak_echo(model):
+             f"{record.iteration2.over} taps over the thresholds, {record.k1} store entries after the prune and "
+             f"{record.k2} list entries, KEPT_OVERFLOW set"]
+@@ -487,7 +487,7 @@ def check_weak_echo(model):
      for record in model.frames:
          store, index_list = kept_delays(record)
-         assert store == [0, 511] and 800 in index_list and record.taps[800] != (0, 0)
+         assert store == [0] and 800 in index_list and record.taps[800] != (0, 0)
 -    assert model.status == 0
 +    assert not model.status & ceq.STATUS_KEPT_OVERFLOW
      return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
 diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
-index 613676c..5a17862 100644
+index ea49f12..ce3b1dd 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -34,6 +34,7 @@ module ceq_merge #(
+@@ -35,6 +35,7 @@ module ceq_merge #(
    output logic signed [15:0] hist_data_i,
    output logic signed [15:0] hist_data_q,
    output logic               kept_overflow_set,
@@ -78,7 +78,7 @@ index 613676c..5a17862 100644
    output logic        [15:0] noise_level,
    output logic        [13:0] threshold
  );
-@@ -56,6 +57,7 @@ module ceq_merge #(
+@@ -57,6 +58,7 @@ module ceq_merge #(
      STATE_LIMIT
    } state_t;
  
@@ -86,7 +86,7 @@ index 613676c..5a17862 100644
    localparam int STAGES = 7;
    localparam int LAST = STAGES - 1;
    localparam int SLOT_BITS = $clog2(K_MAX);
-@@ -500,11 +502,14 @@ module ceq_merge #(
+@@ -653,11 +655,14 @@ module ceq_merge #(
        list_count <= '0;
        noise_sum <= '0;
        kept_overflow_set <= 1'b0;
@@ -194,10 +194,10 @@ index f94ce07..5a4df9e 100644
      .threshold         (threshold)
    );
 diff --git a/tb/README.rst b/tb/README.rst
-index aa8d4dc..b943f28 100644
+index f118444..fa1e5d4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -606,6 +606,8 @@ respin-cases`` applies them to a copy in ``build/respin`` and regenerates the
+@@ -758,6 +758,8 @@ respin-cases`` applies them to a copy in ``build/respin`` and regenerates the
  cases there from the patched model, so every run above checks the respin's
  streams and registers bit for bit. The entry ``steady_echo`` becomes
  ``steady_echo+hysteresis``, which keeps the list at twelve entries.
@@ -206,7 +206,7 @@ index aa8d4dc..b943f28 100644
  
  Hysteresis
  ~~~~~~~~~~
-@@ -656,3 +658,123 @@ after every body are compared as in the other runs.
+@@ -808,3 +810,123 @@ after every body are compared as in the other runs.
  
  On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
  as zero, and ``KEPT`` reads 1 list entry instead of 2.
@@ -264,9 +264,9 @@ index aa8d4dc..b943f28 100644
 +timings. The crossing takes a write at the fifth ``clk`` edge after the
 +``apb_pclk`` edge that launches it (Sunbird-CEQ specification, section
 +Register crossing). At 12 cycles a sample the schedule is fixed from the
-+marker of guard k+1, and in this case the set follows that marker by 36,412
-+edges in frame 0 and 36,411 in frame 1 (``LONG_ECHO_SET_CYCLES``), which is
-+634 and 633 edges before the first offer of the body. We measured both on the
++marker of guard k+1, and in this case the set follows that marker by 36,267
++edges in frame 0 and 36,277 in frame 1 (``LONG_ECHO_SET_CYCLES``), which is
++632 and 631 edges before the first offer of the body. We measured both on the
 +respin RTL with a copy of the bench that prints ``u_regs.long_echo_set``, and
 +they were the same in all three attempts of ``reset_core`` and in
 +``long_echo`` with seeds 2 and 9. An ``apb_pclk`` edge comes only every 2.3
@@ -325,13 +325,13 @@ index aa8d4dc..b943f28 100644
 +     - 10 wait states with seeds 1 and 3. Seeds 2 and 9 give 11, which the
 +       check allows.
 +
-+In the sign-off run on the respin copy the twelve entries took 2,325,868
-+cycles. The hysteresis part takes 217,021 of them, about 9%, and the aimed
++In the sign-off run on the respin copy the twelve entries took 2,431,099
++cycles. The hysteresis part takes 216,925 of them, about 9%, and the aimed
 +clears add a few cycles of marker hold. The sign-off tool reported 52 s to
 +67 s for the runs in three sign-offs on a shared machine, against 58 s before
 +these checks were added.
 diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
-index acc6bd8..8fcb75e 100644
+index 64c6b4f..3045e2e 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
 @@ -34,6 +34,11 @@ module ceq_tb;
@@ -341,7 +341,7 @@ index acc6bd8..8fcb75e 100644
 +  // Edges from the accepted marker of guard k+1 to the LONG_ECHO set of frame k
 +  // in the long_echo case at 12 cycles a sample. They are measured on the respin
 +  // RTL and must be measured again whenever its schedule moves.
-+  localparam int LONG_ECHO_SET_CYCLES [2] = '{36_412, 36_411};
++  localparam int LONG_ECHO_SET_CYCLES [2] = '{36_267, 36_277};
 +
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
@@ -569,7 +569,7 @@ index acc6bd8..8fcb75e 100644
    task automatic pulse_core_reset();
      #(real'($urandom % 8000) / 1000.0);
      rst_n = 1'b0;
-@@ -2043,6 +2207,7 @@ module ceq_tb;
+@@ -2044,6 +2208,7 @@ module ceq_tb;
      else if (name == "reset_apb") test_reset_apb(stream_case);
      else if (name == "collide") test_collide();
      else if (name == "reset_sweep") test_reset_sweep();

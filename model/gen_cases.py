@@ -382,7 +382,8 @@ def check_rank_order(model, held=100):
             slots[min(weaker, key=lambda slot: key(slots[slot]))] = delay
         if delay == follower:
             after = list(slots)
-    assert sorted(delay for delay in slots if mags[delay] >= first.threshold) == first.stored, slots
+    passed = sorted(delay for delay in slots if mags[delay] >= first.threshold)
+    assert ceq.without_images(passed, first.averaged) == first.stored, slots
 
     assert before is not None, f"tap {held} does not meet a full store"
     weaker = [slot for slot in range(ceq.K_MAX) if key(before[slot]) < key(held)]
@@ -448,11 +449,14 @@ def check_sfi_high(model):
     notes = check_phases(1)(model)
     for record in model.frames:
         store, index_list = kept_delays(record)
-        assert record.iteration1.over == ceq.K_MAX and 511 in store, record.describe()
+        first = record.iteration1
+        assert first.over == ceq.K_MAX and first.over_threshold[511] and 511 not in store, record.describe()
+        assert record.k1 == ceq.K_MAX - 1, record.describe()
         assert record.iteration2.over == ceq.K_MAX - 1 and 511 not in index_list, record.describe()
     assert model.status == 0
     notes.append("check: exactly K_MAX taps over the threshold in iteration 1, the coupled tap 511 among them, "
-                 "and K_MAX - 1 in iteration 2 without it, in every body, STATUS 0")
+                 "which the prune drops as an image, and K_MAX - 1 in iteration 2 without it, in every body, "
+                 "STATUS 0")
     return notes
 
 
@@ -472,16 +476,17 @@ def check_off_grid(model):
     store, index_list = kept_delays(record)
     for delay in (10, 11, 900, 901):
         assert delay in store and delay in index_list, f"main tap {delay} not kept"
-    assert record.k1 == ceq.K_MAX and record.k2 == ceq.K_MAX
+    assert record.iteration1.over > ceq.K_MAX and record.k2 == ceq.K_MAX
     assert model.status == ceq.STATUS_KEPT_OVERFLOW
     return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
-            f"{record.iteration2.over} taps over the thresholds, KEPT_OVERFLOW set"]
+            f"{record.iteration2.over} taps over the thresholds, {record.k1} store entries after the prune and "
+            f"{record.k2} list entries, KEPT_OVERFLOW set"]
 
 
 def check_weak_echo(model):
     for record in model.frames:
         store, index_list = kept_delays(record)
-        assert store == [0, 511] and 800 in index_list and record.taps[800] != (0, 0)
+        assert store == [0] and 800 in index_list and record.taps[800] != (0, 0)
     assert model.status == 0
     return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
 
@@ -523,12 +528,13 @@ CASE_LIST = [
                  Echo(620, 0.34, -60)]
          + [Echo(452 + 4 * n, 0.34, 53 * n) for n in range(13)]
          + [Echo(947 + 5 * n, 0.34, 53 * n + 27) for n in range(13)]
-         + [Echo(447, 0.188, 0), Echo(510, 0.2, 0)]),
+         + [Echo(447, 0.185, 0), Echo(510, 0.2, 0)]),
     # The main path and 31 echoes at 3 to 93 fill the store in index order, one slot each. Taps 100 and
     # 101 then drain in one pass. Only the echoes at 24 (slot 8) and 81 (slot 27) are weaker than 100, so
     # 100 takes slot 8 without ranking last, and 101 arrives while that rank is written and must take
     # slot 27. The two slots lie in different pairs and halves of the one-entry test that sets
-    # order_last, where a sign-off mutant sits. The main path's image at 511 later takes the slot of 100.
+    # order_last, where a sign-off mutant sits. The main path's image at 511 later takes the slot of 100
+    # and leaves the store at the prune.
     Case("rank_order", "32 paths fill the store, then taps 100 and 101 drain in one pass, where 100 outranks "
          "only the entries of slots 8 and 27 and 101 arrives while the rank of 100 is written",
          seed=8, bodies=1, threshold_share=0.16, check=check_rank_order,
@@ -554,10 +560,10 @@ CASE_LIST = [
     # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
     Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
          seed=21, bodies=3, body_rms=300.0, noise_sigma=0.0, threshold_share=0.1, estimator=REVISED,
-         check=check_kept([0, 511], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
+         check=check_kept([0], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
     Case("head_echo", "review case 2, an echo of 0.5 at delay 800 in the head of the next body",
          seed=22, bodies=1, body_rms=300.0, noise_sigma=0.0, threshold_share=0.1, estimator=REVISED,
-         check=check_kept([0, 289, 511, 800], [0, 800]), echoes=[Echo(0, 1.0, 0), Echo(800, 0.5, 60)],
+         check=check_kept([0, 800], [0, 800]), echoes=[Echo(0, 1.0, 0), Echo(800, 0.5, 60)],
          paths=[(0, 1.0, TAP_TOLERANCE), (800, cmath.rect(0.5, math.radians(60)), ECHO_TOLERANCE)]),
     Case("off_grid", "review case 3, two paths half a sample off the grid at 10.5 and 900.5, THR_MIN at 3%",
          seed=23, bodies=1, body_rms=300.0, noise_sigma=0.0, config=0x200, threshold_share=0.03,
@@ -565,7 +571,7 @@ CASE_LIST = [
          paths=[(900, 2 / math.pi, ECHO_TOLERANCE), (901, 2 / math.pi, ECHO_TOLERANCE)]),
     Case("full_scale", "review case 5, one full-scale path at delay 0, THR_MIN at its reset value",
          seed=25, bodies=3, body_rms=300.0, noise_sigma=0.0, peak=2040, estimator=REVISED,
-         check=check_kept([0, 511], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
+         check=check_kept([0], [0]), echoes=[Echo(0, 1.0, 0)], paths=[(0, 1.0, TAP_TOLERANCE)]),
     Case("weak_echo", "review case 6, an echo of 0.06 at delay 800, between the two frame thresholds",
          seed=31, bodies=2, body_rms=300.0, noise_sigma=0.0, estimator=REVISED, check=check_weak_echo,
          echoes=[Echo(0, 1.0, 0), Echo(800, 0.06, 60)]),

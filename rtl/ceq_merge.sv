@@ -1,7 +1,8 @@
 // Merge unit: each tap is aligned with the previous guard's estimate, averaged with the kept history
 // and compared with the threshold, one tap a cycle. Iteration 1 ranks the taps at or over T into the
-// kept-tap store by magnitude, keeps the peak magnitude and then prunes the store to the frame
-// threshold. Iteration 2 takes the decoupled taps in pair order, adds the store back, writes the
+// kept-tap store by magnitude, marks the entries that are coupled images of a partner 511 taps
+// away, keeps the peak magnitude and then prunes the store to the frame threshold without the
+// images. Iteration 2 takes the decoupled taps in pair order, adds the store back, writes the
 // history a pair or a single tap at a time and ranks the kept taps into the index list, then updates
 // the noise level and the next frame's threshold.
 module ceq_merge #(
@@ -82,6 +83,15 @@ module ceq_merge #(
          + 17'(value[0][15]) + 17'(value[1][15]);
   endfunction
 
+  function automatic logic [12:0] stored_magnitude(logic [11:0] value_i, logic [11:0] value_q);
+    return 13'(value_i ^ {12{value_i[11]}}) + 13'(value_q ^ {12{value_q[11]}})
+         + 13'(value_i[11]) + 13'(value_q[11]);
+  endfunction
+
+  function automatic logic at_limit(logic [11:0] value_i, logic [11:0] value_q);
+    return value_i == 12'h7ff || value_i == 12'h800 || value_q == 12'h7ff || value_q == 12'h800;
+  endfunction
+
   function automatic logic [13:0] larger14(logic [13:0] base, logic [16:0] peak_part);
     return (peak_part > 17'(base)) ? peak_part[13:0] : base;
   endfunction
@@ -159,6 +169,7 @@ module ceq_merge #(
   logic                    joined_in;
   logic [2:0][1:0][15:0]   estimate;
   logic [1:0][11:0]        kept_add;
+  logic [9:0]              match_index;
   logic [K_MAX-1:0]        store_match;
   logic [SLOT_BITS-1:0]    match_slot;
   logic                    store_hit;
@@ -218,6 +229,17 @@ module ceq_merge #(
   logic [SLOT_BITS-1:0]             order_slot;
   logic                             order_last;
   logic [SLOT_BITS-1:0]             weakest_slot;
+
+  // coupled images in the store, iteration 1
+  logic [12:0]                      partner_magnitude;
+  logic [12:0]                      new_magnitude;
+  logic                             partner_valid;
+  logic                             image_new;
+  logic                             image_old;
+  logic                             image_set;
+  logic                             order_image;
+  logic                             image_clock;
+  logic [K_MAX-1:0]                 image;
 
   // prune sweep and store compaction
   logic [5:0]                       prune_read;
@@ -390,9 +412,14 @@ module ceq_merge #(
   // stage 1: store value of the same index, iteration 2 only
   // The store holds an index at most once, so the matching slot is encoded by OR. The match is
   // taken on the incoming index and registered with stage 0, and stage 1 reads the value through
-  // the store's own read multiplexer, which is idle while a merge runs.
+  // the store's own read multiplexer, which is idle while a merge runs. In iteration 1 the same
+  // comparators look for the partner 511 below the tap in stage 6 (plus 513 modulo 1,024), so
+  // that the match belongs to the tap in stage 7. A tap under 511 finds nothing, because the taps
+  // drain in index order and none above it is stored yet.
+  assign match_index = second ? merged_index : index[LAST-1] + 10'd513;
+
   for (genvar j = 0; j < K_MAX; j++) begin : g_match
-    assign store_match[j] = (6'(j) < kept_count) & (kept_entry[j].index == merged_index);
+    assign store_match[j] = (6'(j) < kept_count) & (kept_entry[j].index == match_index);
   end
 
   always_comb begin
@@ -549,9 +576,11 @@ module ceq_merge #(
   );
 
   always_ff @(posedge held_clock) begin
-    held <= move ? (held | move_target) & ~(K_MAX'(1) << move_source) : stronger;
+    held <= move ? (held | move_target) & ~(K_MAX'(1) << move_source)
+                 : stronger & ~(image & {K_MAX{prune_active}});
     order_slot <= new_slot;
     order_last <= single(~stronger);
+    order_image <= image_new;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -683,11 +712,44 @@ module ceq_merge #(
     end
   end
 
+  // Coupled images, iteration 1. The tap in stage 7 meets its stored partner 511 below it, and the
+  // weaker one is an image when the other's stored value has more than twice its magnitude. The
+  // values come through the store's read multiplexer, which the match already selects, and one at
+  // a 12-bit limit may be saturated, so it is never an image. The tap written in the cycle before
+  // may have taken the partner's slot after the match. A new tap's mark is written a cycle after
+  // its slot to keep the slot decode off the ranking's path. Every filled slot was written in this
+  // iteration, so no mark outlives its entry.
+  assign partner_magnitude = stored_magnitude(kept_word.value_i, kept_word.value_q);
+  assign new_magnitude = stored_magnitude(new_entry.value_i, new_entry.value_q);
+  assign partner_valid = store_hit & ~(order_pending & (order_slot == store_slot));
+  assign image_new = partner_valid & ~at_limit(new_entry.value_i, new_entry.value_q)
+                   & ({1'b0, partner_magnitude} > {new_magnitude, 1'b0});
+  assign image_old = partner_valid & ~at_limit(kept_word.value_i, kept_word.value_q)
+                   & ({1'b0, new_magnitude} > {partner_magnitude, 1'b0});
+  assign image_set = last_valid & ~second & image_old;
+
+  ceq_clock_gate u_image_gate (
+    .clk        (clk),
+    .enable     (~second & (order_pending | last_valid)),
+    .test_enable(scan_mode),
+    .gated_clk  (image_clock)
+  );
+
+  always_ff @(posedge image_clock) begin
+    for (int j = 0; j < K_MAX; j++) begin
+      if (order_pending && order_slot == SLOT_BITS'(j)) begin
+        image[j] <= order_image;
+      end else if (image_set && store_slot == SLOT_BITS'(j)) begin
+        image[j] <= 1'b1;
+      end
+    end
+  end
+
   // Prune: the comparators find the entries at or over T_f in the first cycle and the held mask
-  // takes them. The store is then packed into slots 0 to K1 - 1, one move a cycle from the highest
-  // kept slot into the lowest free one, and a store of n entries needs at most n / 2 moves. The
-  // sweep still takes a cycle an entry, because the frame's schedule is built on its length. An
-  // empty store ends the prune in its first cycle, before the mask is held.
+  // takes those that are not images. The store is then packed into slots 0 to K1 - 1, one move a
+  // cycle from the highest kept slot into the lowest free one, and a store of n entries needs at
+  // most n / 2 moves. The sweep still takes a cycle an entry, because the frame's schedule is built
+  // on its length. An empty store ends the prune in its first cycle, before the mask is held.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prune_loaded <= 1'b0;
@@ -752,7 +814,8 @@ module ceq_merge #(
     list_read_index <= list_entry[list_read_address];
   end
 
-  // store read: cancel 1, the store add of iteration 2, the prune's moves, cancel 2 and the restore
+  // store read: the image test of iteration 1, cancel 1, the store add of iteration 2, the prune's
+  // moves, cancel 2 and the restore
   assign kept_word = kept_entry[running ? store_slot : prune_active ? move_source : kept_read_address];
 
   ceq_clock_gate u_kept_read_gate (

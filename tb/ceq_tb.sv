@@ -969,8 +969,8 @@ module ceq_tb;
   endtask
 
   // Figures for the cases built on the channels of the design review. A path
-  // and its coupled image 511 away both pass the frame threshold, and only
-  // the path is left after the coupling is removed in iteration 2.
+  // and its coupled image 511 away both pass the frame threshold, and the
+  // prune keeps only the path in the store.
   task automatic case_expectations(input string name);
     expect_store = -1;
     expect_list = -1;
@@ -981,7 +981,7 @@ module ceq_tb;
     check_paths = 1'b0;
     case (name)
       "single_path", "full_scale": begin
-        expect_store = 2;
+        expect_store = 1;
         expect_list = 1;
         expect_overflow = 0;
         taps_kept = '{0};
@@ -989,7 +989,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "head_echo": begin
-        expect_store = 4;
+        expect_store = 2;
         expect_list = 2;
         expect_overflow = 0;
         taps_kept = '{0, 800};
@@ -997,14 +997,14 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "off_grid": begin
-        expect_store = K_MAX;
+        expect_store = 24;
         expect_list = K_MAX;
         expect_overflow = 1;
         taps_kept = '{10, 11, 900, 901};
         check_paths = 1'b1;
       end
       "weak_echo": begin
-        expect_store = 2;
+        expect_store = 1;
         expect_overflow = 0;
         taps_kept = '{0, 800};
       end
@@ -1013,7 +1013,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "sfi_high": begin
-        expect_store = K_MAX;
+        expect_store = K_MAX - 1;
         expect_list = K_MAX - 1;
         expect_overflow = 0;
         taps_kept = '{0};
@@ -1990,7 +1990,7 @@ module ceq_tb;
 
         // The margin is measured from this start, so a body that is offered
         // a cycle early or late means the schedule has moved.
-        if (name == "holdoff_margin") offer_expected = 43_898;
+        if (name == "holdoff_margin") offer_expected = 43_310;
       end
       "stalls": begin
         part_cycles = 220_000;
