@@ -266,8 +266,11 @@ plan.
        case stays a listed miss. Echoes near the body's leak into the
        correlation (about 3% of a full-scale tap) stay out of reach, for
        example 0.03 at delay 400 read -17.7 dB. The plan states the weakest
-       echo that is cancelled and the guard-to-body ratio it assumes.
-     - ``make review-cases``, case 6 (listed miss).
+       echo that is cancelled and the guard-to-body ratio it assumes. Once
+       the prune drops coupled images (specification, Merge), the case
+       reads -27.7 dB in the first body at the worst of nine seeds and is no
+       longer a miss.
+     - ``make review-cases``, case 6 at its own seed and seeds 1 to 8.
    * - R19
      - The engine serves three clients, so a body can wait behind two other
        3,780-sample transforms, 7,560 cycles at one sample a cycle. The
@@ -287,7 +290,7 @@ plan.
        leaves 7,820 cycles of hold-off. The plan, the interface and the
        integration notes state 7,800 cycles, which covers two transforms.
      - Bench runs ``holdoff_margin`` (7,800 cycles, no stale sample) and
-       ``holdoff_past`` (8,400 cycles, 56 stale samples).
+       ``holdoff_past`` (8,400 cycles, 48 stale samples).
    * - R20
      - One path at delay 0 and an echo of 0.5 half a sample off the grid at
        300.5. The revision cancelled 7 taps, because the echo's side taps

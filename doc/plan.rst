@@ -35,7 +35,10 @@ pairs, which a SAT proof shows equal to the old forms (runs record
 no longer store bit 11, which is 1 in every table entry, because synthesis
 removed that constant bit and the sign-off command's ``rtl`` check could not
 pair it with the RTL (runs record ``logic_2``). A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Since that freeze the
+merge unit's prune also drops coupled images (see Merge), which review cases
+1, 5 and 6 need at seeds other than their own (see Estimator limits). Its
+layout has not been built.
 
 Rates and frame
 ---------------
@@ -155,7 +158,7 @@ from the body head and adds the residual of the final taps over guard k+1,
 group by group while the body streams, after which the 1,024 taps are sent.
 Last, the head of body k+1 gets its raw samples back.
 
-.. list-table:: Schedule at 24 lanes and K = 32 (cycles after ``G(k+1)``, bench run ``holdoff_margin`` without hold-off)
+.. list-table:: Schedule at 24 lanes with 32 store and list entries (cycles after ``G(k+1)``, without hold-off)
    :header-rows: 1
 
    * - Step
@@ -182,7 +185,7 @@ Last, the head of body k+1 gets its raw samples back.
 against the planned 31,000, so the lane count was set to the low end of its
 range (runs record "Trial synthesis"). ``frame_cycles`` counts from the first
 pass of a frame to the last tap that the engine accepts, and must stay within
-71,875 in every run. The worst bench figure is 61,677 cycles in
+71,875 in every run. The worst bench figure is 61,546 cycles in
 ``holdoff_past``, within 71,875. The restore starts once the last tap has
 left the emitter, because it shares the emitter and the sum queue with the
 stream, which keeps the canceller to one of each. The restore is not part of
@@ -252,7 +255,12 @@ ahead of capture, so the schedule tolerates a hold-off of ``tfm_req_ready``
 of 7,820 cycles before a body (found with ``+holdoff_cycles``, 7,821 fails).
 The interface states 7,800. That covers the two other clients' transforms
 of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
-case (design review R19), with 260 cycles to spare.
+case (design review R19), with 260 cycles to spare. Fewer entries start the
+stream earlier. The bench's ``holdoff_margin`` keeps 24 store and 32 list
+entries, so its body is first offered at 43,310 and 8,408 cycles of hold-off
+pass (8,409 fail). The figures for 32 entries come from the same run on a
+channel of 40 echoes of 0.3, in which no coupled image ranks among the 32
+largest taps.
 
 The canceller's emitter takes one position a cycle from the sum queue and
 the drained lane values, and a result stage (``result_*`` in
@@ -306,8 +314,9 @@ shows a tap of exactly 217/511 of its size (``a = 0.4247``) at ``d + 511``
 and ``d - 511``. For example a path at delay 0 shows 0.42 of itself at 511,
 and a path at 511 shows at 0 and at 1,022. Over delays 218 to 510 from a path
 its partial correlation reaches 4.9% of its size (worst of the 200 phases).
-Iteration 1 keeps such taps like any other. Iteration 2 removes the coupling
-before the merge.
+Iteration 1 measures such an image like any other tap, and its prune drops
+it from the store (see Merge). Iteration 2 removes the coupling before the
+merge.
 
 Decoupling in iteration 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +484,8 @@ of the store and is cancelled in the body through the index list.
 The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
 ``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
 ``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, the prune drops the
-entries under it and packs the others into slots 0 to ``K1 - 1``, which
+entries under it and the coupled images (see below), and packs the others
+into slots 0 to ``K1 - 1``, which
 cancel 1, cancel 2 and the restore read in order. The slot order is not the
 rank order, and no result depends on it. Iteration 2
 writes ``h0[d] = c[d]`` (the value of step 1) and ``h1[d] = a`` if kept, else
@@ -511,11 +521,35 @@ The index list needs no packing, because a list entry leaves only when a
 stronger tap takes its slot. The index list and the store are read through
 32-way multiplexers.
 
+The store must not keep the coupled image of another entry, because cancel 1
+would rebuild the image as a sequence of its own, which was never received.
+With ``m = |v1_i| + |v1_q|`` of the stored 12-bit value, an entry is an image,
+and the prune drops it, when the tap 511 away (either side) has more than
+twice its ``m``, unless a rail of its own stored value is at a limit (2,047
+or -2,048). For example a path at delay 0 stored as (998, 0) and its image at
+511 stored as (424, 0) leave only tap 0, while an echo of 0.3 of the path on
+tap 511 raises that entry to (723, 0), and it stays. An echo of up to about
+0.1 of the path on an image's tap leaves with the image, and iteration 2
+measures it in the residual. Away from the limits ``m`` equals ``mag``, so a
+partner with more than twice the entry's ``m`` ranks above it and is in the
+store whenever the entry is. A value at a limit may have been saturated, and
+such an entry is never taken as an image.
+
+The test costs no cycle, because it is made as the taps drain. In iteration
+1 the taps arrive in index order, so when tap ``d`` reaches the last stage
+its partner ``d - 511`` has already been ranked. The store's index
+comparators, which iteration 1 does not otherwise use, look for the partner
+as the tap enters the last stage, and the partner's value comes through the
+store's read multiplexer. Whichever of the two is the image gets a mark in
+its slot, the arriving tap's in the cycle after its slot is written. A
+partner whose slot the previous tap has just taken is not used. The prune's
+mask leaves out every marked entry.
+
 In either iteration more than 32 taps at or over the iteration's threshold
-(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``. A kept tap
-outside the 32 is otherwise treated as kept: its history entry is still
-written and it is left out of the noise sum, but it is not cancelled and
-adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
+(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``, coupled
+images included. A kept tap outside the 32 is otherwise treated as kept: its
+history entry is still written and it is left out of the noise sum, but it
+is not cancelled and adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
 iteration 2 (0 to 32).
 
 The respin's half threshold for a tap with nonzero history acts on the
@@ -560,11 +594,12 @@ sequence at window position ``q`` is, on each rail,
 with ``s_f(q) = +1, -1`` or 0 from ``g_f(q)`` of frame k+1. The residual
 ``x[q] = sat14(r[G(k+1) + q] - y[q])`` is written back into the ring for the
 whole window, ``q = 0 .. 1750``, using the bit mask to write one slot of a
-word at the two ends. Positions 945 to 1,750 are the head of body k+1, and
-they get their raw samples back after cancel 2 (see Restore). The lanes run
-in convolve mode: each kept tap is broadcast and each lane takes a window of
-consecutive chips. A group of ``NUM_LANES`` positions takes
-``K1 + NUM_LANES`` cycles.
+word at the two ends. The store holds no coupled image (see Merge), so each
+rebuilt sequence is one that the guard carries. Positions 945 to 1,750 are
+the head of body k+1, and they get their raw samples back after cancel 2
+(see Restore). The lanes run in convolve mode: each kept tap is broadcast and
+each lane takes a window of consecutive chips. A group of ``NUM_LANES``
+positions takes ``K1 + NUM_LANES`` cycles.
 
 Cancel 2 and the body stream
 ----------------------------
@@ -618,10 +653,12 @@ The estimator is measured in the reference model against the true channel
 (``model/test_review.py``, run by ``make review-cases``) for the cases of the
 design review. The first estimator failed four of them (R11 to R13 and R17),
 which the decoupling, the whole-window cancel with its restore, the ranking
-by magnitude and the frame thresholds above fix. On a noise-free signal the
-check reads as below. A listed miss is a bound that this estimator cannot
-meet. It is still checked, and the target fails if it starts to pass, so
-that the list stays true.
+by magnitude, the frame thresholds and the prune of coupled images above
+fix. On a noise-free signal the check reads as below. Cases 1, 5 and 6
+depend on how the body leaks into the correlation, so they run at their own
+seed and at seeds 1 to 8, and the table gives the worst of the nine. A listed
+miss is a bound that this estimator cannot meet. It is still checked, and the
+target fails if it starts to pass, so that the list stays true.
 
 .. list-table::
    :header-rows: 1
@@ -629,28 +666,30 @@ that the list stays true.
    * - Case
      - Figure
      - Bound
-   * - 1, one path at delay 0
-     - tap 0 at 1.004 of the path, tap 511 sent at 0.000, body -34.4 dB
+   * - 1, one path at delay 0, ``THR_MIN`` at 10% of the path and at 64
+     - tap 0 at 1.006, no other tap sent, body -35.1 dB, with either
+       ``THR_MIN``
      - 1 +- 0.03, at most 0.03, -25 dB
    * - 2, an echo at delay 800
-     - tap 800 sent at 0.960 of the echo, spill error -28.7 dB, body -25.9 dB
+     - tap 800 sent at 0.971 of the echo, spill error -33.6 dB, body -28.9 dB
      - 1 +- 0.05, -25 dB, -25 dB
    * - 3, paths at 10.5 and 900.5
-     - all 4 main taps kept, taps 900 and 901 sent at 1.042 at worst, body
-       -11.5 dB (listed miss)
+     - all 4 main taps kept, taps 900 and 901 sent at 0.991 at worst, body
+       -13.4 dB (listed miss)
      - all 4, 1 +- 0.05, -25 dB
    * - 4, paths at 0 and 1,000
-     - body -17.4 dB, -18.3 dB with exact taps, -17.4 dB against -25 dB
+     - body -18.1 dB, -18.3 dB with exact taps, -18.1 dB against -25 dB
        (listed miss)
      - -18.3 dB +- 1 dB (limit), -25 dB
    * - 5, one full-scale path at delay 0, ``THR_MIN`` 64
-     - 2 taps over ``T_f``, tap 0 at 1.004, body -41.5 dB
-     - at most 32, 1 +- 0.03, -25 dB
+     - 2 taps over ``T_f`` and 1 store entry, tap 0 at 1.006, no other tap
+       sent, body -36.9 dB (seed 2, -41.5 dB at the case's own seed)
+     - at most 32, 1 +- 0.03, at most 0.03, -25 dB
    * - 6, a path at 0 and an echo of 0.06 at delay 800
-     - body -19.8 dB, then -26.1 dB (listed miss)
+     - body -27.7 dB
      - -25 dB in every body
    * - 7, a path at 0 and an echo of 0.5 off the grid at 300.5
-     - body -12.5 dB, then -14.8 dB, -25.3 dB with the 32 largest true taps
+     - body -16.1 dB, then -17.5 dB, -25.3 dB with the 32 largest true taps
        (listed miss)
      - -25 dB in every body
 
@@ -665,7 +704,7 @@ samples, because the engine returns subcarriers, so removing it would need
 decision feedback through the shared engine.
 
 Kept taps (case 3). A path half a sample off the grid spreads over about 60
-taps, so two such paths leave -11.5 dB in the body, and even the 32 largest
+taps, so two such paths leave -13.4 dB in the body, and even the 32 largest
 true taps leave -16.5 dB. Reaching -25 dB would take about 76 kept taps,
 which the die limit of 5.6 mm2 does not allow.
 
@@ -678,14 +717,14 @@ power ratio ``R``. We assume ``R`` = 15.8 dB, as in the model cases (guard
 peak 1,850 against a body rms of 300). An echo just under 1/32 at delay 800
 thus costs about -21 dB, and a dropped echo stays under -25 dB only below
 about 0.02 of the path. An echo between 1/32 and 1/16 of the peak stays out of
-the store and is read low until its average settles, so the first body misses
-the bound (case 6 reads the echo at 0.70 of its size).
+the store and is cancelled through the index list from the first body on
+(case 6 sends the echo at 0.79 to 1.10 of its size over its nine seeds).
 
 Off-grid echoes (R20, case 7). The side taps of a path half a sample off the
 grid fall under the thresholds, and the peak term cannot go under the body's
 leak into the correlation, so no threshold alone fixes this. A single
 half-sample path at 300.5 reads -14.0 dB, and -20.3 dB even with its 32
-largest true taps (48 are needed). Case 7 reads -12.5 dB in the first body,
+largest true taps (48 are needed). Case 7 reads -16.1 dB in the first body,
 although its 32 largest true taps would give -25.3 dB.
 
 The RTL implements this estimator, and it is the reference model's default

@@ -75,6 +75,11 @@ Metal1 on 9 layers. Its sign-off run reads setup +0.273 ns and hold
 - The ECO's own post-route timing of the rebuilt write trees reads those
   nets without their wires, for the same `set_load` cause; sign-off reads its
   own extraction and is not affected (`doc/plan.rst`, "Clock tree").
+- The merge unit's prune also drops coupled images since release 1.0
+  (Sunbird-CEQ specification, section Merge), which review cases 1, 5 and 6
+  need at seeds other than their own. That RTL passes `make bench` and
+  `make review-cases`, but it has not been through the flow, so every figure
+  below is that of `9e1c65c`.
 
 Every open item is in `signoff/pending` with its figures. The figures below
 name the run that made them; `runs/` has the records.
@@ -138,7 +143,7 @@ which is the project's sign-off and which the project needs installed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage in `build/flow` |
 | `make xcheck` | four-state reset check in Icarus: no control output unknown after reset |
 | `make scan-check` | shift through all eight scan chains of the placed netlist |
-| `make review-cases` | the estimator (the model's second revision) against the true channel for the design-review cases; passes with four listed misses, each a stated limit of the plan, and fails if a listed miss starts to pass |
+| `make review-cases` | the estimator (the model's second revision) against the true channel for the design-review cases; passes with three listed misses, each a stated limit of the plan, and fails if a listed miss starts to pass |
 | `make spare-map`, `clock-report`, `port-flops` | spare-cell map, clock skew and insertion at each corner, port-register distances, on the base's final database (or the results in `CHECK_RESULTS`) |
 | `make wells` | the kit's NWell and nBuLay rules on the flow's own GDS, in place of the sign-off run's well deck (see below) |
 | `make wells-test` | the well check on two small generated layouts: one that breaks NW.b1 must fail, one that keeps it must pass |
