@@ -1017,8 +1017,8 @@ module ceq_tb;
   endtask
 
   // Figures for the cases built on the channels of the design review. A path
-  // and its coupled image 511 away both pass the frame threshold, and only
-  // the path is left after the coupling is removed in iteration 2.
+  // and its coupled image 511 away both pass the frame threshold, and the
+  // prune keeps only the path in the store.
   task automatic case_expectations(input string name);
     expect_store = -1;
     expect_list = -1;
@@ -1035,7 +1035,7 @@ module ceq_tb;
     end
     case (name)
       "single_path", "full_scale": begin
-        expect_store = 2;
+        expect_store = 1;
         expect_list = 1;
         expect_overflow = 0;
         taps_kept = '{0};
@@ -1043,7 +1043,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "head_echo": begin
-        expect_store = 4;
+        expect_store = 2;
         expect_list = 2;
         expect_overflow = 0;
         taps_kept = '{0, 800};
@@ -1051,7 +1051,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "off_grid": begin
-        expect_store = K_MAX;
+        expect_store = 24;
         expect_list = K_MAX;
         expect_overflow = 1;
         taps_kept = '{10, 11, 900, 901};
@@ -1064,7 +1064,7 @@ module ceq_tb;
         body_error_bound_db = -25.0;
       end
       "weak_echo": begin
-        expect_store = 2;
+        expect_store = 1;
         expect_overflow = 0;
         taps_kept = '{0, 800};
       end
@@ -1073,7 +1073,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "sfi_high": begin
-        expect_store = K_MAX;
+        expect_store = K_MAX - 1;
         expect_list = K_MAX - 1;
         expect_overflow = 0;
         taps_kept = '{0};
@@ -2174,7 +2174,7 @@ module ceq_tb;
         // Frame 0 only fills the ring, so it comes at the fast rate. The
         // margin run holds off for the interface's 7,800 cycles, and the past
         // run 600 cycles longer, so that part of the body head goes stale.
-        stream_case = name == "holdoff_margin" ? "off_grid" : "sfi_high";
+        stream_case = name == "holdoff_margin" ? "full_store" : "sfi_high";
         stream_nominal = FRAME_LEN;
         ready_mode = READY_HOLDOFF;
         holdoff_cycles = name == "holdoff_margin" ? 7_800 : 8_400;
