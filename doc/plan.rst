@@ -256,12 +256,10 @@ ahead of capture, so the schedule tolerates a hold-off of ``tfm_req_ready``
 of 7,820 cycles before a body (found with ``+holdoff_cycles``, 7,821 fails).
 The interface states 7,800. That covers the two other clients' transforms
 of 3,780 cycles each (7,560 cycles) that a body can wait behind in the worst
-case (design review R19), with 260 cycles to spare. Fewer entries start the
-stream earlier. The bench's ``holdoff_margin`` keeps 24 store and 32 list
-entries, so its body is first offered at 43,310 and 8,408 cycles of hold-off
-pass (8,409 fail). The figures for 32 entries come from the same run on a
-channel of 40 echoes of 0.3, in which no coupled image ranks among the 32
-largest taps.
+case (design review R19), with 260 cycles to spare. The bench's
+``holdoff_margin`` runs a channel of a path and 39 echoes of half its size
+(``full_store``), which keeps 32 store and 32 list entries. Fewer entries
+start the stream earlier.
 
 These figures hold at the nominal sample rate. Samples that come faster
 overwrite body k sooner, while every step after iteration 1 takes as many
@@ -269,7 +267,7 @@ cycles as before, so the margin shrinks. In trials of ``holdoff_margin``
 with the feed changed to other sustained rates from frame 1 on, the longest
 hold-off was:
 
-.. list-table:: Longest hold-off without a stale sample (``off_grid``, K = 32)
+.. list-table:: Longest hold-off without a stale sample (K = 32)
    :header-rows: 1
 
    * - Sample rate
