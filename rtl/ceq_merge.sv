@@ -233,13 +233,14 @@ module ceq_merge #(
   logic [SLOT_BITS-1:0]             weakest_slot;
 
   // coupled images in the store, iteration 1
+  logic                             image_partner_valid;
+  logic [SLOT_BITS-1:0]             image_partner_slot;
+  logic [23:0]                      image_partner_value;
+  logic [23:0]                      image_new_value;
   logic [12:0]                      partner_magnitude;
   logic [12:0]                      new_magnitude;
-  logic                             partner_valid;
   logic                             image_new;
   logic                             image_old;
-  logic                             image_set;
-  logic                             order_image;
   logic                             image_clock;
   logic [K_MAX-1:0]                 image;
 
@@ -582,7 +583,6 @@ module ceq_merge #(
                  : stronger & ~(image & {K_MAX{prune_active}});
     order_slot <= new_slot;
     order_last <= single(~stronger);
-    order_image <= image_new;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -718,30 +718,44 @@ module ceq_merge #(
   // weaker one is an image when the other's stored value has more than twice its magnitude. The
   // values come through the store's read multiplexer, which the match already selects, and one at
   // a 12-bit limit may be saturated, so it is never an image. The tap written in the cycle before
-  // may have taken the partner's slot after the match. A new tap's mark is written a cycle after
-  // its slot to keep the slot decode off the ranking's path. Every filled slot was written in this
-  // iteration, so no mark outlives its entry.
-  assign partner_magnitude = stored_magnitude(kept_word.value_i, kept_word.value_q);
-  assign new_magnitude = stored_magnitude(new_entry.value_i, new_entry.value_q);
-  assign partner_valid = store_hit & ~(order_pending & (order_slot == store_slot));
-  assign image_new = partner_valid & ~at_limit(new_entry.value_i, new_entry.value_q)
-                   & ({1'b0, partner_magnitude} > {new_magnitude, 1'b0});
-  assign image_old = partner_valid & ~at_limit(kept_word.value_i, kept_word.value_q)
-                   & ({1'b0, new_magnitude} > {partner_magnitude, 1'b0});
-  assign image_set = last_valid & ~second & image_old;
-
+  // may have taken the partner's slot after the match. Both values are registered and compared in
+  // the next cycle, which keeps the magnitudes off the average's path, so the new tap's mark and
+  // the partner's both land a cycle after the tap's own slot. Where the two are one slot, the new
+  // tap's mark wins. Every filled slot was written in this iteration, so no mark outlives its entry.
   ceq_clock_gate u_image_gate (
     .clk        (clk),
-    .enable     (~second & (order_pending | last_valid)),
+    .enable     (~second & (order_pending | last_valid | image_partner_valid)),
     .test_enable(scan_mode),
     .gated_clk  (image_clock)
   );
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      image_partner_valid <= 1'b0;
+    end else begin
+      image_partner_valid <= last_valid & ~second & store_hit
+                           & ~(order_pending & (order_slot == store_slot));
+    end
+  end
+
+  always_ff @(posedge image_clock) begin
+    image_partner_slot <= store_slot;
+    image_partner_value <= {kept_word.value_q, kept_word.value_i};
+    image_new_value <= {new_entry.value_q, new_entry.value_i};
+  end
+
+  assign partner_magnitude = stored_magnitude(image_partner_value[11:0], image_partner_value[23:12]);
+  assign new_magnitude = stored_magnitude(image_new_value[11:0], image_new_value[23:12]);
+  assign image_new = image_partner_valid & ~at_limit(image_new_value[11:0], image_new_value[23:12])
+                   & ({1'b0, partner_magnitude} > {new_magnitude, 1'b0});
+  assign image_old = image_partner_valid & ~at_limit(image_partner_value[11:0], image_partner_value[23:12])
+                   & ({1'b0, new_magnitude} > {partner_magnitude, 1'b0});
+
   always_ff @(posedge image_clock) begin
     for (int j = 0; j < K_MAX; j++) begin
       if (order_pending && order_slot == SLOT_BITS'(j)) begin
-        image[j] <= order_image;
-      end else if (image_set && store_slot == SLOT_BITS'(j)) begin
+        image[j] <= image_new;
+      end else if (image_old && image_partner_slot == SLOT_BITS'(j)) begin
         image[j] <= 1'b1;
       end
     end
