@@ -1308,6 +1308,11 @@ among up to eight cell pins of one module before it measures the area, and
 after global placement the shared pins are grouped again by 50 um bins, so
 that a tie sits among its pins. Macro pins and ports keep a tie each.
 
+The die must stay within 5.6 mm2, so the hook then takes rows off the core
+until the die is within 5.595 mm2. With the repaired RTL's 80,724 cells the
+share alone gave 510 rows and a die of 5.637 mm2 (``runs/signoff_13.rst``),
+and the cap gives back the 508 rows of the table below.
+
 The tree stage and global route of ``route_21`` left 2,006 hold buffers
 (32,760 um2, 2.0% of the cell area), repaired on estimated wires to margins
 that the routed timing does not need, and the timing ECO's own hold buffers

@@ -134,6 +134,16 @@ set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}
 # needs the pins' own access. At 10 um it cost 0.1 mm2 of the 5.6 mm2 die limit.
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
+
+# The die stays within the specification's 5.6 mm2 even when the cells grow: rows come off the core
+# until it fits, and the timing ECO then takes out hold buffers down to its utilization target.
+set die_limit 5.595e6
+while {(2 * $margin_x + $core_width) * (2 * $margin_y + $core_height) > $die_limit} {
+    incr rows -1
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
+
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
