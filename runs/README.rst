@@ -539,3 +539,19 @@ OpenROAD reports it, macros included.
      - 0
      - clock skew 0.589, 0.339, 0.379 ns after rounds 1 to 3
      - 54.08%
+   * - first start of ``signoff_13`` (``signoff_13.rst``)
+     - ``make signoff`` from a clean checkout of ``f180866``, stopped in global route: the image test ends the tree stage at -1.922 ns (``u_merge/order_image``)
+     - -1.922 after the tree stage
+     -
+     -
+     -
+     -
+     -
+   * - ``route_28``, ``eco_18``, ``respin_9``, ``signoff_13`` (``signoff_13.rst``)
+     - ``make signoff`` from a clean checkout of ``22bbaec``, the repaired RTL: base sign-off fails the goal ``die_area_um2`` alone (5.637 mm2); ``make clock-report`` fails on skew (1.002 ns)
+     - base +0.002 at slow
+     - 0
+     - base +0.040 at fast
+     - 0
+     - 0 violations, LVS passes on the base
+     - 1.649, 53.81%

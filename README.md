@@ -10,76 +10,69 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![ceq_top routed (route_27 after eco_15 in signoff_12, drawn by scripts/layout_picture.py), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
+![ceq_top routed (route_28 after eco_18 in signoff_13, drawn by scripts/layout_picture.py), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-**Release 1.0** is commit `9e1c65c`: both revisions, the base `ceq_top` and
-the metal-only respin `ceq_top_respin`, have **SIGNOFF PASS** in one
-`make signoff` from a clean checkout of that commit (`signoff_12`, 3 h 00 min
-on this machine, `runs/signoff_12.rst`). The release has one open target, the
-clock skew of the plan's clock tree (see "Open" below): the project's own
-`make clock-report` fails on it, and `make signoff` therefore exits with a
-non-zero status after every other stage and check has passed.
+The RTL was reopened after release 1.0 for four repairs, each with a bench
+test that fails on the old RTL: the correlator's vector-merge adder keeps
+both carries of its low half, iteration 1 leaves the coupled images of its
+paths out of the kept-tap store, the equalizer drops `tfm_rsp_ready` after
+a demapper stall until the output skid buffer drains, and `KEPT` shows the
+counts of the last completed iterations (`doc/plan.rst`, "Correlation",
+"Merge", "Equalizer"; `tb/README.rst`). The RTL of the repairs is commit
+`22bbaec`; later commits change tests, documents and the floorplan's die
+cap only.
 
-`signoff_12` built `route_27`, which is the same database byte for byte as
-`route_25` of `signoff_11`, the timing ECO `eco_15` on it, and the respin
-`respin_8` on `eco_15`. The base's sign-off run passed 29 checks, the
-respin's 30 (the locked limits are not in a clean checkout, so `lock` is not
-applicable there; it passed in the main checkout on `respin_6`). The RTL is
-frozen at commit `a391a81`. It was first frozen at `1f1dfc3` and reopened for
-the estimator's second revision, which fixes the faults R11 to R13, R17 to R19
-of the design reviews and is bit-exact with the reference model, for a
-four-cycle frame-buffer read and direct port registers, for the hooks of the
-metal-only respin, and for the pipelining that the second revision needed in
-the decoupler and the merge unit. It was opened once more for two small
-changes that reports asked for: the merge unit's key compare, the worst path
-of `route_18` at global route, and the equalizer's constant seed bit, which
-kept the sign-off command's `rtl` check from pairing the registers
-(`doc/plan.rst`). The flow keeps every flip-flop through synthesis, so the
-`rtl` check passes (`runs/logic_2.rst`).
+**The repaired RTL is laid out but not signed off.** One `make signoff`
+from a clean checkout of `22bbaec` (`signoff_13`, `runs/signoff_13.rst`)
+built `route_28`, the timing ECO `eco_18` on it and the respin `respin_9`
+on `eco_18`. The base's sign-off run failed one check, the goal
+`die_area_um2`: the floorplan sized the core from the synthesized cells,
+which grew by about 1.1%, and the die came out at 5.637 mm2 against the
+limit of 5.6 mm2. Every other check of that run passed, among them
+setup +0.002 ns and hold +0.040 ns at the worst corners, DRC, LVS,
+equivalence, `rtl`, gate simulation, mutants and coverage. The floorplan
+now caps the die at 5.595 mm2 (the outline of release 1.0), and no layout
+has been run with the cap yet.
+
+**Release 1.0** is commit `9e1c65c`, the RTL frozen at `a391a81` without the
+four repairs: both revisions had SIGNOFF PASS in `signoff_12`
+(`runs/signoff_12.rst`), with the clock skew open. Its figures stand in that
+record and in `runs/README.rst`.
 
 The timing ECO (`make eco`) rebuilds the history write trees beside their
-registers, takes out 598 hold buffers that the routed timing no longer
-needs, takes two chain buffers out of `u_fb[6]`'s clock so that every SRAM
-clock leads its pin band by the plan's 0.25 ns, sizes weak clock buffers,
+registers, takes out hold buffers that the routed timing no longer needs
+down to 53.8% utilization, takes chain buffers out of any SRAM clock short
+of the plan's 0.25 ns lead over its pin band, sizes weak clock buffers,
 repairs slew, setup and hold, and routes the changed nets again with the
-flow's antenna rounds. On its database `signoff_12` reads setup +0.271 ns
-and hold +0.041 ns at the worst corners in both modes, no slew, capacitance,
-clock slew or antenna miss, no DRC marker, LVS clean, and 53.90%
-utilization.
+flow's antenna rounds. On `route_28` it removed no hold buffer (53.67%
+before it), needed two rounds and ended at 53.81%.
 
-The respin maps Change A onto no spare gate (26 data inputs of the threshold
-selects move one bit down, and the top select's inputs join a spare's tie
-net) and Change B onto 15 spare gates and 2 spare flops, with a spare buffer
-in front of the set flop for hold. It touches 75 nets, routes them to 0
-markers with every cell in place, and the XOR finds no difference below
-Metal1 on 9 layers. Its sign-off run reads setup +0.273 ns and hold
-+0.040 ns at the worst corners.
+The respin maps Change A onto no spare gate and Change B onto 16 spare
+gates and 2 spare flops on `eco_18`. It touches 78 nets and routes them to
+0 markers with every cell in place.
 
 ### Open
 
-- `make clock-report` fails on both revisions: the clock skew over the
-  registers is 0.805 ns at slow against the plan's 0.3 ns (0.516 ns at typ,
-  0.380 ns at fast; 0.810 ns on the respin), in `signoff_12`. Every SRAM
-  clock now leads its pin band by at least the plan's 0.25 ns (the least is
-  `u_fb[6]`, 0.395 ns). A balance on the routed arrivals is kept as a trial
-  outside the flow (`flow/trials/eco_clock_skew.patch`): the false early
-  reading that stopped it in `signoff_11` came from OpenSTA keeping a net's
-  `set_load` in place of its parasitics, and with that fixed its rounds bring
-  the skew down to 0.339 ns and then 0.379 ns (`eco_17`), but its hold
-  repair leaves the utilization at 54.08%, over the bound of 54%
-  (`doc/plan.rst`, "Clock tree"; `runs/signoff_12.rst`).
-- The tree stage's hold margins leave about 2,000 hold buffers (2.0% of the
-  cell area); the ECO takes out 598 of them with slack to spare to keep the
-  utilization at 53.90%, under its bound of 54%. The margins are still to
-  come down in the tree stage.
+- Die area: 5.637 mm2 on `eco_18` against 5.6 mm2 (`signoff_13`). The
+  floorplan's cap of 5.595 mm2 puts back the 508 rows of release 1.0; with
+  this run's cells that reads about 54.2% before the ECO's hold-buffer
+  removal, against the bound of 54%, so the next run has to show that the
+  ECO brings it under. The tree stage's hold margins, which leave about
+  1,200 hold buffers with slack to spare, are the other lever.
+- `make clock-report` fails: the clock skew over the registers is 1.002 ns
+  at slow on `eco_18` against the plan's 0.3 ns (0.805 ns on release 1.0).
+  Every SRAM clock leads its pin band by at least the plan's 0.25 ns (the
+  least is `u_fb[2]`, 0.418 ns). A balance on the routed arrivals is kept as
+  a trial outside the flow (`flow/trials/eco_clock_skew.patch`); on release
+  1.0 its rounds reached 0.339 ns and then 0.379 ns, but its hold repair left
+  the utilization at 54.08% (`doc/plan.rst`, "Clock tree";
+  `runs/signoff_12.rst`).
 - The ECO's own post-route timing of the rebuilt write trees reads those
-  nets without their wires, for the same `set_load` cause; sign-off reads its
-  own extraction and is not affected (`doc/plan.rst`, "Clock tree").
-- The merge unit's prune also drops coupled images since release 1.0
-  (Sunbird-CEQ specification, section Merge), which review cases 1, 5 and 6
-  need at seeds other than their own. That RTL passes `make bench` and
-  `make review-cases`, but it has not been through the flow, so every figure
-  below is that of `9e1c65c`.
+  nets without their wires, because OpenSTA lets a net's `set_load` stand
+  for its parasitics; sign-off reads its own extraction and is not affected
+  (`doc/plan.rst`, "Clock tree").
+- Setup at the slow corner has 1.7 ps to spare on `eco_18` (sign-off's
+  reading), against 271 ps on release 1.0.
 
 Every open item is in `signoff/pending` with its figures. The figures below
 name the run that made them; `runs/` has the records.
@@ -87,31 +80,27 @@ name the run that made them; `runs/` has the records.
 ## Targets and results
 
 | Target | Specification | Base `ceq_top` | Respin `ceq_top_respin` | Run (commit) |
-|---|---|---|---|---|
-| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | SIGNOFF PASS, 29 checks passed (no lock in the clean checkout) | SIGNOFF PASS, 30 checks passed | `signoff_12` (`9e1c65c`) |
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.271 / +1.332 / +1.868 ns at slow / typ / fast; func hold +0.156 / +0.106 / +0.041 ns; shift setup +3.732 / +5.794 / +6.897 ns; shift hold +0.156 / +0.106 / +0.041 ns | func setup +0.273 / +1.333 / +1.869 ns; func hold +0.155 / +0.105 / +0.040 ns; shift setup +3.785 / +5.823 / +6.914 ns; shift hold +0.155 / +0.105 / +0.040 ns | `signoff_12` (`9e1c65c`) |
-| Slew, capacitance, fanout | kit limits | no miss; worst capacitance 293.3 fF against 300 fF | no miss; worst capacitance 293.3 fF | `signoff_12` (`9e1c65c`) |
-| Clock slew | 150 ps | 88.0 ps at typ, 0 of 11,201 register clock pins over | 88.0 ps at typ, 0 over | `signoff_12` (`9e1c65c`) |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 79,705 synthesized cells with the estimator's second revision and every flip-flop kept | 79,890 synthesized cells of the patched RTL (the respin itself adds no cell) | `signoff_12` (`9e1c65c`) |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | within the size check | `signoff_12` (`9e1c65c`) |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,880.48 by 1,920.24 um core (1.500), die 2,890.08 by 1,935.36 um (5.593 mm2); utilization 53.90% (0.53895), cell area 1.630 mm2 | the same: no cell added, removed, resized or moved | `signoff_12` (`9e1c65c`) |
-| Frame cycles, worst bench run | at most 71,875 | 61,677 (`holdoff_past`, 8,400 cycles of hold-off) | 61,677 | `signoff_12` (`9e1c65c`) goals |
-| Equalizer latency, worst bench run | at most 13 cycles | 12 | 12 | `signoff_12` (`9e1c65c`) |
-| Coverage | 90% of lines and branches | 99.41% of lines, 98.52% of branches | 99.42% of lines, 98.52% of branches | `signoff_12` (`9e1c65c`) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | 30 of 30, 19 of 20 | `signoff_12` (`9e1c65c`) |
-| Spares | about 2% of cell area, every region | 2.04% of the cell area, every region 1.96 to 3.09% | Change B uses 15 gates and 2 flops in the centre and north-west regions, Change A one spare tie net; the rest left, listed by region | `make spare-map` in `signoff_12` (`9e1c65c`) |
-| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,201 scan flops) | 8 of 8 chains | `signoff_12` (`9e1c65c`)'s checks |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 0.805 ns over the registers at slow (0.516 typ, 0.380 fast); every SRAM clock ahead of its pin band by 0.395 to 0.986 ns | **not met**: skew 0.810 ns at slow; SRAM leads 0.394 to 0.986 ns | `make clock-report` in `signoff_12` (`9e1c65c`)'s checks |
-| Global and detailed routing | no overflow, no violation | 0 overflow; 0 markers after the ECO's route and antenna rounds | 0 router markers on the 75 changed nets | `eco_15`, `respin_8` |
-| Antennas | kit rule | pass, no net | pass, no net | `signoff_12` (`9e1c65c`) |
-| Port registers | each port's first register near its pin | pass, every interface within its bound | pass | `signoff_12` (`9e1c65c`)'s checks |
-| Gate simulation, equivalence, `rtl`, crossings, structure, placement, grid, corners, constraints, faults | pass | pass (6 of 6 fault cases) | pass (`equiv` against the resynthesized patched RTL, `rtl` against the patched RTL; 1 of 1 fault case) | `signoff_12` (`9e1c65c`) |
-| DRC, LVS, routing, macros | no violation | pass (590 rules, no marker; 692,933 instances compared) | pass (590 rules, no marker; 692,933 instances compared) | `signoff_12` (`9e1c65c`) |
-| Static IR drop | at most 3% | 0.108% on VSS, 0.091% on VDD | 0.108% on VSS, 0.091% on VDD | `signoff_12` (`9e1c65c`) |
-| Power | from the workload | 53.08 mW at typ | 53.20 mW at typ | `signoff_12` (`9e1c65c`) |
-| Four-state reset, floorplan, wells, merge cone | pass | pass | pass (four-state reset, wells, cone) | `signoff_12` (`9e1c65c`)'s checks |
-| Respin: gates a change, frozen base | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | A: 0 gates, B: 15 gates and 2 flops; 0 changes in each frozen table; XOR 0 differences below Metal1 on 9 layers | `respin_8`, `signoff_12` (`9e1c65c`) |
-| Hand-off views of both revisions | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | built in `build/handoff/eco`, with its manifest | built in `build/handoff/respin`, with its manifest | `make handoff` in `signoff_12` (`9e1c65c`) |
+| --- | --- | --- | --- | --- |
+| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | **FAIL** on the goal `die_area_um2` alone (5.637 mm2); every other applicable check passed (no lock in the clean checkout) | @RS@ | `signoff_13` (`22bbaec`) |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.002 / +1.308 / +1.862 ns at slow / typ / fast; func hold +0.174 / +0.096 / +0.040 ns; shift setup +4.448 / +6.166 / +7.124 ns; shift hold +0.174 / +0.096 / +0.040 ns | @RT@ | `signoff_13` (`22bbaec`) |
+| Slew, capacitance, fanout, clock slew | kit limits, 150 ps clock slew | pass (`electrical`, `clocks`) | @RE@ | `signoff_13` (`22bbaec`) |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,724 synthesized cells with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_13` (`22bbaec`) |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | within the size check | `signoff_13` (`22bbaec`) |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | **die over its limit**: 2,891.52 by 1,927.80 um core (1.500), die 2,901.12 by 1,942.92 um (5.637 mm2); utilization 53.81% | the same: no cell added, removed, resized or moved | `signoff_13` (`22bbaec`) |
+| Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off) | not read | `signoff_13` (`22bbaec`) bench logs |
+| Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 (`stalls+demapper_stalls`), 12 in every other run | not read | `signoff_13` (`22bbaec`) bench logs |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | @RM@ | `signoff_13` (`22bbaec`) |
+| Spares | about 2% of cell area, every region | 2.07% of the cell area (34,165 of 1,648,867 um2), every region within its bound | Change B uses 16 gates and 2 flops, Change A one spare tie net | `signoff_13` (`22bbaec`)'s checks |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | @RSC@ | `signoff_13` (`22bbaec`)'s checks |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 1.002 ns over the registers at slow; every SRAM clock ahead of its pin band by 0.418 to 0.874 ns | @RC@ | `make clock-report` in `signoff_13` (`22bbaec`)'s checks |
+| Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after detailed routing and after the ECO's two rounds | 0 router markers on the 78 changed nets | `route_28`, `eco_18`, `respin_9` |
+| Antennas, port registers, placement, grid, macros | pass | pass | @RA@ | `signoff_13` (`22bbaec`) |
+| Gate simulation, equivalence, `rtl`, crossings, structure, corners, constraints | pass | pass | @RG@ | `signoff_13` (`22bbaec`) |
+| DRC, LVS, routing | no violation | pass (no marker; LVS clean) | @RD@ | `signoff_13` (`22bbaec`) |
+| Static IR drop | at most 3% | 0.08% on VSS, 0.07% on VDD | @RI@ | `signoff_13` (`22bbaec`) |
+| Four-state reset, floorplan, wells, merge cone | pass | pass | @RF@ | `signoff_13` (`22bbaec`)'s checks |
+| Respin: gates a change, frozen base, XOR | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | @RX@ | `respin_9`, `signoff_13` (`22bbaec`) |
+| Hand-off views of both revisions | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | built in `build/handoff/eco`, with its manifest | built in `build/handoff/respin`, with its manifest | `make handoff` in `signoff_13` (`22bbaec`) |
 
 ## Layout of the repository
 
@@ -191,5 +180,6 @@ The kit's extra DRC rule decks are left out of the configured run
 10,000 cells. On `route_5` four of the six ended clean in `signoff_2`, and
 two had not ended after three and a half hours.
 
-`runs/signoff.csv` holds the main figures of the last whole run, written by
-`signoff run --record` (`signoff_12` on `eco_15` and `respin_8`).
+`runs/signoff.csv` holds the main figures of the last run that passed,
+written by `signoff run --record` (`signoff_12` on `eco_15` and `respin_8`,
+release 1.0). `signoff_13` failed a goal and wrote none.
