@@ -112,8 +112,13 @@ The base's sign-off run (``build/signoff-eco.log``) failed on one goal:
      - +0.096
      - +0.040
 
-IR drop reads 0.08% on VSS and 0.07% on VDD. The power figure of the run
-was not read.
+IR drop reads 0.08% on VSS and 0.07% on VDD, and power 54.26 mW at typ
+(53.08 mW in release 1.0). The run's last lines:
+
+::
+
+    figures: synth_cells=80715 die_area_um2=5.6366e+06 core_area_um2=5.5743e+06 cell_area_um2=1.6489e+06 power_mw=54.256 setup_slack_ns=0.001736 hold_slack_ns=0.039939 outline_utilization=0.53815
+    SIGNOFF FAIL ceq_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, record
 
 Cause of the die miss. ``flow/floorplan.tcl`` sizes the core from the
 synthesized cell area with planned shares for spares and buffers, at 53.75%
@@ -137,3 +142,31 @@ four-state reset check and scan shift through all 8 chains pass,
     other registers   11047   3.090   4.091   3.387   1.002
     pass: u_framebuf/u_fb[2].u_sram/u_macro/A_CLK leads its 57 pin-band registers by 0.418 ns
     FAIL: clk skew 1.002 ns over the registers exceeds 0.300 ns
+
+``respin_9`` on ``eco_18``: Change A on no spare gate (26 data inputs of
+the threshold selects moved one bit down), Change B on 16 gates and 2 flops,
+79 pins connected, 78 nets touched, 0 router markers, every cell in place.
+The XOR finds no difference below Metal1 on 9 layers. The respin's sign-off
+run (``build/signoff-respin.log``) failed on setup by 1 ps and on the same
+die goal:
+
+::
+
+    PASS  frozen       5 of 5 items passed, 427 s
+    FAIL  slack        35 of 36 items passed, 676 s
+            fail setup/func/slow_1p08V_125C: -0.001019 ns (at least 0), u_merge/hist_word[49]$_DFF_P_/Q to u_merge/aligned_copy[30]$_DFF_P_/D; 1 of 23848 endpoints miss, by 0.001019 ns in all
+    PASS  lvs          10 of 10 items passed, 1215 s
+    PASS  drc          3 of 3 items passed
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail die_area_um2: 5.6366e+06 (at most 5.6e+06)
+    SIGNOFF FAIL ceq_top_respin (not signed off): 28 passed; failed: slack, goals; not applicable: lock, rebuilt, levels, record
+
+The failing path is the base's worst one, which the ECO left at +0.002 ns.
+The respin's rerouted nets cost it 2.7 ps. Its own checks pass apart from
+``make clock-report`` (skew 1.003 ns at slow). ``make signoff`` exited with
+status 2 at 03:08 UTC, 3 h 13 min after it started.
+
+What was not done: no layout has run with the floorplan's die cap, and the
+setup margin of this layout is too thin for the respin. The next run has to
+show the ECO's hold-buffer removal on the smaller core and more setup margin
+on ``u_merge/aligned_copy``.

@@ -48,8 +48,11 @@ flow's antenna rounds. On `route_28` it removed no hold buffer (53.67%
 before it), needed two rounds and ended at 53.81%.
 
 The respin maps Change A onto no spare gate and Change B onto 16 spare
-gates and 2 spare flops on `eco_18`. It touches 78 nets and routes them to
-0 markers with every cell in place.
+gates and 2 spare flops on `eco_18`. It touches 78 nets, routes them to 0
+markers with every cell in place, and the XOR finds no difference below
+Metal1 on 9 layers. Its sign-off run fails `slack` by 1 ps of setup at slow
+on the base's worst path (`u_merge/aligned_copy[30]`, +0.002 ns on the
+base) and the same die goal.
 
 ### Open
 
@@ -72,7 +75,9 @@ gates and 2 spare flops on `eco_18`. It touches 78 nets and routes them to
   for its parasitics; sign-off reads its own extraction and is not affected
   (`doc/plan.rst`, "Clock tree").
 - Setup at the slow corner has 1.7 ps to spare on `eco_18` (sign-off's
-  reading), against 271 ps on release 1.0.
+  reading), against 271 ps on release 1.0, and the respin misses it by
+  1.0 ps on the same path, `u_merge/hist_word[49]` to
+  `u_merge/aligned_copy[30]`.
 
 Every open item is in `signoff/pending` with its figures. The figures below
 name the run that made them; `runs/` has the records.
@@ -81,25 +86,26 @@ name the run that made them; `runs/` has the records.
 
 | Target | Specification | Base `ceq_top` | Respin `ceq_top_respin` | Run (commit) |
 | --- | --- | --- | --- | --- |
-| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | **FAIL** on the goal `die_area_um2` alone (5.637 mm2); every other applicable check passed (no lock in the clean checkout) | @RS@ | `signoff_13` (`22bbaec`) |
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.002 / +1.308 / +1.862 ns at slow / typ / fast; func hold +0.174 / +0.096 / +0.040 ns; shift setup +4.448 / +6.166 / +7.124 ns; shift hold +0.174 / +0.096 / +0.040 ns | @RT@ | `signoff_13` (`22bbaec`) |
-| Slew, capacitance, fanout, clock slew | kit limits, 150 ps clock slew | pass (`electrical`, `clocks`) | @RE@ | `signoff_13` (`22bbaec`) |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,724 synthesized cells with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_13` (`22bbaec`) |
+| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | **SIGNOFF FAIL**, 28 checks passed, failed `goals` on `die_area_um2` alone (5.637 mm2); lock not applicable in the clean checkout | **SIGNOFF FAIL**, 28 checks passed, failed `slack` (setup -0.001 ns at slow on one endpoint) and `goals` (`die_area_um2`) | `signoff_13` (`22bbaec`) |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.002 / +1.308 / +1.862 ns at slow / typ / fast; func hold +0.174 / +0.096 / +0.040 ns; shift setup +4.448 / +6.166 / +7.124 ns; shift hold +0.174 / +0.096 / +0.040 ns | **setup missed by 0.001 ns** at slow on one endpoint (`u_merge/hist_word[49]` to `u_merge/aligned_copy[30]`); func setup -0.001 / +1.309 / +1.863 ns; func hold +0.175 / +0.096 / +0.040 ns; shift setup +4.430 / +6.156 / +7.119 ns; shift hold +0.175 / +0.096 / +0.040 ns | `signoff_13` (`22bbaec`) |
+| Slew, capacitance, fanout, clock slew | kit limits, 150 ps clock slew | pass (`electrical`, `clocks`) | pass | `signoff_13` (`22bbaec`) |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,715 synthesized cells (the size check's count) with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_13` (`22bbaec`) |
 | Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | within the size check | `signoff_13` (`22bbaec`) |
 | Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | **die over its limit**: 2,891.52 by 1,927.80 um core (1.500), die 2,901.12 by 1,942.92 um (5.637 mm2); utilization 53.81% | the same: no cell added, removed, resized or moved | `signoff_13` (`22bbaec`) |
 | Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off) | not read | `signoff_13` (`22bbaec`) bench logs |
 | Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 (`stalls+demapper_stalls`), 12 in every other run | not read | `signoff_13` (`22bbaec`) bench logs |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | @RM@ | `signoff_13` (`22bbaec`) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | pass | `signoff_13` (`22bbaec`) |
 | Spares | about 2% of cell area, every region | 2.07% of the cell area (34,165 of 1,648,867 um2), every region within its bound | Change B uses 16 gates and 2 flops, Change A one spare tie net | `signoff_13` (`22bbaec`)'s checks |
-| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | @RSC@ | `signoff_13` (`22bbaec`)'s checks |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 1.002 ns over the registers at slow; every SRAM clock ahead of its pin band by 0.418 to 0.874 ns | @RC@ | `make clock-report` in `signoff_13` (`22bbaec`)'s checks |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | 8 of 8 chains | `signoff_13` (`22bbaec`)'s checks |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 1.002 ns over the registers at slow; every SRAM clock ahead of its pin band by 0.418 to 0.874 ns | **not met**: skew 1.003 ns at slow | `make clock-report` in `signoff_13` (`22bbaec`)'s checks |
 | Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after detailed routing and after the ECO's two rounds | 0 router markers on the 78 changed nets | `route_28`, `eco_18`, `respin_9` |
-| Antennas, port registers, placement, grid, macros | pass | pass | @RA@ | `signoff_13` (`22bbaec`) |
-| Gate simulation, equivalence, `rtl`, crossings, structure, corners, constraints | pass | pass | @RG@ | `signoff_13` (`22bbaec`) |
-| DRC, LVS, routing | no violation | pass (no marker; LVS clean) | @RD@ | `signoff_13` (`22bbaec`) |
-| Static IR drop | at most 3% | 0.08% on VSS, 0.07% on VDD | @RI@ | `signoff_13` (`22bbaec`) |
-| Four-state reset, floorplan, wells, merge cone | pass | pass | @RF@ | `signoff_13` (`22bbaec`)'s checks |
-| Respin: gates a change, frozen base, XOR | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | @RX@ | `respin_9`, `signoff_13` (`22bbaec`) |
+| Antennas, port registers, placement, grid, macros | pass | pass | pass | `signoff_13` (`22bbaec`) |
+| Gate simulation, equivalence, `rtl`, crossings, structure, corners, constraints | pass | pass | pass (`equiv` against the resynthesized patched RTL, `rtl` against the patched RTL; 1 of 1 fault case) | `signoff_13` (`22bbaec`) |
+| DRC, LVS, routing | no violation | pass (no marker; LVS clean) | pass | `signoff_13` (`22bbaec`) |
+| Power | from the workload | 54.26 mW at typ | 54.38 mW at typ | `signoff_13` (`22bbaec`) |
+| Static IR drop | at most 3% | 0.08% on VSS, 0.07% on VDD | 0.08% on VSS, 0.07% on VDD | `signoff_13` (`22bbaec`) |
+| Four-state reset, floorplan, wells, merge cone | pass | pass | pass (four-state reset, wells, cone) | `signoff_13` (`22bbaec`)'s checks |
+| Respin: gates a change, frozen base, XOR | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | A: 0 gates, B: 16 gates and 2 flops; 0 changes in each frozen table; XOR 0 differences below Metal1 on 9 layers | `respin_9`, `signoff_13` (`22bbaec`) |
 | Hand-off views of both revisions | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | built in `build/handoff/eco`, with its manifest | built in `build/handoff/respin`, with its manifest | `make handoff` in `signoff_13` (`22bbaec`) |
 
 ## Layout of the repository
@@ -180,6 +186,6 @@ The kit's extra DRC rule decks are left out of the configured run
 10,000 cells. On `route_5` four of the six ended clean in `signoff_2`, and
 two had not ended after three and a half hours.
 
-`runs/signoff.csv` holds the main figures of the last run that passed,
-written by `signoff run --record` (`signoff_12` on `eco_15` and `respin_8`,
-release 1.0). `signoff_13` failed a goal and wrote none.
+`runs/signoff.csv` holds the main figures of the last whole run, written by
+`signoff run --record` (`signoff_13` on `eco_18` and `respin_9`, both of
+which failed; release 1.0's are in `runs/signoff_12.rst`).
