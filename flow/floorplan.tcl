@@ -129,11 +129,14 @@ set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
-# About 5 um for the pins, in whole sites and rows
+# Margins for the pins, in whole sites and rows: 4.8 um at the west and east edges, one row
+# (3.78 um) at the north and south
 # The pins sit on the die edge and their wires run straight into the core, so the margin only
-# needs the pins' own access. At 10 um it cost 0.1 mm2 of the 5.6 mm2 die limit.
+# needs the pins' own access. At 10 um it cost 0.1 mm2 of the 5.6 mm2 die limit. With two rows
+# (7.56 um) at the north and south, the die limit left 508 rows; one row leaves room for 509, a core
+# 0.4% larger, which the repaired RTL's cells need to stay within 54% utilization.
 set margin_x [expr {10 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+set margin_y $row_height
 
 # The die stays within the specification's 5.6 mm2 even when the cells grow: rows come off the core
 # until it fits, and the timing ECO then takes out hold buffers down to its utilization target.
