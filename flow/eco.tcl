@@ -160,8 +160,12 @@ report_tns
 
 # The ECO works in rounds. The second is made only where the first leaves a miss on its own
 # extraction after its route: nets that the route makes longer than the estimate that repaired
-# them (on route_20, eco_4's one round left u_framebuf/channel_data[184] at 345.5 fF).
-set eco_rounds 2
+# them (on route_20, eco_4's one round left u_framebuf/channel_data[184] at 345.5 fF). A round also
+# follows while setup is under eco_setup_floor: the metal-only respin routes its nets again on this
+# database without any repair, and respin_9 lost 2.7 ps so against eco_18's +0.002 ns.
+set eco_rounds 3
+set eco_setup_floor 0.02
+set ::eco_setup_count 0
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     puts "ECO: round $eco_round"
     # Nets routed again besides those on changed cells, by name
@@ -773,6 +777,67 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         }
         puts "ECO sizing: $sized drivers sized up, $buffered buffers, [llength [eco_violators]] pins over a limit left (the inputs of new buffers read their driver's old wire until it is routed again)"
     }
+    # Setup paths through a driver that has no larger size
+    # The sizing-only repair below cannot mend a stage whose driver is already the largest of its
+    # family. In signoff_13 the one endpoint within 0.1 ns, u_merge/aligned_copy[30] at +0.0017 ns on
+    # eco_18 (-0.001 ns after the respin), ended on a sg13g2_o21ai_1 that drove 121.5 fF of wire:
+    # 1.54 ns of delay and a slew of 1.83 ns at the flop, whose setup time then read 0.665 ns. Before
+    # the ECO's route the same path read +0.176 ns after sizing (a probe of this step on route_28),
+    # so the step looks further than the setup margin: on the worst path of each endpoint within
+    # the window, a driver with no larger size whose own stage takes more than min_delay gets a
+    # sg13g2_buf_4 beside it, which takes over the net's loads and so drives the long wire, as for
+    # slew above. The timer reads the buffer's new net at no wire until it is routed, so the gain
+    # shows in the round's extraction after its route.
+    proc eco_setup_buffers {window min_delay limit} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set drivers [dict create]
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $window] {
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$previous ne "" && $iterm ne "NULL" && $iterm ne "" && [$iterm isOutputSignal] &&
+                    $arrival - $previous > $min_delay} {
+                    set inst [$iterm getInst]
+                    set net [$iterm getNet]
+                    set master [[$inst getMaster] getName]
+                    if {![[$inst getMaster] isBlock] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" &&
+                        [llength [$net getBTerms]] == 0 && [eco_next_size $master] eq "" &&
+                        ![string match eco_setup_* [$inst getName]] &&
+                        ![string match eco_slew_* [$inst getName]] &&
+                        ![dict exists $drivers [$inst getName]]} {
+                        dict set drivers [$inst getName] [list $inst $pin [expr {$arrival - $previous}] \
+                            [get_property $path slack]]
+                    }
+                }
+                set previous $arrival
+            }
+        }
+        set buffered 0
+        foreach name [dict keys $drivers] {
+            if {$buffered >= $limit} {
+                break
+            }
+            lassign [dict get $drivers $name] inst pin delay slack
+            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            if {![llength $loads]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_setup_$::eco_setup_count -net_name eco_setup_net_$::eco_setup_count
+            puts [format "ECO setup: %s (%s) takes %.3f ns on a path at %.3f ns; eco_setup_%d takes its %d loads" \
+                $name [[$inst getMaster] getName] $delay $slack $::eco_setup_count [llength $loads]]
+            incr ::eco_setup_count
+            incr buffered
+        }
+        puts "ECO setup: $buffered drivers without a larger size buffered on paths under $window ns"
+    }
+
     # insert_buffer needs the placer to have legalized once in this session.
     detailed_placement
 
@@ -790,6 +855,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Setup by sizing and pin swaps only, for the same reason: a buffer's new net would be read at
     # no wire.
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
+    eco_setup_buffers [expr {$eco_setup_margin + 0.3}] 0.6 50
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 
     # Only the cells that the repair added or changed may move.
@@ -933,7 +999,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set round_hold [sta::worst_slack -min]
     puts [format "ECO: round %d leaves %d pins over a slew, clock slew or capacitance limit, setup %.3f ns, hold %.3f ns, %d antenna nets" \
         $eco_round $round_slew $round_setup $round_hold $antenna_nets]
-    if {$round_slew == 0 && $round_setup >= 0 && $round_hold >= 0 && $antenna_nets == 0} {
+    if {$round_slew == 0 && $round_setup >= $eco_setup_floor && $round_hold >= 0 && $antenna_nets == 0} {
         break
     }
 }
