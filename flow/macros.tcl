@@ -96,6 +96,24 @@ foreach name [dict keys $macros] {
     create_blockage -region [list $left $bottom $right $top]
 }
 
+# Gaps between back-to-back macros
+# Such a pair stands 2 um apart or a little more after the alignment step (8.12 um in the west
+# stack), and no cell may sit in the gap: its wires could leave only over the macros, which leave
+# no horizontal track free. With the core's bottom edge at 3.78 um, one row of the gap between
+# u_fb3 and u_fb6 lay clear of both halos, the placer put framebuffer logic there, and global
+# routing of route_29's first start ended with 388 overflows over those two macros.
+dict for {side stack} $stacks {
+    set lower ""
+    foreach {name orientation channel} $stack {
+        set box [[dict get $macros $name] getBBox]
+        if {$lower ne "" && $channel < 2 * $pin_halo} {
+            create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        }
+        set lower $box
+    }
+}
+
 # Routing space in the channels
 # Only the pin-edge bands hold cells: the output and input registers, the address select, the tie
 # cells and the buffers. The middle of each channel stays clear for the wires that run out to the
