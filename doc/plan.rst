@@ -1310,8 +1310,13 @@ that a tie sits among its pins. Macro pins and ports keep a tie each.
 
 The die must stay within 5.6 mm2, so the hook then takes rows off the core
 until the die is within 5.595 mm2. With the repaired RTL's 80,724 cells the
-share alone gave 510 rows and a die of 5.637 mm2 (``runs/signoff_13.rst``),
-and the cap gives back the 508 rows of the table below.
+share alone gave 510 rows and a die of 5.637 mm2 (``runs/signoff_13.rst``).
+The margins between core and die are 4.8 um at the west and east edges and
+one row, 3.78 um, at the north and south, since the pins' wires run straight
+into the core. With two rows at the north and south the cap left 508 rows,
+whose core of 5.531 mm2 would have read about 54.1% with ``signoff_13``'s
+cells before the timing ECO; one row leaves 509, the outline of the table
+below.
 
 The tree stage and global route of ``route_21`` left 2,006 hold buffers
 (32,760 um2, 2.0% of the cell area), repaired on estimated wires to margins
@@ -1319,25 +1324,26 @@ that the routed timing does not need, and the timing ECO's own hold buffers
 and spares then took the outline to 54.10%. The ECO takes out, before its own
 repairs, each hold buffer whose hold slack at both corners exceeds its own
 delay by the hold margin and 0.05 ns, in order of slack, with the timing
-brought up to date after each, until the utilization is down to 53.8%
-(``flow/eco.tcl``); on ``route_21`` that was 598 of them. The cause lies in
-the tree stage's hold margins, which the next full run is to lower.
+brought up to date after each, until the utilization is down to 53.7%
+(``flow/eco.tcl``); on ``route_21``, with a target of 53.8%, that was 598 of
+them. The cause lies in the tree stage's hold margins, which have not been
+lowered.
 
-.. list-table:: Outline at 24 lanes with the second estimator (flow run ``route_14``)
+.. list-table:: Outline of the repaired RTL (floorplan of ``route_29``, ``runs/signoff_14.rst``)
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cells after scan replacement, with 2,099 shared ties
-     - 1.289 mm2
+   * - cells after scan replacement, with 2,114 shared ties
+     - 1.315 mm2
    * - cells planned, with spares and buffers
-     - 1.611 mm2
+     - 1.644 mm2
    * - nine macros (784.48 by 191.34 um each)
      - 1.351 mm2
-   * - core, (1.611 + 1.351) / 0.535
-     - 5.531 mm2, 2,880.5 by 1,920.2 um
-   * - die, with about 5 um for the pins
-     - 2,890.1 by 1,935.4 um, 5.593 mm2
+   * - core, (1.644 + 1.351) / 0.5375, then 510 rows capped to 509
+     - 5.553 mm2, 2,886.2 by 1,924.0 um
+   * - die, with 4.8 um at the west and east and 3.78 um at the north and south
+     - 2,895.8 by 1,931.6 um, 5.594 mm2
 
 The macros stand in two stacks flush with the west and east core edges. Each
 facing pair has its lower macro mirrored (MX) so that its pins, on the bottom
@@ -1382,8 +1388,8 @@ spacing (8.1 um after the alignment step). Abutted, their NWell strips were
 0.92 um apart, which the sign-off run's well deck flagged on its stand-ins of
 the macros. The west stack is 5 x 191.34 + 2 x 150 + 2 x 2 = 1,260.7 um tall
 before the alignment steps, the east stack 4 x 191.34 + 150 + 180 + 2 =
-1,097.4 um. The centre column between the stacks is 2,880.5 -
-2 x 784.5 = 1,311.5 um wide. The correlator takes the centre column, the
+1,097.4 um. The centre column between the stacks is 2,886.2 -
+2 x 784.5 = 1,317.2 um wide. The correlator takes the centre column, the
 merge unit sits at the mouth of the history channel with the equalizer in the
 north-east corner beside the demapper pins, and the canceller and the
 transform port registers take the north band. Capture, the registers and the

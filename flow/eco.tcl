@@ -17,8 +17,10 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 # Sign-off's clock slew limit at the register clock pins, in ns
 set eco_clock_slew_limit 0.15
-# Utilization of the outline (macros included) down to which hold buffers are taken out below
-set eco_utilization_target 53.8
+# Utilization of the outline (macros included) down to which hold buffers are taken out below.
+# The ECO's own repairs then added 0.10 points on eco_15 and 0.14 on eco_18, and route_29's global
+# route ended at 53.79%, so the target leaves room for them under the bound of 54%.
+set eco_utilization_target 53.7
 # The plan's least lead of each SRAM clock over the registers in its pin band at the slow corner
 set eco_sram_lead 0.25
 set ::clock_skew_lumps 0

@@ -41,7 +41,7 @@ record and in `runs/README.rst`.
 
 The timing ECO (`make eco`) rebuilds the history write trees beside their
 registers, takes out hold buffers that the routed timing no longer needs
-down to 53.8% utilization, takes chain buffers out of any SRAM clock short
+down to 53.7% utilization, takes chain buffers out of any SRAM clock short
 of the plan's 0.25 ns lead over its pin band, sizes weak clock buffers,
 repairs slew, setup and hold, and routes the changed nets again with the
 flow's antenna rounds. On `route_28` it removed no hold buffer (53.67%
@@ -145,7 +145,7 @@ which is the project's sign-off and which the project needs installed.
 | `make xor`, `xor-test` | XOR of the respin's GDS against the base's on every layer outside the metal stack, which fails on any difference or on a file or kit table that cannot be read (`XOR_BASE`, `XOR_RESPIN`, see `doc/plan.rst`, "Respin"), and its test on small generated layouts: an identical copy and a metal-only change must pass, a moved cell and a widened gate must fail |
 | `make cone`, `cone-mutant` | proof that the final netlist's logic in front of the merge unit's stage-2 estimate is the RTL's saturated sum, and its test on a copy with one gate of that logic swapped |
 | `make signoff` | every stage to GDS and the timing ECO, then the respin on the ECO's database with its synthesis and cases, then side by side the base's checks (the project's own checks and `signoff run --record -j 8` on the ECO's final database, the command beside the own checks) and the hand-off views of both revisions, then the respin's XOR, own checks and `signoff run` of `signoff/ceq_top_respin.toml`, so that the two sign-off runs do not share the machine's memory; it exits non-zero if any check fails, and goes on to the end (`make signoff-checks` alone runs the checks and the command on the results in `CHECK_RESULTS`) |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`, `flow/clock_rebuild.tcl`, `flow/clock_skew.tcl`), redone when its scripts or the base database change: on its own extraction read at sign-off's scale of capacitance, the history write trees rebuilt beside their registers, hold buffers with slack to spare taken out down to 53.8% utilization, spares for regions under 1.9%, register clock nets over the clock slew limit and other nets over their slew or capacitance limit by sizing, setup by sizing and pin swaps, hold by buffers and scan-link delay cells, the chain buffers of any SRAM clock short of its 0.25 ns lead over its pin band taken out (`flow/clock_skew.tcl`), then an incremental route of the changed nets with the flow's antenna rounds, and a second round where the first leaves a miss, into the variant `eco`, on 14 threads (`runs/eco_5.rst`) |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`, `flow/clock_rebuild.tcl`, `flow/clock_skew.tcl`), redone when its scripts or the base database change: on its own extraction read at sign-off's scale of capacitance, the history write trees rebuilt beside their registers, hold buffers with slack to spare taken out down to 53.7% utilization, spares for regions under 1.9%, register clock nets over the clock slew limit and other nets over their slew or capacitance limit by sizing, setup by sizing and pin swaps and a buffer beside any driver without a larger size that takes over 0.6 ns on a path within 0.4 ns, hold by buffers and scan-link delay cells, the chain buffers of any SRAM clock short of its 0.25 ns lead over its pin band taken out (`flow/clock_skew.tcl`), then an incremental route of the changed nets with the flow's antenna rounds, and up to three rounds while a round leaves a miss or setup under 0.02 ns, into the variant `eco`, on 14 threads (`runs/eco_5.rst`) |
 | `make handoff` | the chip's views of a routed revision in `build/handoff/<revision>`: GDS, LEF abstract, netlist, timing models and SPEF at slow, typical and fast, the `func` and `shift` constraints resolved on the routed tree, and a manifest (`doc/integration.rst`, "Hand-off views"). It reads the base's results, or the folder in `HANDOFF_RESULTS`; on `route_5` it took about 7 minutes on two threads |
 | `make respin-rtl`, `respin-cases`, `respin-bench` | the respin's RTL, model, case and testbench changes (`eco/*.patch`) applied to a copy in `build/respin`, its cases regenerated there, and the testbench run on it from the project root, as the respin's sign-off run runs it |
 | `make respin-synth` | the flow's synthesis of the patched copy, into the variant `respin_synth`, which the respin's equivalence check compares against |
