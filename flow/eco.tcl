@@ -790,6 +790,22 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # sg13g2_buf_4 beside it, which takes over the net's loads and so drives the long wire, as for
     # slew above. The timer reads the buffer's new net at no wire until it is routed, so the gain
     # shows in the round's extraction after its route.
+    # A delay cell's own delay does not follow its load, so a buffer behind one only adds to the
+    # path: in the first ECO of route_29 the second round buffered five of the hold buffers that the
+    # first round had put on a path at +0.161 ns, which then read -0.087 ns. Delay cells are left, as
+    # is a driver whose net already drives only a buffer of this step.
+    proc eco_setup_buffered {net} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {![string match eco_setup_* [[$iterm getInst] getName]]} {
+                    return 0
+                }
+                incr loads
+            }
+        }
+        return [expr {$loads > 0}]
+    }
     proc eco_setup_buffers {window min_delay limit} {
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
@@ -808,6 +824,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
                     set master [[$inst getMaster] getName]
                     if {![[$inst getMaster] isBlock] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" &&
                         [llength [$net getBTerms]] == 0 && [eco_next_size $master] eq "" &&
+                        ![string match sg13g2_dlygate* $master] && ![eco_setup_buffered $net] &&
                         ![string match eco_setup_* [$inst getName]] &&
                         ![string match eco_slew_* [$inst getName]] &&
                         ![dict exists $drivers [$inst getName]]} {
