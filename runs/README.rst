@@ -555,3 +555,27 @@ OpenROAD reports it, macros included.
      - 0
      - 0 violations, LVS passes on the base
      - 1.649, 53.81%
+   * - first start of ``signoff_14`` (``signoff_14.rst``)
+     - ``make signoff`` from a clean checkout of ``06c9625``, 509 rows: global route stopped with 388 overflows over ``u_fb3`` and ``u_fb6`` (cells in the gap between the back-to-back pair)
+     - -0.372 after the tree stage
+     -
+     -
+     - 388
+     -
+     - 50.28% placed
+   * - ``route_29``, ``eco_19`` (``signoff_14.rst``)
+     - ``make signoff`` at ``82e2664`` to the routed base; ``eco_19`` stopped in round 3 after its setup buffers on hold delay cells took setup to -0.087 ns
+     - -0.095 at global route; ECO +0.161 after round 1, -0.087 after round 2
+     -
+     - +0.050 after the tree stage
+     - 0
+     - 0 violations after detailed routing
+     - 53.79% at global route
+   * - ``route_29``, ``eco_20``, ``respin_10``, ``signoff_14`` (``signoff_14.rst``)
+     - ECO from ``bf77bae``: base sign-off fails ``clocks`` alone (clock slew 178 ps on 3 pins); the respin's sign-off run not finished; ``make clock-report`` fails (skew 0.946 ns, two SRAM clocks behind their pin bands)
+     - base +0.236 at slow
+     - 0
+     - base +0.048 at fast
+     - 0
+     - 0 violations, LVS and DRC pass on the base
+     - 1.640, 53.86%
