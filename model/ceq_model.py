@@ -33,13 +33,15 @@ PEAK_SHIFT = 4
 KEEP_SHIFT = 5
 PAIR_DISTANCE = SEQ_LEN
 
-# A store entry is taken as the coupled image of its partner when the partner's stored value has
-# more than twice its magnitude. An image is 217/511 of its path, so an echo of up to about 0.1 of
-# the path on the image's tap is dropped with it, and iteration 2 then measures that echo in the
-# residual. An entry whose stored value has a rail at a limit may have been saturated, and it is
-# never taken as an image.
-IMAGE_SHIFT = 1
-STORE_LIMITS = (-2048, 2047)
+# Iteration 1 decouples each tap from 511 on against its lower partner in the store, and the
+# partner's stored value is replaced by its own decoupled value. A partner that keeps less than a
+# quarter of its stored magnitude was the coupled image of the tap, and the prune drops it.
+IMAGE_SHIFT = 2
+
+# The partner lookup is made this many cycles before a tap is ranked. It does not see the
+# ranking of the taps of the same pass that drain in those cycles.
+LOOKUP_LEAD = 11
+NUM_LANES = 24
 
 COEF_SHIFT = 12
 PAIR_MAIN = 4997
@@ -197,22 +199,6 @@ def store_value(value):
     return saturate(value[0], 12), saturate(value[1], 12)
 
 
-def without_images(delays, values):
-    """Drops each delay whose partner 511 taps away has more than twice its stored magnitude.
-
-    The extensions show a path at 0.42 of its size on the tap 511 away. That image was never
-    received as a sequence of its own, so cancel 1 must not rebuild it."""
-    stored = [store_value(value) for value in values]
-
-    def image(delay):
-        if any(rail in STORE_LIMITS for rail in stored[delay]):
-            return False
-        partners = [partner for partner in (delay - PAIR_DISTANCE, delay + PAIR_DISTANCE) if 0 <= partner < NUM_TAPS]
-        return any(magnitude(stored[partner]) > magnitude(stored[delay]) << IMAGE_SHIFT for partner in partners)
-
-    return [delay for delay in delays if not image(delay)]
-
-
 # Coupling of taps 511 apart
 
 def combine(terms):
@@ -245,6 +231,13 @@ def decouple(taps):
     return list(zip(values_i, values_q))
 
 
+def decouple_pair(lower, upper):
+    """Pair weights on one lower and upper tap, each rail, as the pair path forms them."""
+    out_lower = tuple(combine([(PAIR_MAIN, low), (-PAIR_CROSS, high)]) for low, high in zip(lower, upper))
+    out_upper = tuple(combine([(PAIR_MAIN, high), (-PAIR_CROSS, low)]) for low, high in zip(lower, upper))
+    return out_lower, out_upper
+
+
 class MergeResult:
     def __init__(self):
         self.taps = []
@@ -256,6 +249,7 @@ class MergeResult:
         self.threshold = None
         self.peak = None
         self.selected = None
+        self.store_values = None
 
     @property
     def over(self):
@@ -271,6 +265,8 @@ class MergeResult:
 
     def store(self):
         """Kept-tap store of iteration 1: index and the 12-bit kept value."""
+        if self.store_values is not None:
+            return [(delay, self.store_values[delay]) for delay in self.stored]
         return [(delay, store_value(self.averaged[delay])) for delay in self.stored]
 
 
@@ -299,11 +295,65 @@ def merge(taps, history, threshold, avg_shift, kept_store=None):
     return result
 
 
-def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
-    """Merge of estimator revision 2. Iteration 1 (kept_store None) lifts the frame threshold to the
-    peak magnitude over 2^PEAK_SHIFT, iteration 2 is given its own threshold and adds the store back."""
+def first_iteration(taps, threshold):
+    """Iteration 1 of revision 2 on the fresh correlation, with the store kept as the RTL keeps it.
+    Each tap from 511 on whose lower partner is in the store is decoupled against it."""
     result = MergeResult()
-    added = dict(kept_store or [])
+    store = {}
+    ranked = []
+    lookups = {}
+    mags = []
+    for delay, tap in enumerate(taps):
+        # lookups made before this tap is ranked, for the taps of its pass that follow within the lead
+        for later in range(delay, min(delay + LOOKUP_LEAD, NUM_TAPS - 1) + 1):
+            if later >= PAIR_DISTANCE and later - min(LOOKUP_LEAD, later % NUM_LANES) == delay:
+                partner = later - PAIR_DISTANCE
+                if partner in store:
+                    lookups[later] = store[partner][0]
+
+        value = tap
+        partner = delay - PAIR_DISTANCE
+        if delay in lookups:
+            lower, value = decouple_pair(lookups.pop(delay), tap)
+            if partner in store:
+                before = store[partner][0]
+                after = store_value(lower)
+                store[partner] = [after, store[partner][1] or (magnitude(after) << IMAGE_SHIFT) < magnitude(before)]
+        mag = magnitude(value)
+        result.taps.append(tap)
+        result.estimates.append(value)
+        result.averaged.append(value)
+        mags.append(mag)
+
+        # rank: the 32 largest at or over T, ties to the lower index
+        if mag >= threshold:
+            key = (mag, -delay)
+            if len(ranked) == K_MAX and key < ranked[-1][0]:
+                continue
+            if len(ranked) == K_MAX:
+                del store[ranked.pop()[1]]
+            ranked.append((key, delay))
+            ranked.sort(reverse=True)
+            store[delay] = [store_value(value), False]
+
+    result.peak = max(mags)
+    result.threshold = max(threshold, result.peak >> PEAK_SHIFT)
+    for delay, mag in enumerate(mags):
+        over = mag >= result.threshold
+        result.over_threshold.append(over)
+        if over:
+            result.kept.append(delay)
+    result.selected = sorted(delay for delay, (_, marked) in store.items()
+                             if mags[delay] >= result.threshold and not marked)
+    result.store_values = {delay: store[delay][0] for delay in result.selected}
+    return result
+
+
+def merge_revised(taps, history, threshold, avg_shift, kept_store):
+    """Iteration 2 of revision 2: the store added back, then the merge. A tap without history is
+    kept only if the previous guard's raw estimate also reaches the threshold."""
+    result = MergeResult()
+    added = dict(kept_store)
     mags = []
     for delay, tap in enumerate(taps):
         back = added.get(delay, (0, 0))
@@ -311,25 +361,20 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
         h0, h1 = history.read(delay)
         estimate = align(tap, h0, history.valid)
         value = average(estimate, h1, avg_shift)
+        mag = magnitude(value)
+        kept = mag >= threshold and (h1 != (0, 0) or magnitude(h0) >= threshold)
         result.taps.append(tap)
         result.estimates.append(estimate)
         result.averaged.append(value)
-        mags.append(magnitude(value))
-
-    result.peak = max(mags)
-    if kept_store is None:
-        threshold = max(threshold, result.peak >> PEAK_SHIFT)
-    result.threshold = threshold
-    for delay, mag in enumerate(mags):
-        kept = mag >= threshold
         result.over_threshold.append(kept)
+        mags.append(mag)
         if kept:
             result.kept.append(delay)
-        elif kept_store is not None:
+        else:
             result.noise_sum += mag
+    result.peak = max(mags)
+    result.threshold = threshold
     result.selected = largest(result.kept, mags)
-    if kept_store is None:
-        result.selected = without_images(result.selected, result.averaged)
     assert result.noise_sum < (1 << 27)
     return result
 
@@ -518,6 +563,8 @@ class CeqModel:
         self.phases = []
         self.count = None
         self.frames = []
+        self.first = None
+        self.last = None
         self.requests = []
 
     def load_sfi(self, value):
@@ -545,7 +592,9 @@ class CeqModel:
 
         self.ring.write_sample(number, to_signed(sample_i, 12), to_signed(sample_q, 12))
 
-        if position == WINDOW_LEN - 1 and number >= FRAME_LEN:
+        if position == WINDOW_LEN - 1 and number < FRAME_LEN and self.estimator == ESTIMATOR_REVISED:
+            self.first_guard()
+        elif position == WINDOW_LEN - 1 and number >= FRAME_LEN:
             self.process(number // FRAME_LEN - 1)
 
     def process(self, frame):
@@ -576,6 +625,21 @@ class CeqModel:
         for delay, (value_i, value_q) in enumerate(record.taps):
             self.requests.append((KIND_TAP, int(delay == NUM_TAPS - 1), value_i, value_q))
         self.frames.append(record)
+        self.last = record
+
+    def first_guard(self):
+        """Guard 0 after a reset, estimated as a frame without a body: its history serves frame 0."""
+        record = FrameRecord(-1)
+        record.next_phase = self.phases[0]
+        record.threshold_used = self.threshold
+        self.estimate_revised(record, 0)
+        self.noise = update_noise(self.noise, record.iteration2.noise_sum)
+        self.threshold = threshold_from_noise(self.noise, self.thr_mult, self.thr_min)
+        record.noise = self.noise
+        record.threshold = self.threshold
+        restore_head(self.ring, 0, record.iteration1.store(), record.next_phase)
+        self.first = record
+        self.last = record
 
     def final_taps(self, second):
         return [(delay, (saturate(self.history.h1[delay][0], 12), saturate(self.history.h1[delay][1], 12)))
@@ -607,7 +671,7 @@ class CeqModel:
         # iteration 1, threshold lifted to the peak
         window = self.ring.read_span(guard_start, WINDOW_LEN)
         taps = correlate(*window, record.next_phase)
-        first = merge_revised(taps, self.history, self.threshold, self.avg_shift)
+        first = first_iteration(taps, self.threshold)
         record.iteration1 = first
         store = first.store()
 
@@ -630,10 +694,9 @@ class CeqModel:
 
     @property
     def kept_register(self):
-        if not self.frames:
+        if self.last is None:
             return 0
-        last = self.frames[-1]
-        return (last.k1 << 16) | last.k2
+        return (self.last.k1 << 16) | self.last.k2
 
 
 # Case files

@@ -394,7 +394,7 @@ def check_rank_order(model, held=100):
         if delay == follower:
             after = list(slots)
     passed = sorted(delay for delay in slots if mags[delay] >= first.threshold)
-    assert ceq.without_images(passed, first.averaged) == first.stored, slots
+    assert passed == first.stored, slots
 
     assert before is not None, f"tap {held} does not meet a full store"
     weaker = [slot for slot in range(ceq.K_MAX) if key(before[slot]) < key(held)]
@@ -437,14 +437,15 @@ def check_steady_echo(model, delay=150):
                      f"T over the weight {threshold << shift}, e {estimate}, a {record.iteration2.averaged[delay]}, "
                      f"kept {delay in store} {delay in index_list}, "
                      f"average from zero would give mag {ceq.magnitude(plain)}")
-        if record.index == 0:
+        # guard 2 is the first to carry the echo after guard 1, which did not
+        if record.index < 2:
             continue
         assert delay in store and delay in index_list and record.taps[delay] != (0, 0), \
             f"tap {delay} dropped in body {record.index}"
         assert threshold <= ceq.magnitude(tap) < threshold << shift, f"tap {delay} outside T .. T over the weight"
-        if record.index == 1:
+        if record.index == 2:
             assert ceq.magnitude(plain) < threshold, "case does not tell the restart from a plain average"
-    notes.insert(0, f"check: tap {delay} kept from body 1 on, its tap between T and T over the weight")
+    notes.insert(0, f"check: tap {delay} kept from body 2 on, its tap between T and T over the weight")
     return notes
 
 
@@ -456,18 +457,18 @@ def check_phases(first):
     return check
 
 
-def check_sfi_high(model):
+def check_sfi_high(model, image=408):
     notes = check_phases(1)(model)
     for record in model.frames:
         store, index_list = kept_delays(record)
         first = record.iteration1
-        assert first.over == ceq.K_MAX and first.over_threshold[511] and 511 not in store, record.describe()
+        assert first.over == ceq.K_MAX and first.over_threshold[image] and image not in store, record.describe()
         assert record.k1 == ceq.K_MAX - 1, record.describe()
-        assert record.iteration2.over == ceq.K_MAX - 1 and 511 not in index_list, record.describe()
+        assert record.iteration2.over == ceq.K_MAX - 1 and image not in index_list, record.describe()
     assert model.status == 0
-    notes.append("check: exactly K_MAX taps over the threshold in iteration 1, the coupled tap 511 among them, "
-                 "which the prune drops as an image, and K_MAX - 1 in iteration 2 without it, in every body, "
-                 "STATUS 0")
+    notes.append(f"check: exactly K_MAX taps over the threshold in iteration 1, the coupled image {image} of the "
+                 "path at 919 among them, which the prune drops, and K_MAX - 1 in iteration 2 without it, in every "
+                 "body, STATUS 0")
     return notes
 
 
@@ -596,13 +597,12 @@ CASE_LIST = [
                  Echo(620, 0.34, -60)]
          + [Echo(452 + 4 * n, 0.34, 53 * n) for n in range(13)]
          + [Echo(947 + 5 * n, 0.34, 53 * n + 27) for n in range(13)]
-         + [Echo(447, 0.185, 0), Echo(510, 0.2, 0)]),
+         + [Echo(447, 0.1965, 0), Echo(510, 0.2, 0)]),
     # The main path and 31 echoes at 3 to 93 fill the store in index order, one slot each. Taps 100 and
     # 101 then drain in one pass. Only the echoes at 24 (slot 8) and 81 (slot 27) are weaker than 100, so
     # 100 takes slot 8 without ranking last, and 101 arrives while that rank is written and must take
     # slot 27. The two slots lie in different pairs and halves of the one-entry test that sets
-    # order_last, where a sign-off mutant sits. The main path's image at 511 later takes the slot of 100
-    # and leaves the store at the prune.
+    # order_last, where a sign-off mutant sits.
     Case("rank_order", "32 paths fill the store, then taps 100 and 101 drain in one pass, where 100 outranks "
          "only the entries of slots 8 and 27 and 101 arrives while the rank of 100 is written",
          seed=8, bodies=1, threshold_share=0.16, check=check_rank_order,
@@ -613,17 +613,19 @@ CASE_LIST = [
          seed=3, bodies=2, config=0x318, thr_min=96, check=check_long_echo, estimator=REVISED,
          echoes=[Echo(0, 1.0, 0), Echo(130, 0.2, 50), Echo(985, 1.0, 45)],
          paths=[(985, cmath.rect(1.0, math.radians(45)), ECHO_TOLERANCE)]),
-    Case("steady_echo", "an echo at delay 150 from body 1 on, its tap between T and T over the weight",
+    Case("steady_echo", "an echo at delay 150 from body 1 on, kept once two guards carry it, its tap between T "
+         "and T over the weight",
          seed=4, bodies=3, thr_min=110, check=check_steady_echo,
          echoes=[Echo(0, 1.0, 0), Echo(25, 0.4, 120), Echo(300, 0.3, -30),
                  Echo(150, 0.18, 75, since=ceq.FRAME_LEN + ceq.GUARD_LEN)]),
     Case("sfi", "superframe index loaded as 199, so frames 199, 0 and 1, THR_MULT 255, AVG_SHIFT 1",
          seed=5, bodies=2, config=0x1FF, thr_min=100, sfi=199, check=check_phases(199),
          echoes=[Echo(0, 1.0, 0), Echo(60, 0.5, -45), Echo(240, 0.4, 100), Echo(610, 0.3, 10)]),
+    # The path at 919 is strong enough for its coupled image at 408 to pass the threshold in iteration 1.
     Case("sfi_high", "superframe index written as 201 and loaded as 1, 31 paths, exactly K_MAX taps over the "
-         "threshold in iteration 1 with the coupled tap 511",
+         "threshold in iteration 1 with the coupled image 408",
          seed=6, bodies=2, thr_min=110, sfi=0xC9, check=check_sfi_high, estimator=REVISED,
-         echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(30)]),
+         echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.6 if n == 29 else 0.3, 61 * n) for n in range(30)]),
 
     # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
     Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
@@ -648,6 +650,13 @@ CASE_LIST = [
     Case("weak_echo", "review case 6, an echo of 0.06 at delay 800, between the two frame thresholds",
          seed=31, bodies=2, body_rms=300.0, noise_sigma=0.0, estimator=REVISED, check=check_weak_echo,
          echoes=[Echo(0, 1.0, 0), Echo(800, 0.06, 60)]),
+    # Review case 8 with g = -0.3. The echo cancels the coupled image of the path on tap 511, and tap
+    # 1022 carries the echo's own image, so the store must hold the decoupled values of 0 and 511.
+    Case("partner_echo", "review case 8, an echo of -0.3 at delay 511 with a Gaussian body, THR_MIN at its "
+         "reset value",
+         seed=81, bodies=2, body_rms=300.0, noise_sigma=1.0, gaussian=True, estimator=REVISED,
+         check=check_kept([0, 511], [0, 511]), echoes=[Echo(0, 1.0, 0), Echo(511, 0.3, 180)],
+         paths=[(0, 1.0, TAP_TOLERANCE), (511, -0.3, ECHO_TOLERANCE)]),
 ]
 
 

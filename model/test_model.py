@@ -199,46 +199,90 @@ def test_revised_weak_echo():
     assert record.taps[100] != (0, 0) and record.taps[511] == (0, 0)
 
 
-def test_image_prune():
+def test_partner_decoupling():
     def first_record(paths):
         model = ceq.CeqModel(thr_min=16, estimator=ceq.ESTIMATOR_REVISED)
         feed_paths(model, paths, 1)
         return model.frames[0]
 
-    # the image of a path at 0 on tap 511 passes T_f and leaves the store
+    # the image of a path at 0 on tap 511 decouples to nothing, and tap 0 keeps its size
     record = first_record([(0, (1000, 0))])
-    assert record.iteration1.over == 2 and record.iteration1.store() == [(0, (998, 0))]
+    assert record.iteration1.over == 1 and record.iteration1.store() == [(0, (998, 0))]
     assert record.taps[0] == (1000, 0) and record.taps[511] == (0, 0)
 
-    # a path at 511 loses both images, at 0 and at 1022
+    # a path at 511 leaves both images: tap 0 is marked, tap 1022 decouples to nothing
     record = first_record([(511, (1000, 0))])
-    assert record.iteration1.over == 3 and [delay for delay, _ in record.iteration1.store()] == [511]
+    assert [delay for delay, _ in record.iteration1.store()] == [511]
 
-    # an echo of 0.3 on tap 511 stays in the store, and one of 0.05 is measured in iteration 2
+    # an echo of 0.3 on tap 511 is stored at its own size, and one of 0.05 is measured in iteration 2
     record = first_record([(0, (1000, 0)), (511, (300, 0))])
-    assert [delay for delay, _ in record.iteration1.store()] == [0, 511] and record.taps[511] == (301, 0)
+    assert record.iteration1.store() == [(0, (998, 0)), (511, (299, 0))] and record.taps[511] == (301, 0)
     record = first_record([(0, (1000, 0)), (511, (50, 0))])
-    assert [delay for delay, _ in record.iteration1.store()] == [0] and record.taps[511] == (50, 0)
+    assert [delay for delay, _ in record.iteration1.store()] == [0] and record.taps[511] == (51, 0)
 
-    # more than twice the stored magnitude, not exactly twice
-    values = [(0, 0)] * ceq.NUM_TAPS
-    values[100] = (600, -400)
-    values[611] = (250, 250)
-    assert ceq.without_images([100, 611], values) == [100, 611]
-    values[611] = (250, -249)
-    assert ceq.without_images([100, 611], values) == [100]
+    # an echo of -0.3 cancels the image on tap 511, and tap 1022 is its own image
+    record = first_record([(0, (1000, 0)), (511, (-300, 0))])
+    assert [delay for delay, _ in record.iteration1.store()] == [0, 511]
+    assert record.iteration1.store()[1][1] == (-300, 0) and record.taps[1022] == (0, 0)
 
-    # the stored values count, and an entry at a 12-bit limit is never an image
-    values[100] = (9000, 9000)
-    values[611] = (1100, 1000)
-    assert ceq.without_images([100, 611], values) == [100, 611]
-    values[611] = (1000, 1000)
-    assert ceq.without_images([100, 611], values) == [100]
-    values[100] = (-9000, -9000)
-    values[611] = (-2048, 0)
-    assert ceq.without_images([100, 611], values) == [100, 611]
-    values[611] = (-2047, 0)
-    assert ceq.without_images([100, 611], values) == [100]
+    # the partner is marked when it keeps under a quarter of its stored magnitude, not exactly a quarter
+    taps = [(0, 0)] * ceq.NUM_TAPS
+    taps[100] = (400, 0)
+    taps[611] = (748, 0)
+    first = ceq.first_iteration(taps, 16)
+    assert first.store() == [(100, (100, 0)), (611, (705, 0))]
+    taps[611] = (750, 0)
+    first = ceq.first_iteration(taps, 16)
+    assert first.store() == [(611, (708, 0))]
+
+    # a partner missing from the store leaves the tap as it is
+    taps[100] = (15, 0)
+    first = ceq.first_iteration(taps, 16)
+    assert first.estimates[611] == (750, 0)
+
+    # the lookup does not see the taps of the same pass ranked within the lead
+    upper = 24 * 22 - 1
+    partner = upper - ceq.PAIR_DISTANCE
+    assert upper % ceq.NUM_LANES > ceq.LOOKUP_LEAD
+    for gap, decoupled in ((ceq.LOOKUP_LEAD, True), (ceq.LOOKUP_LEAD + 1, False)):
+        taps = [(0, 0)] * ceq.NUM_TAPS
+        for delay in range(200, 231):
+            taps[delay] = (1000, 0)
+        taps[partner] = (100, 0)
+        taps[upper - gap] = (500, 0)
+        taps[upper] = (300, 0)
+        first = ceq.first_iteration(taps, 16)
+        assert partner not in first.stored
+        expected = ceq.decouple_pair((100, 0), (300, 0))[1] if decoupled else (300, 0)
+        assert first.estimates[upper] == expected, gap
+
+
+def test_first_guard():
+    # guard 0 is estimated without a body, so that frame 0 aligns two guards
+    model = ceq.CeqModel(thr_min=16, estimator=ceq.ESTIMATOR_REVISED)
+    feed_paths(model, [(0, (1000, 0)), (100, (60, 0))], 1)
+    assert model.first is not None and model.first.iteration2.stored == []
+    assert len(model.frames) == 1 and len(model.requests) == ceq.BODY_LEN + ceq.NUM_TAPS
+    assert model.frames[0].iteration2.stored == [0, 100]
+    assert model.kept_register == (1 << 16) | 2
+
+    # a tap without history is kept only if the previous guard's estimate also reaches T_k
+    taps = [(0, 0)] * ceq.NUM_TAPS
+    taps[300] = (40, 0)
+    history = ceq.History()
+    history.valid = True
+    history.h0 = [(0, 0)] * ceq.NUM_TAPS
+    history.h0[300] = (30, 0)
+    second = ceq.merge_revised(taps, history, 31, 2, [])
+    assert second.averaged[300] == (35, 0) and second.stored == []
+    history.h0[300] = (31, 0)
+    second = ceq.merge_revised(taps, history, 31, 2, [])
+    assert second.stored == [300]
+    history.h0[300] = (0, 0)
+    history.h1 = [(0, 0)] * ceq.NUM_TAPS
+    history.h1[300] = (40, 0)
+    second = ceq.merge_revised(taps, history, 31, 2, [])
+    assert second.stored == [300]
 
 
 def test_superframe_index():
@@ -277,7 +321,8 @@ def test_committed_case():
 
 
 TESTS = [test_sequence, test_equalizer, test_equalizer_error, test_single_echo_cancel, test_decouple, test_largest_kept,
-         test_revised_single_echo, test_revised_weak_echo, test_image_prune, test_superframe_index,
+         test_revised_single_echo, test_revised_weak_echo, test_partner_decoupling, test_first_guard,
+         test_superframe_index,
          test_marker_error, test_committed_case]
 
 

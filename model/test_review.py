@@ -32,9 +32,9 @@ LISTED_MISSES = {
     (7, "body"): "the side taps of an off-grid echo fall under the threshold",
 }
 
-# Cases 1, 5 and 6 depend on the body's leak into the correlation, so they run
-# at their own seed and at these as well. The figure checked is the worst of
-# all seeds.
+# Cases 1, 2, 5, 6 and 8 depend on the body's leak into the correlation, so
+# they run at their own seed and at these as well. The figure checked is the
+# worst of all seeds.
 SEEDS = (1, 2, 3, 4, 5, 6, 7, 8)
 
 ESTIMATORS = {"present": ceq.ESTIMATOR_PRESENT, "revised": ceq.ESTIMATOR_REVISED}
@@ -65,12 +65,12 @@ def report(case, check, figure, bound, passed):
 # Signal and model
 
 class Channel:
-    def __init__(self, echoes, bodies, seed, body_rms=300.0, peak=1850):
+    def __init__(self, echoes, bodies, seed, body_rms=300.0, peak=1850, noise=0.0):
         rng = random.Random(seed)
         self.echoes = echoes
         self.bodies = bodies
         guards, self.payload = gen.transmit(rng, bodies, 0)
-        self.samples, self.guard_scale = gen.receive(rng, guards, self.payload, echoes, peak, body_rms, 0.0)
+        self.samples, self.guard_scale = gen.receive(rng, guards, self.payload, echoes, peak, body_rms, noise)
 
         # body scale as the builder sets it
         body_part = gen.convolve(self.payload, echoes)
@@ -236,6 +236,25 @@ def check_window_head():
     report(2, "body", f"interference in the body after cancel 2 {body_db:+.1f} dB", f"{INTERFERENCE_DB} dB",
            body_db <= INTERFERENCE_DB)
 
+    # At THR_MIN 64 the threshold is P / 32, which the body's leak into a
+    # window that reaches the next body can pass on its own.
+    check_bodies(2, f"THR_MIN {ceq.THR_MIN_RESET}", [gen.Echo(0, 1.0, 0), echo], 22)
+
+
+def check_bodies(case, label, echoes, own_seed):
+    """Three bodies of a channel with noise of rms 1 and the reset CONFIG and THR_MIN, at every seed."""
+    worst = None
+    seeds = seeds_from(own_seed)
+    for seed in seeds:
+        channel = Channel(echoes, bodies=3, seed=seed, noise=1.0)
+        model = channel.run()
+        bodies = [interference_db(record.body, channel.cyclic_body(record.index)) for record in model.frames]
+        print(f"case {case}, {label}, seed {seed}: bodies {decibels(bodies)} dB")
+        if worst is None or max(bodies) > worst[0]:
+            worst = (max(bodies), seed)
+    report(case, f"body {label}", f"interference in the bodies after cancel 2 {worst[0]:+.1f} dB with {label} "
+           f"(seed {worst[1]}, worst of {len(seeds)} seeds)", f"{INTERFERENCE_DB} dB", worst[0] <= INTERFERENCE_DB)
+
 
 # Case 3: two 0 dB paths half a sample off the grid
 
@@ -353,8 +372,16 @@ def check_half_sample_echo():
            max(bodies) <= INTERFERENCE_DB)
 
 
+# Case 8: an echo 511 samples from the path, where the coupled image of each
+# lands on the other's tap
+
+def check_partner_echo():
+    for label, phase in (("g = -0.3", 180), ("g = +0.3", 0), ("g = 0.3j", 90)):
+        check_bodies(8, label, [gen.Echo(0, 1.0, 0), gen.Echo(ceq.SEQ_LEN, 0.3, phase)], 81)
+
+
 CHECKS = [check_extension_tap, check_window_head, check_kept_order, check_long_echo, check_full_scale,
-          check_weak_echo, check_half_sample_echo]
+          check_weak_echo, check_half_sample_echo, check_partner_echo]
 
 
 if __name__ == "__main__":
