@@ -266,10 +266,10 @@ plan.
        case stays a listed miss. Echoes near the body's leak into the
        correlation (about 3% of a full-scale tap) stay out of reach, for
        example 0.03 at delay 400 read -17.7 dB. The plan states the weakest
-       echo that is cancelled and the guard-to-body ratio it assumes. Once
-       the prune drops coupled images (specification, Merge), the case
-       reads -27.7 dB in the first body at the worst of nine seeds and is no
-       longer a miss.
+       echo that is cancelled and the guard-to-body ratio it assumes. Since
+       iteration 1 decouples its taps against the store and a new tap must
+       pass in two guards (specification, Merge), the case reads -31.2 dB at
+       the worst of nine seeds and is no longer a miss.
      - ``make review-cases``, case 6 at its own seed and seeds 1 to 8.
    * - R19
      - The engine serves three clients, so a body can wait behind two other

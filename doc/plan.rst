@@ -35,10 +35,12 @@ pairs, which a SAT proof shows equal to the old forms (runs record
 no longer store bit 11, which is 1 in every table entry, because synthesis
 removed that constant bit and the sign-off command's ``rtl`` check could not
 pair it with the RTL (runs record ``logic_2``). A later RTL change needs a
-reason from a report, a review or a failing test. Since that freeze the
-merge unit's prune also drops coupled images (see Merge), which review cases
-1, 5 and 6 need at seeds other than their own (see Estimator limits). Its
-layout has not been built.
+reason from a report, a review or a failing test. Since that freeze,
+top-level simulation has led to repairs of the correlator's merge adder, the
+equalizer's skid buffer and ``KEPT``, and to three changes of the estimator:
+guard 0 is estimated after a reset, iteration 1 decouples its taps against
+the store, and a tap without history enters the index list only when two
+guards show it (see Frame schedule, Merge and Estimator limits).
 
 Rates and frame
 ---------------
@@ -144,13 +146,20 @@ The window holds guard k+1 positions 0 to 1,750, that is
 about ``G(k+1) + 51,537`` cycles, so the body must start streaming before
 then.
 
-The first frame after a reset of the core that is processed is frame 0,
+After a reset of the core, guard 0 is processed first, as a frame without a
+body. It runs iteration 1, cancel 1 and iteration 2 on the window of guard 0
+and then the restore of the head of body 0, but no cancel 2 and no stream,
+and ``FRAMES`` does not count it. Its history lets frame 0 align two guards,
+as every later frame does (see Merge). By the table below it starts at about
+``G(0) + 11,400`` and ends by about ``G(0) + 46,000``, well before frame 0
+is due at ``G(1) + 11,413``. Frame 0 is the first frame that streams,
 because the ring then holds guard 0, body 0 and the window of guard 1, all
 written since the reset.
 
 Per frame the scheduler runs five steps. Iteration 1 correlates the window,
-merges each tap against the threshold of the previous frame and then lifts the
-frame's thresholds with the peak tap. Cancel 1 rebuilds the sequence of the
+merges each tap, decoupled against the store where its partner is there,
+against the threshold of the previous frame and then lifts the frame's
+thresholds with the peak tap. Cancel 1 rebuilds the sequence of the
 kept taps and writes the residual back over the whole window. Iteration 2
 correlates the residual in pairs of passes 511 taps apart, removes the
 coupling between them, adds the kept taps back, merges again and writes both
@@ -493,16 +502,32 @@ alone unless stated.
 1. Iteration 2 only: ``c[d] = c[d] + v1[d]`` on the decoupled tap, where
    ``v1[d]`` is the value of a valid store entry with index ``d``
    (sign-extended), or 0. This sum is saturated to 16 bits.
-2. Alignment of the two guards: ``e = (h0[d] + c[d]) >>> 1`` when
-   ``u_hist[0]`` is valid, else ``e = c[d]``.
-3. Cross-frame average: if ``h1[d]`` is zero on both rails,
+2. Iteration 2 only, alignment of the two guards: ``e = (h0[d] + c[d]) >>> 1``
+   when ``u_hist[0]`` is valid, else ``e = c[d]``.
+3. Iteration 2 only, cross-frame average: if ``h1[d]`` is zero on both rails,
    ``a = e``. Otherwise ``a = sat16(h1[d] + ((e - h1[d]) >>> W))`` with the
    weight shift ``W`` from ``CONFIG.AVG_SHIFT``. A tap whose history is zero
    therefore restarts from the new estimate, so a steady echo between ``T``
    and ``T`` over the averaging weight is still kept.
 4. Magnitude ``mag = |a_i| + |a_q|``, a 17-bit unsigned value.
 5. The tap is kept when ``mag >= T_f`` in iteration 1 and
-   ``mag >= T_k`` in iteration 2, the frame thresholds below.
+   ``mag >= T_k`` in iteration 2, the frame thresholds below. In iteration 2
+   a tap whose ``h1[d]`` is zero on both rails must also have
+   ``|h0_i| + |h0_q| >= T_k``.
+
+Iteration 1 takes ``a = e = c[d]``, the correlation of this window after the
+partner decoupling below, because the store must hold what cancel 1 will
+find in this window. The history is not averaged in there.
+
+The second condition of step 5 holds a new tap to two guards. The leak of
+body k+1 into a window that reaches it is independent from guard to guard,
+and with ``THR_MIN`` at 64 it passes ``P / 32`` in a single guard (review
+case 2's channel kept such a tap at 0.031 to 0.040 of the path in body 0,
+where the average then held it for body 1). Both guards rarely pass at the
+same tap. A new echo under ``T_f`` is therefore cancelled from the second
+guard that carries it, and a reset leaves guard 0's estimate as the previous
+guard of frame 0 (see Frame schedule). Note that ``h0`` reads as zero while
+the history is invalid, so guard 0 itself keeps no tap in iteration 2.
 
 Iteration 1 also keeps the largest ``mag`` of all 1,024 taps as ``P``. After
 its last tap the two frame thresholds become
@@ -517,8 +542,8 @@ of the store and is cancelled in the body through the index list.
 
 The kept-tap store holds the 32 taps of largest ``mag`` that are at or over
 ``T``, ranked by ``mag`` and then by the lower index: the index, ``mag`` and
-``v1 = sat12(a)`` on each rail. Once ``T_f`` is known, the prune drops the
-entries under it and the coupled images (see below), and packs the others
+``v1 = sat12(a)`` on each rail, until the partner decoupling replaces it. Once ``T_f`` is known, the prune drops the
+entries under it and the marked partners (see below), and packs the others
 into slots 0 to ``K1 - 1``, which
 cancel 1, cancel 2 and the restore read in order. The slot order is not the
 rank order, and no result depends on it. Iteration 2
@@ -555,33 +580,51 @@ The index list needs no packing, because a list entry leaves only when a
 stronger tap takes its slot. The index list and the store are read through
 32-way multiplexers.
 
-The store must not keep the coupled image of another entry, because cancel 1
-would rebuild the image as a sequence of its own, which was never received.
-With ``m = |v1_i| + |v1_q|`` of the stored 12-bit value, an entry is an image,
-and the prune drops it, when the tap 511 away (either side) has more than
-twice its ``m``, unless a rail of its own stored value is at a limit (2,047
-or -2,048). For example a path at delay 0 stored as (998, 0) and its image at
-511 stored as (424, 0) leave only tap 0, while an echo of 0.3 of the path on
-tap 511 raises that entry to (723, 0), and it stays. An echo of up to about
-0.1 of the path on an image's tap leaves with the image, and iteration 2
-measures it in the residual. Away from the limits ``m`` equals ``mag``, so a
-partner with more than twice the entry's ``m`` ranks above it and is in the
-store whenever the entry is. A value at a limit may have been saturated, and
-such an entry is never taken as an image.
+The correlation of iteration 1 still holds the coupling of taps 511 apart,
+so a path at ``d`` also shows 217/511 of itself on ``d + 511`` and
+``d - 511``. Cancel 1 must rebuild each path at its own size and never an
+image, which was never received as a sequence of its own. Iteration 1
+therefore decouples as the taps drain. When tap ``u`` of 511 or more reaches
+the merge and the store holds its lower partner ``p = u - 511``, the pair
+path of iteration 2 forms, on each rail, from the partner's stored value
+``v_p`` and the tap's correlation ``c[u]``:
 
-The test costs no cycle, because it is made as the taps drain. In iteration
-1 the taps arrive in index order, so when tap ``d`` reaches the last stage
-its partner ``d - 511`` has already been ranked. The store's index
-comparators, which iteration 1 does not otherwise use, look for the partner
-as the tap enters the last stage, and the partner's value comes through the
-store's read multiplexer. Whichever of the two is the image gets a mark in
-its slot, the arriving tap's in the cycle after its slot is written. A
-partner whose slot the previous tap has just taken is not used. The prune's
-mask leaves out every marked entry.
+    ``lower = sat16((4,997 v_p - 2,122 c[u] + 2,048) >>> 12)`` and
+    ``upper = sat16((4,997 c[u] - 2,122 v_p + 2,048) >>> 12)``
+
+Tap ``u`` is merged with ``upper``, and the stored value of ``p`` becomes
+``sat12(lower)``. When the new value keeps under a quarter of the old one's
+magnitude (``4 m_new < m_old``, with ``m = |v_i| + |v_q|`` of the 12-bit
+values), ``p`` was the image of ``u``, and the entry is marked. The prune's
+mask leaves out every marked entry, and its key still counts for the
+ranking. A tap whose partner is not in the store is merged with its own
+correlation, because a partner under the store's threshold couples less than
+0.42 ``T`` into it. Taps 511 and 512 are uppers against taps 0 and 1 when
+they drain, and lowers for 1,022 and 1,023 later, without the chain weights.
+This is exact while no path sits at 1,022 or 1,023. A path there leaves up
+to about 0.11 of itself on tap 511 (derived from the pair weights).
+
+For example, a path at delay 0 of amplitude 1,000 reads (998, 0) on tap 0
+and (424, 0) on tap 511. The pair gives tap 511 a value of (0, 0) and leaves
+tap 0 at (998, 0), so the store holds tap 0 alone. With an echo of -300 at
+delay 511 added, the taps read (871, 0), (124, 0) and (-127, 0) at 0, 511 and
+1,022. Tap 511 is merged as (-300, 0) and tap 0 is stored as (998, 0), and
+tap 1,022 decouples against the new value of 511 to about zero. An echo of
+0.05 of the path on tap 511 stays under ``T_f`` and is measured in iteration
+2.
+
+The lookup for tap ``u`` is made ``LOOKUP_LEAD`` = 11 cycles before ``u`` is
+ranked, and it does not see the ranking of the taps of ``u``'s own pass in
+those cycles. So ``u`` is decoupled whenever ``p`` was in the store before
+them. If one of them takes the slot of ``p``, the rewrite is left out, and
+``p`` has left the store anyway. Within a pass the taps drain one a cycle,
+lane 0 first, and passes drain far apart, so the outcome depends on the tap
+indices alone.
 
 In either iteration more than 32 taps at or over the iteration's threshold
-(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``, coupled
-images included. In the respin a tap kept from half the threshold counts
+(``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``, marked
+partners included, and in iteration 2 only taps that meet both conditions
+of step 5 count. In the respin a tap kept from half the threshold counts
 toward the 32. A kept tap outside the 32 is otherwise treated as kept: its
 history entry is still written and it is left out of the noise sum, but it
 is not cancelled and adds nothing back in iteration 2. ``KEPT.COUNT`` shows ``K2`` of the last
@@ -629,8 +672,9 @@ sequence at window position ``q`` is, on each rail,
 with ``s_f(q) = +1, -1`` or 0 from ``g_f(q)`` of frame k+1. The residual
 ``x[q] = sat14(r[G(k+1) + q] - y[q])`` is written back into the ring for the
 whole window, ``q = 0 .. 1750``, using the bit mask to write one slot of a
-word at the two ends. The store holds no coupled image (see Merge), so each
-rebuilt sequence is one that the guard carries. Positions 945 to 1,750 are
+word at the two ends. The store holds decoupled values and no coupled image
+(see Merge), so each rebuilt sequence is one that the guard carries, at its
+own size. Positions 945 to 1,750 are
 the head of body k+1, and they get their raw samples back after cancel 2
 (see Restore). The lanes run in convolve mode: each kept tap is broadcast and
 each lane takes a window of consecutive chips. A group of ``NUM_LANES``
@@ -688,12 +732,16 @@ The estimator is measured in the reference model against the true channel
 (``model/test_review.py``, run by ``make review-cases``) for the cases of the
 design review. The first estimator failed four of them (R11 to R13 and R17),
 which the decoupling, the whole-window cancel with its restore, the ranking
-by magnitude, the frame thresholds and the prune of coupled images above
-fix. On a noise-free signal the check reads as below. Cases 1, 5 and 6
-depend on how the body leaks into the correlation, so they run at their own
-seed and at seeds 1 to 8, and the table gives the worst of the nine. A listed
-miss is a bound that this estimator cannot meet. It is still checked, and the
-target fails if it starts to pass, so that the list stays true.
+by magnitude and the frame thresholds above fix. Case 8 and case 2 at
+``THR_MIN`` 64 failed the second estimator until iteration 1 decoupled its
+taps against the store, guard 0 was estimated after a reset and new taps
+were held to two guards. Cases 1 to 7 run on a noise-free signal. Cases 1,
+2, 5, 6 and 8 depend on how the body leaks into the correlation, so they run
+at their own seed and at seeds 1 to 8, and the table gives the worst of the
+nine. Case 8 and case 2 at ``THR_MIN`` 64 run three bodies with noise of rms
+1 and the reset values of ``CONFIG`` and ``THR_MIN``. A listed miss is a
+bound that this estimator cannot meet. It is still checked, and the target
+fails if it starts to pass, so that the list stays true.
 
 .. list-table::
    :header-rows: 1
@@ -702,30 +750,35 @@ target fails if it starts to pass, so that the list stays true.
      - Figure
      - Bound
    * - 1, one path at delay 0, ``THR_MIN`` at 10% of the path and at 64
-     - tap 0 at 1.006, no other tap sent, body -35.1 dB, with either
+     - tap 0 at 1.006, no other tap sent, body -37.9 dB, with either
        ``THR_MIN``
      - 1 +- 0.03, at most 0.03, -25 dB
-   * - 2, an echo at delay 800
-     - tap 800 sent at 0.971 of the echo, spill error -33.6 dB, body -28.9 dB
-     - 1 +- 0.05, -25 dB, -25 dB
+   * - 2, an echo of 0.5 at delay 800
+     - tap 800 sent at 1.008 of the echo, spill error -37.6 dB, body -36.8 dB,
+       and -31.1 dB in every body with ``THR_MIN`` 64
+     - 1 +- 0.05, -25 dB, -25 dB, -25 dB
    * - 3, paths at 10.5 and 900.5
-     - all 4 main taps kept, taps 900 and 901 sent at 0.991 at worst, body
-       -13.4 dB (listed miss)
+     - all 4 main taps kept, taps 900 and 901 sent at 1.030 at worst, body
+       -14.8 dB (listed miss)
      - all 4, 1 +- 0.05, -25 dB
    * - 4, paths at 0 and 1,000
-     - body -18.1 dB, -18.3 dB with exact taps, -18.1 dB against -25 dB
+     - body -18.2 dB, -18.3 dB with exact taps, -18.2 dB against -25 dB
        (listed miss)
      - -18.3 dB +- 1 dB (limit), -25 dB
    * - 5, one full-scale path at delay 0, ``THR_MIN`` 64
-     - 2 taps over ``T_f`` and 1 store entry, tap 0 at 1.006, no other tap
-       sent, body -36.9 dB (seed 2, -41.5 dB at the case's own seed)
+     - 1 tap over ``T_f`` and 1 store entry, tap 0 at 1.005, no other tap
+       sent, body -39.2 dB (at the case's own seed)
      - at most 32, 1 +- 0.03, at most 0.03, -25 dB
    * - 6, a path at 0 and an echo of 0.06 at delay 800
-     - body -27.7 dB
+     - body -31.2 dB
      - -25 dB in every body
    * - 7, a path at 0 and an echo of 0.5 off the grid at 300.5
-     - body -16.1 dB, then -17.5 dB, -25.3 dB with the 32 largest true taps
+     - body -17.5 dB, then -17.6 dB, -25.3 dB with the 32 largest true taps
        (listed miss)
+     - -25 dB in every body
+   * - 8, a path at 0 and an echo of 0.3 at delay 511 (``g`` = -0.3, +0.3 and
+       0.3j)
+     - -28.7, -30.5 and -29.4 dB in every body
      - -25 dB in every body
 
 The -25 dB bound therefore holds for echoes on the sample grid, within the
@@ -752,14 +805,17 @@ power ratio ``R``. We assume ``R`` = 15.8 dB, as in the model cases (guard
 peak 1,850 against a body rms of 300). An echo just under 1/32 at delay 800
 thus costs about -21 dB, and a dropped echo stays under -25 dB only below
 about 0.02 of the path. An echo between 1/32 and 1/16 of the peak stays out of
-the store and is cancelled through the index list from the first body on
-(case 6 sends the echo at 0.79 to 1.10 of its size over its nine seeds).
+the store and is cancelled through the index list once two guards show it,
+which after a reset is from the first body on (case 6 sends the echo at
+0.88 to 1.05 of its size over its nine seeds). A false tap kept from the
+body's leak costs as much as a dropped echo of its size, which is why a new
+tap must pass ``T_k`` in two guards (see Merge).
 
 Off-grid echoes (R20, case 7). The side taps of a path half a sample off the
 grid fall under the thresholds, and the peak term cannot go under the body's
 leak into the correlation, so no threshold alone fixes this. A single
-half-sample path at 300.5 reads -14.0 dB, and -20.3 dB even with its 32
-largest true taps (48 are needed). Case 7 reads -16.1 dB in the first body,
+half-sample path at 300.5 reads -14.7 dB (seed 50, reset registers), and
+-20.3 dB even with its 32 largest true taps (48 are needed). Case 7 reads -17.5 dB in the first body,
 although its 32 largest true taps would give -25.3 dB.
 
 The RTL implements this estimator, and it is the reference model's default
