@@ -318,7 +318,11 @@ the edge that takes sample 750 of frame k+1, counted from its marker as
 sample 0, or sample 751 when k is odd, because the ring word that holds
 sample 750 is then written with 751. If the previous frame's processing ends
 later, they are sampled when it ends. For example, frame 0 samples them four
-edges after the edge that takes sample 5,475 after the first marker.
+edges after the edge that takes sample 5,475 after the first marker. After a
+reset, guard 0 is processed first, without a body (Sunbird-CEQ
+specification, Frame schedule). It samples them four edges after the edge
+that takes sample 750 after the first marker, and its counts are the first
+that ``KEPT`` shows, with 0 list entries.
 
 A written ``SFI`` value of 200 or more loads the value less 200.
 ``SFI.LOAD_PENDING`` is 1 from the write until the frame start that takes
@@ -335,8 +339,9 @@ until software clears it or the core is reset.
      - Set when
      - Set at
    * - ``KEPT_OVERFLOW``
-     - iteration 1 or 2 of a frame has more than 32 taps at or over its
-       threshold (Sunbird-CEQ specification, Merge)
+     - iteration 1 or 2 of a frame, or of guard 0 after a reset, has more
+       than 32 taps at or over its threshold (Sunbird-CEQ specification,
+       Merge)
      - an edge of the frame's processing, at least 93 cycles before the
        first edge at which the body's sample 0 is offered
    * - ``STREAM_LATE``
