@@ -202,6 +202,12 @@ def register_word(record):
     return (record.noise << 48) | (record.threshold << 32) | (record.k1 << 16) | record.k2
 
 
+def guard_lines(record):
+    """Guard 0 after a reset: its register word as in registers.hex, then STATUS after it."""
+    status = ceq.STATUS_KEPT_OVERFLOW if record.iteration1.overflow or record.iteration2.overflow else 0
+    return [register_word(record), status]
+
+
 def path_word(delay, tolerance, value):
     true_i = round(value.real) & 0xFFFF
     true_q = round(value.imag) & 0xFFFF
@@ -225,6 +231,12 @@ def summary_lines(case, model, scale, samples):
     lines.append("body 0 index list: " + " ".join(str(d) for d in first.iteration2.stored))
     lines.append("per body: superframe index of the frame and of the next, threshold of both merges, "
                  "taps at or over it and entries kept in iteration 1 and 2, noise sum, N and T after iteration 2")
+    if model.first is not None:
+        guard = model.first
+        lines.append(f"guard 0: next {guard.next_phase} T_used {guard.threshold_used} T_frame {guard.iteration1.threshold} "
+                     f"T_keep {guard.iteration2.threshold} over1 {guard.iteration1.over} K1 {guard.k1} "
+                     f"over2 {guard.iteration2.over} K2 {guard.k2} noise_sum {guard.iteration2.noise_sum} "
+                     f"N {guard.noise} T {guard.threshold}")
     for record in model.frames:
         lines.append(record.describe())
     lines.append(f"STATUS {model.status:#x} KEPT {model.kept_register:#x}")
@@ -250,6 +262,8 @@ def write_case(case, model, samples, scale):
     write_hex(folder / "symbol.hex", symbols, 12)
     write_hex(folder / "status.hex", [model.status], 8)
     write_hex(folder / "registers.hex", [register_word(record) for record in model.frames], 16)
+    if model.first is not None:
+        write_hex(folder / "guard.hex", guard_lines(model.first), 16)
     if case.paths:
         write_hex(folder / "paths.hex", [path_word(delay, tolerance, path_tap(scale, gain))
                                          for delay, gain, tolerance in case.paths], 16)
