@@ -59,7 +59,7 @@
       "+test=kept_cap+rank_order +seed=2",
       "+test=holdoff_margin+merge_carry +seed=3",
       "+test=holdoff_past+full_scale_gauss +seed=4",
-      "+test=stalls+demapper_stalls +seed=5",
+      "+test=stalls+demapper_stalls+partner_echo +seed=5",
       "+test=reset_core+off_grid +seed=6",
       "+test=reset_apb +seed=7",
       "+test=collide+reset_sweep +seed=8",

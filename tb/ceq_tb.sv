@@ -22,6 +22,8 @@ module ceq_tb;
   localparam int NOMINAL_CYCLES = 71875;
   localparam int RESTART_EDGE = 3;
   localparam int SWEEP_STEPS = 61;
+  localparam int FIRST_PASS_POSITION = 750;
+  localparam int STEADY_TAP = 150;
   localparam real SWEEP_STEP_NS = 4.0;
 
   // The throttled engine refuses 12 edges and then takes a window of 1 to 8
@@ -153,6 +155,7 @@ module ceq_tb;
   logic [31:0] config_mem [4];
   logic [31:0] status_mem [1];
   logic [63:0] registers_mem [MAX_FRAMES];
+  logic [63:0] guard_mem [2];
   logic [63:0] paths_mem [MAX_PATHS];
   string case_name = "";
   int case_bodies = 0;
@@ -558,6 +561,15 @@ module ceq_tb;
         monitor_error($sformatf("tfm_req body %0d sample %0d marked late before its slot was overwritten", body, position));
       end
       if (tfm_req_valid && !req_held && position == 0 && tfm_req_kind != KIND_RESTART) bodies_offered <= body + 1;
+
+      // Body k cannot be processed before the window of guard k+1 is in the
+      // ring, so a word offered earlier is a streamed guard 0 or a schedule
+      // that started too soon.
+      if (tfm_req_valid && !req_held && tfm_req_kind != KIND_RESTART
+          && captured_upto < (body + 1) * FRAME_LEN + WINDOW_LEN - 1) begin
+        monitor_error($sformatf("tfm_req word %0d of body %0d offered with guard %0d only up to position %0d in the ring",
+                                position, body, body + 1, captured_upto - (body + 1) * FRAME_LEN));
+      end
       if (tfm_req_valid && !req_held && position == 0 && markers_seen > body + 1) begin
         $display("[%0d] body %0d: first offered %0d cycles after the marker of guard %0d", cycle, body,
                  cycle - marker_cycle[body + 1], body + 1);
@@ -925,6 +937,8 @@ module ceq_tb;
     $readmemh({folder, "symbol.hex"}, symbol_mem);
     foreach (registers_mem[n]) registers_mem[n] = '1;
     $readmemh({folder, "registers.hex"}, registers_mem);
+    foreach (guard_mem[n]) guard_mem[n] = '1;
+    $readmemh({folder, "guard.hex"}, guard_mem);
     case_bodies = int'(config_mem[3]);
     if (case_bodies < 1 || case_bodies > 8) begin
       $display("ERROR: vector case %s is missing or has %0d bodies", name, case_bodies);
@@ -938,6 +952,7 @@ module ceq_tb;
              config_mem[0], config_mem[1], config_mem[2], status_mem[0]);
     if (sample_mem[0][24] !== 1'b1) script_error($sformatf("case %s: the first sample carries no frame-start marker", name));
     if (registers_mem[case_bodies - 1] === '1) script_error($sformatf("case %s: registers.hex has no line for every body", name));
+    if (guard_mem[1] === '1) script_error($sformatf("case %s: guard.hex is missing", name));
     case_expectations(name);
   endtask
 
@@ -1051,7 +1066,7 @@ module ceq_tb;
         check_paths = 1'b1;
       end
       "off_grid": begin
-        expect_store = 24;
+        expect_store = 28;
         expect_list = K_MAX;
         expect_overflow = 1;
         taps_kept = '{10, 11, 900, 901};
@@ -1072,12 +1087,20 @@ module ceq_tb;
         taps_kept = '{0, 985};
         check_paths = 1'b1;
       end
+      "partner_echo": begin
+        expect_store = 2;
+        expect_list = 2;
+        expect_overflow = 0;
+        taps_kept = '{0, 511};
+        taps_only = 1'b1;
+        check_paths = 1'b1;
+      end
       "sfi_high": begin
         expect_store = K_MAX - 1;
         expect_list = K_MAX - 1;
         expect_overflow = 0;
         taps_kept = '{0};
-        taps_zero = '{511};
+        taps_zero = '{408, 511};
       end
       default: ;
     endcase
@@ -1190,18 +1213,49 @@ module ceq_tb;
   endtask
 
   // KEPT after each completed iteration of the case: 0 after the reset, then
-  // for each body the K1 of its iteration 1 with the K2 of the body before,
-  // then its own K1 and K2.
-  function automatic logic [31:0] kept_step_value(input int step);
-    int body;
-    logic [5:0] list_entries;
-    if (step == 0) return 32'h0;
-    body = (step - 1) / 2;
-    if (step % 2 == 0) list_entries = registers_mem[body][5:0];
-    else if (body > 0) list_entries = registers_mem[body - 1][5:0];
-    else list_entries = 6'd0;
-    return {10'h0, registers_mem[body][21:16], 10'h0, list_entries};
+  // for guard 0 and each body in turn the K1 of its iteration 1 with the K2
+  // of the one before, then its own K1 and K2. Record 0 is guard 0.
+  function automatic logic [63:0] record_word(input int record);
+    return record == 0 ? guard_mem[0] : registers_mem[record - 1];
   endfunction
+
+  function automatic logic [31:0] kept_step_value(input int step);
+    int record;
+    logic [63:0] word;
+    logic [63:0] previous;
+    if (step == 0) return 32'h0;
+    record = (step - 1) / 2;
+    word = record_word(record);
+    previous = record > 0 ? record_word(record - 1) : 64'h0;
+    return {10'h0, word[21:16], 10'h0, step % 2 == 0 ? word[5:0] : previous[5:0]};
+  endfunction
+
+  // Guard 0 is processed as a frame without a body. From the marker of guard
+  // 1 until its position 750 is captured, before which frame 0 cannot start,
+  // the registers must show what guard 0 left: its K1 with no list entry,
+  // because no tap has a history yet, its N and T, no body counted, and its
+  // KEPT_OVERFLOW.
+  task automatic guard_checks();
+    logic [31:0] data;
+    logic [31:0] expected;
+    `WAIT_UNTIL(markers_seen >= 2)
+    apb_read(ADDR_KEPT, data);
+    expected = kept_step_value(2);
+    if (data !== expected) script_error($sformatf("KEPT read %08h after guard 0, expected %08h", data, expected));
+    if (data[5:0] !== 6'd0) script_error($sformatf("KEPT shows %0d list entries after guard 0, which has no history", data[5:0]));
+    apb_read(ADDR_NOISE, data);
+    expected = {2'b00, guard_mem[0][45:32], guard_mem[0][63:48]};
+    if (data !== expected) begin
+      script_error($sformatf("NOISE read %08h after guard 0 (N %0d T %0d), expected N %0d T %0d", data,
+                             data[15:0], data[29:16], expected[15:0], expected[29:16]));
+    end
+    apb_read(ADDR_FRAMES, data);
+    if (data !== 32'h0) script_error($sformatf("FRAMES read %0d after guard 0, which has no body", data));
+    apb_read(ADDR_STATUS, data);
+    if (data !== guard_mem[1][31:0]) script_error($sformatf("STATUS read %08h after guard 0, expected %08h", data, guard_mem[1][31:0]));
+    if (captured_upto >= FRAME_LEN + FIRST_PASS_POSITION) script_error("the registers of guard 0 were read after frame 0 could start");
+    $display("[%0d] guard 0: registers read up to guard 1 position %0d", cycle, captured_upto - FRAME_LEN);
+  endtask
 
   // Reads KEPT until the body has streamed. Every value must be one that a
   // completed iteration leaves, and none may come before the one read last.
@@ -1209,11 +1263,27 @@ module ceq_tb;
     logic [31:0] data;
     int found;
     int early;
+    int guard_reads;
+    bit guard_window;
+    bit guard_checked;
     early = 0;
+    guard_reads = 0;
+    guard_checked = 1'b0;
     while (bodies_done <= body) begin
+      if (body == 0 && !guard_checked && markers_seen >= 2) begin
+        guard_checks();
+        guard_checked = 1'b1;
+      end
+      guard_window = body == 0 && markers_seen >= 2;
       apb_read(ADDR_KEPT, data);
+      if (guard_window && captured_upto < FRAME_LEN + FIRST_PASS_POSITION) begin
+        guard_reads++;
+        if (data !== kept_step_value(2)) begin
+          script_error($sformatf("KEPT read %08h between guard 0 and frame 0, guard 0 leaves %08h", data, kept_step_value(2)));
+        end
+      end
       found = -1;
-      for (int n = step; n <= 2 * case_bodies && found < 0; n++) if (kept_step_value(n) == data) found = n;
+      for (int n = step; n <= 2 * case_bodies + 2 && found < 0; n++) if (kept_step_value(n) == data) found = n;
       if (found >= 0) begin
         step = found;
       end else begin
@@ -1228,6 +1298,11 @@ module ceq_tb;
     $display("[%0d] body %0d: KEPT read %0d times between guard position 750 of frame %0d and the first body word",
              cycle, body, early, body + 1);
     if (early < 100) script_error($sformatf("KEPT read only %0d times while body %0d was processed", early, body));
+    if (body == 0) begin
+      $display("[%0d] KEPT read %0d times between the marker of guard 1 and its position %0d", cycle, guard_reads,
+               FIRST_PASS_POSITION);
+      if (guard_reads < 100) script_error($sformatf("KEPT read only %0d times between guard 0 and frame 0", guard_reads));
+    end
   endtask
 
   // Runs the case's first bodies and checks every word, then STATUS.
@@ -1238,6 +1313,7 @@ module ceq_tb;
     int kept_wrong;
     kept_step = 0;
     kept_wrong = 0;
+    if (markers_seen < 2 && part_name != "workload") guard_checks();
     for (int b = 0; b < bodies; b++) begin
       if (part_name == "workload") poll_kept(b, kept_step, kept_wrong);
       else `WAIT_UNTIL(bodies_done > b)
@@ -2218,8 +2294,12 @@ module ceq_tb;
       "demapper_stalls": begin
         part_cycles = 40_000;
       end
-      "rank_order", "full_scale_gauss", "merge_carry": ;
-      "kept_cap", "long_echo", "steady_echo", "sfi": begin
+      "rank_order", "full_scale_gauss", "merge_carry", "partner_echo": ;
+      "steady_echo": begin
+        part_cycles = 280_000;
+        stream_bodies = 3;
+      end
+      "kept_cap", "long_echo", "sfi": begin
         part_cycles = 220_000;
         stream_bodies = 2;
       end
@@ -2254,16 +2334,32 @@ module ceq_tb;
       end
       if (!found) script_error("long_echo case keeps no tap beyond 945");
     end
-    if (case_name == "steady_echo") begin
-      for (int b = 1; b < bodies_expected; b++) begin
-        found = 1'b0;
-        for (int t = 0; t < NUM_TAPS; t++) begin
-          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
-        end
-        if (!found) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
+    if (case_name == "steady_echo") steady_echo_checks();
+    $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
+  endtask
+
+  // The echo at 150 starts with body 1, so guard 2 is the first guard that
+  // carries it. In body 1 the tap has no history and guard 1's raw estimate
+  // lacks it, so it must be sent from body 2 on only.
+  task automatic steady_echo_checks();
+    bit found;
+    bit sent;
+    if (bodies_expected < 3) script_error("steady_echo runs fewer than three bodies");
+    for (int b = 1; b < bodies_expected; b++) begin
+      found = 1'b0;
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
+      end
+      if (found && b < 2) script_error($sformatf("steady_echo case keeps a new tap in body %0d", b));
+      if (!found && b >= 2) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
+    end
+    for (int b = 0; b < bodies_expected && b < TAP_BODIES; b++) begin
+      sent = sent_taps[b][STEADY_TAP] != 28'h0;
+      if (sent != (b >= 2)) begin
+        script_error($sformatf("tap %0d of body %0d sent %s, the echo is kept once two guards carry it", STEADY_TAP, b,
+                               sent ? "nonzero" : "as zero"));
       end
     end
-    $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
   endtask
 
   task automatic check_overflow();
