@@ -1728,6 +1728,9 @@ module ceq_tb;
     core_reset_in_traffic(writes);
     expect_restart(restarts_before, dropped_before, 1'b1);
 
+    // The reset met guard 0's iteration 1, so guard 0 must start again cleanly.
+    guard_checks();
+
     // Odd count, reset in the stream of body 1 once the engine holds about
     // 2,000 of its samples. The marker of guard 2 is in by then, so any
     // frame-start state that outlives the reset would move the schedule of
@@ -1853,6 +1856,9 @@ module ceq_tb;
     `WAIT_UNTIL(markers_seen >= 2)
     wait_cycles(100);
     check_read(ADDR_SFI, 32'(sfi_index(1)), "SFI loaded at frame 1");
+
+    // The first APB reset met guard 0's iteration 1, which must not notice it.
+    guard_checks();
     `WAIT_UNTIL(req_count >= 1500)
     $display("[%0d] APB reset after %0d register writes", cycle, writes);
     apb_reset_in_traffic(1);
