@@ -7,7 +7,9 @@
 // sample of its first pass. Each later pass starts as the lanes drain the one
 // before, and in iteration 1 its reads wait for capture. If a newer frame has
 // already started when a frame is due, we move on to the newest guard, so that
-// no step reads a window that the ring has begun to overwrite.
+// no step reads a window that the ring has begun to overwrite. After a reset
+// the first guard is estimated as a frame of its own with no body, which goes
+// from iteration 2 straight to the restore, so that frame 0 finds a history.
 
 module ceq_sched #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
@@ -100,6 +102,7 @@ module ceq_sched #(
   logic [13:0] next_slot_sum;
   logic [12:0] next_base_slot;
   logic        merge_finished;
+  logic        preframe;
 
   assign guard_number = base_number;
   assign guard_word = base_slot[12:1];
@@ -145,8 +148,9 @@ module ceq_sched #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= WAIT_FRAME;
-      base_number <= FRAME_LEN;
-      base_slot <= 13'(ceq_pkg::FRAME_LEN);
+      preframe <= 1'b1;
+      base_number <= '0;
+      base_slot <= '0;
       pass_index <= '0;
       pass_start <= 1'b0;
       pass_base_number <= '0;
@@ -226,7 +230,12 @@ module ceq_sched #(
         end
 
         MERGE_2: begin
-          if (merge_finished && !corr_busy) begin
+          if (merge_finished && !corr_busy && preframe) begin
+            state <= RESTORE;
+            convolve_mode <= 1'b1;
+            cancel_restore <= 1'b1;
+            cancel_start <= 1'b1;
+          end else if (merge_finished && !corr_busy) begin
             state <= STREAM;
             convolve_mode <= 1'b1;
             stream_start <= 1'b1;
@@ -245,6 +254,7 @@ module ceq_sched #(
         RESTORE: begin
           if (cancel_done) begin
             state <= WAIT_FRAME;
+            preframe <= 1'b0;
             convolve_mode <= 1'b0;
             base_number <= base_number + FRAME_LEN;
             base_slot <= next_base_slot;
