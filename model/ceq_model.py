@@ -40,7 +40,7 @@ IMAGE_SHIFT = 2
 
 # The partner lookup is made this many cycles before a tap is ranked. It does not see the
 # ranking of the taps of the same pass that drain in those cycles.
-LOOKUP_LEAD = 11
+LOOKUP_LEAD = 9
 NUM_LANES = 24
 
 COEF_SHIFT = 12

@@ -58,7 +58,9 @@ module ceq_correlator #(
   output logic [8:0]         chip_position,
   input  logic [NUM_LANES:0] chip_window,
 
-  // taps to the merge unit
+  // taps to the merge unit, with the next tap's index a cycle ahead
+  output logic               next_tap_valid,
+  output logic [9:0]         next_tap_index,
   output logic               tap_valid,
   output logic [9:0]         tap_index,
   output logic signed [15:0] tap_i,
@@ -485,6 +487,9 @@ module ceq_correlator #(
       drain_valid <= merge1_valid && merge1_convolve;
     end
   end
+
+  assign next_tap_valid = merge1_valid && !merge1_convolve;
+  assign next_tap_index = merge1_index;
 
   // The tap is (acc + 256) >>> 9; the rounding constant went in at stage 1.
   always_ff @(posedge merge_clk or negedge core_rst_n) begin

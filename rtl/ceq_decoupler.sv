@@ -4,7 +4,10 @@
 // the A pass drains into the pair buffer. As the B pass drains, lane j of both is decoupled at once:
 // the A result goes straight to the merge and the B result replaces the A tap in the buffer, to be
 // merged after the drain. The chains of taps 0, 1, 511, 512, 1022 and 1023 are computed on a slow
-// serial path from taps held since pair 21 and the A pass of pair 0, and iteration 1 passes through.
+// serial path from taps held since pair 21 and the A pass of pair 0. In iteration 1 a tap from 511
+// on whose partner is in the kept-tap store meets the stored value on the same pair path: the upper
+// result goes to the merge pipeline, and the lower one waits in the buffer until the pass has been
+// ranked and is then sent to the store as a rewrite. Any other tap passes through.
 
 module ceq_decoupler (
   input  logic               clk,
@@ -19,12 +22,23 @@ module ceq_decoupler (
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
 
+  // partner of the next tap in the kept-tap store, iteration 1
+  input  logic               next_valid,
+  input  logic               partner_hit,
+  input  logic signed [11:0] partner_i,
+  input  logic signed [11:0] partner_q,
+
   // merge taps
   input  logic               merge_clear,
   output logic               tap_valid,
+  output logic               tap_rewrite,
   output logic [9:0]         tap_index,
   output logic signed [15:0] tap_i,
-  output logic signed [15:0] tap_q
+  output logic signed [15:0] tap_q,
+  output logic               upper_valid,
+  output logic signed [15:0] upper_i,
+  output logic signed [15:0] upper_q,
+  output logic               rewrite_busy
 );
 
   localparam int LANES = ceq_pkg::NUM_LANES;
@@ -48,6 +62,13 @@ module ceq_decoupler (
       return 16'sh8000;
     end
     return value[15:0];
+  endfunction
+
+  function automatic logic [11:0] saturate12(input logic [17:0] value);
+    if ((&value[17:11]) | ~(|value[17:11])) begin
+      return value[11:0];
+    end
+    return {value[17], {11{~value[17]}}};
   endfunction
 
   logic second;
@@ -92,20 +113,31 @@ module ceq_decoupler (
         pass_b_held <= pass_b;
         pair_last_held <= pair_last;
         pair_first_held <= pair_first;
-        if (pass_b && lane == 5'd0) begin
+        if (second && pass_b && lane == 5'd0) begin
           b_first <= in_index;
+        end else if (!second && lane == 5'd0) begin
+          b_first <= in_index + 10'd513;
         end
       end
     end
   end
 
-  // Lane jobs in iteration 2
+  // Lane jobs. In iteration 1 the store lookup for a tap is made a cycle before it arrives.
   logic decouple;
   logic chain;
   logic hold_middle;
   logic hold_far;
+  logic partner_found;
 
-  assign decouple = second & in_valid & pass_b & ~(pair_last & lane >= PAIR_LAST_MERGED);
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partner_found <= 1'b0;
+    end else begin
+      partner_found <= ~second & next_valid & partner_hit;
+    end
+  end
+
+  assign decouple = in_valid & (second ? pass_b & ~(pair_last & lane >= PAIR_LAST_MERGED) : partner_found);
   assign chain = pair_first & (lane < 5'd2);
   assign hold_middle = second & in_valid & ~pass_b & pair_last & (lane >= PAIR_LAST_MERGED);
   assign hold_far = second & in_valid & pass_b & pair_last & (lane >= PAIR_LAST_MERGED);
@@ -128,24 +160,30 @@ module ceq_decoupler (
   // The B drain and the replay never overlap, so they share one read port. We read it a cycle
   // ahead, at the lane or replay slot of the next cycle, to keep the 24:1 select out of the pair
   // adders. A slot written in that cycle would be read stale, which assertions after the replay
-  // rule out.
+  // rule out. In iteration 1 the register takes the stored partner instead while the pass drains.
   logic       replay_active;
   logic       replay_active_next;
   logic [4:0] replay_slot;
   logic [4:0] replay_slot_next;
+  logic [4:0] replay_count;
 
   assign lane_next = in_valid ? lane + 5'd1 : 5'd0;
   assign read_slot_next = replay_active_next ? replay_slot_next : lane_next;
 
   ceq_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (second),
+    .enable      (second | next_valid | replay_active_next),
     .test_enable (scan_mode),
     .gated_clk   (read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    read_tap <= pair_buffer[read_slot_next];
+    if (second || replay_active_next) begin
+      read_tap <= pair_buffer[read_slot_next];
+    end else begin
+      read_tap[0] <= {{4{partner_i[11]}}, partner_i};
+      read_tap[1] <= {{4{partner_q[11]}}, partner_q};
+    end
   end
 
   // Pair stage 1: 23 s and 63 d, with s = a + b and d = a - b of the A and B taps
@@ -244,6 +282,17 @@ module ceq_decoupler (
     assign result_a[rail] = saturate16(result_a_wide[rail]);
     assign result_b[rail] = saturate16(result_b_wide[rail]);
   end
+
+  // Iteration 1: the A input is the stored partner p and the B input the tap u = p + 511, so the B
+  // result is the upper tap, merged as u, and the A result the new value of p. It is kept at 12
+  // bits with its lane, packed into the next free buffer slot, for the rewrite after the pass.
+  logic [1:0][15:0] rewrite_record;
+
+  assign upper_valid = result_valid & ~second;
+  assign upper_i = result_b[0];
+  assign upper_q = result_b[1];
+  assign rewrite_record[0] = {result_lane[3:0], saturate12(result_a_wide[0])};
+  assign rewrite_record[1] = {3'd0, result_lane[4], saturate12(result_a_wide[1])};
 
   // Chains, on a serial path: each output is a sum over the 13 weight bits of
   // t = wn[k] n - wm[k] m + wf[k] f, one bit a cycle from the bottom, the three outputs of one rail
@@ -391,17 +440,20 @@ module ceq_decoupler (
   // source writes in any cycle, so the slots share one data bus. A chain result replaces one rail,
   // so slots 0 and 1 and the held taps have a clock gate for each rail.
   logic [1:0][15:0] write_tap;
+  logic [4:0]       result_slot;
 
-  assign write_tap = result_valid ? result_b
+  assign write_tap = (result_valid & second) ? result_b
+                   : result_valid ? rewrite_record
                    : accumulate_write ? {2{chain_results[0]}}
                    : drain_tap;
+  assign result_slot = second ? result_lane : replay_count;
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_buffer
     logic raw_write;
     logic result_write;
 
     assign raw_write = second & in_valid & ~pass_b & (lane == 5'(slot));
-    assign result_write = result_valid & ~result_chain & (result_lane == 5'(slot));
+    assign result_write = result_valid & ~result_chain & (result_slot == 5'(slot));
 
     if (slot < 2) begin : g_chain
       for (genvar rail = 0; rail < 2; rail++) begin : g_rail
@@ -474,10 +526,11 @@ module ceq_decoupler (
   end
 
   // B taps from the buffer, one every other cycle once the merge pipeline is clear, then the far
-  // chain taps after pair 0. The gaps leave a free history port cycle after every read.
+  // chain taps after pair 0. The gaps leave a free history port cycle after every read. In
+  // iteration 1 the same replay sends the rewrites of the pass, whose count is that of its pair
+  // results, and the gaps leave the merge a cycle to read the old value of each.
   logic       replay_pending;
   logic       replay_gap;
-  logic [4:0] replay_count;
   logic       replay_chain;
   logic       replay_issue;
   logic       replay_from_held;
@@ -512,11 +565,19 @@ module ceq_decoupler (
       replay_chain <= 1'b0;
       drain_delay <= '0;
     end else begin
-      drain_delay <= {drain_delay[0], previous_valid & ~in_valid & pass_b_held & second};
-      if (drain_delay[1]) begin
-        replay_pending <= 1'b1;
+      drain_delay <= {drain_delay[0], previous_valid & ~in_valid & (pass_b_held | ~second)};
+      if (merge_begin) begin
+        replay_count <= '0;
+      end else if (drain_delay[1] && second) begin
         replay_count <= pair_last_held ? PAIR_LAST_MERGED : 5'(LANES);
-        replay_chain <= pair_first_held;
+      end else if (!second && result_valid) begin
+        replay_count <= replay_count + 5'd1;
+      end else if (!second && replay_active && !replay_active_next) begin
+        replay_count <= '0;
+      end
+      if (drain_delay[1]) begin
+        replay_pending <= second | (replay_count != '0);
+        replay_chain <= second & pair_first_held;
       end else if (replay_ready) begin
         replay_pending <= 1'b0;
         replay_gap <= 1'b0;
@@ -528,10 +589,13 @@ module ceq_decoupler (
     end
   end
 
-  // Reads taken a cycle ahead
+  assign rewrite_busy = ~second & (replay_pending | replay_active | tap_rewrite);
+
+  // Reads taken a cycle ahead. The rewrites of a pass must be sent long before the next pass drains.
   always @(posedge clk) begin
-    assert (!decouple || read_tap == pair_buffer[lane]);
+    assert (!(decouple && second) || read_tap == pair_buffer[lane]);
     assert (!(replay_issue && !replay_from_held) || read_tap == pair_buffer[replay_slot]);
+    assert (second || !(in_valid && (replay_pending || replay_active)));
   end
 
   // Output register to the merge unit
@@ -544,8 +608,8 @@ module ceq_decoupler (
   assign near_tap = held_far[result_lane[0]];
   assign replay_tap = replay_from_held ? held_middle[replay_slot[0]] : read_tap;
   assign replay_index = replay_from_held ? 10'(2 * SEQ_LEN) + 10'(replay_slot[0])
-                                         : b_first + 10'(replay_slot);
-  assign output_load = second ? (result_valid | replay_issue) : in_valid;
+                                         : b_first + 10'(second ? replay_slot : {read_tap[1][12], read_tap[0][15:12]});
+  assign output_load = (second & result_valid) | (~second & in_valid) | replay_issue;
 
   // The drain gives the lanes consecutive taps, and the next B pass comes long after the replay, so
   // the tap index follows from the first B tap
@@ -561,17 +625,19 @@ module ceq_decoupler (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tap_valid <= 1'b0;
+      tap_rewrite <= 1'b0;
     end else begin
-      tap_valid <= output_load;
+      tap_valid <= second ? output_load : in_valid;
+      tap_rewrite <= ~second & replay_issue;
     end
   end
 
   always_ff @(posedge output_clock) begin
-    if (!second) begin
+    if (!second && !replay_issue) begin
       tap_index <= in_index;
       tap_i <= in_i;
       tap_q <= in_q;
-    end else if (result_valid) begin
+    end else if (second && result_valid) begin
       tap_index <= result_index;
       tap_i <= result_chain ? near_tap[0] : result_a[0];
       tap_q <= result_chain ? near_tap[1] : result_a[1];

@@ -1,10 +1,11 @@
-// Merge unit: each tap is aligned with the previous guard's estimate, averaged with the kept history
-// and compared with the threshold, one tap a cycle. Iteration 1 ranks the taps at or over T into the
-// kept-tap store by magnitude, marks the entries that are coupled images of a partner 511 taps
-// away, keeps the peak magnitude and then prunes the store to the frame threshold without the
-// images. Iteration 2 takes the decoupled taps in pair order, adds the store back, writes the
-// history a pair or a single tap at a time and ranks the kept taps into the index list, then updates
-// the noise level and the next frame's threshold.
+// Merge unit: each tap is compared with the threshold one tap a cycle. Iteration 1 takes the fresh
+// correlation, decouples each tap from 511 on against its partner in the kept-tap store, ranks the
+// taps at or over T into the store by magnitude, keeps the peak magnitude and then prunes the store
+// to the frame threshold without the partners that the decoupling marked. Iteration 2 takes the
+// decoupled taps in pair order, adds the store back, aligns them with the previous guard's estimate
+// and averages them with the kept history, writes the history a pair or a single tap at a time and
+// ranks the kept taps into the index list, then updates the noise level and the next frame's
+// threshold.
 module ceq_merge #(
   parameter int K_MAX = 32
 ) (
@@ -16,6 +17,8 @@ module ceq_merge #(
   input  logic        [7:0]  thr_mult,
   input  logic        [1:0]  avg_shift,
   input  logic        [13:0] thr_min,
+  input  logic               next_tap_valid,
+  input  logic        [9:0]  next_tap_index,
   input  logic               tap_valid,
   input  logic        [9:0]  tap_index,
   input  logic signed [15:0] tap_i,
@@ -66,6 +69,9 @@ module ceq_merge #(
   localparam int PEAK_SHIFT = 4;
   localparam int KEEP_SHIFT = 5;
 
+  // Taps of its own pass that a partner lookup in iteration 1 does not see ranked
+  localparam int LOOKUP_LEAD = 9;
+
   function automatic logic [15:0] saturate16(logic [16:0] value);
     if (value[16] != value[15]) begin
       return {value[16], {15{~value[16]}}};
@@ -88,10 +94,6 @@ module ceq_merge #(
   function automatic logic [12:0] stored_magnitude(logic [11:0] value_i, logic [11:0] value_q);
     return 13'(value_i ^ {12{value_i[11]}}) + 13'(value_q ^ {12{value_q[11]}})
          + 13'(value_i[11]) + 13'(value_q[11]);
-  endfunction
-
-  function automatic logic at_limit(logic [11:0] value_i, logic [11:0] value_q);
-    return value_i == 12'h7ff || value_i == 12'h800 || value_q == 12'h7ff || value_q == 12'h800;
   endfunction
 
   function automatic logic [13:0] larger14(logic [13:0] base, logic [16:0] peak_part);
@@ -132,9 +134,14 @@ module ceq_merge #(
   // decoupled taps
   logic                    pipe_clear;
   logic                    merged_valid;
+  logic                    merged_rewrite;
   logic [9:0]              merged_index;
   logic signed [15:0]      merged_i;
   logic signed [15:0]      merged_q;
+  logic                    upper_valid;
+  logic signed [15:0]      upper_i;
+  logic signed [15:0]      upper_q;
+  logic                    rewrite_busy;
 
   // control
   state_t                  state;
@@ -183,6 +190,9 @@ module ceq_merge #(
   logic [1:0][15:0]        history;
   logic                    history_zero;
   logic [STAGES-2:4]       restart;
+  logic [1:0][15:0]        raw_history;
+  logic [16:0]             raw_magnitude;
+  logic [STAGES-2:3]       raw_strong;
   logic [1:0][15:0]        average;
   logic [1:0][15:0]        average_next;
   logic [1:0][15:0]        average_copy;
@@ -218,6 +228,7 @@ module ceq_merge #(
   logic [K_MAX-1:0]                 slot_write;
   logic [16:0]                      left_magnitude;
   kept_t                            new_entry;
+  kept_t                            store_write_word;
 
   // rank order, written a cycle after the compare
   logic                             held_clock;
@@ -232,17 +243,16 @@ module ceq_merge #(
   logic                             order_last;
   logic [SLOT_BITS-1:0]             weakest_slot;
 
-  // coupled images in the store, iteration 1
-  logic                             image_partner_valid;
-  logic [SLOT_BITS-1:0]             image_partner_slot;
-  logic [23:0]                      image_partner_value;
-  logic [23:0]                      image_new_value;
-  logic [12:0]                      partner_magnitude;
+  // partner lookup and rewrite, iteration 1
+  logic [9:0]                       lookup_index;
+  logic [SLOT_BITS-1:0]             kept_select;
+  logic                             rewrite_stage;
+  logic                             rewrite_write;
+  logic [12:0]                      old_magnitude;
   logic [12:0]                      new_magnitude;
-  logic                             image_new;
-  logic                             image_old;
-  logic                             image_clock;
-  logic [K_MAX-1:0]                 image;
+  logic                             rewrite_mark;
+  logic                             mark_clock;
+  logic [K_MAX-1:0]                 marked;
 
   // prune sweep and store compaction
   logic [5:0]                       prune_read;
@@ -291,11 +301,20 @@ module ceq_merge #(
     .in_index        (tap_index),
     .in_i            (tap_i),
     .in_q            (tap_q),
+    .next_valid      (next_tap_valid & running),
+    .partner_hit     (|store_match),
+    .partner_i       (kept_word.value_i),
+    .partner_q       (kept_word.value_q),
     .merge_clear     (pipe_clear),
     .tap_valid       (merged_valid),
+    .tap_rewrite     (merged_rewrite),
     .tap_index       (merged_index),
     .tap_i           (merged_i),
-    .tap_q           (merged_q)
+    .tap_q           (merged_q),
+    .upper_valid     (upper_valid),
+    .upper_i         (upper_i),
+    .upper_q         (upper_q),
+    .rewrite_busy    (rewrite_busy)
   );
 
   // sequence
@@ -329,7 +348,7 @@ module ceq_merge #(
           STATE_FLUSH: begin
             if (!(|write_pending) && second) begin
               state <= STATE_NOISE;
-            end else if (!(|write_pending)) begin
+            end else if (!second && !rewrite_busy && !rewrite_stage) begin
               state <= STATE_PEAK;
             end
           end
@@ -395,7 +414,7 @@ module ceq_merge #(
   // tap pipeline
   ceq_clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (merged_valid | (|stage_valid[STAGES-2:0])),
+    .enable     (merged_valid | merged_rewrite | (|stage_valid[STAGES-2:0])),
     .test_enable(scan_mode),
     .gated_clk  (pipe_clock)
   );
@@ -416,10 +435,13 @@ module ceq_merge #(
   // The store holds an index at most once, so the matching slot is encoded by OR. The match is
   // taken on the incoming index and registered with stage 0, and stage 1 reads the value through
   // the store's own read multiplexer, which is idle while a merge runs. In iteration 1 the same
-  // comparators look for the partner 511 below the tap in stage 6 (plus 513 modulo 1,024), so
-  // that the match belongs to the tap in stage 7. A tap under 511 finds nothing, because the taps
-  // drain in index order and none above it is stored yet.
-  assign match_index = second ? merged_index : index[LAST-1] + 10'd513;
+  // comparators look for the partner 511 below the next tap from the correlator (plus 513 modulo
+  // 1,024), and the value is read in the same cycle, so that no ranking can change the slot
+  // between the two. The taps ranked within LOOKUP_LEAD cycles before are not seen yet. A tap
+  // under 511 finds nothing, because the taps drain in index order and none above it is stored
+  // yet. A rewrite after the pass takes the match on its own index, as iteration 2 does.
+  assign lookup_index = next_tap_index + 10'd513;
+  assign match_index = (second | merged_rewrite) ? merged_index : lookup_index;
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_match
     assign store_match[j] = (6'(j) < kept_count) & (kept_entry[j].index == match_index);
@@ -441,6 +463,11 @@ module ceq_merge #(
 
   assign store_add = (second & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
 
+  // The upper tap of a decoupled pair replaces the raw correlation on its way to stage 2
+  always @(posedge clk) begin
+    assert (!upper_valid || (stage_valid[0] && !second));
+  end
+
   // stage 2: c + v1 (v1 is zero in iteration 1)
   always_comb begin
     for (int rail = 0; rail < 2; rail++) begin
@@ -448,13 +475,13 @@ module ceq_merge #(
     end
   end
 
-  // stage 3: align with the previous guard; an invalid history macro reads as zero
+  // stage 3: align with the previous guard in iteration 2; an invalid history macro reads as zero
   assign hist_tap_0 = index[2][0] ? hist_word[0][63:32] : hist_word[0][31:0];
   assign hist_tap_1 = index[2][0] ? hist_word[1][63:32] : hist_word[1][31:0];
 
   always_comb begin
     for (int rail = 0; rail < 2; rail++) begin
-      if (history_valid[0]) begin
+      if (history_valid[0] && second) begin
         aligned[rail] = 16'((17'($signed(hist_tap_0[rail])) + 17'($signed(estimate[2][rail]))) >> 1);
       end else begin
         aligned[rail] = estimate[2][rail];
@@ -462,9 +489,14 @@ module ceq_merge #(
     end
   end
 
+  // A tap with a zero history is kept in iteration 2 only if the raw estimate of the previous
+  // guard reaches the threshold as well.
+  assign raw_history = history_valid[0] ? hist_tap_0 : '0;
+  assign raw_magnitude = magnitude(raw_history);
+
   // stage 4: a = h1 + ((e - h1) >>> W) taken as (e + (2^W - 1) h1) >>> W; the average lies
   // between h1 and e, so it cannot leave 16 bits and needs no saturation. A tap with a zero
-  // history restarts from e.
+  // history restarts from e. Iteration 1 takes e as it is, but still reads h1 for the zero test.
   assign history_zero = history == '0;
 
   always_comb begin
@@ -501,23 +533,26 @@ module ceq_merge #(
       index[k] <= index[k-1];
       joined[k] <= joined[k-1];
     end
-    estimate[1] <= estimate[0];
+    estimate[1] <= upper_valid ? {upper_q, upper_i} : estimate[0];
     estimate[2] <= aligned_next;
     for (int rail = 0; rail < 2; rail++) begin
       kept_add[rail] <= store_add[rail*12 +: 12];
     end
     aligned_copy <= aligned;
     history <= history_valid[1] ? hist_tap_1 : '0;
+    raw_strong[3] <= raw_magnitude >= {3'd0, drain_threshold};
     restart[4] <= history_zero;
-    average <= history_zero ? aligned_copy : average_next;
+    raw_strong[4] <= raw_strong[3];
+    average <= (history_zero | ~second) ? aligned_copy : average_next;
     restart[5] <= restart[4];
+    raw_strong[5] <= raw_strong[4];
     average_copy <= average;
     magnitude_average <= magnitude_next;
     keep_restart <= magnitude_next >= {3'd0, drain_threshold};
     keep_average <= magnitude_next >= {3'd0, average_threshold};
     outcome <= average_copy;
     result_magnitude <= magnitude_average;
-    keep <= restart[5] ? keep_restart : keep_average;
+    keep <= restart[5] ? keep_restart & (raw_strong[5] | ~second) : keep_average;
   end
 
   // stage 7: ranking, peak, noise sum and the h1 write
@@ -580,7 +615,7 @@ module ceq_merge #(
 
   always_ff @(posedge held_clock) begin
     held <= move ? (held | move_target) & ~(K_MAX'(1) << move_source)
-                 : stronger & ~(image & {K_MAX{prune_active}});
+                 : stronger & ~(marked & {K_MAX{prune_active}});
     order_slot <= new_slot;
     order_last <= single(~stronger);
   end
@@ -714,55 +749,55 @@ module ceq_merge #(
     end
   end
 
-  // Coupled images, iteration 1. The tap in stage 7 meets its stored partner 511 below it, and the
-  // weaker one is an image when the other's stored value has more than twice its magnitude. The
-  // values come through the store's read multiplexer, which the match already selects, and one at
-  // a 12-bit limit may be saturated, so it is never an image. The tap written in the cycle before
-  // may have taken the partner's slot after the match. Both values are registered and compared in
-  // the next cycle, which keeps the magnitudes off the average's path, so the new tap's mark and
-  // the partner's both land a cycle after the tap's own slot. Where the two are one slot, the new
-  // tap's mark wins. Every filled slot was written in this iteration, so no mark outlives its entry.
-  ceq_clock_gate u_image_gate (
-    .clk        (clk),
-    .enable     (~second & (order_pending | last_valid | image_partner_valid)),
-    .test_enable(scan_mode),
-    .gated_clk  (image_clock)
-  );
-
+  // Partner rewrites, iteration 1. The decoupler sends the new values of a pass only after its last
+  // tap has been ranked, because a rewrite and a ranked tap would need the store's write bus in the
+  // same cycle. Each finds its slot by index as a tap of iteration 2 does, and a partner that a tap
+  // of the pass has pushed out since the lookup finds none and is left alone. Every filled slot was
+  // written in this iteration, so no mark outlives its entry.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      image_partner_valid <= 1'b0;
+      rewrite_stage <= 1'b0;
     end else begin
-      image_partner_valid <= last_valid & ~second & store_hit
-                           & ~(order_pending & (order_slot == store_slot));
+      rewrite_stage <= merged_rewrite;
     end
   end
 
-  always_ff @(posedge image_clock) begin
-    image_partner_slot <= store_slot;
-    image_partner_value <= {kept_word.value_q, kept_word.value_i};
-    image_new_value <= {new_entry.value_q, new_entry.value_i};
-  end
+  assign rewrite_write = rewrite_stage & store_hit;
+  assign old_magnitude = stored_magnitude(kept_word.value_i, kept_word.value_q);
+  assign new_magnitude = stored_magnitude(estimate[0][0][11:0], estimate[0][1][11:0]);
+  assign rewrite_mark = {new_magnitude, 2'b00} < {2'b00, old_magnitude};
 
-  assign partner_magnitude = stored_magnitude(image_partner_value[11:0], image_partner_value[23:12]);
-  assign new_magnitude = stored_magnitude(image_new_value[11:0], image_new_value[23:12]);
-  assign image_new = image_partner_valid & ~at_limit(image_new_value[11:0], image_new_value[23:12])
-                   & ({1'b0, partner_magnitude} > {new_magnitude, 1'b0});
-  assign image_old = image_partner_valid & ~at_limit(image_partner_value[11:0], image_partner_value[23:12])
-                   & ({1'b0, new_magnitude} > {partner_magnitude, 1'b0});
+  ceq_clock_gate u_mark_gate (
+    .clk        (clk),
+    .enable     (~second & (order_pending | rewrite_write)),
+    .test_enable(scan_mode),
+    .gated_clk  (mark_clock)
+  );
 
-  always_ff @(posedge image_clock) begin
+  always_ff @(posedge mark_clock) begin
     for (int j = 0; j < K_MAX; j++) begin
       if (order_pending && order_slot == SLOT_BITS'(j)) begin
-        image[j] <= image_new;
-      end else if (image_old && image_partner_slot == SLOT_BITS'(j)) begin
-        image[j] <= 1'b1;
+        marked[j] <= 1'b0;
+      end else if (rewrite_write && store_slot == SLOT_BITS'(j)) begin
+        marked[j] <= rewrite_mark;
       end
     end
   end
 
+  // The lookup sees every tap ranked LOOKUP_LEAD or more cycles before it, and a rewrite lands
+  // only on the slot that still holds p, with no tap in the ranking stage.
+  always @(posedge clk) begin
+    if (next_tap_valid && running && !second && stage_valid[LAST]) begin
+      assert (index[LAST] + 10'(LOOKUP_LEAD) == next_tap_index);
+    end
+    if (rewrite_write) begin
+      assert (kept_word.index == index[0] && !stage_valid[LAST] && !order_pending);
+    end
+    assert (!(merged_rewrite && (next_tap_valid || merged_valid)));
+  end
+
   // Prune: the comparators find the entries at or over T_f in the first cycle and the held mask
-  // takes those that are not images. The store is then packed into slots 0 to K1 - 1, one move a
+  // takes those that are not marked. The store is then packed into slots 0 to K1 - 1, one move a
   // cycle from the highest kept slot into the lowest free one, and a store of n entries needs at
   // most n / 2 moves. The sweep still takes a cycle an entry, because the frame's schedule is built
   // on its length. An empty store ends the prune in its first cycle, before the mask is held.
@@ -804,18 +839,25 @@ module ceq_merge #(
     end
   end
 
-  // A move reads its entry through the store's read multiplexer
+  // A move reads its entry through the store's read multiplexer, and a rewrite keeps the index
+  // that it reads there.
+  assign store_write_word.index = (prune_active | rewrite_stage) ? kept_word.index : new_entry.index;
+  assign store_write_word.value_i = prune_active ? kept_word.value_i
+                                  : rewrite_stage ? estimate[0][0][11:0] : new_entry.value_i;
+  assign store_write_word.value_q = prune_active ? kept_word.value_q
+                                  : rewrite_stage ? estimate[0][1][11:0] : new_entry.value_q;
+
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
     logic  entry_clock;
     kept_t entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((slot_write[j] & ~second) | (move & move_target[j])),
+      .enable     ((slot_write[j] & ~second) | (move & move_target[j]) | (rewrite_write & (store_slot == SLOT_BITS'(j)))),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
     always_ff @(posedge entry_clock) begin
-      entry <= prune_active ? kept_word : new_entry;
+      entry <= store_write_word;
     end
     assign kept_entry[j] = entry;
   end
@@ -843,9 +885,12 @@ module ceq_merge #(
     list_read_index <= list_entry[list_read_address];
   end
 
-  // store read: the image test of iteration 1, cancel 1, the store add of iteration 2, the prune's
-  // moves, cancel 2 and the restore
-  assign kept_word = kept_entry[running ? store_slot : prune_active ? move_source : kept_read_address];
+  // store read: the partner lookup and the rewrites of iteration 1, cancel 1, the store add of
+  // iteration 2, the prune's moves, cancel 2 and the restore
+  assign kept_select = (rewrite_stage | (running & second)) ? store_slot
+                     : running ? match_slot
+                     : prune_active ? move_source : kept_read_address;
+  assign kept_word = kept_entry[kept_select];
 
   ceq_clock_gate u_kept_read_gate (
     .clk        (clk),
@@ -864,7 +909,8 @@ module ceq_merge #(
 
   // History port: a tap reads its word as it enters unless it is joined to its partner, a write
   // takes the next free cycle, and cancel 2 reads only between merges. The decoupled taps come in
-  // pair order, so a word can be written one tap at a time with the other half masked.
+  // pair order, so a word can be written one tap at a time with the other half masked. Iteration 1
+  // reads u_hist[1] only, for the zero test that picks the comparator.
   assign read_now = running & stage_valid[0] & ~joined[0];
   assign port_read_now = port_request & ~running & ~(|write_pending);
 
@@ -875,7 +921,7 @@ module ceq_merge #(
       port_reading <= 1'b0;
       hist_data_valid <= 1'b0;
     end else begin
-      hist_loaded[0] <= read_now;
+      hist_loaded[0] <= read_now & second;
       hist_loaded[1] <= read_now | port_read_now;
       port_request <= hist_read_valid;
       port_reading <= port_request;
@@ -960,7 +1006,7 @@ module ceq_merge #(
     assign hist_address[k] = read_now ? index[0][9:1] : write_now[k] ? write_address : port_index[9:1];
   end
 
-  assign hist_enable[0] = read_now | write_now[0];
+  assign hist_enable[0] = (read_now & second) | write_now[0];
   assign hist_enable[1] = read_now | write_now[1] | port_read_now;
 
   // history macros, every A_DOUT bit registered with nothing in front of it

@@ -284,6 +284,8 @@ module ceq_top #(
   logic               drain_valid;
   logic signed [18:0] drain_sum_i;
   logic signed [18:0] drain_sum_q;
+  logic               next_tap_valid;
+  logic [9:0]         next_tap_index;
   logic               tap_valid;
   logic [9:0]         tap_index;
   logic signed [15:0] tap_i;
@@ -327,6 +329,8 @@ module ceq_top #(
     .drain_sum_q      (drain_sum_q),
     .chip_position    (chip_position),
     .chip_window      (chip_window),
+    .next_tap_valid   (next_tap_valid),
+    .next_tap_index   (next_tap_index),
     .tap_valid        (tap_valid),
     .tap_index        (tap_index),
     .tap_i            (tap_i),
@@ -357,6 +361,8 @@ module ceq_top #(
     .thr_mult          (thr_mult),
     .avg_shift         (avg_shift),
     .thr_min           (thr_min),
+    .next_tap_valid    (next_tap_valid),
+    .next_tap_index    (next_tap_index),
     .tap_valid         (tap_valid),
     .tap_index         (tap_index),
     .tap_i             (tap_i),
