@@ -527,8 +527,8 @@ module ceq_decoupler (
 
   // B taps from the buffer, one every other cycle once the merge pipeline is clear, then the far
   // chain taps after pair 0. The gaps leave a free history port cycle after every read. In
-  // iteration 1 the same replay sends the rewrites of the pass, whose count is that of its pair
-  // results, and the gaps leave the merge a cycle to read the old value of each.
+  // iteration 1 the same replay sends the rewrites of the pass, one a cycle, and their count is
+  // that of the pass's pair results.
   logic       replay_pending;
   logic       replay_gap;
   logic       replay_chain;
@@ -582,7 +582,7 @@ module ceq_decoupler (
         replay_pending <= 1'b0;
         replay_gap <= 1'b0;
       end else if (replay_active) begin
-        replay_gap <= ~replay_gap;
+        replay_gap <= second & ~replay_gap;
       end
       replay_active <= replay_active_next;
       replay_slot <= replay_slot_next;

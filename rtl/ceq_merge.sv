@@ -190,7 +190,6 @@ module ceq_merge #(
   logic [1:0][15:0]        history;
   logic                    history_zero;
   logic [STAGES-2:4]       restart;
-  logic [1:0][15:0]        raw_history;
   logic [16:0]             raw_magnitude;
   logic [STAGES-2:3]       raw_strong;
   logic [1:0][15:0]        average;
@@ -490,9 +489,9 @@ module ceq_merge #(
   end
 
   // A tap with a zero history is kept in iteration 2 only if the raw estimate of the previous
-  // guard reaches the threshold as well.
-  assign raw_history = history_valid[0] ? hist_tap_0 : '0;
-  assign raw_magnitude = magnitude(raw_history);
+  // guard reaches the threshold as well. An invalid macro reads as zero, which reaches only a
+  // zero threshold.
+  assign raw_magnitude = magnitude(hist_tap_0);
 
   // stage 4: a = h1 + ((e - h1) >>> W) taken as (e + (2^W - 1) h1) >>> W; the average lies
   // between h1 and e, so it cannot leave 16 bits and needs no saturation. A tap with a zero
@@ -540,7 +539,7 @@ module ceq_merge #(
     end
     aligned_copy <= aligned;
     history <= history_valid[1] ? hist_tap_1 : '0;
-    raw_strong[3] <= raw_magnitude >= {3'd0, drain_threshold};
+    raw_strong[3] <= history_valid[0] ? raw_magnitude >= {3'd0, drain_threshold} : drain_threshold == '0;
     restart[4] <= history_zero;
     raw_strong[4] <= raw_strong[3];
     average <= (history_zero | ~second) ? aligned_copy : average_next;
