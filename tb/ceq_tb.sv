@@ -18,12 +18,12 @@ module ceq_tb;
   localparam int MAX_RANGES = 64;
   localparam int RESPONSE_DELAY = 256;
   localparam int TAP_BODIES = 4;
+  localparam int FIRST_PASS_POSITION = 750;
+  localparam int STEADY_TAP = 150;
   localparam int MAX_PATHS = 8;
   localparam int NOMINAL_CYCLES = 71875;
   localparam int RESTART_EDGE = 3;
   localparam int SWEEP_STEPS = 61;
-  localparam int FIRST_PASS_POSITION = 750;
-  localparam int STEADY_TAP = 150;
   localparam real SWEEP_STEP_NS = 4.0;
 
   // The throttled engine refuses 12 edges and then takes a window of 1 to 8
@@ -1449,6 +1449,10 @@ module ceq_tb;
     check_read(ADDR_FRAMES, 32'h0, "after core reset");
     check_read(ADDR_KEPT, 32'h0, "after core reset");
     program_case(writes);
+
+    // The case starts again with guard 0, which the first reset met in its
+    // iteration 1.
+    guard_checks();
   endtask
 
   // APB reset in mid-traffic with a core read in progress, then a read in
@@ -1727,9 +1731,6 @@ module ceq_tb;
     dropped_before = pairs_dropped;
     core_reset_in_traffic(writes);
     expect_restart(restarts_before, dropped_before, 1'b1);
-
-    // The reset met guard 0's iteration 1, so guard 0 must start again cleanly.
-    guard_checks();
 
     // Odd count, reset in the stream of body 1 once the engine holds about
     // 2,000 of its samples. The marker of guard 2 is in by then, so any
@@ -2340,32 +2341,28 @@ module ceq_tb;
       end
       if (!found) script_error("long_echo case keeps no tap beyond 945");
     end
-    if (case_name == "steady_echo") steady_echo_checks();
-    $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
-  endtask
+    if (case_name == "steady_echo") begin
+      for (int b = 1; b < bodies_expected; b++) begin
+        found = 1'b0;
+        for (int t = 0; t < NUM_TAPS; t++) begin
+          if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
+        end
+        if (found && b < 2) script_error($sformatf("steady_echo case keeps a new tap in body %0d", b));
+        if (!found && b >= 2) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
+      end
 
-  // The echo at 150 starts with body 1, so guard 2 is the first guard that
-  // carries it. In body 1 the tap has no history and guard 1's raw estimate
-  // lacks it, so it must be sent from body 2 on only.
-  task automatic steady_echo_checks();
-    bit found;
-    bit sent;
-    if (bodies_expected < 3) script_error("steady_echo runs fewer than three bodies");
-    for (int b = 1; b < bodies_expected; b++) begin
-      found = 1'b0;
-      for (int t = 0; t < NUM_TAPS; t++) begin
-        if (request_mem[b * WORDS_PER_BODY + BODY_LEN + t][27:0] != 28'h0 && request_mem[BODY_LEN + t][27:0] == 28'h0) found = 1'b1;
-      end
-      if (found && b < 2) script_error($sformatf("steady_echo case keeps a new tap in body %0d", b));
-      if (!found && b >= 2) script_error($sformatf("steady_echo case keeps no new tap in body %0d", b));
-    end
-    for (int b = 0; b < bodies_expected && b < TAP_BODIES; b++) begin
-      sent = sent_taps[b][STEADY_TAP] != 28'h0;
-      if (sent != (b >= 2)) begin
-        script_error($sformatf("tap %0d of body %0d sent %s, the echo is kept once two guards carry it", STEADY_TAP, b,
-                               sent ? "nonzero" : "as zero"));
+      // The echo at 150 starts with body 1, so guard 2 is the first guard
+      // that carries it. In body 1 the tap has no history and guard 1's raw
+      // estimate lacks it, so it must be sent from body 2 on only.
+      if (bodies_expected < 3) script_error("steady_echo runs fewer than three bodies");
+      for (int b = 0; b < bodies_expected && b < TAP_BODIES; b++) begin
+        if ((sent_taps[b][STEADY_TAP] != 28'h0) != (b >= 2)) begin
+          script_error($sformatf("tap %0d of body %0d sent %s, the echo is kept once two guards carry it", STEADY_TAP, b,
+                                 b >= 2 ? "as zero" : "nonzero"));
+        end
       end
     end
+    $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
   endtask
 
   task automatic check_overflow();
