@@ -178,11 +178,11 @@ module ceq_decoupler (
   );
 
   always_ff @(posedge read_clock) begin
-    if (second || replay_active_next) begin
-      read_tap <= pair_buffer[read_slot_next];
-    end else begin
+    if (next_valid && !second) begin
       read_tap[0] <= {{4{partner_i[11]}}, partner_i};
       read_tap[1] <= {{4{partner_q[11]}}, partner_q};
+    end else begin
+      read_tap <= pair_buffer[read_slot_next];
     end
   end
 
