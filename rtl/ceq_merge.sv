@@ -250,6 +250,8 @@ module ceq_merge #(
   logic [12:0]                      old_magnitude;
   logic [12:0]                      new_magnitude;
   logic                             rewrite_mark;
+  logic                             mark_valid;
+  logic [SLOT_BITS-1:0]             mark_slot;
   logic                             mark_clock;
   logic [K_MAX-1:0]                 marked;
 
@@ -413,7 +415,7 @@ module ceq_merge #(
   // tap pipeline
   ceq_clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (merged_valid | merged_rewrite | (|stage_valid[STAGES-2:0])),
+    .enable     (merged_valid | merged_rewrite | rewrite_stage | (|stage_valid[STAGES-2:0])),
     .test_enable(scan_mode),
     .gated_clk  (pipe_clock)
   );
@@ -460,7 +462,7 @@ module ceq_merge #(
     store_slot <= match_slot;
   end
 
-  assign store_add = (second & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
+  assign store_add = ((second | rewrite_stage) & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
 
   // The upper tap of a decoupled pair replaces the raw correlation on its way to stage 2
   always @(posedge clk) begin
@@ -756,19 +758,31 @@ module ceq_merge #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rewrite_stage <= 1'b0;
+      mark_valid <= 1'b0;
     end else begin
       rewrite_stage <= merged_rewrite;
+      mark_valid <= rewrite_write;
     end
   end
 
   assign rewrite_write = rewrite_stage & store_hit;
-  assign old_magnitude = stored_magnitude(kept_word.value_i, kept_word.value_q);
-  assign new_magnitude = stored_magnitude(estimate[0][0][11:0], estimate[0][1][11:0]);
+
+  // The mark is decided a cycle after the rewrite, on the old value that stage 1 holds as kept_add
+  // and the new one in estimate[1]. Taken straight from the read multiplexer, the magnitudes would
+  // extend the canceller's late store address, which shares that multiplexer, by two adders.
+  always_ff @(posedge clk) begin
+    if (rewrite_write) begin
+      mark_slot <= store_slot;
+    end
+  end
+
+  assign old_magnitude = stored_magnitude(kept_add[0], kept_add[1]);
+  assign new_magnitude = stored_magnitude(estimate[1][0][11:0], estimate[1][1][11:0]);
   assign rewrite_mark = {new_magnitude, 2'b00} < {2'b00, old_magnitude};
 
   ceq_clock_gate u_mark_gate (
     .clk        (clk),
-    .enable     (~second & (order_pending | rewrite_write)),
+    .enable     (~second & (order_pending | mark_valid)),
     .test_enable(scan_mode),
     .gated_clk  (mark_clock)
   );
@@ -777,7 +791,7 @@ module ceq_merge #(
     for (int j = 0; j < K_MAX; j++) begin
       if (order_pending && order_slot == SLOT_BITS'(j)) begin
         marked[j] <= 1'b0;
-      end else if (rewrite_write && store_slot == SLOT_BITS'(j)) begin
+      end else if (mark_valid && mark_slot == SLOT_BITS'(j)) begin
         marked[j] <= rewrite_mark;
       end
     end
@@ -790,7 +804,7 @@ module ceq_merge #(
       assert (index[LAST] + 10'(LOOKUP_LEAD) == next_tap_index);
     end
     if (rewrite_write) begin
-      assert (kept_word.index == index[0] && !stage_valid[LAST] && !order_pending);
+      assert (kept_word.index == index[0] && !(|stage_valid) && !order_pending);
     end
     assert (!(merged_rewrite && (next_tap_valid || merged_valid)));
   end
