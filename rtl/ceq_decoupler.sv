@@ -5,9 +5,8 @@
 // the A result goes straight to the merge and the B result replaces the A tap in the buffer, to be
 // merged after the drain. The chains of taps 0, 1, 511, 512, 1022 and 1023 are computed on a slow
 // serial path from taps held since pair 21 and the A pass of pair 0. In iteration 1 a tap from 511
-// on whose partner is in the kept-tap store meets the stored value on the same pair path: the upper
-// result goes to the merge pipeline, and the lower one waits in the buffer until the pass has been
-// ranked and is then sent to the store as a rewrite. Any other tap passes through.
+// on meets its stored partner on the same pair path, the upper result goes on to the merge and the
+// lower one waits in the buffer as a rewrite of the store until the pass has been ranked.
 
 module ceq_decoupler (
   input  logic               clk,

@@ -8,8 +8,8 @@
 // before, and in iteration 1 its reads wait for capture. If a newer frame has
 // already started when a frame is due, we move on to the newest guard, so that
 // no step reads a window that the ring has begun to overwrite. After a reset
-// the first guard is estimated as a frame of its own with no body, which goes
-// from iteration 2 straight to the restore, so that frame 0 finds a history.
+// guard 0 is estimated without a body and goes from iteration 2 straight to
+// the restore, so that frame 0 finds a history.
 
 module ceq_sched #(
   parameter int NUM_LANES = ceq_pkg::NUM_LANES
