@@ -495,8 +495,8 @@ The merge unit takes one tap a cycle. It uses the threshold ``T`` of the
 previous frame, and reads the history macros ``u_hist[0]`` (raw estimate
 ``h0[d]`` of guard k) and ``u_hist[1]`` (average ``h1[d]`` after the
 threshold). A history macro reads as zero until its history-valid flop is
-set, which happens when the first iteration 2 after a reset ends, so frame 1
-is the first frame that averages with an earlier one. Each rail is computed
+set, which happens when the iteration 2 of guard 0 ends after a reset, so
+frame 0 is the first frame that averages with an earlier guard. Each rail is computed
 alone unless stated.
 
 1. Iteration 2 only: ``c[d] = c[d] + v1[d]`` on the decoupled tap, where
@@ -613,13 +613,28 @@ tap 1,022 decouples against the new value of 511 to about zero. An echo of
 0.05 of the path on tap 511 stays under ``T_f`` and is measured in iteration
 2.
 
-The lookup for tap ``u`` is made ``LOOKUP_LEAD`` = 11 cycles before ``u`` is
-ranked, and it does not see the ranking of the taps of ``u``'s own pass in
-those cycles. So ``u`` is decoupled whenever ``p`` was in the store before
-them. If one of them takes the slot of ``p``, the rewrite is left out, and
-``p`` has left the store anyway. Within a pass the taps drain one a cycle,
-lane 0 first, and passes drain far apart, so the outcome depends on the tap
-indices alone.
+The store's index comparators look up the partner of the next tap from the
+correlator a cycle before it arrives, and its value comes through the
+store's read multiplexer in the same cycle. The tap and the value then go
+through the pair path, which iteration 1 does not otherwise use, and the
+upper result takes the place of the raw tap at merge stage 1, so the
+pipeline of iteration 1 keeps its length and the decoupling costs no cycle.
+The lower result waits in the pair buffer. Once the pass has been ranked,
+the rewrites follow one every other cycle, each finding its slot by index,
+and the mark is decided a cycle after its rewrite. The lookup is made 9
+cycles before ``u`` is ranked (``LOOKUP_LEAD`` in the model), so it does not
+see the ranking of up to 9 taps of ``u``'s own pass: ``u`` is decoupled
+whenever ``p`` was in the store before them. If one of them, or a later tap
+of the pass, pushes ``p`` out of the store, the rewrite finds no slot and is
+left out. Within a pass the taps drain one a cycle, lane 0 first, and passes
+drain far apart, so the outcome depends on the tap indices alone.
+
+The prune compares ``T_f`` with each entry's key, the magnitude at which it
+was ranked. For a lower partner that is its coupled magnitude, so a partner
+that keeps a quarter or more of it stays in the store at its decoupled
+value even when that value is under ``T_f``. Such an entry is small and
+harmless to cancel 1, but it takes a slot and counts in ``K1`` (``workload``
+keeps tap 191 as (-11, -19) in body 0, the partner of a path of 0.2 at 702).
 
 In either iteration more than 32 taps at or over the iteration's threshold
 (``T_f`` or ``T_k``) set the sticky status bit ``KEPT_OVERFLOW``, marked
