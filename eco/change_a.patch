@@ -1,5 +1,4 @@
 diff --git a/design.json b/design.json
-index 8a83ecb..5dae6d9 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,7 @@
@@ -12,43 +11,54 @@ index 8a83ecb..5dae6d9 100644
        "+test=head_echo+full_scale+weak_echo +seed=12"
      ]
 diff --git a/model/ceq_model.py b/model/ceq_model.py
-index 4e939d2..5aa46aa 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -305,6 +305,7 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
+@@ -295,9 +295,12 @@
+     return result
+ 
+ 
+-def first_iteration(taps, threshold):
++def first_iteration(taps, threshold, history=None):
+     """Iteration 1 of revision 2 on the fresh correlation, with the store kept as the RTL keeps it.
+     Each tap from 511 on whose lower partner is in the store is decoupled against it."""
++    # The drain comparator admits a tap with a nonzero history from half of T. The prune to T_f
++    # ignores the history.
++    held = [history.read(delay)[1] != (0, 0) for delay in range(NUM_TAPS)] if history else [False] * NUM_TAPS
      result = MergeResult()
-     added = dict(kept_store or [])
-     mags = []
-+    held = []
-     for delay, tap in enumerate(taps):
-         back = added.get(delay, (0, 0))
-         tap = (saturate(tap[0] + back[0], 16), saturate(tap[1] + back[1], 16))
-@@ -315,13 +316,19 @@ def merge_revised(taps, history, threshold, avg_shift, kept_store=None):
+     store = {}
+     ranked = []
+@@ -326,7 +329,7 @@
+         mags.append(mag)
+ 
+         # rank: the 32 largest at or over T, ties to the lower index
+-        if mag >= threshold:
++        if mag >= threshold or (held[delay] and mag >= threshold >> 1):
+             key = (mag, -delay)
+             if len(ranked) == K_MAX and key < ranked[-1][0]:
+                 continue
+@@ -362,7 +365,9 @@
+         estimate = align(tap, h0, history.valid)
+         value = average(estimate, h1, avg_shift)
+         mag = magnitude(value)
++        # The drain comparator keeps a tap with a nonzero history from half of T_keep.
+         kept = mag >= threshold and (h1 != (0, 0) or magnitude(h0) >= threshold)
++        kept = kept or (h1 != (0, 0) and mag >= threshold >> 1)
+         result.taps.append(tap)
          result.estimates.append(estimate)
          result.averaged.append(value)
-         mags.append(magnitude(value))
-+        held.append(h1 != (0, 0))
+@@ -671,7 +676,7 @@
+         # iteration 1, threshold lifted to the peak
+         window = self.ring.read_span(guard_start, WINDOW_LEN)
+         taps = correlate(*window, record.next_phase)
+-        first = first_iteration(taps, self.threshold)
++        first = first_iteration(taps, self.threshold, self.history)
+         record.iteration1 = first
+         store = first.store()
  
-+    # The drain comparator keeps a tap with a nonzero history from half its threshold (T in
-+    # iteration 1, T_keep in iteration 2). The prune to T_f in iteration 1 ignores the history.
-+    drain_threshold = threshold
-     result.peak = max(mags)
-     if kept_store is None:
-         threshold = max(threshold, result.peak >> PEAK_SHIFT)
-     result.threshold = threshold
-     for delay, mag in enumerate(mags):
--        kept = mag >= threshold
-+        kept = mag >= drain_threshold or (held[delay] and mag >= drain_threshold >> 1)
-+        if kept_store is None:
-+            kept = kept and mag >= threshold
-         result.over_threshold.append(kept)
-         if kept:
-             result.kept.append(delay)
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index da30acb..799a394 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -491,6 +491,29 @@ def check_weak_echo(model):
+@@ -569,6 +569,29 @@
      return ["check: the echo at 800 stays out of the store and is in the index list of every body"]
  
  
@@ -78,7 +88,7 @@ index da30acb..799a394 100644
  def path_notes(case, model):
      notes = []
      for delay, gain, tolerance in case.paths:
-@@ -512,6 +535,17 @@ def sinc_path(center, span=30):
+@@ -590,6 +613,17 @@
      return echoes
  
  
@@ -96,23 +106,26 @@ index da30acb..799a394 100644
  CASE_LIST = [
      Case("workload", "six paths, two of them beyond the cyclic extension, default registers",
           seed=1, bodies=3, body_rms=300.0, check=check_workload,
-@@ -556,6 +590,11 @@ CASE_LIST = [
-          "threshold in iteration 1 with the coupled tap 511",
+@@ -641,6 +675,15 @@
           seed=6, bodies=2, thr_min=110, sfi=0xC9, check=check_sfi_high, estimator=REVISED,
-          echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.3, 61 * n) for n in range(30)]),
-+    Case("hysteresis", "an echo at delay 200 of 0.024, then 0.07 from guard 2 and 0.02 in the opposite phase "
-+         "from guard 3, AVG_SHIFT 0",
-+         seed=7, bodies=3, config=0x018, check=check_hysteresis,
-+         echoes=[Echo(0, 1.0, 0)] + stepped_echo(200, [(None, 0.024, 30), (2 * ceq.FRAME_LEN, 0.07, 30),
-+                                                       (3 * ceq.FRAME_LEN, 0.02, 210)])),
+          echoes=[Echo(0, 1.0, 0)] + [Echo(20 + 31 * n, 0.6 if n == 29 else 0.3, 61 * n) for n in range(30)]),
  
++    # A new tap needs T_k in two guards, so the echo rises to 0.04 in guard 1 and 0.07 in guard 2 to be
++    # kept in body 1, and its value in body 0 and body 2 lies between T_k / 2 and T_k.
++    Case("hysteresis", "an echo at delay 200 of 0.01, 0.04 from guard 1, 0.07 from guard 2 and 0.02 in the "
++         "opposite phase from guard 3, AVG_SHIFT 0",
++         seed=7, bodies=3, config=0x018, check=check_hysteresis,
++         echoes=[Echo(0, 1.0, 0)] + stepped_echo(200, [(None, 0.01, 30), (ceq.FRAME_LEN, 0.04, 30),
++                                                       (2 * ceq.FRAME_LEN, 0.07, 30),
++                                                       (3 * ceq.FRAME_LEN, 0.02, 210)])),
++
      # Channels of the design review, as make review-cases builds them: no noise, body RMS 300
      Case("single_path", "review case 1, one path at delay 0, THR_MIN at 10% of the path",
+          seed=21, bodies=3, body_rms=300.0, noise_sigma=0.0, threshold_share=0.1, estimator=REVISED,
 diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
-index 405024c..ea49f12 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -187,6 +187,8 @@ module ceq_merge #(
+@@ -198,6 +198,8 @@
    logic [16:0]             magnitude_next;
    logic [16:0]             magnitude_average;
    logic [13:0]             average_threshold;
@@ -121,7 +134,7 @@ index 405024c..ea49f12 100644
    logic                    keep;
    logic                    keep_restart;
    logic                    keep_average;
-@@ -472,13 +474,16 @@ module ceq_merge #(
+@@ -508,13 +510,16 @@
      end
    end
  
@@ -144,10 +157,9 @@ index 405024c..ea49f12 100644
        .X  (average_threshold[k])
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index 215c389..f118444 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -749,5 +749,62 @@ and mutants will be slow. A run passes
+@@ -1049,5 +1049,62 @@
  when its last line is ``BENCH PASS``. Misses that are still open are listed
  in ``signoff/pending``.
  
@@ -213,10 +225,9 @@ index 215c389..f118444 100644
 +On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
 +as zero, and ``KEPT`` reads 1 list entry instead of 2.
 diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
-index c65e6a0..64c6b4f 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
-@@ -23,6 +23,7 @@ module ceq_tb;
+@@ -25,6 +25,7 @@
    localparam int RESTART_EDGE = 3;
    localparam int SWEEP_STEPS = 61;
    localparam real SWEEP_STEP_NS = 4.0;
@@ -224,7 +235,7 @@ index c65e6a0..64c6b4f 100644
  
    // The throttled engine refuses 12 edges and then takes a window of 1 to 8
    // edges, the windows in turn. A window asks for at most the eight taps that
-@@ -2027,6 +2028,10 @@ module ceq_tb;
+@@ -2310,6 +2311,10 @@
          part_cycles = 220_000;
          stream_bodies = 2;
        end
@@ -235,7 +246,7 @@ index c65e6a0..64c6b4f 100644
        "sfi_high", "single_path", "head_echo", "off_grid", "full_scale", "weak_echo": ;
        default: begin
          script_error($sformatf("unknown test %s", name));
-@@ -2057,6 +2062,7 @@ module ceq_tb;
+@@ -2341,6 +2346,7 @@
        end
        if (!found) script_error("long_echo case keeps no tap beyond 945");
      end
@@ -243,7 +254,7 @@ index c65e6a0..64c6b4f 100644
      if (case_name == "steady_echo") begin
        for (int b = 1; b < bodies_expected; b++) begin
          found = 1'b0;
-@@ -2069,6 +2075,30 @@ module ceq_tb;
+@@ -2365,6 +2371,30 @@
      $display("[%0d] part %s ends with %0d errors so far", cycle, name, monitor_errors + script_errors + apb_monitor_errors);
    endtask
  

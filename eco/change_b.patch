@@ -1,8 +1,7 @@
 diff --git a/model/ceq_model.py b/model/ceq_model.py
-index 5aa46aa..3f8084b 100644
 --- a/model/ceq_model.py
 +++ b/model/ceq_model.py
-@@ -52,6 +52,8 @@ CHAIN_FAR = 1155
+@@ -54,6 +54,8 @@
  STATUS_KEPT_OVERFLOW = 0x1
  STATUS_STREAM_LATE = 0x2
  STATUS_MARK_ERR = 0x4
@@ -11,7 +10,7 @@ index 5aa46aa..3f8084b 100644
  
  KIND_BODY = 0
  KIND_TAP = 1
-@@ -607,6 +609,8 @@ class CeqModel:
+@@ -669,6 +671,8 @@
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -20,7 +19,7 @@ index 5aa46aa..3f8084b 100644
          record.cancel_taps = self.final_taps(second)
          record.spill = [self.ring.read(guard_start + q) for q in range(GUARD_LEN)]
  
-@@ -630,6 +634,8 @@ class CeqModel:
+@@ -692,6 +696,8 @@
          write_history(self.history, second)
          if first.overflow or second.overflow:
              self.status |= STATUS_KEPT_OVERFLOW
@@ -30,10 +29,9 @@ index 5aa46aa..3f8084b 100644
  
          # spill from the final taps
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 799a394..aec16bf 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -320,12 +320,12 @@ def kept_delays(record):
+@@ -345,12 +345,12 @@
  
  
  def check_workload(model):
@@ -48,7 +46,7 @@ index 799a394..aec16bf 100644
  
  
  def check_kept_cap(model):
-@@ -477,7 +477,7 @@ def check_off_grid(model):
+@@ -509,7 +509,7 @@
      for delay in (10, 11, 900, 901):
          assert delay in store and delay in index_list, f"main tap {delay} not kept"
      assert record.iteration1.over > ceq.K_MAX and record.k2 == ceq.K_MAX
@@ -57,7 +55,7 @@ index 799a394..aec16bf 100644
      return [f"check: main taps 10, 11, 900 and 901 in the store and the list, {record.iteration1.over} and "
              f"{record.iteration2.over} taps over the thresholds, {record.k1} store entries after the prune and "
              f"{record.k2} list entries, KEPT_OVERFLOW set"]
-@@ -487,7 +487,7 @@ def check_weak_echo(model):
+@@ -565,7 +565,7 @@
      for record in model.frames:
          store, index_list = kept_delays(record)
          assert store == [0] and 800 in index_list and record.taps[800] != (0, 0)
@@ -67,10 +65,9 @@ index 799a394..aec16bf 100644
  
  
 diff --git a/rtl/ceq_merge.sv b/rtl/ceq_merge.sv
-index ea49f12..ce3b1dd 100644
 --- a/rtl/ceq_merge.sv
 +++ b/rtl/ceq_merge.sv
-@@ -35,6 +35,7 @@ module ceq_merge #(
+@@ -40,6 +40,7 @@
    output logic signed [15:0] hist_data_i,
    output logic signed [15:0] hist_data_q,
    output logic               kept_overflow_set,
@@ -78,7 +75,7 @@ index ea49f12..ce3b1dd 100644
    output logic        [15:0] noise_level,
    output logic        [13:0] threshold
  );
-@@ -57,6 +58,7 @@ module ceq_merge #(
+@@ -62,6 +63,7 @@
      STATE_LIMIT
    } state_t;
  
@@ -86,7 +83,7 @@ index ea49f12..ce3b1dd 100644
    localparam int STAGES = 7;
    localparam int LAST = STAGES - 1;
    localparam int SLOT_BITS = $clog2(K_MAX);
-@@ -653,11 +655,14 @@ module ceq_merge #(
+@@ -691,11 +693,14 @@
        list_count <= '0;
        noise_sum <= '0;
        kept_overflow_set <= 1'b0;
@@ -102,10 +99,9 @@ index ea49f12..ce3b1dd 100644
                           | (prune_active & (prune_read == kept_count) & ~prune_loaded
                              & left_out_valid & (left_out >= 17'(frame_threshold)));
 diff --git a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
-index d6b2061..856b036 100644
 --- a/rtl/ceq_regs.sv
 +++ b/rtl/ceq_regs.sv
-@@ -28,6 +28,7 @@ module ceq_regs (
+@@ -28,6 +28,7 @@
    input  logic        sfi_load_taken,
    input  logic [7:0]  sfi_current,
    input  logic [2:0]  status_set,
@@ -113,7 +109,7 @@ index d6b2061..856b036 100644
    input  logic        body_done,
    input  logic [15:0] noise_level,
    input  logic [13:0] threshold,
-@@ -304,6 +305,7 @@ module ceq_regs (
+@@ -304,6 +305,7 @@
    logic       status_write;
    logic [7:0] sfi_reduced;
    logic [2:0] status;
@@ -121,7 +117,7 @@ index d6b2061..856b036 100644
    logic [15:0] frames;
  
    assign write_strobe = request_fire && held_write;
-@@ -361,6 +363,17 @@ module ceq_regs (
+@@ -361,6 +363,17 @@
      end
    end
  
@@ -139,7 +135,7 @@ index d6b2061..856b036 100644
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
        frames <= '0;
-@@ -370,16 +383,7 @@ module ceq_regs (
+@@ -370,16 +383,7 @@
    end
  
    // Core register reads
@@ -156,7 +152,7 @@ index d6b2061..856b036 100644
  
    always_comb begin
      core_read_value = '0;
-@@ -397,7 +401,7 @@ module ceq_regs (
+@@ -397,7 +401,7 @@
        end
        REG_STATUS: begin
          core_read_value[2:0] = status;
@@ -166,10 +162,9 @@ index d6b2061..856b036 100644
        REG_NOISE: begin
          core_read_value[15:0] = noise_level;
 diff --git a/rtl/ceq_top.sv b/rtl/ceq_top.sv
-index f94ce07..5a4df9e 100644
 --- a/rtl/ceq_top.sv
 +++ b/rtl/ceq_top.sv
-@@ -84,6 +84,7 @@ module ceq_top #(
+@@ -84,6 +84,7 @@
    logic [7:0]  sfi_current;
    logic [7:0]  sfi_previous;
    logic        kept_overflow_set;
@@ -177,7 +172,7 @@ index f94ce07..5a4df9e 100644
    logic        stream_late_set;
    logic        mark_error_set;
    logic        body_done;
-@@ -114,6 +115,7 @@ module ceq_top #(
+@@ -116,6 +117,7 @@
      .sfi_load_taken   (sfi_load_taken),
      .sfi_current      (sfi_current),
      .status_set       ({mark_error_set, stream_late_set, kept_overflow_set}),
@@ -185,7 +180,7 @@ index f94ce07..5a4df9e 100644
      .body_done        (body_done),
      .noise_level      (noise_level),
      .threshold        (threshold),
-@@ -374,6 +376,7 @@ module ceq_top #(
+@@ -384,6 +386,7 @@
      .hist_data_i       (hist_data_i),
      .hist_data_q       (hist_data_q),
      .kept_overflow_set (kept_overflow_set),
@@ -194,10 +189,9 @@ index f94ce07..5a4df9e 100644
      .threshold         (threshold)
    );
 diff --git a/tb/README.rst b/tb/README.rst
-index f118444..fa1e5d4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -758,6 +758,8 @@ respin-cases`` applies them to a copy in ``build/respin`` and regenerates the
+@@ -1058,6 +1058,8 @@
  cases there from the patched model, so every run above checks the respin's
  streams and registers bit for bit. The entry ``steady_echo`` becomes
  ``steady_echo+hysteresis``, which keeps the list at twelve entries.
@@ -206,7 +200,7 @@ index f118444..fa1e5d4 100644
  
  Hysteresis
  ~~~~~~~~~~
-@@ -808,3 +810,123 @@ after every body are compared as in the other runs.
+@@ -1108,3 +1110,123 @@
  
  On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
  as zero, and ``KEPT`` reads 1 list entry instead of 2.
@@ -331,10 +325,9 @@ index f118444..fa1e5d4 100644
 +67 s for the runs in three sign-offs on a shared machine, against 58 s before
 +these checks were added.
 diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
-index 64c6b4f..3045e2e 100644
 --- a/tb/ceq_tb.sv
 +++ b/tb/ceq_tb.sv
-@@ -34,6 +34,11 @@ module ceq_tb;
+@@ -36,6 +36,11 @@
    localparam int THROTTLE_WINDOWS = 8;
    localparam int THROTTLE_EDGES = 3_784;
  
@@ -346,7 +339,7 @@ index 64c6b4f..3045e2e 100644
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLDOFF = 2;
-@@ -54,6 +59,7 @@ module ceq_tb;
+@@ -60,6 +65,7 @@
    localparam logic [31:0] NOISE_RESET = 32'h0040_0000;
    localparam logic [1:0] KIND_RESTART = 2'd3;
    localparam logic [31:0] THR_MIN_SWEEP = 32'h0000_3FFF;
@@ -354,7 +347,7 @@ index 64c6b4f..3045e2e 100644
  
    // ports
    logic clk = 1'b0;
-@@ -170,6 +176,8 @@ module ceq_tb;
+@@ -177,6 +183,8 @@
    int feed_gap_span = 0;
    int feed_restart_req = 0;
    int feed_restart_line = 0;
@@ -363,7 +356,7 @@ index 64c6b4f..3045e2e 100644
    int inject_req = 0;
    logic [24:0] inject_word = '0;
    int ready_mode = READY_ALWAYS;
-@@ -221,6 +229,7 @@ module ceq_tb;
+@@ -232,6 +240,7 @@
    int bodies_done = 0;
    int markers_seen = 0;
    int captured_upto = -1;
@@ -371,7 +364,7 @@ index 64c6b4f..3045e2e 100644
    longint marker_cycle [MAX_FRAMES];
    int frame_cycles_max = 0;
    int throttle_edges = 0;
-@@ -289,9 +298,11 @@ module ceq_tb;
+@@ -309,9 +318,11 @@
  
    // At the nominal rate 4,725 samples take exactly 71,875 cycles (15 or 16 apart).
    function automatic int next_gap(input int acc, input int line);
@@ -386,7 +379,7 @@ index 64c6b4f..3045e2e 100644
    endfunction
  
    // sample feeder, engine and demapper drive
-@@ -484,7 +495,10 @@ module ceq_tb;
+@@ -515,7 +526,10 @@
        end
  
        // frame-start markers
@@ -398,7 +391,7 @@ index 64c6b4f..3045e2e 100644
        if (smp_valid && smp_frame_start && smp_line >= 0 && smp_line % FRAME_LEN == 0) begin
          marker_cycle[smp_line / FRAME_LEN] <= cycle;
          markers_seen <= smp_line / FRAME_LEN + 1;
-@@ -1503,6 +1517,8 @@ module ceq_tb;
+@@ -1732,6 +1746,8 @@
      dropped_before = pairs_dropped;
      core_reset_in_traffic(writes);
      expect_restart(restarts_before, dropped_before, 1'b1);
@@ -407,7 +400,7 @@ index 64c6b4f..3045e2e 100644
  
      // Odd count, reset in the stream of body 1 once the engine holds about
      // 2,000 of its samples. The marker of guard 2 is in by then, so any
-@@ -1521,6 +1537,7 @@ module ceq_tb;
+@@ -1750,6 +1766,7 @@
        apb_write(ADDR_CONFIG, 32'h0000_0135);
        writes += 1;
      end
@@ -415,7 +408,7 @@ index 64c6b4f..3045e2e 100644
      `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 2000)
      if (range_current >= ranges_total) script_error("no pair is in flight at the core reset in body 1");
      $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
-@@ -1601,6 +1618,153 @@ module ceq_tb;
+@@ -1868,6 +1885,153 @@
      run_bodies(1, 1'b0);
    endtask
  
@@ -569,7 +562,7 @@ index 64c6b4f..3045e2e 100644
    task automatic pulse_core_reset();
      #(real'($urandom % 8000) / 1000.0);
      rst_n = 1'b0;
-@@ -2044,6 +2208,7 @@ module ceq_tb;
+@@ -2328,6 +2492,7 @@
      else if (name == "reset_apb") test_reset_apb(stream_case);
      else if (name == "collide") test_collide();
      else if (name == "reset_sweep") test_reset_sweep();
