@@ -200,7 +200,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  Hysteresis
  ~~~~~~~~~~
-@@ -1108,3 +1110,123 @@
+@@ -1108,3 +1110,131 @@
  
  On the frozen base RTL the run fails as it should. Body 2 differs in 945 body samples and one tap, tap 200 is sent
  as zero, and ``KEPT`` reads 1 list entry instead of 2.
@@ -258,19 +258,25 @@ diff --git a/tb/README.rst b/tb/README.rst
 +timings. The crossing takes a write at the fifth ``clk`` edge after the
 +``apb_pclk`` edge that launches it (Sunbird-CEQ specification, section
 +Register crossing). At 12 cycles a sample the schedule is fixed from the
-+marker of guard k+1, and in this case the set follows that marker by 36,267
-+edges in frame 0 and 36,277 in frame 1 (``LONG_ECHO_SET_CYCLES``), which is
-+632 and 631 edges before the first offer of the body. We measured both on the
++marker of guard k+1, and in this case the set follows that marker by 36,236
++edges in frame 0 and 36,291 in frame 1 (``LONG_ECHO_SET_CYCLES``), which is
++631 edges before the first offer of the body in both. We measured both on the
 +respin RTL with a copy of the bench that prints ``u_regs.long_echo_set``, and
-+they were the same in all three attempts of ``reset_core`` and in
-+``long_echo`` with seeds 2 and 9. An ``apb_pclk`` edge comes only every 2.3
-+``clk`` cycles, so the bench holds the marker of guard k+1 back by 0 to 5
-+cycles until an ``apb_pclk`` edge lies at least 0.3 ns inside the window that
-+launches the write in time. It then checks that the marker came at the
++they were the same in both attempts of ``reset_core`` that reach them (seeds
++1, 2, 6 and 7) and in ``long_echo`` with seeds 1, 2, 3 and 9. An
++``apb_pclk`` edge comes only every 2.3 ``clk`` cycles, so the bench holds the
++marker of guard k+1 back by 0 to 5 cycles until an ``apb_pclk`` edge lies at
++least 0.3 ns inside the window that launches the write in time. It then checks that the marker came at the
 +predicted cycle, that the write was launched at the planned ``apb_pclk`` edge
 +and that the fifth ``clk`` edge after it is the aimed one, and prints that
 +edge. In the probe copy ``u_regs.status_write`` and ``long_echo_set`` were
-+high at the same edge (93,221 in ``long_echo`` with seed 9).
++high at the same edge (93,046 in ``long_echo`` with seed 9).
++
++In ``reset_core`` the clear is aimed after the first core reset. The guard 0
++checks that end that reset wait for the marker of guard 1, which the aim must
++hold back, so the aim is started at the release of ``rst_n`` and runs beside
++them. Their last read comes about 100 cycles after the marker, long before the
++aimed write.
 +
 +The offsets -1, 0 and +1 give set, set and clear. That pattern holds only if
 +the set lands on the measured edge and wins there. A clear that won would
@@ -280,7 +286,9 @@ diff --git a/tb/README.rst b/tb/README.rst
 +only that the bit is set before the first body sample of the frame is
 +offered. They must be measured again whenever the schedule moves, as it did
 +when the merge pipeline was shortened and the canceller gained its result
-+stage (the set then came 1,245 and 1,219 edges earlier). Until then
++stage (the set then came 1,245 and 1,219 edges earlier) and again with the
++estimator change, whose iteration 1 decouples against the store (31 edges
++earlier in frame 0 and 14 later in frame 1). Until then
 +``long_echo`` and ``reset_core`` fail.
 +
 +Each of these checks was seen to fail on a bad input, built from a changed
@@ -334,7 +342,7 @@ diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
 +  // Edges from the accepted marker of guard k+1 to the LONG_ECHO set of frame k
 +  // in the long_echo case at 12 cycles a sample. They are measured on the respin
 +  // RTL and must be measured again whenever its schedule moves.
-+  localparam int LONG_ECHO_SET_CYCLES [2] = '{36_267, 36_277};
++  localparam int LONG_ECHO_SET_CYCLES [2] = '{36_236, 36_291};
 +
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
@@ -391,16 +399,30 @@ diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
        if (smp_valid && smp_frame_start && smp_line >= 0 && smp_line % FRAME_LEN == 0) begin
          marker_cycle[smp_line / FRAME_LEN] <= cycle;
          markers_seen <= smp_line / FRAME_LEN + 1;
-@@ -1732,6 +1746,8 @@
+@@ -1730,8 +1744,20 @@
+     $display("[%0d] core reset after %0d register writes", cycle, writes);
+     restarts_before = restarts_seen;
      dropped_before = pairs_dropped;
-     core_reset_in_traffic(writes);
-     expect_restart(restarts_before, dropped_before, 1'b1);
-+    aim_long_echo_clear(0, 1);
+-    core_reset_in_traffic(writes);
+-    expect_restart(restarts_before, dropped_before, 1'b1);
++
++    // Guard 0's checks at the end of the reset wait for the marker of guard 1,
++    // which the aimed clear has to hold back, so the aim starts at the release.
++    fork
++      begin
++        core_reset_in_traffic(writes);
++        expect_restart(restarts_before, dropped_before, 1'b1);
++      end
++      begin
++        @(posedge rst_n);
++        aim_long_echo_clear(0, 1);
++      end
++    join
 +    check_read(ADDR_STATUS, 32'h0, "LONG_ECHO after a clear one cycle after its set");
  
      // Odd count, reset in the stream of body 1 once the engine holds about
      // 2,000 of its samples. The marker of guard 2 is in by then, so any
-@@ -1750,6 +1766,7 @@
+@@ -1750,6 +1776,7 @@
        apb_write(ADDR_CONFIG, 32'h0000_0135);
        writes += 1;
      end
@@ -408,7 +430,7 @@ diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
      `WAIT_UNTIL(req_count >= WORDS_PER_BODY + 2000)
      if (range_current >= ranges_total) script_error("no pair is in flight at the core reset in body 1");
      $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
-@@ -1868,6 +1885,153 @@
+@@ -1868,6 +1895,153 @@
      run_bodies(1, 1'b0);
    endtask
  
@@ -562,7 +584,7 @@ diff --git a/tb/ceq_tb.sv b/tb/ceq_tb.sv
    task automatic pulse_core_reset();
      #(real'($urandom % 8000) / 1000.0);
      rst_n = 1'b0;
-@@ -2328,6 +2492,7 @@
+@@ -2328,6 +2502,7 @@
      else if (name == "reset_apb") test_reset_apb(stream_case);
      else if (name == "collide") test_collide();
      else if (name == "reset_sweep") test_reset_sweep();
