@@ -1036,9 +1036,23 @@ cells for 36 and 816 um2 for 1,433 (runs record "Timing ECOs on route_21").
 The tree stage should draw these trees so in the first place; until it does,
 the ECO carries the fix.
 
+The old mean is kept only within 0.15 ns, half the skew target, of the
+median register arrival of ``clk`` at slow. On ``route_29`` the old tree of
+``g_write[1]`` averaged 3.887 ns against a median of about 3.29 ns, and the
+rebuild kept that lateness with 1.1 ns of delay cells, so its write-address
+registers became the late end of the clock (3.857 ns on ``eco_20``). The
+ECO also rebuilds the tree of any clock gate whose registers all stand more
+than 400 um from it. On ``route_29`` that was ``g_write[1]``'s low-half gate,
+placed 616 um from the nearest of its 32 registers: its
+``sg13g2_slgcp_1`` drove a 950 um net, its registers were the early end of
+the clock (2.911 ns), and the tree builder's leaf for the three registers
+furthest out stood 430 um from them.
+
 The ECO also sizes up the driver of any register clock net over the clock
 slew limit; on ``route_21`` that was two ``sg13g2_buf_2`` that the balance had
-put at the centre of registers up to 600 um apart.
+put at the centre of registers up to 600 um apart. A driver that has no
+larger size instead hands the register clock pins over 0.8 of the limit to
+a new ``sg13g2_buf_8`` at their centre.
 
 The skew target of 0.3 ns is not met: 0.805 ns at slow on ``eco_15``, the
 signed-off database of ``signoff_12``. On the signed-off ECO database of

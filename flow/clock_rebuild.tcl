@@ -20,11 +20,22 @@
 #   tree to its old mean arrival with delay cells between the gate and the root.
 # The new nets have no wires until the ECO routes them, so each is given a lumped wire load from
 # its pins' bounding box while the ECO times it.
+#
+# The old mean is kept only within clock_rebuild_band of the median register arrival of the clock.
+# On route_29 the old tree of g_write[1] averaged 3.887 ns at slow, against a median of 3.287 ns,
+# and the rebuilt tree kept that lateness with 1.1 ns of delay cells: its write-address registers
+# ended at 3.857 ns, the late end of the clock, and the skew over the registers read 0.946 ns on
+# eco_20. The same happens in reverse to a gate that the placer put far from all of its
+# registers: u_merge/g_write[1].u_low_gate stood 616 um from the nearest of its 32 registers, its
+# sg13g2_slgcp_1 drove a 950 um net, and the tree builder's leaf for the three registers furthest
+# out read a clock slew of 178 ps at typ. The ECO rebuilds such trees as well
+# (clock_rebuild_far_gates).
 
 set clock_rebuild_link_um 150
 set clock_rebuild_repeater_um 400
 set clock_rebuild_fanout 8
 set clock_rebuild_window 0.05
+set clock_rebuild_band 0.15
 # Wire capacitance per micron of bounding-box half perimeter, in pF: the platform's Metal3
 # capacitance (0.183 fF/um) with the 1.2 of flow/grt.tcl and about 10% for the Steiner tree.
 set clock_rebuild_cap_per_um 0.00024
@@ -271,19 +282,8 @@ set clock_rebuild_ladder {
     sg13g2_buf_2 0.15
 }
 
-proc clock_rebuild_tree {gate_name clock} {
-    global clock_rebuild_link_um clock_rebuild_repeater_um clock_rebuild_fanout \
-        clock_rebuild_window clock_rebuild_ladder clock_rebuild_cells
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    # The database keeps the brackets of a name escaped.
-    set gate [$block findInst [string map {[ \\[ ] \\]} $gate_name]]
-    if {$gate eq "NULL"} {
-        error "Clock rebuild: no gate $gate_name"
-    }
-    set out_net [clock_rebuild_output $gate]
-
-    # The old tree: buffers, delay cells and inverters below the gate, and the registers
+# The old tree below a gate: buffers, delay cells and inverters, and the register clock pins
+proc clock_rebuild_old_tree {gate_name out_net} {
     set cells {}
     set sinks {}
     set pending [list $out_net]
@@ -312,7 +312,68 @@ proc clock_rebuild_tree {gate_name clock} {
             }
         }
     }
-    lassign [clock_rebuild_mean $sinks $clock] target low high
+    list $cells $sinks
+}
+
+# Gates whose registers all stand further than a distance from them
+proc clock_rebuild_far_gates {distance_um} {
+    set block [ord::get_db_block]
+    set limit [expr {$distance_um * [$block getDbUnitsPerMicron]}]
+    set gates {}
+    foreach gate [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp} [[$gate getMaster] getName]]} {
+            continue
+        }
+        set out_net [clock_rebuild_output $gate]
+        if {$out_net eq "" || [catch {clock_rebuild_old_tree [$gate getName] $out_net} tree]} {
+            continue
+        }
+        set sinks [lindex $tree 1]
+        if {![llength $sinks]} {
+            continue
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        set nearest [tcl::mathfunc::min {*}[lmap iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            expr {abs($x - $gate_x) + abs($y - $gate_y)}
+        }]]
+        if {$nearest > $limit} {
+            lappend gates [string map {\\[ [ \\] ]} [$gate getName]]
+        }
+    }
+    return $gates
+}
+
+# Median arrival of the registers of a clock at the slow scene
+proc clock_rebuild_median {clock} {
+    sta::find_timing
+    set values {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set value [clock_rebuild_arrival $pin slow $clock]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+proc clock_rebuild_tree {gate_name clock centre} {
+    global clock_rebuild_link_um clock_rebuild_repeater_um clock_rebuild_fanout \
+        clock_rebuild_window clock_rebuild_ladder clock_rebuild_cells clock_rebuild_band
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # The database keeps the brackets of a name escaped.
+    set gate [$block findInst [string map {[ \\[ ] \\]} $gate_name]]
+    if {$gate eq "NULL"} {
+        error "Clock rebuild: no gate $gate_name"
+    }
+    set out_net [clock_rebuild_output $gate]
+    lassign [clock_rebuild_old_tree $gate_name $out_net] cells sinks
+    lassign [clock_rebuild_mean $sinks $clock] old_mean low high
+    set target [expr {min(max($old_mean, $centre - $clock_rebuild_band), $centre + $clock_rebuild_band)}]
     set old_area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
@@ -447,21 +508,25 @@ proc clock_rebuild_tree {gate_name clock} {
         }
         clock_rebuild_loads $out_net
     }
+    # The last step to the aim rounds to the nearer side: the ladder's smallest step is 0.15 ns,
+    # and on route_29 the trees otherwise stopped about 0.1 ns short of their aims.
     for {set pass 0} {$pass < 6} {incr pass} {
         set mean [lindex [clock_rebuild_mean $sinks $clock] 0]
         set need [expr {$target - $mean}]
-        set changed 0
+        set chosen ""
         foreach {master delay} $clock_rebuild_ladder {
-            if {$need > $clock_rebuild_window && $delay <= $need + $clock_rebuild_window} {
-                clock_rebuild_delay $root $master
-                incr inserted
-                incr changed
+            if {$need > $clock_rebuild_window && ($delay <= $need + $clock_rebuild_window || $delay < 2 * $need)} {
+                set chosen $master
+            }
+            if {$chosen ne "" && $delay <= $need + $clock_rebuild_window} {
                 break
             }
         }
-        if {!$changed} {
+        if {$chosen eq ""} {
             break
         }
+        clock_rebuild_delay $root $chosen
+        incr inserted
         clock_rebuild_loads $out_net
     }
 
@@ -471,8 +536,8 @@ proc clock_rebuild_tree {gate_name clock} {
         set new_area [expr {$new_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
     lassign [clock_rebuild_mean $sinks $clock] mean new_low new_high
-    puts [format "Clock rebuild: %s, %d registers in %d islands; old tree %d cells (%.0f um2), %.3f to %.3f ns, mean %.3f ns; new tree %d cells (%.0f um2, %d delay cells), %.3f to %.3f ns, mean %.3f ns at the slow scene with lumped wire loads" \
-        $gate_name [llength $sinks] [llength $islands] [llength $cells] $old_area $low $high $target \
+    puts [format "Clock rebuild: %s, %d registers in %d islands; old tree %d cells (%.0f um2), %.3f to %.3f ns, mean %.3f ns; aim %.3f ns (clock median %.3f ns); new tree %d cells (%.0f um2, %d delay cells), %.3f to %.3f ns, mean %.3f ns at the slow scene with lumped wire loads" \
+        $gate_name [llength $sinks] [llength $islands] [llength $cells] $old_area $low $high $old_mean $target $centre \
         [expr {[llength $clock_rebuild_cells] - $first}] $new_area $inserted $new_low $new_high $mean]
 }
 

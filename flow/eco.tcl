@@ -486,10 +486,17 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         global_connect
         unset occupied
 
-        # Write clock trees beside their registers (flow/clock_rebuild.tcl)
+        # Write clock trees and far gates' trees beside their registers (flow/clock_rebuild.tcl)
         source $::env(FLOW_HOOKS)/clock_rebuild.tcl
-        foreach gate {u_merge/g_write[0].u_write_gate/u_icg u_merge/g_write[1].u_write_gate/u_icg} {
-            clock_rebuild_tree $gate clk
+        set rebuilt_gates {u_merge/g_write[0].u_write_gate/u_icg u_merge/g_write[1].u_write_gate/u_icg}
+        foreach gate [clock_rebuild_far_gates $clock_rebuild_repeater_um] {
+            if {$gate ni $rebuilt_gates} {
+                lappend rebuilt_gates $gate
+            }
+        }
+        set clock_median [clock_rebuild_median clk]
+        foreach gate $rebuilt_gates {
+            clock_rebuild_tree $gate clk $clock_median
         }
 
         # Hold buffers that the routed timing no longer needs
