@@ -1106,7 +1106,14 @@ Of the balance, the ECO keeps one step in its first round: each SRAM clock
 short of the 0.25 ns lead loses the chain buffers that serve it alone,
 nearest the pin first, with no lumped load (``u_fb[6]`` led by 0.199 ns on
 ``eco_12``, and by 0.424 ns on the probe with two buffers taken out; on
-``eco_15`` of ``signoff_12`` every SRAM clock leads by 0.395 ns or more). The
+``eco_15`` of ``signoff_12`` every SRAM clock leads by 0.395 ns or more).
+Where a leaf buffer clocks macros and nothing else, the leaf stays beside
+them and its own input moves up the chain, and the step aims 0.1 ns past the
+lead, since the moved input has a longer wire than the prediction counts.
+On ``route_29`` the tree builder hung ``u_fb[1]`` and ``u_fb[2]`` together on
+``clkbuf_leaf_55_clk`` behind seven delay buffers that served nothing else,
+and the step, which then looked only for a chain serving one pin, left them
+0.303 and 0.074 ns behind their pin bands. The
 register balance stays a trial, kept as ``flow/trials/eco_clock_skew.patch``
 and not applied by the flow: with it, every ECO round balances, each
 extraction gives every lumped clock net a load equal to its extracted

@@ -533,6 +533,17 @@ set ::clock_skew_serial 0
 # cell that serves anything else, are taken out one at a time, nearest the pin first, until it
 # does; after each removal the pin is predicted to arrive when the removed cell's input did.
 # Returns the nets whose pins changed.
+# Whether every load of a net is a macro pin or a dummy load (a cell with no output net)
+proc clock_skew_macros_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] &&
+            [clock_skew_output [$iterm getInst]] ne ""} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc clock_skew_sram_lead {clock scene min_lead margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -543,6 +554,14 @@ proc clock_skew_sram_lead {clock scene min_lead margin} {
         lassign [[[lindex $register 0] getInst] getLocation] x y
         lappend placed [list $x $y [lindex $register 1]]
     }
+
+    # Lead of each SRAM clock, grouped by the pin that moves up the tree for it
+    # A leaf buffer that clocks macros alone stays beside them and its own input moves up, so that
+    # the wire to the macros keeps its driver. On eco_20 clkbuf_leaf_55_clk clocked u_fb[1] and
+    # u_fb[2] at the end of seven delay buffers that served nothing else; with two macro pins on
+    # its net, the older step found no chain and left them 0.303 and 0.074 ns behind their bands.
+    sta::find_timing
+    set movers [dict create]
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} {
             continue
@@ -564,18 +583,31 @@ proc clock_skew_sram_lead {clock scene min_lead margin} {
             puts "Clock skew: [$macro getName] has no register in its pin band"
             continue
         }
-        set band_mean [expr {[tcl::mathop::+ {*}$band] / [llength $band]}]
-        # The chain that serves this pin alone, nearest the pin first, with the arrival at each
-        # cell's input read before any change
-        sta::find_timing
         set arrival [clock_skew_arrival [clock_skew_sta_pin $pin] $scene $clock]
         if {$arrival eq ""} {
             puts "Clock skew: [$macro getName] has no clock arrival"
             continue
         }
+        set lead [expr {[tcl::mathop::+ {*}$band] / [llength $band] - $arrival}]
+        set mover $pin
+        set leaf [clock_skew_driver [$pin getNet]]
+        if {$leaf ne "" && [regexp {^sg13g2_(buf|dlygate)} [[$leaf getMaster] getName]] &&
+            [clock_skew_macros_only [$pin getNet]]} {
+            set mover [$leaf findITerm A]
+        }
+        dict lappend movers "[[$mover getInst] getName]/[[$mover getMTerm] getName]" \
+            [list $mover $macro [llength $band] $lead]
+    }
+
+    # Chain buffers that serve the moving pin alone go, nearest the pin first, with the arrival at
+    # each cell's input read before any change.
+    dict for {key entries} $movers {
+        set mover [lindex $entries 0 0]
+        set need [tcl::mathfunc::max {*}[lmap entry $entries {expr {$min_lead + $margin - [lindex $entry 3]}}]]
+        set start [clock_skew_arrival [clock_skew_sta_pin $mover] $scene $clock]
         set chain {}
-        set net [$pin getNet]
-        while {[clock_skew_loads $net] == 1} {
+        set net [$mover getNet]
+        while {$need > 0 && $start ne "" && [clock_skew_loads $net] == 1} {
             set driver [clock_skew_driver $net]
             if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
                 break
@@ -587,30 +619,33 @@ proc clock_skew_sram_lead {clock scene min_lead margin} {
             lappend chain [list $driver $driver_arrival]
             set net [[$driver findITerm A] getNet]
         }
+        set gained 0.0
         set removed 0
-        set lead [expr {$band_mean - $arrival}]
         foreach entry $chain {
-            if {$lead >= $min_lead + $margin} {
+            if {$gained >= $need} {
                 break
             }
             lassign $entry candidate candidate_arrival
             set input_net [[$candidate findITerm A] getNet]
-            set output_net [$pin getNet]
-            $pin disconnect
-            $pin connect $input_net
+            set output_net [$mover getNet]
+            $mover disconnect
+            $mover connect $input_net
             dict set changed_nets [$input_net getName] 1
-            puts [format "Clock skew: %s leads by %.3f ns; %s (%s) taken out of its clock" \
-                [$macro getName] $lead [$candidate getName] [[$candidate getMaster] getName]]
+            set gained [expr {$start - $candidate_arrival}]
+            puts [format "Clock skew: %s (%s) taken out of the clock of %s, %.3f ns gained" \
+                [$candidate getName] [[$candidate getMaster] getName] $key $gained]
             odb::dbInst_destroy $candidate
             odb::dbNet_destroy $output_net
             clock_skew_lump $input_net
-            set arrival $candidate_arrival
-            set lead [expr {$band_mean - $arrival}]
             incr removed
         }
-        set note [expr {$lead < $min_lead + $margin ? ", short of the lead, with no cell left that serves its clock alone" : ""}]
-        puts [format "Clock skew: %s leads its %d pin-band registers by %.3f ns (predicted) after %d cells taken out%s" \
-            [$macro getName] [llength $band] $lead $removed $note]
+        foreach entry $entries {
+            lassign $entry - macro count lead
+            set lead [expr {$lead + $gained}]
+            set note [expr {$lead < $min_lead + $margin ? ", short of the lead, with no cell left that serves its clock alone" : ""}]
+            puts [format "Clock skew: %s leads its %d pin-band registers by %.3f ns (predicted) after %d cells taken out above %s%s" \
+                [$macro getName] $count $lead $removed $key $note]
+        }
     }
     return [dict keys $changed_nets]
 }

@@ -868,12 +868,14 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     detailed_placement
 
     # SRAM clock lead (flow/clock_skew.tcl): where an SRAM clock leads the registers in its pin
-    # band by less than the plan's 0.25 ns at slow, the buffers that serve that clock pin alone are
+    # band by less than the plan's 0.25 ns at slow, the buffers that serve that clock alone are
     # taken out, nearest the pin first. On eco_12, u_fb[6] led by 0.199 ns, and taking out its two
     # chain buffers gave 0.424 ns on a routed probe. The changed nets get no lumped load, since a
-    # net once given one would read with no wire after its route (see flow/clock_skew.tcl).
+    # net once given one would read with no wire after its route (see flow/clock_skew.tcl). The
+    # prediction leaves out the longer wire that the moved pin then has to the chain, so the step
+    # aims 0.1 ns past the lead.
     if {$eco_round == 1} {
-        lappend extra_nets {*}[clock_skew_sram_lead clk slow $eco_sram_lead 0.06]
+        lappend extra_nets {*}[clock_skew_sram_lead clk slow $eco_sram_lead 0.1]
     }
     eco_clock_slew $eco_clock_slew_limit 3
     eco_size_up 3
