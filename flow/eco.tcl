@@ -168,6 +168,7 @@ report_tns
 set eco_rounds 3
 set eco_setup_floor 0.02
 set ::eco_setup_count 0
+set ::eco_clock_split_count 0
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     puts "ECO: round $eco_round"
     # Nets routed again besides those on changed cells, by name
@@ -663,8 +664,67 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         }
         return $pins
     }
+    # A driver with no larger size has its net split instead: the register clock pins over 0.8 of
+    # the limit that lie within 150 um of the one furthest from the driver go to a sg13g2_buf_8 at
+    # their centre, and the rest of the net stays. On eco_20 the tree builder's leaf clkbuf_3_7__f_u_merge/g_write[1].low_clock, a
+    # sg13g2_buf_16, stood 430 um from its three registers, which read 178 ps at typ in every
+    # round. A split buffer is not split again, since that would only add a stage. The timer reads
+    # the new net at no wire and the old one with its extracted wire until the round's route, so a
+    # net is split once a round.
+    proc eco_clock_split {inst limit} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        if {[string match *eco_clock_* [$inst getName]]} {
+            return 0
+        }
+        set net [clock_skew_output $inst]
+        lassign [$inst getLocation] driver_x driver_y
+        set over {}
+        set furthest 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+                continue
+            }
+            set slew [get_property [clock_skew_sta_pin $iterm] slew_max]
+            if {[string is double -strict $slew] && $slew > 0.8 * $limit} {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                lappend over [list $iterm $pin_x $pin_y]
+                set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+                if {$distance >= $furthest} {
+                    set furthest $distance
+                    set far_x $pin_x
+                    set far_y $pin_y
+                }
+            }
+        }
+        set far {}
+        set x 0.0
+        set y 0.0
+        foreach entry $over {
+            lassign $entry iterm pin_x pin_y
+            if {abs($pin_x - $far_x) + abs($pin_y - $far_y) <= 150 * $dbu} {
+                lappend far [clock_skew_sta_pin $iterm]
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+        }
+        if {![llength $far]} {
+            return 0
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+            -location [list [expr {$x / [llength $far] / $dbu}] [expr {$y / [llength $far] / $dbu}]] \
+            -buffer_name eco_clock_$::eco_clock_split_count -net_name eco_clock_net_$::eco_clock_split_count
+        # insert_buffer may add a suffix to the names, so the new net is found from a pin.
+        set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+        $new_net setSigType CLOCK
+        puts "ECO clock slew: [$inst getName] has no larger size; [[clock_skew_driver $new_net] getName] takes its [llength $far] register clock pins over [expr {0.8 * $limit}] ns"
+        incr ::eco_clock_split_count
+        return 1
+    }
     proc eco_clock_slew {limit rounds} {
         set sized 0
+        set split [dict create]
         for {set round 1} {$round <= $rounds} {incr round} {
             set drivers [dict create]
             foreach pin [eco_clock_slew_pins $limit] {
@@ -680,7 +740,12 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
                 set master [[$inst getMaster] getName]
                 set next [eco_next_size $master]
                 if {$next eq ""} {
-                    puts "ECO clock slew: [$inst getName] ($master) has no larger size; left"
+                    if {![dict exists $split [$inst getName]] && [eco_clock_split $inst $limit]} {
+                        dict set split [$inst getName] 1
+                        incr changed
+                    } else {
+                        puts "ECO clock slew: [$inst getName] ($master) has no larger size; left"
+                    }
                     continue
                 }
                 replace_cell [get_cells [$inst getName]] $next
@@ -692,7 +757,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
                 break
             }
         }
-        puts "ECO clock slew: $sized drivers sized up, [llength [eco_clock_slew_pins $limit]] pins over $limit ns left"
+        puts "ECO clock slew: $sized drivers sized up, [dict size $split] nets split, [llength [eco_clock_slew_pins $limit]] pins over $limit ns left"
     }
 
     proc eco_violators {} {
