@@ -58,7 +58,10 @@ module ceq_correlator #(
   output logic [8:0]         chip_position,
   input  logic [NUM_LANES:0] chip_window,
 
-  // taps to the merge unit, with the next tap's index a cycle ahead
+  // taps to the merge unit, with the next tap's index a cycle ahead and the partner index of the
+  // tap after it two cycles ahead
+  output logic               lookup_valid,
+  output logic [9:0]         lookup_index,
   output logic               next_tap_valid,
   output logic [9:0]         next_tap_index,
   output logic               tap_valid,
@@ -377,6 +380,20 @@ module ceq_correlator #(
       draining <= (drain_count != LANE_COUNT - 7'd1);
     end
   end
+
+  // Partner index of the tap after next, for the store lookup of iteration 1. We count it here
+  // from the pass's first tap, so that no adder sits ahead of the merge unit's comparators.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lookup_index <= '0;
+    end else if (drain_begin) begin
+      lookup_index <= pass_first_tap + 10'd513;
+    end else if (drain_step) begin
+      lookup_index <= lookup_index + 10'd1;
+    end
+  end
+
+  assign lookup_valid = drain_step && (drain_count < drain_taps) && !convolve_mode;
 
   // Lanes
   logic [LANES:0][23:0] lane_sum_i;

@@ -121,7 +121,7 @@ module ceq_decoupler (
     end
   end
 
-  // Lane jobs. In iteration 1 the store lookup for a tap is made a cycle before it arrives.
+  // Lane jobs. In iteration 1 the stored partner of a tap is read a cycle before it arrives.
   logic decouple;
   logic chain;
   logic hold_middle;

@@ -17,6 +17,8 @@ module ceq_merge #(
   input  logic        [7:0]  thr_mult,
   input  logic        [1:0]  avg_shift,
   input  logic        [13:0] thr_min,
+  input  logic               lookup_valid,
+  input  logic        [9:0]  lookup_index,
   input  logic               next_tap_valid,
   input  logic        [9:0]  next_tap_index,
   input  logic               tap_valid,
@@ -183,6 +185,7 @@ module ceq_merge #(
   logic [SLOT_BITS-1:0]    match_slot;
   logic                    store_hit;
   logic [SLOT_BITS-1:0]    store_slot;
+  logic                    partner_hit;
   logic [23:0]             store_add;
   logic [1:0][15:0]        aligned;
   logic [1:0][15:0]        aligned_next;
@@ -243,7 +246,6 @@ module ceq_merge #(
   logic [SLOT_BITS-1:0]             weakest_slot;
 
   // partner lookup and rewrite, iteration 1
-  logic [9:0]                       lookup_index;
   logic [SLOT_BITS-1:0]             kept_select;
   logic                             rewrite_stage;
   logic                             rewrite_write;
@@ -263,6 +265,8 @@ module ceq_merge #(
   logic                             move;
   logic [K_MAX-1:0]                 move_target;
   logic [SLOT_BITS-1:0]             move_source;
+  logic                             move_pending;
+  logic [K_MAX-1:0]                 move_written;
 
   // store read port
   logic                        kept_read_clock;
@@ -303,7 +307,7 @@ module ceq_merge #(
     .in_i            (tap_i),
     .in_q            (tap_q),
     .next_valid      (next_tap_valid & running),
-    .partner_hit     (|store_match),
+    .partner_hit     (partner_hit),
     .partner_i       (kept_word.value_i),
     .partner_q       (kept_word.value_q),
     .merge_clear     (pipe_clear),
@@ -434,14 +438,16 @@ module ceq_merge #(
 
   // stage 1: store value of the same index, iteration 2 only
   // The store holds an index at most once, so the matching slot is encoded by OR. The match is
-  // taken on the incoming index and registered with stage 0, and stage 1 reads the value through
-  // the store's own read multiplexer, which is idle while a merge runs. In iteration 1 the same
-  // comparators look for the partner 511 below the next tap from the correlator (plus 513 modulo
-  // 1,024), and the value is read in the same cycle, so that no ranking can change the slot
-  // between the two. The taps ranked within LOOKUP_LEAD cycles before are not seen yet. A tap
-  // under 511 finds nothing, because the taps drain in index order and none above it is stored
-  // yet. A rewrite after the pass takes the match on its own index, as iteration 2 does.
-  assign lookup_index = next_tap_index + 10'd513;
+  // taken on the incoming index and registered, and stage 1 reads the value through the store's
+  // own read multiplexer, which is idle while a merge runs. A rewrite after the pass of iteration
+  // 1 is matched on its own index in the same way.
+  //
+  // In iteration 1 the comparators look for the partner 511 below the tap after next from the
+  // correlator (lookup_index, the tap plus 513 modulo 1,024), and the slot is read a cycle later
+  // as next_tap_valid announces the tap. A tap ranked in between may take that slot, so the hit is
+  // dropped when the pending rank order names it, and the lookup sees exactly the store of the
+  // read cycle. A tap under 511 finds nothing, because the taps drain in index order and none
+  // above it is stored yet.
   assign match_index = (second | merged_rewrite) ? merged_index : lookup_index;
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_match
@@ -457,10 +463,12 @@ module ceq_merge #(
     end
   end
 
-  always_ff @(posedge pipe_clock) begin
+  always_ff @(posedge clk) begin
     store_hit <= |store_match;
     store_slot <= match_slot;
   end
+
+  assign partner_hit = store_hit & ~(order_pending & (order_slot == store_slot));
 
   assign store_add = ((second | rewrite_stage) & store_hit) ? {kept_word.value_q, kept_word.value_i} : '0;
 
@@ -797,16 +805,25 @@ module ceq_merge #(
     end
   end
 
-  // The lookup sees every tap ranked LOOKUP_LEAD or more cycles before it, and a rewrite lands
-  // only on the slot that still holds p, with no tap in the ranking stage.
-  always @(posedge clk) begin
-    if (next_tap_valid && running && !second && stage_valid[LAST]) begin
-      assert (index[LAST] + 10'(LOOKUP_LEAD) == next_tap_index);
+  // The lookup sees every tap ranked LOOKUP_LEAD or more cycles before it and reads the slot that
+  // holds p, or finds none. A rewrite lands only on the slot that still holds p, with no tap in the
+  // ranking stage.
+  always @(posedge clk) begin : lookup_check
+    logic [K_MAX-1:0] holds_partner;
+    for (int j = 0; j < K_MAX; j++) begin
+      holds_partner[j] = (6'(j) < kept_count) && (kept_entry[j].index == next_tap_index + 10'd513);
+    end
+    if (next_tap_valid && running && !second) begin
+      assert (partner_hit == (|holds_partner));
+      assert (!partner_hit || kept_word.index == next_tap_index + 10'd513);
+      if (stage_valid[LAST]) begin
+        assert (index[LAST] + 10'(LOOKUP_LEAD) == next_tap_index);
+      end
     end
     if (rewrite_write) begin
       assert (kept_word.index == index[0] && !(|stage_valid) && !order_pending);
     end
-    assert (!(merged_rewrite && (next_tap_valid || merged_valid)));
+    assert (!(merged_rewrite && (lookup_valid || next_tap_valid || merged_valid)));
   end
 
   // Prune: the comparators find the entries at or over T_f in the first cycle and the held mask
@@ -826,6 +843,21 @@ module ceq_merge #(
   assign move = prune_active & ~prune_first & (|(held[K_MAX-1:1] & ~held[K_MAX-2:0]));
   assign move_target = ~held & (held + K_MAX'(1));
 
+  // A move reads its entry into kept_read_word and writes it a cycle later, so that the store's
+  // write data never comes through the read multiplexer. The next move never reads the slot being
+  // written, because that slot would be the highest kept one and leave no gap.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      move_pending <= 1'b0;
+    end else begin
+      move_pending <= move;
+    end
+  end
+
+  always_ff @(posedge held_clock) begin
+    move_written <= move_target;
+  end
+
   always_comb begin
     move_source = '0;
     for (int j = 0; j < K_MAX; j++) begin
@@ -837,6 +869,8 @@ module ceq_merge #(
 
   always @(posedge clk) begin
     assert (!(prune_active && prune_read == kept_count && !prune_loaded && move));
+    assert (!(move_pending && move && move_written[move_source]));
+    assert (!move_pending || prune_active);
   end
 
   // KEPT shows the counts of the last completed iterations, and each loads whole when its
@@ -852,12 +886,12 @@ module ceq_merge #(
     end
   end
 
-  // A move reads its entry through the store's read multiplexer, and a rewrite keeps the index
-  // that it reads there.
-  assign store_write_word.index = (prune_active | rewrite_stage) ? kept_word.index : new_entry.index;
-  assign store_write_word.value_i = prune_active ? kept_word.value_i
+  // store write data, from registers only
+  assign store_write_word.index = prune_active ? kept_read_word.index
+                                : rewrite_stage ? index[0] : new_entry.index;
+  assign store_write_word.value_i = prune_active ? kept_read_word.value_i
                                   : rewrite_stage ? estimate[0][0][11:0] : new_entry.value_i;
-  assign store_write_word.value_q = prune_active ? kept_word.value_q
+  assign store_write_word.value_q = prune_active ? kept_read_word.value_q
                                   : rewrite_stage ? estimate[0][1][11:0] : new_entry.value_q;
 
   for (genvar j = 0; j < K_MAX; j++) begin : g_kept
@@ -865,7 +899,7 @@ module ceq_merge #(
     kept_t entry;
     ceq_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((slot_write[j] & ~second) | (move & move_target[j]) | (rewrite_write & (store_slot == SLOT_BITS'(j)))),
+      .enable     ((slot_write[j] & ~second) | (move_pending & move_written[j]) | (rewrite_write & (store_slot == SLOT_BITS'(j)))),
       .test_enable(scan_mode),
       .gated_clk  (entry_clock)
     );
@@ -900,8 +934,7 @@ module ceq_merge #(
 
   // store read: the partner lookup and the rewrites of iteration 1, cancel 1, the store add of
   // iteration 2, the prune's moves, cancel 2 and the restore
-  assign kept_select = (rewrite_stage | (running & second)) ? store_slot
-                     : running ? match_slot
+  assign kept_select = (running | rewrite_stage) ? store_slot
                      : prune_active ? move_source : kept_read_address;
   assign kept_word = kept_entry[kept_select];
 

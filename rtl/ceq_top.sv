@@ -284,6 +284,8 @@ module ceq_top #(
   logic               drain_valid;
   logic signed [18:0] drain_sum_i;
   logic signed [18:0] drain_sum_q;
+  logic               lookup_valid;
+  logic [9:0]         lookup_index;
   logic               next_tap_valid;
   logic [9:0]         next_tap_index;
   logic               tap_valid;
@@ -329,6 +331,8 @@ module ceq_top #(
     .drain_sum_q      (drain_sum_q),
     .chip_position    (chip_position),
     .chip_window      (chip_window),
+    .lookup_valid     (lookup_valid),
+    .lookup_index     (lookup_index),
     .next_tap_valid   (next_tap_valid),
     .next_tap_index   (next_tap_index),
     .tap_valid        (tap_valid),
@@ -361,6 +365,8 @@ module ceq_top #(
     .thr_mult          (thr_mult),
     .avg_shift         (avg_shift),
     .thr_min           (thr_min),
+    .lookup_valid      (lookup_valid),
+    .lookup_index      (lookup_index),
     .next_tap_valid    (next_tap_valid),
     .next_tap_index    (next_tap_index),
     .tap_valid         (tap_valid),
