@@ -573,7 +573,10 @@ The prune puts ``T_f`` over a zero index on the same comparators, and an
 entry passes when that key does not outrank it. The passing slots are held
 as a mask in the first cycle of the prune. In every later cycle the entry in
 the highest passing slot moves into the lowest free slot, through the
-store's read multiplexer, until the mask covers slots 0 to ``K1 - 1``. A
+store's read multiplexer and a register, so that each write lands a cycle
+after its read and the store's write data comes from registers alone, until
+the mask covers slots 0 to ``K1 - 1``. The next move never reads the slot
+still being written, because that slot is the highest kept one. A
 store of n entries needs at most n / 2 moves. The prune still takes a cycle
 for every stored entry, because the schedule above is built on its length.
 The index list needs no packing, because a list entry leaves only when a
@@ -613,15 +616,20 @@ tap 1,022 decouples against the new value of 511 to about zero. An echo of
 0.05 of the path on tap 511 stays under ``T_f`` and is measured in iteration
 2.
 
-The store's index comparators look up the partner of the next tap from the
-correlator a cycle before it arrives, and its value comes through the
-store's read multiplexer in the same cycle. The tap and the value then go
+The correlator counts the partner index of the tap after next in a
+register, so the store's index comparators match it two cycles before that
+tap arrives, and the matched slot is read through the store's read
+multiplexer a cycle later. A hit is dropped when the ranking write of the
+cycle in between takes that slot, so the lookup sees exactly the store of
+its read cycle, and no path runs from the comparators into the read. The
+tap and the value then go
 through the pair path, which iteration 1 does not otherwise use, and the
 upper result takes the place of the raw tap at merge stage 1, so the
 pipeline of iteration 1 keeps its length and the decoupling costs no cycle.
 The lower result waits in the pair buffer. Once the pass has been ranked,
-the rewrites follow one every other cycle, each finding its slot by index,
-and the mark is decided a cycle after its rewrite. The lookup is made 9
+the rewrites follow one a cycle, each finding its slot by index and
+writing the index it already holds, and the mark is decided a cycle after
+its rewrite. The lookup is made 9
 cycles before ``u`` is ranked (``LOOKUP_LEAD`` in the model), so it does not
 see the ranking of up to 9 taps of ``u``'s own pass: ``u`` is decoupled
 whenever ``p`` was in the store before them. If one of them, or a later tap

@@ -14,13 +14,24 @@ that come back for the demapper.
 
 The RTL was reopened after release 1.0 for four repairs, each with a bench
 test that fails on the old RTL: the correlator's vector-merge adder keeps
-both carries of its low half, iteration 1 leaves the coupled images of its
-paths out of the kept-tap store, the equalizer drops `tfm_rsp_ready` after
-a demapper stall until the output skid buffer drains, and `KEPT` shows the
-counts of the last completed iterations (`doc/plan.rst`, "Correlation",
-"Merge", "Equalizer"; `tb/README.rst`). The RTL of the repairs is commit
-`22bbaec`; later commits change tests, documents and the floorplan's die
-cap only.
+both carries of its low half, the equalizer drops `tfm_rsp_ready` after a
+demapper stall until the output skid buffer drains, `KEPT` shows the counts
+of the last completed iterations, and the estimator no longer rebuilds
+coupled images in cancel 1 (`doc/plan.rst`, "Correlation", "Merge",
+"Equalizer"; `tb/README.rst`). The estimator then changed three rules, each
+first in the reference model: guard 0 is estimated after a reset as a frame
+without a body, iteration 1 merges the fresh correlation and decouples each
+tap from 511 on against its lower partner in the store, and iteration 2
+keeps a tap without history only when the previous guard's raw estimate
+also reaches `T_k` (`doc/plan.rst`, "Frame schedule", "Merge"). With them,
+review case 8 (paths at 0 and 511) and review case 2 at `THR_MIN` 64 meet
+-25 dB in every body over nine seeds, where the previous rules read -14.8 to
+-20.6 dB (`make review-cases`, "Estimator limits"), and the bench's
+`partner_echo` fails on the previous RTL. The RTL of these changes is
+commit `3a0c6b3`. Its synthesis in `signoff_15` has 81,786 cells, 1,062
+more than `signoff_14`'s, and 3,858 um2 more cell area after the floorplan
+step, and the bench finds no cycle added to the frame schedule (hold-off
+7,820 cycles as before).
 
 **The repaired RTL is laid out but not signed off.** The latest layout is
 `signoff_14` (`runs/signoff_14.rst`): `make signoff` from a clean checkout
