@@ -579,3 +579,27 @@ OpenROAD reports it, macros included.
      - 0
      - 0 violations, LVS and DRC pass on the base
      - 1.640, 53.86%
+   * - ``signoff_15`` (``signoff_15.rst``)
+     - ``make signoff`` from a clean checkout of ``bc53b66`` (the estimator change), stopped in global route: the tree stage ended on the store's write data
+     - -1.23 after the tree stage
+     -
+     - +0.05 after the tree stage
+     -
+     -
+     - 53% after the tree stage
+   * - tree stage of ``d1892c0`` (``signoff_15.rst``)
+     - ``make cts`` in a workspace, the store's write data from registers
+     - -0.345 after the tree stage (store entry clock-gate enable)
+     - -8.2
+     - +0.05 after the tree stage, 1,283 hold buffers
+     -
+     -
+     - 53% after the tree stage
+   * - ``eco_21``, ``eco_22`` (``eco_22.rst``)
+     - timing ECO of ``0aeaccf`` on ``route_29`` (RTL before the estimator change): skew 0.714 ns at slow, sign-off ``clocks`` and ``slack`` pass
+     - +0.241 at slow (``eco_22``)
+     - 0
+     - +0.050 at fast
+     - 0
+     - not run
+     - 53.84%

@@ -99,6 +99,42 @@ route at 18:05. The fix is an RTL change that keeps the comparators' match
 out of the write data. No exception was set, because none may stand without
 a proof.
 
+The tree stage again with the store fix
+---------------------------------------
+
+``d1892c0`` takes the store's write data from registers alone: a rewrite
+takes its index from its own stage, a prune move writes a cycle after its
+read, and the partner lookup is matched two cycles ahead from a registered
+index and read a cycle later. The bench passed its twelve runs and the
+cases did not change. ``make cts`` of that commit in a workspace of its own
+(not a clean ``make signoff``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bc53b66``
+     - ``d1892c0``
+   * - synthesized cells, area with SRAMs
+     - 81,786, 2,542,214 um2
+     - 81,930, 2,543,374 um2
+   * - tree stage, repair's last line
+     - -1.230 ns, ``g_kept[18].entry[11]``
+     - -0.345 ns, ``g_kept[29].u_gate/u_icg/GATE``, 116 endpoints
+   * - hold buffers of the tree stage
+     - 1,030
+     - 1,283
+   * - clk group timed again with placement parasitics
+     - -0.76 ns
+     - +0.26 ns
+
+The worst endpoint is now the store entries' clock-gate enable from the
+ranking (``probe_key`` through the key compare to ``slot_write``), a path
+that the change did not touch. Timed again it reads +0.26 ns, and the
+scan-enable path group reads -0.15 ns into the ``u_regs`` synchronizers.
+Neither has been routed, so whether the flow and the ECO close them is not
+known.
+
 Not run
 -------
 

@@ -33,58 +33,53 @@ more than `signoff_14`'s, and 3,858 um2 more cell area after the floorplan
 step, and the bench finds no cycle added to the frame schedule (hold-off
 7,820 cycles as before).
 
-**The repaired RTL is laid out but not signed off.** The latest layout is
-`signoff_14` (`runs/signoff_14.rst`): `make signoff` from a clean checkout
-at `82e2664`, with the timing ECO from `bf77bae`, built `route_29` on a
-die of 2,895.84 by 1,931.58 um (5.594 mm2, 509 rows), the timing ECO
-`eco_20` on it and the respin `respin_10` on `eco_20`. The base's sign-off
-run fails one check, `clocks`: three register clock pins behind the
-rebuilt history write tree (`clkbuf_3_7__f_u_merge/g_write[1].low_clock`,
-a `sg13g2_buf_16` with no larger size) read a clock slew of 178 ps at typ
-against 150 ps. Its timing passes (setup +0.236 ns at slow, hold +0.048 ns
-at fast); the session ended before that run's `drc`, `mutants` and
-`goals` and before the respin's own sign-off run finished, so those are not
-reported here. `signoff_13` (`runs/signoff_13.rst`) had failed only the
-die goal (5.637 mm2) on the base and setup by 1 ps on the respin; the
-floorplan's die cap, the ECO's setup buffers and its setup floor for the
-respin came from that run.
+**The RTL of the estimator change is not laid out, and nothing of it is
+signed off.** `signoff_15` (`runs/signoff_15.rst`), `make signoff` from a
+clean checkout of `bc53b66`, was stopped in global route, because the tree
+stage ended at -1.23 ns on the store's write data in the merge unit. Commit
+`d1892c0` takes the comparators' match out of that path. Its own tree stage
+(`make cts` in a workspace) reads -0.345 ns on the store entries'
+clock-gate enable from the ranking, a path the change did not touch, and it
+has not been routed.
+
+The latest complete layout is `signoff_14` (`runs/signoff_14.rst`), of the
+RTL before the estimator change (`22bbaec`): `route_29` on a die of 2,895.84
+by 1,931.58 um (5.594 mm2, 509 rows), the timing ECO `eco_20` and the respin
+`respin_10`. Its base sign-off run failed `clocks` alone (clock slew 178 ps
+at typ on 3 register clock pins against 150 ps), with setup +0.236 ns at
+slow and hold +0.048 ns at fast, and `make clock-report` read a skew of
+0.946 ns at slow. The timing ECO now splits a register clock net whose
+driver has no larger size, keeps each rebuilt write tree within 0.15 ns of
+the clock's median, rebuilds a clock gate placed far from all its
+registers, and takes the chain buffers above a leaf that clocks SRAMs alone
+(`doc/plan.rst`, "Clock tree"). Tried on `route_29` (`eco_22`,
+`runs/eco_22.rst`), these steps gave a skew of 0.714 ns at slow, every SRAM
+clock 0.314 ns or more ahead of its pin band, a worst clock slew of 87 ps at
+typ, setup +0.241 ns and hold +0.050 ns at 53.84%, and sign-off's `clocks`
+and `slack` passed; the rest of the sign-off run was not made on it.
 
 **Release 1.0** is commit `9e1c65c`, the RTL frozen at `a391a81` without the
 four repairs: both revisions had SIGNOFF PASS in `signoff_12`
 (`runs/signoff_12.rst`), with the clock skew open. Its figures stand in that
 record and in `runs/README.rst`.
 
-The timing ECO (`make eco`) rebuilds the history write trees beside their
-registers, takes out hold buffers that the routed timing no longer needs
-down to 53.7% utilization, takes chain buffers out of any SRAM clock short
-of the plan's 0.25 ns lead over its pin band, sizes weak clock buffers,
-repairs slew, setup and hold, buffers drivers without a larger size on
-paths near the setup margin, and routes the changed nets again with the
-flow's antenna rounds. On `route_29` it took out 345 hold buffers (53.80%
-to 53.70%), made three rounds and ended at setup +0.159 ns, hold +0.050 ns
-and 53.86% (`eco_20`).
-
-The respin maps Change A onto no spare gate and Change B onto 16 spare
-gates and 2 spare flops on `eco_20`. It touches 80 nets and routes them to
-0 markers with every cell in place (`respin_10`); its XOR and sign-off run
-had not finished when the session ended.
+The respin's patches (`eco/change_a.patch`, `eco/change_b.patch`) apply to
+the new RTL, model and bench, and `make respin-bench` passes its 16 runs
+there. No respin has been laid out on it.
 
 ### Open
 
-- Clock slew: three register clock pins of `u_merge/g_write[1]`'s rebuilt
-  write tree read 178 ps at typ on `eco_20` against 150 ps, so the base
-  fails sign-off's `clocks` (`signoff_14`). The ECO only sizes clock
-  drivers up, and the driver is already the largest buffer.
-- The respin's sign-off run, its XOR and the base run's `drc`, `mutants`
-  and `goals` on `signoff_14` were not finished when the session ended.
-- `make clock-report`: the clock skew over the registers was 1.002 ns at
-  slow on `eco_18` against the plan's 0.3 ns (0.805 ns on release 1.0), and
-  on `eco_20` the ECO's own reading put the clocks of `u_fb[1]` and
-  `u_fb[2]` 0.319 and 0.074 ns behind their pin bands, against a lead of
-  at least 0.25 ns, with no chain buffer of their own to take out. A
-  balance on the routed arrivals is kept as a trial outside the flow
-  (`flow/trials/eco_clock_skew.patch`; `doc/plan.rst`, "Clock tree";
-  `runs/signoff_12.rst`).
+- A layout of `d1892c0`: global and detailed routing, the timing ECO, the
+  respin and both sign-off runs, with the tree stage's -0.345 ns on the
+  ranking's write into the store to close first.
+- Clock skew: at most 0.805 ns at slow is wanted of the next layout, against
+  the plan's 0.3 ns, which `make clock-report` keeps as its limit. The ECO
+  reached 0.714 ns on `route_29` (`eco_22`), not yet on the present RTL.
+- The bench has no committed case that tells the partner lookup's lead of 9
+  cycles from 8 or 11, and none that resets the core during a prune, where
+  the mutant survivor `move_pending` would show (`tb/README.rst`).
+- The bench took 56 s in the CI run of `37f5a79`, over the sign-off
+  tool's 40 s note, which only warns.
 - The ECO's own post-route timing of the rebuilt write trees reads those
   nets without their wires, because OpenSTA lets a net's `set_load` stand
   for its parasitics; sign-off reads its own extraction and is not affected
@@ -95,9 +90,10 @@ name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
-Rows that name `signoff_14` give the base `eco_20` from the base's sign-off
-run and own checks of that run; the respin's run had not finished. Rows
-that name `signoff_13` were not read again on `signoff_14`.
+Rows that name `signoff_14` or `signoff_13` are of the layouts of the RTL
+before the estimator change (`22bbaec`), the latest complete layouts; the
+respin's run of `signoff_14` had not finished. Rows that name the CI bench
+of `37f5a79` are of the RTL of `d1892c0`, which has no layout yet.
 
 | Target | Specification | Base `ceq_top` | Respin `ceq_top_respin` | Run (commit) |
 | --- | --- | --- | --- | --- |
@@ -107,9 +103,9 @@ that name `signoff_13` were not read again on `signoff_14`.
 | Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,715 synthesized cells (the size check's count) with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_13` (`22bbaec`) |
 | Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | within the size check | `signoff_13` (`22bbaec`) |
 | Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,886.24 by 1,924.02 um core (1.500), die 2,895.84 by 1,931.58 um (5.594 mm2); utilization 53.86% (goals pass) | no cell added, removed, resized or moved (respin log) | `signoff_14` |
-| Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off) | not read | `signoff_13` (`22bbaec`) bench logs |
-| Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 (`stalls+demapper_stalls`), 12 in every other run | not read | `signoff_13` (`22bbaec`) bench logs |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; the control survivor, a synchronizer stage that no port sequence shows, is listed in `tb/README.rst` | pass | `signoff_13` (`22bbaec`) |
+| Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off); hold-off before a body 7,820 cycles (`holdoff_margin`, on `5119b5b`) | not read | CI bench of `37f5a79` (`d1892c0`) |
+| Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 in one run, 12 in the other eleven | not read | CI bench of `37f5a79` (`d1892c0`) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors `u_request_sync`'s first stage and `mark_valid` (control) and `move_pending` (all), each listed in `tb/README.rst`, the last as a gap of the bench | not read on this RTL | CI of `37f5a79` (`d1892c0`) |
 | Spares | about 2% of cell area, every region | 2.10% of the cell area (34,401 of 1,639,902 um2), every region within its bound | Change B uses 16 gates and 2 flops, Change A one spare tie net | `signoff_14`'s checks |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | not read | `signoff_14`'s checks |
 | Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 0.946 ns over the registers at slow; `u_fb[1]` and `u_fb[2]` clocks 0.303 and 0.074 ns behind their pin bands at slow, every other SRAM clock ahead | not read | `make clock-report` in `signoff_14`'s checks |
