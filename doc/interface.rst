@@ -321,8 +321,9 @@ later, they are sampled when it ends. For example, frame 0 samples them four
 edges after the edge that takes sample 5,475 after the first marker. After a
 reset, guard 0 is processed first, without a body (Sunbird-CEQ
 specification, Frame schedule). It samples them four edges after the edge
-that takes sample 750 after the first marker, and its counts are the first
-that ``KEPT`` shows, with 0 list entries.
+that takes sample 751 after the first marker, where the ring word of sample
+750 is written, and its counts are the first that ``KEPT`` shows, with 0
+list entries.
 
 A written ``SFI`` value of 200 or more loads the value less 200.
 ``SFI.LOAD_PENDING`` is 1 from the write until the frame start that takes

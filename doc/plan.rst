@@ -356,9 +356,8 @@ shows a tap of exactly 217/511 of its size (``a = 0.4247``) at ``d + 511``
 and ``d - 511``. For example a path at delay 0 shows 0.42 of itself at 511,
 and a path at 511 shows at 0 and at 1,022. Over delays 218 to 510 from a path
 its partial correlation reaches 4.9% of its size (worst of the 200 phases).
-Iteration 1 measures such an image like any other tap, and its prune drops
-it from the store (see Merge). Iteration 2 removes the coupling before the
-merge.
+Iteration 1 decouples each tap from 511 on against its lower partner in the
+store, and iteration 2 decouples every tap before the merge (see Merge).
 
 Decoupling in iteration 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,8 +633,9 @@ cycles before ``u`` is ranked (``LOOKUP_LEAD`` in the model), so it does not
 see the ranking of up to 9 taps of ``u``'s own pass: ``u`` is decoupled
 whenever ``p`` was in the store before them. If one of them, or a later tap
 of the pass, pushes ``p`` out of the store, the rewrite finds no slot and is
-left out. Within a pass the taps drain one a cycle, lane 0 first, and passes
-drain far apart, so the outcome depends on the tap indices alone.
+left out. Pass p of iteration 1 holds taps 24p to 24p + 23 (the last pass
+1,008 to 1,023) and drains them in index order, one a cycle. Passes drain
+far apart, so the outcome depends on the tap indices alone.
 
 The prune compares ``T_f`` with each entry's key, the magnitude at which it
 was ranked. For a lower partner that is its coupled magnitude, so a partner
