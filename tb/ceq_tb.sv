@@ -43,6 +43,12 @@ module ceq_tb;
   // the interface's bound, from a pair's move to the first offer of its symbol
   localparam int EQ_LATENCY_LIMIT = 13;
 
+  // In long_echo the prune of guard 0 moves three entries, one a cycle, and
+  // a move is pending in the cycles that follow edges 941 to 943 after the
+  // edge that takes window position 1,750 at 12 cycles a sample.
+  localparam int PRUNE_MOVE_EDGE = 941;
+  localparam int PRUNE_RESETS = 3;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_BUS_STATUS = 8'h04;
   localparam logic [7:0] ADDR_CONFIG = 8'h10;
@@ -1370,8 +1376,10 @@ module ceq_tb;
 
   // Core reset in mid-traffic with a core read in progress, checks while in
   // reset, release with a fresh marker on the third edge and an APB write in
-  // the first cycle after the release.
-  task automatic core_reset_in_traffic(inout int writes);
+  // the first cycle after the release. With fall_edge set, rst_n falls in the
+  // clk cycle after that edge, and the caller starts the task a few cycles
+  // ahead so that the read is still in progress then.
+  task automatic core_reset_in_traffic(inout int writes, input longint fall_edge = -1, input bit check_guard = 1'b1);
     logic [31:0] data;
     logic error;
     int waits;
@@ -1388,9 +1396,14 @@ module ceq_tb;
         if (!error) script_error("core read in progress at the core reset completed without pslverr");
       end
       begin
-        @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        #(real'($urandom % 9000) / 1000.0);
+        if (fall_edge < 0) begin
+          @(posedge apb_pclk);
+          @(posedge apb_pclk);
+          #(real'($urandom % 9000) / 1000.0);
+        end else begin
+          while (cycle < fall_edge) @(posedge clk);
+          @(negedge clk);
+        end
         rst_n = 1'b0;
       end
     join
@@ -1452,7 +1465,25 @@ module ceq_tb;
 
     // The case starts again with guard 0, which the first reset met in its
     // iteration 1.
-    guard_checks();
+    if (check_guard) guard_checks();
+  endtask
+
+  // Core resets in the prune of guard 0 at PRUNE_RESETS successive edges
+  // from PRUNE_MOVE_EDGE on, each in the attempt that the one before started
+  task automatic core_resets_in_prune(inout int writes);
+    longint taken;
+    int restarts_before;
+    for (int step = 0; step < PRUNE_RESETS; step++) begin
+      `WAIT_UNTIL(feed_next >= WINDOW_LEN - 2)
+      do @(posedge clk); while (!(smp_valid && smp_line == WINDOW_LEN - 1));
+      taken = cycle;
+      `WAIT_UNTIL(cycle >= taken + PRUNE_MOVE_EDGE + step - 12)
+      if (cycle >= taken + PRUNE_MOVE_EDGE + step - 4) script_error("the prune reset was started too late for a read in progress");
+      $display("[%0d] core reset %0d edges after window position 1,750 of guard 0", cycle, PRUNE_MOVE_EDGE + step);
+      restarts_before = restarts_seen;
+      core_reset_in_traffic(writes, taken + PRUNE_MOVE_EDGE + step, 1'b0);
+      expect_restart(restarts_before, pairs_dropped, 1'b0);
+    end
   endtask
 
   // APB reset in mid-traffic with a core read in progress, then a read in
@@ -1754,10 +1785,12 @@ module ceq_tb;
     $display("[%0d] core reset after %0d register writes, %0d samples of body 1 taken", cycle, writes, req_count - WORDS_PER_BODY);
     restarts_before = restarts_seen;
     dropped_before = pairs_dropped;
-    core_reset_in_traffic(writes);
+    core_reset_in_traffic(writes, -1, 1'b0);
     expect_restart(restarts_before, dropped_before, 1'b1);
 
-    // fresh start
+    // The fresh start that follows is cut in the prune of guard 0, and so are
+    // the next two, before the last one runs guard 0 and body 0.
+    core_resets_in_prune(writes);
     bodies_expected = 1;
     run_bodies(1, 1'b0);
   endtask
@@ -2284,7 +2317,7 @@ module ceq_tb;
         throttle_body = 0;
       end
       "reset_core": begin
-        part_cycles = 360_000;
+        part_cycles = 420_000;
         stream_case = "long_echo";
         restart_holdoff = 300;
       end

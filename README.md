@@ -75,9 +75,11 @@ there. No respin has been laid out on it.
 - Clock skew: at most 0.805 ns at slow is wanted of the next layout, against
   the plan's 0.3 ns, which `make clock-report` keeps as its limit. The ECO
   reached 0.714 ns on `route_29` (`eco_22`), not yet on the present RTL.
-- The bench has no committed case that tells the partner lookup's lead of 9
-  cycles from 8 or 11, and none that resets the core during a prune, where
-  the mutant survivor `move_pending` would show (`tb/README.rst`).
+- The mutant survivor `move_pending` stays. `reset_core` now resets the
+  core during guard 0's prune, where an RTL copy of the mutant fails at the
+  assertion beside the flag, but no port shows it, and the sign-off mutant
+  run simulates a netlist without assertions (`tb/README.rst`, "Mutant
+  survivors").
 - The bench took 56 s in the CI run of `37f5a79`, over the sign-off
   tool's 40 s note, which only warns.
 - The ECO's own post-route timing of the rebuilt write trees reads those
@@ -105,7 +107,7 @@ of `37f5a79` are of the RTL of `d1892c0`, which has no layout yet.
 | Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,886.24 by 1,924.02 um core (1.500), die 2,895.84 by 1,931.58 um (5.594 mm2); utilization 53.86% (goals pass) | no cell added, removed, resized or moved (respin log) | `signoff_14` |
 | Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off); hold-off before a body 7,820 cycles (`holdoff_margin`, on `5119b5b`) | not read | CI bench of `37f5a79` (`d1892c0`) |
 | Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 in one run, 12 in the other eleven | not read | CI bench of `37f5a79` (`d1892c0`) |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors `u_request_sync`'s first stage and `mark_valid` (control) and `move_pending` (all), each listed in `tb/README.rst`, the last as a gap of the bench | not read on this RTL | CI of `37f5a79` (`d1892c0`) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors `u_request_sync`'s first stage and `mark_valid` (control) and `move_pending` (all), each listed in `tb/README.rst` with the reason | not read on this RTL | CI of `37f5a79` (`d1892c0`) |
 | Spares | about 2% of cell area, every region | 2.10% of the cell area (34,401 of 1,639,902 um2), every region within its bound | Change B uses 16 gates and 2 flops, Change A one spare tie net | `signoff_14`'s checks |
 | Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | not read | `signoff_14`'s checks |
 | Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 0.946 ns over the registers at slow; `u_fb[1]` and `u_fb[2]` clocks 0.303 and 0.074 ns behind their pin bands at slow, every other SRAM clock ahead | not read | `make clock-report` in `signoff_14`'s checks |
