@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=kept_cap+rank_order +seed=2",
-      "+test=holdoff_margin+merge_carry +seed=3",
+      "+test=holdoff_margin+merge_carry+lookup_lead +seed=3",
       "+test=holdoff_past+full_scale_gauss +seed=4",
       "+test=stalls+demapper_stalls+partner_echo +seed=5",
       "+test=reset_core+off_grid +seed=6",

@@ -561,6 +561,39 @@ def to_signed_24(value):
     return value - (1 << 24) if value >> 23 else value
 
 
+def check_lookup_lead(model, pushes=((614, 605), (618, 608))):
+    """In iteration 1 of guard 0 and of body 0 the partners of taps 614 and 618 are pushed out of a full
+    store by taps 9 and 10 places earlier in the same pass, and body 0 keeps both taps in its store."""
+    notes = []
+    for name, record in (("guard 0", model.first), ("body 0", model.frames[0])):
+        first = record.iteration1
+        mags = [ceq.magnitude(value) for value in first.averaged]
+
+        # the store's admission in index order, as in check_rank_order
+        ranked = []
+        pushed = {}
+        for delay in range(ceq.NUM_TAPS):
+            if mags[delay] < record.threshold_used:
+                continue
+            key = (mags[delay], -delay)
+            if len(ranked) == ceq.K_MAX:
+                if key < ranked[-1][0]:
+                    continue
+                pushed[ranked.pop()[1]] = delay
+            ranked.append((key, delay))
+            ranked.sort(reverse=True)
+
+        for tap, pusher in pushes:
+            partner = tap - ceq.PAIR_DISTANCE
+            assert tap // NUM_LANES == pusher // NUM_LANES, f"taps {pusher} and {tap} drain in different passes"
+            assert pushed.get(partner) == pusher, f"{name}: partner {partner} of {tap} pushed out by {pushed.get(partner)}"
+            assert tap in first.stored or record is model.first, f"{name}: tap {tap} not stored"
+            stored = f"stored as {first.store_values[tap]}" if tap in first.stored else "not stored after the prune"
+            notes.append(f"check: {name}: partner {partner} of tap {tap} (lane {tap % NUM_LANES}) pushed out by tap "
+                         f"{pusher} (mag {mags[pusher]}), {tap - pusher} places before it, tap {tap} {stored}")
+    return notes
+
+
 def check_weak_echo(model):
     for record in model.frames:
         store, index_list = kept_delays(record)
@@ -683,6 +716,18 @@ MERGE_CARRY = Case("merge_carry", "an echo at delay 743 whose lane ends iteratio
                    overrides=[(ceq.FRAME_LEN + 1469, 1, 0), (ceq.FRAME_LEN + 1470, 1, -1)])
 MERGE_CARRY.check = lambda model: check_merge_carry(model, MERGE_CARRY.samples)
 CASE_LIST.append(MERGE_CARRY)
+
+# The path and 29 echoes at 110 + 12n fill the store, and the echoes at 103 and 107 stay its two weakest
+# entries. In the pass of taps 600 to 623, tap 605 pushes 103 out 9 places before its upper partner 614
+# drains, and tap 608 pushes 107 out 10 places before 618. A lookup made 9 cycles ahead therefore still
+# finds 103 for 614 but no longer 107 for 618, where a lead of 8 would miss both and one of 11 find both.
+CASE_LIST.append(
+    Case("lookup_lead", "partners 103 and 107 of taps 614 and 618 pushed out of a full store 9 and 10 places "
+         "before them in their pass, with a Gaussian body",
+         seed=5, bodies=1, body_rms=300.0, gaussian=True, check=check_lookup_lead,
+         echoes=[Echo(0, 1.0, 0)] + [Echo(110 + 12 * n, 0.3, 90 * n) for n in range(29)]
+         + [Echo(103, 0.26, -90), Echo(107, 0.21, 45), Echo(605, 0.42, 90), Echo(608, 0.42, 0),
+            Echo(614, 0.38, 30), Echo(618, 0.38, -60)]))
 
 
 if __name__ == "__main__":

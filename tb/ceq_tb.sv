@@ -2334,7 +2334,7 @@ module ceq_tb;
       "demapper_stalls": begin
         part_cycles = 40_000;
       end
-      "rank_order", "full_scale_gauss", "merge_carry", "partner_echo": ;
+      "rank_order", "full_scale_gauss", "merge_carry", "partner_echo", "lookup_lead": ;
       "steady_echo": begin
         part_cycles = 280_000;
         stream_bodies = 3;

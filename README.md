@@ -81,7 +81,8 @@ there. No respin has been laid out on it.
   run simulates a netlist without assertions (`tb/README.rst`, "Mutant
   survivors").
 - The bench took 56 s in the CI run of `37f5a79`, over the sign-off
-  tool's 40 s note, which only warns.
+  tool's 40 s note, which only warns. `lookup_lead` and the resets in the
+  prune add 175,466 cycles, about 3.2 s (`tb/README.rst`, "Running").
 - The ECO's own post-route timing of the rebuilt write trees reads those
   nets without their wires, because OpenSTA lets a net's `set_load` stand
   for its parasitics; sign-off reads its own extraction and is not affected
