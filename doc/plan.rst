@@ -1192,7 +1192,11 @@ lead, since the moved input has a longer wire than the prediction counts.
 On ``route_29`` the tree builder hung ``u_fb[1]`` and ``u_fb[2]`` together on
 ``clkbuf_leaf_55_clk`` behind seven delay buffers that served nothing else,
 and the step, which then looked only for a chain serving one pin, left them
-0.303 and 0.074 ns behind their pin bands. The
+0.303 and 0.074 ns behind their pin bands. On ``route_30`` they share that
+leaf again, and the step takes two buffers out above it, which leaves
+``u_fb[2]`` 0.252 ns ahead and ``u_fb[1]`` only 0.029 ns ahead at slow,
+with no cell left that serves ``u_fb[1]`` alone (runs record
+``signoff_16``). The
 register balance stays a trial, kept as ``flow/trials/eco_clock_skew.patch``
 and not applied by the flow: with it, every ECO round balances, each
 extraction gives every lumped clock net a load equal to its extracted

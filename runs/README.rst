@@ -603,3 +603,11 @@ OpenROAD reports it, macros included.
      - 0
      - not run
      - 53.84%
+   * - ``route_30``, ``eco_23``, ``respin_11``, ``signoff_16`` (``signoff_16.rst``)
+     - ``make signoff`` of ``fbbd76c`` (RTL ``d1892c0``): SIGNOFF PASS on the base, SIGNOFF PASS on the respin; ``make clock-report`` fails (skew 0.671 ns, ``u_fb[1]`` leads by 0.029 ns)
+     - base +0.078 at slow (-0.42 at global route)
+     - 0
+     - base +0.050 at fast
+     - 0
+     - 0 violations, LVS and DRC pass on the base
+     - 1.644, 53.92%

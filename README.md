@@ -10,117 +10,98 @@ removes the sequence tail and restores the cyclic form of each body for the
 chip's shared 3,780-point transform engine, and equalizes the subcarriers
 that come back for the demapper.
 
-![ceq_top routed (route_29 after eco_20 in signoff_14, drawn by scripts/layout_picture.py), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
+![ceq_top routed (route_30 after eco_23 in signoff_16, drawn by scripts/layout_picture.py), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-The RTL was reopened after release 1.0 for four repairs, each with a bench
-test that fails on the old RTL: the correlator's vector-merge adder keeps
-both carries of its low half, the equalizer drops `tfm_rsp_ready` after a
-demapper stall until the output skid buffer drains, `KEPT` shows the counts
-of the last completed iterations, and the estimator no longer rebuilds
-coupled images in cancel 1 (`doc/plan.rst`, "Correlation", "Merge",
-"Equalizer"; `tb/README.rst`). The estimator then changed three rules, each
-first in the reference model: guard 0 is estimated after a reset as a frame
-without a body, iteration 1 merges the fresh correlation and decouples each
-tap from 511 on against its lower partner in the store, and iteration 2
-keeps a tap without history only when the previous guard's raw estimate
-also reaches `T_k` (`doc/plan.rst`, "Frame schedule", "Merge"). With them,
-review case 8 (paths at 0 and 511) and review case 2 at `THR_MIN` 64 meet
--25 dB in every body over nine seeds, where the previous rules read -14.8 to
--20.6 dB (`make review-cases`, "Estimator limits"), and the bench's
-`partner_echo` fails on the previous RTL. The RTL of these changes is
-commit `3a0c6b3`. Its synthesis in `signoff_15` has 81,786 cells, 1,062
-more than `signoff_14`'s, and 3,858 um2 more cell area after the floorplan
-step, and the bench finds no cycle added to the frame schedule (hold-off
-7,820 cycles as before).
+**Both revisions are signed off.** `signoff_16` (`runs/signoff_16.rst`),
+`make signoff` from a clean checkout of `fbbd76c` with an empty `build/`,
+gave SIGNOFF PASS on the base `ceq_top` (route `route_30`, timing ECO
+`eco_23`) and on the metal-only respin `ceq_top_respin` (`respin_11`), with
+setup +0.078 ns at slow and hold +0.050 ns at fast on the base. The die is
+2,895.84 by 1,931.58 um (5.594 mm2, 509 rows) at 53.92% utilization. The
+project's own checks passed on both revisions except `make clock-report`,
+which keeps the plan's 0.3 ns skew and 0.25 ns SRAM lead as its limits: the
+skew over the registers is 0.671 ns at slow, within the 0.805 ns wanted of
+this layout, and `u_fb[1]` leads its pin band by only 0.029 ns.
 
-**The RTL of the estimator change is not laid out, and nothing of it is
-signed off.** `signoff_15` (`runs/signoff_15.rst`), `make signoff` from a
-clean checkout of `bc53b66`, was stopped in global route, because the tree
-stage ended at -1.23 ns on the store's write data in the merge unit. Commit
-`d1892c0` takes the comparators' match out of that path. Its own tree stage
-(`make cts` in a workspace) reads -0.345 ns on the store entries'
-clock-gate enable from the ranking, a path the change did not touch, and it
-has not been routed.
+The RTL in this layout is commit `d1892c0`. It carries four repairs of
+release 1.0, each with a bench test that fails on the old RTL: the
+correlator's vector-merge adder keeps both carries of its low half, the
+equalizer drops `tfm_rsp_ready` after a demapper stall until the output
+skid buffer drains, `KEPT` shows the counts of the last completed
+iterations, and the estimator no longer rebuilds coupled images in cancel 1
+(`doc/plan.rst`, "Correlation", "Merge", "Equalizer"; `tb/README.rst`). It
+also carries three estimator rules, each first in the reference model:
+guard 0 is estimated after a reset as a frame without a body, iteration 1
+merges the fresh correlation and decouples each tap from 511 on against its
+lower partner in the store, and iteration 2 keeps a tap without history
+only when the previous guard's raw estimate also reaches `T_k`
+(`doc/plan.rst`, "Frame schedule", "Merge"). With them, review case 8
+(paths at 0 and 511) and review case 2 at `THR_MIN` 64 meet -25 dB in every
+body over nine seeds, where the previous rules read -14.8 to -20.6 dB
+(`make review-cases`, "Estimator limits"). Its synthesis has 81,921 cells
+(`signoff_16`), and the bench finds no cycle added to the frame schedule
+(hold-off 7,820 cycles).
 
-The latest complete layout is `signoff_14` (`runs/signoff_14.rst`), of the
-RTL before the estimator change (`22bbaec`): `route_29` on a die of 2,895.84
-by 1,931.58 um (5.594 mm2, 509 rows), the timing ECO `eco_20` and the respin
-`respin_10`. Its base sign-off run failed `clocks` alone (clock slew 178 ps
-at typ on 3 register clock pins against 150 ps), with setup +0.236 ns at
-slow and hold +0.048 ns at fast, and `make clock-report` read a skew of
-0.946 ns at slow. The timing ECO now splits a register clock net whose
-driver has no larger size, keeps each rebuilt write tree within 0.15 ns of
-the clock's median, rebuilds a clock gate placed far from all its
-registers, and takes the chain buffers above a leaf that clocks SRAMs alone
-(`doc/plan.rst`, "Clock tree"). Tried on `route_29` (`eco_22`,
-`runs/eco_22.rst`), these steps gave a skew of 0.714 ns at slow, every SRAM
-clock 0.314 ns or more ahead of its pin band, a worst clock slew of 87 ps at
-typ, setup +0.241 ns and hold +0.050 ns at 53.84%, and sign-off's `clocks`
-and `slack` passed; the rest of the sign-off run was not made on it.
-
-**Release 1.0** is commit `9e1c65c`, the RTL frozen at `a391a81` without the
-four repairs: both revisions had SIGNOFF PASS in `signoff_12`
-(`runs/signoff_12.rst`), with the clock skew open. Its figures stand in that
-record and in `runs/README.rst`.
-
-The respin's patches (`eco/change_a.patch`, `eco/change_b.patch`) apply to
-the new RTL, model and bench, and `make respin-bench` passes its 16 runs
-there. No respin has been laid out on it.
+**Release 1.0** is commit `9e1c65c`, the RTL frozen at `a391a81` without
+these changes: both revisions had SIGNOFF PASS in `signoff_12`
+(`runs/signoff_12.rst`), with a skew of 0.805 ns.
 
 ### Open
 
-- A layout of `d1892c0`: global and detailed routing, the timing ECO, the
-  respin and both sign-off runs, with the tree stage's -0.345 ns on the
-  ranking's write into the store to close first.
-- Clock skew: at most 0.805 ns at slow is wanted of the next layout, against
-  the plan's 0.3 ns, which `make clock-report` keeps as its limit. The ECO
-  reached 0.714 ns on `route_29` (`eco_22`), not yet on the present RTL.
-- The mutant survivor `move_pending` stays. `reset_core` now resets the
-  core during guard 0's prune, where an RTL copy of the mutant fails at the
+- Clock skew and SRAM lead: `make clock-report` fails the plan's 0.3 ns
+  skew (0.671 ns at slow on `eco_23`) and the 0.25 ns lead of `u_fb[1]`
+  (0.029 ns), whose clock shares a leaf buffer with `u_fb[2]`. Setup
+  passes at sign-off on both revisions.
+- The mutant survivor `move_pending` stays. `reset_core` resets the core
+  during guard 0's prune, where an RTL copy of the mutant fails at the
   assertion beside the flag, but no port shows it, and the sign-off mutant
   run simulates a netlist without assertions (`tb/README.rst`, "Mutant
   survivors").
-- The bench took 56 s in the CI run of `37f5a79`, over the sign-off
-  tool's 40 s note, which only warns. `lookup_lead` and the resets in the
-  prune add 175,466 cycles, about 3.2 s (`tb/README.rst`, "Running").
+- The bench runs took 50 s in all in `signoff_16` (bench of `fbbd76c`,
+  before `lookup_lead` and the prune resets, which add about 3.2 s), over
+  the sign-off tool's 40 s note, which only warns (`tb/README.rst`,
+  "Running").
 - The ECO's own post-route timing of the rebuilt write trees reads those
   nets without their wires, because OpenSTA lets a net's `set_load` stand
   for its parasitics; sign-off reads its own extraction and is not affected
   (`doc/plan.rst`, "Clock tree").
+- Power at typ rose from 53.21 mW (`signoff_14`) to 60.49 mW, with a bench
+  workload that changed with the estimator, and the rise has not been split
+  by cause.
 
 Every open item is in `signoff/pending` with its figures. The figures below
 name the run that made them; `runs/` has the records.
 
 ## Targets and results
 
-Rows that name `signoff_14` or `signoff_13` are of the layouts of the RTL
-before the estimator change (`22bbaec`), the latest complete layouts; the
-respin's run of `signoff_14` had not finished. Rows that name the CI bench
-of `37f5a79` are of the RTL of `d1892c0`, which has no layout yet.
+Rows that name `signoff_16` are of the present RTL (`d1892c0`), laid out
+from `fbbd76c`. Rows that name `signoff_13` are of the RTL before the
+estimator change (`22bbaec`), for checks whose figures `signoff_16` does
+not print.
 
 | Target | Specification | Base `ceq_top` | Respin `ceq_top_respin` | Run (commit) |
 | --- | --- | --- | --- | --- |
-| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | **SIGNOFF FAIL**, 28 checks passed, failed `clocks` alone (clock slew 178 ps at typ on 3 of 11,305 register clock pins); lock not applicable in the clean checkout | not finished: the respin's sign-off run was still running when the session ended | `signoff_14` (`82e2664`, ECO from `bf77bae`) |
-| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.236 / +1.270 / +1.824 ns at slow / typ / fast; func hold +0.173 / +0.100 / +0.048 ns; shift setup +4.255 / +6.070 / +7.079 ns; shift hold +0.173 / +0.100 / +0.048 ns | not read | `signoff_14` |
-| Slew, capacitance, fanout, clock slew | kit limits, 150 ps clock slew | slew, capacitance and fanout pass (`electrical`); **clock slew 178 ps** at typ on 3 pins behind `clkbuf_3_7__f_u_merge/g_write[1].low_clock` (`clocks`) | not read | `signoff_14` |
-| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 80,715 synthesized cells (the size check's count) with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_13` (`22bbaec`) |
-| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check | within the size check | `signoff_13` (`22bbaec`) |
-| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,886.24 by 1,924.02 um core (1.500), die 2,895.84 by 1,931.58 um (5.594 mm2); utilization 53.86% (goals pass) | no cell added, removed, resized or moved (respin log) | `signoff_14` |
+| Sign-off | `signoff run` of `signoff/ceq_top.toml` and `signoff/ceq_top_respin.toml` | **SIGNOFF PASS**, 29 checks passed; lock not applicable in the clean checkout | **SIGNOFF PASS**, 30 checks passed; lock not applicable in the clean checkout | `signoff_16` (`fbbd76c`) |
+| Core clock, 5% OCV, 260 ps setup uncertainty, both modes, three corners | 8.695 ns, no setup or hold miss | func setup +0.078 / +1.350 / +1.882 ns at slow / typ / fast; func hold +0.174 / +0.103 / +0.050 ns; shift setup +3.160 / +5.512 / +6.732 ns; shift hold +0.174 / +0.103 / +0.050 ns | func setup +0.079 / +1.350 / +1.882 ns; func hold +0.174 / +0.104 / +0.050 ns; shift setup +3.156 / +5.510 / +6.731 ns | `signoff_16` |
+| Slew, capacitance, fanout, clock slew | kit limits, 150 ps clock slew | pass (`electrical` 19 of 19, `clocks` 16 of 16) | pass (`electrical` 19 of 19, `clocks` 16 of 16) | `signoff_16` |
+| Planned size | about 31,000 cells, corrected to about 64,000 at 24 lanes | 81,921 synthesized cells with every flip-flop kept | the patched RTL's own synthesis; the respin adds no cell | `signoff_16` |
+| Synthesized cells | at most 62,000, and the size check allows 1.5 times that | within the size check (`size` passes) | within the size check | `signoff_16` |
+| Outline | 3:2 core at 53% utilization (0.52 to 0.54), die at most 5.6 mm2 | 2,886.24 by 1,924.02 um core (1.500), die 2,895.84 by 1,931.58 um (5.594 mm2); utilization 53.92% (goals pass) | no cell added, removed, resized or moved (`frozen` passes) | `signoff_16` |
 | Frame cycles, worst bench run | at most 71,875 | 61,546 (`holdoff_past`, 8,400 cycles of hold-off); hold-off before a body 7,820 cycles (`holdoff_margin`, on `5119b5b`) | not read | CI bench of `37f5a79` (`d1892c0`) |
 | Equalizer latency, worst bench run, every pair that sees `dmp_ready` high | at most 13 cycles | 13 in one run, 12 in the other eleven | not read | CI bench of `37f5a79` (`d1892c0`) |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors `u_request_sync`'s first stage and `mark_valid` (control) and `move_pending` (all), each listed in `tb/README.rst` with the reason | not read on this RTL | CI of `37f5a79` (`d1892c0`) |
-| Spares | about 2% of cell area, every region | 2.10% of the cell area (34,401 of 1,639,902 um2), every region within its bound | Change B uses 16 gates and 2 flops, Change A one spare tie net | `signoff_14`'s checks |
-| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,305 scan flops) | not read | `signoff_14`'s checks |
-| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 0.946 ns over the registers at slow; `u_fb[1]` and `u_fb[2]` clocks 0.303 and 0.074 ns behind their pin bands at slow, every other SRAM clock ahead | not read | `make clock-report` in `signoff_14`'s checks |
-| Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after detailed routing and after the ECO's three rounds | 0 router markers on the 80 changed nets | `route_29`, `eco_20`, `respin_10` |
-| Antennas, port registers, placement, grid, macros | pass | pass | pass | `signoff_13` (`22bbaec`) |
-| Gate simulation, equivalence, `rtl`, crossings, structure, corners, constraints | pass | pass | pass (`equiv` against the resynthesized patched RTL, `rtl` against the patched RTL; 1 of 1 fault case) | `signoff_13` (`22bbaec`) |
-| DRC, LVS, routing | no violation | pass (no marker; LVS clean) | not finished | `signoff_14` |
-| Power | from the workload | 53.21 mW at typ | not finished | `signoff_14` |
-| Static IR drop | at most 3% | 0.08% on VSS, 0.07% on VDD | 0.08% on VSS, 0.07% on VDD | `signoff_13` (`22bbaec`) |
-| Four-state reset, floorplan, wells, merge cone | pass | pass | pass (four-state reset, wells, cone) | `signoff_13` (`22bbaec`)'s checks |
-| Respin: gates a change, frozen base, XOR | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | A: 0 gates, B: 16 gates and 2 flops; 0 changes in each frozen table; XOR 0 differences below Metal1 on 9 layers | `respin_9`, `signoff_13` (`22bbaec`) |
-| Hand-off views of both revisions | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | built in `build/handoff/eco`, with its manifest | built in `build/handoff/respin`, with its manifest | `make handoff` in `signoff_13` (`22bbaec`) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors `u_request_sync`'s first stage and `mark_valid` (control) and `move_pending` (all), each listed in `tb/README.rst` with the reason | pass; survivors `u_request_sync`'s first stage (control) and `move_pending` (all) | `signoff_16` |
+| Spares | about 2% of cell area, every region | 2.09% of the cell area (34,403 of 1,643,545 um2), every region within its bound | Change B uses 15 gates and 2 flops, Change A one spare tie net | `signoff_16`'s checks |
+| Scan | eight chains, shift through each | 8 of 8 chains shift intact (11,307 scan flops) | 8 of 8 chains shift intact | `signoff_16`'s checks |
+| Clock tree | kit fanout limit; skew about 0.3 ns at slow, SRAM clocks about 0.3 ns ahead of their pin bands, 0.25 ns at least (`doc/plan.rst`) | **not met**: skew 0.671 ns over the registers at slow (0.454 typ, 0.382 fast); `u_fb[1]` leads its pin band by 0.029 ns at slow, every other SRAM clock by 0.252 ns or more | **not met**: skew 0.673 ns at slow; `u_fb[1]` leads by 0.027 ns | `make clock-report` in `signoff_16`'s checks |
+| Global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after detailed routing and after the ECO's two rounds | 0 router markers on the 76 changed nets | `route_30`, `eco_23`, `respin_11` |
+| Antennas, port registers, placement, grid, macros | pass | pass | pass | `signoff_16` |
+| Gate simulation, equivalence, `rtl`, crossings, structure, corners, constraints | pass | pass | pass (`equiv` against the resynthesized patched RTL, `rtl` against the patched RTL) | `signoff_16` |
+| DRC, LVS, routing | no violation | pass (no marker; LVS clean) | pass (no marker; LVS clean) | `signoff_16` |
+| Power | from the workload | 60.49 mW at typ | 60.49 mW at typ | `signoff_16` |
+| Static IR drop | at most 3% | 0.12% on VSS, 0.09% on VDD | 0.12% on VSS, 0.09% on VDD | `signoff_16` |
+| Four-state reset, floorplan, wells, merge cone | pass | pass | pass | `signoff_16`'s checks |
+| Respin: gates a change, frozen base, XOR | metal-only, at most 30 gates each; placement, base layers, pins, outline and clock tree frozen |  | A: 0 gates, B: 15 gates and 2 flops; `frozen` 5 of 5; XOR 0 differences below Metal1 on 9 layers | `respin_11`, `signoff_16` |
+| Hand-off views of both revisions | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | built in `build/handoff/eco`, with its manifest | built in `build/handoff/respin`, with its manifest | `make handoff` in `signoff_16` |
 
 ## Layout of the repository
 
@@ -201,7 +182,5 @@ The kit's extra DRC rule decks are left out of the configured run
 two had not ended after three and a half hours.
 
 `runs/signoff.csv` holds the main figures of the last whole run, written by
-`signoff run --record`: the rows of `ceq_top` are `signoff_14`'s on
-`eco_20` (SIGNOFF FAIL on `clocks`), those of `ceq_top_respin` are still
-`signoff_13`'s on `respin_9`, since `respin_10`'s run had not finished;
-release 1.0's are in `runs/signoff_12.rst`.
+`signoff run --record`: its rows are `signoff_16`'s, on `eco_23` and
+`respin_11`. Release 1.0's are in `runs/signoff_12.rst`.
