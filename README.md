@@ -12,16 +12,19 @@ that come back for the demapper.
 
 ![ceq_top routed (route_30 after eco_23 in signoff_16, drawn by scripts/layout_picture.py), one colour a unit: correlator blue, merge green, equalizer orange, canceller magenta, frame buffer yellow, capture cyan, registers brown, spares black, SRAMs grey](runs/ceq_top.png)
 
-**Both revisions are signed off.** `signoff_16` (`runs/signoff_16.rst`),
+**Both revisions pass the `signoff` command, and the block is not signed
+off in full, because `make clock-report` fails.** `signoff_16`
+(`runs/signoff_16.rst`),
 `make signoff` from a clean checkout of `fbbd76c` with an empty `build/`,
 gave SIGNOFF PASS on the base `ceq_top` (route `route_30`, timing ECO
 `eco_23`) and on the metal-only respin `ceq_top_respin` (`respin_11`), with
 setup +0.078 ns at slow and hold +0.050 ns at fast on the base. The die is
 2,895.84 by 1,931.58 um (5.594 mm2, 509 rows) at 53.92% utilization. The
 project's own checks passed on both revisions except `make clock-report`,
-which keeps the plan's 0.3 ns skew and 0.25 ns SRAM lead as its limits: the
+which keeps the plan's 0.3 ns skew and 0.25 ns SRAM lead as its limits. The
 skew over the registers is 0.671 ns at slow, within the 0.805 ns wanted of
-this layout, and `u_fb[1]` leads its pin band by only 0.029 ns.
+this layout and under release 1.0's 0.805 ns, and `u_fb[1]` leads its pin
+band by only 0.029 ns.
 
 The RTL in this layout is commit `d1892c0`. It carries four repairs of
 release 1.0, each with a bench test that fails on the old RTL: the
